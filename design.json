@@ -1,0 +1,48 @@
+{
+  "top": "hhd",
+  "files": [
+    "rtl/hhd_pkg.sv",
+    "rtl/hhd_clock_gate.sv",
+    "rtl/hhd_sync.sv",
+    "rtl/hhd_reset_sync.sv",
+    "rtl/hhd_ingress.sv",
+    "rtl/hhd_hash.sv",
+    "rtl/hhd_dispatch.sv",
+    "rtl/hhd_bank_ram.sv",
+    "rtl/hhd_bank.sv",
+    "rtl/hhd_row_xbar.sv",
+    "rtl/hhd_row_return.sv",
+    "rtl/hhd_row.sv",
+    "rtl/hhd_table_ram.sv",
+    "rtl/hhd_collector.sv",
+    "rtl/hhd_table.sv",
+    "rtl/hhd_report.sv",
+    "rtl/hhd_regs.sv",
+    "rtl/hhd_core_config.sv",
+    "rtl/hhd_mbist.sv",
+    "rtl/hhd.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 0.678, "target_ns": 0.678},
+    {"port": "clk_fabric", "period_ns": 2.0, "target_ns": 2.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ahb_hresetn", "active": "low", "sync": true}],
+  "bench": {
+    "top": "hhd_tb",
+    "files": ["tb/hhd_tb.sv"],
+    "inc": ["tb"],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=full_load", "+test=idle", "+test=one_pipe", "+test=collide", "+test=latency", "+test=epoch",
+                 "+test=table", "+test=backpressure", "+test=ahb", "+test=core_reset", "+test=fabric_reset", "+test=mbist"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/hhd_model.py",
+  "macros": ["fakeregfile_128x64", "fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/hhd_func.sdc"]},
+  "goal": {"figure": "bench_digests_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
