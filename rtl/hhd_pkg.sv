@@ -18,7 +18,7 @@ package hhd_pkg;
   // retirement window and bank queue
   localparam int WINDOW = 16;
   localparam int SLOT_W = 4;
-  localparam int QDEPTH = 8;
+  localparam int QDEPTH = 12;
 
   // table and test
   localparam int EPOCH_CNT_W = 32;
