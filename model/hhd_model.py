@@ -247,6 +247,7 @@ class HhdModel:
 
     def epoch_change(self):
         self.epoch ^= 1
+        self.rotation = (self.rotation + 1) % PIPES
         self.active_seeds = list(self.seeds)
         self.active_epoch_length = self.epoch_length
 

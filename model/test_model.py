@@ -187,6 +187,18 @@ class TableTest(unittest.TestCase):
         model.slot([(k, 128) for k in keys[7:11]])
         self.assertEqual(model.events, [Event(0, 1, keys[6]), Event(1, 2, keys[7])])
 
+    def test_marker_advances_rotation(self):
+        model = model_with_floor(0)
+        model.epoch_change()
+        model.events.clear()
+        keys = keys_in_set(5, 7)
+        self.fill(model, keys[:3], [10, 10, 10])
+        model.events.clear()
+
+        # one marker and three slots put pipe 0 first
+        model.slot([(k, 64) for k in keys[3:7]])
+        self.assertEqual(model.events, [Event(1, 1, keys[3])])
+
 
 class EpochTest(unittest.TestCase):
 

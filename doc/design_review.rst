@@ -1,0 +1,158 @@
+====================
+HHD design review
+====================
+
+The plan was reviewed against the requirements before design work started, by working concrete
+cases through it and recomputing its budgets. Every fault below was shown with a failing case and
+fixed in the plan, and the interface specification states the resulting rules. No requirement was
+eased. Cases DR-1 to DR-13 come from the first review, R2-1 to R2-6 from a second review of the
+fixed plan. The last column names the bench run (``+test=NAME``) or the check that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Every flop resets synchronously, but unit, row and bank gates take their enables from
+       traffic and stay shut in reset. Queue pointers, valid and epoch bits keep their power-up
+       values, and ``rpt_valid`` is unknown after reset.
+     - high
+     - A domain's reset forces every gate of that domain open. Minimum reset lengths are 16 core
+       and 4 fabric cycles.
+     - four-state reset simulation, ``core_reset``, ``fabric_reset``
+   * - DR-2
+     - With ``rpt_ready`` low the report buffer and admission queue fill. An epoch marker carried
+       in the queue is then lost, so the table never changes epoch, or it stalls the collector and
+       every pipe.
+     - high
+     - The marker reaches the table as a flag beside the queue. Queued estimates of the old epoch
+       are discarded and counted.
+     - ``backpressure``, ``epoch``
+   * - DR-3
+     - A sender sends on held credits during BIST. The digest enters banks that BIST owns and
+       breaks March C- or the count, and resending the initial credits after BIST overfills the
+       buffer.
+     - high
+     - BIST holds the dispatcher, not the credits. The buffers take digests sent on held credits,
+       and no initial credits follow BIST.
+     - ``mbist``
+   * - DR-4
+     - A fabric reset during a commit, or a core reset during a readout, changes crossing data
+       while the other side captures it, leaving a mix of old and default bits.
+     - medium
+     - Crossing data stands in hold registers that change only when request and acknowledge are
+       both low (see R2-5 for their reset).
+     - ``fabric_reset``, ``core_reset``
+   * - DR-5
+     - At an epoch change the ways go stale and are swept without events. The report stream then
+       shows five keys in a 4-way set, and admits without evicts.
+     - medium
+     - An epoch event (evict, estimate 0, epoch count in the key) is sent in order at each epoch
+       change and after each initialization, with a buffer entry kept for it.
+     - ``epoch``, ``table``
+   * - DR-6
+     - A slot with two requests in one bank (72% of slots have one) leaves the row return without
+       the second value or gives it to the next slot. Taking one entry a cycle gives 2.2 digests a
+       cycle.
+     - high
+     - The crossbar records the entries each slot wrote per bank. The row return waits for the last
+       and takes up to four from a bank at once.
+     - ``full_load``, ``collide``
+   * - DR-7
+     - A registered ``rpt_ready`` makes the block present a taken event again, or skip one never
+       taken.
+     - high
+     - ``rpt_ready`` drives the output register's load enable and the read pointer directly, within
+       a 318 ps budget.
+     - ``backpressure``, placed timing at the slow corner
+   * - DR-8
+     - Two updates read before either writes, and both see two free report entries. The second
+       one's events have no room and are lost.
+     - high
+     - Each update reserves two report entries from its read until its events are written.
+     - ``backpressure``, ``table``
+   * - DR-9
+     - A sweep step in an idle cycle reads a word that a request is about to write, then clears the
+       half as stale and loses the request's bytes, about 30 times an epoch at full load.
+     - high
+     - Sweep steps take part in the bypass compare and forwarding like requests.
+     - ``epoch``
+   * - DR-10
+     - The 14-cycle bound was counted to the admission queue, and the table write came at cycle 15
+       to 18.
+     - high
+     - Floor test per row, table read issued from the collector, way written at cycle 13, latency
+       measured at the report stream.
+     - ``latency``
+   * - DR-11
+     - Merge compare, length add and routing into a four-port queue in one crossbar cycle need
+       about 930 ps against 678.
+     - high
+     - Compare at the end of the route before the row register, and add the merged lengths into
+       the entry a cycle after its write.
+     - placed timing at the slow corner
+   * - DR-12
+     - After initialization every bank gate is shut, so the first request written into a bank queue
+       gets no clock edge, is lost, and hangs the window.
+     - high
+     - The bank gate also opens while the row register holds a request or marker for the bank.
+     - ``one_pipe``, ``idle`` (RTL and netlists)
+   * - DR-13
+     - The table decision from registered read data through six 23-bit compares, the victim select
+       and the 128-bit write select needs about 756 ps with derates.
+     - medium
+     - Compare on the macro outputs in the read cycle and register the results. No same-set
+       forwarding, so the second admission to a set waits.
+     - placed timing at the slow corner
+   * - R2-1
+     - The last request of an epoch writes counter 0 as the marker passes, and the sweep that starts
+       next leaves that half alone because it was bypassed. The half keeps the old tag, looks
+       current two epochs later, and its old count returns.
+     - high
+     - The sweep tests the tag of a bypassed half against the bank's new epoch and clears it when
+       stale, whichever operation wrote it.
+     - ``epoch``
+   * - R2-2
+     - In a read, read, write, write pair, set 5's data is on the macro outputs only while it is
+       compared. The write of set 5 then puts back the other way from set 9's data, and its evict
+       event has lost the victim.
+     - high
+     - All 512 read bits are registered with the compare results after each read. Write-back data
+       and the evicted key and estimate come from that register.
+     - ``table``
+   * - R2-3
+     - With ``rpt_ready`` low and the report buffer full, a BIST start waits for the admission queue
+       to drain through the table, which waits for the receiver. BIST never runs, and no credit
+       returns on any pipe.
+     - high
+     - A BIST start discards the admission queue as counted drops and finishes only updates already
+       started. The report buffer is left out of the drain condition.
+     - ``mbist``
+   * - R2-4
+     - An epoch event waits in the buffer while epoch 1 admits are written behind it. At epoch 2 its
+       count becomes 2, so the receiver sees epoch 2 and then epoch 1's admits. An event in the
+       output register could even change while presented.
+     - medium
+     - No table update starts while an epoch event waits in the buffer, and an event in the output
+       register never changes. A later epoch change then uses the kept entry.
+     - ``backpressure``, ``epoch``
+   * - R2-5
+     - ``ahb_hresetn`` falls asynchronously just before the commit request rises. Some hold flops
+       clear, the request flop does not, and the core copies partly zeroed seeds, floor or epoch
+       length.
+     - medium
+     - The hold registers have no reset and no reset-forced gate, and load a cycle before the
+       request rises, so an escaping request carries complete data.
+     - ``fabric_reset``, four-state reset simulation
+   * - R2-6
+     - With every admission evicting, a pair's four events fill a four-event buffer, and the next
+       pair starts at cycle 7 instead of 4. The table falls to two admissions in seven cycles and
+       drops the rest as if overloaded.
+     - high
+     - The report buffer holds eight events plus the entry kept for the epoch event.
+     - ``table``, ``full_load``

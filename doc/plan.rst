@@ -1,0 +1,577 @@
+========
+HHD plan
+========
+
+HHD counts the bytes of every flow that the four ingress pipes of the switch see, and reports the
+flows that grow large. Each pipe sends one 118-bit digest per cycle (a 104-bit flow key and a
+14-bit byte length). Every digest is hashed once per sketch row with a seed of that row, and
+adds its length to one 31-bit counter in each row. The smallest of the row counters, in 64-byte
+units, is the flow's estimate. Estimates above a programmable floor are offered to a candidate
+table of 64 sets of 4 ways, and every change of the table leaves on a 128-bit report stream.
+Counters and table entries carry an epoch bit, so a new measurement epoch starts without
+stopping the pipes.
+
+There is one instance per chip, shared by the four pipes, on a 1.475 GHz core clock
+(``clk_core``). Software reaches the seeds, the floor, the epoch length, the table readout and
+the memory BIST over AHB-Lite on a 500 MHz fabric clock (``clk_fabric``). The number of sketch
+rows is the parameter ``ROWS`` of ``hhd`` (planned 4, legal 2 to 4). This plan assumes four rows
+unless it says otherwise. What you see at the ports and registers, including every rule that
+verification needs, is in the interface specification (``doc/interface.rst``).
+
+Data flow
+=========
+
+A digest enters at its pipe's port register, waits in an 8-entry ingress buffer, and is
+dispatched with the digests of the other pipes as one slot. The four pipes move in lock step.
+Every cycle the dispatcher takes one slot, made of the head digest of every pipe that has one,
+stamps it with the epoch bit and hashes it for every row. Keys leave for a key buffer beside the
+collector, where they wait in order until their slot retires.
+
+Each row routes the four requests of a slot to its six counter banks. Requests to the same
+counter are merged into one. Each bank has a queue and a read-modify-write engine on a 1R1W
+128x64 macro, whose 64-bit word holds two counters. Each row retires its slots in order and
+sends one value per pipe to the collector, which takes the minimum over the rows, applies the
+floor and passes candidates through an 8-entry admission queue to the table engine. The table
+sits in two single-port 64x256 macros.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Module
+     - Instances
+     - Function
+   * - ``hhd_ingress``
+     - 4
+     - Port register, 8-entry ingress buffer, credit return
+   * - ``hhd_dispatch``, ``hhd_hash``
+     - 1, 4 x ``ROWS``
+     - Slot dispatch, retirement window, epoch counter and marker, seeded hashes
+   * - ``hhd_row``
+     - ``ROWS``
+     - One sketch row, made of ``hhd_row_xbar``, six ``hhd_bank`` with ``hhd_bank_ram``, and
+       ``hhd_row_return``
+   * - ``hhd_collector``
+     - 1
+     - Key buffer, per-row slot queues, minimum and floor, admission queue, drop counter
+   * - ``hhd_table``, ``hhd_table_ram``
+     - 1, 2
+     - Table engine, sweep and readout on the two table macros
+   * - ``hhd_report``
+     - 1
+     - Report buffer and the ``rpt_valid``/``rpt_ready`` output register
+   * - ``hhd_regs``, ``hhd_core_config``
+     - 1, 1
+     - AHB-Lite slave on ``clk_fabric`` and the core side of every crossing
+   * - ``hhd_mbist``
+     - 1
+     - March C- on all 26 macros, and the memory initialization after reset and BIST
+
+Pipeline and latency
+====================
+
+The whole data path is in ``clk_core``. The table below counts the clock edges that a digest
+passes on its way to the table when no bank queue holds an earlier request and the table engine
+is idle. Edge 0 is the edge at which the port register captures the digest.
+
+.. list-table:: Pipeline
+   :header-rows: 1
+   :widths: 58 26 8 8
+
+   * - Stage
+     - Unit
+     - Cycles
+     - Edge
+   * - Port register, ingress buffer (bypassed when empty)
+     - ``hhd_ingress``
+     - 1
+     - 1
+   * - Dispatch and epoch stamp, seeded hash
+     - ``hhd_dispatch``, ``hhd_hash``
+     - 2
+     - 3
+   * - Route to the row, same-counter compare, row register
+     - ``hhd_row_xbar``
+     - 1
+     - 4
+   * - Merge select, bank routing, queue write
+     - ``hhd_row_xbar``
+     - 1
+     - 5
+   * - Queue head to macro read, read data registered
+     - ``hhd_bank``
+     - 2
+     - 7
+   * - Saturating add and bypass, write back
+     - ``hhd_bank``
+     - 1
+     - 8
+   * - In-order retirement, transport to the collector
+     - ``hhd_row_return``
+     - 2
+     - 10
+   * - Minimum over the rows, floor test, table read issued
+     - ``hhd_collector``
+     - 1
+     - 11
+   * - Compare on the table macro outputs, results and read data registered
+     - ``hhd_table``
+     - 1
+     - 12
+   * - Table decision and way write
+     - ``hhd_table``
+     - 1
+     - 13
+
+The way is written at edge 13, against the requirement that an estimate reach the table within
+14 cycles of its digest. That leaves one cycle, which no stage may spend. Each row return
+compares its values with the floor, so the collector's floor test is an AND of four flags and
+the table read can issue at the collector's first edge. The admit event leaves on the report
+stream a fixed number of cycles after the way write. The interface specification gives that
+number, and the ``latency`` bench run measures the whole path at the report stream.
+
+Two stages were shaped by timing. The same-counter compare sits at the end of the route, before
+the row register, and the merged lengths are added into the queue entry in the cycle after its
+write, because compare, add and routing in one cycle would need about 930 ps. The table compares
+keys and estimates on the macro outputs in the read cycle and registers only the results with the
+read data, because the decision from registered data would need about 756 ps.
+
+Throughput
+==========
+
+The requirement is at least 3.8 digests per cycle sustained on uniformly hashed keys with four
+offered every cycle. The plan aims at 3.85 to keep a margin over that. Two sizes set the rate.
+The retirement window ``W`` (``hhd_pkg::WINDOW``) bounds the slots between dispatch and
+retirement at the collector, and the bank queue depth ``D`` (``hhd_pkg::QDEPTH``) bounds the
+entries of each bank. An entry stays in its queue from its write until its row retires the slot,
+so a bank's queue also holds finished entries that wait for a slower bank of the same row.
+
+The cycle model ``model/throughput.py`` reproduces the structures that set the rate.
+
+* Four pipes offer a digest every cycle, with 8 credits each and a credit loop of 7 cycles.
+* The dispatcher launches one slot a cycle unless the window is full or a row's stall flop is set.
+* A slot reaches each row two cycles after launch. Each row has a 6-slot skid buffer ahead of its
+  row register.
+* The row register's slot is written into the bank queues in one cycle, and only when every bank
+  that it targets has room for all of its entries. A queue accepts up to four entries a cycle.
+* Each bank starts one operation a cycle, from the cycle after the entry's write, and the result
+  is in the entry three cycles after the start.
+* The row return retires one slot a cycle in order, taking up to four entries from a bank at
+  once, and frees their room from the next cycle. The collector takes a slot two cycles later and
+  returns the window credit one cycle after that.
+* Row hashes are uniform 16-bit values, and requests to the same counter are merged.
+
+The stall rule that was modelled is this. At the end of every cycle a row sets its ``row_stall``
+flop when its skid buffer, after that cycle's moves, holds four or more slots. Two launched slots
+and one more launch can still arrive before the dispatcher sees the flop, so the skid never
+overflows. A row register that cannot write its slot holds it, and later slots wait in the skid.
+Sweep steps are left out of the model. They use idle engine cycles, of which a bank has about a
+third at full load.
+
+You can rerun the table with ``python3 model/throughput.py``. It simulates every pair for three
+seeds of 20,000 cycles after 2,000 cycles of warm-up, on four processes, in about 30 seconds.
+The figures are the mean over the seeds, and the lowest seed was within 0.01 of the mean at every
+point.
+
+.. list-table:: Sustained digests per cycle, four rows, 6-slot skid
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - W \\ D
+     - 4
+     - 6
+     - 8
+     - 10
+     - 12
+   * - 12
+     - 1.765
+     - 2.741
+     - 3.312
+     - 3.423
+     - 3.427
+   * - 16
+     - 1.764
+     - 2.747
+     - 3.422
+     - 3.750
+     - **3.888**
+   * - 20
+     - 1.764
+     - 2.747
+     - 3.422
+     - 3.747
+     - 3.896
+   * - 24
+     - 1.764
+     - 2.747
+     - 3.422
+     - 3.747
+     - 3.896
+   * - 32
+     - 1.764
+     - 2.747
+     - 3.422
+     - 3.747
+     - 3.896
+
+The smallest pair that reaches 3.85 is W = 16 and D = 12, at 3.888 digests per cycle. The first
+estimate of D = 8 gives only 3.42, because the queues fill with finished entries that wait for
+retirement. A window of 12 slots caps the rate at 3.43, because a slot needs 11 cycles from launch
+to the return of its window credit even when no queue is busy. Beyond 16 the window gains almost
+nothing. With a 4-slot skid (stall at two slots) the best point of the grid is 3.82 at D = 12, so
+the 6-slot skid is part of the choice. Over 100,000 cycles the chosen pair gives 3.89 with four
+rows, 3.90 with three and 3.92 with two, so the rate holds at every legal ``ROWS``.
+
+The model does not prove the RTL's rate. The ``full_load`` bench run measures it and gives the
+figure ``bench_digests_per_cycle``.
+
+Credit loop
+-----------
+
+A pipe keeps its rate when its credits cover the loop from the dispatch that frees a credit to the
+dispatch of the digest that the credit pays for.
+
+=================================================  ======
+Step                                               Cycles
+=================================================  ======
+Digest leaves the buffer, credit pulse registered       1
+Sender captures the pulse                               1
+Sender launches, at most three cycles later             3
+Port register                                           1
+Ingress buffer to dispatch                              1
+**Loop**                                            **7**
+=================================================  ======
+
+Eight credits cover the 7-cycle loop with one to spare, and the 8-entry ingress buffer holds every
+digest that a pipe can send on them while dispatch stalls.
+
+Epochs and sweeps
+=================
+
+A core counter starts a new epoch every ``EPOCH_LENGTH`` cycles (at least 4,096). The dispatcher
+sends an epoch marker slot, which every bank queue and the collector pass in order with the
+digests. A bank changes its epoch when the marker reaches its engine. After the change each bank
+sweeps its 128 words, and the table its 64 sets, clearing stale counters and ways. A sweep uses
+idle engine cycles and takes one forced cycle in 16 when behind, so the 128 bank steps, and the 64
+table steps of a read and a write each, end within 2,048 cycles. That is half the shortest epoch,
+so a one-bit tag never meets a value two epochs old.
+
+Sizes
+=====
+
+The outline is fixed from the first synthesis at RTL freeze. Until then the figures in this
+section are estimates derived from the widths and from the requirement's 80,000 cells.
+
+The macros are 24 bank macros of 8.36 x 33.6 um (281 um\ :sup:`2` each) and two table macros of
+33.25 x 46.8 um (1,556 um\ :sup:`2` each), 9,854 um\ :sup:`2` in all. At an average of 0.23 um\
+:sup:`2` a cell (a scan flop is 0.36 um\ :sup:`2`, a two-input NAND 0.09), 80,000 cells take
+18,400 um\ :sup:`2`. At 63% utilization the die is then 44,850 um\ :sup:`2`, which at 2:1 is
+about 300 x 150 um.
+
+Storage dominates the cell count. The table below gives the flops that the widths imply.
+
+.. list-table:: Flop estimate from the widths (four rows, W = 16, D = 12)
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Unit
+     - Main storage
+     - Flops
+   * - Ingress, 4 pipes
+     - Port register and 8 x 118-bit buffer
+     - 4,300
+   * - Dispatch and hash
+     - Dispatch and hash registers, active seeds, epoch counter
+     - 1,600
+   * - Rows, 4
+     - 24 queues of 12 entries (about 61 bits), skid buffers, engine pipelines, slot records
+     - 27,000
+   * - Collector
+     - Key buffer (16 slots x 4 keys), per-row slot queues, admission queue
+     - 14,500
+   * - Table and report
+     - 512-bit read register, report buffer of 9 events and output register
+     - 2,300
+   * - Control and BIST
+     - Fabric registers, core copy, hold registers
+     - 1,800
+   * - **Total**
+     -
+     - **51,500**
+
+That is more flops than 80,000 cells leave room for. Two savings are open to the row designers.
+A queue entry needs no slot number, because the crossbar records how many entries each slot wrote
+in each bank, and its length field can hold the row's 23-bit value and floor flag once the engine
+has read the length. That brings an entry to about 34 bits and saves about 7,700 flops. The
+collector can also fold each row's value into a running minimum per slot instead of keeping one
+queue per row. The cell count per unit comes from the first synthesis.
+
+.. list-table:: Cell count per unit
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Unit
+     - Cells
+     - Flops
+   * - Ingress, 4 pipes
+     - (first synthesis)
+     - (first synthesis)
+   * - Dispatch and hash
+     - (first synthesis)
+     - (first synthesis)
+   * - Rows, 4
+     - (first synthesis)
+     - (first synthesis)
+   * - Collector
+     - (first synthesis)
+     - (first synthesis)
+   * - Table and report
+     - (first synthesis)
+     - (first synthesis)
+   * - Control and BIST
+     - (first synthesis)
+     - (first synthesis)
+   * - **Total**
+     - (first synthesis)
+     - (first synthesis)
+
+The sign-off command fits this machine up to about 110,000 synthesized cells. If the first
+synthesis gives more, ``ROWS`` may go below its range. Two rows remove about 40% of the cells and
+12 macros.
+
+Floorplan
+=========
+
+The die is a rectangle of about 2:1 with its long edge to the south. Data enters at the south
+edge, spreads north to the banks and returns to the collector in the centre, next to the report
+pins.
+
+.. code-block:: text
+
+   north edge: AHB, clocks, reset, scan and test pins, centred
+   +---------------------------------------------------------------------+
+   | row 0: 3 mirrored macro pairs  | regs, CDC, BIST  | row 1: 3 pairs  |
+   |   bank logic in the channels   | table macros x2  |   same          |
+   |   row 0 crossbar and return    | table engine     |   row 1         |
+   |--------------------------------|                  |-----------------|
+   | row 2: 3 mirrored macro pairs  | collector,       | row 3: 3 pairs  |
+   |   row 2 crossbar and return    | admission queue  |   row 3         |
+   | hash lanes, pipes 0 and 1      | report buffer    | hash, pipes 2, 3|
+   | ingress 0       ingress 1      |                  | ingress 2   3   |
+   +---------------------------------------------------------------------+
+   south edge: pipe 0 | pipe 1 | report stream | pipe 2 | pipe 3
+
+Bank macros have all their pins on the west edge (M4). They are placed in mirrored pairs, the
+west one flipped, facing a channel that holds both banks' logic. A channel is at least 14 um wide
+because narrower rows beside a macro get no tap cells, so a pair with its channel is 30.7 um wide
+and a row of three pairs 92 um. The macros of rows 0 and 1 are flush with the north edge. The
+table macros stack in the centre column, 33.25 um wide and 93.6 um tall together. Soft blockages
+keep logic out of the mouths of narrow channels. The floorplan scripts find every macro, port and
+channel by query.
+
+The longest planned route is from a pipe's hash registers to the row register of the far row,
+about 270 um. It has one cycle together with the same-counter compare. The route from a row return
+to the collector has its own register stage, placed in the channel.
+
+The south edge holds 610 pins in the neighbour's order, from west to east: pipe 0, pipe 1, the
+report stream, pipe 2, pipe 3. Within a link the order is ``valid``, ``len[0..13]``,
+``key[0..103]``, ``credit``, and within the report stream ``rpt_valid``, ``rpt_data[0..127]``,
+``rpt_ready``. Each group is spread evenly over its share of the edge in proportion to its pin
+count, which gives about 0.49 um a pin on 300 um. The north edge holds the 124 other pins:
+87 of AHB, the two clocks and ``rst_core_n``, and 34 of scan and test.
+
+Signals route on M1 to M7. M8 and M9 carry only power.
+
+Port budgets
+============
+
+Every port is registered at the block's edge, and no combinational path crosses from an input to
+an output. The budgets below are what is left of the period after the external delay and the
+setup uncertainty. The insertion delay of the clock adds to the input budgets and subtracts from
+the output budgets.
+
+==============================  =======  ========  ===========  ======
+Port group                      Period   External  Uncertainty  Budget
+==============================  =======  ========  ===========  ======
+``dig*`` inputs, ``rpt_ready``  678 ps   340 ps    20 ps        318 ps
+``dig*_credit``, ``rpt_*`` out  678 ps   270 ps    20 ps        388 ps
+AHB inputs and outputs          2000 ps  900 ps    50 ps        1050 ps
+==============================  =======  ========  ===========  ======
+
+The digest inputs go straight into port registers placed at their pins. The tight path is
+``rpt_ready``, which drives the load enable of the 128-bit output register and the report buffer's
+read pointer directly. A registered ``rpt_ready`` would either present an accepted event again or
+skip one. The path is a buffer tree of fanout about 140 into a 2:1 select, so the output register
+and the pointer are placed at the report pins, and the path gets no other logic. Placed timing at
+the slow corner gives its slack.
+
+The minimum external delay is 0 on every port, so a port register's hold check needs an input
+path at least as long as the register's clock insertion delay plus 8 ps. The repair step adds
+that delay, which costs setup margin only at the fast corner.
+
+Clocks
+======
+
+==============  =========  =======  ===========  =====  ====================================
+Clock           Frequency  Period   Setup unc.   Hold   Domain
+==============  =========  =======  ===========  =====  ====================================
+``clk_core``    1.475 GHz  678 ps   20 ps        8 ps   Data path, core configuration, BIST
+``clk_fabric``  500 MHz    2000 ps  50 ps        8 ps   AHB-Lite slave and fabric registers
+==============  =========  =======  ===========  =====  ====================================
+
+The two clocks are asynchronous. Every crossing is a request and acknowledge handshake through
+``hhd_sync`` with the data in hold registers, and every crossing path is bounded by one core
+period. In shift mode both clock ports run at 100 MHz, and the functional and shift modes must
+both close.
+
+Clock gating
+------------
+
+The idle budget (15% of full-load standard-cell power with the pipes quiet) rests on clock gates
+at three levels, all built from ``hhd_clock_gate``.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Level
+     - Gates
+     - Enable
+   * - Unit
+     - Each pipe's ingress and hash lanes, each row, the collector, the table engine, the report
+       buffer, the regs, the BIST
+     - Computed one cycle early from the stage upstream, registered beside the gate
+   * - Bank
+     - Six per row, below the row gate
+     - Row register holds a request or marker for the bank, or the bank has queue entries, an
+       engine operation, a sweep or a test command
+   * - Register
+     - Inferred by synthesis from enabled registers
+     - The register's load enable
+
+Unit gates sit near the root, where the insertion delay leaves an enable the least time. Their
+enables are therefore computed a cycle early (the row gets ``row_wake`` a cycle before each slot)
+and registered in a flop beside the gate on the ungated trunk. A bank gate also opens while the
+row register holds a request or marker for that bank, so the first request after an idle spell
+never arrives at a closed bank. Every gate's enable flop is set by reset, so each domain's reset
+forces its gates open and every flop sees a clock edge during reset. Every gate has its test
+enable on ``scan_en``.
+
+At least 92% of the flops must be behind a gate. With quiet pipes only the clock trunk, the epoch
+counter, the enable flops, the reset stages and the sweeps run.
+
+Resets
+======
+
+``rst_core_n`` may fall at any time. It passes through ``hhd_reset_sync`` (asynchronous assert,
+release after three ``clk_core`` edges), then two ungated register stages, and each unit gets its
+own copy of the second stage. Every core flop resets synchronously from that copy. ``test_mode``
+bypasses the synchronizer. ``ahb_hresetn`` is sampled on ``clk_fabric`` and resets the fabric
+flops synchronously.
+
+The reset reaches the last core flop after the three synchronizer edges, two stage edges, the
+enable flop of its gate and one gated edge, seven edges in all. The minimum reset length of 16
+``clk_core`` cycles leaves more than twice that. The fabric path is one sampling edge, the enable
+flop and one gated edge, and its minimum is 4 ``clk_fabric`` cycles.
+
+The hold registers of the configuration crossing have no reset and no reset-forced gate, and they
+are loaded a cycle before the request rises. An asynchronous fall of ``ahb_hresetn`` that resets
+some flops one edge before others can then only cancel a commit or let it through with complete
+data. The interface specification gives what a reset of each domain alone does at the ports.
+
+Scan
+====
+
+Every flop except the reset synchronizer is an ASAP7 scan flop (SDFH, which has only a QN
+output). The flops form 16 chains balanced to within one flop, stitched by placement after the
+first global placement. At the estimate above that is about 3,200 flops a chain, or 32 us a load
+at 100 MHz. A chain that passes from one clock domain to the other does so through a lockup latch
+(``DLLx1``). A scan shift simulation through every chain checks the stitching.
+
+Memory BIST and initialization
+==============================
+
+``hhd_mbist`` runs March C- (10 operations a word) on all 26 macros at once over a test bus that
+every wrapper registers on arrival. The bank macros set the length at 1,280 command cycles, and
+the table wrappers act only on words 0 to 63. After the run the memories are written with zeros
+(128 cycles), which is also the initialization after every core reset. BIST holds the dispatcher
+but not the credits, waits until the pipeline behind dispatch has drained, and does not wait for
+the report stream. The whole run with its initialization takes about 1,420 cycles, or 1 us.
+Memory BIST must pass in simulation on the final netlist (``mbist`` bench run).
+
+Power grid and IR drop
+======================
+
+The grid has M1 and M2 rails, M5 and M6 straps (M5 also crosses each macro to reach its M4 supply
+pins), light M7 straps, and dense M8 and M9 straps. Supply enters from a bump array over the block
+at 50 um pitch, VDD and VSS alternating in a checkerboard, aligned to (25 um, 25 um) from the
+die's lower-left corner. On 300 x 150 um that is 6 columns by 3 rows, nine bumps of each net. Each
+bump is modelled as feed points on the M9 straps of its own net within a 16 um pad.
+
+The limit is 3% static drop per rail at 1.25 times full-load power. Because the supply comes from
+bumps directly above the block, the whole 3% is this block's own. Static drop is linear in
+current, so the limit is 2.4% at full-load power itself, which is the figure that sign-off
+checks. The full-load power is the ``full_load`` bench run's activity on the final netlist at the
+typical corner, with the stated macro estimates added (24 x 1.6 mW and 2 x 2.0 mW, 42.4 mW in
+all).
+Every SRAM's VDD and VSS pins are connected in the powered netlist, because LVS compares an
+abstract macro only at its pins.
+
+Power
+=====
+
+Cells are LVT, with SLVT only on critical paths and at most 25% of the cell count. The three
+power figures come from the final netlist at the typical corner with the activity of three bench
+runs.
+
+.. list-table:: Power targets
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Target
+     - Measured with
+     - Limit
+   * - Idle standard-cell power
+     - ``idle`` run
+     - 15% of full load
+   * - Standard-cell power with one pipe at full rate
+     - ``one_pipe`` run
+     - 40% of full load
+   * - Flops behind a clock gate
+     - Final netlist
+     - At least 92%
+   * - SRAM enabled in a cycle without a request
+     - ``idle``, ``one_pipe`` and ``full_load`` runs
+     - Never
+
+A sweep step, a BIST or initialization step and a readout count as requests.
+
+Verification
+============
+
+The reference model (``model/hhd_model.py``) implements the interface specification in slot order,
+and ``python3 -m unittest`` runs its self-checks. The hash vectors in
+``tests/cases/hash_vectors.txt`` come from ``model/gen_hash_vectors.py``. The top-level
+testbench is written from the interface specification and checks against the model. Its runs
+are these.
+
+=================  ==========================================================================
+Run                What it drives
+=================  ==========================================================================
+``full_load``      Four digests offered every cycle on uniform keys, rate and activity
+``idle``           Quiet pipes with clocks running, then traffic after the idle spell
+``one_pipe``       One pipe at full rate
+``collide``        Same counters and same sets within and across slots
+``latency``        Single digests into an idle pipeline, measured at the report stream
+``epoch``          Traffic across epoch changes, counts and events against the model
+``table``          Replacement order, evicting admissions back to back, readout
+``backpressure``   Random and long stalls of ``rpt_ready``, across epoch changes
+``ahb``            Every register, error responses, wait states
+``core_reset``     Core reset alone in mid-traffic, and accesses in the first cycle after it
+``fabric_reset``   Fabric reset alone in mid-traffic and mid-commit, and the first cycle after
+``mbist``          BIST in mid-traffic with held credits and a stalled report stream
+=================  ==========================================================================
+
+A four-state reset simulation checks that no control output is unknown after reset, and a scan
+shift simulation runs through every chain. The design review table (``doc/design_review.rst``)
+maps each fault found in the plan to the run that covers it.
