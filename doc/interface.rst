@@ -313,9 +313,9 @@ report stream. While ``rpt_ready`` stays high the buffer never stops the table, 
 one admission every two cycles even when every admission evicts a valid way.
 
 An epoch event waits in the buffer while the receiver is not ready. No table update starts while
-an epoch event waits in the buffer, so no event of the ending epoch can follow it. If the table
-changes epoch again while its event still waits in the buffer, the waiting event's count is
-updated and no second event is sent. An event in the output register never changes, so a later
+an epoch event waits in the buffer, so no event ever stands behind an epoch event whose count can
+still change. If the table changes epoch again while its event still waits in the buffer, the
+waiting event's count is updated and no second event is sent. An event in the output register never changes, so a later
 epoch change then uses the kept entry. A receiver can therefore see the count advance by more than
 one, which tells it how many epochs it missed.
 
@@ -331,8 +331,8 @@ initialization and starts a new epoch every ``EPOCH_LENGTH`` cycles, where a val
 raised to 4,096. The first epoch after initialization has epoch bit 0 and count 0.
 
 At each epoch change the dispatcher sends a marker slot, in order with the digest slots. A digest
-counts in the epoch in which it is dispatched. Every slot before the marker is counted and
-admitted in the old epoch, every slot after it in the new one. The marker passes every bank in
+counts in the epoch in which it is dispatched. Every slot before the marker counts in the old
+epoch, and every slot after it in the new one. The marker passes every bank in
 order, and reaches the table as a flag beside the admission queue, so that neither a full queue
 nor a stalled report stream holds the pipes. The table takes the flag before its next update and
 then discards the queued estimates of the old epoch, counting each in ``DROP_COUNT``. An estimate
@@ -524,9 +524,9 @@ stay there and leave in order when the receiver takes them.
 After the run ``BIST_DONE`` and ``BIST_PASS`` report the result, ``BIST_FAIL`` the failing macros,
 and dispatch resumes. Counters and the table restart empty, the epoch restarts with bit 0 and
 count 0, and an epoch event with count 0 follows the events already in the buffer. If an epoch
-event still waits in the buffer, its count becomes 0 instead. No initial
-credits are sent after BIST. ``DROP_COUNT`` keeps counting across a run. An epoch change that falls
-due while BIST holds the dispatcher is not sent, because the initialization restarts the epochs.
+event still waits in the buffer, its count becomes 0 instead. No initial credits are sent after
+BIST. ``DROP_COUNT`` keeps counting across a run. An epoch change that falls due while BIST holds
+the dispatcher is not sent, because the initialization restarts the epochs.
 
 The initialization after a core reset writes the same zeros. It takes 128 cycles and is followed
 by the epoch event with count 0 and the initial credits.
