@@ -1,0 +1,412 @@
+// Estimate collector and admission queue
+
+module hhd_collector
+  import hhd_pkg::*;
+#(
+  parameter int ROWS = 4
+) (
+  input  logic                                clk,
+  input  logic                                rst,
+  input  logic                                scan_en,
+  input  logic                                mem_ready,
+
+  input  logic [ROWS-1:0]                     ret_valid,
+  input  logic [ROWS-1:0]                     ret_marker,
+  input  logic [ROWS-1:0]                     ret_epoch,
+  input  logic [ROWS-1:0][PIPES-1:0]          ret_lane_valid,
+  input  logic [ROWS-1:0][PIPES-1:0][EST_W-1:0] ret_value,
+  input  logic [ROWS-1:0][PIPES-1:0]          ret_above,
+  input  logic [ROWS-1:0]                     ret_wake,
+
+  input  logic                                kb_write,
+  input  logic                                kb_marker,
+  input  logic [PIPES-1:0]                    kb_lane_valid,
+  input  logic [PIPES-1:0][KEY_W-1:0]         kb_key,
+  input  logic [PIPES-1:0][SET_W-1:0]         kb_set,
+  input  logic                                kb_wake,
+  output logic                                slot_retired,
+
+  input  logic                                bist_drain,
+  output logic [31:0]                         drop_count,
+
+  output logic                                adm_valid,
+  output logic [KEY_W-1:0]                    adm_key,
+  output logic [EST_W-1:0]                    adm_estimate,
+  output logic [SET_W-1:0]                    adm_set,
+  output logic                                adm_epoch,
+  input  logic                                adm_take,
+  output logic                                admit_wake,
+  output logic                                epoch_pending,
+  input  logic                                epoch_take,
+  input  logic                                table_epoch,
+  output logic                                collector_idle
+);
+
+  localparam int ADMIT_DEPTH = 8;
+  localparam int ADMIT_PTR_W = $clog2(ADMIT_DEPTH);
+  localparam int ADMIT_COUNT_W = $clog2(ADMIT_DEPTH + 1);
+  localparam int PIPE_W = $clog2(PIPES);
+  localparam int ROW_ENTRY_W = PIPES * (EST_W + 1);
+  localparam int KB_ENTRY_W = PIPES * (KEY_W + SET_W) + PIPES + 1;
+
+  typedef struct packed {
+    logic             epoch;
+    logic [SET_W-1:0] set;
+    logic [EST_W-1:0] estimate;
+    logic [KEY_W-1:0] key;
+  } admission_t;
+
+  logic gate_enable;
+  logic gated_clk;
+
+  // row FIFOs
+  logic [ROWS-1:0]                     row_available;
+  logic [ROWS-1:0]                     row_occupied;
+  logic [ROWS-1:0][PIPES-1:0][EST_W-1:0] head_value;
+  logic [ROWS-1:0][PIPES-1:0]          head_above;
+  logic                                head_epoch;
+
+  // key buffer
+  logic                                kb_available;
+  logic                                kb_occupied;
+  logic [KB_ENTRY_W-1:0]               kb_head;
+  logic [PIPES-1:0][KEY_W-1:0]         slot_key;
+  logic [PIPES-1:0][SET_W-1:0]         slot_set;
+  logic [PIPES-1:0]                    slot_lane_valid;
+  logic                                slot_marker;
+
+  // retirement
+  logic                                pop;
+  logic [PIPE_W-1:0]                   rotation;
+  logic [PIPES-1:0][EST_W-1:0]         estimate;
+  logic [PIPES-1:0]                    candidate;
+  logic                                slot_old;
+  logic                                slot_accept;
+  admission_t [PIPES-1:0]              ordered_entry;
+  logic [PIPES-1:0]                    ordered_ok;
+  logic [PIPES-1:0][PIPE_W:0]          ordered_rank;
+  logic [PIPES-1:0]                    ordered_enqueue;
+  logic [PIPES-1:0][ADMIT_PTR_W-1:0]   ordered_index;
+  logic [PIPE_W:0]                     candidate_total;
+  logic [PIPE_W:0]                     enqueue_count;
+  admission_t                          bypass_entry;
+  logic                                bypass_valid;
+  logic                                bypass_taken;
+
+  // admission queue
+  admission_t                          queue [ADMIT_DEPTH];
+  logic [ADMIT_PTR_W-1:0]              queue_head;
+  logic [ADMIT_PTR_W-1:0]              queue_tail;
+  logic [ADMIT_COUNT_W-1:0]            queue_count;
+  logic                                queue_empty;
+  logic [ADMIT_COUNT_W-1:0]            queue_space;
+  logic                                queue_pop;
+  logic [ADMIT_COUNT_W-1:0]            discard_count;
+  logic [ADMIT_COUNT_W-1:0]            old_count;
+  admission_t                          queue_head_entry;
+  admission_t                          admission;
+  logic [4:0]                          drops;
+  logic                                pending_q;
+
+  // gate the collector clock
+  always_ff @(posedge clk) begin
+    gate_enable <= rst || !mem_ready || (|ret_wake) || kb_wake || pop || !queue_empty || pending_q;
+  end
+
+  hhd_clock_gate unit_gate (
+    .clk        (clk),
+    .enable     (gate_enable),
+    .test_enable(scan_en),
+    .gated_clk  (gated_clk)
+  );
+
+  // hold each row's slots in order
+  for (genvar r = 0; r < ROWS; r++) begin : g_row
+    logic [ROW_ENTRY_W-1:0] row_push_data;
+    logic [ROW_ENTRY_W-1:0] row_head_data;
+
+    for (genvar p = 0; p < PIPES; p++) begin : g_pipe
+      assign row_push_data[p*(EST_W+1) +: EST_W+1] = {ret_above[r][p], ret_value[r][p]};
+      assign head_value[r][p] = row_head_data[p*(EST_W+1) +: EST_W];
+      assign head_above[r][p] = row_head_data[p*(EST_W+1) + EST_W];
+    end
+
+    // row 0 also carries the slot's epoch bit
+    if (r == 0) begin : g_first
+      logic [ROW_ENTRY_W:0] first_head;
+
+      hhd_slot_fifo #(
+        .WIDTH(ROW_ENTRY_W + 1),
+        .DEPTH(WINDOW)
+      ) fifo (
+        .clk      (gated_clk),
+        .rst      (rst),
+        .push     (ret_valid[r]),
+        .push_data({ret_epoch[r], row_push_data}),
+        .pop      (pop),
+        .available(row_available[r]),
+        .head     (first_head),
+        .occupied (row_occupied[r])
+      );
+
+      assign row_head_data = first_head[ROW_ENTRY_W-1:0];
+      assign head_epoch = first_head[ROW_ENTRY_W];
+    end else begin : g_other
+      hhd_slot_fifo #(
+        .WIDTH(ROW_ENTRY_W),
+        .DEPTH(WINDOW)
+      ) fifo (
+        .clk      (gated_clk),
+        .rst      (rst),
+        .push     (ret_valid[r]),
+        .push_data(row_push_data),
+        .pop      (pop),
+        .available(row_available[r]),
+        .head     (row_head_data),
+        .occupied (row_occupied[r])
+      );
+    end
+  end
+
+  // hold the keys of slots in flight
+  hhd_slot_fifo #(
+    .WIDTH(KB_ENTRY_W),
+    .DEPTH(WINDOW)
+  ) key_buffer (
+    .clk      (gated_clk),
+    .rst      (rst),
+    .push     (kb_write),
+    .push_data({kb_marker, kb_lane_valid, kb_set, kb_key}),
+    .pop      (pop),
+    .available(kb_available),
+    .head     (kb_head),
+    .occupied (kb_occupied)
+  );
+
+  assign slot_key = kb_head[PIPES*KEY_W-1:0];
+  assign slot_set = kb_head[PIPES*(KEY_W+SET_W)-1:PIPES*KEY_W];
+  assign slot_lane_valid = kb_head[KB_ENTRY_W-2 -: PIPES];
+  assign slot_marker = kb_head[KB_ENTRY_W-1];
+
+  // retire a slot once every row has returned it
+  assign pop = (&row_available) && kb_available;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      slot_retired <= 1'b0;
+    end else begin
+      slot_retired <= pop;
+    end
+  end
+
+  // take the minimum over the rows per pipe
+  always_comb begin
+    for (int p = 0; p < PIPES; p++) begin
+      estimate[p] = head_value[0][p];
+      candidate[p] = head_above[0][p];
+      for (int r = 1; r < ROWS; r++) begin
+        if (head_value[r][p] < estimate[p]) begin
+          estimate[p] = head_value[r][p];
+        end
+        candidate[p] = candidate[p] && head_above[r][p];
+      end
+      candidate[p] = candidate[p] && slot_lane_valid[p] && !slot_marker && pop;
+    end
+  end
+
+  // drop estimates of an epoch the table has left
+  always_comb begin
+    if (epoch_take) begin
+      slot_old = (head_epoch == table_epoch);
+    end else begin
+      slot_old = (head_epoch != table_epoch) && !pending_q;
+    end
+  end
+
+  assign slot_accept = !bist_drain && !slot_old;
+
+  // order the candidates starting at the slot's pipe
+  always_comb begin
+    for (int k = 0; k < PIPES; k++) begin
+      logic [PIPE_W-1:0] pipe;
+      pipe = rotation + PIPE_W'(k);
+      ordered_ok[k] = candidate[pipe] && slot_accept;
+      ordered_entry[k].epoch = head_epoch;
+      ordered_entry[k].set = slot_set[pipe];
+      ordered_entry[k].estimate = estimate[pipe];
+      ordered_entry[k].key = slot_key[pipe];
+    end
+  end
+
+  always_comb begin
+    logic [PIPE_W:0] rank;
+    rank = '0;
+    for (int k = 0; k < PIPES; k++) begin
+      ordered_rank[k] = rank;
+      rank = rank + {{PIPE_W{1'b0}}, ordered_ok[k]};
+    end
+  end
+
+  // offer the first candidate straight to the table when the queue is empty
+  always_comb begin
+    bypass_valid = 1'b0;
+    bypass_entry = ordered_entry[0];
+    for (int k = PIPES - 1; k >= 0; k--) begin
+      if (ordered_ok[k]) begin
+        bypass_valid = 1'b1;
+        bypass_entry = ordered_entry[k];
+      end
+    end
+  end
+
+  assign queue_empty = (queue_count == '0);
+  assign queue_head_entry = queue[queue_head];
+  assign admission = queue_empty ? bypass_entry : queue_head_entry;
+
+  assign adm_valid = !bist_drain && (queue_empty ? bypass_valid : 1'b1);
+  assign adm_key = admission.key;
+  assign adm_estimate = admission.estimate;
+  assign adm_set = admission.set;
+  assign adm_epoch = admission.epoch;
+
+  assign bypass_taken = adm_take && queue_empty;
+  assign queue_pop = adm_take && !queue_empty;
+
+  // queue the rest in order while there is room
+  assign queue_space = ADMIT_COUNT_W'(ADMIT_DEPTH) - queue_count;
+
+  always_comb begin
+    logic [PIPE_W:0] count;
+    count = '0;
+    for (int k = 0; k < PIPES; k++) begin
+      logic [PIPE_W:0] offset;
+      offset = ordered_rank[k] - {{PIPE_W{1'b0}}, bypass_taken};
+      ordered_enqueue[k] = ordered_ok[k] && !(bypass_taken && ordered_rank[k] == '0) &&
+                           (ADMIT_COUNT_W'(offset) < queue_space);
+      ordered_index[k] = queue_tail + ADMIT_PTR_W'(offset);
+      count = count + {{PIPE_W{1'b0}}, ordered_enqueue[k]};
+    end
+    enqueue_count = count;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int i = 0; i < ADMIT_DEPTH; i++) begin
+      for (int k = 0; k < PIPES; k++) begin
+        if (ordered_enqueue[k] && ordered_index[k] == ADMIT_PTR_W'(i)) begin
+          queue[i] <= ordered_entry[k];
+        end
+      end
+    end
+  end
+
+  // count queued estimates of the old epoch
+  always_comb begin
+    logic [ADMIT_COUNT_W-1:0] count;
+    count = '0;
+    for (int i = 0; i < ADMIT_DEPTH; i++) begin
+      logic [ADMIT_PTR_W-1:0] position;
+      position = ADMIT_PTR_W'(i) - queue_head;
+      if (ADMIT_COUNT_W'(position) < queue_count && queue[i].epoch == table_epoch) begin
+        count = count + 1'b1;
+      end
+    end
+    old_count = count;
+  end
+
+  // discard on BIST drain or at the table's epoch change
+  always_comb begin
+    if (bist_drain) begin
+      discard_count = queue_count;
+    end else if (epoch_take) begin
+      discard_count = old_count;
+    end else begin
+      discard_count = '0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+    end else begin
+      queue_head <= queue_head + ADMIT_PTR_W'(discard_count) + ADMIT_PTR_W'(queue_pop);
+      queue_tail <= queue_tail + ADMIT_PTR_W'(enqueue_count);
+      queue_count <= queue_count - discard_count - ADMIT_COUNT_W'(queue_pop) + ADMIT_COUNT_W'(enqueue_count);
+    end
+  end
+
+  // count dropped estimates
+  always_comb begin
+    logic [PIPE_W:0] count;
+    count = '0;
+    for (int p = 0; p < PIPES; p++) begin
+      count = count + {{PIPE_W{1'b0}}, candidate[p]};
+    end
+    candidate_total = count;
+  end
+
+  assign drops = 5'(candidate_total) - 5'(enqueue_count) - 5'(bypass_taken) + 5'(discard_count);
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      drop_count <= '0;
+    end else if (drops != '0) begin
+      drop_count <= drop_count + 32'(drops);
+    end
+  end
+
+  // rotate the starting pipe every retired slot
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      rotation <= '0;
+    end else if (pop) begin
+      rotation <= rotation + 1'b1;
+    end
+  end
+
+  // pass the epoch marker beside the queue
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      pending_q <= 1'b0;
+    end else begin
+      pending_q <= (pending_q && !epoch_take && mem_ready) || (pop && slot_marker);
+    end
+  end
+
+  assign epoch_pending = pending_q;
+  assign collector_idle = queue_empty && !pending_q;
+  assign admit_wake = (|ret_wake) || kb_wake || pop || !queue_empty || pending_q;
+
+`ifndef SYNTHESIS
+  // rows agree on every retired slot
+  always_ff @(posedge gated_clk) begin
+    if (!rst && pop) begin
+      for (int r = 0; r < ROWS; r++) begin
+        if (ret_valid[r] && !row_occupied[r]) begin
+          assert (ret_marker[r] == slot_marker && ret_epoch[r] == head_epoch &&
+                  (slot_marker || ret_lane_valid[r] == slot_lane_valid))
+            else $error("row %0d returned a slot that differs from the key buffer", r);
+        end
+      end
+    end
+  end
+
+  // the table takes only current estimates, one thing per cycle
+  always_ff @(posedge gated_clk) begin
+    if (!rst) begin
+      assert (!(pop && !kb_occupied))
+        else $error("slot retired before its keys were buffered");
+      assert (!(adm_take && !adm_valid))
+        else $error("admission taken while none offered");
+      assert (!(adm_take && epoch_take))
+        else $error("admission and epoch change in one cycle");
+      assert (!(epoch_take && !pending_q))
+        else $error("epoch change without a marker");
+      assert (!(pop && slot_marker && pending_q && !epoch_take))
+        else $error("second epoch marker before the table took the first");
+    end
+  end
+`endif
+
+endmodule
