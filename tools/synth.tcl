@@ -1,0 +1,37 @@
+# HHD synthesis
+
+set out $::env(SYNTH_OUT)
+set_thread_count $::env(SYNTH_THREADS)
+
+# libraries, whose first gives the units
+foreach lib $::env(SYNTH_LIBS) {
+  read_liberty $lib
+}
+foreach lef $::env(SYNTH_LEFS) {
+  read_lef $lef
+}
+
+# DFFHQx4 has no scan twin, the rest is barred in layout too
+set_dont_use {DFFHQx4_ASAP7_75t_* SDF* *x1p*_ASAP7* *xp*_ASAP7* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+
+# registers as written, for the RTL check and scan
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# register-level gates from enables
+set_clock_gating -cells ICGx1_ASAP7_75t_L
+
+# units stay apart in names only, for the counts by unit
+set_keep_hierarchy -across $::env(SYNTH_UNITS)
+
+read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_RTL)
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+synthesize -effort medium
+
+write_netlist -flat -paths $out/$::env(SYNTH_TOP).v
+report_results > $out/results.txt
+report_cell_usage -flat > $out/cells.txt
+report_estimate > $out/estimate.txt
+report_checks -path_count 20 > $out/paths.txt
