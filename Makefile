@@ -1,0 +1,107 @@
+# HHD build
+
+include tools/tools.mk
+
+PYTHON ?= python3
+THREADS ?= 4
+BUILD ?= build/hhd
+SYNTH_DIR := $(BUILD)/synth
+LAYOUT := $(BUILD)/layout
+KEYS := $(BUILD)/keys
+ORFS_WORK := $(abspath $(BUILD)/orfs)
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/hhd/base
+EARLY_OUT ?= $(BUILD)/early
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+MEMORIES := fakeregfile_128x64 fakeram7_64x256
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# The platform's own list overrides the flow settings, so the flow gets its barred cells here.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
+
+.PHONY: all synth floorplan place cts route final early check picture clean FORCE
+all: place
+
+# stage keys follow the content of each stage's inputs
+$(KEYS)/synth.key: FORCE
+	@HHD_BUILD=$(BUILD) $(PYTHON) flow/stage_key.py synth $@
+$(KEYS)/floorplan.key: $(SYNTH_DIR)/hhd.v FORCE
+	@HHD_BUILD=$(BUILD) $(PYTHON) flow/stage_key.py floorplan $@
+$(KEYS)/place.key: $(LAYOUT)/floorplan.def FORCE
+	@HHD_BUILD=$(BUILD) $(PYTHON) flow/stage_key.py place $@
+$(KEYS)/cts.key: $(LAYOUT)/place.def FORCE
+	@HHD_BUILD=$(BUILD) $(PYTHON) flow/stage_key.py cts $@
+$(KEYS)/route.key: $(LAYOUT)/cts.def FORCE
+	@HHD_BUILD=$(BUILD) $(PYTHON) flow/stage_key.py route $@
+$(KEYS)/final.key: $(LAYOUT)/route.def FORCE
+	@HHD_BUILD=$(BUILD) $(PYTHON) flow/stage_key.py final $@
+
+# synthesis at the slow corner: LVT first, then SLVT, the memories last
+synth: $(SYNTH_DIR)/hhd.v
+$(SYNTH_DIR)/hhd.v: $(KEYS)/synth.key
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_TOP=hhd SYNTH_RTL="$(RTL)" SYNTH_SDC=constraints/hhd_func.sdc SYNTH_OUT=$(SYNTH_DIR) \
+	SYNTH_THREADS=$(THREADS) SYNTH_UNITS="$(SYNTH_UNITS)" \
+	SYNTH_LIBS="$(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*) $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*) $(MEMORIES:%=$(LIB_DIR)/%.lib)" \
+	SYNTH_LEFS="$(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(MEMORIES:%=$(LEF_DIR)/%.lef)" \
+	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	$(PYTHON) flow/unit_cells.py $(SYNTH_DIR)/hhd.v | tee $(SYNTH_DIR)/units.txt
+
+# units counted apart in the netlist
+SYNTH_UNITS ?= hhd_ingress hhd_dispatch hhd_row hhd_collector hhd_table hhd_report hhd_regs hhd_core_config hhd_mbist
+
+# Save the database and a DEF of a stage in the layout folder.
+define save_stage
+	mkdir -p $(LAYOUT)
+	cp $(ORFS_RESULTS)/$(1).odb $(LAYOUT)/$(2).odb
+	STAGE_ODB=$(LAYOUT)/$(2).odb STAGE_DEF=$(LAYOUT)/$(2).def $(PNR_RUN) flow/save_stage.tcl > $(LAYOUT)/$(2).save.log 2>&1
+endef
+
+floorplan: $(LAYOUT)/floorplan.def
+$(LAYOUT)/floorplan.def: $(KEYS)/floorplan.key
+	mkdir -p $(ORFS_RESULTS)
+	cp $(SYNTH_DIR)/hhd.v $(ORFS_RESULTS)/1_2_yosys.v
+	cp constraints/hhd_func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	$(call save_stage,2_floorplan,floorplan)
+
+place: $(LAYOUT)/place.def
+$(LAYOUT)/place.def: $(KEYS)/place.key
+	$(ORFS) do-place
+	cp $(ORFS_RESULTS)/scan_chains.txt $(LAYOUT)/scan_chains.txt
+	$(call save_stage,3_place,place)
+
+cts: $(LAYOUT)/cts.def
+$(LAYOUT)/cts.def: $(KEYS)/cts.key
+	$(ORFS) do-cts
+	$(call save_stage,4_cts,cts)
+
+route: $(LAYOUT)/route.def
+$(LAYOUT)/route.def: $(KEYS)/route.key
+	$(ORFS) do-route
+	$(call save_stage,5_route,route)
+
+final: $(LAYOUT)/final.def
+$(LAYOUT)/final.def: $(KEYS)/final.key
+	$(ORFS) do-final
+	$(call save_stage,6_final,final)
+	cp $(ORFS_RESULTS)/6_final.gds $(LAYOUT)/final.gds
+
+# constraints and taps on the placed design, in both modes
+early: $(LAYOUT)/place.def
+	signoff run signoff/hhd.toml --early $(LAYOUT)/place.def --out $(EARLY_OUT)
+
+# floorplan, pins and scan held to their targets
+check: $(LAYOUT)/place.def
+	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT)/place.def --config flow/config.mk
+
+picture: $(LAYOUT)/place.def
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(LAYOUT)/place.def PICTURE=doc/layout.png \
+	  openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(LAYOUT)/picture.log 2>&1
+
+clean:
+	rm -rf $(SYNTH_DIR) $(LAYOUT) $(KEYS) $(ORFS_WORK) $(EARLY_OUT)

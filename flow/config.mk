@@ -1,0 +1,79 @@
+# HHD layout settings
+
+HHD_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export HHD_FLOW_DIR = $(HHD_ROOT)/flow
+
+# design and constraints
+export DESIGN_NAME = hhd
+export DESIGN_NICKNAME = hhd
+export PLATFORM = asap7
+export SDC_FILE = $(HHD_ROOT)/constraints/hhd_func.sdc
+
+# The functional constraints leave scan_en and test_mode free here, so that shift paths get hold repair too.
+export HHD_SCAN_FREE = 1
+
+# LVT first, so flops and clock buffers are LVT, then SLVT for critical paths
+export ASAP7_USE_VT = LVT SLVT
+
+# slow corner for setup, fast for hold, the memories in both
+export CORNER = WC
+export CORNERS = slow fast
+MEMORIES = fakeregfile_128x64 fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
+export ADDITIONAL_LIBS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The memory views have no layout, so the GDS merge must accept them empty.
+export GDS_ALLOW_EMPTY = fake.*
+
+# stage floorplan
+
+# Die 299.97 x 150.12 um, a whole number of rows and sites; the core sits 1.35 um inside it.
+export DIE_AREA = 0 0 299.97 150.12
+export CORE_AREA = 1.35 1.35 298.62 148.77
+
+# ports on M5 tracks, north pins 0.96 um apart
+export FOOTPRINT_TCL = $(HHD_FLOW_DIR)/pins.tcl
+export HHD_NORTH_PIN_PITCH = 0.96
+
+# scan flops in place of plain ones, before placement
+export POST_FLOORPLAN_TCL = $(HHD_FLOW_DIR)/scan_swap.tcl
+
+# Bank pairs face 18 um channels, so the rows between their 2 um halos are 14 um long and get taps.
+export MACRO_PLACEMENT_TCL = $(HHD_FLOW_DIR)/macro_place.tcl
+export HHD_BANK_CHANNEL = 18
+export HHD_ROW_BAND = 30
+export HHD_NORTH_BAND = 20
+export HHD_CENTRE_WIDTH = 70
+export HHD_MOUTH_DEPTH = 4
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# power grid up to M9, signals on M2 to M7
+export PDN_TCL = $(HHD_FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# stage place
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.70
+export TNS_END_PERCENT = 100
+
+# chains stitched by location once the cells have places
+export POST_GLOBAL_PLACE_TCL = $(HHD_FLOW_DIR)/scan_stitch.tcl
+
+# stage cts
+
+# Port budgets follow the built tree, so the constraints are read again before repair.
+export SKIP_CTS_REPAIR_TIMING = 1
+export SDC_FILE_AGAIN = $(HHD_ROOT)/constraints/hhd_func.sdc
+export POST_CTS_TCL = $(HHD_FLOW_DIR)/cts_post.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# stage route
+
+# stage final
+export PRE_FINAL_REPORT_TCL = $(HHD_FLOW_DIR)/final_pre.tcl

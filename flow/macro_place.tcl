@@ -1,0 +1,128 @@
+# Macro placement
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+set bank_master fakeregfile_128x64
+set table_master fakeram7_64x256
+set channel $::env(HHD_BANK_CHANNEL)
+set row_band $::env(HHD_ROW_BAND)
+set north_band $::env(HHD_NORTH_BAND)
+set least_gap 14.0
+
+# Round to a grid, in microns.
+proc on_grid {value step} {
+  expr {round($value / $step) * $step}
+}
+
+# Return the first number that one of the patterns captures from the name, else -1.
+proc index_in {name patterns} {
+  foreach pattern $patterns {
+    if {[regexp -- $pattern $name -> index]} {
+      return $index
+    }
+  }
+  return -1
+}
+
+# find the memories by master, and each bank's row and place by its name
+set banks {}
+set tables {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [string map {\\ ""} [$inst getName]]
+  if {$master eq $bank_master} {
+    set row [index_in $name {{rows\[(\d+)\]} {u_row_(\d+)} {row_(\d+)\.} {row\[(\d+)\]}}]
+    set bank [index_in $name {{banks\[(\d+)\]} {u_bank_(\d+)} {bank_(\d+)\.} {bank\[(\d+)\]}}]
+    if {$row < 0 || $bank < 0} {
+      error "bank memory $name names no row or bank"
+    }
+    lappend banks [list $row $bank $inst]
+  } elseif {$master eq $table_master} {
+    lappend tables [list $name $inst]
+  }
+}
+puts "Found [llength $banks] bank memories and [llength $tables] table memories"
+
+set bank_master_db [[ord::get_db] findMaster $bank_master]
+set bank_width [expr {[$bank_master_db getWidth] / double($dbu)}]
+set bank_height [expr {[$bank_master_db getHeight] / double($dbu)}]
+set pair_width [expr {2 * $bank_width + $channel}]
+
+# Pairs stand flush with the outer core edge. The gap between pairs is kept only where
+# it is wide enough for tapped rows, else the pairs stand back to back, a few sites apart.
+set side_width [expr {($core_right - $core_left - $::env(HHD_CENTRE_WIDTH)) / 2.0}]
+set gap [expr {($side_width - 3 * $pair_width) / 3.0}]
+if {$gap < $least_gap} {
+  set gap 0.216
+}
+puts [format "Bank pairs %.2f um wide with %.2f um channels, %.2f um apart" $pair_width $channel $gap]
+
+# rows 0 and 1 flush with the north edge, rows 2 and 3 below their row bands
+set upper_y [expr {floor(($core_top - $bank_height) / 0.048) * 0.048}]
+set lower_y [on_grid [expr {$upper_y - $row_band - $bank_height}] 0.048]
+
+set soft_blockages {}
+foreach entry $banks {
+  lassign $entry row bank inst
+  set pair [expr {$bank / 2}]
+  set west_member [expr {$bank % 2 == 0}]
+  set y [expr {$row < 2 ? $upper_y : $lower_y}]
+
+  # rows 0 and 2 on the west side, 1 and 3 on the east side, pair 0 outermost
+  if {$row % 2 == 0} {
+    set pair_x [expr {$core_left + $pair * ($pair_width + $gap)}]
+  } else {
+    set pair_x [expr {$core_right - ($pair + 1) * $pair_width - $pair * $gap}]
+  }
+  set pair_x [on_grid $pair_x 0.054]
+
+  # the west member is flipped so both face the channel
+  if {$west_member} {
+    set x $pair_x
+    set orient MY
+  } else {
+    set x [expr {$pair_x + $bank_width + $channel}]
+    set orient R0
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  $inst setPlacementStatus FIRM
+
+  # keep the mouths of each channel free for the wires that leave it
+  if {$west_member} {
+    set channel_left [expr {$pair_x + $bank_width}]
+    set channel_right [expr {$channel_left + $channel}]
+    set mouth $::env(HHD_MOUTH_DEPTH)
+    if {$row >= 2} {
+      lappend soft_blockages [list $channel_left [expr {$y + $bank_height}] $channel_right [expr {$y + $bank_height + $mouth}]]
+    }
+    lappend soft_blockages [list $channel_left [expr {$y - $mouth}] $channel_right $y]
+  }
+}
+
+# table memories stacked in the centre column, under the north band
+set table_master_db [[ord::get_db] findMaster $table_master]
+set table_width [expr {[$table_master_db getWidth] / double($dbu)}]
+set table_height [expr {[$table_master_db getHeight] / double($dbu)}]
+set table_x [on_grid [expr {($core_left + $core_right - $table_width) / 2.0}] 0.054]
+set table_y [on_grid [expr {$core_top - $north_band - [llength $tables] * $table_height}] 0.048]
+foreach entry [lsort -index 0 -dictionary $tables] {
+  lassign $entry name inst
+  place_macro -macro_name [$inst getName] -location [list $table_x $table_y] -orientation R0
+  $inst setPlacementStatus FIRM
+  set table_y [expr {$table_y + $table_height}]
+}
+
+# soft blockages over the channel mouths
+foreach box $soft_blockages {
+  lassign $box x0 y0 x1 y1
+  set blockage [odb::dbBlockage_create $block \
+    [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setSoft
+}
+puts "Placed [expr {[llength $banks] + [llength $tables]}] memories, [llength $soft_blockages] soft blockages at channel mouths"

@@ -1,0 +1,4 @@
+# Stage export
+
+read_db $::env(STAGE_ODB)
+write_def $::env(STAGE_DEF)

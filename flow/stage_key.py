@@ -1,0 +1,77 @@
+#!/usr/bin/env python3
+"""Layout stage keys"""
+
+import hashlib
+import json
+import os
+import re
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+BUILD = Path(os.environ.get("HHD_BUILD", ROOT / "build" / "hhd")).resolve()
+STAGES = ["synth", "floorplan", "place", "cts", "route", "final"]
+
+# files each stage reads besides its settings and the stage before it
+STAGE_FILES = {
+    "synth": ["tools/synth.tcl", "constraints/hhd_func.sdc"],
+    "floorplan": ["synth/hhd.v", "constraints/hhd_func.sdc", "flow/pins.tcl",
+                  "flow/scan_procs.tcl", "flow/scan_swap.tcl", "flow/macro_place.tcl", "flow/pdn.tcl"],
+    "place": ["flow/scan_procs.tcl", "flow/scan_stitch.tcl"],
+    "cts": ["flow/cts_post.tcl"],
+    "route": [],
+    "final": ["flow/final_pre.tcl"],
+}
+
+
+def config_sections():
+    """Split the flow settings into their stage sections."""
+    sections = {"common": []}
+    current = "common"
+    for line in (ROOT / "flow" / "config.mk").read_text().splitlines():
+        heading = re.match(r"^# stage (\w+)$", line)
+        if heading:
+            current = heading.group(1)
+            sections.setdefault(current, [])
+        sections[current].append(line)
+    return sections
+
+
+def rtl_files():
+    design = json.loads((ROOT / "design.json").read_text())
+    return design["files"]
+
+
+def key_of(stage):
+    digest = hashlib.sha256()
+    for name in ["tools/tools.mk"]:
+        digest.update((ROOT / name).read_bytes())
+    if stage == "synth":
+        names = STAGE_FILES["synth"] + rtl_files()
+    else:
+        sections = config_sections()
+        digest.update("\n".join(sections["common"] + sections.get(stage, [])).encode())
+        names = list(STAGE_FILES[stage])
+        before = STAGES[STAGES.index(stage) - 1]
+        if before != "synth":
+            digest.update((BUILD / "keys" / f"{before}.key").read_bytes())
+    for name in names:
+        path = BUILD / name if name.startswith("synth/") else ROOT / name
+        digest.update(name.encode())
+        digest.update(path.read_bytes() if path.exists() else b"missing")
+    return digest.hexdigest() + "\n"
+
+
+def main():
+    # Rewrite the key only when the digest changes, so that make follows content, not dates.
+    stage, key_path = sys.argv[1], Path(sys.argv[2])
+    key = key_of(stage)
+    if key_path.exists() and key_path.read_text() == key:
+        return
+    key_path.parent.mkdir(parents=True, exist_ok=True)
+    key_path.write_text(key)
+    print(f"{stage}: inputs changed, stage will run")
+
+
+if __name__ == "__main__":
+    main()
