@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
   WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
-.PHONY: all synth floorplan place cts route final early check picture clean FORCE
+.PHONY: all synth floorplan place cts route final early check picture power-sources clean FORCE
 all: place
 
 # stage keys follow the content of each stage's inputs
@@ -99,9 +99,14 @@ early: $(LAYOUT)/place.def
 check: $(LAYOUT)/place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT)/place.def --config flow/config.mk
 
+# picture of the latest layout
+PICTURE_DEF = $(lastword $(wildcard $(LAYOUT)/place.def $(LAYOUT)/cts.def $(LAYOUT)/route.def $(LAYOUT)/final.def))
 picture: $(LAYOUT)/place.def
-	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(LAYOUT)/place.def PICTURE=doc/layout.png \
-	  openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(LAYOUT)/picture.log 2>&1
+	STAGE_DEF=$(PICTURE_DEF) PICTURE=doc/layout.png klayout -zz -r flow/picture.py
+
+# bumps as feed points on the M9 straps, for the sign-off power sources
+power-sources: $(LAYOUT)/place.def
+	$(PYTHON) flow/power_sources.py $(LAYOUT)/place.def > $(LAYOUT)/power_sources.toml
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT) $(KEYS) $(ORFS_WORK) $(EARLY_OUT)

@@ -1,31 +1,100 @@
 # Layout picture
 
 import os
+import re
+from pathlib import Path
 
 import pya
 
-platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
-lefs = [os.path.join(platform, name) for name in sorted(os.listdir(platform))
-        if name.startswith(("asap7_tech", "asap7sc7p5t_28_L", "asap7sc7p5t_28_SL", "fakeregfile_128x64", "fakeram7_64x256"))]
+PALETTE = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b, 0xe377c2, 0x7f7f7f,
+           0xbcbd22, 0x17becf, 0x393b79, 0x637939, 0x8c6d31, 0x843c39, 0x7b4173, 0x3182bd]
 
-# read the DEF with the LEF views of every cell and memory
-options = pya.LoadLayoutOptions()
-config = options.lefdef_config
-config.lef_files = lefs
-config.read_lef_with_def = False
-config.produce_cell_outlines = True
+
+def lef_sizes(paths):
+    sizes = {}
+    name = None
+    for path in paths:
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                name = words[1]
+            elif words[:1] == ["SIZE"] and name:
+                sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def unit_of(name):
+    """The instance's unit: its first level, rows and pipes told apart, banks merged."""
+    name = name.replace("\\", "")
+    if "." not in name:
+        return "top"
+    return name.split(".")[0]
+
+
+platform = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "lef"
+sizes = lef_sizes(sorted(platform.glob("asap7sc7p5t_28_*_1x_220121a.lef")) +
+                  [platform / "fakeregfile_128x64.lef", platform / "fakeram7_64x256.lef"])
+text = Path(os.environ["STAGE_DEF"]).read_text()
+scale = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+components = re.findall(r"^\s+- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", text, re.M)
+blockages = re.findall(r"PLACEMENT \+ SOFT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+
+# one layer for each unit, one for memories, taps and blockages
+layout = pya.Layout()
+layout.dbu = 1.0 / scale
+top = layout.create_cell("hhd")
+layers = {}
+
+
+def layer_for(key):
+    if key not in layers:
+        layers[key] = layout.layer(len(layers) + 1, 0, key)
+    return layers[key]
+
+
+top.shapes(layer_for("die")).insert(pya.Box(*die))
+for name, master, x, y, orient in components:
+    width, height = sizes.get(master, (0.0, 0.0))
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    box = pya.Box(int(x), int(y), int(x) + round(width * scale), int(y) + round(height * scale))
+    if master.startswith("fake"):
+        key = "memory"
+    elif master.startswith("TAPCELL"):
+        key = "tap"
+    else:
+        key = unit_of(name)
+    top.shapes(layer_for(key)).insert(box)
+for box in blockages:
+    top.shapes(layer_for("soft blockage")).insert(pya.Box(*[int(value) for value in box]))
 
 view = pya.LayoutView()
-view.load_layout(os.environ["STAGE_DEF"], options, True)
-view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-
-# outlines and the lower metals only, so cells and memories show through the grid
-for layer in view.each_layer():
-    name = layer.source
-    layer.visible = ("OUTLINE" in name.upper()) or name.startswith(("M1", "M2 ", "M4"))
+index = view.create_layout(True)
+view.active_cellview().layout().assign(layout)
+view.active_cellview().cell = view.active_cellview().layout().top_cell()
+units = sorted(key for key in layers if key not in ("die", "memory", "tap", "soft blockage"))
+for key, layer in layers.items():
+    properties = pya.LayerPropertiesNode()
+    properties.source = f"{layout.get_info(layer).layer}/0@{index + 1}"
+    if key == "memory":
+        color, pattern = 0x202020, 0
+    elif key == "die":
+        color, pattern = 0x000000, 1
+    elif key == "tap":
+        color, pattern = 0xc0c0c0, 0
+    elif key == "soft blockage":
+        color, pattern = 0xff0000, 5
+    else:
+        color, pattern = PALETTE[units.index(key) % len(PALETTE)], 0
+    properties.fill_color = color
+    properties.frame_color = color
+    properties.dither_pattern = pattern
+    properties.width = 1
+    view.insert_layer(view.end_layers(), properties)
+view.max_hier()
 view.zoom_fit()
-view.save_image(os.environ["PICTURE"], 1600, 820)
-print("wrote", os.environ["PICTURE"])
+view.save_image(os.environ["PICTURE"], 1600, 830)
+print("wrote", os.environ["PICTURE"], "units", ", ".join(units))
