@@ -1,0 +1,321 @@
+// Row crossbar: same-counter compare, skid buffer and queue writes
+
+module hhd_row_xbar
+  import hhd_pkg::*;
+#(
+  parameter int SKID_DEPTH = 7,
+  localparam int POS_W = $clog2(QDEPTH),
+  localparam int QCOUNT_W = $clog2(QDEPTH + 1),
+  localparam int COUNT_W = $clog2(PIPES + 1)
+) (
+  input  logic                                       clk,
+  input  logic                                       rst,
+
+  // slots from the front
+  input  logic                                       slot_valid,
+  input  logic                                       slot_marker,
+  input  logic                                       slot_epoch,
+  input  logic [PIPES-1:0]                           lane_valid,
+  input  logic [PIPES-1:0][2:0]                      lane_bank,
+  input  logic [PIPES-1:0][CTR_IDX_W-1:0]            lane_counter,
+  input  logic [PIPES-1:0][LEN_W-1:0]                lane_len,
+  output logic                                       row_stall,
+
+  // bank queue writes
+  input  logic [BANKS-1:0][QCOUNT_W-1:0]             bank_free,
+  input  logic [BANKS-1:0][POS_W-1:0]                bank_tail,
+  output logic [BANKS-1:0][PIPES-1:0]                write_valid,
+  output logic [BANKS-1:0][PIPES-1:0][CTR_IDX_W-1:0] write_counter,
+  output logic                                       write_marker,
+  output logic                                       write_commit,
+  output logic [BANKS-1:0][PIPES-1:0]                length_valid,
+  output logic [BANKS-1:0][PIPES-1:0][MLEN_W-1:0]    length_value,
+  output logic [BANKS-1:0]                           bank_wake,
+
+  // slot records for the return
+  input  logic                                       record_ready,
+  output logic                                       record_write,
+  output logic                                       record_marker,
+  output logic                                       record_epoch,
+  output logic [PIPES-1:0]                           record_lane_valid,
+  output logic [BANKS-1:0][COUNT_W-1:0]              record_count,
+  output logic [PIPES-1:0][2:0]                      record_lane_bank,
+  output logic [PIPES-1:0][POS_W-1:0]                record_lane_position,
+
+  output logic                                       busy
+);
+
+  localparam int PAIRS = PIPES * (PIPES - 1) / 2;
+  localparam int SKID_PTR_W = $clog2(SKID_DEPTH);
+  localparam int SKID_COUNT_W = $clog2(SKID_DEPTH + 1);
+  localparam int OFFSET_W = $clog2(PIPES);
+
+  // Slots that can still arrive after the stall rises: one decided in the
+  // cycle it rises and two between the dispatch and the row.
+  localparam int LATE_SLOTS = 3;
+
+  typedef struct packed {
+    logic                            marker;
+    logic                            epoch;
+    logic [PIPES-1:0]                valid;
+    logic [PIPES-1:0][2:0]           bank;
+    logic [PIPES-1:0][CTR_IDX_W-1:0] counter;
+    logic [PIPES-1:0][LEN_W-1:0]     len;
+    logic [PAIRS-1:0]                same;
+  } slot_t;
+
+  // bit of the same-counter flags for a lane and a lower lane
+  function automatic int pair_index(int lane, int lower);
+    return lane * (lane - 1) / 2 + lower;
+  endfunction
+
+  function automatic logic [SKID_PTR_W-1:0] skid_advance(logic [SKID_PTR_W-1:0] position);
+    return (int'(position) == SKID_DEPTH - 1) ? '0 : position + 1'b1;
+  endfunction
+
+  function automatic logic [POS_W-1:0] queue_advance(logic [POS_W-1:0] position, logic [OFFSET_W-1:0] step);
+    int unsigned sum;
+    sum = int'(position) + int'(step);
+    if (sum >= QDEPTH) begin
+      sum = sum - QDEPTH;
+    end
+    return POS_W'(sum);
+  endfunction
+
+  slot_t                               arriving;
+  slot_t                               skid [SKID_DEPTH];
+  logic [SKID_PTR_W-1:0]               skid_read;
+  logic [SKID_PTR_W-1:0]               skid_write;
+  logic [SKID_COUNT_W-1:0]             skid_count;
+  logic [SKID_COUNT_W-1:0]             skid_count_next;
+  logic                                skid_push;
+  logic                                skid_pull;
+
+  slot_t                               head;
+  logic                                head_valid;
+  logic                                head_free;
+
+  logic [PIPES-1:0]                    leader;
+  logic [PIPES-1:0][OFFSET_W-1:0]      lead;
+  logic [BANKS-1:0][PIPES-1:0]         route;
+  logic [PIPES-1:0][OFFSET_W-1:0]      offset;
+  logic [BANKS-1:0][COUNT_W-1:0]       count;
+  logic [BANKS-1:0]                    fits;
+  logic [PIPES-1:0][MLEN_W-1:0]        merged_len;
+  logic                                pop;
+
+  logic [PIPES-1:0]                    length_lane_valid;
+  logic [PIPES-1:0][2:0]               length_lane_bank;
+  logic [PIPES-1:0][OFFSET_W-1:0]      length_lane_offset;
+  logic [PIPES-1:0][MLEN_W-1:0]        length_lane_sum;
+
+  // compare every lane pair at the end of the route
+  always_comb begin
+    arriving.marker = slot_marker;
+    arriving.epoch = slot_epoch;
+    arriving.valid = lane_valid;
+    arriving.bank = lane_bank;
+    arriving.counter = lane_counter;
+    arriving.len = lane_len;
+    arriving.same = '0;
+    for (int lane = 1; lane < PIPES; lane++) begin
+      for (int lower = 0; lower < lane; lower++) begin
+        arriving.same[pair_index(lane, lower)] = lane_valid[lane] && lane_valid[lower] &&
+                                                 (lane_bank[lane] == lane_bank[lower]) &&
+                                                 (lane_counter[lane] == lane_counter[lower]);
+      end
+    end
+  end
+
+  // skid buffer and row register
+  assign head_free = !head_valid || pop;
+  assign skid_pull = head_free && (skid_count != '0);
+  assign skid_push = slot_valid && !(head_free && (skid_count == '0));
+  assign skid_count_next = skid_count + SKID_COUNT_W'(skid_push) - SKID_COUNT_W'(skid_pull);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_read <= '0;
+      skid_write <= '0;
+      skid_count <= '0;
+      head_valid <= 1'b0;
+      row_stall <= 1'b0;
+    end else begin
+      if (skid_pull) begin
+        skid_read <= skid_advance(skid_read);
+      end
+      if (skid_push) begin
+        skid_write <= skid_advance(skid_write);
+      end
+      skid_count <= skid_count_next;
+      if (head_free) begin
+        head_valid <= (skid_count != '0) || slot_valid;
+      end
+      row_stall <= (int'(skid_count_next) >= SKID_DEPTH - LATE_SLOTS);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_push) begin
+      skid[skid_write] <= arriving;
+    end
+    if (head_free && ((skid_count != '0) || slot_valid)) begin
+      head <= skid_pull ? skid[skid_read] : arriving;
+    end
+  end
+
+  // find the lowest lane of each same-counter group
+  always_comb begin
+    for (int lane = 0; lane < PIPES; lane++) begin
+      leader[lane] = head.valid[lane];
+      lead[lane] = OFFSET_W'(lane);
+      for (int lower = lane - 1; lower >= 0; lower--) begin
+        if (head.same[pair_index(lane, lower)]) begin
+          leader[lane] = 1'b0;
+          lead[lane] = OFFSET_W'(lower);
+        end
+      end
+    end
+  end
+
+  // route the leaders to their banks in lane order
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int lane = 0; lane < PIPES; lane++) begin
+        route[bank][lane] = leader[lane] && (head.bank[lane] == 3'(bank));
+      end
+    end
+    for (int lane = 0; lane < PIPES; lane++) begin
+      offset[lane] = '0;
+      for (int lower = 0; lower < lane; lower++) begin
+        if (leader[lower] && (head.bank[lower] == head.bank[lane])) begin
+          offset[lane] = offset[lane] + 1'b1;
+        end
+      end
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      count[bank] = COUNT_W'(head.marker);
+      for (int lane = 0; lane < PIPES; lane++) begin
+        count[bank] = count[bank] + COUNT_W'(route[bank][lane]);
+      end
+    end
+  end
+
+  // A marker takes one entry in every bank and carries its epoch in the
+  // counter field.
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int slot = 0; slot < PIPES; slot++) begin
+        write_valid[bank][slot] = head_valid && (int'(count[bank]) > slot);
+        write_counter[bank][slot] = '0;
+        if (head.marker) begin
+          write_counter[bank][slot] = CTR_IDX_W'(head.epoch);
+        end
+        for (int lane = 0; lane < PIPES; lane++) begin
+          if (route[bank][lane] && (offset[lane] == OFFSET_W'(slot))) begin
+            write_counter[bank][slot] = head.counter[lane];
+          end
+        end
+      end
+    end
+  end
+
+  assign write_marker = head.marker;
+
+  // commit the slot when every bank has room
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      fits[bank] = (QCOUNT_W'(count[bank]) <= bank_free[bank]);
+    end
+  end
+
+  assign pop = head_valid && record_ready && (&fits);
+  assign write_commit = pop;
+
+  // record the slot for the return, merged lanes pointing at their leader
+  assign record_write = pop;
+  assign record_marker = head.marker;
+  assign record_epoch = head.epoch;
+  assign record_lane_valid = head.valid;
+  assign record_count = count;
+  assign record_lane_bank = head.bank;
+
+  always_comb begin
+    for (int lane = 0; lane < PIPES; lane++) begin
+      record_lane_position[lane] = '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (head.bank[lane] == 3'(bank)) begin
+          record_lane_position[lane] = queue_advance(bank_tail[bank], offset[lead[lane]]);
+        end
+      end
+    end
+  end
+
+  // sum the lengths of each group into its leader
+  always_comb begin
+    for (int lane = 0; lane < PIPES; lane++) begin
+      merged_len[lane] = MLEN_W'(head.len[lane]);
+      for (int upper = lane + 1; upper < PIPES; upper++) begin
+        if (head.same[pair_index(upper, lane)]) begin
+          merged_len[lane] = merged_len[lane] + MLEN_W'(head.len[upper]);
+        end
+      end
+    end
+  end
+
+  // hold the sums for the length write in the next cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      length_lane_valid <= '0;
+    end else begin
+      length_lane_valid <= pop ? leader : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      length_lane_bank <= head.bank;
+      length_lane_offset <= offset;
+      length_lane_sum <= merged_len;
+    end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int slot = 0; slot < PIPES; slot++) begin
+        length_valid[bank][slot] = 1'b0;
+        length_value[bank][slot] = '0;
+        for (int lane = 0; lane < PIPES; lane++) begin
+          if (length_lane_valid[lane] && (length_lane_bank[lane] == 3'(bank)) &&
+              (length_lane_offset[lane] == OFFSET_W'(slot))) begin
+            length_valid[bank][slot] = 1'b1;
+            length_value[bank][slot] = length_lane_sum[lane];
+          end
+        end
+      end
+    end
+  end
+
+  // open a bank gate a cycle before the row register writes its queue
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_wake[bank] = (skid_count != '0) ||
+                        (slot_valid && slot_marker) ||
+                        (head_valid && head.marker);
+      for (int lane = 0; lane < PIPES; lane++) begin
+        if ((slot_valid && lane_valid[lane] && (lane_bank[lane] == 3'(bank))) ||
+            (head_valid && head.valid[lane] && (head.bank[lane] == 3'(bank)))) begin
+          bank_wake[bank] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign busy = head_valid || (skid_count != '0) || (length_lane_valid != '0);
+
+`ifndef SYNTHESIS
+  skid_overflow: assert property (@(posedge clk) disable iff (rst)
+    !(skid_push && (int'(skid_count) == SKID_DEPTH)));
+`endif
+
+endmodule
