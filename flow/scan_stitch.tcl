@@ -74,7 +74,7 @@ puts "Synchronizer first stages: [dict size $first_stages]"
 # where the serpentine passes nearest its centre.
 set ranked [lsort -integer -decreasing -index 1 [lmap {root flops} $domains { list $root [llength $flops] }]]
 set order [serpentine [dict get $domains [lindex $ranked 0 0]]]
-set blocks {}
+set inserts {}
 foreach entry [lrange $ranked 1 end] {
   set flops [serpentine [dict get $domains [lindex $entry 0]]]
   set sum_x 0
@@ -98,20 +98,20 @@ foreach entry [lrange $ranked 1 end] {
     }
     incr index
   }
-  lappend blocks [list $best $flops]
+  lappend inserts [list $best $flops]
 }
 
 # chain lengths balanced within one flop
-set total [expr {[llength $order] + [tcl::mathop::+ 0 {*}[lmap block $blocks { llength [lindex $block 1] }]]}]
+set total [expr {[llength $order] + [tcl::mathop::+ 0 {*}[lmap insert $inserts { llength [lindex $insert 1] }]]}]
 set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend lengths [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
 }
 
-# Keep each block inside one chain, with flops of the main domain at both ends, so that
+# Keep each inserted block inside one chain, with flops of the main domain at both ends, so that
 # every chain starts and ends on the clock of its scan ports.
-foreach block $blocks {
-  lassign $block best flops
+foreach insert $inserts {
+  lassign $insert best flops
   set start 0
   foreach length $lengths {
     if {$best < $start + $length} {
