@@ -47,7 +47,7 @@ module hhd_collector
   localparam int ADMIT_COUNT_W = $clog2(ADMIT_DEPTH + 1);
   localparam int PIPE_W = $clog2(PIPES);
   localparam int ROW_ENTRY_W = PIPES * (EST_W + 1);
-  localparam int KB_ENTRY_W = PIPES * (KEY_W + SET_W) + PIPES + 1;
+  localparam int KB_ENTRY_W = KEY_W + SET_W + 1;
 
   typedef struct packed {
     logic             epoch;
@@ -69,7 +69,8 @@ module hhd_collector
   // key buffer
   logic                                kb_available;
   logic                                kb_occupied;
-  logic [KB_ENTRY_W-1:0]               kb_head;
+  logic [PIPES-1:0]                    key_available_all;
+  logic [PIPES-1:0]                    key_occupied_all;
   logic [PIPES-1:0][KEY_W-1:0]         slot_key;
   logic [PIPES-1:0][SET_W-1:0]         slot_set;
   logic [PIPES-1:0]                    slot_lane_valid;
@@ -91,7 +92,6 @@ module hhd_collector
   logic [PIPE_W:0]                     enqueue_count;
   admission_t                          bypass_entry;
   logic                                bypass_valid;
-  logic                                bypass_taken;
 
   // admission queue
   admission_t                          queue [ADMIT_DEPTH];
@@ -100,12 +100,12 @@ module hhd_collector
   logic [ADMIT_COUNT_W-1:0]            queue_count;
   logic                                queue_empty;
   logic [ADMIT_COUNT_W-1:0]            queue_space;
-  logic                                queue_pop;
   logic [ADMIT_COUNT_W-1:0]            discard_count;
   logic [ADMIT_COUNT_W-1:0]            old_count;
   admission_t                          queue_head_entry;
   admission_t                          admission;
   logic [4:0]                          drops;
+  logic [4:0]                          drops_q;
   logic                                pending_q;
 
   // gate the collector clock
@@ -168,25 +168,57 @@ module hhd_collector
     end
   end
 
-  // hold the keys of slots in flight
-  hhd_slot_fifo #(
-    .WIDTH(KB_ENTRY_W),
-    .DEPTH(WINDOW)
-  ) key_buffer (
-    .clk      (gated_clk),
-    .rst      (rst),
-    .push     (kb_write),
-    .push_data({kb_marker, kb_lane_valid, kb_set, kb_key}),
-    .pop      (pop),
-    .available(kb_available),
-    .head     (kb_head),
-    .occupied (kb_occupied)
-  );
+  // hold the keys of slots in flight, one buffer per pipe
+  for (genvar p = 0; p < PIPES; p++) begin : g_key
+    logic [KB_ENTRY_W-1:0] key_head;
+    logic                  key_available;
+    logic                  key_occupied;
 
-  assign slot_key = kb_head[PIPES*KEY_W-1:0];
-  assign slot_set = kb_head[PIPES*(KEY_W+SET_W)-1:PIPES*KEY_W];
-  assign slot_lane_valid = kb_head[KB_ENTRY_W-2 -: PIPES];
-  assign slot_marker = kb_head[KB_ENTRY_W-1];
+    // pipe 0 also carries the marker flag
+    if (p == 0) begin : g_first
+      logic [KB_ENTRY_W:0] first_head;
+
+      hhd_slot_fifo #(
+        .WIDTH(KB_ENTRY_W + 1),
+        .DEPTH(WINDOW)
+      ) key_buffer (
+        .clk      (gated_clk),
+        .rst      (rst),
+        .push     (kb_write),
+        .push_data({kb_marker, kb_lane_valid[p], kb_set[p], kb_key[p]}),
+        .pop      (pop),
+        .available(key_available),
+        .head     (first_head),
+        .occupied (key_occupied)
+      );
+
+      assign key_head = first_head[KB_ENTRY_W-1:0];
+      assign slot_marker = first_head[KB_ENTRY_W];
+    end else begin : g_other
+      hhd_slot_fifo #(
+        .WIDTH(KB_ENTRY_W),
+        .DEPTH(WINDOW)
+      ) key_buffer (
+        .clk      (gated_clk),
+        .rst      (rst),
+        .push     (kb_write),
+        .push_data({kb_lane_valid[p], kb_set[p], kb_key[p]}),
+        .pop      (pop),
+        .available(key_available),
+        .head     (key_head),
+        .occupied (key_occupied)
+      );
+    end
+
+    assign slot_key[p] = key_head[KEY_W-1:0];
+    assign slot_set[p] = key_head[KEY_W +: SET_W];
+    assign slot_lane_valid[p] = key_head[KB_ENTRY_W-1];
+    assign key_available_all[p] = key_available;
+    assign key_occupied_all[p] = key_occupied;
+  end
+
+  assign kb_available = &key_available_all;
+  assign kb_occupied = &key_occupied_all;
 
   // retire a slot once every row has returned it
   assign pop = (&row_available) && kb_available;
@@ -249,16 +281,15 @@ module hhd_collector
 
   // offer the first candidate straight to the table when the queue is empty
   always_comb begin
-    bypass_valid = 1'b0;
     bypass_entry = ordered_entry[0];
     for (int k = PIPES - 1; k >= 0; k--) begin
       if (ordered_ok[k]) begin
-        bypass_valid = 1'b1;
         bypass_entry = ordered_entry[k];
       end
     end
   end
 
+  assign bypass_valid = (|candidate) && slot_accept;
   assign queue_empty = (queue_count == '0);
   assign queue_head_entry = queue[queue_head];
   assign admission = queue_empty ? bypass_entry : queue_head_entry;
@@ -269,21 +300,17 @@ module hhd_collector
   assign adm_set = admission.set;
   assign adm_epoch = admission.epoch;
 
-  assign bypass_taken = adm_take && queue_empty;
-  assign queue_pop = adm_take && !queue_empty;
-
-  // queue the rest in order while there is room
+  // Every accepted candidate is written at the tail and a bypassed one is
+  // popped again in the same cycle, so the entry enables do not wait for
+  // adm_take.
   assign queue_space = ADMIT_COUNT_W'(ADMIT_DEPTH) - queue_count;
 
   always_comb begin
     logic [PIPE_W:0] count;
     count = '0;
     for (int k = 0; k < PIPES; k++) begin
-      logic [PIPE_W:0] offset;
-      offset = ordered_rank[k] - {{PIPE_W{1'b0}}, bypass_taken};
-      ordered_enqueue[k] = ordered_ok[k] && !(bypass_taken && ordered_rank[k] == '0) &&
-                           (ADMIT_COUNT_W'(offset) < queue_space);
-      ordered_index[k] = queue_tail + ADMIT_PTR_W'(offset);
+      ordered_enqueue[k] = ordered_ok[k] && (ADMIT_COUNT_W'(ordered_rank[k]) < queue_space);
+      ordered_index[k] = queue_tail + ADMIT_PTR_W'(ordered_rank[k]);
       count = count + {{PIPE_W{1'b0}}, ordered_enqueue[k]};
     end
     enqueue_count = count;
@@ -330,9 +357,9 @@ module hhd_collector
       queue_tail <= '0;
       queue_count <= '0;
     end else begin
-      queue_head <= queue_head + ADMIT_PTR_W'(discard_count) + ADMIT_PTR_W'(queue_pop);
+      queue_head <= queue_head + ADMIT_PTR_W'(discard_count) + ADMIT_PTR_W'(adm_take);
       queue_tail <= queue_tail + ADMIT_PTR_W'(enqueue_count);
-      queue_count <= queue_count - discard_count - ADMIT_COUNT_W'(queue_pop) + ADMIT_COUNT_W'(enqueue_count);
+      queue_count <= queue_count - discard_count - ADMIT_COUNT_W'(adm_take) + ADMIT_COUNT_W'(enqueue_count);
     end
   end
 
@@ -346,13 +373,22 @@ module hhd_collector
     candidate_total = count;
   end
 
-  assign drops = 5'(candidate_total) - 5'(enqueue_count) - 5'(bypass_taken) + 5'(discard_count);
+  assign drops = 5'(candidate_total) - 5'(enqueue_count) + 5'(discard_count);
+
+  // add the drops a cycle later to keep the queue logic off the counter's carry chain
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      drops_q <= '0;
+    end else begin
+      drops_q <= drops;
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       drop_count <= '0;
-    end else if (drops != '0) begin
-      drop_count <= drop_count + 32'(drops);
+    end else if (drops_q != '0) begin
+      drop_count <= drop_count + 32'(drops_q);
     end
   end
 

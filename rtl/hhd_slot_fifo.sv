@@ -30,6 +30,7 @@ module hhd_slot_fifo #(
   logic               body_pop;
   logic               head_load;
   logic [WIDTH-1:0]   head_next;
+  logic [WIDTH-1:0]   body_read;
 
   // present the incoming entry when the FIFO is empty
   assign available = head_valid_q || push;
@@ -41,7 +42,9 @@ module hhd_slot_fifo #(
   assign body_pop = pop && head_valid_q && !body_empty;
   assign body_push = push && head_valid_q && !(pop && body_empty);
   assign head_load = head_valid_q ? pop : (push && !pop);
-  assign head_next = body_pop ? body[read_ptr] : push_data;
+  // guard the unused pointer values of a ring that is not a power of two
+  assign body_read = (read_ptr < PTR_W'(BODY)) ? body[read_ptr] : '0;
+  assign head_next = body_pop ? body_read : push_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -231,6 +231,7 @@ module hhd_collector_tb #(
   int         model_rotation = 0;
   logic       model_pending = 1'b0;
   int         model_drops = 0;
+  int         model_drops_before = 0;
   logic       model_retired = 1'b0;
   logic       wake_before = 1'b0;
   int         candidates = 0;
@@ -255,10 +256,12 @@ module hhd_collector_tb #(
     cycle++;
     if (!rst) begin
       // registered outputs reflect the previous cycle
-      if (drop_count != 32'(model_drops)) begin
-        $display("ERROR cycle %0d: drop count %0d, model %0d", cycle, drop_count, model_drops);
+      // the counter adds each cycle's drops one cycle later
+      if (drop_count != 32'(model_drops_before)) begin
+        $display("ERROR cycle %0d: drop count %0d, model %0d", cycle, drop_count, model_drops_before);
         errors++;
       end
+      model_drops_before = model_drops;
       if (slot_retired != model_retired) begin
         $display("ERROR cycle %0d: slot_retired %0d, model %0d", cycle, slot_retired, model_retired);
         errors++;

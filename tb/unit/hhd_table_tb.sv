@@ -612,7 +612,68 @@ module hhd_table_tb;
     wait_drained();
     compare_macros();
 
-    // initialize again as after BIST
+    // memory test through the test bus, then initialize again
+    $display("hhd_table_tb: test bus");
+    wait_drained();
+    mem_ready <= 1'b0;
+    repeat (3) @(negedge clk);
+    test_active <= 1'b1;
+    test_clear <= 1'b1;
+    @(negedge clk);
+    test_clear <= 1'b0;
+    for (int a = 0; a < 64; a++) begin
+      @(negedge clk);
+      test_write <= 1'b1;
+      test_data <= 1'b1;
+      test_addr <= 7'(a);
+    end
+    @(negedge clk);
+    test_write <= 1'b1;
+    test_data <= 1'b0;
+    test_addr <= 7'(64 + 5);
+    for (int a = 0; a < 64; a++) begin
+      @(negedge clk);
+      test_write <= 1'b0;
+      test_read <= 1'b1;
+      test_check <= 1'b1;
+      test_data <= 1'b1;
+      test_addr <= 7'(a);
+    end
+    @(negedge clk);
+    test_read <= 1'b0;
+    test_check <= 1'b0;
+    repeat (6) @(negedge clk);
+    if (test_fail != 2'b00) begin
+      $display("ERROR: test fail %b after reading back the written pattern", test_fail);
+      errors++;
+    end
+    test_read <= 1'b1;
+    test_check <= 1'b1;
+    test_data <= 1'b0;
+    test_addr <= 7'(5);
+    write_cycle = 0;
+    for (int n = 1; n <= 8 && test_fail != 2'b11; n++) begin
+      @(negedge clk);
+      test_read <= 1'b0;
+      test_check <= 1'b0;
+      write_cycle = n;
+    end
+    $display("  fail flags %b after %0d cycles", test_fail, write_cycle);
+    if (test_fail != 2'b11 || write_cycle > 4) begin
+      $display("ERROR: mismatch not flagged within 4 cycles");
+      errors++;
+    end
+    test_clear <= 1'b1;
+    @(negedge clk);
+    test_clear <= 1'b0;
+    repeat (2) @(negedge clk);
+    if (test_fail != 2'b00) begin
+      $display("ERROR: test fail %b not cleared", test_fail);
+      errors++;
+    end
+    test_active <= 1'b0;
+    repeat (2) @(negedge clk);
+
     $display("hhd_table_tb: initialize again");
     initialize();
     source_epoch = 1'b0;
