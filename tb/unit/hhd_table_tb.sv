@@ -520,6 +520,24 @@ module hhd_table_tb;
     end
     wait_drained();
 
+    // the same rate when every admission evicts a valid way
+    $display("hhd_table_tb: rate with evictions");
+    take_start = admissions_taken;
+    take_cycles = cycle;
+    merged_before = observed_events;
+    for (int n = 0; n < 256; n++) begin
+      stage(pool_key(n % SETS, 1000 + n), EST_W'(5000 + n), n % SETS);
+    end
+    wait_offers_taken();
+    take_cycles = cycle - take_cycles;
+    wait_drained();
+    $display("  %0d admissions in %0d cycles, %0d events", admissions_taken - take_start, take_cycles,
+             observed_events - merged_before);
+    if (take_cycles > 2 * 256 + 8 || observed_events - merged_before != 2 * 256) begin
+      $display("ERROR: evicting admissions below one every two cycles");
+      errors++;
+    end
+
     // pairs of different sets and same-set neighbours mixed
     $display("hhd_table_tb: pairs and same-set neighbours");
     for (int n = 0; n < 400; n++) begin
