@@ -14,6 +14,7 @@
     "rtl/hhd_row_return.sv",
     "rtl/hhd_row.sv",
     "rtl/hhd_table_ram.sv",
+    "rtl/hhd_slot_fifo.sv",
     "rtl/hhd_collector.sv",
     "rtl/hhd_table.sv",
     "rtl/hhd_report.sv",
@@ -24,25 +25,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.678, "target_ns": 0.678},
-    {"port": "clk_fabric", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.678,
+      "target_ns": 0.678
+    },
+    {
+      "port": "clk_fabric",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ahb_hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "hhd_tb",
-    "files": ["tb/hhd_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/hhd_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=full_load", "+test=idle", "+test=one_pipe", "+test=collide", "+test=latency", "+test=epoch",
-                 "+test=table", "+test=backpressure", "+test=ahb", "+test=core_reset", "+test=fabric_reset", "+test=mbist"]
+    "plusargs": [
+      "+test=full_load",
+      "+test=idle",
+      "+test=one_pipe",
+      "+test=collide",
+      "+test=latency",
+      "+test=epoch",
+      "+test=table",
+      "+test=backpressure",
+      "+test=ahb",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=mbist"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/hhd_model.py",
-  "macros": ["fakeregfile_128x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/hhd_func.sdc"]},
-  "goal": {"figure": "bench_digests_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/hhd_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_digests_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
