@@ -3,7 +3,11 @@
 module hhd_bank
   import hhd_pkg::*;
 #(
-  localparam int POS_W = $clog2(QDEPTH),
+  localparam int COLUMNS = PIPES,
+  localparam int LINES = (QDEPTH + COLUMNS - 1) / COLUMNS,
+  localparam int RING = COLUMNS * LINES,
+  localparam int POS_W = $clog2(RING),
+  localparam int COLUMN_W = $clog2(COLUMNS),
   localparam int QCOUNT_W = $clog2(QDEPTH + 1),
   localparam int COUNT_W = $clog2(PIPES + 1),
   localparam int RESULT_W = CNT_W - 6
@@ -13,20 +17,20 @@ module hhd_bank
   input  logic                                rst,
   input  logic                                scan_en,
 
-  // queue writes from the crossbar
-  input  logic [PIPES-1:0]                    write_valid,
-  input  logic [PIPES-1:0][CTR_IDX_W-1:0]     write_counter,
+  // queue writes from the crossbar, one per column
+  input  logic [COLUMNS-1:0]                  write_valid,
+  input  logic [COLUMNS-1:0][CTR_IDX_W-1:0]   write_counter,
   input  logic                                write_marker,
   input  logic                                write_commit,
-  input  logic [PIPES-1:0]                    length_valid,
-  input  logic [PIPES-1:0][MLEN_W-1:0]        length_value,
+  input  logic [COLUMNS-1:0]                  length_valid,
+  input  logic [COLUMNS-1:0][MLEN_W-1:0]      length_value,
   input  logic                                wake,
   output logic [QCOUNT_W-1:0]                 free,
-  output logic [POS_W-1:0]                    tail,
+  output logic [COLUMN_W-1:0]                 tail_column,
 
-  // results for the return
+  // oldest results for the return, one per column
   output logic [QCOUNT_W-1:0]                 done,
-  output logic [QDEPTH-1:0][RESULT_W-1:0]     result,
+  output logic [COLUMNS-1:0][RESULT_W-1:0]    window,
   input  logic [COUNT_W-1:0]                  release_count,
 
   // control and test
@@ -47,23 +51,34 @@ module hhd_bank
   localparam int WAIT_W = $clog2(SWEEP_GAP);
   localparam logic [WORD_W-1:0] LAST_WORD = {WORD_W{1'b1}};
 
-  // advance a queue position with wrap-around
-  function automatic logic [POS_W-1:0] advance(logic [POS_W-1:0] position, int unsigned step);
-    int unsigned sum;
+  // An entry field holds the counter and the merged length until the engine
+  // reads them, then the result until the return takes it.
+  localparam int LENGTH_LSB = CTR_IDX_W;
+  localparam int FIELD_W = (RESULT_W > CTR_IDX_W + MLEN_W) ? RESULT_W : CTR_IDX_W + MLEN_W;
+
+  // advance a ring position with wrap-around
+  function automatic logic [POS_W-1:0] advance(logic [POS_W-1:0] position, int step);
+    int sum;
     sum = int'(position) + step;
-    if (sum >= QDEPTH) begin
-      sum = sum - QDEPTH;
+    if (sum >= RING) begin
+      sum = sum - RING;
     end
     return POS_W'(sum);
+  endfunction
+
+  // Each column holds every COLUMNS-th ring position, so any run of up to
+  // COLUMNS positions has one in each column.
+  function automatic int column_offset(logic [POS_W-1:0] base, int column);
+    return (column + COLUMNS - int'(base) % COLUMNS) % COLUMNS;
   endfunction
 
   logic                                  gate_enable;
   logic                                  bank_clk;
 
-  logic [QDEPTH-1:0][CTR_IDX_W-1:0]      entry_counter;
-  logic [QDEPTH-1:0]                     entry_marker;
-  logic [QDEPTH-1:0][MLEN_W-1:0]         entry_length;
+  logic [RING-1:0][FIELD_W-1:0]          entry_field;
+  logic [RING-1:0]                       entry_marker;
 
+  logic [POS_W-1:0]                      tail;
   logic [POS_W-1:0]                      head;
   logic [POS_W-1:0]                      issue_position;
   logic [POS_W-1:0]                      length_base;
@@ -71,11 +86,16 @@ module hhd_bank
   logic [QCOUNT_W-1:0]                   pending;
   logic [COUNT_W-1:0]                    write_count;
 
-  logic [QDEPTH-1:0]                     counter_load;
-  logic [QDEPTH-1:0][CTR_IDX_W-1:0]      counter_next;
-  logic [QDEPTH-1:0]                     marker_next;
-  logic [QDEPTH-1:0]                     length_load;
-  logic [QDEPTH-1:0][MLEN_W-1:0]         length_next;
+  logic [COLUMNS-1:0]                    column_write;
+  logic [COLUMNS-1:0][POS_W-1:0]         column_write_position;
+  logic [COLUMNS-1:0][POS_W-1:0]         column_length_position;
+  logic [COLUMNS-1:0]                    column_first;
+  logic [RING-1:0]                       counter_load;
+  logic [RING-1:0][CTR_IDX_W-1:0]        counter_next;
+  logic [RING-1:0]                       marker_next;
+  logic [RING-1:0]                       length_load;
+  logic [RING-1:0][MLEN_W-1:0]           length_next;
+  logic [RING-1:0]                       result_load;
 
   logic                                  epoch;
   logic                                  sweep_active;
@@ -153,56 +173,75 @@ module hhd_bank
   // queue occupancy
   assign free = QCOUNT_W'(QDEPTH) - used;
   assign busy = (used != '0) || stage_r_valid || stage_a_valid || recent_valid || sweep_active;
+  assign tail_column = COLUMN_W'(int'(tail) % COLUMNS);
 
   always_comb begin
     write_count = '0;
-    for (int offset = 0; offset < PIPES; offset++) begin
-      write_count = write_count + COUNT_W'(write_valid[offset]);
+    for (int column = 0; column < COLUMNS; column++) begin
+      write_count = write_count + COUNT_W'(write_valid[column]);
     end
   end
 
-  // Write arriving entries into free positions. The crossbar commits the
+  // Find the ring position each column writes. The crossbar commits the
   // slot only when every bank has room, so an uncommitted write lands in a
   // free entry and is simply written again.
+  always_comb begin
+    for (int column = 0; column < COLUMNS; column++) begin
+      column_write_position[column] = advance(tail, column_offset(tail, column));
+      column_length_position[column] = advance(length_base, column_offset(length_base, column));
+      column_first[column] = (column_offset(tail, column) == 0);
+      column_write[column] = write_valid[column] && (column_offset(tail, column) < int'(free));
+    end
+  end
+
+  // route the column ports, the merged lengths a cycle after their entries
   always_comb begin
     counter_load = '0;
     counter_next = '0;
     marker_next = '0;
-    for (int position = 0; position < QDEPTH; position++) begin
-      for (int offset = 0; offset < PIPES; offset++) begin
-        if (write_valid[offset] && (offset < int'(free)) &&
-            (advance(tail, offset) == POS_W'(position))) begin
-          counter_load[position] = 1'b1;
-          counter_next[position] = write_counter[offset];
-          marker_next[position] = write_marker && (offset == 0);
-        end
-      end
-    end
-  end
-
-  // write merged lengths a cycle after their entries
-  always_comb begin
     length_load = '0;
     length_next = '0;
-    for (int position = 0; position < QDEPTH; position++) begin
-      for (int offset = 0; offset < PIPES; offset++) begin
-        if (length_valid[offset] && (advance(length_base, offset) == POS_W'(position))) begin
-          length_load[position] = 1'b1;
-          length_next[position] = length_value[offset];
+    result_load = '0;
+    for (int position = 0; position < RING; position++) begin
+      for (int column = 0; column < COLUMNS; column++) begin
+        if (position % COLUMNS == column) begin
+          if (column_write[column] && (column_write_position[column] == POS_W'(position))) begin
+            counter_load[position] = 1'b1;
+            counter_next[position] = write_counter[column];
+            marker_next[position] = write_marker && column_first[column];
+          end
+          if (length_valid[column] && (column_length_position[column] == POS_W'(position))) begin
+            length_load[position] = 1'b1;
+            length_next[position] = length_value[column];
+          end
         end
       end
+      result_load[position] = stage_a_valid && stage_a_request && (stage_a_position == POS_W'(position));
     end
   end
 
   always_ff @(posedge bank_clk) begin
-    for (int position = 0; position < QDEPTH; position++) begin
+    for (int position = 0; position < RING; position++) begin
       if (counter_load[position]) begin
-        entry_counter[position] <= counter_next[position];
         entry_marker[position] <= marker_next[position];
       end
-      if (length_load[position]) begin
-        entry_length[position] <= length_next[position];
+      if (result_load[position]) begin
+        entry_field[position] <= FIELD_W'(counter_updated[CNT_W-1:6]);
+      end else begin
+        if (counter_load[position]) begin
+          entry_field[position][CTR_IDX_W-1:0] <= counter_next[position];
+        end
+        if (length_load[position]) begin
+          entry_field[position][LENGTH_LSB +: MLEN_W] <= length_next[position];
+        end
       end
+    end
+  end
+
+  // show the return the oldest entry of every column
+  always_comb begin
+    for (int column = 0; column < COLUMNS; column++) begin
+      window[column] = entry_field[advance(head, column_offset(head, column))][RESULT_W-1:0];
     end
   end
 
@@ -210,7 +249,7 @@ module hhd_bank
   assign sweep_force = (sweep_wait == WAIT_W'(SWEEP_GAP - 1));
   assign issue_sweep = sweep_active && (pending == '0 || sweep_force);
   assign issue_entry = (pending != '0) && !issue_sweep;
-  assign issue_counter = entry_counter[issue_position];
+  assign issue_counter = entry_field[issue_position][CTR_IDX_W-1:0];
   assign issue_marker = issue_entry && entry_marker[issue_position];
   assign issue_request = issue_entry && !entry_marker[issue_position];
 
@@ -309,7 +348,7 @@ module hhd_bank
       stage_a_word <= stage_r_word;
       stage_a_half <= stage_r_half;
       stage_a_position <= stage_r_position;
-      stage_a_length <= entry_length[stage_r_position];
+      stage_a_length <= entry_field[stage_r_position][LENGTH_LSB +: MLEN_W];
       stage_a_match_recent <= stage_a_valid && !stage_a_marker && (stage_a_word == stage_r_word);
       stage_a_match_older <= recent_valid && (recent_word == stage_r_word);
     end
@@ -366,14 +405,8 @@ module hhd_bank
     end
   end
 
-  // store the result bits that the return uses
+  // the entry keeps the result bits that the return uses
   assign complete = stage_a_valid && (stage_a_request || stage_a_marker);
-
-  always_ff @(posedge bank_clk) begin
-    if (stage_a_valid && stage_a_request) begin
-      result[stage_a_position] <= counter_updated[CNT_W-1:6];
-    end
-  end
 
   hhd_bank_ram ram (
     .clk        (bank_clk),

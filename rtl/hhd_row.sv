@@ -41,36 +41,37 @@ module hhd_row
   output logic                             row_idle
 );
 
-  localparam int POS_W = $clog2(QDEPTH);
+  localparam int COLUMNS = PIPES;
+  localparam int COLUMN_W = $clog2(COLUMNS);
   localparam int QCOUNT_W = $clog2(QDEPTH + 1);
   localparam int COUNT_W = $clog2(PIPES + 1);
   localparam int RESULT_W = CNT_W - 6;
 
-  logic                                        gate_enable;
-  logic                                        row_clk;
+  logic                                          gate_enable;
+  logic                                          row_clk;
 
-  logic [BANKS-1:0][QCOUNT_W-1:0]              bank_free;
-  logic [BANKS-1:0][POS_W-1:0]                 bank_tail;
-  logic [BANKS-1:0][PIPES-1:0]                 write_valid;
-  logic [BANKS-1:0][PIPES-1:0][CTR_IDX_W-1:0]  write_counter;
-  logic                                        write_marker;
-  logic                                        write_commit;
-  logic [BANKS-1:0][PIPES-1:0]                 length_valid;
-  logic [BANKS-1:0][PIPES-1:0][MLEN_W-1:0]     length_value;
-  logic [BANKS-1:0]                            bank_wake;
+  logic [BANKS-1:0][QCOUNT_W-1:0]                bank_free;
+  logic [BANKS-1:0][COLUMN_W-1:0]                bank_tail_column;
+  logic [BANKS-1:0][COLUMNS-1:0]                 write_valid;
+  logic [BANKS-1:0][COLUMNS-1:0][CTR_IDX_W-1:0]  write_counter;
+  logic                                          write_marker;
+  logic                                          write_commit;
+  logic [BANKS-1:0][COLUMNS-1:0]                 length_valid;
+  logic [BANKS-1:0][COLUMNS-1:0][MLEN_W-1:0]     length_value;
+  logic [BANKS-1:0]                              bank_wake;
 
-  logic                                        record_ready;
-  logic                                        record_write;
-  logic                                        record_marker;
-  logic                                        record_epoch;
-  logic [PIPES-1:0]                            record_lane_valid;
-  logic [BANKS-1:0][COUNT_W-1:0]               record_count;
-  logic [PIPES-1:0][2:0]                       record_lane_bank;
-  logic [PIPES-1:0][POS_W-1:0]                 record_lane_position;
+  logic                                          record_ready;
+  logic                                          record_write;
+  logic                                          record_marker;
+  logic                                          record_epoch;
+  logic [PIPES-1:0]                              record_lane_valid;
+  logic [PIPES-1:0]                              record_lane_leader;
+  logic [PIPES-1:0][2:0]                         record_lane_bank;
+  logic [PIPES-1:0][COLUMN_W-1:0]                record_lane_column;
 
-  logic [BANKS-1:0][QCOUNT_W-1:0]              bank_done;
-  logic [BANKS-1:0][QDEPTH-1:0][RESULT_W-1:0]  bank_result;
-  logic [BANKS-1:0][COUNT_W-1:0]               release_count;
+  logic [BANKS-1:0][QCOUNT_W-1:0]                bank_done;
+  logic [BANKS-1:0][COLUMNS-1:0][RESULT_W-1:0]   bank_window;
+  logic [BANKS-1:0][COUNT_W-1:0]                 release_count;
 
   logic                                        xbar_busy;
   logic                                        return_busy;
@@ -112,7 +113,7 @@ module hhd_row
     .lane_len            (lane_len),
     .row_stall           (row_stall),
     .bank_free           (bank_free),
-    .bank_tail           (bank_tail),
+    .bank_tail_column    (bank_tail_column),
     .write_valid         (write_valid),
     .write_counter       (write_counter),
     .write_marker        (write_marker),
@@ -125,9 +126,9 @@ module hhd_row
     .record_marker       (record_marker),
     .record_epoch        (record_epoch),
     .record_lane_valid   (record_lane_valid),
-    .record_count        (record_count),
+    .record_lane_leader  (record_lane_leader),
     .record_lane_bank    (record_lane_bank),
-    .record_lane_position(record_lane_position),
+    .record_lane_column  (record_lane_column),
     .busy                (xbar_busy)
   );
 
@@ -145,9 +146,9 @@ module hhd_row
       .length_value (length_value[bank]),
       .wake         (bank_wake[bank]),
       .free         (bank_free[bank]),
-      .tail         (bank_tail[bank]),
+      .tail_column  (bank_tail_column[bank]),
       .done         (bank_done[bank]),
-      .result       (bank_result[bank]),
+      .window       (bank_window[bank]),
       .release_count(release_count[bank]),
       .mem_ready    (mem_ready),
       .test_active  (test_active),
@@ -170,12 +171,12 @@ module hhd_row
     .record_marker       (record_marker),
     .record_epoch        (record_epoch),
     .record_lane_valid   (record_lane_valid),
-    .record_count        (record_count),
+    .record_lane_leader  (record_lane_leader),
     .record_lane_bank    (record_lane_bank),
-    .record_lane_position(record_lane_position),
+    .record_lane_column  (record_lane_column),
     .record_ready        (record_ready),
     .bank_done           (bank_done),
-    .bank_result         (bank_result),
+    .bank_window         (bank_window),
     .release_count       (release_count),
     .cfg_floor           (cfg_floor),
     .ret_valid           (ret_valid),

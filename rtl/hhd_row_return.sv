@@ -3,28 +3,29 @@
 module hhd_row_return
   import hhd_pkg::*;
 #(
-  localparam int POS_W = $clog2(QDEPTH),
+  localparam int COLUMNS = PIPES,
+  localparam int COLUMN_W = $clog2(COLUMNS),
   localparam int QCOUNT_W = $clog2(QDEPTH + 1),
   localparam int COUNT_W = $clog2(PIPES + 1),
   localparam int RESULT_W = CNT_W - 6
 ) (
-  input  logic                                       clk,
-  input  logic                                       rst,
+  input  logic                                        clk,
+  input  logic                                        rst,
 
   // slot records from the crossbar
-  input  logic                                       record_write,
-  input  logic                                       record_marker,
-  input  logic                                       record_epoch,
-  input  logic [PIPES-1:0]                           record_lane_valid,
-  input  logic [BANKS-1:0][COUNT_W-1:0]              record_count,
-  input  logic [PIPES-1:0][2:0]                      record_lane_bank,
-  input  logic [PIPES-1:0][POS_W-1:0]                record_lane_position,
-  output logic                                       record_ready,
+  input  logic                                        record_write,
+  input  logic                                        record_marker,
+  input  logic                                        record_epoch,
+  input  logic [PIPES-1:0]                            record_lane_valid,
+  input  logic [PIPES-1:0]                            record_lane_leader,
+  input  logic [PIPES-1:0][2:0]                       record_lane_bank,
+  input  logic [PIPES-1:0][COLUMN_W-1:0]              record_lane_column,
+  output logic                                        record_ready,
 
-  // bank results
-  input  logic [BANKS-1:0][QCOUNT_W-1:0]             bank_done,
-  input  logic [BANKS-1:0][QDEPTH-1:0][RESULT_W-1:0] bank_result,
-  output logic [BANKS-1:0][COUNT_W-1:0]              release_count,
+  // oldest bank results
+  input  logic [BANKS-1:0][QCOUNT_W-1:0]              bank_done,
+  input  logic [BANKS-1:0][COLUMNS-1:0][RESULT_W-1:0] bank_window,
+  output logic [BANKS-1:0][COUNT_W-1:0]               release_count,
 
   // to the collector
   input  logic [EST_W-1:0]                           cfg_floor,
@@ -46,9 +47,9 @@ module hhd_row_return
     logic                             marker;
     logic                             epoch;
     logic [PIPES-1:0]                 lane_valid;
-    logic [BANKS-1:0][COUNT_W-1:0]    count;
+    logic [PIPES-1:0]                 lane_leader;
     logic [PIPES-1:0][2:0]            lane_bank;
-    logic [PIPES-1:0][POS_W-1:0]      lane_position;
+    logic [PIPES-1:0][COLUMN_W-1:0]   lane_column;
   } record_t;
 
   function automatic logic [RECORD_PTR_W-1:0] record_advance(logic [RECORD_PTR_W-1:0] position);
@@ -60,6 +61,7 @@ module hhd_row_return
   logic [RECORD_PTR_W-1:0]          record_read;
   logic [RECORD_PTR_W-1:0]          record_write_position;
   logic [RECORD_COUNT_W-1:0]        record_total;
+  logic [BANKS-1:0][COUNT_W-1:0]    oldest_count;
   logic [BANKS-1:0]                 bank_finished;
   logic                             retire;
   logic [PIPES-1:0][RESULT_W-1:0]   lane_result;
@@ -98,17 +100,29 @@ module hhd_row_return
         marker: record_marker,
         epoch: record_epoch,
         lane_valid: record_lane_valid,
-        count: record_count,
+        lane_leader: record_lane_leader,
         lane_bank: record_lane_bank,
-        lane_position: record_lane_position
+        lane_column: record_lane_column
       };
+    end
+  end
+
+  // count the entries of the oldest slot, one per leader and one per bank for a marker
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      oldest_count[bank] = COUNT_W'(oldest.marker);
+      for (int lane = 0; lane < PIPES; lane++) begin
+        if (oldest.lane_leader[lane] && (oldest.lane_bank[lane] == 3'(bank))) begin
+          oldest_count[bank] = oldest_count[bank] + 1'b1;
+        end
+      end
     end
   end
 
   // retire the oldest slot once every bank has finished its last entry
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      bank_finished[bank] = (QCOUNT_W'(oldest.count[bank]) <= bank_done[bank]);
+      bank_finished[bank] = (QCOUNT_W'(oldest_count[bank]) <= bank_done[bank]);
     end
   end
 
@@ -116,17 +130,17 @@ module hhd_row_return
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      release_count[bank] = retire ? oldest.count[bank] : '0;
+      release_count[bank] = retire ? oldest_count[bank] : '0;
     end
   end
 
-  // pick each lane's entry, up to four from one bank
+  // pick each lane's entry among the oldest of its bank, up to four from one bank
   always_comb begin
     for (int lane = 0; lane < PIPES; lane++) begin
       lane_result[lane] = '0;
       for (int bank = 0; bank < BANKS; bank++) begin
         if (oldest.lane_bank[lane] == 3'(bank)) begin
-          lane_result[lane] = bank_result[bank][oldest.lane_position[lane]];
+          lane_result[lane] = bank_window[bank][oldest.lane_column[lane]];
         end
       end
     end

@@ -4,51 +4,52 @@ module hhd_row_xbar
   import hhd_pkg::*;
 #(
   parameter int SKID_DEPTH = 7,
-  localparam int POS_W = $clog2(QDEPTH),
-  localparam int QCOUNT_W = $clog2(QDEPTH + 1),
-  localparam int COUNT_W = $clog2(PIPES + 1)
+  localparam int COLUMNS = PIPES,
+  localparam int COLUMN_W = $clog2(COLUMNS),
+  localparam int QCOUNT_W = $clog2(QDEPTH + 1)
 ) (
-  input  logic                                       clk,
-  input  logic                                       rst,
+  input  logic                                         clk,
+  input  logic                                         rst,
 
   // slots from the front
-  input  logic                                       slot_valid,
-  input  logic                                       slot_marker,
-  input  logic                                       slot_epoch,
-  input  logic [PIPES-1:0]                           lane_valid,
-  input  logic [PIPES-1:0][2:0]                      lane_bank,
-  input  logic [PIPES-1:0][CTR_IDX_W-1:0]            lane_counter,
-  input  logic [PIPES-1:0][LEN_W-1:0]                lane_len,
-  output logic                                       row_stall,
+  input  logic                                         slot_valid,
+  input  logic                                         slot_marker,
+  input  logic                                         slot_epoch,
+  input  logic [PIPES-1:0]                             lane_valid,
+  input  logic [PIPES-1:0][2:0]                        lane_bank,
+  input  logic [PIPES-1:0][CTR_IDX_W-1:0]              lane_counter,
+  input  logic [PIPES-1:0][LEN_W-1:0]                  lane_len,
+  output logic                                         row_stall,
 
-  // bank queue writes
-  input  logic [BANKS-1:0][QCOUNT_W-1:0]             bank_free,
-  input  logic [BANKS-1:0][POS_W-1:0]                bank_tail,
-  output logic [BANKS-1:0][PIPES-1:0]                write_valid,
-  output logic [BANKS-1:0][PIPES-1:0][CTR_IDX_W-1:0] write_counter,
-  output logic                                       write_marker,
-  output logic                                       write_commit,
-  output logic [BANKS-1:0][PIPES-1:0]                length_valid,
-  output logic [BANKS-1:0][PIPES-1:0][MLEN_W-1:0]    length_value,
-  output logic [BANKS-1:0]                           bank_wake,
+  // bank queue writes, one port per column
+  input  logic [BANKS-1:0][QCOUNT_W-1:0]               bank_free,
+  input  logic [BANKS-1:0][COLUMN_W-1:0]               bank_tail_column,
+  output logic [BANKS-1:0][COLUMNS-1:0]                write_valid,
+  output logic [BANKS-1:0][COLUMNS-1:0][CTR_IDX_W-1:0] write_counter,
+  output logic                                         write_marker,
+  output logic                                         write_commit,
+  output logic [BANKS-1:0][COLUMNS-1:0]                length_valid,
+  output logic [BANKS-1:0][COLUMNS-1:0][MLEN_W-1:0]    length_value,
+  output logic [BANKS-1:0]                             bank_wake,
 
   // slot records for the return
-  input  logic                                       record_ready,
-  output logic                                       record_write,
-  output logic                                       record_marker,
-  output logic                                       record_epoch,
-  output logic [PIPES-1:0]                           record_lane_valid,
-  output logic [BANKS-1:0][COUNT_W-1:0]              record_count,
-  output logic [PIPES-1:0][2:0]                      record_lane_bank,
-  output logic [PIPES-1:0][POS_W-1:0]                record_lane_position,
+  input  logic                                         record_ready,
+  output logic                                         record_write,
+  output logic                                         record_marker,
+  output logic                                         record_epoch,
+  output logic [PIPES-1:0]                             record_lane_valid,
+  output logic [PIPES-1:0]                             record_lane_leader,
+  output logic [PIPES-1:0][2:0]                        record_lane_bank,
+  output logic [PIPES-1:0][COLUMN_W-1:0]               record_lane_column,
 
-  output logic                                       busy
+  output logic                                         busy
 );
 
   localparam int PAIRS = PIPES * (PIPES - 1) / 2;
   localparam int SKID_PTR_W = $clog2(SKID_DEPTH);
   localparam int SKID_COUNT_W = $clog2(SKID_DEPTH + 1);
   localparam int OFFSET_W = $clog2(PIPES);
+  localparam int COUNT_W = $clog2(PIPES + 1);
 
   // Slots that can still arrive after the stall rises: one decided in the
   // cycle it rises and two between the dispatch and the row.
@@ -73,15 +74,6 @@ module hhd_row_xbar
     return (int'(position) == SKID_DEPTH - 1) ? '0 : position + 1'b1;
   endfunction
 
-  function automatic logic [POS_W-1:0] queue_advance(logic [POS_W-1:0] position, logic [OFFSET_W-1:0] step);
-    int unsigned sum;
-    sum = int'(position) + int'(step);
-    if (sum >= QDEPTH) begin
-      sum = sum - QDEPTH;
-    end
-    return POS_W'(sum);
-  endfunction
-
   slot_t                               arriving;
   slot_t                               skid [SKID_DEPTH];
   logic [SKID_PTR_W-1:0]               skid_read;
@@ -99,6 +91,7 @@ module hhd_row_xbar
   logic [PIPES-1:0][OFFSET_W-1:0]      lead;
   logic [BANKS-1:0][PIPES-1:0]         route;
   logic [PIPES-1:0][OFFSET_W-1:0]      offset;
+  logic [PIPES-1:0][COLUMN_W-1:0]      column;
   logic [BANKS-1:0][COUNT_W-1:0]       count;
   logic [BANKS-1:0]                    fits;
   logic [PIPES-1:0][MLEN_W-1:0]        merged_len;
@@ -106,7 +99,7 @@ module hhd_row_xbar
 
   logic [PIPES-1:0]                    length_lane_valid;
   logic [PIPES-1:0][2:0]               length_lane_bank;
-  logic [PIPES-1:0][OFFSET_W-1:0]      length_lane_offset;
+  logic [PIPES-1:0][COLUMN_W-1:0]      length_lane_column;
   logic [PIPES-1:0][MLEN_W-1:0]        length_lane_sum;
 
   // compare every lane pair at the end of the route
@@ -201,19 +194,25 @@ module hhd_row_xbar
     end
   end
 
-  // A marker takes one entry in every bank and carries its epoch in the
-  // counter field.
+  // Place each leader in the column of its queue position. A marker takes
+  // one entry in every bank and carries its epoch in the counter field.
   always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      for (int slot = 0; slot < PIPES; slot++) begin
-        write_valid[bank][slot] = head_valid && (int'(count[bank]) > slot);
-        write_counter[bank][slot] = '0;
-        if (head.marker) begin
-          write_counter[bank][slot] = CTR_IDX_W'(head.epoch);
+    for (int lane = 0; lane < PIPES; lane++) begin
+      column[lane] = '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (head.bank[lane] == 3'(bank)) begin
+          column[lane] = COLUMN_W'((int'(bank_tail_column[bank]) + int'(offset[lead[lane]])) % COLUMNS);
         end
+      end
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int port = 0; port < COLUMNS; port++) begin
+        write_valid[bank][port] = head_valid && head.marker && (bank_tail_column[bank] == COLUMN_W'(port));
+        write_counter[bank][port] = CTR_IDX_W'(head.epoch);
         for (int lane = 0; lane < PIPES; lane++) begin
-          if (route[bank][lane] && (offset[lane] == OFFSET_W'(slot))) begin
-            write_counter[bank][slot] = head.counter[lane];
+          if (route[bank][lane] && (column[lane] == COLUMN_W'(port))) begin
+            write_valid[bank][port] = head_valid;
+            write_counter[bank][port] = head.counter[lane];
           end
         end
       end
@@ -237,19 +236,9 @@ module hhd_row_xbar
   assign record_marker = head.marker;
   assign record_epoch = head.epoch;
   assign record_lane_valid = head.valid;
-  assign record_count = count;
+  assign record_lane_leader = leader;
   assign record_lane_bank = head.bank;
-
-  always_comb begin
-    for (int lane = 0; lane < PIPES; lane++) begin
-      record_lane_position[lane] = '0;
-      for (int bank = 0; bank < BANKS; bank++) begin
-        if (head.bank[lane] == 3'(bank)) begin
-          record_lane_position[lane] = queue_advance(bank_tail[bank], offset[lead[lane]]);
-        end
-      end
-    end
-  end
+  assign record_lane_column = column;
 
   // sum the lengths of each group into its leader
   always_comb begin
@@ -275,21 +264,21 @@ module hhd_row_xbar
   always_ff @(posedge clk) begin
     if (pop) begin
       length_lane_bank <= head.bank;
-      length_lane_offset <= offset;
+      length_lane_column <= column;
       length_lane_sum <= merged_len;
     end
   end
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      for (int slot = 0; slot < PIPES; slot++) begin
-        length_valid[bank][slot] = 1'b0;
-        length_value[bank][slot] = '0;
+      for (int port = 0; port < COLUMNS; port++) begin
+        length_valid[bank][port] = 1'b0;
+        length_value[bank][port] = '0;
         for (int lane = 0; lane < PIPES; lane++) begin
           if (length_lane_valid[lane] && (length_lane_bank[lane] == 3'(bank)) &&
-              (length_lane_offset[lane] == OFFSET_W'(slot))) begin
-            length_valid[bank][slot] = 1'b1;
-            length_value[bank][slot] = length_lane_sum[lane];
+              (length_lane_column[lane] == COLUMN_W'(port))) begin
+            length_valid[bank][port] = 1'b1;
+            length_value[bank][port] = length_lane_sum[lane];
           end
         end
       end

@@ -3,7 +3,9 @@
 module hhd_bank_tb;
   import hhd_pkg::*;
 
-  localparam int POS_W = $clog2(QDEPTH);
+  localparam int COLUMNS = PIPES;
+  localparam int COLUMN_W = $clog2(COLUMNS);
+  localparam int RING = COLUMNS * ((QDEPTH + COLUMNS - 1) / COLUMNS);
   localparam int QCOUNT_W = $clog2(QDEPTH + 1);
   localparam int COUNT_W = $clog2(PIPES + 1);
   localparam int RESULT_W = CNT_W - 6;
@@ -14,22 +16,24 @@ module hhd_bank_tb;
 
   // preset to all ones, so these counters start at the maximum in epoch 1
   localparam int SATURATED_WORD = 3;
-  // used only by the directed sweep case
-  localparam int REVIEW_COUNTER = 1;
+  // used only by the directed sweep cases, both in the first word that a sweep visits
+  localparam int BEFORE_COUNTER = 1;
+  localparam int AFTER_COUNTER = 0;
+  localparam int MARKER_SLOT = -1;
 
   logic                             clk;
   logic                             rst;
-  logic [PIPES-1:0]                 write_valid;
-  logic [PIPES-1:0][CTR_IDX_W-1:0]  write_counter;
+  logic [COLUMNS-1:0]               write_valid;
+  logic [COLUMNS-1:0][CTR_IDX_W-1:0] write_counter;
   logic                             write_marker;
   logic                             write_commit;
-  logic [PIPES-1:0]                 length_valid;
-  logic [PIPES-1:0][MLEN_W-1:0]     length_value;
+  logic [COLUMNS-1:0]               length_valid;
+  logic [COLUMNS-1:0][MLEN_W-1:0]   length_value;
   logic                             wake;
   logic [QCOUNT_W-1:0]              free;
-  logic [POS_W-1:0]                 tail;
+  logic [COLUMN_W-1:0]              tail_column;
   logic [QCOUNT_W-1:0]              done;
-  logic [QDEPTH-1:0][RESULT_W-1:0]  result;
+  logic [COLUMNS-1:0][RESULT_W-1:0] window;
   logic [COUNT_W-1:0]               release_count;
   logic                             mem_ready;
   logic                             test_active;
@@ -56,9 +60,9 @@ module hhd_bank_tb;
     .length_value (length_value),
     .wake         (wake),
     .free         (free),
-    .tail         (tail),
+    .tail_column  (tail_column),
     .done         (done),
-    .result       (result),
+    .window       (window),
     .release_count(release_count),
     .mem_ready    (mem_ready),
     .test_active  (test_active),
@@ -100,8 +104,12 @@ module hhd_bank_tb;
   int     next_counter [PIPES];
   int     next_len [PIPES];
 
+  // ring position of the next entry
+  int     ring_tail;
+
   // lengths owed for the last commit
   bit     owed_valid;
+  int     owed_base;
   int     owed_size;
   int     owed_len [PIPES];
 
@@ -109,7 +117,7 @@ module hhd_bank_tb;
   int     offer_percent;
   int     hot_words;
   bit     marker_request;
-  int     forced_counter;
+  int     forced [$];
 
   int     errors;
   int     requests;
@@ -163,13 +171,12 @@ module hhd_bank_tb;
       next_size = 1;
       return;
     end
-    if (forced_counter >= 0) begin
+    if (forced.size() > 0) begin
       next_valid = 1'b1;
-      next_marker = 1'b0;
       next_size = 1;
-      next_counter[0] = forced_counter;
+      next_counter[0] = forced.pop_front();
+      next_marker = (next_counter[0] == MARKER_SLOT);
       next_len[0] = 1000;
-      forced_counter = -1;
       return;
     end
     if ($urandom_range(99) >= offer_percent) begin
@@ -210,9 +217,9 @@ module hhd_bank_tb;
       for (int slot = 0; slot < size; slot++) begin
         position = entry_position.pop_front();
         if (!entry_marker.pop_front()) begin
-          if (result[position] != RESULT_W'(entry_expected[0] >> 6)) begin
+          if (window[position % COLUMNS] != RESULT_W'(entry_expected[0] >> 6)) begin
             fail($sformatf("counter %0d result %h, expected %h", entry_counter[0],
-                           result[position], RESULT_W'(entry_expected[0] >> 6)));
+                           window[position % COLUMNS], RESULT_W'(entry_expected[0] >> 6)));
           end
           retired_entries++;
         end
@@ -227,8 +234,8 @@ module hhd_bank_tb;
     length_value = '0;
     if (owed_valid) begin
       for (int slot = 0; slot < owed_size; slot++) begin
-        length_valid[slot] = 1'b1;
-        length_value[slot] = MLEN_W'(owed_len[slot]);
+        length_valid[(owed_base + slot) % COLUMNS] = 1'b1;
+        length_value[(owed_base + slot) % COLUMNS] = MLEN_W'(owed_len[slot]);
       end
     end
     owed_valid = 1'b0;
@@ -242,13 +249,17 @@ module hhd_bank_tb;
       offer_len = next_len;
       make_next();
     end
+    if (int'(tail_column) != ring_tail % COLUMNS) begin
+      fail($sformatf("tail column %0d, expected %0d", tail_column, ring_tail % COLUMNS));
+    end
     write_valid = '0;
     write_counter = '0;
     write_marker = offer_valid && offer_marker;
     if (offer_valid) begin
       for (int slot = 0; slot < offer_size; slot++) begin
-        write_valid[slot] = 1'b1;
-        write_counter[slot] = offer_marker ? CTR_IDX_W'((epoch_index + 1) & 1) : CTR_IDX_W'(offer_counter[slot]);
+        position = (ring_tail + slot) % COLUMNS;
+        write_valid[position] = 1'b1;
+        write_counter[position] = offer_marker ? CTR_IDX_W'((epoch_index + 1) & 1) : CTR_IDX_W'(offer_counter[slot]);
       end
     end
     write_commit = offer_valid && (offer_size <= int'(free));
@@ -258,10 +269,10 @@ module hhd_bank_tb;
     if (write_commit) begin
       slot_sizes.push_back(offer_size);
       for (int slot = 0; slot < offer_size; slot++) begin
-        position = (int'(tail) + slot) % QDEPTH;
+        position = (ring_tail + slot) % RING;
         entry_position.push_back(position);
         entry_marker.push_back(offer_marker);
-        entry_counter.push_back(offer_marker ? -1 : offer_counter[slot]);
+        entry_counter.push_back(offer_marker ? MARKER_SLOT : offer_counter[slot]);
         if (offer_marker) begin
           epoch_index++;
           markers++;
@@ -278,9 +289,11 @@ module hhd_bank_tb;
       end
       if (!offer_marker) begin
         owed_valid = 1'b1;
+        owed_base = ring_tail;
         owed_size = offer_size;
         owed_len = offer_len;
       end
+      ring_tail = (ring_tail + offer_size) % RING;
       offer_valid = 1'b0;
     end
   endtask
@@ -362,8 +375,8 @@ module hhd_bank_tb;
     offer_valid = 1'b0;
     next_valid = 1'b0;
     owed_valid = 1'b0;
+    ring_tail = 0;
     marker_request = 1'b0;
-    forced_counter = -1;
     offer_percent = 0;
     hot_words = 0;
     rst = 1'b1;
@@ -415,18 +428,17 @@ module hhd_bank_tb;
       run_cycles(2300);
     end
 
-    // a count written just before a marker must not survive two epochs
-    $display("request just ahead of a marker");
+    // A count written just before a marker must not survive two epochs, and
+    // one written just after it must survive the sweep step behind it.
+    $display("requests around a marker, sweep step right behind");
     drain();
-    forced_counter = REVIEW_COUNTER;
-    run_cycles(1);
-    marker_request = 1'b1;
+    forced = '{BEFORE_COUNTER, MARKER_SLOT, AFTER_COUNTER};
     run_cycles(300);
     drain();
-    marker_request = 1'b1;
+    forced = '{AFTER_COUNTER, MARKER_SLOT};
     run_cycles(300);
     drain();
-    forced_counter = REVIEW_COUNTER;
+    forced = '{BEFORE_COUNTER};
     run_cycles(20);
     drain();
 
