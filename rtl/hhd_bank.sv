@@ -7,7 +7,6 @@ module hhd_bank
   localparam int LINES = (QDEPTH + COLUMNS - 1) / COLUMNS,
   localparam int RING = COLUMNS * LINES,
   localparam int POS_W = $clog2(RING),
-  localparam int COLUMN_W = $clog2(COLUMNS),
   localparam int QCOUNT_W = $clog2(QDEPTH + 1),
   localparam int COUNT_W = $clog2(PIPES + 1),
   localparam int RESULT_W = CNT_W - 6
@@ -21,15 +20,14 @@ module hhd_bank
   input  logic [COLUMNS-1:0]                  write_valid,
   input  logic [COLUMNS-1:0][CTR_IDX_W-1:0]   write_counter,
   input  logic                                write_marker,
+  input  logic [COUNT_W-1:0]                  write_count,
   input  logic                                write_commit,
   input  logic [COLUMNS-1:0]                  length_valid,
   input  logic [COLUMNS-1:0][MLEN_W-1:0]      length_value,
   input  logic                                wake,
-  output logic [QCOUNT_W-1:0]                 free,
-  output logic [COLUMN_W-1:0]                 tail_column,
 
   // oldest results for the return, one per column
-  output logic [QCOUNT_W-1:0]                 done,
+  output logic                                complete,
   output logic [COLUMNS-1:0][RESULT_W-1:0]    window,
   input  logic [COUNT_W-1:0]                  release_count,
 
@@ -83,8 +81,8 @@ module hhd_bank
   logic [POS_W-1:0]                      issue_position;
   logic [POS_W-1:0]                      length_base;
   logic [QCOUNT_W-1:0]                   used;
+  logic [QCOUNT_W-1:0]                   free;
   logic [QCOUNT_W-1:0]                   pending;
-  logic [COUNT_W-1:0]                    write_count;
 
   logic [COLUMNS-1:0]                    column_write;
   logic [COLUMNS-1:0][POS_W-1:0]         column_write_position;
@@ -141,7 +139,7 @@ module hhd_bank
 
   logic [63:0]                           operand;
   logic [31:0]                           operand_half;
-  logic [CNT_W-1:0]                      counter_base;
+  logic                                  counter_current;
   logic [CNT_W:0]                        counter_sum;
   logic [CNT_W-1:0]                      counter_updated;
   logic [31:0]                           updated_half;
@@ -154,7 +152,6 @@ module hhd_bank
   logic [63:0]                           write_mask;
 
   logic                                  test_busy;
-  logic                                  complete;
 
   // bank gate, opened a cycle ahead from the ungated clock
   assign active = busy || test_active || test_busy || !mem_ready;
@@ -173,14 +170,6 @@ module hhd_bank
   // queue occupancy
   assign free = QCOUNT_W'(QDEPTH) - used;
   assign busy = (used != '0) || stage_r_valid || stage_a_valid || recent_valid || sweep_active;
-  assign tail_column = COLUMN_W'(int'(tail) % COLUMNS);
-
-  always_comb begin
-    write_count = '0;
-    for (int column = 0; column < COLUMNS; column++) begin
-      write_count = write_count + COUNT_W'(write_valid[column]);
-    end
-  end
 
   // Find the ring position each column writes. The crossbar commits the
   // slot only when every bank has room, so an uncommitted write lands in a
@@ -264,7 +253,6 @@ module hhd_bank
       issue_position <= '0;
       used <= '0;
       pending <= '0;
-      done <= '0;
     end else begin
       if (write_commit) begin
         tail <= advance(tail, int'(write_count));
@@ -275,7 +263,6 @@ module hhd_bank
       end
       used <= used + (write_commit ? QCOUNT_W'(write_count) : '0) - QCOUNT_W'(release_count);
       pending <= pending + (write_commit ? QCOUNT_W'(write_count) : '0) - QCOUNT_W'(issue_entry);
-      done <= done + QCOUNT_W'(complete) - QCOUNT_W'(release_count);
     end
   end
 
@@ -365,11 +352,20 @@ module hhd_bank
     end
   end
 
-  // saturating add, a stale tag counting as zero
+  // Add with saturation. A stale tag counts as zero, which is chosen after
+  // the adder so that the tag test stays off the carry path.
   assign operand_half = stage_a_half ? operand[63:32] : operand[31:0];
-  assign counter_base = (operand_half[31] == stage_a_epoch) ? operand_half[CNT_W-1:0] : '0;
-  assign counter_sum = {1'b0, counter_base} + (CNT_W + 1)'(stage_a_length);
-  assign counter_updated = counter_sum[CNT_W] ? {CNT_W{1'b1}} : counter_sum[CNT_W-1:0];
+  assign counter_current = (operand_half[31] == stage_a_epoch);
+  assign counter_sum = {1'b0, operand_half[CNT_W-1:0]} + (CNT_W + 1)'(stage_a_length);
+  always_comb begin
+    if (!counter_current) begin
+      counter_updated = CNT_W'(stage_a_length);
+    end else if (counter_sum[CNT_W]) begin
+      counter_updated = {CNT_W{1'b1}};
+    end else begin
+      counter_updated = counter_sum[CNT_W-1:0];
+    end
+  end
   assign updated_half = {stage_a_epoch, counter_updated};
 
   // A sweep step clears every half whose tag is not the bank's epoch, also
@@ -438,11 +434,13 @@ module hhd_bank
   macro_write_has_operation: assert property (@(posedge bank_clk) disable iff (rst)
     write_en |-> (stage_a_valid && (stage_a_request || stage_a_sweep)));
 
-  // the crossbar commits only what fits, the return takes only finished entries
+  // the crossbar commits only what fits, the return takes only what is held
   queue_room: assert property (@(posedge bank_clk) disable iff (rst)
     write_commit |-> (QCOUNT_W'(write_count) <= free));
-  release_finished: assert property (@(posedge bank_clk) disable iff (rst)
-    QCOUNT_W'(release_count) <= done);
+  queue_count: assert property (@(posedge bank_clk) disable iff (rst)
+    write_commit |-> (write_count == COUNT_W'($countones(write_valid))));
+  release_held: assert property (@(posedge bank_clk) disable iff (rst)
+    QCOUNT_W'(release_count) <= used - pending);
 `endif
 
 endmodule

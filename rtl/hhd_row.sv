@@ -43,18 +43,16 @@ module hhd_row
 
   localparam int COLUMNS = PIPES;
   localparam int COLUMN_W = $clog2(COLUMNS);
-  localparam int QCOUNT_W = $clog2(QDEPTH + 1);
   localparam int COUNT_W = $clog2(PIPES + 1);
   localparam int RESULT_W = CNT_W - 6;
 
   logic                                          gate_enable;
   logic                                          row_clk;
 
-  logic [BANKS-1:0][QCOUNT_W-1:0]                bank_free;
-  logic [BANKS-1:0][COLUMN_W-1:0]                bank_tail_column;
   logic [BANKS-1:0][COLUMNS-1:0]                 write_valid;
   logic [BANKS-1:0][COLUMNS-1:0][CTR_IDX_W-1:0]  write_counter;
   logic                                          write_marker;
+  logic [BANKS-1:0][COUNT_W-1:0]                 write_count;
   logic                                          write_commit;
   logic [BANKS-1:0][COLUMNS-1:0]                 length_valid;
   logic [BANKS-1:0][COLUMNS-1:0][MLEN_W-1:0]     length_value;
@@ -69,7 +67,7 @@ module hhd_row
   logic [PIPES-1:0][2:0]                         record_lane_bank;
   logic [PIPES-1:0][COLUMN_W-1:0]                record_lane_column;
 
-  logic [BANKS-1:0][QCOUNT_W-1:0]                bank_done;
+  logic [BANKS-1:0]                              bank_complete;
   logic [BANKS-1:0][COLUMNS-1:0][RESULT_W-1:0]   bank_window;
   logic [BANKS-1:0][COUNT_W-1:0]                 release_count;
 
@@ -112,11 +110,11 @@ module hhd_row
     .lane_counter        (lane_counter),
     .lane_len            (lane_len),
     .row_stall           (row_stall),
-    .bank_free           (bank_free),
-    .bank_tail_column    (bank_tail_column),
+    .release_count       (release_count),
     .write_valid         (write_valid),
     .write_counter       (write_counter),
     .write_marker        (write_marker),
+    .write_count         (write_count),
     .write_commit        (write_commit),
     .length_valid        (length_valid),
     .length_value        (length_value),
@@ -141,13 +139,12 @@ module hhd_row
       .write_valid  (write_valid[bank]),
       .write_counter(write_counter[bank]),
       .write_marker (write_marker),
+      .write_count  (write_count[bank]),
       .write_commit (write_commit),
       .length_valid (length_valid[bank]),
       .length_value (length_value[bank]),
       .wake         (bank_wake[bank]),
-      .free         (bank_free[bank]),
-      .tail_column  (bank_tail_column[bank]),
-      .done         (bank_done[bank]),
+      .complete     (bank_complete[bank]),
       .window       (bank_window[bank]),
       .release_count(release_count[bank]),
       .mem_ready    (mem_ready),
@@ -175,7 +172,7 @@ module hhd_row
     .record_lane_bank    (record_lane_bank),
     .record_lane_column  (record_lane_column),
     .record_ready        (record_ready),
-    .bank_done           (bank_done),
+    .bank_complete       (bank_complete),
     .bank_window         (bank_window),
     .release_count       (release_count),
     .cfg_floor           (cfg_floor),

@@ -23,7 +23,7 @@ module hhd_row_return
   output logic                                        record_ready,
 
   // oldest bank results
-  input  logic [BANKS-1:0][QCOUNT_W-1:0]              bank_done,
+  input  logic [BANKS-1:0]                            bank_complete,
   input  logic [BANKS-1:0][COLUMNS-1:0][RESULT_W-1:0] bank_window,
   output logic [BANKS-1:0][COUNT_W-1:0]               release_count,
 
@@ -40,7 +40,9 @@ module hhd_row_return
   output logic                                       busy
 );
 
-  localparam int RECORD_PTR_W = $clog2(WINDOW);
+  // the oldest record sits in its own register, the others in the body
+  localparam int BODY = WINDOW - 1;
+  localparam int BODY_PTR_W = $clog2(BODY);
   localparam int RECORD_COUNT_W = $clog2(WINDOW + 1);
 
   typedef struct packed {
@@ -52,16 +54,29 @@ module hhd_row_return
     logic [PIPES-1:0][COLUMN_W-1:0]   lane_column;
   } record_t;
 
-  function automatic logic [RECORD_PTR_W-1:0] record_advance(logic [RECORD_PTR_W-1:0] position);
-    return (int'(position) == WINDOW - 1) ? '0 : position + 1'b1;
+  function automatic logic [BODY_PTR_W-1:0] body_advance(logic [BODY_PTR_W-1:0] position);
+    return (int'(position) == BODY - 1) ? '0 : position + 1'b1;
   endfunction
 
-  record_t                          records [WINDOW];
-  record_t                          oldest;
-  logic [RECORD_PTR_W-1:0]          record_read;
-  logic [RECORD_PTR_W-1:0]          record_write_position;
-  logic [RECORD_COUNT_W-1:0]        record_total;
+  record_t                          incoming;
+  record_t                          records [BODY];
+  record_t                          next_oldest;
+  logic                             oldest_valid;
+  logic                             oldest_marker;
+  logic                             oldest_epoch;
+  logic [PIPES-1:0]                 oldest_lane_valid;
+  logic [PIPES-1:0][2:0]            oldest_lane_bank;
+  logic [PIPES-1:0][COLUMN_W-1:0]   oldest_lane_column;
+  logic                             oldest_free;
+  logic [BANKS-1:0][COUNT_W-1:0]    next_count;
   logic [BANKS-1:0][COUNT_W-1:0]    oldest_count;
+  logic [BODY_PTR_W-1:0]            body_read;
+  logic [BODY_PTR_W-1:0]            body_write;
+  logic [RECORD_COUNT_W-1:0]        body_total;
+  logic                             body_push;
+  logic                             body_pull;
+  logic [RECORD_COUNT_W-1:0]        record_total;
+  logic [BANKS-1:0][QCOUNT_W-1:0]   finished;
   logic [BANKS-1:0]                 bank_finished;
   logic                             retire;
   logic [PIPES-1:0][RESULT_W-1:0]   lane_result;
@@ -75,46 +90,77 @@ module hhd_row_return
   logic [EST_W-1:0]                 floor_held;
 
   // slot records in dispatch order
+  assign incoming = '{
+    marker: record_marker,
+    epoch: record_epoch,
+    lane_valid: record_lane_valid,
+    lane_leader: record_lane_leader,
+    lane_bank: record_lane_bank,
+    lane_column: record_lane_column
+  };
+
+  assign record_total = body_total + RECORD_COUNT_W'(oldest_valid);
   assign record_ready = (int'(record_total) < WINDOW);
-  assign oldest = records[record_read];
+  assign oldest_free = !oldest_valid || retire;
+  assign body_pull = oldest_free && (body_total != '0);
+  assign body_push = record_write && !(oldest_free && (body_total == '0));
+  assign next_oldest = body_pull ? records[body_read] : incoming;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      record_read <= '0;
-      record_write_position <= '0;
-      record_total <= '0;
+      body_read <= '0;
+      body_write <= '0;
+      body_total <= '0;
+      oldest_valid <= 1'b0;
     end else begin
-      if (record_write) begin
-        record_write_position <= record_advance(record_write_position);
+      if (body_pull) begin
+        body_read <= body_advance(body_read);
       end
-      if (retire) begin
-        record_read <= record_advance(record_read);
+      if (body_push) begin
+        body_write <= body_advance(body_write);
       end
-      record_total <= record_total + RECORD_COUNT_W'(record_write) - RECORD_COUNT_W'(retire);
+      body_total <= body_total + RECORD_COUNT_W'(body_push) - RECORD_COUNT_W'(body_pull);
+      if (oldest_free) begin
+        oldest_valid <= (body_total != '0) || record_write;
+      end
+    end
+  end
+
+  // Count the entries of a slot as it becomes the oldest: one per leader,
+  // and one in every bank for a marker.
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      next_count[bank] = COUNT_W'(next_oldest.marker);
+      for (int lane = 0; lane < PIPES; lane++) begin
+        if (next_oldest.lane_leader[lane] && (next_oldest.lane_bank[lane] == 3'(bank))) begin
+          next_count[bank] = next_count[bank] + 1'b1;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (record_write) begin
-      records[record_write_position] <= '{
-        marker: record_marker,
-        epoch: record_epoch,
-        lane_valid: record_lane_valid,
-        lane_leader: record_lane_leader,
-        lane_bank: record_lane_bank,
-        lane_column: record_lane_column
-      };
+    if (body_push) begin
+      records[body_write] <= incoming;
+    end
+    if (oldest_free && ((body_total != '0) || record_write)) begin
+      oldest_marker <= next_oldest.marker;
+      oldest_epoch <= next_oldest.epoch;
+      oldest_lane_valid <= next_oldest.lane_valid;
+      oldest_lane_bank <= next_oldest.lane_bank;
+      oldest_lane_column <= next_oldest.lane_column;
+      oldest_count <= next_count;
     end
   end
 
-  // count the entries of the oldest slot, one per leader and one per bank for a marker
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      oldest_count[bank] = COUNT_W'(oldest.marker);
-      for (int lane = 0; lane < PIPES; lane++) begin
-        if (oldest.lane_leader[lane] && (oldest.lane_bank[lane] == 3'(bank))) begin
-          oldest_count[bank] = oldest_count[bank] + 1'b1;
-        end
+  // Count finished entries of every bank here, so that retirement needs
+  // nothing from the banks but their completion pulses.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      finished <= '0;
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        finished[bank] <= finished[bank] + QCOUNT_W'(bank_complete[bank]) - QCOUNT_W'(release_count[bank]);
       end
     end
   end
@@ -122,11 +168,11 @@ module hhd_row_return
   // retire the oldest slot once every bank has finished its last entry
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      bank_finished[bank] = (QCOUNT_W'(oldest_count[bank]) <= bank_done[bank]);
+      bank_finished[bank] = (QCOUNT_W'(oldest_count[bank]) <= finished[bank]);
     end
   end
 
-  assign retire = (record_total != '0) && (&bank_finished);
+  assign retire = oldest_valid && (&bank_finished);
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -139,8 +185,8 @@ module hhd_row_return
     for (int lane = 0; lane < PIPES; lane++) begin
       lane_result[lane] = '0;
       for (int bank = 0; bank < BANKS; bank++) begin
-        if (oldest.lane_bank[lane] == 3'(bank)) begin
-          lane_result[lane] = bank_window[bank][oldest.lane_column[lane]];
+        if (oldest_lane_bank[lane] == 3'(bank)) begin
+          lane_result[lane] = bank_window[bank][oldest_lane_column[lane]];
         end
       end
     end
@@ -157,9 +203,9 @@ module hhd_row_return
 
   always_ff @(posedge clk) begin
     if (retire) begin
-      retire_marker <= oldest.marker;
-      retire_epoch <= oldest.epoch;
-      retire_lane_valid <= oldest.lane_valid;
+      retire_marker <= oldest_marker;
+      retire_epoch <= oldest_epoch;
+      retire_lane_valid <= oldest_lane_valid;
       retire_result <= lane_result;
     end
   end

@@ -6,7 +6,8 @@ module hhd_row_xbar
   parameter int SKID_DEPTH = 7,
   localparam int COLUMNS = PIPES,
   localparam int COLUMN_W = $clog2(COLUMNS),
-  localparam int QCOUNT_W = $clog2(QDEPTH + 1)
+  localparam int QCOUNT_W = $clog2(QDEPTH + 1),
+  localparam int COUNT_W = $clog2(PIPES + 1)
 ) (
   input  logic                                         clk,
   input  logic                                         rst,
@@ -22,11 +23,11 @@ module hhd_row_xbar
   output logic                                         row_stall,
 
   // bank queue writes, one port per column
-  input  logic [BANKS-1:0][QCOUNT_W-1:0]               bank_free,
-  input  logic [BANKS-1:0][COLUMN_W-1:0]               bank_tail_column,
+  input  logic [BANKS-1:0][COUNT_W-1:0]                release_count,
   output logic [BANKS-1:0][COLUMNS-1:0]                write_valid,
   output logic [BANKS-1:0][COLUMNS-1:0][CTR_IDX_W-1:0] write_counter,
   output logic                                         write_marker,
+  output logic [BANKS-1:0][COUNT_W-1:0]                write_count,
   output logic                                         write_commit,
   output logic [BANKS-1:0][COLUMNS-1:0]                length_valid,
   output logic [BANKS-1:0][COLUMNS-1:0][MLEN_W-1:0]    length_value,
@@ -49,7 +50,6 @@ module hhd_row_xbar
   localparam int SKID_PTR_W = $clog2(SKID_DEPTH);
   localparam int SKID_COUNT_W = $clog2(SKID_DEPTH + 1);
   localparam int OFFSET_W = $clog2(PIPES);
-  localparam int COUNT_W = $clog2(PIPES + 1);
 
   // Slots that can still arrive after the stall rises: one decided in the
   // cycle it rises and two between the dispatch and the row.
@@ -94,6 +94,8 @@ module hhd_row_xbar
   logic [PIPES-1:0][COLUMN_W-1:0]      column;
   logic [BANKS-1:0][COUNT_W-1:0]       count;
   logic [BANKS-1:0]                    fits;
+  logic [BANKS-1:0][QCOUNT_W-1:0]      queue_used;
+  logic [BANKS-1:0][COLUMN_W-1:0]      queue_tail;
   logic [PIPES-1:0][MLEN_W-1:0]        merged_len;
   logic                                pop;
 
@@ -201,13 +203,13 @@ module hhd_row_xbar
       column[lane] = '0;
       for (int bank = 0; bank < BANKS; bank++) begin
         if (head.bank[lane] == 3'(bank)) begin
-          column[lane] = COLUMN_W'((int'(bank_tail_column[bank]) + int'(offset[lead[lane]])) % COLUMNS);
+          column[lane] = COLUMN_W'((int'(queue_tail[bank]) + int'(offset[lead[lane]])) % COLUMNS);
         end
       end
     end
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int port = 0; port < COLUMNS; port++) begin
-        write_valid[bank][port] = head_valid && head.marker && (bank_tail_column[bank] == COLUMN_W'(port));
+        write_valid[bank][port] = head_valid && head.marker && (queue_tail[bank] == COLUMN_W'(port));
         write_counter[bank][port] = CTR_IDX_W'(head.epoch);
         for (int lane = 0; lane < PIPES; lane++) begin
           if (route[bank][lane] && (column[lane] == COLUMN_W'(port))) begin
@@ -220,16 +222,33 @@ module hhd_row_xbar
   end
 
   assign write_marker = head.marker;
+  assign write_count = count;
 
   // commit the slot when every bank has room
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      fits[bank] = (QCOUNT_W'(count[bank]) <= bank_free[bank]);
+      fits[bank] = (int'(count[bank]) + int'(queue_used[bank]) <= QDEPTH);
     end
   end
 
   assign pop = head_valid && record_ready && (&fits);
   assign write_commit = pop;
+
+  // Keep a copy of every bank's occupancy and tail column here, so that the
+  // commit decision needs nothing from the banks in the same cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_used <= '0;
+      queue_tail <= '0;
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        queue_used[bank] <= queue_used[bank] + (pop ? QCOUNT_W'(count[bank]) : '0) - QCOUNT_W'(release_count[bank]);
+        if (pop) begin
+          queue_tail[bank] <= COLUMN_W'((int'(queue_tail[bank]) + int'(count[bank])) % COLUMNS);
+        end
+      end
+    end
+  end
 
   // record the slot for the return, merged lanes pointing at their leader
   assign record_write = pop;

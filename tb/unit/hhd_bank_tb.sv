@@ -26,13 +26,12 @@ module hhd_bank_tb;
   logic [COLUMNS-1:0]               write_valid;
   logic [COLUMNS-1:0][CTR_IDX_W-1:0] write_counter;
   logic                             write_marker;
+  logic [COUNT_W-1:0]               write_count;
   logic                             write_commit;
   logic [COLUMNS-1:0]               length_valid;
   logic [COLUMNS-1:0][MLEN_W-1:0]   length_value;
   logic                             wake;
-  logic [QCOUNT_W-1:0]              free;
-  logic [COLUMN_W-1:0]              tail_column;
-  logic [QCOUNT_W-1:0]              done;
+  logic                             complete;
   logic [COLUMNS-1:0][RESULT_W-1:0] window;
   logic [COUNT_W-1:0]               release_count;
   logic                             mem_ready;
@@ -55,13 +54,12 @@ module hhd_bank_tb;
     .write_valid  (write_valid),
     .write_counter(write_counter),
     .write_marker (write_marker),
+    .write_count  (write_count),
     .write_commit (write_commit),
     .length_valid (length_valid),
     .length_value (length_value),
     .wake         (wake),
-    .free         (free),
-    .tail_column  (tail_column),
-    .done         (done),
+    .complete     (complete),
     .window       (window),
     .release_count(release_count),
     .mem_ready    (mem_ready),
@@ -104,8 +102,10 @@ module hhd_bank_tb;
   int     next_counter [PIPES];
   int     next_len [PIPES];
 
-  // ring position of the next entry
+  // what the crossbar and the return keep of the queue
   int     ring_tail;
+  int     used;
+  int     finished;
 
   // lengths owed for the last commit
   bit     owed_valid;
@@ -212,7 +212,7 @@ module hhd_bank_tb;
 
     // return: release the oldest slot once all its entries are done
     release_count = '0;
-    if (slot_sizes.size() > 0 && int'(done) >= slot_sizes[0]) begin
+    if (slot_sizes.size() > 0 && finished >= slot_sizes[0]) begin
       size = slot_sizes.pop_front();
       for (int slot = 0; slot < size; slot++) begin
         position = entry_position.pop_front();
@@ -228,6 +228,8 @@ module hhd_bank_tb;
       end
       release_count = COUNT_W'(size);
     end
+    finished += int'(complete) - int'(release_count);
+    used -= int'(release_count);
 
     // merged lengths for the entries committed last cycle
     length_valid = '0;
@@ -249,12 +251,10 @@ module hhd_bank_tb;
       offer_len = next_len;
       make_next();
     end
-    if (int'(tail_column) != ring_tail % COLUMNS) begin
-      fail($sformatf("tail column %0d, expected %0d", tail_column, ring_tail % COLUMNS));
-    end
     write_valid = '0;
     write_counter = '0;
     write_marker = offer_valid && offer_marker;
+    write_count = offer_valid ? COUNT_W'(offer_size) : '0;
     if (offer_valid) begin
       for (int slot = 0; slot < offer_size; slot++) begin
         position = (ring_tail + slot) % COLUMNS;
@@ -262,7 +262,7 @@ module hhd_bank_tb;
         write_counter[position] = offer_marker ? CTR_IDX_W'((epoch_index + 1) & 1) : CTR_IDX_W'(offer_counter[slot]);
       end
     end
-    write_commit = offer_valid && (offer_size <= int'(free));
+    write_commit = offer_valid && (offer_size + used + int'(release_count) <= QDEPTH);
     wake = offer_valid || next_valid;
 
     // update the model in queue order
@@ -294,6 +294,7 @@ module hhd_bank_tb;
         owed_len = offer_len;
       end
       ring_tail = (ring_tail + offer_size) % RING;
+      used += offer_size;
       offer_valid = 1'b0;
     end
   endtask
@@ -376,6 +377,8 @@ module hhd_bank_tb;
     next_valid = 1'b0;
     owed_valid = 1'b0;
     ring_tail = 0;
+    used = 0;
+    finished = 0;
     marker_request = 1'b0;
     offer_percent = 0;
     hot_words = 0;
@@ -385,6 +388,7 @@ module hhd_bank_tb;
     write_valid = '0;
     write_counter = '0;
     write_marker = 1'b0;
+    write_count = '0;
     write_commit = 1'b0;
     length_valid = '0;
     length_value = '0;
