@@ -345,6 +345,22 @@ module hhd_row_tb;
     test_addr = 7'(address);
   endtask
 
+  // zero every bank through the test bus, as after reset and after a memory test
+  task automatic initialize();
+    mem_ready = 1'b0;
+    @(negedge clk);
+    test_active = 1'b1;
+    test_clear = 1'b1;
+    for (int address = 0; address < WORDS; address++) begin
+      test_command(1'b1, 1'b0, 1'b0, 1'b0, address);
+      test_clear = 1'b0;
+    end
+    test_command(1'b0, 1'b0, 1'b0, 1'b0, 0);
+    test_active = 1'b0;
+    repeat (4) @(negedge clk);
+    mem_ready = 1'b1;
+  endtask
+
   task automatic check_memory();
     logic [31:0] half;
     logic [31:0] want;
@@ -413,17 +429,8 @@ module hhd_row_tb;
     repeat (16) @(negedge clk);
     rst = 1'b0;
 
-    // zero every bank through the test bus
     $display("initializing the banks");
-    @(negedge clk);
-    test_active = 1'b1;
-    for (int address = 0; address < WORDS; address++) begin
-      test_command(1'b1, 1'b0, 1'b0, 1'b0, address);
-    end
-    test_command(1'b0, 1'b0, 1'b0, 1'b0, 0);
-    test_active = 1'b0;
-    repeat (4) @(negedge clk);
-    mem_ready = 1'b1;
+    initialize();
 
     // few counters in two banks: merges, full queues and stalls
     $display("colliding slots with epoch changes");
@@ -474,6 +481,12 @@ module hhd_row_tb;
       fail($sformatf("row clock ran %0d edges while idle", row_edges));
     end
 
+    // leave the banks in epoch 1 before the memory test
+    launch_percent = 20;
+    marker_request = 1'b1;
+    run_cycles(400);
+    drain();
+
     // each bank reports its own fail flag
     $display("test bus fail flags");
     mem_ready = 1'b0;
@@ -490,6 +503,23 @@ module hhd_row_tb;
     if (test_fail != BANKS'(1 << 2)) begin
       fail($sformatf("fail flags %b after a stuck bit in bank 2", test_fail));
     end
+
+    // After the test the memories are zeroed again and epochs restart at 0,
+    // so every bank must have left epoch 1.
+    $display("traffic after a memory test");
+    initialize();
+    if (test_fail != '0) begin
+      fail($sformatf("fail flags %b after a clear", test_fail));
+    end
+    epoch_index = (epoch_index | 1) + 1;
+    collide = 1'b1;
+    window_on = 1'b1;
+    launch_percent = 60;
+    run_cycles(500);
+    marker_request = 1'b1;
+    run_cycles(2200);
+    drain();
+    check_memory();
 
     if (late_peak > LAUNCH_DELAY) begin
       fail($sformatf("%0d slots arrived after the stall rose", late_peak));
