@@ -153,7 +153,7 @@ module hhd_bank
 
   logic                                  test_busy;
 
-  // bank gate, opened a cycle ahead from the ungated clock
+  // open the bank gate a cycle ahead
   assign active = busy || test_active || test_busy || !mem_ready;
 
   always_ff @(posedge clk) begin
@@ -167,7 +167,7 @@ module hhd_bank
     .gated_clk  (bank_clk)
   );
 
-  // queue occupancy
+  // count queue occupancy
   assign free = QCOUNT_W'(QDEPTH) - used;
   assign busy = (used != '0) || stage_r_valid || stage_a_valid || recent_valid || sweep_active;
 
@@ -209,6 +209,7 @@ module hhd_bank
     end
   end
 
+  // store requests, then results over them
   always_ff @(posedge bank_clk) begin
     for (int position = 0; position < RING; position++) begin
       if (counter_load[position]) begin
@@ -245,7 +246,7 @@ module hhd_bank
   assign read_en = issue_request || issue_sweep;
   assign read_addr = issue_sweep ? sweep_word : issue_counter[CTR_IDX_W-1:1];
 
-  // queue pointers and counts
+  // move the queue pointers
   always_ff @(posedge bank_clk) begin
     if (rst) begin
       tail <= '0;
@@ -272,9 +273,9 @@ module hhd_bank
     end
   end
 
-  // Epoch and sweep. The marker sets the epoch as it leaves the queue and
-  // restarts the sweep, which then runs in idle cycles and takes a forced
-  // cycle after 15 without a step.
+  // Set the epoch when the engine takes a marker and restart the sweep,
+  // which then runs in idle cycles and takes a forced cycle after 15 without
+  // a step, so it ends within 2,048 cycles.
   always_ff @(posedge bank_clk) begin
     if (rst || !mem_ready) begin
       epoch <= 1'b0;
@@ -295,7 +296,7 @@ module hhd_bank
     end
   end
 
-  // read stage
+  // hold the operation while the macro reads
   always_ff @(posedge bank_clk) begin
     if (rst) begin
       stage_r_valid <= 1'b0;
@@ -401,7 +402,7 @@ module hhd_bank
     end
   end
 
-  // the entry keeps the result bits that the return uses
+  // report finished entries to the return
   assign complete = stage_a_valid && (stage_a_request || stage_a_marker);
 
   hhd_bank_ram ram (
@@ -426,7 +427,7 @@ module hhd_bank
   );
 
 `ifndef SYNTHESIS
-  // the macro is enabled only for a request or a sweep step
+  // check that the macro runs only for a request or a sweep step
   macro_read_has_operation: assert property (@(posedge bank_clk) disable iff (rst)
     read_en |-> ((pending != '0) || sweep_active));
   macro_read_tracked: assert property (@(posedge bank_clk) disable iff (rst)
@@ -434,7 +435,7 @@ module hhd_bank
   macro_write_has_operation: assert property (@(posedge bank_clk) disable iff (rst)
     write_en |-> (stage_a_valid && (stage_a_request || stage_a_sweep)));
 
-  // the crossbar commits only what fits, the return takes only what is held
+  // check the crossbar and return handshakes
   queue_room: assert property (@(posedge bank_clk) disable iff (rst)
     write_commit |-> (QCOUNT_W'(write_count) <= free));
   queue_count: assert property (@(posedge bank_clk) disable iff (rst)

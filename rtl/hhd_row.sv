@@ -77,7 +77,7 @@ module hhd_row
   logic [BANKS-1:0]                            bank_active;
   logic                                        row_busy;
 
-  // row gate, opened a cycle ahead from the ungated clock
+  // open the row gate a cycle ahead
   assign row_busy = slot_valid || xbar_busy || return_busy || (bank_busy != '0);
 
   always_ff @(posedge clk) begin

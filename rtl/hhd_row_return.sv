@@ -28,19 +28,19 @@ module hhd_row_return
   output logic [BANKS-1:0][COUNT_W-1:0]               release_count,
 
   // to the collector
-  input  logic [EST_W-1:0]                           cfg_floor,
-  output logic                                       ret_valid,
-  output logic                                       ret_marker,
-  output logic                                       ret_epoch,
-  output logic [PIPES-1:0]                           ret_lane_valid,
-  output logic [PIPES-1:0][EST_W-1:0]                ret_value,
-  output logic [PIPES-1:0]                           ret_above,
-  output logic                                       ret_wake,
+  input  logic [EST_W-1:0]                            cfg_floor,
+  output logic                                        ret_valid,
+  output logic                                        ret_marker,
+  output logic                                        ret_epoch,
+  output logic [PIPES-1:0]                            ret_lane_valid,
+  output logic [PIPES-1:0][EST_W-1:0]                 ret_value,
+  output logic [PIPES-1:0]                            ret_above,
+  output logic                                        ret_wake,
 
-  output logic                                       busy
+  output logic                                        busy
 );
 
-  // the oldest record sits in its own register, the others in the body
+  // hold the oldest record in its own register, the others in the body
   localparam int BODY = WINDOW - 1;
   localparam int BODY_PTR_W = $clog2(BODY);
   localparam int RECORD_COUNT_W = $clog2(WINDOW + 1);
@@ -89,7 +89,7 @@ module hhd_row_return
   logic [PIPES-1:0][EST_W-1:0]      estimate;
   logic [EST_W-1:0]                 floor_held;
 
-  // slot records in dispatch order
+  // keep slot records in dispatch order
   assign incoming = '{
     marker: record_marker,
     epoch: record_epoch,
@@ -192,7 +192,7 @@ module hhd_row_return
     end
   end
 
-  // retirement stage
+  // register the retired slot
   always_ff @(posedge clk) begin
     if (rst) begin
       retire_valid <= 1'b0;
@@ -222,7 +222,7 @@ module hhd_row_return
     floor_held <= cfg_floor;
   end
 
-  // transport stage toward the collector
+  // send the slot toward the collector
   always_ff @(posedge clk) begin
     if (rst) begin
       ret_valid <= 1'b0;

@@ -65,7 +65,7 @@ module hhd_row_xbar
     logic [PAIRS-1:0]                same;
   } slot_t;
 
-  // bit of the same-counter flags for a lane and a lower lane
+  // index the same-counter flag of a lane and a lower lane
   function automatic int pair_index(int lane, int lower);
     return lane * (lane - 1) / 2 + lower;
   endfunction
@@ -122,7 +122,7 @@ module hhd_row_xbar
     end
   end
 
-  // skid buffer and row register
+  // fill the row register from the skid buffer or the arrival
   assign head_free = !head_valid || pop;
   assign skid_pull = head_free && (skid_count != '0);
   assign skid_push = slot_valid && !(head_free && (skid_count == '0));

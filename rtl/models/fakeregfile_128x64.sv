@@ -14,7 +14,7 @@ module fakeregfile_128x64 (
 
   logic [63:0] mem [128];
 
-  // read port, holds its output while idle
+  // read, holding the output while idle
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
