@@ -3,7 +3,7 @@
 module hhd
   import hhd_pkg::*;
 #(
-  parameter int ROWS = 4
+  parameter int ROWS = 2
 ) (
   input  logic         clk_core,
   input  logic         clk_fabric,
