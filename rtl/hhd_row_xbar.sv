@@ -93,8 +93,11 @@ module hhd_row_xbar
   logic [PIPES-1:0][OFFSET_W-1:0]      offset;
   logic [PIPES-1:0][COLUMN_W-1:0]      column;
   logic [BANKS-1:0][COUNT_W-1:0]       count;
+  slot_t                               next_head;
+  logic [BANKS-1:0][COUNT_W-1:0]       next_demand;
+  logic [BANKS-1:0][COUNT_W-1:0]       demand;
   logic [BANKS-1:0]                    fits;
-  logic [BANKS-1:0][QCOUNT_W-1:0]      queue_used;
+  logic [BANKS-1:0][QCOUNT_W-1:0]      queue_free;
   logic [BANKS-1:0][COLUMN_W-1:0]      queue_tail;
   logic [PIPES-1:0][MLEN_W-1:0]        merged_len;
   logic                                pop;
@@ -128,6 +131,20 @@ module hhd_row_xbar
   assign skid_push = slot_valid && !(head_free && (skid_count == '0));
   assign skid_count_next = skid_count + SKID_COUNT_W'(skid_push) - SKID_COUNT_W'(skid_pull);
 
+  // take the next slot and count its lanes in every bank
+  assign next_head = skid_pull ? skid[skid_read] : arriving;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      next_demand[bank] = COUNT_W'(next_head.marker);
+      for (int lane = 0; lane < PIPES; lane++) begin
+        if (next_head.valid[lane] && (next_head.bank[lane] == 3'(bank))) begin
+          next_demand[bank] = next_demand[bank] + 1'b1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       skid_read <= '0;
@@ -155,7 +172,8 @@ module hhd_row_xbar
       skid[skid_write] <= arriving;
     end
     if (head_free && ((skid_count != '0) || slot_valid)) begin
-      head <= skid_pull ? skid[skid_read] : arriving;
+      head <= next_head;
+      demand <= next_demand;
     end
   end
 
@@ -199,20 +217,13 @@ module hhd_row_xbar
   // Place each leader in the column of its queue position. A marker takes
   // one entry in every bank and carries its epoch in the counter field.
   always_comb begin
-    for (int lane = 0; lane < PIPES; lane++) begin
-      column[lane] = '0;
-      for (int bank = 0; bank < BANKS; bank++) begin
-        if (head.bank[lane] == 3'(bank)) begin
-          column[lane] = COLUMN_W'((int'(queue_tail[bank]) + int'(offset[lead[lane]])) % COLUMNS);
-        end
-      end
-    end
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int port = 0; port < COLUMNS; port++) begin
         write_valid[bank][port] = head_valid && head.marker && (queue_tail[bank] == COLUMN_W'(port));
         write_counter[bank][port] = CTR_IDX_W'(head.epoch);
         for (int lane = 0; lane < PIPES; lane++) begin
-          if (route[bank][lane] && (column[lane] == COLUMN_W'(port))) begin
+          if (route[bank][lane] &&
+              ((int'(queue_tail[bank]) + int'(offset[lane])) % COLUMNS == port)) begin
             write_valid[bank][port] = head_valid;
             write_counter[bank][port] = head.counter[lane];
           end
@@ -221,28 +232,43 @@ module hhd_row_xbar
     end
   end
 
+  // give a merged lane the column of its leader
+  always_comb begin
+    for (int lane = 0; lane < PIPES; lane++) begin
+      column[lane] = '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (head.bank[lane] == 3'(bank)) begin
+          column[lane] = COLUMN_W'((int'(queue_tail[bank]) + int'(offset[lead[lane]])) % COLUMNS);
+        end
+      end
+    end
+  end
+
   assign write_marker = head.marker;
   assign write_count = count;
 
-  // commit the slot when every bank has room
+  // Commit the slot when every bank has room. The room test counts every
+  // valid lane, merged or not, as the slot enters the row register, which
+  // keeps the merge off the commit path and costs a cycle only when a merge
+  // meets a nearly full queue.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      fits[bank] = (int'(count[bank]) + int'(queue_used[bank]) <= QDEPTH);
+      fits[bank] = (QCOUNT_W'(demand[bank]) <= queue_free[bank]);
     end
   end
 
   assign pop = head_valid && record_ready && (&fits);
   assign write_commit = pop;
 
-  // Keep a copy of every bank's occupancy and tail column here, so that the
-  // commit decision needs nothing from the banks in the same cycle.
+  // Keep a copy of every bank's free entries and tail column here, so that
+  // the commit decision needs nothing from the banks in the same cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_used <= '0;
+      queue_free <= {BANKS{QCOUNT_W'(QDEPTH)}};
       queue_tail <= '0;
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        queue_used[bank] <= queue_used[bank] + (pop ? QCOUNT_W'(count[bank]) : '0) - QCOUNT_W'(release_count[bank]);
+        queue_free[bank] <= queue_free[bank] - (pop ? QCOUNT_W'(count[bank]) : '0) + QCOUNT_W'(release_count[bank]);
         if (pop) begin
           queue_tail[bank] <= COLUMN_W'((int'(queue_tail[bank]) + int'(count[bank])) % COLUMNS);
         end
