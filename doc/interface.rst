@@ -320,8 +320,8 @@ epoch change then uses the kept entry. A receiver can therefore see the count ad
 one, which tells it how many epochs it missed.
 
 When the report buffer is empty and ``rpt_ready`` is high, an admit or evict event is presented on
-``rpt_valid`` N cycles after the table writes its way, where **N = to be confirmed by the table
-design**.
+``rpt_valid`` 2 cycles after the table writes its way. When an update sends an evict event and an
+admit event, the admit event follows one cycle later, 3 cycles after the way write.
 
 Epochs
 ======
@@ -648,5 +648,5 @@ least 3.8 digests a cycle, at any ``ROWS``, whatever ``rpt_ready`` does.
 
 When no bank queue holds an earlier request and the table engine is idle, the table writes the
 way of a digest 13 cycles after the port register captures it (the edge at the end of the digest's
-port cycle), against a limit of 14. Its admit event follows on ``rpt_valid`` N cycles after the way
-write, as given under Report stream.
+port cycle), against a limit of 14. Its admit event follows on ``rpt_valid`` 2 cycles after the way
+write, as given under Report stream, so the bench sees it at most 16 cycles after the port cycle.

@@ -14,9 +14,10 @@ stopping the pipes.
 There is one instance per chip, shared by the four pipes, on a 1.475 GHz core clock
 (``clk_core``). Software reaches the seeds, the floor, the epoch length, the table readout and
 the memory BIST over AHB-Lite on a 500 MHz fabric clock (``clk_fabric``). The number of sketch
-rows is the parameter ``ROWS`` of ``hhd`` (planned 4, legal 2 to 4). This plan assumes four rows
-unless it says otherwise. What you see at the ports and registers, including every rule that
-verification needs, is in the interface specification (``doc/interface.rst``).
+rows is the parameter ``ROWS`` of ``hhd`` (planned 4, legal 2 to 4). The first synthesis set it to
+two (see Size), so the block has 12 bank macros and 2 table macros. Where this plan speaks of four
+rows it gives the planned figures. What you see at the ports and registers, including every rule
+that verification needs, is in the interface specification.
 
 Data flow
 =========
@@ -573,5 +574,5 @@ Run                What it drives
 =================  ==========================================================================
 
 A four-state reset simulation checks that no control output is unknown after reset, and a scan
-shift simulation runs through every chain. The design review table (``doc/design_review.rst``)
-maps each fault found in the plan to the run that covers it.
+shift simulation runs through every chain. The design review table maps each fault found in the
+plan to the run that covers it.
