@@ -43,9 +43,8 @@ module hhd_hash #(
   logic [KEY_W-1:0]  substituted;
   logic [KEY_W-1:0]  rotated;
   logic [HASH_W-1:0] folded;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [10:0]       bank_product;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0]        bank_field;
+  logic [4:0]        bank_step;
 
   // mix in the row seed
   assign mixed = key ^ seed;
@@ -72,11 +71,22 @@ module hhd_hash #(
     end
   end
 
-  // split into bank, counter and set
+  // split into counter and set
   assign hash = 22'(folded);
-  assign bank_product = 11'(folded[15:8]) * 11'd6;
-  assign bank = bank_product[10:8];
   assign counter = folded[7:0];
   assign set = (ROW == 0) ? hash[21:16] : '0;
+
+  // Take bank = (h[15:8] * 6) >> 8 from five threshold compares, which is shallower than the product.
+  assign bank_field = folded[15:8];
+  assign bank_step[0] = (bank_field >= 8'd43);
+  assign bank_step[1] = (bank_field >= 8'd86);
+  assign bank_step[2] = (bank_field >= 8'd128);
+  assign bank_step[3] = (bank_field >= 8'd171);
+  assign bank_step[4] = (bank_field >= 8'd214);
+
+  // encode the thermometer code
+  assign bank[2] = bank_step[3];
+  assign bank[1] = bank_step[1] & !bank_step[3];
+  assign bank[0] = (bank_step[0] & !bank_step[1]) | (bank_step[2] & !bank_step[3]) | bank_step[4];
 
 endmodule
