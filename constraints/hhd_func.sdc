@@ -10,13 +10,10 @@ create_clock -name clk_fabric -period 2000 [get_ports clk_fabric]
 set_clock_uncertainty -setup 50 [get_clocks clk_fabric]
 set_clock_uncertainty -hold 8 [get_clocks clk_fabric]
 
-# Layout sets HHD_SCAN_FREE and leaves both test ports free, so that repair also sees the shift paths.
-if {![info exists ::env(HHD_SCAN_FREE)]} {
-  # scan_en is low in functional mode: every scan flop loads D and every clock gate follows its enable
-  set_case_analysis 0 [get_ports scan_en]
-  # test_mode is low in functional mode: the core reset comes through its synchronizer
-  set_case_analysis 0 [get_ports test_mode]
-}
+# scan_en is low in functional mode: every scan flop loads D and every clock gate follows its enable
+set_case_analysis 0 [get_ports scan_en]
+# test_mode is low in functional mode: the core reset comes through its synchronizer
+set_case_analysis 0 [get_ports test_mode]
 
 # neighbour drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
