@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
   WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
-.PHONY: all synth floorplan place cts route final early check picture power-sources clean FORCE
+.PHONY: all synth floorplan place cts route final early check timing picture power-sources clean FORCE
 all: place
 
 # stage keys follow the content of each stage's inputs
@@ -90,6 +90,12 @@ $(LAYOUT)/final.def: $(KEYS)/final.key
 	$(ORFS) do-final
 	$(call save_stage,6_final,final)
 	cp $(ORFS_RESULTS)/6_final.gds $(LAYOUT)/final.gds
+
+# setup slack of the placed design, by unit
+timing: $(LAYOUT)/place.def
+	STAGE_ODB_NAME=3_place.odb STAGE_SDC_NAME=3_place.sdc $(ORFS) run RUN_SCRIPT=$(abspath flow/timing_report.tcl) \
+	  RUN_LOG_NAME_STEM=timing_place > $(LAYOUT)/place.timing.log 2>&1
+	sed -n '/^wns/,$$p' $(LAYOUT)/place.timing.log
 
 # constraints and taps on the placed design, in both modes
 early: $(LAYOUT)/place.def

@@ -9,8 +9,8 @@ export DESIGN_NICKNAME = hhd
 export PLATFORM = asap7
 export SDC_FILE = $(HHD_ROOT)/constraints/hhd_func.sdc
 
-# The functional constraints leave scan_en and test_mode free here, so that shift paths get hold repair too.
-export HHD_SCAN_FREE = 1
+# The scan flops check SI against the clock whatever scan_en holds, so repair
+# sees the shift paths under the functional constraints too.
 
 # LVT first, so flops and clock buffers are LVT, then SLVT for critical paths
 export ASAP7_USE_VT = LVT SLVT
@@ -29,9 +29,10 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # stage floorplan
 
-# Die 299.97 x 150.12 um, a whole number of rows and sites; the core sits 1.35 um inside it.
-export DIE_AREA = 0 0 299.97 150.12
-export CORE_AREA = 1.35 1.35 298.62 148.77
+# Sized for 63% of the core: 19,645 um2 of cells with scan flops, 6,483 um2 of memories and
+# 2,878 um2 of halos give a core of 303.48 x 151.74 um at 2:1 (flow/die_size.py on the two-row netlist).
+export DIE_AREA = 0 0 306.18 154.44
+export CORE_AREA = 1.35 1.35 304.83 153.09
 
 # ports on M5 tracks, north pins 0.96 um apart
 export FOOTPRINT_TCL = $(HHD_FLOW_DIR)/pins.tcl
@@ -43,10 +44,11 @@ export POST_FLOORPLAN_TCL = $(HHD_FLOW_DIR)/scan_swap.tcl
 # Bank pairs face 18 um channels, so the rows between their 2 um halos are 14 um long and get taps.
 export MACRO_PLACEMENT_TCL = $(HHD_FLOW_DIR)/macro_place.tcl
 export HHD_BANK_CHANNEL = 18
-export HHD_ROW_BAND = 30
+export HHD_ROW_BAND = 36
 export HHD_NORTH_BAND = 20
-export HHD_CENTRE_WIDTH = 70
+export HHD_CENTRE_WIDTH = 80
 export HHD_MOUTH_DEPTH = 4
+export POST_MACRO_PLACE_TCL = $(HHD_FLOW_DIR)/regions.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -64,6 +66,9 @@ export TNS_END_PERCENT = 100
 
 # chains stitched by location once the cells have places
 export POST_GLOBAL_PLACE_TCL = $(HHD_FLOW_DIR)/scan_stitch.tcl
+
+# setup repair after the electrical repair, before detailed placement
+export POST_RESIZE_TCL = $(HHD_FLOW_DIR)/place_repair.tcl
 
 # stage cts
 

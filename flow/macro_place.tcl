@@ -13,7 +13,6 @@ set table_master fakeram7_64x256
 set channel $::env(HHD_BANK_CHANNEL)
 set row_band $::env(HHD_ROW_BAND)
 set north_band $::env(HHD_NORTH_BAND)
-set least_gap 14.0
 
 # Round to a grid, in microns.
 proc on_grid {value step} {
@@ -54,8 +53,9 @@ set bank_width [expr {[$bank_master_db getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master_db getHeight] / double($dbu)}]
 set pair_width [expr {2 * $bank_width + $channel}]
 
-# Pairs stand flush with the outer core edge. The gap between pairs is kept only where
-# it is wide enough for tapped rows, else the pairs stand back to back, a few sites apart.
+# Pairs stand flush with the outer core edge. The gap between pairs is kept only where its
+# rows, between the halos, are 14 um or longer and get taps; else the pairs stand back to back.
+set least_gap [expr {14.0 + 2 * $::env(MACRO_ROWS_HALO_X)}]
 set side_width [expr {($core_right - $core_left - $::env(HHD_CENTRE_WIDTH)) / 2.0}]
 set gap [expr {($side_width - 3 * $pair_width) / 3.0}]
 if {$gap < $least_gap} {

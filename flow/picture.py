@@ -69,13 +69,25 @@ for name, master, x, y, orient in components:
 for box in blockages:
     top.shapes(layer_for("soft blockage")).insert(pya.Box(*[int(value) for value in box]))
 
+# legend under the die, a swatch and a name for each unit
+units = sorted(key for key in layers if key not in ("die", "memory", "tap", "soft blockage"))
+swatch = round(4 * scale)
+step_x = (die[2] - die[0]) // 6
+for index, key in enumerate(units + ["memory", "soft blockage"]):
+    x = die[0] + (index % 6) * step_x
+    y = die[1] - round(8 * scale) * (index // 6 + 1)
+    top.shapes(layer_for(key)).insert(pya.Box(x, y, x + swatch, y + swatch))
+    top.shapes(layer_for("die")).insert(pya.Text(key, pya.Trans(x + swatch + round(1.5 * scale), y)))
+
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+view.set_config("text-visible", "true")
+view.set_config("default-text-size", "3")
+view.set_config("text-font", "0")
 index = view.create_layout(True)
 view.active_cellview().layout().assign(layout)
 view.active_cellview().cell = view.active_cellview().layout().top_cell()
-units = sorted(key for key in layers if key not in ("die", "memory", "tap", "soft blockage"))
 for key, layer in layers.items():
     properties = pya.LayerPropertiesNode()
     properties.source = f"{layout.get_info(layer).layer}/0@{index + 1}"
@@ -96,5 +108,5 @@ for key, layer in layers.items():
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()
-view.save_image(os.environ["PICTURE"], 1600, 830)
+view.save_image(os.environ["PICTURE"], 1600, 1000)
 print("wrote", os.environ["PICTURE"], "units", ", ".join(units))

@@ -16,8 +16,9 @@ STAGES = ["synth", "floorplan", "place", "cts", "route", "final"]
 STAGE_FILES = {
     "synth": ["tools/synth.tcl", "constraints/hhd_func.sdc"],
     "floorplan": ["synth/hhd.v", "constraints/hhd_func.sdc", "flow/pins.tcl",
-                  "flow/scan_procs.tcl", "flow/scan_swap.tcl", "flow/macro_place.tcl", "flow/pdn.tcl"],
-    "place": ["flow/scan_procs.tcl", "flow/scan_stitch.tcl"],
+                  "flow/scan_procs.tcl", "flow/scan_swap.tcl", "flow/macro_place.tcl", "flow/regions.tcl",
+                  "flow/pdn.tcl"],
+    "place": ["flow/scan_procs.tcl", "flow/scan_stitch.tcl", "flow/place_repair.tcl"],
     "cts": ["flow/cts_post.tcl"],
     "route": [],
     "final": ["flow/final_pre.tcl"],

@@ -12,7 +12,7 @@ TARGET_UTILIZATION = 0.63
 UTILIZATION_TOLERANCE = 0.05
 LEAST_TAPPED_ROW = 14.0
 CHAIN_COUNT = 16
-SCAN_EN_FANOUT = 64
+SCAN_EN_FANOUT = 100
 BANK_MASTER = "fakeregfile_128x64"
 TABLE_MASTER = "fakeram7_64x256"
 ROW_PATTERNS = [r"rows\[(\d+)\]", r"u_row_(\d+)", r"row_(\d+)\.", r"row\[(\d+)\]"]
@@ -171,25 +171,49 @@ def check_outline(design, settings, report):
     return core
 
 
-def check_utilization(design, masters, core, report):
+def union_area(boxes):
+    """Area covered by a set of boxes, each counted once."""
+    xs = sorted({value for box in boxes for value in (box[0], box[2])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right)
+        covered = 0.0
+        top = None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        area += covered * (right - left)
+    return area
+
+
+def check_utilization(design, masters, settings, core, report):
+    halo_x = float(settings.get("MACRO_ROWS_HALO_X", "0"))
+    halo_y = float(settings.get("MACRO_ROWS_HALO_Y", "0"))
     cell_area = 0.0
-    macro_area = 0.0
+    macro_boxes = []
     for component in design["components"].values():
         master = masters.get(component["master"])
-        if master is None:
+        if master is None or component["status"] == "UNPLACED":
             continue
-        area = master["size"][0] * master["size"][1]
         kind = master["class"]
         if kind.startswith("BLOCK"):
-            macro_area += area
+            macro_boxes.append(box_of(component, masters))
         elif not kind.startswith(("CORE SPACER", "CORE ENDCAP")) and "FILLER" not in component["master"] \
                 and "DECAP" not in component["master"]:
-            cell_area += area
+            cell_area += master["size"][0] * master["size"][1]
+    macro_area = union_area(macro_boxes)
+    halos = [(max(box[0] - halo_x, core[0]), max(box[1] - halo_y, core[1]),
+              min(box[2] + halo_x, core[2]), min(box[3] + halo_y, core[3])) for box in macro_boxes]
+    halo_area = union_area(halos) - macro_area
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    utilization = (cell_area + macro_area) / core_area
+    utilization = (cell_area + macro_area + halo_area) / core_area
     report.check("utilization", abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"{utilization:.3f} of the core ({cell_area:.0f} um2 cells and taps, {macro_area:.0f} um2 memories), "
-                 f"target {TARGET_UTILIZATION} +- {UTILIZATION_TOLERANCE}")
+                 f"{utilization:.3f} of the core ({cell_area:.0f} um2 cells and taps, {macro_area:.0f} um2 memories, "
+                 f"{halo_area:.0f} um2 halos), target {TARGET_UTILIZATION} +- {UTILIZATION_TOLERANCE}")
 
 
 def check_memories(design, masters, settings, core, report):
@@ -564,7 +588,7 @@ def main():
     settings = read_settings(arguments.config)
     design = read_def(arguments.def_file)
     core = check_outline(design, settings, report)
-    check_utilization(design, masters, core, report)
+    check_utilization(design, masters, settings, core, report)
     check_memories(design, masters, settings, core, report)
     check_pins(design, settings, report)
     check_layers(design, settings, report)
