@@ -51,6 +51,7 @@
   "bench": {
     "top": "hhd_tb",
     "files": [
+      "tb/hhd_bench_pkg.sv",
       "tb/hhd_tb.sv"
     ],
     "inc": [

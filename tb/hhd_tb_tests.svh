@@ -1,0 +1,1398 @@
+// Test sequences
+
+logic [KEY_W-1:0] config_seed [ROWS];
+int config_floor;
+longint config_length;
+
+// Release the fabric, program it while the core is still in reset, then release the core
+task automatic start_up();
+  logic [31:0] value;
+  int guard;
+
+  repeat (6) @(negedge clk_fabric);
+  ahb_hresetn = 1'b1;
+  if (config_floor >= 0) begin
+    set_floor(config_floor);
+  end
+  if (config_length >= 0) begin
+    set_epoch_length(config_length);
+  end
+  for (int row = 0; row < ROWS; row++) begin
+    if (config_seed[row] != 0) begin
+      set_seed(row, config_seed[row]);
+    end
+  end
+  wait_until_cycle(24);
+  release_core();
+  check_initial_credits();
+  reg_read(REG_DROP_COUNT, value);
+  if (value != 0) begin
+    sb.error($sformatf("DROP_COUNT reads %0d after initialization", value));
+  end
+  sb.drop_count_seen = int'(value);
+endtask
+
+task automatic release_core();
+  @(negedge clk_core);
+  #(core_period_ns * 0.2);
+  core_reset_release();
+endtask
+
+task automatic check_initial_credits();
+  int guard;
+  int first;
+  bit complete;
+
+  guard = 0;
+  while (sb.core_initializing && guard < 4000) begin
+    @(posedge clk_core);
+    guard++;
+  end
+  if (sb.core_initializing) begin
+    sb.error("no credit and no report event after reset release");
+    return;
+  end
+  guard = 0;
+  do begin
+    @(posedge clk_core);
+    guard++;
+    complete = 1;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      if (sb.pulses[pipe] < INITIAL_CREDITS) begin
+        complete = 0;
+      end
+    end
+  end while (!complete && guard < 200);
+  if (!complete) begin
+    sb.error($sformatf("initial credits incomplete: %0d/%0d/%0d/%0d", sb.pulses[0], sb.pulses[1], sb.pulses[2],
+                       sb.pulses[3]));
+    return;
+  end
+
+  // Eight consecutive pulses, all pipes together
+  first = sb.pulse_time[0][0];
+  if (first - sb.reset_released_at < 128 || first - sb.reset_released_at > 257) begin
+    sb.error($sformatf("first credit %0d cycles after reset release", first - sb.reset_released_at));
+  end
+  for (int pipe = 0; pipe < PIPES; pipe++) begin
+    for (int n = 0; n < INITIAL_CREDITS; n++) begin
+      if (sb.pulse_time[pipe][n] != first + n) begin
+        sb.error($sformatf("initial credit %0d of pipe %0d at cycle %0d, expected %0d", n, pipe,
+                           sb.pulse_time[pipe][n], first + n));
+      end
+    end
+  end
+endtask
+
+function automatic void random_seeds();
+  for (int row = 0; row < ROWS; row++) begin
+    config_seed[row] = random_key();
+  end
+endfunction
+
+// Raise the other rows of a key so that the given row decides its estimate
+task automatic preload_other_rows(input logic [KEY_W-1:0] key, input int row);
+  for (int other = 0; other < ROWS; other++) begin
+    if (other != row) begin
+      send_one($urandom_range(PIPES - 1), sb.collider(key, other, 1'b0), 16383);
+      wait_cycles(3);
+    end
+  end
+endtask
+
+// Full load: four senders send whenever they hold a credit
+task automatic test_full_load();
+  int window_start;
+  int window_end;
+  int sent_start;
+  int sent_end;
+  real rate;
+
+  random_seeds();
+  config_floor = 200;
+  start_up();
+  sb.sender_delay_min = 1;
+  sb.sender_delay_max = 1;
+
+  $display("core cycle %0d: full load on four pipes", sb.cycle);
+  sb.traffic(4'b1111, 100, 0, 16383);
+  window_start = sb.cycle + 300;
+  window_end = sb.cycle + 3000;
+  wait_until_cycle(window_start);
+  sent_start = sb.total_sent();
+  wait_until_cycle(window_end);
+  sent_end = sb.total_sent();
+  sb.traffic_off();
+  rate = real'(sent_end - sent_start) / real'(window_end - window_start);
+  drain();
+
+  $display("core cycle %0d: %0d digests, %0d admits, %0d evicts", sb.cycle, sb.total_sent(), sb.admits_total, sb.evicts_total);
+  if (sb.admits_total == 0 || sb.evicts_total == 0) begin
+    sb.error("the full load made no replacements, so the table checks saw nothing");
+  end
+  $display("FIGURE digests_per_cycle %0.3f", rate);
+endtask
+
+// Idle: no digests, epochs turning over
+task automatic test_idle();
+  logic [31:0] value;
+  int first;
+
+  config_length = EPOCH_LENGTH_MIN;
+  start_up();
+  first = sb.init_done_at;
+  $display("core cycle %0d: idle through two epoch changes", sb.cycle);
+  wait_until_cycle(first + 2 * EPOCH_LENGTH_MIN + 300);
+  drain();
+
+  if (sb.epoch_events_total != 3) begin
+    sb.error($sformatf("%0d epoch events seen, expected 3 (initialization and two changes)", sb.epoch_events_total));
+  end else begin
+    for (int n = 1; n < 3; n++) begin
+      if (sb.epoch_event_cycle[n] - sb.epoch_start_of[sb.model_epoch - 2 + n] > 60 ||
+          sb.epoch_event_cycle[n] - sb.epoch_start_of[sb.model_epoch - 2 + n] < -20) begin
+        sb.error($sformatf("epoch event %0d at core cycle %0d, epoch started near %0d", n, sb.epoch_event_cycle[n],
+                        sb.epoch_start_of[sb.model_epoch - 2 + n]));
+      end
+    end
+    if (sb.epoch_event_cycle[2] - sb.epoch_event_cycle[1] < EPOCH_LENGTH_MIN - 4 ||
+        sb.epoch_event_cycle[2] - sb.epoch_event_cycle[1] > EPOCH_LENGTH_MIN + 4) begin
+      sb.error($sformatf("epoch events %0d cycles apart", sb.epoch_event_cycle[2] - sb.epoch_event_cycle[1]));
+    end
+  end
+  if (sb.events_total != sb.epoch_events_total) begin
+    sb.error("report events other than epoch events while idle");
+  end
+  reg_expect(REG_EPOCH_COUNT, INIT_EPOCH_COUNT + 2, "EPOCH_COUNT");
+  read_status(value);
+  if (value[STATUS_EPOCH_BIT] != 0 || !value[STATUS_CORE_READY]) begin
+    sb.error($sformatf("STATUS reads %h after two epoch changes", value));
+  end
+endtask
+
+// One pipe at full rate
+task automatic test_one_pipe();
+  int window_start;
+  int window_end;
+  int sent_start;
+  real rate;
+
+  random_seeds();
+  config_floor = 200;
+  start_up();
+  sb.sender_delay_min = 1;
+  sb.sender_delay_max = 1;
+  $display("core cycle %0d: full rate on pipe 0", sb.cycle);
+  sb.traffic(4'b0001, 100, 0, 16383);
+  window_start = sb.cycle + 200;
+  window_end = sb.cycle + 2000;
+  wait_until_cycle(window_start);
+  sent_start = sb.total_sent();
+  wait_until_cycle(window_end);
+  rate = real'(sb.total_sent() - sent_start) / real'(window_end - window_start);
+  sb.traffic_off();
+  drain();
+  $display("core cycle %0d: %0d digests, %0d admits", sb.cycle, sb.total_sent(), sb.admits_total);
+  if (rate < 0.95) begin
+    sb.error($sformatf("one pipe alone sustains only %0.3f digests per cycle", rate));
+  end
+  $display("FIGURE one_pipe_digests_per_cycle %0.3f", rate);
+endtask
+
+// Merging of requests to one counter
+task automatic test_collide();
+  logic [KEY_W-1:0] first;
+  logic [KEY_W-1:0] second;
+  logic [KEY_W-1:0] keys [PIPES];
+  int set;
+  int way;
+  int row;
+  int bank;
+  int pipe_a;
+  int pipe_b;
+
+  random_seeds();
+  config_floor = 8;
+  start_up();
+
+  // Same key on all four pipes in one slot
+  $display("core cycle %0d: one key on four pipes", sb.cycle);
+  first = sb.fresh_key(-1);
+  for (int pipe = 0; pipe < PIPES; pipe++) begin
+    sb.slot_key[pipe] = first;
+    sb.slot_len[pipe] = $urandom_range(3000, 500);
+  end
+  send_slot(4'b1111, 1'b1);
+  wait_cycles(30);
+
+  // Same key on two pipes beside two other keys
+  first = sb.fresh_key(-1);
+  sb.slot_key[0] = first;
+  sb.slot_key[2] = first;
+  sb.slot_key[1] = sb.fresh_key(-1);
+  sb.slot_key[3] = sb.fresh_key(-1);
+  for (int pipe = 0; pipe < PIPES; pipe++) begin
+    sb.slot_len[pipe] = $urandom_range(3000, 700);
+  end
+  send_slot(4'b1111, 1'b1);
+  wait_cycles(30);
+
+  // Two keys meeting in one row, for every row
+  for (row = 0; row < ROWS; row++) begin
+    $display("core cycle %0d: two keys meet in row %0d", sb.cycle, row);
+    first = sb.fresh_key(-1);
+    second = sb.collider(first, row, 1'b0);
+    preload_other_rows(first, row);
+    preload_other_rows(second, row);
+    wait_cycles(20);
+    pipe_a = $urandom_range(PIPES - 1);
+    pipe_b = (pipe_a + $urandom_range(PIPES - 1, 1)) % PIPES;
+    sb.slot_key[pipe_a] = first;
+    sb.slot_len[pipe_a] = $urandom_range(6000, 2000);
+    sb.slot_key[pipe_b] = second;
+    sb.slot_len[pipe_b] = $urandom_range(6000, 2000);
+    send_slot((PIPES'(1) << pipe_a) | (PIPES'(1) << pipe_b), 1'b1);
+    wait_cycles(30);
+  end
+
+  // Four keys on one counter
+  row = $urandom_range(ROWS - 1);
+  $display("core cycle %0d: four keys meet in row %0d", sb.cycle, row);
+  keys[0] = sb.fresh_key(-1);
+  for (int pipe = 1; pipe < PIPES; pipe++) begin
+    keys[pipe] = sb.collider(keys[0], row, 1'b0);
+  end
+  for (int pipe = 0; pipe < PIPES; pipe++) begin
+    preload_other_rows(keys[pipe], row);
+  end
+  wait_cycles(20);
+  for (int pipe = 0; pipe < PIPES; pipe++) begin
+    sb.slot_key[pipe] = keys[pipe];
+    sb.slot_len[pipe] = $urandom_range(3500, 1000);
+  end
+  send_slot(4'b1111, 1'b1);
+  wait_cycles(30);
+
+  // Two pipes share a key and two others meet it in one row
+  row = $urandom_range(ROWS - 1);
+  keys[0] = sb.fresh_key(-1);
+  keys[2] = sb.collider(keys[0], row, 1'b0);
+  keys[3] = sb.collider(keys[0], row, 1'b0);
+  preload_other_rows(keys[0], row);
+  preload_other_rows(keys[2], row);
+  preload_other_rows(keys[3], row);
+  wait_cycles(20);
+  sb.slot_key[0] = keys[0];
+  sb.slot_key[1] = keys[0];
+  sb.slot_key[2] = keys[2];
+  sb.slot_key[3] = keys[3];
+  for (int pipe = 0; pipe < PIPES; pipe++) begin
+    sb.slot_len[pipe] = $urandom_range(3500, 1000);
+  end
+  send_slot(4'b1111, 1'b1);
+  wait_cycles(30);
+
+  // Four keys in one bank of a row, on different counters
+  row = $urandom_range(ROWS - 1);
+  $display("core cycle %0d: four counters of one bank in row %0d", sb.cycle, row);
+  keys[0] = sb.fresh_key(-1);
+  bank = (sb.global_counter(keys[0], sb.model_epoch, row) % COUNTERS) / 256;
+  for (int pipe = 1; pipe < PIPES; pipe++) begin
+    do begin
+      keys[pipe] = random_key();
+    end while ((sb.global_counter(keys[pipe], sb.model_epoch, row) % COUNTERS) / 256 != bank ||
+               !sb.key_fresh(keys[pipe], sb.model_epoch));
+    sb.mark_avoided(keys[pipe], sb.model_epoch);
+  end
+  for (int pipe = 0; pipe < PIPES; pipe++) begin
+    sb.slot_key[pipe] = keys[pipe];
+    sb.slot_len[pipe] = $urandom_range(4000, 700);
+  end
+  send_slot(4'b1111, 1'b1);
+  wait_cycles(30);
+
+  // Back to back on one counter and on the other half of its word
+  row = $urandom_range(ROWS - 1);
+  $display("core cycle %0d: back-to-back updates of one word in row %0d", sb.cycle, row);
+  keys[0] = sb.fresh_key(-1);
+  keys[1] = sb.collider(keys[0], row, 1'b0);
+  keys[2] = sb.collider(keys[0], row, 1'b1);
+  keys[3] = sb.collider(keys[0], row, 1'b0);
+  for (int pipe = 1; pipe < PIPES; pipe++) begin
+    preload_other_rows(keys[pipe], row);
+  end
+  preload_other_rows(keys[0], row);
+  wait_cycles(20);
+  send_one(0, keys[0], 3000);
+  send_one(1, keys[1], 2000);
+  send_one(2, keys[2], 2500);
+  send_one(3, keys[3], 1500);
+  send_one(0, keys[0], 1800);
+  send_one(2, keys[2], 900);
+  wait_cycles(40);
+
+  drain();
+  way = sb.find_way(first, set);
+  if (way >= 0) begin
+    check_way(set, way);
+  end
+  for (int pipe = 0; pipe < PIPES; pipe++) begin
+    way = sb.find_way(keys[pipe], set);
+    if (way >= 0) begin
+      check_way(set, way);
+    end
+  end
+  $display("core cycle %0d: %0d admits, %0d evicts", sb.cycle, sb.admits_total, sb.evicts_total);
+endtask
+
+// Latency from the port to the report stream
+task automatic test_latency();
+  int capture;
+  int seen;
+  int latency;
+  int worst;
+  int guard;
+
+  random_seeds();
+  config_floor = 0;
+  start_up();
+  wait_cycles(100);
+  worst = 0;
+  for (int pipe = 0; pipe < PIPES; pipe++) begin
+    seen = sb.events_total;
+    send_one(pipe, sb.fresh_key(-1), 6400);
+    capture = sb.slot_sent_cycle + 1;
+    guard = 0;
+    while (sb.events_total == seen && guard < 200) begin
+      @(posedge clk_core);
+      guard++;
+    end
+    if (sb.events_total == seen) begin
+      sb.error($sformatf("no admit event for the digest on pipe %0d", pipe));
+    end else begin
+      latency = sb.event_log_cycle[sb.event_log_cycle.size() - 1] - capture;
+      $display("core cycle %0d: pipe %0d digest reported %0d cycles after its port register", sb.cycle, pipe, latency);
+      if (latency > worst) begin
+        worst = latency;
+      end
+    end
+    wait_cycles(60);
+  end
+  drain();
+  if (worst > 14 + WAY_WRITE_TO_REPORT) begin
+    sb.error($sformatf("latency %0d cycles exceeds %0d", worst, 14 + WAY_WRITE_TO_REPORT));
+  end
+  $display("FIGURE latency_cycles %0d", worst);
+endtask
+
+// Replacement rules and readout
+task automatic test_table();
+  logic [KEY_W-1:0] keys [8];
+  int set;
+  int tie_set;
+  int pair_set;
+  int same_set;
+
+  random_seeds();
+  config_floor = 8;
+  start_up();
+
+  // Fill one set
+  set = $urandom_range(SETS - 1);
+  $display("core cycle %0d: fill set %0d", sb.cycle, set);
+  for (int n = 0; n < 4; n++) begin
+    keys[n] = sb.fresh_key(set);
+    send_one(n, keys[n], sb.len_for(15 + 16 * n));
+    wait_cycles(8);
+  end
+  wait_quiet(40);
+  check_set(set);
+
+  // A larger fifth key evicts the smallest, a smaller one does not
+  keys[4] = sb.fresh_key(set);
+  send_one(1, keys[4], sb.len_for(26));
+  wait_cycles(10);
+  send_one(2, sb.fresh_key(set), sb.len_for(10));
+  wait_cycles(10);
+
+  // A present key is updated without an event
+  send_one(3, keys[1], sb.len_for(47));
+  wait_quiet(40);
+  check_set(set);
+
+  // Two replacing admissions to one set back to back
+  $display("core cycle %0d: back-to-back replacements in set %0d", sb.cycle, set);
+  keys[5] = sb.fresh_key(set);
+  keys[6] = sb.fresh_key(set);
+  send_one(0, keys[5], sb.len_for(50));
+  send_one(0, keys[6], sb.len_for(55));
+  wait_quiet(40);
+  check_set(set);
+
+  // One key twice in a row, then two keys of one set in the same slot
+  same_set = (set + 1 + $urandom_range(SETS - 2)) % SETS;
+  keys[7] = sb.fresh_key(same_set);
+  send_one(2, keys[7], sb.len_for(15));
+  send_one(2, keys[7], sb.len_for(16));
+  wait_cycles(10);
+  pair_set = same_set;
+  while (pair_set == same_set || pair_set == set) begin
+    pair_set = $urandom_range(SETS - 1);
+  end
+  sb.slot_key[0] = sb.fresh_key(pair_set);
+  sb.slot_len[0] = sb.len_for(20);
+  sb.slot_key[1] = sb.fresh_key(pair_set);
+  sb.slot_len[1] = sb.len_for(30);
+  send_slot(4'b0011, 1'b1);
+  wait_quiet(40);
+  check_set(same_set);
+  check_set(pair_set);
+
+  // Equal smallest estimates: the lowest way goes
+  tie_set = set;
+  while (tie_set == set || tie_set == same_set || tie_set == pair_set) begin
+    tie_set = $urandom_range(SETS - 1);
+  end
+  $display("core cycle %0d: tie in set %0d", sb.cycle, tie_set);
+  send_one(0, sb.fresh_key(tie_set), sb.len_for(30));
+  send_one(1, sb.fresh_key(tie_set), sb.len_for(10));
+  send_one(2, sb.fresh_key(tie_set), sb.len_for(20));
+  send_one(3, sb.fresh_key(tie_set), sb.len_for(10));
+  wait_cycles(10);
+  send_one(0, sb.fresh_key(tie_set), sb.len_for(15));
+  wait_cycles(10);
+  send_one(1, sb.fresh_key(tie_set), sb.len_for(10));
+  wait_quiet(40);
+  check_set(tie_set);
+
+  drain();
+  $display("core cycle %0d: %0d admits, %0d evicts", sb.cycle, sb.admits_total, sb.evicts_total);
+endtask
+
+int backpressure_sets [8];
+
+// Replacing admission into one of the prepared sets
+task automatic send_replacing(input int pipe, input int index);
+  int set;
+  int estimate;
+  int id;
+
+  set = backpressure_sets[index % 8];
+  estimate = sb.set_minimum(set) + $urandom_range(6, 1);
+  foreach (sb.groups[n]) begin
+    for (int member = 0; member < sb.groups[n].count; member++) begin
+      id = int'(sb.groups[n].members[member*32 +: 32]);
+      if (sb.digests[id].set == set) begin
+        estimate += 8;
+      end
+    end
+  end
+  if (estimate > 250) begin
+    estimate = 250;
+  end
+  send_one(pipe, sb.fresh_key(set), sb.len_for(estimate));
+endtask
+
+// Report back pressure
+task automatic test_backpressure();
+  random_seeds();
+  config_floor = 8;
+  start_up();
+  sb.sender_delay_min = 1;
+  sb.sender_delay_max = 3;
+
+  // Fill eight sets
+  for (int n = 0; n < 8; n++) begin
+    bit repeated;
+
+    do begin
+      backpressure_sets[n] = $urandom_range(SETS - 1);
+      repeated = 0;
+      for (int other = 0; other < n; other++) begin
+        if (backpressure_sets[other] == backpressure_sets[n]) begin
+          repeated = 1;
+        end
+      end
+    end while (repeated);
+  end
+  for (int n = 0; n < 32; n++) begin
+    send_one(n % PIPES, sb.fresh_key(backpressure_sets[n % 8]), sb.len_for(10 + n));
+    wait_cycles(2);
+  end
+  wait_quiet(40);
+
+  // Replacements under random back pressure
+  $display("core cycle %0d: replacements under random back pressure", sb.cycle);
+  sb.ready_mode = READY_RANDOM;
+  sb.ready_low_percent = 30;
+  sb.ready_low_max = 6;
+  for (int n = 0; n < 32; n++) begin
+    send_replacing($urandom_range(PIPES - 1), n);
+    wait_cycles(6);
+  end
+  wait_cycles(100);
+  sb.ready_mode = READY_HIGH;
+  wait_quiet(40);
+
+  // Back-to-back replacing updates into a stalled report stream
+  $display("core cycle %0d: back-to-back replacements with the report stream stalled", sb.cycle);
+  for (int round = 0; round < 2; round++) begin
+    sb.ready_mode = READY_LOW;
+    for (int n = 0; n < 6; n++) begin
+      send_replacing(n % PIPES, n + round);
+      wait_cycles(1);
+    end
+    wait_cycles(60);
+    sb.ready_mode = (round == 0) ? READY_HIGH : READY_RANDOM;
+    wait_cycles(80);
+    sb.ready_mode = READY_HIGH;
+    wait_quiet(40);
+  end
+  check_drops();
+
+  // Replacing admissions at the table's full rate
+  $display("core cycle %0d: replacements at one per two cycles", sb.cycle);
+  for (int n = 0; n < 32; n++) begin
+    send_replacing(n % PIPES, n);
+    wait_cycles(1);
+  end
+  wait_quiet(40);
+  check_drops();
+  for (int n = 0; n < 8; n++) begin
+    check_set(backpressure_sets[n]);
+  end
+
+  // Background traffic under random back pressure
+  $display("core cycle %0d: traffic under random back pressure", sb.cycle);
+  sb.ready_mode = READY_RANDOM;
+  sb.ready_low_percent = 20;
+  sb.ready_low_max = 12;
+  sb.traffic(4'b1111, 50, 0, 16383);
+  wait_cycles(600);
+  sb.traffic_off();
+  wait_cycles(50);
+  sb.ready_mode = READY_HIGH;
+  drain();
+  $display("core cycle %0d: %0d admits, %0d evicts", sb.cycle, sb.admits_total, sb.evicts_total);
+endtask
+
+// Registers, responses and wait states
+task automatic ahb_manual_write(input bit select, input bit ready_low, input logic [1:0] kind);
+  ahb_lock();
+  @(negedge clk_fabric);
+  ahb_hsel = select;
+  ahb_haddr = REG_FLOOR;
+  ahb_htrans = kind;
+  ahb_hwrite = 1'b1;
+  ahb_hsize = 3'd2;
+  hready_blocked = ready_low;
+  @(negedge clk_fabric);
+  ahb_hsel = 1'b0;
+  ahb_htrans = 2'b00;
+  ahb_hwrite = 1'b0;
+  ahb_hwdata = 32'h0000_0999;
+  hready_blocked = 0;
+  if (!ahb_hreadyout || ahb_hresp) begin
+    sb.error("AHB slave answered a transfer it should have ignored");
+  end
+  @(negedge clk_fabric);
+  if (!ahb_hreadyout || ahb_hresp) begin
+    sb.error("AHB slave answered a transfer it should have ignored");
+  end
+  ahb_unlock();
+endtask
+
+task automatic test_ahb();
+  logic [31:0] value;
+  logic [KEY_W-1:0] seed;
+  logic [11:0] address;
+  logic [127:0] way;
+  logic [11:0] read_only [9];
+  logic [11:0] unmapped [8];
+  int waits;
+
+  start_up();
+
+  // Reset values
+  $display("core cycle %0d: reset values", sb.cycle);
+  reg_expect(REG_ID, ID_VALUE, "ID");
+  reg_expect(REG_CONTROL, 0, "CONTROL");
+  reg_expect(REG_STATUS, 32'h1 << STATUS_CORE_READY, "STATUS");
+  reg_expect(REG_FLOOR, FLOOR_RESET, "FLOOR");
+  reg_expect(REG_EPOCH_LENGTH, EPOCH_LENGTH_RESET, "EPOCH_LENGTH");
+  reg_expect(REG_DROP_COUNT, 0, "DROP_COUNT");
+  reg_expect(REG_EPOCH_COUNT, INIT_EPOCH_COUNT, "EPOCH_COUNT");
+  reg_expect(REG_READOUT_SELECT, 0, "READOUT_SELECT");
+  reg_expect(REG_BIST_FAIL, 0, "BIST_FAIL");
+  for (int n = 0; n < 16; n++) begin
+    reg_expect(REG_SEED + 12'(4 * n), 0, $sformatf("SEED_%0d_%0d", n / 4, n % 4));
+  end
+
+  // Write and read back
+  $display("core cycle %0d: write and read back", sb.cycle);
+  reg_write(REG_FLOOR, 32'hFFFF_FFFF);
+  reg_expect(REG_FLOOR, 32'h007F_FFFF, "FLOOR");
+  reg_write(REG_FLOOR, 32'h0001_2345);
+  reg_expect(REG_FLOOR, 32'h0001_2345, "FLOOR");
+  reg_write(REG_EPOCH_LENGTH, 32'hDEAD_BEEF);
+  reg_expect(REG_EPOCH_LENGTH, 32'hDEAD_BEEF, "EPOCH_LENGTH");
+  reg_write(REG_EPOCH_LENGTH, 32'd100);
+  reg_expect(REG_EPOCH_LENGTH, 32'd100, "EPOCH_LENGTH");
+  reg_write(REG_READOUT_SELECT, 32'hFFFF_FFFF);
+  reg_expect(REG_READOUT_SELECT, 32'h0000_033F, "READOUT_SELECT");
+  for (int row = 0; row < 4; row++) begin
+    seed = random_key();
+    for (int word = 0; word < 4; word++) begin
+      address = REG_SEED + 12'(16 * row + 4 * word);
+      value = $urandom;
+      reg_write(address, value);
+      reg_expect(address, (word == 3) ? (value & 32'hFF) : value, $sformatf("SEED_%0d_%0d", row, word));
+    end
+  end
+  reg_write(REG_CONTROL, 0);
+  reg_expect(REG_CONTROL, 0, "CONTROL");
+
+  // Refused transfers leave the registers alone
+  $display("core cycle %0d: error responses", sb.cycle);
+  read_only = '{REG_ID, REG_STATUS, REG_DROP_COUNT, REG_EPOCH_COUNT, REG_READOUT_DATA, REG_READOUT_DATA + 12'd4,
+                REG_READOUT_DATA + 12'd8, REG_READOUT_DATA + 12'd12, REG_BIST_FAIL};
+  foreach (read_only[n]) begin
+    expect_error(1'b1, read_only[n], 3'd2, "write to a read-only register");
+  end
+  reg_expect(REG_ID, ID_VALUE, "ID");
+  reg_expect(REG_DROP_COUNT, 0, "DROP_COUNT");
+  reg_expect(REG_BIST_FAIL, 0, "BIST_FAIL");
+  unmapped = '{12'h034, 12'h038, 12'h03C, 12'h080, 12'h0C0, 12'h100, 12'h400, 12'hFFC};
+  foreach (unmapped[n]) begin
+    expect_error(1'b0, unmapped[n], 3'd2, "unmapped read");
+    expect_error(1'b1, unmapped[n], 3'd2, "unmapped write");
+  end
+  reg_write(REG_FLOOR, 32'h0000_0321);
+  for (int size = 0; size < 4; size++) begin
+    if (size != 2) begin
+      expect_error(1'b1, REG_FLOOR, 3'(size), "non-word write");
+      expect_error(1'b0, REG_FLOOR, 3'(size), "non-word read");
+    end
+  end
+  expect_error(1'b0, REG_ID, 3'd0, "byte read");
+  expect_error(1'b1, REG_FLOOR + 12'd1, 3'd2, "misaligned write");
+  expect_error(1'b0, REG_FLOOR + 12'd2, 3'd2, "misaligned read");
+  reg_expect(REG_FLOOR, 32'h0000_0321, "FLOOR after refused writes");
+
+  // Ignored address phases
+  ahb_manual_write(1'b0, 1'b0, 2'b10);
+  ahb_manual_write(1'b1, 1'b1, 2'b10);
+  ahb_manual_write(1'b1, 1'b0, 2'b00);
+  ahb_manual_write(1'b1, 1'b0, 2'b01);
+  reg_expect(REG_FLOOR, 32'h0000_0321, "FLOOR after ignored address phases");
+
+  // Back-to-back transfers with wait states and an error in between
+  $display("core cycle %0d: pipelined transfers", sb.cycle);
+  ahb_lock();
+  transfers.delete();
+  transfers.push_back(make_transfer(1'b0, REG_DROP_COUNT, 3'd2, 0));
+  transfers.push_back(make_transfer(1'b0, REG_EPOCH_COUNT, 3'd2, 0));
+  transfers.push_back(make_transfer(1'b1, REG_FLOOR, 3'd2, 32'h0000_0777));
+  transfers.push_back(make_transfer(1'b0, REG_FLOOR, 3'd2, 0));
+  transfers.push_back(make_transfer(1'b1, REG_ID, 3'd2, 32'h1234_5678));
+  transfers.push_back(make_transfer(1'b0, REG_FLOOR, 3'd2, 0));
+  transfers.push_back(make_transfer(1'b1, REG_EPOCH_LENGTH, 3'd2, 32'h0000_5000));
+  transfers.push_back(make_transfer(1'b0, REG_EPOCH_COUNT, 3'd2, 0));
+  transfers.push_back(make_transfer(1'b0, REG_ID, 3'd2, 0));
+  ahb_pipelined = 1;
+  ahb_run();
+  ahb_pipelined = 0;
+  if (transfers[0].failed || transfers[0].rdata != 0) begin
+    sb.error($sformatf("pipelined DROP_COUNT read gave %h", transfers[0].rdata));
+  end
+  if (transfers[1].failed || transfers[1].rdata != INIT_EPOCH_COUNT) begin
+    sb.error($sformatf("pipelined EPOCH_COUNT read gave %h", transfers[1].rdata));
+  end
+  if (transfers[2].failed || transfers[3].failed || transfers[3].rdata != 32'h777) begin
+    sb.error($sformatf("pipelined FLOOR write and read gave %h", transfers[3].rdata));
+  end
+  if (!transfers[4].failed) begin
+    sb.error("pipelined write to ID was not refused");
+  end
+  if (transfers[5].failed || transfers[5].rdata != 32'h777) begin
+    sb.error($sformatf("FLOOR read after a refused transfer gave %h", transfers[5].rdata));
+  end
+  if (transfers[6].failed || transfers[7].failed || transfers[8].failed || transfers[8].rdata != ID_VALUE) begin
+    sb.error("pipelined transfers after the error failed");
+  end
+  waits = 0;
+  foreach (transfers[n]) begin
+    waits += transfers[n].waits;
+  end
+  ahb_unlock();
+  $display("core cycle %0d: %0d wait states in the pipelined transfers", sb.cycle, waits);
+  reg_expect(REG_EPOCH_LENGTH, 32'h0000_5000, "EPOCH_LENGTH");
+
+  // Commit and readout
+  reg_write(REG_FLOOR, 32'h0000_0300);
+  sb.fabric_floor = 32'h300;
+  sb.fabric_epoch_length = 32'h5000;
+  commit_config();
+  readout(5, 2, way);
+  if (way != 0) begin
+    sb.error($sformatf("readout of an empty table gave %h", way));
+  end
+  read_status(value);
+  if (!value[STATUS_READOUT_DONE] || value[STATUS_COMMIT_BUSY] || !value[STATUS_CORE_READY]) begin
+    sb.error($sformatf("STATUS reads %h after commit and readout", value));
+  end
+  drain();
+endtask
+
+// Epoch changes with traffic, back pressure and the sweep
+task automatic test_epoch();
+  logic [KEY_W-1:0] boundary_keys[$];
+  logic [KEY_W-1:0] key;
+  longint first_change;
+  longint second_change;
+  int window_sent;
+  int window_pulses;
+  int window_start;
+  logic [31:0] value;
+  int set;
+  int way;
+
+  random_seeds();
+  config_floor = EST_MAX;
+  config_length = EPOCH_LENGTH_MIN;
+  start_up();
+  first_change = sb.next_boundary;
+  second_change = sb.next_boundary + EPOCH_LENGTH_MIN;
+
+  // Pool traffic in the first epoch, then one probe of every pool key
+  $display("core cycle %0d: pool traffic in epoch 0", sb.cycle);
+  for (int n = 0; n < 32; n++) begin
+    sb.pool.push_back(sb.fresh_key(-1));
+  end
+  sb.track_use_pool = 1;
+  sb.traffic(4'b1111, 100, 0, 16383);
+  wait_cycles(600);
+  sb.traffic_off();
+  drain();
+  set_floor(16);
+  commit_config();
+  foreach (sb.pool[n]) begin
+    send_one(n % PIPES, sb.pool[n], 64);
+    wait_cycles(2);
+  end
+  wait_quiet(40);
+  set_floor(EST_MAX);
+  commit_config();
+  for (int n = 0; n < 4; n++) begin
+    way = sb.find_way(sb.pool[n], set);
+    if (way >= 0) begin
+      check_way(set, way);
+    end
+  end
+  drain();
+
+  // Single digests right around the first change, which may land in either epoch
+  $display("core cycle %0d: digests across the first epoch change near %0d", sb.cycle, first_change);
+  for (int n = 0; n < 25; n++) begin
+    boundary_keys.push_back(sb.fresh_key(-1));
+  end
+  if (sb.cycle > first_change - 14) begin
+    sb.error("bench: epoch 0 work ran past the epoch change");
+  end
+  wait_until_cycle(first_change - 14);
+  sb.slot_epoch_lo = sb.model_epoch;
+  sb.slot_epoch_hi = sb.model_epoch + 1;
+  foreach (boundary_keys[n]) begin
+    sb.slot_key[n % PIPES] = boundary_keys[n];
+    sb.slot_len[n % PIPES] = $urandom_range(16383, 4000);
+    send_slot(PIPES'(1) << (n % PIPES), 1'b0);
+  end
+  sb.slot_epoch_lo = -1;
+  sb.slot_epoch_hi = -1;
+
+  // Pool traffic while the sweep runs, then the probes again: counts restart
+  wait_until_cycle(first_change + sb.boundary_guard + 2);
+  $display("core cycle %0d: pool traffic in epoch 1 during the sweep", sb.cycle);
+  sb.traffic(4'b1111, 100, 0, 16383);
+  wait_cycles(1500);
+  sb.traffic_off();
+  drain();
+  wait_until_cycle(first_change + 2100);
+  set_floor(16);
+  commit_config();
+  foreach (sb.pool[n]) begin
+    send_one(n % PIPES, sb.pool[n], 64);
+    wait_cycles(2);
+  end
+  wait_quiet(40);
+  for (int n = 0; n < 4; n++) begin
+    way = sb.find_way(sb.pool[n], set);
+    if (way >= 0) begin
+      check_way(set, way);
+    end
+  end
+  reg_expect(REG_EPOCH_COUNT, INIT_EPOCH_COUNT + 1, "EPOCH_COUNT");
+  read_status(value);
+  if (!value[STATUS_EPOCH_BIT]) begin
+    sb.error("STATUS EPOCH_BIT is 0 in the second epoch");
+  end
+  sb.track_use_pool = 0;
+  drain();
+
+  // Report stream stalled across the second change while candidates keep coming
+  set_floor(4);
+  commit_config();
+  sb.clear_avoided();
+  foreach (boundary_keys[n]) begin
+    sb.mark_avoided(boundary_keys[n], sb.model_epoch);
+  end
+  sb.track_avoid = 1;
+  sb.track_cross = 1;
+  wait_until_cycle(second_change - 400);
+  $display("core cycle %0d: report stream stalled across the epoch change near %0d", sb.cycle, second_change);
+  sb.ready_mode = READY_LOW;
+  sb.traffic(4'b1111, 60, 0, 1023);
+  wait_until_cycle(second_change - 300);
+  window_start = sb.cycle;
+  window_sent = sb.total_sent();
+  window_pulses = sb.total_pulses();
+  wait_until_cycle(second_change + 300);
+  window_sent = sb.total_sent() - window_sent;
+  window_pulses = sb.total_pulses() - window_pulses;
+  $display("core cycle %0d: %0d digests sent and %0d credits returned while stalled", sb.cycle, window_sent,
+           window_pulses);
+  if (window_pulses < (sb.cycle - window_start) * PIPES * 60 / 200) begin
+    sb.error("the pipes slowed down while the report stream was stalled");
+  end
+  sb.traffic_off();
+  sb.ready_mode = READY_HIGH;
+  sb.track_cross = 0;
+  sb.track_avoid = 0;
+  drain();
+  if (sb.epoch_events_total != 3) begin
+    sb.error($sformatf("%0d epoch events seen, expected 3", sb.epoch_events_total));
+  end
+
+  // Digests of the first change must not find their old counts two epochs later
+  $display("core cycle %0d: probes of the keys sent at the first change", sb.cycle);
+  sb.clear_avoided();
+  foreach (boundary_keys[n]) begin
+    send_one(n % PIPES, boundary_keys[n], 640);
+    wait_cycles(2);
+  end
+  drain();
+  reg_expect(REG_EPOCH_COUNT, INIT_EPOCH_COUNT + 2, "EPOCH_COUNT");
+  $display("core cycle %0d: %0d admits, %0d evicts", sb.cycle, sb.admits_total, sb.evicts_total);
+endtask
+
+// Core reset alone, in mid-traffic and in mid-handshake
+task automatic reset_core_now(input int hold);
+  logic [31:0] status;
+  logic [31:0] value;
+  bit failed;
+
+  @(posedge clk_core);
+  #(core_period_ns * ($urandom_range(90, 10) / 100.0));
+  core_reset_assert();
+  $display("core cycle %0d: core reset asserted", sb.cycle);
+  wait_cycles(12);
+  read_status(status);
+  if (status[STATUS_CORE_READY]) begin
+    sb.error("STATUS shows CORE_READY during a core reset");
+  end
+  ahb_access(1'b1, REG_CONTROL, 3'd2, 32'h1 << CONTROL_READOUT_START, value, failed);
+  if (!failed) begin
+    sb.error("READOUT_START during a core reset was not refused");
+  end
+  ahb_access(1'b1, REG_CONTROL, 3'd2, 32'h1 << CONTROL_BIST_START, value, failed);
+  if (!failed) begin
+    sb.error("BIST_START during a core reset was not refused");
+  end
+  reg_read(REG_FLOOR, value);
+  if (value != sb.fabric_floor) begin
+    sb.error($sformatf("FLOOR reads %h during a core reset, expected %h", value, sb.fabric_floor));
+  end
+  reg_expect(REG_DROP_COUNT, 0, "DROP_COUNT during a core reset");
+  reg_expect(REG_EPOCH_COUNT, 0, "EPOCH_COUNT during a core reset");
+  wait_until_cycle(sb.reset_asserted_at + hold);
+  release_core();
+
+  // An access in the first fabric cycle after the release
+  ahb_access(1'b1, REG_CONTROL, 3'd2, 32'h1 << CONTROL_READOUT_START, value, failed);
+  if (!failed) begin
+    sb.error("READOUT_START right after a core reset was not refused");
+  end
+  reg_read(REG_FLOOR, value);
+  if (value != sb.fabric_floor) begin
+    sb.error($sformatf("FLOOR reads %h after a core reset, expected %h", value, sb.fabric_floor));
+  end
+  check_initial_credits();
+  reg_read(REG_DROP_COUNT, value);
+  if (value != 0) begin
+    sb.error($sformatf("DROP_COUNT reads %0d after a core reset", value));
+  end
+  sb.drop_count_seen = int'(value);
+endtask
+
+task automatic check_fabric_values();
+  logic [31:0] value;
+
+  reg_expect(REG_FLOOR, sb.fabric_floor, "FLOOR");
+  reg_expect(REG_EPOCH_LENGTH, 32'(sb.fabric_epoch_length), "EPOCH_LENGTH");
+  for (int row = 0; row < ROWS; row++) begin
+    for (int word = 0; word < 4; word++) begin
+      reg_expect(REG_SEED + 12'(16 * row + 4 * word),
+                 (word == 3) ? {24'd0, sb.fabric_seed[row][103:96]} : sb.fabric_seed[row][32*word +: 32],
+                 $sformatf("SEED_%0d_%0d", row, word));
+    end
+  end
+endtask
+
+// Probe the floor in effect: one key just under it and one just above
+task automatic probe_floor(input int floor);
+  send_one(0, sb.fresh_key(-1), sb.len_for(floor));
+  wait_cycles(4);
+  send_one(1, sb.fresh_key(-1), sb.len_for(floor + 1));
+  wait_cycles(4);
+endtask
+
+task automatic test_core_reset();
+  logic [KEY_W-1:0] resident;
+  logic [127:0] wanted;
+  logic [127:0] value;
+  logic [31:0] word;
+  logic [31:0] status;
+  int polls;
+  int set;
+  int way;
+
+  random_seeds();
+  config_floor = 100;
+  start_up();
+
+  // A resident key, then traffic
+  resident = sb.fresh_key(-1);
+  send_one(0, resident, 16383);
+  send_one(0, resident, 16383);
+  wait_quiet(40);
+  way = sb.find_way(resident, set);
+  if (way < 0) begin
+    sb.error("bench: the resident key was not admitted");
+    set = 0;
+    way = 0;
+  end
+  sb.traffic(4'b1111, 50, 0, 16383);
+  set_floor(150);
+  for (int row = 0; row < ROWS; row++) begin
+    set_seed(row, random_key());
+  end
+  wait_cycles(200);
+
+  // Reset in mid-traffic: fabric values stay and the core takes them
+  $display("core cycle %0d: core reset in mid-traffic", sb.cycle);
+  reset_core_now(40);
+  check_fabric_values();
+  read_status(status);
+  if (!status[STATUS_CORE_READY]) begin
+    sb.error("STATUS lacks CORE_READY after initialization");
+  end
+  check_way(set, way);
+  send_one(2, resident, 16383);
+  wait_quiet(40);
+  probe_floor(150);
+  wait_quiet(40);
+  way = sb.find_way(resident, set);
+  if (way >= 0) begin
+    check_way(set, way);
+  end
+  sb.traffic(4'b1111, 50, 0, 16383);
+  wait_cycles(300);
+
+  // Reset in the middle of a commit handshake
+  $display("core cycle %0d: core reset during a commit", sb.cycle);
+  set_floor(120);
+  for (int row = 0; row < ROWS; row++) begin
+    set_seed(row, random_key());
+  end
+  reg_write(REG_CONTROL, 32'h1 << CONTROL_COMMIT);
+  wait_cycles($urandom_range(8, 0));
+  reset_core_now(30);
+  check_fabric_values();
+  read_status(status);
+  if (status[STATUS_COMMIT_BUSY]) begin
+    wait_cycles(100);
+    read_status(status);
+    if (status[STATUS_COMMIT_BUSY]) begin
+      sb.error("COMMIT_BUSY stays set after a core reset");
+    end
+  end
+  probe_floor(120);
+  resident = sb.fresh_key(-1);
+  send_one(3, resident, 9000);
+  wait_quiet(40);
+  way = sb.find_way(resident, set);
+  if (way >= 0) begin
+    check_way(set, way);
+  end else begin
+    sb.error("bench: the probe key was not admitted");
+  end
+
+  // Reset in the middle of a readout
+  $display("core cycle %0d: core reset during a readout", sb.cycle);
+  wanted = {1'(sb.epoch_bit_of(sb.table_epoch)), 23'(sb.table_est[set][way]), sb.table_key[set][way]};
+  reg_write(REG_READOUT_SELECT, {22'd0, 2'(way), 2'd0, 6'(set)});
+  reg_write(REG_CONTROL, 32'h1 << CONTROL_READOUT_START);
+  wait_cycles($urandom_range(6, 0));
+  reset_core_now(30);
+  polls = 0;
+  do begin
+    read_status(status);
+    polls++;
+  end while (!status[STATUS_READOUT_DONE] && polls < 100);
+  if (!status[STATUS_READOUT_DONE]) begin
+    sb.error("a readout cut by a core reset never completed");
+  end
+  for (int n = 0; n < 4; n++) begin
+    reg_read(REG_READOUT_DATA + 12'(4 * n), word);
+    value[32*n +: 32] = word;
+  end
+  if (value != 0 && value != wanted) begin
+    sb.error($sformatf("a readout cut by a core reset gave %h", value));
+  end
+  check_way(set, way);
+
+  // Reset while BIST runs: no result is left
+  $display("core cycle %0d: core reset during BIST", sb.cycle);
+  reg_write(REG_CONTROL, 32'h1 << CONTROL_BIST_START);
+  wait_cycles(400);
+  reset_core_now(30);
+  read_status(status);
+  if (status[STATUS_BIST_DONE] || status[STATUS_BIST_PASS] || status[STATUS_BIST_BUSY]) begin
+    sb.error($sformatf("STATUS reads %h after a core reset during BIST", status));
+  end
+  reg_expect(REG_BIST_FAIL, 0, "BIST_FAIL");
+  commit_config();
+  probe_floor(120);
+  drain();
+endtask
+
+// Fabric reset alone, in mid-traffic and in the middle of a commit
+task automatic reset_fabric_now(input int hold_cycles);
+  logic [31:0] value;
+  bit failed;
+
+  ahb_lock();
+  #(($urandom_range(1900, 100)) / 1000.0);
+  ahb_hresetn = 1'b0;
+  $display("core cycle %0d: fabric reset asserted", sb.cycle);
+  repeat (hold_cycles) @(negedge clk_fabric);
+  ahb_hresetn = 1'b1;
+  for (int row = 0; row < ROWS; row++) begin
+    sb.fabric_seed[row] = '0;
+  end
+  sb.fabric_floor = FLOOR_RESET;
+  sb.fabric_epoch_length = EPOCH_LENGTH_RESET;
+  sb.fabric_select = 0;
+
+  // The first transfer starts in the cycle the reset ends
+  transfers.delete();
+  transfers.push_back(make_transfer(1'b0, REG_FLOOR, 3'd2, 0));
+  transfers.push_back(make_transfer(1'b1, REG_READOUT_SELECT, 3'd2, 32'h0000_0105));
+  transfers.push_back(make_transfer(1'b0, REG_READOUT_SELECT, 3'd2, 0));
+  ahb_pipelined = 1;
+  ahb_start_now = 1;
+  ahb_run();
+  ahb_pipelined = 0;
+  if (transfers[0].failed || transfers[0].rdata != FLOOR_RESET) begin
+    sb.error($sformatf("first read after a fabric reset gave %h", transfers[0].rdata));
+  end
+  if (transfers[1].failed || transfers[2].failed || transfers[2].rdata != 32'h105) begin
+    sb.error($sformatf("write in the first cycles after a fabric reset reads back %h", transfers[2].rdata));
+  end
+  ahb_unlock();
+  reg_write(REG_READOUT_SELECT, 0);
+endtask
+
+task automatic test_fabric_reset();
+  logic [KEY_W-1:0] old_seed [ROWS];
+  logic [KEY_W-1:0] new_seed [ROWS];
+  logic [KEY_W-1:0] probes [4];
+  logic [KEY_W-1:0] low_probe;
+  logic [KEY_W-1:0] high_probe;
+  logic [127:0] way_value;
+  logic [31:0] status;
+  bit low_admitted;
+  bit high_admitted;
+  int set;
+  int way;
+  int id;
+
+  random_seeds();
+  for (int row = 0; row < ROWS; row++) begin
+    old_seed[row] = config_seed[row];
+    new_seed[row] = random_key();
+  end
+  config_floor = 100;
+  config_length = EPOCH_LENGTH_MIN;
+  start_up();
+
+  sb.traffic(4'b1111, 30, 0, 16383);
+  wait_cycles(300);
+  readout(7, 1, way_value);
+
+  // Fabric reset with no transfer open: the core keeps its copy
+  reset_fabric_now(5);
+  check_fabric_values();
+  read_status(status);
+  if (!status[STATUS_CORE_READY] || status[STATUS_COMMIT_BUSY] || status[STATUS_READOUT_DONE]) begin
+    sb.error($sformatf("STATUS reads %h after a fabric reset", status));
+  end
+  wait_cycles(300);
+
+  // Fabric reset while a commit crosses to the core
+  $display("core cycle %0d: fabric reset during a commit", sb.cycle);
+  for (int row = 0; row < ROWS; row++) begin
+    set_seed(row, new_seed[row]);
+  end
+  set_floor(150);
+  set_epoch_length(EPOCH_LENGTH_MIN + 512);
+  reg_write(REG_CONTROL, 32'h1 << CONTROL_COMMIT);
+  sb.core_floor = -1;
+  repeat ($urandom_range(3, 0)) @(negedge clk_fabric);
+  reset_fabric_now(5);
+  check_fabric_values();
+  wait_cycles(200);
+  sb.traffic_off();
+  drain();
+
+  // Which whole configuration the core holds: floor 100 admits both probes, floor 150 only the second
+  low_probe = sb.fresh_key(-1);
+  high_probe = sb.fresh_key(-1);
+  sb.slot_key[0] = low_probe;
+  sb.slot_len[0] = sb.len_for(120);
+  send_slot(4'b0001, 1'b0);
+  wait_cycles(4);
+  sb.slot_key[1] = high_probe;
+  sb.slot_len[1] = sb.len_for(200);
+  send_slot(4'b0010, 1'b0);
+  wait_quiet(40);
+  low_admitted = sb.digests[sb.key_digests[low_probe][0]].admitted;
+  high_admitted = sb.digests[sb.key_digests[high_probe][0]].admitted;
+  if (low_admitted && high_admitted) begin
+    $display("core cycle %0d: the core kept the old configuration", sb.cycle);
+    sb.core_floor = 100;
+    sb.core_epoch_length = EPOCH_LENGTH_MIN;
+  end else if (high_admitted) begin
+    $display("core cycle %0d: the core took the new configuration", sb.cycle);
+    sb.core_floor = 150;
+    sb.core_epoch_length = EPOCH_LENGTH_MIN + 512;
+    for (int row = 0; row < ROWS; row++) begin
+      sb.core_seed[row] = new_seed[row];
+    end
+  end else begin
+    sb.error("the core holds neither the old nor the new floor after a fabric reset during a commit");
+    sb.core_floor = -1;
+  end
+  drain();
+
+  // The seeds in effect in the next epoch match that configuration
+  wait_until_cycle(sb.next_boundary + sb.boundary_guard + 2);
+  $display("core cycle %0d: seeds of the new epoch", sb.cycle);
+  for (int n = 0; n < 4; n++) begin
+    do begin
+      probes[n] = sb.fresh_key(-1);
+    end while (table_set(probes[n], old_seed[0]) == table_set(probes[n], new_seed[0]));
+    send_one(n, probes[n], 16383);
+    wait_cycles(4);
+  end
+  wait_quiet(40);
+  for (int n = 0; n < 4; n++) begin
+    way = sb.find_way(probes[n], set);
+    if (way >= 0) begin
+      check_way(set, way);
+    end else begin
+      sb.error("bench: a seed probe was not admitted");
+    end
+  end
+
+  // A plain commit still works
+  set_floor(180);
+  commit_config();
+  probe_floor(180);
+  drain();
+endtask
+
+// Memory BIST in mid-traffic and with the report stream stalled
+task automatic run_bist(input int timeout, input int new_floor, output int started);
+  logic [31:0] status;
+  logic [31:0] fails;
+  logic [31:0] value;
+  bit busy_seen;
+  bit failed;
+
+  started = sb.cycle;
+  reg_write(REG_CONTROL, 32'h1 << CONTROL_BIST_START);
+  busy_seen = 0;
+  read_status(status);
+  if (status[STATUS_CORE_READY] || status[STATUS_BIST_DONE]) begin
+    sb.error($sformatf("STATUS reads %h right after BIST_START", status));
+  end
+
+  // Commands while BIST runs: readout refused, commit carried out
+  if (new_floor >= 0) begin
+    ahb_access(1'b1, REG_CONTROL, 3'd2, 32'h1 << CONTROL_READOUT_START, value, failed);
+    if (!failed) begin
+      sb.error("READOUT_START during BIST was not refused");
+    end
+    set_floor(new_floor);
+    ahb_access(1'b1, REG_CONTROL, 3'd2, (32'h1 << CONTROL_COMMIT) | (32'h1 << CONTROL_READOUT_START), value, failed);
+    if (!failed) begin
+      sb.error("COMMIT with READOUT_START during BIST was not refused");
+    end
+    read_status(status);
+    if (status[STATUS_COMMIT_BUSY]) begin
+      sb.error("a refused CONTROL write started a commit");
+    end
+    commit_config();
+  end
+
+  do begin
+    read_status(status);
+    if (status[STATUS_BIST_BUSY]) begin
+      busy_seen = 1;
+    end
+    if (!status[STATUS_BIST_DONE]) begin
+      wait_cycles(100);
+    end
+  end while (!status[STATUS_BIST_DONE] && sb.cycle - started < timeout);
+  $display("core cycle %0d: BIST status %h after %0d cycles", sb.cycle, status, sb.cycle - started);
+  if (!status[STATUS_BIST_DONE]) begin
+    sb.error("BIST did not complete");
+  end
+  if (!busy_seen) begin
+    sb.error("STATUS never showed BIST_BUSY");
+  end
+  if (!status[STATUS_BIST_PASS] || status[STATUS_BIST_BUSY]) begin
+    sb.error($sformatf("STATUS reads %h after BIST", status));
+  end
+  reg_read(REG_BIST_FAIL, fails);
+  if (fails != 0) begin
+    sb.error($sformatf("BIST_FAIL reads %h", fails));
+  end
+endtask
+
+// Digests that were still in the ingress buffers at the BIST start belong to the new session
+task automatic settle_bist_session(input int old_epoch, input int started);
+  int held_back [PIPES];
+  int late;
+
+  for (int pipe = 0; pipe < PIPES; pipe++) begin
+    held_back[pipe] = 0;
+    late = 0;
+    foreach (sb.pulse_time[pipe][n]) begin
+      if (sb.pulse_time[pipe][n] <= started + 300) begin
+        held_back[pipe]++;
+      end else if (sb.pulse_time[pipe][n] <= started + 1200) begin
+        late++;
+      end
+    end
+    if (late > 0) begin
+      sb.error($sformatf("pipe %0d returned %0d credits while BIST held the dispatcher", pipe, late));
+    end
+    held_back[pipe] -= INITIAL_CREDITS;
+  end
+  foreach (sb.digests[id]) begin
+    if (sb.digests[id].epoch_lo == old_epoch) begin
+      if (sb.digests[id].index < held_back[sb.digests[id].pipe]) begin
+        sb.digests[id].epoch_hi = old_epoch;
+      end else begin
+        sb.digests[id].epoch_lo = old_epoch + 1;
+        sb.digests[id].epoch_hi = old_epoch + 1;
+      end
+    end
+  end
+  sb.force_epoch_lo = -1;
+  sb.force_epoch_hi = -1;
+endtask
+
+task automatic test_mbist();
+  logic [KEY_W-1:0] key;
+  int set;
+  int started;
+  int old_epoch;
+  int sent_before;
+  int tries;
+  int used_sets[$];
+
+  random_seeds();
+  config_floor = 100;
+  start_up();
+
+  // A full set and traffic
+  set = $urandom_range(SETS - 1);
+  for (int n = 0; n < 4; n++) begin
+    send_one(n, sb.fresh_key(set), sb.len_for(120 + 10 * n));
+    wait_cycles(4);
+  end
+  wait_quiet(40);
+  check_set(set);
+  sb.traffic(4'b1111, 70, 0, 16383);
+  wait_cycles(300);
+
+  // BIST in mid-traffic; the senders keep sending on the credits they hold
+  $display("core cycle %0d: BIST in mid-traffic", sb.cycle);
+  old_epoch = sb.model_epoch;
+  sb.force_epoch_lo = old_epoch;
+  sb.force_epoch_hi = old_epoch + 1;
+  sb.model_new_epoch(1'b1);
+  sent_before = sb.total_sent();
+  run_bist(12000, -1, started);
+  settle_bist_session(old_epoch, started);
+  $display("core cycle %0d: %0d digests sent during BIST", sb.cycle, sb.total_sent() - sent_before);
+  sb.traffic(4'b1111, 40, 0, 2047);
+  wait_cycles(200);
+  sb.traffic_off();
+  drain();
+
+  // Counts and table restart empty
+  check_set(set);
+  key = sb.fresh_key(set);
+  send_one(1, key, sb.len_for(200));
+  wait_quiet(40);
+  check_set(set);
+
+  // BIST with the report stream stalled and candidates queued
+  $display("core cycle %0d: BIST with the report stream stalled", sb.cycle);
+  sb.ready_mode = READY_LOW;
+  for (int n = 0; n < 16; n++) begin
+    tries = 0;
+    do begin
+      set = $urandom_range(SETS - 1);
+      tries++;
+    end while ((sb.set_used(used_sets, set) || sb.set_minimum(set) != 0) && tries < 1000);
+    if (tries >= 1000) begin
+      sb.error("bench: too few sets with an empty way");
+      break;
+    end
+    used_sets.push_back(set);
+    sb.slot_key[n % PIPES] = sb.fresh_key(set);
+    sb.slot_len[n % PIPES] = sb.len_for(150);
+    send_slot(PIPES'(1) << (n % PIPES), 1'b0);
+    wait_cycles(1);
+  end
+  wait_cycles(60);
+  old_epoch = sb.model_epoch;
+  sb.model_new_epoch(1'b1);
+  run_bist(12000, 60, started);
+  sb.ready_mode = READY_HIGH;
+  drain();
+  probe_floor(60);
+  wait_quiet(40);
+
+  // Traffic resumes
+  sb.traffic(4'b1111, 50, 0, 16383);
+  wait_cycles(200);
+  sb.traffic_off();
+  drain();
+  $display("core cycle %0d: %0d admits, %0d evicts", sb.cycle, sb.admits_total, sb.evicts_total);
+endtask
