@@ -34,6 +34,9 @@ export GDS_ALLOW_EMPTY = fake.*
 export DIE_AREA = 0 0 306.18 154.44
 export CORE_AREA = 1.35 1.35 304.83 153.09
 
+# the platform's barred cells from the first repair on
+export PRE_FLOORPLAN_TCL = $(HHD_FLOW_DIR)/floorplan_pre.tcl
+
 # ports on M5 tracks, north pins 0.96 um apart
 export FOOTPRINT_TCL = $(HHD_FLOW_DIR)/pins.tcl
 export HHD_NORTH_PIN_PITCH = 0.96

@@ -15,7 +15,7 @@ STAGES = ["synth", "floorplan", "place", "cts", "route", "final"]
 # files each stage reads besides its settings and the stage before it
 STAGE_FILES = {
     "synth": ["tools/synth.tcl", "constraints/hhd_func.sdc"],
-    "floorplan": ["synth/hhd.v", "constraints/hhd_func.sdc", "flow/pins.tcl",
+    "floorplan": ["synth/hhd.v", "constraints/hhd_func.sdc", "flow/floorplan_pre.tcl", "flow/pins.tcl",
                   "flow/scan_procs.tcl", "flow/scan_swap.tcl", "flow/macro_place.tcl", "flow/regions.tcl",
                   "flow/pdn.tcl"],
     "place": ["flow/scan_procs.tcl", "flow/scan_stitch.tcl", "flow/place_repair.tcl"],
