@@ -54,7 +54,12 @@ class hhd_scoreboard;
     logic [4*32-1:0] members;
     int count;
     int epoch;
+    int slot;
   } group_t;
+
+  // Slots since the core reset; the admission order starts at pipe slot mod 4
+  int slot_count;
+  bit slot_count_known;
 
   group_t groups[$];
   logic [127:0] expected_events[$];
@@ -423,6 +428,9 @@ class hhd_scoreboard;
 
     choice_count = 0;
     for (int start = 0; start < PIPES; start++) begin
+      if (group.slot >= 0 && start != group.slot % PIPES) begin
+        continue;
+      end
       position = 0;
       order = '0;
       for (int step = 0; step < PIPES; step++) begin
@@ -885,6 +893,7 @@ class hhd_scoreboard;
   bit previous_ready;
   logic [127:0] previous_data;
   bit verbose;
+  int last_ready_low_cycle;
 
   // Values the senders drive this cycle
   bit drive_valid [PIPES];
@@ -983,6 +992,8 @@ class hhd_scoreboard;
     group.members = '0;
     group.count = 0;
     group.epoch = lo;
+    group.slot = slot_count_known ? slot_count : -1;
+    slot_count++;
     for (int pipe = 0; pipe < PIPES; pipe++) begin
       if (slot_mask[pipe]) begin
         id = slot_ids[pipe];
@@ -1037,6 +1048,7 @@ class hhd_scoreboard;
     end
     len = $urandom_range(track_len_max, track_len_min);
 
+    slot_count_known = 0;
     void'(take_credit(pipe));
     id = record_digest(pipe, key, len, lo, hi, 1'b0);
     track_open.push_back(id);
@@ -1049,6 +1061,7 @@ class hhd_scoreboard;
 
     if (!core_in_reset && !core_initializing && cycle == next_boundary) begin
       model_new_epoch(1'b0);
+      slot_count++;
       if (verbose) begin
         $display("core cycle %0d: model epoch %0d starts", cycle, model_epoch);
       end
@@ -1087,6 +1100,9 @@ class hhd_scoreboard;
       end
       default: ready_now = 1;
     endcase
+    if (!ready_now) begin
+      last_ready_low_cycle = cycle;
+    end
 
     if (core_in_reset || (core_initializing && cycle - reset_released_at < 128)) begin
       if (outputs_must_be_quiet() && rpt_valid) begin
@@ -1245,9 +1261,20 @@ class hhd_scoreboard;
   endfunction
 
 
+  function void fabric_defaults();
+    for (int row = 0; row < ROWS; row++) begin
+      fabric_seed[row] = '0;
+    end
+    fabric_floor = FLOOR_RESET;
+    fabric_epoch_length = EPOCH_LENGTH_RESET;
+    fabric_select = 0;
+  endfunction
+
   // Core reset bookkeeping
   function void note_core_reset();
     core_in_reset = 1;
+    slot_count = 0;
+    slot_count_known = 1;
     reset_asserted_at = cycle;
     for (int pipe = 0; pipe < PIPES; pipe++) begin
       track_on[pipe] = 0;
@@ -1310,6 +1337,9 @@ class hhd_scoreboard;
     previous_data = '0;
     verbose = 0;
     drop_count_seen = 0;
+    last_ready_low_cycle = 0;
+    slot_count = 0;
+    slot_count_known = 1;
     clear_avoided();
     model_clear();
   endfunction

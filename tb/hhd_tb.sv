@@ -101,13 +101,15 @@ module hhd_tb;
 
   // Sample and drive the digest links and the report stream on the falling edge
   always @(negedge clk_core) begin
-    sb.core_tick(dig_credit, rpt_valid, rpt_data);
-    rpt_ready = sb.ready_now;
-    for (int pipe = 0; pipe < PIPES; pipe++) begin
-      dig_valid[pipe] = sb.drive_valid[pipe];
-      if (sb.drive_valid[pipe]) begin
-        dig_key[pipe] = sb.drive_key[pipe];
-        dig_len[pipe] = sb.drive_len[pipe];
+    if (sb != null) begin
+      sb.core_tick(dig_credit, rpt_valid, rpt_data);
+      rpt_ready = sb.ready_now;
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        dig_valid[pipe] = sb.drive_valid[pipe];
+        if (sb.drive_valid[pipe]) begin
+          dig_key[pipe] = sb.drive_key[pipe];
+          dig_len[pipe] = sb.drive_len[pipe];
+        end
       end
     end
   end

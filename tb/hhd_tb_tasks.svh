@@ -54,7 +54,8 @@ task automatic wait_quiet(input int quiet);
   do begin
     @(posedge clk_core);
     guard++;
-    settled = !sb.slot_request && sb.cycle - sb.last_event_cycle >= quiet && sb.cycle - sb.slot_sent_cycle >= quiet;
+    settled = !sb.slot_request && sb.cycle - sb.last_event_cycle >= quiet && sb.cycle - sb.slot_sent_cycle >= quiet &&
+              sb.cycle - sb.last_ready_low_cycle >= quiet;
     for (int pipe = 0; pipe < PIPES; pipe++) begin
       if (sb.pulses[pipe] != INITIAL_CREDITS + sb.sent[pipe] || sb.track_on[pipe]) begin
         settled = 0;
@@ -73,7 +74,9 @@ int fabric_reset_cycles;
 
 always @(negedge clk_fabric) begin
   fabric_cycle++;
-  if (!ahb_hresetn) begin
+  if (sb == null) begin
+    fabric_reset_cycles = 0;
+  end else if (!ahb_hresetn) begin
     fabric_reset_cycles++;
     if (fabric_reset_cycles >= 2 && (!ahb_hreadyout || ahb_hresp)) begin
       sb.error("AHB slave not ready with OKAY during its reset");
@@ -319,10 +322,14 @@ endtask
 
 // Copy the fabric registers to the core and wait until the copy is done
 task automatic commit_config();
+  reg_write(REG_CONTROL, 32'h1 << CONTROL_COMMIT);
+  wait_commit();
+endtask
+
+task automatic wait_commit();
   logic [31:0] status;
   int polls;
 
-  reg_write(REG_CONTROL, 32'h1 << CONTROL_COMMIT);
   polls = 0;
   do begin
     read_status(status);

@@ -24,7 +24,7 @@ task automatic start_up();
   end
   wait_until_cycle(24);
   release_core();
-  check_initial_credits();
+  check_initial_credits(1'b1);
   reg_read(REG_DROP_COUNT, value);
   if (value != 0) begin
     sb.error($sformatf("DROP_COUNT reads %0d after initialization", value));
@@ -38,7 +38,7 @@ task automatic release_core();
   core_reset_release();
 endtask
 
-task automatic check_initial_credits();
+task automatic check_initial_credits(input bit check_window);
   int guard;
   int first;
   bit complete;
@@ -71,7 +71,7 @@ task automatic check_initial_credits();
 
   // Eight consecutive pulses, all pipes together
   first = sb.pulse_time[0][0];
-  if (first - sb.reset_released_at < 128 || first - sb.reset_released_at > 257) begin
+  if (check_window && (first - sb.reset_released_at < 128 || first - sb.reset_released_at > 257)) begin
     sb.error($sformatf("first credit %0d cycles after reset release", first - sb.reset_released_at));
   end
   for (int pipe = 0; pipe < PIPES; pipe++) begin
@@ -464,6 +464,28 @@ task automatic test_table();
   send_one(1, sb.fresh_key(tie_set), sb.len_for(10));
   wait_quiet(40);
   check_set(tie_set);
+
+  // A commit written while another is in progress follows it
+  ahb_lock();
+  transfers.delete();
+  transfers.push_back(make_transfer(1'b1, REG_FLOOR, 3'd2, 30));
+  transfers.push_back(make_transfer(1'b1, REG_CONTROL, 3'd2, 32'h1 << CONTROL_COMMIT));
+  transfers.push_back(make_transfer(1'b1, REG_FLOOR, 3'd2, 20));
+  transfers.push_back(make_transfer(1'b1, REG_CONTROL, 3'd2, 32'h1 << CONTROL_COMMIT));
+  transfers.push_back(make_transfer(1'b0, REG_STATUS, 3'd2, 0));
+  ahb_pipelined = 1;
+  ahb_run();
+  ahb_pipelined = 0;
+  foreach (transfers[n]) begin
+    if (transfers[n].failed) begin
+      sb.error("a transfer of the double commit was refused");
+    end
+  end
+  $display("core cycle %0d: second commit written with STATUS %h", sb.cycle, transfers[4].rdata);
+  ahb_unlock();
+  sb.fabric_floor = 20;
+  wait_commit();
+  probe_floor(20);
 
   drain();
   $display("core cycle %0d: %0d admits, %0d evicts", sb.cycle, sb.admits_total, sb.evicts_total);
@@ -926,7 +948,7 @@ task automatic reset_core_now(input int hold);
   if (value != sb.fabric_floor) begin
     sb.error($sformatf("FLOOR reads %h after a core reset, expected %h", value, sb.fabric_floor));
   end
-  check_initial_credits();
+  check_initial_credits(1'b1);
   reg_read(REG_DROP_COUNT, value);
   if (value != 0) begin
     sb.error($sformatf("DROP_COUNT reads %0d after a core reset", value));
@@ -950,10 +972,22 @@ endtask
 
 // Probe the floor in effect: one key just under it and one just above
 task automatic probe_floor(input int floor);
-  send_one(0, sb.fresh_key(-1), sb.len_for(floor));
-  wait_cycles(4);
-  send_one(1, sb.fresh_key(-1), sb.len_for(floor + 1));
-  wait_cycles(4);
+  probe_estimate(0, floor);
+  probe_estimate(1, floor + 1);
+endtask
+
+// Bring a fresh key to an estimate in steps that stay below it
+task automatic probe_estimate(input int pipe, input int estimate);
+  logic [KEY_W-1:0] key;
+  int remaining;
+
+  key = sb.fresh_key(-1);
+  remaining = sb.len_for(estimate);
+  while (remaining > 0) begin
+    send_one(pipe, key, (remaining > 16383) ? 16383 : remaining);
+    remaining -= 16383;
+    wait_cycles(4);
+  end
 endtask
 
 task automatic test_core_reset();
@@ -1074,6 +1108,27 @@ task automatic test_core_reset();
   commit_config();
   probe_floor(120);
   drain();
+
+  // The fabric in reset when initialization ends: the core waits for it and copies the reset values
+  $display("core cycle %0d: core reset with the fabric held in reset", sb.cycle);
+  @(posedge clk_core);
+  #(core_period_ns * 0.4);
+  core_reset_assert();
+  #(($urandom_range(1900, 100)) / 1000.0);
+  ahb_hresetn = 1'b0;
+  sb.fabric_defaults();
+  wait_cycles(30);
+  release_core();
+  wait_cycles(400);
+  if (sb.total_pulses() != 0) begin
+    sb.error("credits returned while the fabric was in reset");
+  end
+  @(negedge clk_fabric);
+  ahb_hresetn = 1'b1;
+  check_initial_credits(1'b0);
+  check_fabric_values();
+  probe_floor(FLOOR_RESET);
+  drain();
 endtask
 
 // Fabric reset alone, in mid-traffic and in the middle of a commit
@@ -1087,12 +1142,7 @@ task automatic reset_fabric_now(input int hold_cycles);
   $display("core cycle %0d: fabric reset asserted", sb.cycle);
   repeat (hold_cycles) @(negedge clk_fabric);
   ahb_hresetn = 1'b1;
-  for (int row = 0; row < ROWS; row++) begin
-    sb.fabric_seed[row] = '0;
-  end
-  sb.fabric_floor = FLOOR_RESET;
-  sb.fabric_epoch_length = EPOCH_LENGTH_RESET;
-  sb.fabric_select = 0;
+  sb.fabric_defaults();
 
   // The first transfer starts in the cycle the reset ends
   transfers.delete();
