@@ -63,6 +63,9 @@ module hhd_regs #(
   localparam logic [EST_W-1:0] FLOOR_RESET = 23'h000400;
   localparam logic [31:0] EPOCH_LEN_RESET = 32'd65536;
 
+  // The map always holds four seed rows, and only the first ROWS are committed.
+  localparam int SEED_ROWS = 4;
+
   // register word indexes (byte address / 4)
   localparam logic [9:0] WORD_ID = 10'd0;
   localparam logic [9:0] WORD_CONTROL = 10'd1;
@@ -94,7 +97,7 @@ module hhd_regs #(
   logic hresp_q;
   logic [31:0] hrdata_q;
 
-  logic [ROWS-1:0][KEY_W-1:0] seed;
+  logic [SEED_ROWS-1:0][KEY_W-1:0] seed;
   logic [EST_W-1:0] floor_value;
   logic [31:0] epoch_len;
   logic [5:0] select_set;
@@ -220,14 +223,7 @@ module hhd_regs #(
                         commit_busy,
                         core_ready};
 
-  always_comb begin
-    seed_read = '0;
-    for (int r = 0; r < ROWS; r++) begin
-      if (seed_row == 2'(r)) begin
-        seed_read = seed[r];
-      end
-    end
-  end
+  assign seed_read = seed[seed_row];
 
   always_comb begin
     read_data = 32'd0;
@@ -357,16 +353,12 @@ module hhd_regs #(
       select_way <= 2'd0;
     end else if (write_accept) begin
       if (is_seed) begin
-        for (int r = 0; r < ROWS; r++) begin
-          if (seed_row == 2'(r)) begin
-            case (seed_word)
-              2'd0: seed[r][31:0] <= wdata_q;
-              2'd1: seed[r][63:32] <= wdata_q;
-              2'd2: seed[r][95:64] <= wdata_q;
-              default: seed[r][103:96] <= wdata_q[7:0];
-            endcase
-          end
-        end
+        case (seed_word)
+          2'd0: seed[seed_row][31:0] <= wdata_q;
+          2'd1: seed[seed_row][63:32] <= wdata_q;
+          2'd2: seed[seed_row][95:64] <= wdata_q;
+          default: seed[seed_row][103:96] <= wdata_q[7:0];
+        endcase
       end
       if (word == WORD_FLOOR) begin
         floor_value <= wdata_q[EST_W-1:0];
@@ -399,7 +391,7 @@ module hhd_regs #(
 
   always_ff @(posedge clk) begin
     if (commit_load) begin
-      commit_seed <= seed;
+      commit_seed <= seed[ROWS-1:0];
       commit_floor <= floor_value;
       commit_epoch_len <= epoch_len;
     end

@@ -1,10 +1,10 @@
 // Register slave and crossing testbench
 
 module hhd_regs_tb #(
-  parameter int FABRIC_PERIOD = 2000
+  parameter int FABRIC_PERIOD = 2000,
+  parameter int ROWS = 4
 );
 
-  localparam int ROWS = 4;
   localparam int KEY_W = 104;
   localparam int MACROS = 26;
   localparam int CORE_PERIOD = 678;
@@ -471,7 +471,7 @@ module hhd_regs_tb #(
   end
 
   initial begin
-    $display("regs testbench: fabric %0d ps, core %0d ps", FABRIC_PERIOD, CORE_PERIOD);
+    $display("regs testbench: fabric %0d ps, core %0d ps, ROWS=%0d", FABRIC_PERIOD, CORE_PERIOD, ROWS);
     default_seeds = '0;
 
     // power-up: both resets, fabric released first
@@ -551,6 +551,10 @@ module hhd_regs_tb #(
     check_reg(ADDR_SEED + 12'h00C, 32'h0000_00A5);
     write_reg(ADDR_CONTROL, 32'd0);
     check_reg(ADDR_CONTROL, 32'd0);
+    for (int r = ROWS; r < 4; r++) begin
+      write_reg(ADDR_SEED + 12'(16 * r), 32'h5A5A_0000 + r);
+      check_reg(ADDR_SEED + 12'(16 * r), 32'h5A5A_0000 + r);
+    end
     write_config(seeds_b, 23'h000777, 32'd5000);
     if (!core_copy_is(seeds_a, 23'h12345, 32'd9000)) begin
       fail("register writes reached the core without a commit");
