@@ -401,10 +401,14 @@ module hhd_regs #(
     commit_launch <= commit_load && !rst;
   end
 
+  // Clear a request in reset: the core then completes or ignores it, and the hold register has
+  // no reset, so either way the core sees whole data.
   always_ff @(posedge gated_clk) begin
-    if (commit_req && commit_ack_sync) begin
+    if (rst) begin
       commit_req <= 1'b0;
-    end else if (commit_launch && !rst) begin
+    end else if (commit_req && commit_ack_sync) begin
+      commit_req <= 1'b0;
+    end else if (commit_launch) begin
       commit_req <= 1'b1;
     end
   end
@@ -432,9 +436,11 @@ module hhd_regs #(
   end
 
   always_ff @(posedge gated_clk) begin
-    if (readout_capture) begin
+    if (rst) begin
       table_read_req <= 1'b0;
-    end else if (readout_launch && !rst) begin
+    end else if (readout_capture) begin
+      table_read_req <= 1'b0;
+    end else if (readout_launch) begin
       table_read_req <= 1'b1;
     end
   end
@@ -469,9 +475,11 @@ module hhd_regs #(
   // Counter fetch. A read answers only with a fetch it started itself, so a transfer left
   // open by a reset is completed but not reported.
   always_ff @(posedge gated_clk) begin
-    if (count_capture) begin
+    if (rst) begin
       count_req <= 1'b0;
-    end else if (phase == PHASE_COUNT && !count_own && !count_done && count_idle && !rst) begin
+    end else if (count_capture) begin
+      count_req <= 1'b0;
+    end else if (phase == PHASE_COUNT && !count_own && !count_done && count_idle) begin
       count_req <= 1'b1;
     end
   end
@@ -499,9 +507,11 @@ module hhd_regs #(
 
   // memory test request
   always_ff @(posedge gated_clk) begin
-    if (bist_req && bist_ack_sync) begin
+    if (rst) begin
       bist_req <= 1'b0;
-    end else if (write_accept && write_control && wdata_q[1] && !rst) begin
+    end else if (bist_req && bist_ack_sync) begin
+      bist_req <= 1'b0;
+    end else if (write_accept && write_control && wdata_q[1]) begin
       bist_req <= 1'b1;
     end
   end

@@ -232,12 +232,18 @@ module hhd_regs_tb #(
   logic [7:0] select_hold_last;
   logic [127:0] readout_hold_last;
   logic [63:0] count_hold_last;
+  logic powered_up = 1'b0;
+
+  // judge the hold registers only once the first resets have acted
+  always @(negedge frst) begin
+    powered_up = 1'b1;
+  end
 
   always @(negedge fclk) begin
-    if (commit_req && {commit_seed, commit_floor, commit_epoch_len} != commit_hold_last) begin
+    if (powered_up && commit_req && {commit_seed, commit_floor, commit_epoch_len} != commit_hold_last) begin
       fail("commit hold register changed during its transfer");
     end
-    if (table_read_req && {table_read_set, table_read_way} != select_hold_last) begin
+    if (powered_up && table_read_req && {table_read_set, table_read_way} != select_hold_last) begin
       fail("readout select hold register changed during its transfer");
     end
     commit_hold_last = {commit_seed, commit_floor, commit_epoch_len};
@@ -245,10 +251,10 @@ module hhd_regs_tb #(
   end
 
   always @(negedge cclk) begin
-    if (table_read_ack && table_read_data != readout_hold_last) begin
+    if (powered_up && table_read_ack && table_read_data != readout_hold_last) begin
       fail("readout data hold register changed during its transfer");
     end
-    if (count_ack && {count_drops, count_epochs} != count_hold_last) begin
+    if (powered_up && count_ack && {count_drops, count_epochs} != count_hold_last) begin
       fail("counter hold register changed during its transfer");
     end
     readout_hold_last = table_read_data;
