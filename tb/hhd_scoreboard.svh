@@ -901,7 +901,6 @@ class hhd_scoreboard;
   logic [LEN_W-1:0] drive_len [PIPES];
   int drop_count_seen;
 
-
   function bit outputs_must_be_quiet();
     if (core_in_reset) begin
       return cycle - reset_asserted_at >= 8;

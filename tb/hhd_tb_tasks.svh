@@ -64,7 +64,7 @@ task automatic wait_quiet(input int quiet);
   end while (!settled && guard < 20000);
   if (!settled) begin
     sb.error($sformatf("block did not settle: credits %0d/%0d/%0d/%0d for %0d/%0d/%0d/%0d digests", sb.pulses[0],
-                    sb.pulses[1], sb.pulses[2], sb.pulses[3], sb.sent[0], sb.sent[1], sb.sent[2], sb.sent[3]));
+                       sb.pulses[1], sb.pulses[2], sb.pulses[3], sb.sent[0], sb.sent[1], sb.sent[2], sb.sent[3]));
   end
 endtask
 
@@ -403,7 +403,7 @@ task automatic check_drops();
   growth = int'(value) - sb.drop_count_seen;
   if (growth < sb.account_must_drop || growth > sb.account_possible) begin
     sb.error($sformatf("DROP_COUNT grew by %0d, the candidates allow %0d to %0d", growth, sb.account_must_drop,
-                    sb.account_possible));
+                       sb.account_possible));
   end
   $display("core cycle %0d: DROP_COUNT %0d (grew by %0d, allowed %0d to %0d)", sb.cycle, value, growth,
            sb.account_must_drop, sb.account_possible);
@@ -428,7 +428,7 @@ task automatic drain();
   end
   if (sb.expected_events.size() > 0) begin
     sb.error($sformatf("%0d expected report events are missing, first %s", sb.expected_events.size(),
-                    event_text(sb.expected_events[0])));
+                       event_text(sb.expected_events[0])));
     sb.expected_events.delete();
   end
   if (sb.groups.size() > 0) begin

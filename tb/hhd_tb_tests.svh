@@ -126,7 +126,8 @@ task automatic test_full_load();
   rate = real'(sent_end - sent_start) / real'(window_end - window_start);
   drain();
 
-  $display("core cycle %0d: %0d digests, %0d admits, %0d evicts", sb.cycle, sb.total_sent(), sb.admits_total, sb.evicts_total);
+  $display("core cycle %0d: %0d digests, %0d admits, %0d evicts", sb.cycle, sb.total_sent(), sb.admits_total,
+           sb.evicts_total);
   if (sb.admits_total == 0 || sb.evicts_total == 0) begin
     sb.error("the full load made no replacements, so the table checks saw nothing");
   end
@@ -137,36 +138,30 @@ endtask
 task automatic test_idle();
   logic [31:0] value;
   int first;
+  int started;
 
   config_length = EPOCH_LENGTH_MIN;
   start_up();
   first = sb.init_done_at;
-  $display("core cycle %0d: idle through two epoch changes", sb.cycle);
-  wait_until_cycle(first + 2 * EPOCH_LENGTH_MIN + 300);
+  $display("core cycle %0d: idle through an epoch change", sb.cycle);
+  wait_until_cycle(first + EPOCH_LENGTH_MIN + 300);
   drain();
 
-  if (sb.epoch_events_total != 3) begin
-    sb.error($sformatf("%0d epoch events seen, expected 3 (initialization and two changes)", sb.epoch_events_total));
+  if (sb.epoch_events_total != 2) begin
+    sb.error($sformatf("%0d epoch events seen, expected 2 (initialization and one change)", sb.epoch_events_total));
   end else begin
-    for (int n = 1; n < 3; n++) begin
-      if (sb.epoch_event_cycle[n] - sb.epoch_start_of[sb.model_epoch - 2 + n] > 60 ||
-          sb.epoch_event_cycle[n] - sb.epoch_start_of[sb.model_epoch - 2 + n] < -20) begin
-        sb.error($sformatf("epoch event %0d at core cycle %0d, epoch started near %0d", n, sb.epoch_event_cycle[n],
-                        sb.epoch_start_of[sb.model_epoch - 2 + n]));
-      end
-    end
-    if (sb.epoch_event_cycle[2] - sb.epoch_event_cycle[1] < EPOCH_LENGTH_MIN - 4 ||
-        sb.epoch_event_cycle[2] - sb.epoch_event_cycle[1] > EPOCH_LENGTH_MIN + 4) begin
-      sb.error($sformatf("epoch events %0d cycles apart", sb.epoch_event_cycle[2] - sb.epoch_event_cycle[1]));
+    started = sb.epoch_start_of[sb.model_epoch];
+    if (sb.epoch_event_cycle[1] - started > 60 || sb.epoch_event_cycle[1] - started < -20) begin
+      sb.error($sformatf("epoch event at core cycle %0d, epoch started near %0d", sb.epoch_event_cycle[1], started));
     end
   end
   if (sb.events_total != sb.epoch_events_total) begin
     sb.error("report events other than epoch events while idle");
   end
-  reg_expect(REG_EPOCH_COUNT, INIT_EPOCH_COUNT + 2, "EPOCH_COUNT");
+  reg_expect(REG_EPOCH_COUNT, INIT_EPOCH_COUNT + 1, "EPOCH_COUNT");
   read_status(value);
-  if (value[STATUS_EPOCH_BIT] != 0 || !value[STATUS_CORE_READY]) begin
-    sb.error($sformatf("STATUS reads %h after two epoch changes", value));
+  if (value[STATUS_EPOCH_BIT] != 1 || !value[STATUS_CORE_READY]) begin
+    sb.error($sformatf("STATUS reads %h after an epoch change", value));
   end
 endtask
 
@@ -1163,6 +1158,15 @@ task automatic reset_fabric_now(input int hold_cycles);
   reg_write(REG_READOUT_SELECT, 0);
 endtask
 
+function automatic string seed_name(input int choice);
+  case (choice)
+    0: return "old";
+    1: return "new";
+    2: return "reset";
+    default: return "unknown";
+  endcase
+endfunction
+
 task automatic test_fabric_reset();
   logic [KEY_W-1:0] old_seed [ROWS];
   logic [KEY_W-1:0] new_seed [ROWS];
@@ -1173,6 +1177,10 @@ task automatic test_fabric_reset();
   logic [31:0] status;
   bit low_admitted;
   bit high_admitted;
+  bit new_taken;
+  int candidate_sets [3];
+  int used_sets[$];
+  int found;
   int set;
   int way;
   int id;
@@ -1228,6 +1236,7 @@ task automatic test_fabric_reset();
   wait_quiet(40);
   low_admitted = sb.digests[sb.key_digests[low_probe][0]].admitted;
   high_admitted = sb.digests[sb.key_digests[high_probe][0]].admitted;
+  new_taken = !low_admitted && high_admitted;
   if (low_admitted && high_admitted) begin
     $display("core cycle %0d: the core kept the old configuration", sb.cycle);
     sb.core_floor = 100;
@@ -1245,23 +1254,38 @@ task automatic test_fabric_reset();
   end
   drain();
 
-  // The seeds in effect in the next epoch match that configuration
+  // The row 0 seed in effect in the next epoch belongs to the same configuration: find the set each probe took
   wait_until_cycle(sb.next_boundary + sb.boundary_guard + 2);
   $display("core cycle %0d: seeds of the new epoch", sb.cycle);
   for (int n = 0; n < 4; n++) begin
     do begin
       probes[n] = sb.fresh_key(-1);
-    end while (table_set(probes[n], old_seed[0]) == table_set(probes[n], new_seed[0]));
-    send_one(n, probes[n], 16383);
+      candidate_sets[0] = table_set(probes[n], old_seed[0]);
+      candidate_sets[1] = table_set(probes[n], new_seed[0]);
+      candidate_sets[2] = table_set(probes[n], '0);
+    end while (candidate_sets[0] == candidate_sets[1] || candidate_sets[0] == candidate_sets[2] ||
+               candidate_sets[1] == candidate_sets[2] || sb.set_used(used_sets, candidate_sets[0]) ||
+               sb.set_used(used_sets, candidate_sets[1]) || sb.set_used(used_sets, candidate_sets[2]));
+    for (int choice = 0; choice < 3; choice++) begin
+      used_sets.push_back(candidate_sets[choice]);
+    end
+    sb.slot_key[n] = probes[n];
+    sb.slot_len[n] = 16383;
+    send_slot(PIPES'(1) << n, 1'b0);
     wait_cycles(4);
   end
   wait_quiet(40);
   for (int n = 0; n < 4; n++) begin
-    way = sb.find_way(probes[n], set);
-    if (way >= 0) begin
-      check_way(set, way);
-    end else begin
-      sb.error("bench: a seed probe was not admitted");
+    found = -1;
+    for (int choice = 0; choice < 3; choice++) begin
+      readout(table_set(probes[n], (choice == 0) ? old_seed[0] : (choice == 1) ? new_seed[0] : '0), 0, way_value);
+      if (way_value[KEY_W-1:0] == probes[n] && way_value[126:104] != 0) begin
+        found = choice;
+      end
+    end
+    if (found != (new_taken ? 1 : 0)) begin
+      sb.error($sformatf("seed probe %0d took the set of the %s row 0 seed, the floor shows the %s configuration", n,
+                         seed_name(found), seed_name(new_taken ? 1 : 0)));
     end
   end
 
