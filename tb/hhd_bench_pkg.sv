@@ -19,7 +19,7 @@ package hhd_bench_pkg;
   localparam int INIT_EPOCH_COUNT = 0;
 
   // Cycles from the way write to the event on the report stream
-  localparam int WAY_WRITE_TO_REPORT = 1;
+  localparam int WAY_WRITE_TO_REPORT = 2;
 
   // Report ready patterns
   localparam int READY_HIGH = 0;

@@ -340,9 +340,9 @@ task automatic test_collide();
   $display("core cycle %0d: %0d admits, %0d evicts", sb.cycle, sb.admits_total, sb.evicts_total);
 endtask
 
-// Latency from the port to the report stream
+// Latency from the port cycle to the report stream
 task automatic test_latency();
-  int capture;
+  int port_cycle;
   int seen;
   int latency;
   int worst;
@@ -356,7 +356,7 @@ task automatic test_latency();
   for (int pipe = 0; pipe < PIPES; pipe++) begin
     seen = sb.events_total;
     send_one(pipe, sb.fresh_key(-1), 6400);
-    capture = sb.slot_sent_cycle + 1;
+    port_cycle = sb.slot_sent_cycle;
     guard = 0;
     while (sb.events_total == seen && guard < 200) begin
       @(posedge clk_core);
@@ -365,8 +365,8 @@ task automatic test_latency();
     if (sb.events_total == seen) begin
       sb.error($sformatf("no admit event for the digest on pipe %0d", pipe));
     end else begin
-      latency = sb.event_log_cycle[sb.event_log_cycle.size() - 1] - capture;
-      $display("core cycle %0d: pipe %0d digest reported %0d cycles after its port register", sb.cycle, pipe, latency);
+      latency = sb.event_log_cycle[sb.event_log_cycle.size() - 1] - port_cycle;
+      $display("core cycle %0d: pipe %0d digest reported %0d cycles after its port cycle", sb.cycle, pipe, latency);
       if (latency > worst) begin
         worst = latency;
       end
