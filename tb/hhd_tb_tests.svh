@@ -1180,6 +1180,7 @@ task automatic test_fabric_reset();
   bit new_taken;
   int candidate_sets [3];
   int used_sets[$];
+  int probe_sets[$];
   int found;
   int set;
   int way;
@@ -1194,7 +1195,8 @@ task automatic test_fabric_reset();
   config_length = EPOCH_LENGTH_MIN;
   start_up();
 
-  sb.traffic(4'b1111, 30, 0, 16383);
+  // Keep single digests under the floor so the table keeps empty ways for the floor probes
+  sb.traffic(4'b1111, 30, 0, 6399);
   wait_cycles(300);
   readout(7, 1, way_value);
 
@@ -1223,9 +1225,20 @@ task automatic test_fabric_reset();
   sb.traffic_off();
   drain();
 
-  // Which whole configuration the core holds: floor 100 admits both probes, floor 150 only the second
-  low_probe = sb.fresh_key(-1);
-  high_probe = sb.fresh_key(-1);
+  // Which whole configuration the core holds: floor 100 admits both probes, floor 150 only the second.
+  // Each probe goes to a set with an empty way, so only the floor decides its admission.
+  probe_sets.delete();
+  for (int candidate = 0; candidate < SETS && probe_sets.size() < 2; candidate++) begin
+    if (sb.set_minimum(candidate) == 0) begin
+      probe_sets.push_back(candidate);
+    end
+  end
+  if (probe_sets.size() < 2) begin
+    sb.error("bench: no two sets with an empty way for the floor probes");
+    probe_sets = '{0, 1};
+  end
+  low_probe = sb.fresh_key(probe_sets[0]);
+  high_probe = sb.fresh_key(probe_sets[1]);
   sb.slot_key[0] = low_probe;
   sb.slot_len[0] = sb.len_for(120);
   send_slot(4'b0001, 1'b0);
