@@ -11,12 +11,11 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
 import kit_cells  # noqa: E402
+from simulator import SimError, error_lines, simulate  # noqa: E402
 
 BUILD = Path("/var/cache/hhd-build/checks/reset")
 BENCH = Path("scripts/sim/hhd_reset_tb.sv")
 TOP = "hhd_reset_tb"
-ERROR = re.compile(r"^ERROR: (.*)$")
-ERROR_TIME = re.compile(r"^\s+Time: (\d+)\s+Scope: (\S+)")
 RELEASE = re.compile(r"^(core|fabric) reset released after \d+ cycles at ([\d.]+) ns")
 
 
@@ -34,39 +33,21 @@ def sources(design, netlist, root, work):
 
 
 def run(name, files, work, netlist, timeout):
-    listing = work / f"{name}.f"
-    listing.write_text("\n".join(str(path) for path in files + [BENCH]) + "\n")
-    command = ["poppy", "sim", "-f", str(listing), "--top", TOP, "--seed", "1"]
-    if netlist:
-        command.append("-nospecify")
-    log(f"simulating the {name} in four states: {' '.join(command)}")
     try:
-        result = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
-    except subprocess.TimeoutExpired:
-        return [f"{name}: the simulation ran past {timeout} s"]
-    except FileNotFoundError:
-        return [f"{name}: the simulator is not installed"]
-    lines = (result.stdout + result.stderr).splitlines()
-    (work / f"{name}.log").write_text("\n".join(lines) + "\n")
+        code, lines, log_path = simulate(name, files + [BENCH], [TOP], work, netlist=netlist, timeout=timeout, log=log)
+    except SimError as error:
+        return [f"{name}: {error}"]
 
     # Split the simulator's errors into those while a reset was held and those after.
     releases = {}
-    errors = []
-    for index, line in enumerate(lines):
+    for line in lines:
         match = RELEASE.match(line)
         if match:
             releases[match.group(1)] = float(match.group(2)) * 1000
+        if line.startswith(("core reset", "fabric reset", "core cycle", "fabric cycle", "credits seen", "RESET")) \
+                or "cycles watched" in line:
             log(f"{name}: {line}")
-        match = ERROR.match(line)
-        if match:
-            time = None
-            if index + 1 < len(lines):
-                found = ERROR_TIME.match(lines[index + 1])
-                if found:
-                    time = int(found.group(1))
-            errors.append((time, match.group(1), lines[index + 1].strip() if index + 1 < len(lines) else ""))
-        if line.startswith(("core cycle", "fabric cycle", "credits seen", "RESET")) or "cycles watched" in line:
-            log(f"{name}: {line}")
+    errors = error_lines(lines)
     failures = []
     last_release = max(releases.values()) if len(releases) == 2 else None
     during = [error for error in errors if error[0] is not None and last_release is not None
@@ -83,8 +64,8 @@ def run(name, files, work, netlist, timeout):
         failures.append(f"{name}: control outputs unknown after reset, or the bench did not finish")
     if after:
         failures.append(f"{name}: {len(after)} simulator errors after the resets were released")
-    if result.returncode != 0 and not errors:
-        failures.append(f"{name}: the simulator ended with exit code {result.returncode}")
+    if code != 0 and not errors:
+        failures.append(f"{name}: the simulator ended with exit code {code}")
     return failures
 
 
@@ -124,7 +105,8 @@ def main():
             missing = [str(path) for path in files + [BENCH] if not Path(path).is_file()]
             if missing:
                 raise OSError(f"missing sources: {', '.join(missing)}")
-            failures += run(name.replace(" ", "_") if netlist else name, files, work, netlist, arguments.timeout)
+            failures += run(name.replace(" ", "_") if netlist else name, files, work, netlist is not None,
+                            arguments.timeout)
     except (OSError, KeyError, ValueError) as error:
         log(f"FAIL, cannot run: {error}")
         return 2
