@@ -146,7 +146,6 @@ def main():
     parser.add_argument("--chains", default=str(LAYOUT / "scan_chains.txt"))
     parser.add_argument("--fault", help="file of deliberate chain faults to apply to a copy of the netlist")
     parser.add_argument("--build", default=str(BUILD))
-    parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600)
     arguments = parser.parse_args()
 
@@ -203,19 +202,21 @@ def main():
     log(f"traced {sum(len(entry[0]) for entry in traced.values())} elements from scan_in to scan_out, "
         f"{sum(entry[2] for entry in traced.values())} inversions")
 
-    # shift simulation
+    # shift simulation, in four states from an unknown start
     cycles = max(lengths.values()) + MARGIN
     try:
-        binary = bench_sim.build(build / "sim", design, netlist=netlist_path, threads=arguments.threads,
-                                 top_files=[BENCH], log=log)
         trace = build / "shift.txt"
-        command = [str(binary), f"+cycles={cycles}", f"+scan_trace={trace}", "+verilator+rand+reset+2"]
+        if trace.exists():
+            trace.unlink()
+        files = bench_sim.design_sources(design, netlist_path, ".", build) + [BENCH]
+        plusargs = [f"+cycles={cycles}", f"+scan_trace={trace}"]
         log(f"shifting {cycles} cycles with scan_en and test_mode high")
-        result = subprocess.run(command, capture_output=True, text=True, timeout=arguments.timeout)
-        if result.returncode != 0 or "SHIFT DONE" not in result.stdout:
-            raise bench_sim.SimError(f"shift simulation failed: {result.stdout[-500:]}{result.stderr[-500:]}")
+        code, lines, log_path = bench_sim.simulate("shift", files, ["hhd_scan_tb"], build, plusargs, netlist=True,
+                                                   timeout=arguments.timeout, log=log)
+        if not any(line.startswith("SHIFT DONE") for line in lines):
+            raise bench_sim.SimError(f"the shift simulation did not finish (see {log_path})")
         inputs, outputs = read_shift(trace, cycles)
-    except (bench_sim.SimError, subprocess.SubprocessError, OSError) as error:
+    except (bench_sim.SimError, OSError, ValueError) as error:
         log(f"FAIL, cannot run: {error}")
         return 2
     for index in sorted(chains):
@@ -256,22 +257,28 @@ def apply_faults(source, chains, faults, out):
 
 
 def read_shift(path, cycles):
-    inputs = []
-    outputs = []
+    """Each chain's driven and seen bits, one character a cycle (x where unknown)."""
+    inputs = [[] for _ in range(CHAIN_COUNT)]
+    outputs = [[] for _ in range(CHAIN_COUNT)]
+    count = 0
     for line in Path(path).read_text().splitlines():
         number, driven, seen = line.split()
-        inputs.append(int(driven, 16))
-        outputs.append(int(seen, 16))
-    if len(inputs) != cycles:
-        raise bench_sim.SimError(f"shift trace holds {len(inputs)} of {cycles} cycles")
-    return inputs, outputs
+        if len(driven) != CHAIN_COUNT or len(seen) != CHAIN_COUNT:
+            raise ValueError(f"cannot read shift line {line!r}")
+        for chain in range(CHAIN_COUNT):
+            inputs[chain].append(driven[CHAIN_COUNT - 1 - chain])
+            outputs[chain].append(seen[CHAIN_COUNT - 1 - chain].lower())
+        count += 1
+    if count != cycles:
+        raise bench_sim.SimError(f"shift trace holds {count} of {cycles} cycles")
+    return ["".join(bits) for bits in inputs], ["".join(bits) for bits in outputs]
 
 
 def measure(inputs, outputs, chain):
     """Shifts after which scan_out repeats scan_in, and whether it arrives inverted."""
-    driven = "".join(str((value >> chain) & 1) for value in inputs)
+    driven = inputs[chain]
     flipped = driven.translate(str.maketrans("01", "10"))
-    seen = "".join(str((value >> chain) & 1) for value in outputs)
+    seen = outputs[chain]
     for latency in range(1, len(driven) - MARGIN // 2):
         if seen[latency:] == driven[:len(driven) - latency]:
             return latency, False

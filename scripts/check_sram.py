@@ -64,6 +64,7 @@ class PortTrace:
         self.seeds_at_init = []
         self.epoch_lengths = []
         self.end = None
+        self.edges = {}
         self.read(path)
 
     def read(self, path):
@@ -118,10 +119,12 @@ class PortTrace:
                             self.floors.append(fabric_floor)
                             if self.init_ends:
                                 self.commits_after_init.append((cycle, list(fabric_seeds), fabric_length))
+                elif kind == "K":
+                    self.edges[cycle] = float(words[2]) * 1000
                 elif kind == "D":
                     self.digests.append((cycle, int(words[2]), int(words[3], 16) & KEY_MASK, int(words[4], 16)))
                 elif kind == "C":
-                    if waiting_for_init:
+                    if waiting_for_init and not core_reset:
                         self.init_ends.append(cycle)
                         self.seeds_at_init.append(list(fabric_seeds))
                         self.floors.append(fabric_floor)
@@ -129,12 +132,10 @@ class PortTrace:
                         waiting_for_init = False
                 elif kind == "E":
                     data = int(words[2], 16)
-                    if data >> 104 == 0:
+                    if data >> 104 == 0 and self.releases and not core_reset:
                         self.epoch_events.append((cycle, data & 0xFFFFFFFF))
                 elif kind == "END":
                     self.end = cycle
-                elif kind in ("S", "T"):
-                    pass
                 else:
                     raise TraceError(f"unknown record {kind}")
             except (IndexError, ValueError) as error:
@@ -145,6 +146,12 @@ class PortTrace:
             raise TraceError(f"{path} shows no core reset release")
         if not self.init_ends:
             raise TraceError(f"{path} shows no initial credit, so initialization never ended")
+
+    def time_ps(self, cycle):
+        """Time of a core edge from the first two edges."""
+        if 0 not in self.edges or 1 not in self.edges:
+            raise TraceError("the trace has no edge times")
+        return self.edges[0] + cycle * (self.edges[1] - self.edges[0])
 
     def epoch_changes(self):
         """Epoch changes from the epoch events, where count 0 starts again after an initialization."""
@@ -318,6 +325,24 @@ def judge(test, trace, banks, tables, log):
     return failures
 
 
+def bench_verdict(result, trace):
+    """The bench's own verdict, and simulator errors once the core reset is released."""
+    failures = []
+    released = trace.time_ps(trace.releases[0])
+    early = [error for error in result["errors"] if error[0] is not None and error[0] < released]
+    late = [error for error in result["errors"] if error not in early]
+    if early:
+        places = sorted({message.split(":")[0] + ":" + message.split(":")[1] for time, message, scope in early})
+        log(f"note: {len(early)} simulator errors before the core reset was released, from {', '.join(places[:4])}")
+    for time, message, scope in late[:5]:
+        log(f"error at {time} ps: {message}")
+    if late:
+        failures.append(f"{len(late)} simulator errors after the core reset was released")
+    if not result["passed"]:
+        failures.append(f"the bench run did not pass (see {result['log']})")
+    return failures
+
+
 def patched_tree(patch, work):
     """Copy the RTL and apply a patch to the copy."""
     work = Path(work)
@@ -347,7 +372,6 @@ def main():
     parser.add_argument("--tests", nargs="+", default=list(TESTS))
     parser.add_argument("--build", default=None, help="build folder")
     parser.add_argument("--patch", help="apply this patch to a copy of the RTL first")
-    parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each run")
     arguments = parser.parse_args()
 
@@ -360,7 +384,7 @@ def main():
             log(f"FAIL, cannot run: {error}")
             return 2
     kind = "netlist" if arguments.netlist else "rtl"
-    build = Path(arguments.build) if arguments.build else BUILD / ("sram_patched" if arguments.patch else kind)
+    build = Path(arguments.build) if arguments.build else BUILD / "sram" / ("patched" if arguments.patch else kind)
     failures = []
     try:
         design = bench_sim.read_design()
@@ -371,13 +395,11 @@ def main():
             root = patched_tree(arguments.patch, build / "tree")
             log(f"patched a copy of the RTL with {arguments.patch}")
         rows = rows_of(design, root)
-        binary = bench_sim.build(build, design, netlist=arguments.netlist, saif=bool(arguments.netlist),
-                                 threads=arguments.threads, root=root, log=log)
         for test in arguments.tests:
-            result = bench_sim.run(binary, build / "runs", test, [f"+test={test}"], arguments.timeout, log=log)
-            if not result["passed"]:
-                failures.append(f"{test}: the bench run did not pass (see {result['log']})")
+            result = bench_sim.run(design, build / "runs", test, [f"+test={test}"], arguments.timeout,
+                                   netlist=arguments.netlist, root=root, log=log)
             trace = PortTrace(result["ports"], rows)
+            failures += [f"{test}: {failure}" for failure in bench_verdict(result, trace)]
             banks, tables = macro_counts(result["macros"], rows)
             failures += [f"{test}: {failure}" for failure in judge(test, trace, banks, tables, log)]
     except (bench_sim.SimError, TraceError, OSError) as error:

@@ -12,6 +12,7 @@ module hhd_check_bank_probe (
   longint reads;
   longint writes;
   longint unknown;
+  logic counting;
 
   initial begin
     reads = 0;
@@ -19,20 +20,27 @@ module hhd_check_bank_probe (
     unknown = 0;
   end
 
+  // The core reset is held long enough to clear every enable, so count from its release.
+  assign counting = hhd_tb.dut.rst_core_n === 1'b1;
+
   // Count accesses on the macro's own clock edges
   always @(posedge rclk) begin
-    if (ren_in === 1'b1) begin
-      reads <= reads + 1;
-    end else if (ren_in !== 1'b0) begin
-      unknown <= unknown + 1;
+    if (counting) begin
+      if (ren_in === 1'b1) begin
+        reads <= reads + 1;
+      end else if (ren_in !== 1'b0) begin
+        unknown <= unknown + 1;
+      end
     end
   end
 
   always @(posedge wclk) begin
-    if (wen_in === 1'b1) begin
-      writes <= writes + 1;
-    end else if (wen_in !== 1'b0) begin
-      unknown <= unknown + 1;
+    if (counting) begin
+      if (wen_in === 1'b1) begin
+        writes <= writes + 1;
+      end else if (wen_in !== 1'b0) begin
+        unknown <= unknown + 1;
+      end
     end
   end
 
@@ -51,6 +59,7 @@ module hhd_check_table_probe (
   longint reads;
   longint writes;
   longint unknown;
+  logic counting;
 
   initial begin
     reads = 0;
@@ -58,13 +67,17 @@ module hhd_check_table_probe (
     unknown = 0;
   end
 
+  assign counting = hhd_tb.dut.rst_core_n === 1'b1;
+
   always @(posedge clk) begin
-    if (ce_in === 1'b1 && we_in === 1'b1) begin
-      writes <= writes + 1;
-    end else if (ce_in === 1'b1 && we_in === 1'b0) begin
-      reads <= reads + 1;
-    end else if (ce_in !== 1'b0) begin
-      unknown <= unknown + 1;
+    if (counting) begin
+      if (ce_in === 1'b1 && we_in === 1'b1) begin
+        writes <= writes + 1;
+      end else if (ce_in === 1'b1 && we_in === 1'b0) begin
+        reads <= reads + 1;
+      end else if (ce_in !== 1'b0) begin
+        unknown <= unknown + 1;
+      end
     end
   end
 

@@ -6,15 +6,12 @@ module hhd_check_trace;
 
   int handle;
   string path;
-  string dump_path;
   longint core_cycle;
   longint fabric_cycle;
   logic data_pending;
   logic rst_core_seen;
   logic hresetn_seen;
-  longint dump_from;
-  longint dump_to;
-  bit dumping;
+  longint finish_at;
 
   // Open the trace named by +port_trace=FILE
   initial begin
@@ -24,7 +21,6 @@ module hhd_check_trace;
     data_pending = 1'b0;
     rst_core_seen = 1'bx;
     hresetn_seen = 1'bx;
-    dumping = 0;
     if ($value$plusargs("port_trace=%s", path)) begin
       handle = $fopen(path, "w");
       if (handle == 0) begin
@@ -32,14 +28,8 @@ module hhd_check_trace;
         $finish;
       end
     end
-    if (!$value$plusargs("dump_file=%s", dump_path)) begin
-      dump_path = "";
-    end
-    if (!$value$plusargs("dump_from=%d", dump_from)) begin
-      dump_from = 0;
-    end
-    if (!$value$plusargs("dump_to=%d", dump_to)) begin
-      dump_to = -1;
+    if (!$value$plusargs("finish_at=%d", finish_at)) begin
+      finish_at = -1;
     end
   end
 
@@ -98,20 +88,16 @@ module hhd_check_trace;
     end
   end
 
-  // Dump activity from one core cycle to the end of the run, which +dump_to can bring forward.
-  // The dump's duration still counts from time 0, so the reader corrects it.
+  // Record the times of the first two core edges, and end the run at +finish_at when it is given
   always @(posedge hhd_tb.clk_core) begin
-    if (dump_path != "" && core_cycle == dump_from && !dumping) begin
-      $dumpfile(dump_path);
-      $dumpvars(0, hhd_tb.dut);
-      dumping = 1;
-      if (handle != 0) begin
-        $fwrite(handle, "S %0d %0.3f\n", core_cycle, $realtime);
-      end
+    if (handle != 0 && core_cycle < 2) begin
+      $fwrite(handle, "K %0d %0.3f\n", core_cycle, $realtime);
     end
-    if (dumping && core_cycle == dump_to) begin
+    if (finish_at >= 0 && core_cycle == finish_at) begin
       if (handle != 0) begin
-        $fwrite(handle, "T %0d %0.3f\n", core_cycle, $realtime);
+        $fwrite(handle, "END %0d %0d\n", core_cycle, fabric_cycle);
+        $fclose(handle);
+        handle = 0;
       end
       $finish;
     end

@@ -76,7 +76,7 @@ module hhd_scan_tb;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge shift_clk);
       scan_in = 16'($urandom);
-      $fwrite(handle, "%0d %h %h\n", cycle, scan_in, scan_out);
+      $fwrite(handle, "%0d %b %b\n", cycle, scan_in, scan_out);
     end
     $fclose(handle);
     $display("SHIFT DONE %0d cycles", cycles);
