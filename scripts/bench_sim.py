@@ -22,7 +22,7 @@ def design_sources(design, netlist=None, root=".", work=None):
         cells = sorted((root / "tb" / "cells").glob("*.sv"))
         return [root / name for name in design["files"]] + macros + cells
     packages = [root / name for name in design["files"] if name.endswith("_pkg.sv")]
-    cells = kit_cells.write_library(Path(work) / "kit_cells.v", sequential="kit")
+    cells = kit_cells.write_library(Path(work) / "kit_cells.v")
     return packages + macros + [cells, Path(netlist)]
 
 
