@@ -28,7 +28,7 @@ def sources(design, netlist, root, work):
     macros = [root / "rtl" / "models" / f"{name}.sv" for name in design.get("macros") or []]
     if netlist is None:
         return [root / name for name in design["files"]] + macros + sorted((root / "tb" / "cells").glob("*.sv"))
-    cells = kit_cells.write_library(work / "kit_cells.v", sequential="kit")
+    cells = kit_cells.write_library(work / "kit_cells.v")
     return macros + [cells, Path(netlist)]
 
 
