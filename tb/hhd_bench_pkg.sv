@@ -18,8 +18,15 @@ package hhd_bench_pkg;
   // Epoch count carried by the epoch event after an initialization
   localparam int INIT_EPOCH_COUNT = 0;
 
-  // Cycles from the way write to the event on the report stream
+  // Latency of an idle block in cycles: port cycle to way write, way write to the report stream
+  localparam int PORT_TO_WAY_WRITE = 12;
   localparam int WAY_WRITE_TO_REPORT = 2;
+
+  // Further delay that the sweeps after an epoch change may add
+  localparam int SWEEP_DELAY_MAX = 4;
+
+  // BIST macro numbers
+  localparam int BIST_MACROS = 26;
 
   // Report ready patterns
   localparam int READY_HIGH = 0;

@@ -51,6 +51,7 @@ module hhd_tb;
   logic [31:0] ahb_hrdata;
   logic ahb_hreadyout;
   logic ahb_hresp;
+  logic test_mode;
   logic [15:0] scan_out;
   bit hready_blocked;
 
@@ -92,7 +93,7 @@ module hhd_tb;
     .ahb_hreadyout(ahb_hreadyout),
     .ahb_hresp    (ahb_hresp),
     .scan_en      (1'b0),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode),
     .scan_in      (16'd0),
     .scan_out     (scan_out)
   );
@@ -122,6 +123,7 @@ module hhd_tb;
     sb = new();
     sb.verbose = $test$plusargs("verbose");
     rst_core_n = 1'b0;
+    test_mode = 1'b0;
     ahb_hresetn = 1'b0;
     rpt_ready = 1'b1;
     hready_blocked = 0;

@@ -194,6 +194,21 @@ task automatic test_one_pipe();
   $display("FIGURE one_pipe_digests_per_cycle %0.3f", rate);
 endtask
 
+// Fresh key in a given bank of a row
+function automatic logic [KEY_W-1:0] key_in_bank(input int row, input int bank);
+  logic [KEY_W-1:0] key;
+
+  for (int tries = 0; tries < 200000; tries++) begin
+    key = random_key();
+    if ((sb.global_counter(key, sb.model_epoch, row) % COUNTERS) / 256 == bank && sb.key_fresh(key, sb.model_epoch)) begin
+      sb.mark_avoided(key, sb.model_epoch);
+      return key;
+    end
+  end
+  sb.error("bench: no fresh key in the bank found");
+  return key;
+endfunction
+
 // Merging of requests to one counter
 task automatic test_collide();
   logic [KEY_W-1:0] first;
@@ -326,6 +341,21 @@ task automatic test_collide();
   send_one(2, keys[2], 900);
   wait_cycles(40);
 
+  // Twenty requests on one counter of every bank fill each queue position, then a probe that the row decides
+  for (row = 0; row < ROWS; row++) begin
+    $display("core cycle %0d: twenty updates of one counter in each bank of row %0d", sb.cycle, row);
+    for (bank = 0; bank < BANKS; bank++) begin
+      keys[0] = key_in_bank(row, bank);
+      for (int n = 0; n < 20; n++) begin
+        send_one(n % PIPES, sb.collider(keys[0], row, 1'b0), 64 * sb.core_floor);
+      end
+      preload_other_rows(keys[0], row);
+      wait_cycles(10);
+      send_one(bank % PIPES, keys[0], 2000);
+      wait_cycles(20);
+    end
+  end
+
   drain();
   way = sb.find_way(first, set);
   if (way >= 0) begin
@@ -340,57 +370,175 @@ task automatic test_collide();
   $display("core cycle %0d: %0d admits, %0d evicts", sb.cycle, sb.admits_total, sb.evicts_total);
 endtask
 
+// Wait until the report stream has brought a number of events in all
+task automatic wait_events(input int total, input int limit);
+  int guard;
+
+  guard = 0;
+  while (sb.events_total < total && guard < limit) begin
+    @(posedge clk_core);
+    guard++;
+  end
+endtask
+
+// Fresh key whose bank in row r is (offset + r) mod 6, so six such keys visit every bank once
+function automatic logic [KEY_W-1:0] bank_spread_key(input int offset);
+  logic [KEY_W-1:0] key;
+  bit usable;
+
+  for (int tries = 0; tries < 200000; tries++) begin
+    key = random_key();
+    usable = sb.key_fresh(key, sb.model_epoch);
+    for (int row = 0; row < ROWS; row++) begin
+      if ((sb.global_counter(key, sb.model_epoch, row) % COUNTERS) / 256 != (offset + row) % BANKS) begin
+        usable = 0;
+      end
+    end
+    if (usable) begin
+      sb.mark_avoided(key, sb.model_epoch);
+      return key;
+    end
+  end
+  sb.error("bench: no key for the bank spread found");
+  return key;
+endfunction
+
 // Latency from the port cycle to the report stream
 task automatic test_latency();
+  logic [KEY_W-1:0] probes [BANKS];
+  int probe_cycles [BANKS];
   int port_cycle;
   int seen;
   int latency;
+  int idle_worst;
   int worst;
-  int guard;
+  int set;
+  longint boundary;
 
   random_seeds();
   config_floor = 0;
+  config_length = EPOCH_LENGTH_MIN;
   start_up();
+  boundary = sb.next_boundary;
+  idle_worst = 0;
   wait_cycles(100);
-  worst = 0;
+
+  // Idle block: the admit event comes at a fixed cycle
   for (int pipe = 0; pipe < PIPES; pipe++) begin
     seen = sb.events_total;
     send_one(pipe, sb.fresh_key(-1), 6400);
     port_cycle = sb.slot_sent_cycle;
-    guard = 0;
-    while (sb.events_total == seen && guard < 200) begin
-      @(posedge clk_core);
-      guard++;
-    end
+    wait_events(seen + 1, 200);
     if (sb.events_total == seen) begin
       sb.error($sformatf("no admit event for the digest on pipe %0d", pipe));
     end else begin
-      latency = sb.event_log_cycle[sb.event_log_cycle.size() - 1] - port_cycle;
+      latency = sb.event_log_cycle[seen] - port_cycle;
       $display("core cycle %0d: pipe %0d digest reported %0d cycles after its port cycle", sb.cycle, pipe, latency);
-      if (latency > worst) begin
-        worst = latency;
+      idle_worst = (latency > idle_worst) ? latency : idle_worst;
+      if (latency != PORT_TO_WAY_WRITE + WAY_WRITE_TO_REPORT) begin
+        sb.error($sformatf("admit event %0d cycles after the port cycle, expected %0d", latency,
+                           PORT_TO_WAY_WRITE + WAY_WRITE_TO_REPORT));
       end
     end
     wait_cycles(60);
   end
-  drain();
-  if (worst > 14 + WAY_WRITE_TO_REPORT) begin
-    sb.error($sformatf("latency %0d cycles exceeds %0d", worst, 14 + WAY_WRITE_TO_REPORT));
+
+  // A replacement: the evict event at the same cycle and its admit one cycle later
+  set = $urandom_range(SETS - 1);
+  for (int n = 0; n < WAYS; n++) begin
+    send_one(n, sb.fresh_key(set), sb.len_for(10 + n));
+    wait_cycles(4);
   end
-  $display("FIGURE latency_cycles %0d", worst);
+  wait_quiet(40);
+  if (sb.set_minimum(set) == 0) begin
+    sb.error($sformatf("bench: set %0d is not full", set));
+  end
+  seen = sb.events_total;
+  send_one(1, sb.fresh_key(set), sb.len_for(40));
+  port_cycle = sb.slot_sent_cycle;
+  wait_events(seen + 2, 200);
+  if (sb.events_total < seen + 2 || sb.event_log[seen][127] || !sb.event_log[seen + 1][127]) begin
+    sb.error("a replacing digest did not give an evict and an admit event");
+  end else begin
+    $display("core cycle %0d: evict and admit %0d and %0d cycles after the port cycle", sb.cycle,
+             sb.event_log_cycle[seen] - port_cycle, sb.event_log_cycle[seen + 1] - port_cycle);
+    if (sb.event_log_cycle[seen] - port_cycle != PORT_TO_WAY_WRITE + WAY_WRITE_TO_REPORT ||
+        sb.event_log_cycle[seen + 1] - port_cycle != PORT_TO_WAY_WRITE + WAY_WRITE_TO_REPORT + 1) begin
+      sb.error($sformatf("evict and admit events %0d and %0d cycles after the port cycle, expected %0d and %0d",
+                         sb.event_log_cycle[seen] - port_cycle, sb.event_log_cycle[seen + 1] - port_cycle,
+                         PORT_TO_WAY_WRITE + WAY_WRITE_TO_REPORT, PORT_TO_WAY_WRITE + WAY_WRITE_TO_REPORT + 1));
+    end
+  end
+  drain();
+
+  // One digest into every bank while the banks and the table sweep after the epoch change
+  if (sb.cycle > boundary - 200) begin
+    sb.error("bench: the latency checks ran into the epoch change");
+  end
+  wait_until_cycle(boundary + 40);
+  $display("core cycle %0d: digests into every bank during the sweeps", sb.cycle);
+  sb.slot_epoch_lo = sb.model_epoch;
+  sb.slot_epoch_hi = sb.model_epoch;
+  seen = sb.events_total;
+  for (int n = 0; n < BANKS; n++) begin
+    probes[n] = bank_spread_key(n);
+    sb.slot_key[n % PIPES] = probes[n];
+    sb.slot_len[n % PIPES] = 6400;
+    send_slot(PIPES'(1) << (n % PIPES), 1'b1);
+    probe_cycles[n] = sb.slot_sent_cycle;
+    wait_cycles(3);
+  end
+  sb.slot_epoch_lo = -1;
+  sb.slot_epoch_hi = -1;
+  wait_quiet(40);
+  worst = 0;
+  for (int n = 0; n < BANKS; n++) begin
+    latency = -1;
+    for (int event_index = seen; event_index < sb.event_log.size(); event_index++) begin
+      if (sb.event_log[event_index][127] && sb.event_log[event_index][KEY_W-1:0] == probes[n]) begin
+        latency = sb.event_log_cycle[event_index] - probe_cycles[n];
+      end
+    end
+    if (latency < 0) begin
+      sb.error($sformatf("no admit event for sweep probe %0d", n));
+    end else if (latency < PORT_TO_WAY_WRITE + WAY_WRITE_TO_REPORT ||
+               latency > PORT_TO_WAY_WRITE + WAY_WRITE_TO_REPORT + SWEEP_DELAY_MAX) begin
+      sb.error($sformatf("sweep probe %0d reported %0d cycles after its port cycle, expected %0d to %0d", n, latency,
+                         PORT_TO_WAY_WRITE + WAY_WRITE_TO_REPORT,
+                         PORT_TO_WAY_WRITE + WAY_WRITE_TO_REPORT + SWEEP_DELAY_MAX));
+    end
+    worst = (latency > worst) ? latency : worst;
+  end
+  $display("core cycle %0d: sweep probes reported at most %0d cycles after their port cycles", sb.cycle, worst);
+  drain();
+  $display("FIGURE latency_cycles %0d", idle_worst);
 endtask
 
 // Replacement rules and readout
+function automatic bit set_all_empty(input int set);
+  for (int way = 0; way < WAYS; way++) begin
+    if (sb.way_current(set, way)) begin
+      return 0;
+    end
+  end
+  return 1;
+endfunction
+
 task automatic test_table();
   logic [KEY_W-1:0] keys [8];
+  int stale_estimates [WAYS];
+  int stale_sets[$];
   int set;
   int tie_set;
   int pair_set;
   int same_set;
+  longint boundary;
 
   random_seeds();
   config_floor = 8;
+  config_length = EPOCH_LENGTH_MIN;
   start_up();
+  boundary = sb.next_boundary;
 
   // Fill one set
   set = $urandom_range(SETS - 1);
@@ -481,6 +629,55 @@ task automatic test_table();
   sb.fabric_floor = 20;
   wait_commit();
   probe_floor(20);
+  drain();
+
+  // Fill sets at both ends of the set range, the smallest estimate not in way 0
+  stale_estimates = '{240, 200, 220, 230};
+  for (int candidate = SETS - 1; candidate >= 0 && stale_sets.size() < 2; candidate--) begin
+    if (set_all_empty(candidate)) begin
+      stale_sets.push_back(candidate);
+    end
+  end
+  for (int candidate = 0; candidate < SETS && stale_sets.size() < 4; candidate++) begin
+    if (set_all_empty(candidate) && !sb.set_used(stale_sets, candidate)) begin
+      stale_sets.push_back(candidate);
+    end
+  end
+  $display("core cycle %0d: fill sets %0d, %0d, %0d and %0d before the epoch change", sb.cycle, stale_sets[0],
+           stale_sets[1], stale_sets[2], stale_sets[3]);
+  foreach (stale_sets[n]) begin
+    for (int way = 0; way < WAYS; way++) begin
+      send_one(way, sb.fresh_key(stale_sets[n]), sb.len_for(stale_estimates[way]));
+      wait_cycles(2);
+    end
+  end
+  wait_quiet(40);
+  foreach (stale_sets[n]) begin
+    if (sb.set_minimum(stale_sets[n]) != 200) begin
+      sb.error($sformatf("bench: set %0d did not fill as planned", stale_sets[n]));
+    end
+  end
+  if (sb.cycle > boundary - 200) begin
+    sb.error("bench: the table checks ran into the epoch change");
+  end
+
+  // Ways of the old epoch are empty before the sweep reaches them, whatever their estimates
+  wait_until_cycle(boundary + 40);
+  $display("core cycle %0d: smaller estimates into the sets of the old epoch", sb.cycle);
+  sb.slot_epoch_lo = sb.model_epoch;
+  sb.slot_epoch_hi = sb.model_epoch;
+  for (int round = 0; round <= WAYS; round++) begin
+    foreach (stale_sets[n]) begin
+      send_one(n % PIPES, sb.fresh_key(stale_sets[n]), sb.len_for(50 + 10 * round));
+      wait_cycles(2);
+    end
+  end
+  sb.slot_epoch_lo = -1;
+  sb.slot_epoch_hi = -1;
+  wait_quiet(40);
+  foreach (stale_sets[n]) begin
+    check_set(stale_sets[n]);
+  end
 
   drain();
   $display("core cycle %0d: %0d admits, %0d evicts", sb.cycle, sb.admits_total, sb.evicts_total);
@@ -1124,6 +1321,42 @@ task automatic test_core_reset();
   check_fabric_values();
   probe_floor(FLOOR_RESET);
   drain();
+
+  // Test mode with scan off: rst_core_n resets the core without the synchronizer, and the block then works
+  $display("core cycle %0d: core reset in test mode", sb.cycle);
+  sb.traffic(4'b1111, 50, 0, 16383);
+  wait_cycles(100);
+  @(posedge clk_core);
+  #(core_period_ns * 0.4);
+  core_reset_assert();
+  wait_cycles(4);
+  test_mode = 1'b1;
+  wait_cycles(16);
+  release_core();
+  check_initial_credits(1'b1);
+  read_status(status);
+  if (!status[STATUS_CORE_READY]) begin
+    sb.error("STATUS lacks CORE_READY after a reset in test mode");
+  end
+  check_fabric_values();
+  probe_floor(FLOOR_RESET);
+  resident = sb.fresh_key(-1);
+  send_one(1, resident, 16383);
+  send_one(2, resident, 16383);
+  send_one(3, resident, 16383);
+  send_one(0, resident, 16383);
+  send_one(1, resident, 16383);
+  wait_quiet(40);
+  way = sb.find_way(resident, set);
+  if (way >= 0) begin
+    check_way(set, way);
+  end else begin
+    sb.error("bench: the test mode probe key was not admitted");
+  end
+  sb.traffic(4'b1111, 50, 0, 16383);
+  wait_cycles(300);
+  sb.traffic_off();
+  drain();
 endtask
 
 // Fabric reset alone, in mid-traffic and in the middle of a commit
@@ -1310,7 +1543,7 @@ task automatic test_fabric_reset();
 endtask
 
 // Memory BIST in mid-traffic and with the report stream stalled
-task automatic run_bist(input int timeout, input int new_floor, output int started);
+task automatic run_bist(input int timeout, input int new_floor, input logic [31:0] expected_fails, output int started);
   logic [31:0] status;
   logic [31:0] fails;
   logic [31:0] value;
@@ -1359,12 +1592,12 @@ task automatic run_bist(input int timeout, input int new_floor, output int start
   if (!busy_seen) begin
     sb.error("STATUS never showed BIST_BUSY");
   end
-  if (!status[STATUS_BIST_PASS] || status[STATUS_BIST_BUSY]) begin
+  if (status[STATUS_BIST_PASS] != (expected_fails == 0) || status[STATUS_BIST_BUSY]) begin
     sb.error($sformatf("STATUS reads %h after BIST", status));
   end
   reg_read(REG_BIST_FAIL, fails);
-  if (fails != 0) begin
-    sb.error($sformatf("BIST_FAIL reads %h", fails));
+  if (fails != expected_fails) begin
+    sb.error($sformatf("BIST_FAIL reads %h, expected %h", fails, expected_fails));
   end
 endtask
 
@@ -1402,18 +1635,115 @@ task automatic settle_bist_session(input int old_epoch, input int started);
   sb.force_epoch_hi = -1;
 endtask
 
+// Groups of +macro_fault: the failing macros of each group and the end of its window in ns (0 for none)
+logic [31:0] fault_masks[$];
+real fault_ends[$];
+
+function automatic void read_fault_groups();
+  string list;
+  logic [31:0] mask;
+  int value;
+  int digits;
+  bit in_time;
+  byte character;
+
+  fault_masks.delete();
+  fault_ends.delete();
+  if (!$value$plusargs("macro_fault=%s", list)) begin
+    return;
+  end
+  mask = '0;
+  value = 0;
+  digits = 0;
+  in_time = 0;
+  for (int i = 0; i <= list.len(); i++) begin
+    character = (i < list.len()) ? list.getc(i) : ",";
+    if (character >= "0" && character <= "9") begin
+      value = value * 10 + int'(character - "0");
+      digits++;
+    end else if (character == "@" || character == ",") begin
+      if (in_time) begin
+        fault_masks.push_back(mask);
+        fault_ends.push_back(real'(value));
+        mask = '0;
+        in_time = 0;
+      end else if (digits > 0 && value < BIST_MACROS) begin
+        mask[value] = 1'b1;
+      end else if (digits > 0) begin
+        sb.error($sformatf("bench: +macro_fault names macro %0d", value));
+      end
+      in_time = (character == "@");
+      value = 0;
+      digits = 0;
+    end else begin
+      sb.error($sformatf("bench: +macro_fault=%s is not a list of macro numbers", list));
+      return;
+    end
+  end
+  if (mask != 0) begin
+    fault_masks.push_back(mask);
+    fault_ends.push_back(0.0);
+  end
+endfunction
+
+// Start the model's epoch count at the epoch event that ends a BIST
+task automatic restart_epochs_after_bist(input int epoch_events_before);
+  int guard;
+
+  guard = 0;
+  while (sb.epoch_events_total == epoch_events_before && guard < 200) begin
+    @(posedge clk_core);
+    guard++;
+  end
+  if (sb.epoch_events_total == epoch_events_before) begin
+    sb.error("no epoch event after BIST");
+    return;
+  end
+  sb.epoch_start_of[sb.model_epoch] = sb.epoch_event_cycle[$];
+  sb.next_boundary = sb.epoch_event_cycle[$] + sb.core_epoch_length;
+endtask
+
 task automatic test_mbist();
   logic [KEY_W-1:0] key;
+  logic [KEY_W-1:0] bank_keys [ROWS][BANKS];
+  real group_start;
   int set;
   int started;
   int old_epoch;
   int sent_before;
+  int seen;
   int tries;
   int used_sets[$];
+  int length;
 
   random_seeds();
   config_floor = 100;
   start_up();
+
+  // BIST with stuck cells in the macros that +macro_fault names, one run per group
+  read_fault_groups();
+  group_start = 0.0;
+  foreach (fault_masks[n]) begin
+    if ($realtime < group_start) begin
+      #(group_start - $realtime);
+    end
+    $display("core cycle %0d: BIST with stuck cells in macros %h", sb.cycle, fault_masks[n]);
+    sb.model_new_epoch(1'b1);
+    run_bist(12000, -1, fault_masks[n], started);
+    if (fault_ends[n] == 0.0) begin
+      $display("core cycle %0d: the stuck cells stay, so the run ends here", sb.cycle);
+      drain();
+      return;
+    end
+    if ($realtime > fault_ends[n]) begin
+      sb.error($sformatf("bench: BIST ran past the fault window that ends at %0.0f ns", fault_ends[n]));
+    end
+    group_start = fault_ends[n];
+  end
+  if ($realtime < group_start) begin
+    #(group_start - $realtime);
+  end
+  drain();
 
   // A full set and traffic
   set = $urandom_range(SETS - 1);
@@ -1433,7 +1763,7 @@ task automatic test_mbist();
   sb.force_epoch_hi = old_epoch + 1;
   sb.model_new_epoch(1'b1);
   sent_before = sb.total_sent();
-  run_bist(12000, -1, started);
+  run_bist(12000, -1, 0, started);
   settle_bist_session(old_epoch, started);
   $display("core cycle %0d: %0d digests sent during BIST", sb.cycle, sb.total_sent() - sent_before);
   sb.traffic(4'b1111, 40, 0, 2047);
@@ -1470,7 +1800,7 @@ task automatic test_mbist();
   wait_cycles(60);
   old_epoch = sb.model_epoch;
   sb.model_new_epoch(1'b1);
-  run_bist(12000, 60, started);
+  run_bist(12000, 60, 0, started);
   sb.ready_mode = READY_HIGH;
   drain();
   probe_floor(60);
@@ -1480,6 +1810,44 @@ task automatic test_mbist();
   sb.traffic(4'b1111, 50, 0, 16383);
   wait_cycles(200);
   sb.traffic_off();
+  drain();
+
+  // Short epochs from the next BIST on, and an epoch change so that the banks run in epoch bit 1
+  $display("core cycle %0d: BIST after an epoch change restarts the banks' epochs", sb.cycle);
+  set_epoch_length(EPOCH_LENGTH_MIN);
+  commit_config();
+  seen = sb.epoch_events_total;
+  sb.model_new_epoch(1'b1);
+  run_bist(12000, -1, 0, started);
+  restart_epochs_after_bist(seen);
+  wait_until_cycle(sb.next_boundary + 40);
+  seen = sb.epoch_events_total;
+  sb.model_new_epoch(1'b1);
+  run_bist(12000, -1, 0, started);
+  restart_epochs_after_bist(seen);
+
+  // One key into every bank of every row in the first epoch after BIST
+  wait_until_cycle(sb.epoch_start_of[sb.model_epoch] + 40);
+  length = sb.len_for(sb.core_floor + 40);
+  for (int row = 0; row < ROWS; row++) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_keys[row][bank] = key_in_bank(row, bank);
+      send_one((row * BANKS + bank) % PIPES, bank_keys[row][bank], length);
+      wait_cycles(3);
+    end
+  end
+  drain();
+
+  // The same keys in the next epoch count from zero in the row that decides them
+  wait_until_cycle(sb.next_boundary + 40);
+  $display("core cycle %0d: the same keys in the second epoch after BIST", sb.cycle);
+  for (int row = 0; row < ROWS; row++) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      preload_other_rows(bank_keys[row][bank], row);
+      send_one((row * BANKS + bank) % PIPES, bank_keys[row][bank], length);
+      wait_cycles(3);
+    end
+  end
   drain();
   $display("core cycle %0d: %0d admits, %0d evicts", sb.cycle, sb.admits_total, sb.evicts_total);
 endtask
