@@ -161,8 +161,11 @@ edge of ``clk_core``, every AHB port on the rising edge of ``clk_fabric``.
      -
      - Scan chain outputs. They are 0 in the RTL, because chains are stitched after placement.
 
-Hold ``scan_en`` and ``test_mode`` low in functional operation. AHB-Lite signals that are not
-listed (``HBURST``, ``HPROT``, ``HMASTLOCK``) are not used by the block.
+Hold ``scan_en`` and ``test_mode`` low in functional operation. With ``test_mode`` high and
+``scan_en`` low the block works as in functional operation, except that ``rst_core_n`` resets the
+core without the synchronizer, so it must then rise and fall away from the rising edge of
+``clk_core``. AHB-Lite signals that are not listed (``HBURST``, ``HPROT``, ``HMASTLOCK``) are not
+used by the block.
 
 Digest links and credits
 ========================
@@ -319,9 +322,10 @@ waiting event's count is updated and no second event is sent. An event in the ou
 epoch change then uses the kept entry. A receiver can therefore see the count advance by more than
 one, which tells it how many epochs it missed.
 
-When the report buffer is empty and ``rpt_ready`` is high, an admit or evict event is presented on
-``rpt_valid`` 2 cycles after the table writes its way. When an update sends an evict event and an
-admit event, the admit event follows one cycle later, 3 cycles after the way write.
+Let W be the ``clk_core`` cycle whose closing rising edge writes a way of the table. When the
+report buffer is empty and ``rpt_ready`` is high, the first event of that update is on
+``rpt_valid`` in cycle W + 2. When the update sends an evict event and an admit event, the admit
+event follows in cycle W + 3.
 
 Epochs
 ======
@@ -646,7 +650,24 @@ Rate and latency
 With all four pipes offering a digest every cycle on uniformly hashed keys, the block sustains at
 least 3.8 digests a cycle, at any ``ROWS``, whatever ``rpt_ready`` does.
 
-When no bank queue holds an earlier request and the table engine is idle, the table writes the
-way of a digest 13 cycles after the port register captures it (the edge at the end of the digest's
-port cycle), against a limit of 14. Its admit event follows on ``rpt_valid`` 2 cycles after the way
-write, as given under Report stream, so the bench sees it at most 16 cycles after the port cycle.
+Latency is counted in ``clk_core`` cycles from the port cycle of a digest, cycle 0, in which
+``dig<p>_valid`` is high. The block captures the digest at the rising edge that ends cycle 0. The
+following timing is exact when the block is idle: the pipe's ingress buffer is empty, no bank queue
+holds an earlier request, the admission queue and the table engine are idle, no sweep is running,
+the report buffer is empty and ``rpt_ready`` is high.
+
+=====================================================  =====
+Step                                                   Cycle
+=====================================================  =====
+Digest on ``dig<p>_valid``                             0
+Way write, at the rising edge that ends the cycle      12
+Admit event, or evict event, on ``rpt_valid``          14
+Admit event that follows an evict event                15
+=====================================================  =====
+
+The way write meets the limit of 14 cycles. The event follows the way write by 2 cycles, as given
+under Report stream.
+
+In the 2,048 cycles after an epoch change the banks and the table sweep in idle cycles. A digest
+that meets a sweep step in a bank or in the table can then reach the table and the report stream up
+to 4 cycles later than the table shows.
