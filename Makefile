@@ -23,8 +23,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
   WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
-.PHONY: all synth floorplan place cts route final early check timing picture power-sources clean FORCE
+.PHONY: all synth floorplan place cts route final eco early check timing clock-report flow-report check-flow picture power-sources signoff ci-flow clean FORCE
 all: place
+
+include tools/equiv.mk
 
 # stage keys follow the content of each stage's inputs
 $(KEYS)/synth.key: FORCE
@@ -79,23 +81,43 @@ cts: $(LAYOUT)/cts.def
 $(LAYOUT)/cts.def: $(KEYS)/cts.key
 	$(ORFS) do-cts
 	$(call save_stage,4_cts,cts)
+	$(MAKE) --no-print-directory clock-report
 
 route: $(LAYOUT)/route.def
 $(LAYOUT)/route.def: $(KEYS)/route.key
 	$(ORFS) do-route
 	$(call save_stage,5_route,route)
 
+# The GDS is streamed from the final DEF, which sign-off reads with it.
 final: $(LAYOUT)/final.def
 $(LAYOUT)/final.def: $(KEYS)/final.key
-	$(ORFS) do-final
-	$(call save_stage,6_final,final)
+	$(ORFS) do-final do-gds
+	cp $(ORFS_RESULTS)/6_final.odb $(LAYOUT)/final.odb
 	cp $(ORFS_RESULTS)/6_final.gds $(LAYOUT)/final.gds
+	cp $(ORFS_RESULTS)/6_final.def $(LAYOUT)/final.def
 
 # setup slack of the placed design, by unit
 timing: $(LAYOUT)/place.def
 	STAGE_ODB_NAME=3_place.odb STAGE_SDC_NAME=3_place.sdc $(ORFS) run RUN_SCRIPT=$(abspath flow/timing_report.tcl) \
 	  RUN_LOG_NAME_STEM=timing_place > $(LAYOUT)/place.timing.log 2>&1
 	sed -n '/^wns/,$$p' $(LAYOUT)/place.timing.log
+
+# insertion delay and skew at registers and memory clock pins after the tree
+clock-report:
+	STAGE_ODB_NAME=4_cts.odb STAGE_SDC_NAME=4_cts.sdc $(ORFS) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) \
+	  RUN_LOG_NAME_STEM=clock_cts > $(LAYOUT)/cts.clock.log 2>&1
+	sed -n '/^Clock arrival/,$$p' $(LAYOUT)/cts.clock.log | grep -v '^\[' | head -60
+
+# constraints, macros, supplies, wiring and slack of the routed design, from the flow's own reports
+FLOW_CHECKS := $(LAYOUT)/route.checks
+flow-report: $(LAYOUT)/route.def
+	rm -rf $(FLOW_CHECKS)
+	STAGE_ODB_NAME=5_route.odb STAGE_SDC_NAME=5_route.sdc CHECK_DIR=$(abspath $(FLOW_CHECKS)) $(ORFS) run \
+	  RUN_SCRIPT=$(abspath flow/flow_report.tcl) RUN_LOG_NAME_STEM=flow_report > $(LAYOUT)/route.checks.log 2>&1
+
+check-flow: flow-report
+	$(PYTHON) scripts/check_flow.py --checks $(FLOW_CHECKS) --drc $(ORFS_WORK)/reports/asap7/hhd/base/5_route_drc.rpt \
+	  --grt-log $(ORFS_WORK)/logs/asap7/hhd/base/5_1_grt.log
 
 # constraints and taps on the placed design, in both modes
 early: $(LAYOUT)/place.def
@@ -110,9 +132,25 @@ PICTURE_DEF = $(lastword $(wildcard $(LAYOUT)/place.def $(LAYOUT)/cts.def $(LAYO
 picture: $(LAYOUT)/place.def
 	STAGE_DEF=$(PICTURE_DEF) PICTURE=doc/layout.png klayout -zz -r flow/picture.py
 
-# bumps as feed points on the M9 straps, for the sign-off power sources
+# bumps as feed points on the M9 straps, committed as the sign-off power sources
 power-sources: $(LAYOUT)/place.def
-	$(PYTHON) flow/power_sources.py $(LAYOUT)/place.def > $(LAYOUT)/power_sources.toml
+	$(PYTHON) flow/power_sources.py $(LAYOUT)/place.def > signoff/hhd.power.toml
+
+# Full sign-off: every stage is rebuilt as its inputs require, then every check runs.
+SIGNOFF_OUT ?= build/signoff/hhd
+signoff: final
+	signoff run signoff/hhd.toml --out $(SIGNOFF_OUT)
+
+# The flow at full size through detailed routing, its own reports, the early sign-off on the
+# placed DEF and the floorplan and scan check. Every step runs, and the target fails if any failed.
+ci-flow:
+	@start=$$(date +%s); failed=""; \
+	$(MAKE) --no-print-directory route || failed="$$failed route"; \
+	$(MAKE) --no-print-directory check-flow || failed="$$failed check-flow"; \
+	signoff run signoff/hhd.toml --early $(LAYOUT)/place.def --out $(EARLY_OUT) || failed="$$failed early"; \
+	$(MAKE) --no-print-directory check || failed="$$failed check"; \
+	echo "flow checks took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	if [ -n "$$failed" ]; then echo "flow checks failed:$$failed"; exit 1; fi; echo "flow checks passed"
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT) $(KEYS) $(ORFS_WORK) $(EARLY_OUT)

@@ -52,6 +52,7 @@ export HHD_NORTH_BAND = 20
 export HHD_CENTRE_WIDTH = 80
 export HHD_MOUTH_DEPTH = 4
 export POST_MACRO_PLACE_TCL = $(HHD_FLOW_DIR)/regions.tcl
+export HHD_INGRESS_DEPTH = 30
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -74,6 +75,17 @@ export POST_GLOBAL_PLACE_TCL = $(HHD_FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(HHD_FLOW_DIR)/place_repair.tcl
 
 # stage cts
+
+# clock wires estimated on M5 from the tree on; ideal clocks before it
+export LAYER_PARASITICS_FILE = $(HHD_FLOW_DIR)/set_rc.tcl
+
+# unit gates onto the trunks, memory clock pins off the tree until it is built
+export PRE_CTS_TCL = $(HHD_FLOW_DIR)/cts_pre.tcl
+
+# LVT buffers up to x12 for the tree, skew bounded for the port registers and hold. A slew
+# of 50 ps at the slow corner keeps clock pins under 60 ps at the typical one with fewer leaves.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 60 -max_slew 50
 
 # Port budgets follow the built tree, so the constraints are read again before repair.
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,8 +1,162 @@
 # Repair after the clock tree
 
-# budgets against the mean arrival of the built tree
+set block [ord::get_db_block]
+
+source [file join $::env(HHD_FLOW_DIR) scan_procs.tcl]
+
+# Return the clock pins of the flops that drive a net, through at most a few levels of logic.
+proc launch_pins {net depth} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  set clock_pin [$driver findITerm CLK]
+  if {$clock_pin ne "NULL" && ![string match ICG* [[$driver getMaster] getName]]} {
+    return [list $clock_pin]
+  }
+  if {$depth == 0} {
+    return {}
+  }
+  set pins {}
+  foreach input [input_nets $driver] {
+    if {$input ne "NULL"} {
+      lappend pins {*}[launch_pins $input [expr {$depth - 1}]]
+    }
+  }
+  return $pins
+}
+
+# Return the nets of a clock net's own tree, itself and those behind its buffers but not behind
+# its gates, each with its depth in buffers.
+proc tree_nets {net} {
+  set nets [dict create [$net getName] 0]
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set depth [dict get $nets [$net getName]]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        set next [$output getNet]
+        if {[$output isOutputSignal] && $next ne "NULL" && ![dict exists $nets [$next getName]]} {
+          dict set nets [$next getName] [expr {$depth + 1}]
+          lappend queue $next
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Budgets count against the mean arrival of the built tree, so the constraints are read again.
+#
+# Hang each memory on the net of its own clock tree whose arrival, through a buffer beside
+# the memory, comes nearest the median arrival at the flops that launch into it, less 15 ps
+# for the 50 ps of hold that the memory needs. Clocked from its own net's root, a memory sat
+# up to 130 ps behind those flops; clocked from the first gate, a table memory sat 170 ps
+# ahead of them and its long enable path failed. A net behind a register-level gate is never
+# taken, since it stops with that gate's enable.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE_AGAIN)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set dbu [$block getDefUnits]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set memories {}
+foreach entry $::hhd_memory_clocks {
+  lassign $entry inst_name pin_name net_name
+  dict lappend memories $inst_name [list $pin_name $net_name]
+}
+set hung 0
+dict for {inst_name pins} $memories {
+  set inst [$block findInst $inst_name]
+  lassign [lindex $pins 0] pin_name net_name
+  set own [$block findNet $net_name]
+  if {$own eq "NULL"} {
+    error "clock net $net_name of $inst_name is gone after the tree"
+  }
+  set arrivals {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    foreach clock_pin [launch_pins $net 3] {
+      set arrival [get_property [sta::db_to_sta_pin $clock_pin] arrival_max]
+      if {[string is double -strict $arrival]} {
+        lappend arrivals $arrival
+      }
+    }
+  }
+  if {![llength $arrivals]} {
+    error "no clocked flop launches into $inst_name"
+  }
+  set arrivals [lsort -real $arrivals]
+  set target [expr {[lindex $arrivals [expr {[llength $arrivals] / 2}]] - 15.0}]
+
+  # the tree net whose estimated arrival at the memory comes nearest
+  set pin_box [[$inst findITerm $pin_name] getBBox]
+  set pin_x [$pin_box xMin]
+  set pin_y [$pin_box yMin]
+  set best ""
+  set best_error inf
+  foreach name [dict keys [tree_nets $own]] {
+    set driver [net_driver [$block findNet $name]]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set output ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [get_property [sta::db_to_sta_pin $iterm] arrival_max]
+      }
+    }
+    if {![string is double -strict $output]} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set estimate [expr {$output + 20.0 + 0.8 * $distance}]
+    set error [expr {abs($estimate - $target)}]
+    if {$error < $best_error} {
+      set best $name
+      set best_error $error
+      set best_estimate $estimate
+    }
+  }
+  if {$best eq ""} {
+    error "no net of the clock tree of $inst_name has a timed driver"
+  }
+
+  # a buffer beside the pins drives the last stretch
+  set buffer [odb::dbInst_create $block $buffer_master "memory_clock_$hung"]
+  set leaf [odb::dbNet_create $block "memory_clock_${hung}_net"]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet $best]
+  [$buffer findITerm Y] connect $leaf
+  $buffer setLocation [expr {$pin_x - round(2 * $dbu)}] $pin_y
+  $buffer setPlacementStatus PLACED
+  foreach pin $pins {
+    [$inst findITerm [lindex $pin 0]] connect $leaf
+  }
+  puts [format "Memory %s clocked from %s, about %.0f ps against a target of %.0f ps (launch %.0f to %.0f)" \
+    $inst_name $best $best_estimate $target [lindex $arrivals 0] [lindex $arrivals end]]
+  incr hung
+}
+puts "Hung $hung memories on their own register trees"
+detailed_placement
+
+# wires again with the memories on the tree
+estimate_parasitics -placement
+
+# slack of the built tree before repair
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay min -through [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"]] -format full_clock
+report_checks -path_delay max -format full_clock
 repair_timing_helper
 detailed_placement

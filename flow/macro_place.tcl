@@ -29,6 +29,40 @@ proc index_in {name patterns} {
   return -1
 }
 
+# Return x moved by at most one M5 pitch, inside the core, so that the memory's pin edge falls between
+# two M5 tracks. The router then leaves each M4 pin sideways on M4. Where a track crossed the
+# pins, it dropped vias into them between the memory's own supply bars and left some hundred
+# spacing faults at each such memory.
+set m5 [[[ord::get_db] getTech] findLayer M5]
+set m5_grid [$block findTrackGrid $m5]
+set ::m5_origin [expr {[lindex [$m5_grid getGridX] 0] / double($dbu)}]
+set ::m5_pitch [expr {([lindex [$m5_grid getGridX] 1] - [lindex [$m5_grid getGridX] 0]) / double($dbu)}]
+proc between_tracks {x master orient} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set width [expr {[$master getWidth] / double($dbu)}]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+      set pin_width [expr {([$box xMax] - [$box xMin]) / double($dbu)}]
+      set pin_left [expr {$orient eq "MY" ? $width - [$box xMax] / double($dbu) : [$box xMin] / double($dbu)}]
+      break
+    }
+  }
+  set aim [expr {($::m5_pitch - $pin_width) / 2.0}]
+  set offset [expr {fmod($x + $pin_left - $::m5_origin, $::m5_pitch)}]
+  set shift [expr {fmod($aim - $offset + 2 * $::m5_pitch, $::m5_pitch)}]
+  if {$shift > $::m5_pitch / 2.0} {
+    set shift [expr {$shift - $::m5_pitch}]
+  }
+  set core [[ord::get_db_block] getCoreArea]
+  if {$x + $shift < [$core xMin] / double($dbu)} {
+    set shift [expr {$shift + $::m5_pitch}]
+  } elseif {$x + $shift + $width > [$core xMax] / double($dbu)} {
+    set shift [expr {$shift - $::m5_pitch}]
+  }
+  expr {round(($x + $shift) * $dbu) / double($dbu)}
+}
+
 # find the memories by master, and each bank's row and place by its name
 set banks {}
 set tables {}
@@ -90,6 +124,7 @@ foreach entry $banks {
     set x [expr {$pair_x + $bank_width + $channel}]
     set orient R0
   }
+  set x [between_tracks $x [$inst getMaster] $orient]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
 
@@ -113,7 +148,7 @@ set table_x [on_grid [expr {($core_left + $core_right - $table_width) / 2.0}] 0.
 set table_y [on_grid [expr {$core_top - $north_band - [llength $tables] * $table_height}] 0.048]
 foreach entry [lsort -index 0 -dictionary $tables] {
   lassign $entry name inst
-  place_macro -macro_name [$inst getName] -location [list $table_x $table_y] -orientation R0
+  place_macro -macro_name [$inst getName] -location [list [between_tracks $table_x [$inst getMaster] R0] $table_y] -orientation R0
   $inst setPlacementStatus FIRM
   set table_y [expr {$table_y + $table_height}]
 }

@@ -1,42 +1,57 @@
-# Report buffer region
+# Port unit regions
 
-# The report buffer turns rpt_ready into the load enable of 128 output flops within 318 ps,
-# so it is kept in a box over its own pins, found by the unit that drives rpt_valid.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 
-set driver "NULL"
-foreach iterm [[[$block findBTerm rpt_valid] getNet] getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set driver [$iterm getInst]
+# Return the first level of the cell that drives a port, which names its unit.
+proc port_unit {block port} {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [lindex [split [[$iterm getInst] getName] .] 0]
+    }
   }
+  error "nothing drives $port"
 }
-if {$driver eq "NULL"} {
-  error "nothing drives rpt_valid"
-}
-set unit [lindex [split [$driver getName] .] 0]
 
-# the box spans the report pins and reaches 40 um north of the core edge
-set low inf
-set high -inf
-foreach bterm [$block getBTerms] {
-  if {[string match rpt_* [$bterm getName]]} {
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set low [expr {min($low, [$box xMin])}]
-    set high [expr {max($high, [$box xMax])}]
+# Keep the cells of a unit in a box over its own south pins, from the core edge to a depth.
+proc unit_region {block name unit pattern margin depth} {
+  set dbu [$block getDefUnits]
+  set core [$block getCoreArea]
+  set low inf
+  set high -inf
+  foreach bterm [$block getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      set low [expr {min($low, [$box xMin])}]
+      set high [expr {max($high, [$box xMax])}]
+    }
   }
-}
-set margin [expr {round(10.0 * $dbu)}]
-set region [odb::dbRegion_create $block report_buffer]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {$low - $margin}] [$core yMin] [expr {$high + $margin}] [expr {[$core yMin] + round(40.0 * $dbu)}]
-set group [odb::dbGroup_create $region report_buffer]
-set members 0
-foreach inst [$block getInsts] {
-  if {[string match "$unit.*" [$inst getName]]} {
-    $group addInst $inst
-    incr members
+  set low [expr {max([$core xMin], $low - round($margin * $dbu))}]
+  set high [expr {min([$core xMax], $high + round($margin * $dbu))}]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $low [$core yMin] $high [expr {[$core yMin] + round($depth * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string first "$unit." [$inst getName]] == 0} {
+      $group addInst $inst
+      incr members
+    }
   }
+  puts [format "Region %s holds %d cells of %s over %.1f to %.1f um" $name $members $unit \
+    [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
 }
-puts "Region report_buffer holds $members cells of $unit"
+
+# The report buffer turns rpt_ready into the load enable of 128 output flops within 318 ps,
+# so it is kept over its own pins.
+unit_region $block report_buffer [port_unit $block rpt_valid] rpt_* 0.0 40.0
+
+# Each ingress buffer stays over its pipe's pins, in the neighbour's order along the south
+# edge. Left free, the placer drew pipes 0 and 1 to the east beside the dispatcher, and their
+# 236 digest wires crossed the report region under the table memories, where global routing
+# overflowed.
+for {set pipe 0} {$pipe < 4} {incr pipe} {
+  unit_region $block ingress_$pipe [port_unit $block dig${pipe}_credit] dig${pipe}_* 0.0 $::env(HHD_INGRESS_DEPTH)
+}

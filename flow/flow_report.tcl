@@ -1,0 +1,142 @@
+# Flow checks of a stage
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(STAGE_ODB_NAME) $::env(STAGE_SDC_NAME)
+set out $::env(CHECK_DIR)
+file mkdir $out
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set routed [expr {[llength [lsearch -all -inline -not [lmap net [$block getNets] { $net getWire }] NULL]] > 0}]
+
+# Write lines to a report file.
+proc write_report {path lines} {
+  set handle [open $path w]
+  puts $handle [join $lines \n]
+  close $handle
+  puts "Wrote $path"
+}
+
+# parasitics: extracted on a routed stage, estimated on a placed one
+set_propagated_clock [all_clocks]
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set parasitics extracted
+} else {
+  estimate_parasitics -placement
+  set parasitics placement
+}
+
+# slack over both corners, and endpoints without a check
+tee -file $out/check_setup.rpt -quiet { check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks }
+set lines [list "parasitics $parasitics"]
+foreach {kind flag} {setup -max hold -min} {
+  tee -variable text -quiet [list report_worst_slack $flag -digits 2]
+  if {![regexp {(-?[0-9.]+)} $text -> slack]} {
+    error "no $kind slack in: $text"
+  }
+  lappend lines "$kind $slack"
+}
+foreach {kind flag} {setup max hold min} {
+  set count 0
+  foreach path_end [find_timing_paths -path_delay $flag -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    incr count
+  }
+  lappend lines "${kind}_failing $count"
+}
+write_report $out/slack.rpt $lines
+
+# committed constraints of each mode read again, each object they name must exist
+foreach sdc [glob [file dirname $::env(HHD_FLOW_DIR)]/constraints/*.sdc] {
+  tee -variable text -quiet [list read_sdc $sdc]
+  set misses [lsearch -all -inline -regexp [split $text \n] {(?i)not found|matches nothing|no such|unknown}]
+  write_report $out/sdc_[file rootname [file tail $sdc]].rpt [concat [list "sdc $sdc" "misses [llength $misses]"] $misses]
+}
+
+# macros: inside the core, on the placement grid, in a legal orientation, clear of each other
+set core [$block getCoreArea]
+set macros {}
+set lines {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set faults {}
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend faults outside_core
+  }
+  lassign [$inst getLocation] x y
+  set grid [expr {[[$block getTech] hasManufacturingGrid] ? [[$block getTech] getManufacturingGrid] : 1}]
+  if {$x % $grid || $y % $grid} {
+    lappend faults off_grid
+  }
+  if {[$inst getOrient] ni {R0 MY MX R180}} {
+    lappend faults orientation
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend faults "status [$inst getPlacementStatus]"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend faults "overlaps [$other getName]"
+    }
+  }
+  lappend macros $inst
+  lappend lines [format "macro %s %.3f %.3f %s %s" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+    [$inst getOrient] [expr {[llength $faults] ? [join $faults ,] : "ok"}]]
+}
+set illegal [llength [lsearch -all -not $lines "* ok"]]
+write_report $out/macros.rpt [concat [list "macros [llength $macros]" "illegal $illegal"] $lines]
+
+# supplies: every supply pin on a net of its kind, and each grid joined up
+set lines {}
+set open 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $kind} {
+      incr open
+      if {$open <= 50} {
+        lappend lines "open [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+set grid_faults 0
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -error_file $out/grid_$net.rpt} message]} {
+    incr grid_faults
+    lappend lines "grid $net: $message"
+  }
+}
+write_report $out/supply.rpt [concat [list "unconnected_supply_pins $open" "grid_faults $grid_faults"] $lines]
+
+# placement legality
+set placement_faults [catch {check_placement -verbose} message]
+write_report $out/placement.rpt [list "placement_faults $placement_faults" $message]
+
+# routing: signal nets of two or more pins without wires, and opens by metal
+if {$routed} {
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  set opens [check_wiring]
+  write_report $out/routing.rpt [concat [list "unrouted_nets [llength $unrouted]" "wiring_faults $opens"] \
+    [lrange $unrouted 0 49]]
+}

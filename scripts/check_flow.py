@@ -1,0 +1,143 @@
+#!/usr/bin/env python3
+"""Flow report check"""
+
+import argparse
+import fnmatch
+import re
+import sys
+from pathlib import Path
+
+DESIGN = "hhd"
+
+
+class Report:
+    """Collects the result of each check and prints it as it comes."""
+
+    def __init__(self):
+        self.failed = 0
+
+    def check(self, name, ok, detail):
+        print(f"{'PASS' if ok else 'FAIL'}  {name}: {detail}", flush=True)
+        if not ok:
+            self.failed += 1
+
+
+def read_figures(path):
+    """Leading 'name value' lines of a report, as a dict; a missing file stops the check."""
+    if not path.exists():
+        raise FileNotFoundError(path)
+    figures = {}
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if len(words) == 2:
+            figures.setdefault(words[0], words[1])
+    return figures
+
+
+def pending_keys(path):
+    keys = []
+    if path.exists():
+        for line in path.read_text().splitlines():
+            line = line.strip()
+            if line and not line.startswith("#"):
+                keys.append(line.split()[0])
+    return keys
+
+
+def listed(keys, check, item):
+    """True when a pending row covers the check's item for this design."""
+    for key in keys:
+        parts = key.split(":")
+        if len(parts) < 2 or not fnmatch.fnmatch(DESIGN, parts[0]) or parts[1] != check:
+            continue
+        if len(parts) == 2 or fnmatch.fnmatch(item, parts[2]) or fnmatch.fnmatch(parts[2], item):
+            return True
+    return False
+
+
+def router_violations(path):
+    """Count of markers in the router's own violation report."""
+    if not path.exists():
+        raise FileNotFoundError(path)
+    return sum(1 for line in path.read_text().splitlines() if line.startswith("violation type"))
+
+
+def overflow(log):
+    """Overflow left by the last global route of a stage log, in tracks."""
+    if not log.exists():
+        raise FileNotFoundError(log)
+    text = log.read_text()
+    found = []
+    for match in re.finditer(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)", text, re.M):
+        found.append((match.start(), int(match.group(1))))
+    for match in re.finditer(r"GRT-9010\] \d+ gcell edges exceed the adjusted capacity by (\d+) tracks", text):
+        found.append((match.start(), int(match.group(1))))
+    for match in re.finditer(r"GRT-0752\] Incremental routing .* left an overflow of (\d+)\.(?![\s\S]*GRT-9010)", text):
+        found.append((match.start(), int(match.group(1))))
+    if not found:
+        raise ValueError(f"no global route summary in {log}")
+    return max(found)[1]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--checks", type=Path, required=True, help="folder written by flow/flow_report.tcl")
+    parser.add_argument("--drc", type=Path, required=True, help="the router's violation report")
+    parser.add_argument("--grt-log", type=Path, required=True, help="log of the global route step")
+    parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
+    args = parser.parse_args()
+    report = Report()
+    keys = pending_keys(args.pending)
+
+    try:
+        # constraints
+        text = (args.checks / "check_setup.rpt").read_text() if (args.checks / "check_setup.rpt").exists() else None
+        if text is None:
+            raise FileNotFoundError(args.checks / "check_setup.rpt")
+        warnings = [line for line in text.splitlines() if re.search(r"(?i)warning|unconstrained|unclocked|no clock", line)]
+        report.check("constraints cover every endpoint", not warnings,
+                     f"{len(warnings)} warnings from check_setup" + (f", first: {warnings[0].strip()}" if warnings else ""))
+        sdc_reports = sorted(args.checks.glob("sdc_*.rpt"))
+        if not sdc_reports:
+            raise FileNotFoundError(args.checks / "sdc_*.rpt")
+        for sdc in sdc_reports:
+            misses = int(read_figures(sdc)["misses"])
+            report.check(f"{sdc.stem} names only existing objects", misses == 0, f"{misses} objects not found")
+
+        # macros, supplies, placement
+        macros = read_figures(args.checks / "macros.rpt")
+        report.check("macros legal", int(macros["illegal"]) == 0 and int(macros["macros"]) > 0,
+                     f"{macros['illegal']} of {macros['macros']} illegal")
+        supply = read_figures(args.checks / "supply.rpt")
+        report.check("supplies connected", int(supply["unconnected_supply_pins"]) == 0 and int(supply["grid_faults"]) == 0,
+                     f"{supply['unconnected_supply_pins']} open supply pins, {supply['grid_faults']} grid faults")
+        placement = read_figures(args.checks / "placement.rpt")
+        report.check("placement legal", int(placement["placement_faults"]) == 0,
+                     f"{placement['placement_faults']} check_placement failures")
+
+        # routing
+        routing = read_figures(args.checks / "routing.rpt")
+        report.check("every net routed", int(routing["unrouted_nets"]) == 0 and int(routing["wiring_faults"]) == 0,
+                     f"{routing['unrouted_nets']} unrouted nets, {routing['wiring_faults']} wiring faults")
+        total_overflow = overflow(args.grt_log)
+        report.check("global route without overflow", total_overflow == 0, f"overflow {total_overflow}")
+        markers = router_violations(args.drc)
+        report.check("router violations", markers == 0 or listed(keys, "routing", "rules/*"),
+                     f"{markers} markers" + (" (listed as pending)" if markers else ""))
+
+        # slack
+        slack = read_figures(args.checks / "slack.rpt")
+        for kind in ("setup", "hold"):
+            value = float(slack[kind])
+            ok = value >= 0 or listed(keys, "slack", f"{kind}/*")
+            report.check(f"{kind} slack", ok, f"{value:.2f} ps, {slack[f'{kind}_failing']} failing endpoints"
+                         + (" (listed as pending)" if value < 0 and ok else ""))
+    except (FileNotFoundError, KeyError, ValueError) as error:
+        report.check("reports present", False, f"cannot read {error}")
+
+    print(f"{'FAILED' if report.failed else 'PASSED'}: flow checks, {report.failed} failed", flush=True)
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
