@@ -307,38 +307,49 @@ has read the length. That brings an entry to about 34 bits and saves about 7,700
 collector can also fold each row's value into a running minimum per slot instead of keeping one
 queue per row. The cell count per unit comes from the first synthesis.
 
-.. list-table:: Cell count per unit
+.. list-table:: Cell count per unit at the first synthesis (four rows, then two)
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Unit
-     - Cells
-     - Flops
+     - Cells, four rows
+     - Cells, two rows
+     - Flops, two rows
    * - Ingress, 4 pipes
-     - (first synthesis)
-     - (first synthesis)
+     - 8,166
+     - 8,165
+     - 4,332
    * - Dispatch and hash
-     - (first synthesis)
-     - (first synthesis)
-   * - Rows, 4
-     - (first synthesis)
-     - (first synthesis)
+     - 12,964
+     - 7,555
+     - 1,391
+   * - Rows
+     - 90,144
+     - 45,656
+     - 11,070
    * - Collector
-     - (first synthesis)
-     - (first synthesis)
+     - 36,565
+     - 26,272
+     - 11,410
    * - Table and report
-     - (first synthesis)
-     - (first synthesis)
+     - 8,695
+     - 8,562
+     - 2,214
    * - Control and BIST
-     - (first synthesis)
-     - (first synthesis)
+     - 5,421
+     - 3,742
+     - 1,456
    * - **Total**
-     - (first synthesis)
-     - (first synthesis)
+     - **162,012**
+     - **100,014**
+     - **31,889**
 
-The sign-off command fits this machine up to about 110,000 synthesized cells. If the first
-synthesis gives more, ``ROWS`` may go below its range. Two rows remove about 40% of the cells and
-12 macros.
+The first synthesis at four rows gave 162,012 cells, twice the planned 80,000 and past the
+110,000 synthesized cells that the sign-off command fits on this machine in one level. Three rows
+would give about 130,000. ``ROWS`` is therefore set to two, which comes nearest the planned size,
+with 12 bank macros and 2 table macros. The collector is the largest unit, because the 16-slot
+window needs a key buffer of 16 slots of four 110-bit keys and one slot queue per row. The
+throughput model gives 3.92 digests a cycle at two rows, so the rate holds.
 
 Floorplan
 =========
