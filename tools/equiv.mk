@@ -29,7 +29,6 @@ equiv: $(LAYOUT)/route.def
 	  "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(EQUIV_LIBS)))]" \
 	  "coarse_cells: true" \
 	  "clock_gates: as_enables" \
-	  "mode: settled" \
 	  "golden_x: free" \
 	  "clock: [clk_core, clk_fabric]" \
 	  "control_rule: off" \
