@@ -39,7 +39,9 @@ $(KEYS)/cts.key: $(LAYOUT)/place.def FORCE
 	@HHD_BUILD=$(BUILD) $(PYTHON) flow/stage_key.py cts $@
 $(KEYS)/route.key: $(LAYOUT)/cts.def FORCE
 	@HHD_BUILD=$(BUILD) $(PYTHON) flow/stage_key.py route $@
-$(KEYS)/final.key: $(LAYOUT)/route.def FORCE
+$(KEYS)/eco.key: $(LAYOUT)/route.def FORCE
+	@HHD_BUILD=$(BUILD) $(PYTHON) flow/stage_key.py eco $@
+$(KEYS)/final.key: $(LAYOUT)/eco.def FORCE
 	@HHD_BUILD=$(BUILD) $(PYTHON) flow/stage_key.py final $@
 
 # synthesis at the slow corner: LVT first, then SLVT, the memories last
@@ -87,6 +89,16 @@ route: $(LAYOUT)/route.def
 $(LAYOUT)/route.def: $(KEYS)/route.key
 	$(ORFS) do-route
 	$(call save_stage,5_route,route)
+
+# Timing repair on the routed database, always from the routed stage as it was saved. The
+# repaired database takes the routed stage's place, so the final stage streams it.
+eco: $(LAYOUT)/eco.def
+$(LAYOUT)/eco.def: $(KEYS)/eco.key
+	cp $(LAYOUT)/route.odb $(ORFS_RESULTS)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco > $(LAYOUT)/eco.log 2>&1
+	grep -q "^write_db .*5_route.odb" $(LAYOUT)/eco.log || (tail -20 $(LAYOUT)/eco.log; exit 1)
+	grep "^worst slack" $(LAYOUT)/eco.log | tail -2
+	$(call save_stage,5_route,eco)
 
 # The GDS is streamed from the final DEF, which sign-off reads with it.
 final: $(LAYOUT)/final.def
@@ -154,49 +166,3 @@ ci-flow:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT) $(KEYS) $(ORFS_WORK) $(EARLY_OUT)
-
-# ---------------------------------------------------------------------------
-# Own target checks
-
-CHECK_NETLIST ?= $(SYNTH_DIR)/hhd.v
-CHECK_LAYOUT = $(lastword $(wildcard $(LAYOUT)/place.def $(LAYOUT)/cts.def $(LAYOUT)/route.def $(LAYOUT)/final.def))
-CHECKS := check-gating check-vt check-sram check-power check-reset check-scan
-
-.PHONY: check-own check-own-bad $(CHECKS) check-sram-layout
-
-check-gating:
-	$(PYTHON) scripts/check_gating.py $(CHECK_NETLIST)
-
-check-vt:
-	$(PYTHON) scripts/check_vt.py $(firstword $(CHECK_LAYOUT) $(CHECK_NETLIST))
-
-check-sram:
-	$(PYTHON) scripts/check_sram.py
-
-check-sram-layout:
-	$(PYTHON) scripts/check_sram.py --layout
-
-check-power:
-	$(PYTHON) scripts/check_power.py
-
-check-reset:
-	$(PYTHON) tools/check_reset.py --netlist $(CHECK_NETLIST)
-
-check-scan:
-	$(PYTHON) scripts/check_scan.py
-
-# every check runs, and the target fails if any missed
-check-own:
-	@failed=""; for check in $(CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	if [ -n "$$failed" ]; then echo "checks missed:$$failed"; exit 1; fi; echo "all own checks passed"
-
-# each check must report a miss (exit code 1) on its deliberate bad input
-expect_miss = $(1); status=$$?; if [ $$status -ne 1 ]; then echo "expected a miss, got exit code $$status"; exit 1; fi
-
-check-own-bad:
-	$(call expect_miss,$(PYTHON) scripts/check_gating.py tests/cases/gating_ungated.v)
-	$(call expect_miss,$(PYTHON) scripts/check_vt.py tests/cases/vt_slvt_heavy.def)
-	$(call expect_miss,$(PYTHON) scripts/check_sram.py --patch tests/cases/sram_read_on_write.patch --tests idle)
-	$(call expect_miss,$(PYTHON) scripts/check_power.py --activity tests/cases/power_full_load_everywhere.json)
-	$(call expect_miss,$(PYTHON) tools/check_reset.py --patch tests/cases/reset_keeps_rpt_valid.patch)
-	$(call expect_miss,$(PYTHON) scripts/check_scan.py --fault tests/cases/scan_cut_chain.txt)

@@ -26,7 +26,7 @@ set fabric_edge [at_mean_arrival clk_fabric]
 # every port 30% of the shift period, AHB-Lite on the fabric clock
 set ahb_in [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready ahb_hresetn}]
 set ahb_out [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
-set core_in [get_ports {dig*_valid dig*_key* dig*_len* rpt_ready rst_core_n scan_en test_mode scan_in*}]
+set core_in [get_ports {dig*_valid dig*_key* dig*_len* rpt_ready scan_en test_mode scan_in*}]
 set core_out [get_ports {dig*_credit rpt_valid rpt_data* scan_out*}]
 set_input_delay {*}$core_edge -max 3000 $core_in
 set_input_delay {*}$core_edge -min 0 $core_in
@@ -36,6 +36,11 @@ set_input_delay {*}$fabric_edge -max 3000 $ahb_in
 set_input_delay {*}$fabric_edge -min 0 $ahb_in
 set_output_delay {*}$fabric_edge -max 3000 $ahb_out
 set_output_delay {*}$fabric_edge -min 0 $ahb_out
+
+# The core reset is asynchronous in test too: bound it by one core period into the synchronizer and the bypassed reset tree.
+set_max_delay 678 -ignore_clock_latency -from [get_ports rst_core_n]
+# The tester holds the core reset while shifting, so its release needs no hold or removal check.
+set_false_path -hold -from [get_ports rst_core_n]
 
 # The two clock trees are built apart, and a chain crosses between them only through a lockup latch, so one core period bounds each crossing.
 set_max_delay 678 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]

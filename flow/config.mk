@@ -95,5 +95,11 @@ export HOLD_SLACK_MARGIN = 10
 
 # stage route
 
+# stage eco
+
+# aims of the repair on the routed layout, in ps
+export HHD_ECO_SETUP_MARGIN = 5
+export HHD_ECO_HOLD_MARGIN = 5
+
 # stage final
 export PRE_FINAL_REPORT_TCL = $(HHD_FLOW_DIR)/final_pre.tcl

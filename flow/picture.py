@@ -55,6 +55,8 @@ def layer_for(key):
 
 top.shapes(layer_for("die")).insert(pya.Box(*die))
 for name, master, x, y, orient in components:
+    if master.startswith(("FILLER", "DECAP")):
+        continue
     width, height = sizes.get(master, (0.0, 0.0))
     if orient in ("E", "W", "FE", "FW"):
         width, height = height, width

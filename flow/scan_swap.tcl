@@ -7,6 +7,14 @@ source [file join $::env(HHD_FLOW_DIR) scan_procs.tcl]
 
 set scan_enable [port_net $block scan_en]
 
+# release the registers kept through the dead-logic sweep
+foreach name $::hhd_kept_registers {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setDoNotTouch 0
+  }
+}
+
 # swap every plain flop for its scan twin, keeping size and threshold
 set swapped 0
 foreach inst [$block getInsts] {

@@ -10,7 +10,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 BUILD = Path(os.environ.get("HHD_BUILD", ROOT / "build" / "hhd")).resolve()
-STAGES = ["synth", "floorplan", "place", "cts", "route", "final"]
+STAGES = ["synth", "floorplan", "place", "cts", "route", "eco", "final"]
 
 # files each stage reads besides its settings and the stage before it
 STAGE_FILES = {
@@ -21,6 +21,7 @@ STAGE_FILES = {
     "place": ["flow/scan_procs.tcl", "flow/scan_stitch.tcl", "flow/place_repair.tcl"],
     "cts": ["flow/scan_procs.tcl", "flow/set_rc.tcl", "flow/cts_pre.tcl", "flow/cts_post.tcl"],
     "route": [],
+    "eco": ["flow/eco.tcl"],
     "final": ["flow/final_pre.tcl"],
 }
 

@@ -88,11 +88,12 @@ dict for {clock entries} $memories {
   }
 }
 
-# registers on port paths against the mean of their clock, as the port budgets count from it
+# registers on port paths against the mean of their clock, as the port budgets count from it;
+# the asynchronous core reset reaches every register through the synchronizer and is left out
 puts "\nPort registers against the register mean (ps)"
 set port_cells {}
 foreach port [all_inputs] {
-  if {[get_property $port is_clock] || [get_name $port] in {scan_en test_mode}} {
+  if {[get_property $port is_clock] || [get_name $port] in {scan_en test_mode rst_core_n}} {
     continue
   }
   foreach pin [get_fanout -from $port -endpoints_only] {
