@@ -15,9 +15,11 @@ space := $(subst x,,x x)
 equiv: $(LAYOUT)/route.def
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	STAGE_ODB=$(ORFS_RESULTS)/5_route.odb NETLIST=$(EQUIV_DIR)/in/route.v $(PNR_RUN) tools/equiv_netlist.tcl \
+	STAGE_ODB=$(LAYOUT)/route.odb NETLIST=$(EQUIV_DIR)/in/route.v $(PNR_RUN) tools/equiv_netlist.tcl \
 	  > $(EQUIV_DIR)/netlist.log 2>&1
-	$(PYTHON) tools/equiv_ports.py $(EQUIV_DIR)/in/route.v scan_out > $(EQUIV_DIR)/in/net.v
+	$(PYTHON) tools/equiv_ports.py $(EQUIV_DIR)/in/route.v --remove-output scan_out --pass-latch 'scan_lockup_\d+' \
+	  > $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/in/hints
 	$(SYNTH_EXE) ref --top hhd $(EQUIV_LIBS:%=--lib %) --remove-port scan_out --findings $(EQUIV_DIR)/findings.txt \
 	  -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/ref.log 2>&1 || (tail -20 $(EQUIV_DIR)/ref.log; exit 1)
 	printf '%s\n' \
@@ -29,6 +31,7 @@ equiv: $(LAYOUT)/route.def
 	  "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(EQUIV_LIBS)))]" \
 	  "coarse_cells: true" \
 	  "clock_gates: as_enables" \
+	  "hints: ['in/hints']" \
 	  "golden_x: free" \
 	  "clock: [clk_core, clk_fabric]" \
 	  "control_rule: off" \

@@ -31,6 +31,9 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 synthesize -effort medium
 
 write_netlist -flat -paths $out/$::env(SYNTH_TOP).v
+
+# hints on the inferred clock gates, for the equivalence check of later netlists
+write_hints $out/hints
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
 report_estimate > $out/estimate.txt
