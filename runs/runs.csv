@@ -2,3 +2,9 @@ run,commit,stage,rows,cells,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 first_synthesis_4rows,fb522ea,synthesis,4,162012,,,,,,36735,first_synthesis.rst
 first_synthesis_2rows,3ff1e50,synthesis,2,99097,,,,,,23580,first_synthesis.rst
 first_placement,9d63196,placement,2,112571,-27.9,-495.4,,,,46795,first_placement.rst
+clock_tree_straight_trunk,c84861b,cts,2,,-64.6,-12222.5,-79.3,,,,clock_tree.rst
+clock_tree_t_trunk,c84861b,cts,2,,-36.4,-4599.9,2.3,,,,clock_tree.rst
+first_route_free_placement,c84861b,route,2,,-14.9,,,270,1525,29634,first_route.rst
+first_route_regions,c84861b,route,2,,1.2,0.0,10.0,227,7,29654,first_route.rst
+first_signoff,c84861b,signoff,2,,-16.7,-294.1,-4.0,227,7,29654,first_signoff.rst
+regrid_route_eco,f21fffe,eco,2,,-34.7,,-39.1,340,37,29735,first_signoff.rst
