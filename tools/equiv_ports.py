@@ -17,7 +17,7 @@ def main():
 
     # The ports stay as wires, so their drivers and assigns keep their names.
     for port in args.remove_output:
-        text, listed = re.subn(rf",\s*\n\s*{re.escape(port)}(?=[,)])", "", text, count=1)
+        text, listed = re.subn(rf",\s*{re.escape(port)}(?=\s*[,)])", "", text, count=1)
         text, declared = re.subn(rf"^(\s*)output(\s+(?:\[\d+:\d+\]\s+)?{re.escape(port)};)", r"\1wire\2", text,
                                  count=1, flags=re.M)
         if not listed or not declared:

@@ -28,11 +28,12 @@ set_keep_hierarchy -across $::env(SYNTH_UNITS)
 read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort medium
+# stages and hints guide the equivalence check and leave the netlist as it is
+synthesize -effort medium -stages $out/stages
 
 write_netlist -flat -paths $out/$::env(SYNTH_TOP).v
 
-# hints on the inferred clock gates, for the equivalence check of later netlists
+# hints on the inferred clock gates, with the stages
 write_hints $out/hints
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
