@@ -20,7 +20,7 @@ proc write_report {path lines} {
 set_propagated_clock [all_clocks]
 if {$routed} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
   set parasitics extracted
 } else {
   estimate_parasitics -placement

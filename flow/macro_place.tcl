@@ -85,6 +85,17 @@ puts "Found [llength $banks] bank memories and [llength $tables] table memories"
 set bank_master_db [[ord::get_db] findMaster $bank_master]
 set bank_width [expr {[$bank_master_db getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master_db getHeight] / double($dbu)}]
+
+# The channel is widened to the next width at which the pin edges of both members fall
+# between M5 tracks once the west member's do.
+foreach mterm [$bank_master_db getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set bank_pin_width [expr {([$box xMax] - [$box xMin]) / double($dbu)}]
+    break
+  }
+}
+set channel [expr {ceil(($channel + $bank_pin_width) / $::m5_pitch - 1e-6) * $::m5_pitch - $bank_pin_width}]
 set pair_width [expr {2 * $bank_width + $channel}]
 
 # Pairs stand flush with the outer core edge. The gap between pairs is kept only where its
@@ -114,7 +125,10 @@ foreach entry $banks {
   } else {
     set pair_x [expr {$core_right - ($pair + 1) * $pair_width - $pair * $gap}]
   }
-  set pair_x [on_grid $pair_x 0.054]
+  set pair_x [between_tracks [on_grid $pair_x 0.054] [$inst getMaster] MY]
+  if {$pair_x + $pair_width > $core_right} {
+    set pair_x [expr {$pair_x - $::m5_pitch}]
+  }
 
   # the west member is flipped so both face the channel
   if {$west_member} {
@@ -124,7 +138,6 @@ foreach entry $banks {
     set x [expr {$pair_x + $bank_width + $channel}]
     set orient R0
   }
-  set x [between_tracks $x [$inst getMaster] $orient]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
 
