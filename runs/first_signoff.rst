@@ -91,5 +91,20 @@ input is bit 0 of HTRANS, which the slave does not need, and is now listed under
 ``[[allow]]``. The RTL check's reader was killed for memory while an equivalence job and
 other simulations ran beside the sign-off; it was not run again in this pass.
 
-Not checked here: the clock check's port-register skew had not finished when this record
-was written, and no sign-off ran on the repaired or on the regridded layout.
+The clock check failed on the port registers of the report stream. Its region at the south
+centre is the farthest point of the tree from the north clock port, and the tree builder
+left it late, so the report output registers sit up to 104 ps after the mean register
+arrival at the slow corner against the 33.9 ps allowed (295 of 658 port registers over). The
+exceptions check found the shift constraints' fabric-to-core bound and hold exception
+matching no path in that mode, and judged one reason against the file as edited during the
+run, so it is to be judged again. The record check wants a row in ``runs/signoff.csv`` from
+a run with ``--record``.
+
+.. code-block:: text
+
+   fail port_skew/func/SS/clk_core: 0.10367 ns (at most 0.0339), report.rpt_data[53]/CLK at 0.4706, mean 0.3669
+   figures: bench_digests_per_cycle=3.944 cell_area_um2=22999 wire_length_um=1.1064e+06 power_mw=212.7
+   SIGNOFF FAIL hhd (not signed off): 21 passed; failed: rtl, structure, routing, ir, slack, clocks, exceptions, record
+
+The whole run took 1 hour 55 minutes, most of it in the single-threaded audits of the timing
+constraints. No sign-off ran on the repaired or on the regridded layout.
