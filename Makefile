@@ -168,3 +168,66 @@ ci-flow:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT) $(KEYS) $(ORFS_WORK) $(EARLY_OUT)
+
+# ---------------------------------------------------------------------------
+# Own target checks
+
+CHECK_NETLIST ?= $(SYNTH_DIR)/hhd.v
+CHECK_LAYOUT = $(lastword $(wildcard $(LAYOUT)/place.def $(LAYOUT)/cts.def $(LAYOUT)/route.def $(LAYOUT)/final.def))
+CHECKS := check-gating check-vt check-sram check-power check-reset check-scan
+
+.PHONY: check-own check-own-bad $(CHECKS) check-sram-layout
+
+check-gating:
+	$(PYTHON) scripts/check_gating.py $(CHECK_NETLIST)
+
+check-vt:
+	$(PYTHON) scripts/check_vt.py $(firstword $(CHECK_LAYOUT) $(CHECK_NETLIST))
+
+check-sram:
+	$(PYTHON) scripts/check_sram.py
+
+check-sram-layout:
+	$(PYTHON) scripts/check_sram.py --layout
+
+check-power:
+	$(PYTHON) scripts/check_power.py
+
+check-reset:
+	$(PYTHON) tools/check_reset.py --netlist $(CHECK_NETLIST)
+
+check-scan:
+	$(PYTHON) scripts/check_scan.py
+
+# every check runs, and the target fails if any missed
+check-own:
+	@failed=""; for check in $(CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "checks missed:$$failed"; exit 1; fi; echo "all own checks passed"
+
+# each check must report a miss (exit code 1) on its deliberate bad input
+expect_miss = $(1); status=$$?; if [ $$status -ne 1 ]; then echo "expected a miss, got exit code $$status"; exit 1; fi
+
+check-own-bad:
+	$(call expect_miss,$(PYTHON) scripts/check_gating.py tests/cases/gating_ungated.v)
+	$(call expect_miss,$(PYTHON) scripts/check_vt.py tests/cases/vt_slvt_heavy.def)
+	$(call expect_miss,$(PYTHON) scripts/check_sram.py --patch tests/cases/sram_read_on_write.patch --tests idle)
+	$(call expect_miss,$(PYTHON) scripts/check_power.py --activity tests/cases/power_full_load_everywhere.json)
+	$(call expect_miss,$(PYTHON) tools/check_reset.py --patch tests/cases/reset_keeps_rpt_valid.patch)
+	$(call expect_miss,$(PYTHON) scripts/check_scan.py --fault tests/cases/scan_cut_chain.txt)
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+
+# The model's tests, the function checks of sign-off (mutants and coverage included) and the
+# flow at full size. Every part runs, and the target fails if any failed.
+CI_OUT ?= $(BUILD)/signoff-function
+.PHONY: ci
+ci:
+	@failed=""; \
+	echo "reference model tests"; \
+	$(PYTHON) -m unittest discover -s model -t . || failed="$$failed model"; \
+	echo "sign-off function checks"; \
+	signoff run signoff/hhd.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT) || failed="$$failed function"; \
+	echo "flow at full size"; \
+	$(MAKE) --no-print-directory ci-flow || failed="$$failed flow"; \
+	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; exit 1; fi; echo "CI passed"
