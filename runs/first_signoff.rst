@@ -83,6 +83,15 @@ sign-off run can settle which holds.
    DRT-9910 37 violations are left after 4 rounds; this layout does not close.
    setup -34.71   hold -39.06   setup_failing 74   hold_failing 380
 
+A last run moved each bank pair as one onto the M5 track grid with a channel of 18.024 um,
+since the memories shifted one by one had left channels of 17.98 um and rows under the
+14 um that taps need. The router then left one violation, and global routing ended 259
+tracks over its adjusted capacity. The flow report read -54.3 ps setup (37 endpoints) and
+-37.8 ps hold (306 endpoints) on the repaired database, where the repair itself had
+reported -13.9 ps and +5.4 ps. The hold figure equals the one the repair started from, so
+the repair's own figures after its rounds are not to be trusted until a sign-off run
+measures the layout.
+
 Other items
 -----------
 
