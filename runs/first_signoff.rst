@@ -97,8 +97,9 @@ Other items
 
 The seven router faults are M4 spacing faults at the pins of three memories. The unread
 input is bit 0 of HTRANS, which the slave does not need, and is now listed under
-``[[allow]]``. The RTL check's reader was killed for memory while an equivalence job and
-other simulations ran beside the sign-off; it was not run again in this pass.
+``[[allow]]``. The RTL check's reader of the written netlist was stopped by signal 9 while an
+equivalence job and other simulations ran beside the sign-off, and again after 702 s when
+the check ran alone (``--only rtl``); the cause is not found.
 
 The clock check failed on the port registers of the report stream. Its region at the south
 centre is the farthest point of the tree from the north clock port, and the tree builder
