@@ -48,8 +48,9 @@ equiv: $(LAYOUT)/route.def
 	  -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/ref.log 2>&1 || (tail -20 $(EQUIV_DIR)/ref.log; exit 1)
 	$(call equiv_job,in/ref.v,in/synth.v,rtl_synth,"coarse_cells: true" "clock_gates: as_enables" "hints: ['in/hints']")
 	$(call equiv_job,in/synth.v,in/net.v,synth_route,)
-	cd $(EQUIV_DIR) && failed=""; for job in rtl_synth synth_route; do \
+	cd $(EQUIV_DIR) && failed=""; rm -f status.txt; for job in rtl_synth synth_route; do \
 	  start=$$(date +%s); eqcheck --config $$job.yaml > $$job.out 2>&1; status=$$?; \
 	  echo "$$job: eqcheck exit $$status after $$(( $$(date +%s) - start )) s, $$(grep -o 'Verdict: [A-Z-]*' $$job.out | tail -1)"; \
+	  echo "$$job $$status" >> status.txt; \
 	  [ $$status -eq 0 ] || failed="$$failed $$job"; done; \
 	  if [ -n "$$failed" ]; then echo "equivalence not proved:$$failed"; exit 1; fi
