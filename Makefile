@@ -162,7 +162,8 @@ ci-flow:
 	$(MAKE) --no-print-directory check-flow || failed="$$failed check-flow"; \
 	signoff run signoff/hhd.toml --early $(LAYOUT)/place.def --out $(EARLY_OUT) || failed="$$failed early"; \
 	$(MAKE) --no-print-directory check || failed="$$failed check"; \
-	$(MAKE) --no-print-directory equiv || failed="$$failed equiv"; \
+	$(MAKE) --no-print-directory equiv; \
+	$(PYTHON) scripts/check_equiv.py --status $(EQUIV_DIR)/status.txt || failed="$$failed equiv"; \
 	echo "flow checks took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	if [ -n "$$failed" ]; then echo "flow checks failed:$$failed"; exit 1; fi; echo "flow checks passed"
 
