@@ -394,6 +394,14 @@ count, which gives about 0.49 um a pin on 300 um. The north edge holds the 124 o
 
 Signals route on M1 to M7. M8 and M9 carry only power.
 
+With two rows the block is built on a die of 306.18 x 154.44 um (47,286 um\ :sup:`2`), sized for
+63% utilization from the two-row netlist with scan flops, macros and their 2 um halos. Row 0's
+three bank pairs stand flush with the north edge in the west third and row 1's in the east third,
+and the table macros stack in the centre column. Each bank pair moves as one onto the M5 track
+grid with a channel of 18.024 um, so both members' pins lie between tracks and the channel rows
+keep at least 14 um for their taps. Placement regions hold each pipe's ingress buffer and the
+report buffer over their own pins.
+
 Port budgets
 ============
 
@@ -472,6 +480,18 @@ enable on ``scan_en``.
 At least 92% of the flops must be behind a gate. With quiet pipes only the clock trunk, the epoch
 counter, the enable flops, the reset stages and the sweeps run.
 
+Clock tree
+----------
+
+The core clock tree is built as a T: a trunk from the clock pins at the north centre down the
+centre column and across the middle of the core, with each unit gate at its nearest trunk point
+and its enable flop beside it. Row and bank gates and the registers hang below. The memories'
+clock pins are taken off the net before the tree is built, and each is then hung through a buffer
+at the arrival of the flops that launch into it, so the memories are not clocked early on a tree
+of their own. Mean register insertion is about 400 ps at the slow corner, with 116 ps of spread.
+The report output registers sit up to 104 ps after the mean at the slow corner, more than the
+port-register skew allows, and that item is open.
+
 Resets
 ======
 
@@ -496,8 +516,8 @@ Scan
 
 Every flop except the reset synchronizer is an ASAP7 scan flop (SDFH, which has only a QN
 output). The flops form 16 chains balanced to within one flop, stitched by placement after the
-first global placement. At the estimate above that is about 3,200 flops a chain, or 32 us a load
-at 100 MHz. A chain that passes from one clock domain to the other does so through a lockup latch
+first global placement. On the routed layout the chains hold 2,004 or 2,005 flops, or 20 us a
+load at 100 MHz. A chain that passes from one clock domain to the other does so through a lockup latch
 (``DLLx1``). A scan shift simulation through every chain checks the stitching.
 
 Memory BIST and initialization
@@ -524,8 +544,18 @@ The limit is 3% static drop per rail at 1.25 times full-load power. Because the 
 bumps directly above the block, the whole 3% is this block's own. Static drop is linear in
 current, so the limit is 2.4% at full-load power itself, which is the figure that sign-off
 checks. The full-load power is the ``full_load`` bench run's activity on the final netlist at the
-typical corner, with the stated macro estimates added (24 x 1.6 mW and 2 x 2.0 mW, 42.4 mW in
-all).
+typical corner, with the stated macro estimates added (12 x 1.6 mW and 2 x 2.0 mW, 23.2 mW in
+all, at two rows).
+
+The first sign-off measured 212.7 mW at full load in 0.047 mm\ :sup:`2`, about 4.5 W/mm\
+:sup:`2`, and a static drop of 11.8% on VDD and 9.2% on VSS with the first grid (M7 straps of
+0.544 um every 21.6 um, M8 and M9 straps of 1.6 um every 8 um). The worst point is bank 1 of row 1
+in the north-east corner, furthest from the VDD bumps. The grid now has M7 straps every 5.4 um,
+M8 and M9 straps at their widest (2 um) every 6 um, and macro M5 straps every 1.08 um. Rebuilt
+on the same placement, that grid reads 4.4% on VDD and 3.8% on VSS, so the 2.4% limit is not met
+by the grid alone. What is left depends on the full-load power density under the fixed bump
+pattern, and the item is open.
+
 Every SRAM's VDD and VSS pins are connected in the powered netlist, because LVS compares an
 abstract macro only at its pins.
 
@@ -557,6 +587,21 @@ runs.
      - Never
 
 A sweep step, a BIST or initialization step and a readout count as requests.
+
+On the first routed layout the gate share is 99.26%, idle standard-cell power is 4.0% of full load
+and the SRAM enables stay within their bounds in all three runs. One pipe at full rate takes
+51.3% of full-load standard-cell power, above the 40% limit. Its clock network draws 69% of its
+full-load power, because a slot leaves the dispatcher every cycle with one digest in it, and the
+row, bank and collector clocks stay open for the slot whatever the number of digests it holds.
+That item is open.
+
+RTL freeze
+==========
+
+The RTL is frozen at the commit that declares it in the README, after the first full pass to GDS
+and sign-off. Line coverage is 99.7% and branch coverage 99.5% over the bench's runs. The outline
+at freeze is a die of 306.18 x 154.44 um (47,286 um\ :sup:`2`) with a core of 303.48 x 151.74 um.
+After the freeze an RTL change needs a reason from a report, a review or a failing test.
 
 Verification
 ============
