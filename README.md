@@ -15,7 +15,7 @@ bank macros and 2 table macros.
 ## Targets and results
 
 Figures come from the runs named in the last column. "First sign-off" is the full
-`signoff run` on the layout built from commit c84861b (record: `runs/first_signoff.rst`);
+`signoff run` on the layout built from commit c84861b (run record "First sign-off");
 the own checks ran on that layout's final netlist; the bench figures are from the sign-off
 function checks at commit 8f1ce25.
 
@@ -26,7 +26,7 @@ function checks at commit 8f1ce25.
 | Setup, `func`, slow corner, 678 ps | 0 ps | -16.7 ps, 39 endpoints (`rpt_ready` to the report output register) | first sign-off |
 | Hold, `func`, fast corner | 0 ps | -4.0 ps, 1 endpoint | first sign-off |
 | `shift` mode | closes | setup met; removal -72 ps and hold -10.5 ps on `rst_core_n` | first sign-off |
-| Synthesized cells | about 80,000, ceiling 160,000 | 100,014 at two rows (162,012 at four) | synthesis, `runs/first_synthesis.rst` |
+| Synthesized cells | about 80,000, ceiling 160,000 | 100,014 at two rows (162,012 at four) | synthesis, run record "First synthesis and the row count" |
 | Utilization at RTL freeze | 63% | 62.6% (cells with scan flops, macros, halos); die 306.18 x 154.44 um | `make check` |
 | SLVT share | at most 25% | 13.3% | `make check-vt`, final layout |
 | Flops behind clock gates | at least 92% | 99.26%, gates at unit, row and bank levels | `make check-gating` |
