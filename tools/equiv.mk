@@ -35,10 +35,10 @@ endef
 # its outputs are taken off all three and its lockup latches pass as wires. Both clocks
 # are listed, and the guard against new clock pulses is off because the design has two.
 .PHONY: equiv
-equiv: $(LAYOUT)/route.def
+equiv: $(LAYOUT)/eco.def
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	STAGE_ODB=$(LAYOUT)/route.odb NETLIST=$(EQUIV_DIR)/in/route.v $(PNR_RUN) tools/equiv_netlist.tcl \
+	STAGE_ODB=$(LAYOUT)/eco.odb NETLIST=$(EQUIV_DIR)/in/route.v $(PNR_RUN) tools/equiv_netlist.tcl \
 	  > $(EQUIV_DIR)/netlist.log 2>&1
 	$(PYTHON) tools/equiv_ports.py $(EQUIV_DIR)/in/route.v --remove-output scan_out --pass-latch 'scan_lockup_\d+' \
 	  > $(EQUIV_DIR)/in/net.v
