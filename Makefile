@@ -159,6 +159,7 @@ signoff: final
 ci-flow:
 	@start=$$(date +%s); failed=""; \
 	$(MAKE) --no-print-directory route || failed="$$failed route"; \
+	$(MAKE) --no-print-directory eco || failed="$$failed eco"; \
 	$(MAKE) --no-print-directory check-flow || failed="$$failed check-flow"; \
 	signoff run signoff/hhd.toml --early $(LAYOUT)/place.def --out $(EARLY_OUT) || failed="$$failed early"; \
 	$(MAKE) --no-print-directory check || failed="$$failed check"; \

@@ -149,6 +149,9 @@ dict for {inst_name pins} $memories {
 puts "Hung $hung memories on their own register trees"
 detailed_placement
 
+# join the new buffers' supply pins to the grid
+global_connect
+
 # wires again with the memories on the tree
 estimate_parasitics -placement
 

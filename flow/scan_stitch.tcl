@@ -198,6 +198,9 @@ foreach members $chains {
   lappend record [concat $chain [llength $members] $names]
   incr chain
 }
+
+# join the lockup latches' supply pins to the grid
+global_connect
 puts "Stitched $chain chains of [expr {$total / $chain_count}] to [expr {($total + $chain_count - 1) / $chain_count}] flops, with $lockups lockup latches"
 
 # keep the chains for the shift simulation
