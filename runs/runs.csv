@@ -9,3 +9,4 @@ first_route_regions,c84861b,route,2,,1.2,0.0,10.0,227,7,29654,first_route.rst
 first_signoff,c84861b,signoff,2,,-16.7,-294.1,-4.0,227,7,29654,first_signoff.rst
 regrid_route_eco,f21fffe,eco,2,,-34.7,,-39.1,340,37,29735,first_signoff.rst
 pairs_on_tracks_regrid,c9359d2,eco,2,,-54.3,,-37.8,259,1,29963,first_signoff.rst
+repaired_layout_slack,c9359d2,eco,2,,-20.6,-1021,met,259,1,,repaired_layout_slack.rst
