@@ -23,9 +23,10 @@ function checks at commit 8f1ce25.
 | --- | --- | --- | --- |
 | Sustained rate, four pipes, uniform keys | at least 3.8 digests a cycle | 3.944 | bench `full_load` |
 | Idle latency, digest to table | 14 cycles | way written 12 cycles after the port cycle, admit event at 14 | bench `latency` |
-| Setup, `func`, slow corner, 678 ps | 0 ps | -16.7 ps, 39 endpoints (`rpt_ready` to the report output register) | first sign-off |
-| Hold, `func`, fast corner | 0 ps | -4.0 ps, 1 endpoint | first sign-off |
-| `shift` mode | closes | setup met; removal -72 ps and hold -10.5 ps on `rst_core_n` | first sign-off |
+| Setup, `func`, slow corner, 678 ps | 0 ps | **-20.6 ps**, 98 endpoints (`rpt_ready` to the report output register); -16.7 ps at the first sign-off | sign-off slack check on the repaired layout of c9359d2 |
+| Hold, every mode and corner | 0 ps | met; -4.0 ps at the first sign-off | sign-off slack check on the repaired layout |
+| `shift` mode | closes | setup and hold met; the first sign-off had -72 ps of removal on `rst_core_n` | sign-off slack check on the repaired layout |
+| Slew | Liberty and SDC limits | **36 scan-enable pins at 361 ps** against 320 ps | sign-off electrical check on the repaired layout |
 | Synthesized cells | about 80,000, ceiling 160,000 | 100,014 at two rows (162,012 at four) | synthesis, run record "First synthesis and the row count" |
 | Utilization at RTL freeze | 63% | 62.6% (cells with scan flops, macros, halos); die 306.18 x 154.44 um | `make check` |
 | SLVT share | at most 25% | 13.3% | `make check-vt`, final layout |
@@ -56,9 +57,10 @@ commit 8d4f724, where it last changed in 6c3aa66; the outline at freeze is a die
 
 Open:
 
-- Setup (-16.7 ps) and hold (-4.0 ps) in `func`, and the core reset's removal and hold in
-  `shift`. A repair stage on the routed database (`make eco`) and a change of the shift
-  constraints follow the first sign-off; no sign-off has measured them yet.
+- Setup in `func` at the slow corner: -20.6 ps on the `rpt_ready` path into the report output
+  register, on the repaired layout. Hold and the `shift` mode now meet there; a full sign-off
+  has not yet run on that layout.
+- Slew on 36 scan-enable pins of pipe 2's ingress buffer (361 ps against 320 ps).
 - Static IR drop: 11.8% against 2.4%. The widened grid reads 4.4% on the same placement; the
   rest depends on the full-load power density (212.7 mW in 0.047 mm2) under the fixed bump
   pattern.
