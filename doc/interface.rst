@@ -14,10 +14,11 @@ Parameter
 ==========  =======  =====  ==============================================================
 Name        Default  Range  Meaning
 ==========  =======  =====  ==============================================================
-``ROWS``    4        2..4   Sketch rows. Each row has six bank macros.
+``ROWS``    2        2..4   Sketch rows. Each row has six bank macros.
 ==========  =======  =====  ==============================================================
 
-Rows that are not built do not take part in the minimum. Their seed registers can still be
+The default of two rows was set by the first synthesis (see the plan's Sizes section). Rows that
+are not built do not take part in the minimum. Their seed registers can still be
 written and read, and their macros read as passing in ``BIST_FAIL``.
 
 Ports
