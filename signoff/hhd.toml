@@ -4,10 +4,14 @@ design = "design.json"
 # the whole run takes about half an hour at this size
 patience = 2
 
+# build folder, -D build=DIR for another
+[vars]
+build = "build/hhd"
+
 [files]
-synth = "build/hhd/synth/hhd.v"
-def = "build/hhd/layout/final.def"
-gds = "build/hhd/layout/final.gds"
+synth = "$build/synth/hhd.v"
+def = "$build/layout/final.def"
+gds = "$build/layout/final.gds"
 
 [[mode]]
 name = "func"
