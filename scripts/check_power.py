@@ -15,7 +15,7 @@ import bench_sim  # noqa: E402
 from check_sram import PortTrace, TraceError, rows_of  # noqa: E402
 from netlist import NetlistError, kit_lefs, latest_def, read_netlist, write_netlist  # noqa: E402
 
-BUILD = Path("/var/cache/hhd-build/checks")
+BUILD = Path("build").resolve() / "checks"
 LAYOUT = Path("build/hhd/layout")
 WORKLOADS = ("full_load", "idle", "one_pipe")
 LIMITS = {"idle": 0.15, "one_pipe": 0.40}

@@ -15,7 +15,7 @@ import bench_sim  # noqa: E402
 from netlist import NetlistError, kit_lefs, latest_def, read_lef_masters, read_netlist, write_netlist  # noqa: E402
 
 CHAIN_COUNT = 16
-BUILD = Path("/var/cache/hhd-build/checks/scan")
+BUILD = Path("build").resolve() / "checks" / "scan"
 LAYOUT = Path("build/hhd/layout")
 BENCH = Path(__file__).resolve().parent / "sim" / "hhd_scan_tb.sv"
 MARGIN = 64

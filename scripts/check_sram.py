@@ -19,7 +19,7 @@ from model.hhd_model import (BANKS, EPOCH_LENGTH_DEFAULT, EPOCH_LENGTH_MIN, FLOO
                              PIPES, bank_of, counter_of, estimate_of, row_hash)
 
 TESTS = ("idle", "one_pipe", "full_load")
-BUILD = Path("/var/cache/hhd-build/checks")
+BUILD = Path("build").resolve() / "checks"
 LAYOUT = Path("build/hhd/layout")
 
 # register map of the specification
