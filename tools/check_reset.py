@@ -13,7 +13,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
 import kit_cells  # noqa: E402
 from simulator import SimError, error_lines, simulate  # noqa: E402
 
-BUILD = Path("/var/cache/hhd-build/checks/reset")
+BUILD = Path("build").resolve() / "checks" / "reset"
 BENCH = Path("scripts/sim/hhd_reset_tb.sv")
 TOP = "hhd_reset_tb"
 RELEASE = re.compile(r"^(core|fabric) reset released after \d+ cycles at ([\d.]+) ns")
