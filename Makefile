@@ -27,6 +27,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 all: place
 
 include tools/equiv.mk
+include flow/handoff.mk
 
 # stage keys follow the content of each stage's inputs
 $(KEYS)/synth.key: FORCE
