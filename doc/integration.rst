@@ -99,9 +99,88 @@ initializes its memories again, so counts and the table restart empty.
 Hand-off views
 ==============
 
-The block is to be handed off as GDS, the powered netlist, an abstract LEF, a Liberty timing model
-for each corner, the parasitics and the SDC of both modes. The GDS, the routed DEF and the SDC are
-built today (``make final``). The LEF, the Liberty models and the SPEF are not yet built by the
-Makefile, so they are an open item. Each timing view must be written from a session with one
-corner loaded and from an SDC without ``set_driving_cell``, so that a view does not carry the slow
-clock-to-output into the fast corner, nor the port driver into every arc.
+``make handoff`` writes the block's views from the final layout into ``$(BUILD)/handoff/``
+(``build/hhd/handoff/`` by default) and then checks them. If the layout's inputs have changed,
+make rebuilds the layout first. With the layout in place the views take about three minutes on
+four threads and 1.6 GB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 35 15
+
+   * - View
+     - File
+     - Made from
+     - Corner
+   * - Layout
+     - ``hhd.gds``
+     - copy of the final GDS
+     -
+   * - Powered netlist
+     - ``hhd.v``
+     - final layout, with the supply pins of every instance
+     -
+   * - Abstract
+     - ``hhd.lef``
+     - final layout
+     -
+   * - Timing models
+     - ``hhd_SS.lib``, ``hhd_TT.lib``, ``hhd_FF.lib``
+     - final layout, its extracted wires and the functional SDC without ``set_driving_cell``
+     - SS, TT, FF
+   * - Parasitics
+     - ``hhd_SS.spef``, ``hhd_TT.spef``, ``hhd_FF.spef``
+     - extraction of the final layout
+     - SS, TT, FF
+   * - Constraints
+     - ``hhd_func.sdc``, ``hhd_shift.sdc``
+     - copies of the committed constraints
+     -
+
+The netlist joins VDD and VSS on every instance, the fourteen memories, taps, fillers and decaps
+included, so you can use it for layout versus schematic at the chip. The abstract has the signal
+pins on M5 and the supply pins VDD and VSS as the M9 straps. It blocks every layer up to M9 over
+the whole die. That is stricter than the layout needs, because M8 is free between the straps.
+
+Each timing model is written in a layout session of its own. The session loads only that
+corner's standard-cell Liberty (the platform's LVT and SLVT libraries at SS, TT or FF) and the
+memories' typical view, extracts the wires, and reads the functional SDC once the wires are in,
+so that the port budgets count from the measured clock arrival. The SDC is a copy with the
+``set_driving_cell`` line removed, kept in ``$(BUILD)/handoff_work/``. With the driver left in,
+the port's BUFx4 delay would be counted into every arc, and the chip adds its own drivers. The
+arcs contain the block's clock tree, so clock-to-output counts from the ``clk_core`` port. The
+models of the current final layout give these times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Clock-to-output on ``rpt_data``, late, least slew and load
+     - SS
+     - TT
+     - FF
+   * - Range over the 128 bits (ps)
+     - 435 to 604
+     - 318 to 442
+     - 250 to 352
+   * - Mean (ps)
+     - 532
+     - 391
+     - 310
+
+Note that the models leave out ``set_timing_derate``. A model written after
+``unset_timing_derate`` had the same arcs. You must therefore derate the ``hhd`` cell at the chip
+(5% late and early), and its memory paths carry no extra margin for the memories' typical-only
+view. Only the functional mode has timing models.
+
+The platform's extraction rules hold one model, so the three SPEF files carry the same wires and
+differ only in the rounding of a few coupling capacitances. Each is the extraction of the session
+that wrote the corner's model.
+
+The last step, ``scripts/check_handoff.py``, fails when a view is missing or empty, when an
+instance of the netlist lacks a supply connection, when the pins of the abstract or of a timing
+model differ from the netlist's ports, when the obstructions leave part of M1 to M7 open, when a
+supply pin is not on M9, when the SDC copies differ from the committed files, or when the
+clock-to-output on ``rpt_data`` does not fall from SS over TT to FF. ``make handoff-bad`` runs the
+check on ``tests/cases/handoff_lost_pin/``, whose fast model has lost ``rpt_ready``, and passes
+only when the check reports that miss.
