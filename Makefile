@@ -149,10 +149,16 @@ picture: $(LAYOUT)/place.def
 power-sources: $(LAYOUT)/place.def
 	$(PYTHON) flow/power_sources.py $(LAYOUT)/place.def > signoff/hhd.power.toml
 
-# Full sign-off: every stage is rebuilt as its inputs require, then every check runs.
+# Full sign-off: every stage is rebuilt as its inputs require, then the sign-off command and the
+# own target checks on the final layout run. The figures go to runs/signoff.csv. Every part runs,
+# and the target fails if any failed.
 SIGNOFF_OUT ?= build/signoff/hhd
+SIGNOFF_CHECKS := check-gating check-vt check-sram-layout check-power check-reset check-scan
 signoff: final
-	signoff run signoff/hhd.toml --out $(SIGNOFF_OUT)
+	@failed=""; \
+	signoff run signoff/hhd.toml --record --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; echo "sign-off passed"
 
 # The flow at full size through detailed routing, its own reports, the early sign-off on the
 # placed DEF, the floorplan and scan check and the equivalence of the routed netlist. Every
