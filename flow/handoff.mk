@@ -52,9 +52,15 @@ $(HANDOFF)/hhd_SS.lib: | $(HANDOFF)/hhd.v
 $(HANDOFF)/hhd_TT.lib: | $(HANDOFF)/hhd_SS.lib
 $(HANDOFF)/hhd_FF.lib: | $(HANDOFF)/hhd_TT.lib
 
-# The check must report a miss on a set of views whose fast model lost a port.
-handoff-bad:
-	@output=$$($(PYTHON) scripts/check_handoff.py --views tests/cases/handoff_lost_pin); status=$$?; \
+# The check must report a miss on the built views once the fast model has lost a port. The
+# other views are linked, not copied.
+HANDOFF_BAD := $(HANDOFF_WORK)/lost_pin
+handoff-bad: handoff
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)
+	for view in $(filter-out hhd_FF.lib,$(HANDOFF_VIEWS)); do ln -s $(abspath $(HANDOFF))/$$view $(HANDOFF_BAD)/$$view; done
+	sed 's/pin("rpt_ready")/pin("rpt_ready_lost")/' $(HANDOFF)/hhd_FF.lib > $(HANDOFF_BAD)/hhd_FF.lib
+	@output=$$($(PYTHON) scripts/check_handoff.py --views $(HANDOFF_BAD) --constraints constraints); status=$$?; \
 	echo "$$output"; \
 	if [ $$status -ne 1 ]; then echo "expected a miss, got exit code $$status"; exit 1; fi; \
 	if ! echo "$$output" | grep -q "MISS hhd_FF.lib pins"; then echo "expected the lost pin to be found"; exit 1; fi; \

@@ -1,2 +1,0 @@
-# test mode
-create_clock -name clk_core -period 678 [get_ports clk_core]
