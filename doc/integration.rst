@@ -182,5 +182,5 @@ instance of the netlist lacks a supply connection, when the pins of the abstract
 model differ from the netlist's ports, when the obstructions leave part of M1 to M7 open, when a
 supply pin is not on M9, when the SDC copies differ from the committed files, or when the
 clock-to-output on ``rpt_data`` does not fall from SS over TT to FF. ``make handoff-bad`` runs the
-check on ``tests/cases/handoff_lost_pin/``, whose fast model has lost ``rpt_ready``, and passes
-only when the check reports that miss.
+check on a copy of the built views in which the fast model's ``rpt_ready`` pin is renamed, and
+passes only when the check reports that miss.
