@@ -7,6 +7,7 @@ module hhd_bank
   localparam int LINES = (QDEPTH + COLUMNS - 1) / COLUMNS,
   localparam int RING = COLUMNS * LINES,
   localparam int POS_W = $clog2(RING),
+  localparam int COLUMN_W = $clog2(COLUMNS),
   localparam int QCOUNT_W = $clog2(QDEPTH + 1),
   localparam int COUNT_W = $clog2(PIPES + 1),
   localparam int RESULT_W = CNT_W - 6
@@ -65,9 +66,12 @@ module hhd_bank
   endfunction
 
   // Each column holds every COLUMNS-th ring position, so any run of up to
-  // COLUMNS positions has one in each column.
+  // COLUMNS positions has one in each column. COLUMNS is a power of two, so
+  // the distance is taken in COLUMN_W bits, without a modulo.
   function automatic int column_offset(logic [POS_W-1:0] base, int column);
-    return (column + COLUMNS - int'(base) % COLUMNS) % COLUMNS;
+    logic [COLUMN_W-1:0] distance;
+    distance = COLUMN_W'(column) - base[COLUMN_W-1:0];
+    return int'(distance);
   endfunction
 
   logic                                  gate_enable;

@@ -223,7 +223,7 @@ module hhd_row_xbar
         write_counter[bank][port] = CTR_IDX_W'(head.epoch);
         for (int lane = 0; lane < PIPES; lane++) begin
           if (route[bank][lane] &&
-              ((int'(queue_tail[bank]) + int'(offset[lane])) % COLUMNS == port)) begin
+              (COLUMN_W'(queue_tail[bank] + offset[lane]) == COLUMN_W'(port))) begin
             write_valid[bank][port] = head_valid;
             write_counter[bank][port] = head.counter[lane];
           end
@@ -238,7 +238,7 @@ module hhd_row_xbar
       column[lane] = '0;
       for (int bank = 0; bank < BANKS; bank++) begin
         if (head.bank[lane] == 3'(bank)) begin
-          column[lane] = COLUMN_W'((int'(queue_tail[bank]) + int'(offset[lead[lane]])) % COLUMNS);
+          column[lane] = COLUMN_W'(queue_tail[bank] + offset[lead[lane]]);
         end
       end
     end
@@ -270,7 +270,7 @@ module hhd_row_xbar
       for (int bank = 0; bank < BANKS; bank++) begin
         queue_free[bank] <= queue_free[bank] - (pop ? QCOUNT_W'(count[bank]) : '0) + QCOUNT_W'(release_count[bank]);
         if (pop) begin
-          queue_tail[bank] <= COLUMN_W'((int'(queue_tail[bank]) + int'(count[bank])) % COLUMNS);
+          queue_tail[bank] <= COLUMN_W'(queue_tail[bank] + count[bank]);
         end
       end
     end
