@@ -603,6 +603,18 @@ and sign-off. Line coverage is 99.7% and branch coverage 99.5% over the bench's 
 at freeze is a die of 306.18 x 154.44 um (47,286 um\ :sup:`2`) with a core of 303.48 x 151.74 um.
 After the freeze an RTL change needs a reason from a report, a review or a failing test.
 
+.. list-table:: Changes after the freeze
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 10f589e
+     - The crossbar's column routing and the bank's column offsets take the sum of the tail and
+       the offset in two bits, not as a signed modulo by four.
+     - Sign-off's RTL check could not run. Its reader's netlist held 732 modulo cells, each
+       expanded into a full divider, and the reader was killed for lack of memory.
+
 Verification
 ============
 

@@ -52,7 +52,8 @@ figure.
 Closed: the specification, reference model, RTL at full size (two rows), testbench with twelve
 runs, constraints for `func` and `shift`, synthesis, floorplan, pins, power grid, scan, clock
 tree, routing to GDS, the first full sign-off and the project's own checks. The RTL is frozen at
-commit 8d4f724, where it last changed in 6c3aa66; the outline at freeze is a die of 306.18 x 154.44 um
+commit 8d4f724, where it last changed in 6c3aa66, and changed once since, in 10f589e, for the
+reason that the plan's RTL freeze section gives; the outline at freeze is a die of 306.18 x 154.44 um
 (47,286 um2). The block is flat, so there is no flat-timing script across levels.
 
 Open:
