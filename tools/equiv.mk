@@ -29,11 +29,17 @@ define equiv_job
 	  "log_file: $(3).log" > $(EQUIV_DIR)/$(3).yaml
 endef
 
+RTL_JOB_KEYS = "coarse_cells: true" "clock_gates: as_enables" "registers: paired" "controls: plain" \
+  "polarity: either" "hints: ['in/hints']"
+
 # The proof runs in two jobs. The RTL against the synthesized netlist takes the library
 # clock gates as enables and reads the synthesis stages as hints; the synthesized netlist
 # against the routed one pairs every register and clock gate as cells. Scan is held off,
 # its outputs are taken off all three and its lockup latches pass as wires. Both clocks
 # are listed, and the guard against new clock pulses is off because the design has two.
+# The kit's flip-flops store the complement of D in their Liberty model (DFFHQN, QN = IQN),
+# so the RTL job lets a paired register hold its partner's complement. eqcheck takes that
+# only with registers paired by name and plain clock and clear paths.
 .PHONY: equiv
 equiv: $(LAYOUT)/eco.def
 	rm -rf $(EQUIV_DIR)
@@ -46,7 +52,7 @@ equiv: $(LAYOUT)/eco.def
 	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/in/hints
 	$(SYNTH_EXE) ref --top hhd $(EQUIV_LIBS:%=--lib %) --remove-port scan_out --findings $(EQUIV_DIR)/findings.txt \
 	  -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/ref.log 2>&1 || (tail -20 $(EQUIV_DIR)/ref.log; exit 1)
-	$(call equiv_job,in/ref.v,in/synth.v,rtl_synth,"coarse_cells: true" "clock_gates: as_enables" "hints: ['in/hints']")
+	$(call equiv_job,in/ref.v,in/synth.v,rtl_synth,$(RTL_JOB_KEYS))
 	$(call equiv_job,in/synth.v,in/net.v,synth_route,)
 	cd $(EQUIV_DIR) && failed=""; rm -f status.txt; for job in rtl_synth synth_route; do \
 	  start=$$(date +%s); eqcheck --config $$job.yaml > $$job.out 2>&1; status=$$?; \
