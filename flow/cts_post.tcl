@@ -155,6 +155,35 @@ global_connect
 # wires again with the memories on the tree
 estimate_parasitics -placement
 
+# Size the small buffers of the scan enable tree up to BUFx6f and keep every buffer of it as it
+# is. The functional constraints hold scan_en at 0, so the repairs see no slew on that tree and
+# shrank its buffers as if idle: BUFx2 drivers on nets of 100 um left scan-enable pins at up to
+# 382 ps against 320 ps at sign-off.
+set scan_buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set queue [list [port_net $block scan_en]]
+set kept 0
+set resized 0
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[regexp {^BUFx[2-5]_} [[$inst getMaster] getName]]} {
+      $inst swapMaster $scan_buffer_master
+      incr resized
+    }
+    $inst setDoNotTouch 1
+    incr kept
+    lappend queue [[$inst findITerm Y] getNet]
+  }
+}
+puts "Kept $kept scan enable buffers, $resized of them sized up to BUFx6f"
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
 # slack of the built tree before repair
 report_clock_skew
 report_worst_slack -max

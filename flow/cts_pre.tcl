@@ -6,6 +6,19 @@ set core [$block getCoreArea]
 
 source [file join $::env(HHD_FLOW_DIR) scan_procs.tcl]
 
+# Drop the unit regions once their cells are placed. The tree builder keeps its buffers out
+# of a region whose group they are not in, so a gated branch inside the report or an ingress
+# region was driven from a buffer beyond the region's edge, up to 49 um away, and its
+# registers came up to 104 ps after the mean clock arrival. The repairs' buffers gain the
+# same room.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  puts "Dropped region [$region getName]"
+  odb::dbRegion_destroy $region
+}
+
 # Return the flop behind a net, through single-input cells such as the inverter on QN.
 proc source_flop {net} {
   for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {

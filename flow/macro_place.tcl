@@ -159,11 +159,16 @@ set table_width [expr {[$table_master_db getWidth] / double($dbu)}]
 set table_height [expr {[$table_master_db getHeight] / double($dbu)}]
 set table_x [on_grid [expr {($core_left + $core_right - $table_width) / 2.0}] 0.054]
 set table_y [on_grid [expr {$core_top - $north_band - [llength $tables] * $table_height}] 0.048]
+
+# Stack them 0.48 um apart, the gap taken from the north band. Abutted, the upper memory's
+# lowest pin (rd_out[0], M4) lay on the lower one's edge, and its wire broke M4 spacing to
+# that memory's obstruction, the one router fault left. The gap is too narrow for a row.
+set table_gap 0.48
 foreach entry [lsort -index 0 -dictionary $tables] {
   lassign $entry name inst
   place_macro -macro_name [$inst getName] -location [list [between_tracks $table_x [$inst getMaster] R0] $table_y] -orientation R0
   $inst setPlacementStatus FIRM
-  set table_y [expr {$table_y + $table_height}]
+  set table_y [expr {$table_y + $table_height + $table_gap}]
 }
 
 # soft blockages over the channel mouths
