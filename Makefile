@@ -163,6 +163,9 @@ signoff: final
 # The flow at full size through detailed routing, its own reports, the early sign-off on the
 # placed DEF, the floorplan and scan check and the equivalence of the routed netlist. Every
 # step runs, and the target fails if any failed.
+# The RTL proof ends without an answer after any budget yet, so CI gives it less time than a
+# full run does.
+CI_EQUIV_WALL ?= 600
 ci-flow:
 	@start=$$(date +%s); failed=""; \
 	$(MAKE) --no-print-directory route || failed="$$failed route"; \
@@ -170,7 +173,7 @@ ci-flow:
 	$(MAKE) --no-print-directory check-flow || failed="$$failed check-flow"; \
 	signoff run signoff/hhd.toml --early $(LAYOUT)/place.def --out $(EARLY_OUT) || failed="$$failed early"; \
 	$(MAKE) --no-print-directory check || failed="$$failed check"; \
-	$(MAKE) --no-print-directory equiv; \
+	$(MAKE) --no-print-directory equiv EQUIV_WALL=$(CI_EQUIV_WALL); \
 	$(PYTHON) scripts/check_equiv.py --status $(EQUIV_DIR)/status.txt || failed="$$failed equiv"; \
 	echo "flow checks took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	if [ -n "$$failed" ]; then echo "flow checks failed:$$failed"; exit 1; fi; echo "flow checks passed"
