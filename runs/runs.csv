@@ -10,3 +10,6 @@ first_signoff,c84861b,signoff,2,,-16.7,-294.1,-4.0,227,7,29654,first_signoff.rst
 regrid_route_eco,f21fffe,eco,2,,-34.7,,-39.1,340,37,29735,first_signoff.rst
 pairs_on_tracks_regrid,c9359d2,eco,2,,-54.3,,-37.8,259,1,29963,first_signoff.rst
 repaired_layout_slack,c9359d2,eco,2,,-20.6,-1021,met,259,1,,repaired_layout_slack.rst
+port_clock_tree,559f8bb,cts,2,,0.1,0.0,10.0,,,,port_clock.rst
+port_clock_eco,559f8bb,eco,2,,6.1,0.0,9.5,281,0,29733,port_clock.rst
+port_clock_signoff_timing,559f8bb,signoff,2,,10.6,0.0,9.5,281,0,29733,port_clock.rst
