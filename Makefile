@@ -130,7 +130,7 @@ flow-report: $(LAYOUT)/route.def
 
 check-flow: flow-report
 	$(PYTHON) scripts/check_flow.py --checks $(FLOW_CHECKS) --drc $(ORFS_WORK)/reports/asap7/hhd/base/5_route_drc.rpt \
-	  --grt-log $(ORFS_WORK)/logs/asap7/hhd/base/5_1_grt.log
+	  --grt-log $(ORFS_WORK)/logs/asap7/hhd/base/5_1_grt.log --eco-log $(LAYOUT)/eco.log
 
 # constraints and taps on the placed design, in both modes
 early: $(LAYOUT)/place.def

@@ -72,6 +72,20 @@ def router_violations(path):
     return sum(1 for line in path.read_text().splitlines() if line.startswith("violation type"))
 
 
+def repaired_violations(log):
+    """Markers left by the last detailed route of the routed-layout repair, or None if it routed nothing."""
+    if not log.exists():
+        raise FileNotFoundError(log)
+    text = log.read_text()
+    start = text.rfind("Start detail routing")
+    if start < 0:
+        return None
+    counts = re.findall(r"Number of violations = (\d+)", text[start:])
+    if not counts:
+        raise ValueError(f"{log}: the last detailed route reports no violation count")
+    return int(counts[-1])
+
+
 def overflow(log):
     """Overflow left by the last global route of a stage log, in tracks."""
     if not log.exists():
@@ -94,6 +108,7 @@ def main():
     parser.add_argument("--checks", type=Path, required=True, help="folder written by flow/flow_report.tcl")
     parser.add_argument("--drc", type=Path, required=True, help="the router's violation report")
     parser.add_argument("--grt-log", type=Path, required=True, help="log of the global route step")
+    parser.add_argument("--eco-log", type=Path, help="log of the routed-layout repair, whose last route counts")
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
     parser.add_argument("--config", type=Path, default=Path("signoff/hhd.toml"))
     args = parser.parse_args()
@@ -138,9 +153,16 @@ def main():
                      f"{routing['unrouted_nets']} unrouted nets, {routing['wiring_faults']} wiring faults")
         total_overflow = overflow(args.grt_log)
         print(f"NOTE  global route ends {total_overflow} tracks over its adjusted capacity", flush=True)
+        # The repair on the routed layout routes its changes again, and its last count stands.
         markers = router_violations(args.drc)
-        report.check("router violations", markers == 0 or listed(keys, "routing", "rules/*"),
-                     f"{markers} markers" + (" (listed as pending)" if markers else ""))
+        source = "detailed route"
+        if args.eco_log:
+            repaired = repaired_violations(args.eco_log)
+            if repaired is not None:
+                markers, source = repaired, "routed-layout repair"
+        pending = markers > 0 and listed(keys, "routing", "rules/*")
+        report.check("router violations", markers == 0 or pending,
+                     f"{markers} markers after the {source}" + (" (listed as pending)" if pending else ""))
 
         # slack
         slack = read_figures(args.checks / "slack.rpt")
