@@ -14,35 +14,36 @@ bank macros and 2 table macros.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. "First sign-off" is the full
-`signoff run` on the layout built from commit c84861b (run record "First sign-off");
-the own checks ran on that layout's final netlist; the bench figures are from the sign-off
-function checks at commit 8f1ce25.
+Figures come from the run named in the last column. "Sign-off" is the full `signoff run` of a
+clean rebuild at commit e8fd719 (run record "Full sign-off from a clean rebuild"), whose
+layout has the port register clocks of commit 559f8bb. The own checks ran on that rebuild's
+final layout. Later commits change the flow check, CI and documents only.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Sustained rate, four pipes, uniform keys | at least 3.8 digests a cycle | 3.944 | bench `full_load` |
-| Idle latency, digest to table | 14 cycles | way written 12 cycles after the port cycle, admit event at 14 | bench `latency` |
-| Setup, `func`, slow corner, 678 ps | 0 ps | **-20.6 ps**, 98 endpoints (`rpt_ready` to the report output register); -16.7 ps at the first sign-off | sign-off slack check on the repaired layout of c9359d2 |
-| Hold, every mode and corner | 0 ps | met; -4.0 ps at the first sign-off | sign-off slack check on the repaired layout |
-| `shift` mode | closes | setup and hold met; the first sign-off had -72 ps of removal on `rst_core_n` | sign-off slack check on the repaired layout |
-| Slew | Liberty and SDC limits | **36 scan-enable pins at 361 ps** against 320 ps | sign-off electrical check on the repaired layout |
-| Synthesized cells | about 80,000, ceiling 160,000 | 100,014 at two rows (162,012 at four) | synthesis, run record "First synthesis and the row count" |
+| Sustained rate, four pipes, uniform keys | at least 3.8 digests a cycle | 3.944 | sign-off bench, `full_load` |
+| Idle latency, digest to table | 14 cycles | way written 12 cycles after the port cycle, admit event at 14 | sign-off bench, `latency` |
+| Setup, every mode and corner, 678 ps in `func` | 0 ps | met: +10.6 ps `func` SS, +93.3 TT, +137.3 FF; `shift` +437 ps and more | sign-off slack |
+| Hold, every mode and corner | 0 ps | met: +9.5 ps at FF, +14.9 TT, +22.2 SS, in both modes | sign-off slack |
+| Port registers against the mean clock arrival | 33.9 ps | 25.7 ps at worst; clock skew 66 ps, insertion 353 ps | sign-off clocks |
+| Slew, capacitance | Liberty and SDC limits | met | sign-off electrical |
+| Synthesized cells | about 80,000, ceiling 160,000 | 99,894 at two rows (162,012 at four) | sign-off size |
 | Utilization at RTL freeze | 63% | 62.6% (cells with scan flops, macros, halos); die 306.18 x 154.44 um | `make check` |
-| SLVT share | at most 25% | 13.3% | `make check-vt`, final layout |
+| SLVT share | at most 25% | 12.6% | `make check-vt` |
 | Flops behind clock gates | at least 92% | 99.26%, gates at unit, row and bank levels | `make check-gating` |
-| Idle standard-cell power | at most 15% of full load | 4.0% | `make check-power` |
-| One pipe standard-cell power | at most 40% of full load | **51.3%** | `make check-power` |
-| SRAM enabled without a request | never | never, in the idle, one-pipe and full-load runs | `make check-sram` |
-| Static IR drop at full load | at most 2.4% | **11.8%** VDD, **9.2%** VSS (4.4% and 3.8% with the widened grid, not yet signed off) | first sign-off |
-| Router violations | none | **7** | first sign-off |
-| Scan | 16 balanced chains | 16 chains of 2,004 or 2,005 flops, shift simulation passes | `make check-scan` |
-| Memory BIST on the final netlist | passes | passes (gate-level runs of the bench) | first sign-off, gatesim |
-| Four-state reset | no control output unknown | none unknown on the RTL and the netlists | `make check-reset` |
+| Idle standard-cell power | at most 15% of full load | 3.6% | `make check-power` |
+| One pipe standard-cell power | at most 40% of full load | **51.2%** | `make check-power` |
+| SRAM enabled without a request | never | never, in the idle, one-pipe and full-load runs on the final netlist | `make check-sram-layout` |
+| Static IR drop at full load | at most 2.4% | **4.45%** VDD, **3.78%** VSS, with the memories' Liberty power added to the specification's estimates (see Status) | sign-off ir |
+| Router violations | none | 0 | sign-off routing |
+| DRC and LVS | clean | no DRC marker beyond the stock blocks' rules in 100 of 496 windows, LVS clean | sign-off drc, lvs |
+| Scan | 16 balanced chains | 16 chains of 2,005 or 2,006 flops, shift simulation passes | `make check-scan` |
+| Memory BIST on the final netlist | passes | passes (gate-level runs of the bench, 24 of 24 items) | sign-off gatesim |
+| Four-state reset | no control output unknown | none unknown on the RTL and the netlist | `make check-reset` |
 | Line and branch coverage | at least 90% | 99.7% and 99.5% | sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off mutants |
-| Equivalence, routed netlist against RTL | proved | routed against synthesized proved; RTL against synthesized ends without an answer | `make equiv` |
-| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 21 checks passed, 8 failed | first sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (survivors listed below) | sign-off mutants |
+| Equivalence, routed netlist against RTL | proved | synthesized against routed proved; RTL against synthesized ends without an answer; sign-off's equiv and rtl checks pass (4 of 98,700 rtl compare points rest on random cycles) | `make equiv`, sign-off |
+| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 26 checks passed, IR drop open, and the exceptions check failed only on a stale pending row (its own items passed) | sign-off |
 
 ## Status
 
@@ -51,27 +52,35 @@ figure.
 
 Closed: the specification, reference model, RTL at full size (two rows), testbench with twelve
 runs, constraints for `func` and `shift`, synthesis, floorplan, pins, power grid, scan, clock
-tree, routing to GDS, the first full sign-off and the project's own checks. The RTL is frozen at
+tree, routing to GDS, the repair on the routed layout, a full sign-off from a clean rebuild, the
+project's own checks and the hand-off views (`make handoff`). The RTL is frozen at
 commit 8d4f724, where it last changed in 6c3aa66, and changed once since, in 10f589e, for the
-reason that the plan's RTL freeze section gives; the outline at freeze is a die of 306.18 x 154.44 um
+reason that the plan's RTL freeze section gives. The outline at freeze is a die of 306.18 x 154.44 um
 (47,286 um2). The block is flat, so there is no flat-timing script across levels.
 
 Open:
 
-- Setup in `func` at the slow corner: -20.6 ps on the `rpt_ready` path into the report output
-  register, on the repaired layout. Hold and the `shift` mode now meet there; a full sign-off
-  has not yet run on that layout.
-- Slew on 36 scan-enable pins of pipe 2's ingress buffer (361 ps against 320 ps).
-- Static IR drop: 11.8% against 2.4%. The widened grid reads 4.4% on the same placement; the
-  rest depends on the full-load power density (212.7 mW in 0.047 mm2) under the fixed bump
-  pattern.
-- Port-register skew of the report stream (up to 104 ps after the mean at the slow corner).
-- Router violations at memory pins (7 at the first sign-off, 1 on the latest layout).
-- One-pipe power at 51.3% of full load, because slot-wide clocks stay open with one digest a slot.
-- The RTL check of sign-off: its RTL reader ran out of memory. The equivalence of the RTL with
-  the synthesized netlist ends without an answer; the synthesized and routed netlists are
-  proved equal, and sign-off's own netlist equivalence passes.
-- The abstract LEF, Liberty models and SPEF of the hand-off are not yet built by the Makefile.
+- Static IR drop: 4.45% on VDD and 3.78% on VSS against 2.4%. The locked limits add the
+  specification's 1.6 mW and 2.0 mW to each memory's own Liberty power (7.7 mW a bank memory,
+  4.3 mW a table memory), because sign-off's power check adds `macro_mw` to each instance. The
+  drop is therefore judged at about 125 mW of memory power, where the specification takes
+  23.2 mW for IR analysis. That locked entry misstates the requirement and is listed as such.
+  The worst points are in the north corners, furthest from the bumps of each net.
+- One-pipe power at 51.2% of full load. Synthesis puts at most 7 flops behind each
+  register-level gate, and the 4,810 gates see every edge of their unit clock whatever the
+  number of digests in a slot.
+- The equivalence of the RTL with the synthesized netlist ends without an answer within its
+  budget (3,600 s, 600 s in CI). Seven units are proved alone, and sign-off's own netlist
+  equivalence and RTL checks pass.
+- The flow's own extraction reads -32 ps of hold on the repaired layout, where sign-off's
+  extraction meets hold at every corner (row `flow-hold`).
+- Surviving mutants: of all 30, a power-only wake term of an ingress gate, the BIST drain
+  term of the collector's admission valid, and a term of the table's idle flag; of the 20 in
+  control, bit 30 of a stored result, a bank bypass term believed equivalent, and the valid
+  term of the crossbar's queue column routing, new with the change after the freeze. Each
+  needs a better test.
+- The sign-off's verdict was FAIL, not OPEN, because the pending list still held a row for the
+  exceptions check, which then passed. The row is gone, and the next full run will show it.
 
 ## Use
 
@@ -82,17 +91,19 @@ The test command, which continuous integration runs, is
 It runs the reference model's tests, `signoff run signoff/hhd.toml --only lock,design,bench,coverage,mutants`,
 the flow at full size through detailed routing with the flow checks, the early sign-off on the
 placed design, the floorplan and scan check, and the equivalence check of the routed netlist
-against the RTL. `make signoff` rebuilds every stage from a clean checkout and runs the full
-sign-off and the project's own target checks (`make check-own`).
+against the RTL. `make signoff` rebuilds every stage from a clean checkout, runs the full
+sign-off with `--record` (figures in `runs/signoff.csv`) and then the project's own target
+checks on the final layout.
 
 | Target | What it does |
 | --- | --- |
 | `make synth` | synthesis at the slow corner into `build/hhd/synth/` |
-| `make floorplan place cts route final` | layout stages, each saved as a database and a DEF in `build/hhd/layout/` |
+| `make floorplan place cts route eco final` | layout stages, each saved as a database and a DEF in `build/hhd/layout/`; `eco` repairs timing on the routed layout |
 | `make early`, `make check` | early sign-off and the floorplan and scan check on the placed design |
 | `make check-own` | clock-gating share, SLVT share, SRAM enables, power ratios, four-state reset and scan shift |
 | `make picture` | the layout picture `doc/layout.png` |
-| `make signoff` | everything above from a clean build, then the full sign-off |
+| `make handoff` | the hand-off views in `build/hhd/handoff/`: GDS, powered netlist, abstract LEF, a Liberty model and SPEF for each corner, SDC |
+| `make signoff` | everything above from a clean build, then the full sign-off and the own checks |
 
 Make `build/` a link to a folder outside the checkout before the first run. Stages are redone
 when the content of their inputs changes.
