@@ -149,7 +149,7 @@ so that the port budgets count from the measured clock arrival. The SDC is a cop
 ``set_driving_cell`` line removed, kept in ``$(BUILD)/handoff_work/``. With the driver left in,
 the port's BUFx4 delay would be counted into every arc, and the chip adds its own drivers. The
 arcs contain the block's clock tree, so clock-to-output counts from the ``clk_core`` port. The
-models of the current final layout give these times.
+models of the clean rebuild at commit e8fd719 give these times.
 
 .. list-table::
    :header-rows: 1
@@ -160,13 +160,13 @@ models of the current final layout give these times.
      - TT
      - FF
    * - Range over the 128 bits (ps)
-     - 435 to 604
-     - 318 to 442
-     - 250 to 352
+     - 412 to 499
+     - 299 to 353
+     - 235 to 272
    * - Mean (ps)
-     - 532
-     - 391
-     - 310
+     - 446
+     - 321
+     - 250
 
 Note that the models leave out ``set_timing_derate``. A model written after
 ``unset_timing_derate`` had the same arcs. You must therefore derate the ``hhd`` cell at the chip
