@@ -488,9 +488,10 @@ centre column and across the middle of the core, with each unit gate at its near
 and its enable flop beside it. Row and bank gates and the registers hang below. The memories'
 clock pins are taken off the net before the tree is built, and each is then hung through a buffer
 at the arrival of the flops that launch into it, so the memories are not clocked early on a tree
-of their own. Mean register insertion is about 400 ps at the slow corner, with 116 ps of spread.
-The report output registers sit up to 104 ps after the mean at the slow corner, more than the
-port-register skew allows, and that item is open.
+of their own. The placement regions of the report and ingress units are dropped before the
+tree is built, so that their branch buffers are placed among their registers. Mean register
+insertion is about 353 ps at the slow corner with 66 ps of skew, and every port register lies
+within 26 ps of the mean arrival, inside the 33.9 ps that the port budgets allow.
 
 Resets
 ======
@@ -545,16 +546,18 @@ bumps directly above the block, the whole 3% is this block's own. Static drop is
 current, so the limit is 2.4% at full-load power itself, which is the figure that sign-off
 checks. The full-load power is the ``full_load`` bench run's activity on the final netlist at the
 typical corner, with the stated macro estimates added (12 x 1.6 mW and 2 x 2.0 mW, 23.2 mW in
-all, at two rows).
+all, at two rows). Note that sign-off adds these estimates to each memory's own Liberty power
+(7.7 mW a bank memory and 4.3 mW a table memory at full load), so it judges the drop at about
+125 mW of memory power rather than the 23.2 mW that the requirement takes.
 
 The first sign-off measured 212.7 mW at full load in 0.047 mm\ :sup:`2`, about 4.5 W/mm\
 :sup:`2`, and a static drop of 11.8% on VDD and 9.2% on VSS with the first grid (M7 straps of
 0.544 um every 21.6 um, M8 and M9 straps of 1.6 um every 8 um). The worst point is bank 1 of row 1
 in the north-east corner, furthest from the VDD bumps. The grid now has M7 straps every 5.4 um,
 M8 and M9 straps at their widest (2 um) every 6 um, and macro M5 straps every 1.08 um. Rebuilt
-on the same placement, that grid reads 4.4% on VDD and 3.8% on VSS, so the 2.4% limit is not met
-by the grid alone. What is left depends on the full-load power density under the fixed bump
-pattern, and the item is open.
+on the same placement, that grid reads 4.4% on VDD and 3.8% on VSS. The full sign-off of the
+clean rebuild at commit e8fd719 reads 4.45% and 3.78% at 213.9 mW, with the worst points in the
+north corners, furthest from the bumps of each net. The item is open.
 
 Every SRAM's VDD and VSS pins are connected in the powered netlist, because LVS compares an
 abstract macro only at its pins.
