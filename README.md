@@ -79,6 +79,9 @@ Open:
   control, bit 30 of a stored result, a bank bypass term believed equivalent, and the valid
   term of the crossbar's queue column routing, new with the change after the freeze. Each
   needs a better test.
+- The port-register section of `scripts/clock_report.tcl` counts every register, because its
+  fan-out search does not stop at registers, so its port figures are wrong. Its insertion and
+  skew figures stand, and sign-off's clocks check gives the port figures above.
 - The sign-off's verdict was FAIL, not OPEN, because the pending list still held a row for the
   exceptions check, which then passed. The row is gone, and the next full run will show it.
 
