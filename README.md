@@ -106,10 +106,12 @@ checks on the final layout.
 | `make check-own` | clock-gating share, SLVT share, SRAM enables, power ratios, four-state reset and scan shift |
 | `make picture` | the layout picture `doc/layout.png` |
 | `make handoff` | the hand-off views in `build/hhd/handoff/`: GDS, powered netlist, abstract LEF, a Liberty model and SPEF for each corner, SDC |
-| `make signoff` | everything above from a clean build, then the full sign-off and the own checks |
+| `make signoff` | every stage from synthesis to GDS, then the full sign-off and the own checks |
 
 Make `build/` a link to a folder outside the checkout before the first run. Stages are redone
-when the content of their inputs changes.
+when the content of their inputs changes. The flow takes about 25 minutes from synthesis to GDS.
+The full sign-off takes about 1 hour 50 minutes with five cores and needs most of a 48 GB
+machine, so run nothing large beside it.
 
 ## Required tools
 
