@@ -10,3 +10,6 @@ SYNTH_RUN = $(SYNTH_EXE) tools/synth.tcl
 
 # a Tcl script in a layout session
 PNR_RUN = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
+
+# procedures that use the layout tool's own commands, sourced by the layout scripts
+export LAYOUT_PROCS := $(abspath tools/layout_procs.tcl)
