@@ -1,13 +1,14 @@
 # Timing repair on the routed layout
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(LAYOUT_PROCS)
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # time the layout as routed, on extracted wires, at both corners
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
+extract_routed $::env(RCX_RULES)
 report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -15,10 +16,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Fillers come out so that repairs find room, and go back once the rounds are routed.
 remove_fillers
 
-# Repair setup, hold, slew and capacitance on extracted wires, routing each round again and
-# taking back rounds that lose. The hold margin covers the sign-off's own extraction.
-repair_routed_timing -setup_margin $::env(HHD_ECO_SETUP_MARGIN) -hold_margin $::env(HHD_ECO_HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $::env(RCX_RULES) -allow_connection_faults]
+# Repair on extracted wires, with a hold margin that covers the sign-off's own extraction.
+repair_routed $::env(HHD_ECO_SETUP_MARGIN) $::env(HHD_ECO_HOLD_MARGIN) $::env(RCX_RULES)
 
 # fillers back, supplies of new cells joined
 filler_placement $::env(FILL_CELLS)
@@ -26,7 +25,7 @@ global_connect
 check_placement
 
 # slack after the rounds
-extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
+extract_routed $::env(RCX_RULES)
 report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -1,6 +1,7 @@
 # Flow checks of a stage
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(LAYOUT_PROCS)
 load_design $::env(STAGE_ODB_NAME) $::env(STAGE_SDC_NAME)
 set out $::env(CHECK_DIR)
 file mkdir $out
@@ -20,7 +21,7 @@ proc write_report {path lines} {
 set_propagated_clock [all_clocks]
 if {$routed} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
+  extract_routed $::env(RCX_RULES)
   set parasitics extracted
 } else {
   estimate_parasitics -placement

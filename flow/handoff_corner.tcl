@@ -1,5 +1,6 @@
 # Timing views of one corner
 
+source $::env(LAYOUT_PROCS)
 set started [clock seconds]
 proc progress {text} {
   puts "handoff $::env(HANDOFF_CORNER): $text ([expr {[clock seconds] - $::started}] s)"
@@ -18,7 +19,7 @@ progress "libraries and layout read"
 # Extract with the flow's rules, which hold one model, so every corner gets the same wires. The
 # routed layout has router faults that the flow's own reports also extract through.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(HANDOFF_RCX) -allow_connection_faults
+extract_routed $::env(HANDOFF_RCX)
 write_spef $::env(HANDOFF_SPEF)
 read_spef $::env(HANDOFF_SPEF)
 progress "parasitics extracted into $::env(HANDOFF_SPEF)"

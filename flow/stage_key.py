@@ -21,7 +21,7 @@ STAGE_FILES = {
     "place": ["flow/scan_procs.tcl", "flow/scan_stitch.tcl", "flow/place_repair.tcl"],
     "cts": ["flow/scan_procs.tcl", "flow/set_rc.tcl", "flow/cts_pre.tcl", "flow/cts_post.tcl"],
     "route": [],
-    "eco": ["flow/eco.tcl"],
+    "eco": ["flow/eco.tcl", "tools/layout_procs.tcl"],
     "final": ["flow/final_pre.tcl"],
 }
 
