@@ -17,7 +17,8 @@ bank macros and 2 table macros.
 Figures come from the run named in the last column. "Sign-off" is the full `signoff run` of a
 clean rebuild at commit e8fd719 (run record "Full sign-off from a clean rebuild"), whose
 layout has the port register clocks of commit 559f8bb. The own checks ran on that rebuild's
-final layout. Later commits change the flow check, CI and documents only.
+final layout. Later commits change the flow check, CI and documents, and move the layout
+tool's own commands, unchanged, into procedures under `tools/`.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
