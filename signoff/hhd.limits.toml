@@ -10,11 +10,10 @@ cells = 160000
 [limits]
 ir_drop_pct = 2.4
 
-# full-load workload; macro powers are the specification's IR estimates
+# Full-load workload. The memories' power is their own Liberty's: macro_mw would be added to it,
+# not put in its place, so the specification's IR estimates of 1.6 and 2.0 mW are not entered here.
 [power]
 workload = "test=full_load"
-macro_mw.fakeregfile_128x64 = 1.6
-macro_mw.fakeram7_64x256 = 2.0
 
 # M8 and M9 carry power only
 [routing]
@@ -82,3 +81,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_digests_per_cycle"
 min = 3.8
+
+# outline at RTL freeze, 63% utilization with two rows
+[[goal]]
+figure = "die_area_um2"
+max = 47290
