@@ -448,7 +448,7 @@ Clock gating
 ------------
 
 The idle budget (15% of full-load standard-cell power with the pipes quiet) rests on clock gates
-at three levels, all built from ``hhd_clock_gate``.
+at four levels, all built from ``hhd_clock_gate``.
 
 .. list-table:: Clock gates
    :header-rows: 1
@@ -458,9 +458,13 @@ at three levels, all built from ``hhd_clock_gate``.
      - Gates
      - Enable
    * - Unit
-     - Each pipe's ingress and hash lanes, each row, the collector, the table engine, the report
-       buffer, the regs, the BIST
+     - Each pipe's ingress, each row, the collector, the table engine, the report buffer, the
+       regs, the BIST
      - Computed one cycle early from the stage upstream, registered beside the gate
+   * - Lane
+     - One per pipe in the dispatcher, in each row below the row gate and in the collector below
+       its unit gate (see Lane gates)
+     - The pipe's digest is registered by the dispatcher, or the unit still holds one of it
    * - Bank
      - Six per row, below the row gate
      - Row register holds a request or marker for the bank, or the bank has queue entries, an
@@ -595,8 +599,80 @@ On the first routed layout the gate share is 99.26%, idle standard-cell power is
 and the SRAM enables stay within their bounds in all three runs. One pipe at full rate takes
 51.3% of full-load standard-cell power, above the 40% limit. Its clock network draws 69% of its
 full-load power, because a slot leaves the dispatcher every cycle with one digest in it, and the
-row, bank and collector clocks stay open for the slot whatever the number of digests it holds.
-That item is open.
+row and collector clocks stay open for the slot whatever the number of digests it holds.
+
+Lane gates
+----------
+
+The one-pipe power of the clean rebuild at commit e8fd719 (51.2% of full load) has this cause.
+Below the row and collector gates, every register-level gate and every lane register of a slot
+takes the clock in each slot, whether its lane holds a digest or not. Counted from that run's
+activity, 3,735 register-level gates and 4,245 flops take an average core edge with one pipe,
+against 4,682 and 8,362 at full load. All 1,656 gates of the collector take every edge in both
+runs, and its four key buffers load about 880 flops a cycle in both. The lane registers of the rows
+(row register, skid buffer, length sums, retired results and returned values) load 776 flops a
+cycle with one pipe and 896 at full load.
+
+Each pipe therefore gets a lane gate in each row and in the collector, between the row or unit
+gate and the gates that synthesis infers. The dispatcher's hash lanes already have one per pipe.
+
+.. list-table:: Lane gates
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Unit
+     - Registers of the pipe behind the gate
+     - Enable, registered beside the gate
+   * - Dispatch
+     - Key and length of the dispatch register, hash registers, key buffer payload
+     - The ingress has a digest in its port register or buffer (unchanged)
+   * - Row
+     - Bank, counter and length fields of the skid buffer and the row register, the merged
+       length, bank and column of the length write, the retired result and the returned value
+     - The dispatcher has registered a digest of the pipe, a slot at the row input carries one,
+       or the row's count of the pipe's digests is not zero
+   * - Collector
+     - Key and set of the pipe's key buffer, and the pipe's value and floor flag from every row
+     - The dispatcher has registered a digest of the pipe, the key buffer write carries one, or
+       one of the pipe's buffers holds an entry
+
+A row counts, for each pipe, the slots with a digest of that pipe from the row input until the
+row returns them to the collector. The count rises at the row input and falls in the cycle in
+which the collector takes the returned value. The window bounds it at 16, so it is 5 bits wide.
+The collector keeps the keys and row values of each pipe in buffers of their own, which take only
+that pipe's digests. A slot without a digest of the pipe therefore moves nothing in them. The
+slot's epoch bit, marker flag and lane valid bits stay in buffers behind the collector gate, and
+retirement reads a pipe's buffers only for a valid lane.
+
+The dispatcher registers a slot's lane valid bits one cycle before the row input and the key
+buffer write see them, so each lane gate opens at the edge that first captures a digest of its
+pipe. The data of a lane that holds no digest are never read, so a lane register may keep stale
+data while its gate is shut. Every lane gate takes ``scan_en`` as its test enable, and its enable
+flop is set by the core reset, so reset forces it open like every other gate.
+
+The following cases are handled as noted and are covered in the bench.
+
+* The first digest after an idle spell of its lane is captured at the row input and the key
+  buffer, because the enable comes from the dispatcher's register a cycle ahead.
+* A slot with one valid lane that waits in the skid buffer or row register during a stall keeps
+  its lane gate open, because the count stays above zero until the slot is returned.
+* BIST holds the dispatcher and waits until the pipeline has drained, so every count is zero and
+  every lane gate shut when BIST starts. A slot dispatched in the cycle before the hold is counted
+  and drained like any other.
+* An epoch marker with every lane idle passes through the rows and the collector with every lane
+  gate shut, because the marker, its epoch and the valid bits travel behind the row and collector
+  gates.
+* Reset forces every lane gate open and clears the counts. Scan shift clocks every lane register
+  through the test enable.
+
+An assertion in each row and in the collector checks the rule that makes the gates safe. In
+every cycle in which a register of a lane can capture a digest of its pipe, the enable of that
+lane's gate is high. A second assertion checks that no count passes 16 or falls below zero.
+
+Synthesis groups at least 4 and at most 24 register bits behind each inferred gate, where it
+put at most 7 before. A trial with these bounds cut the inferred gates from 5,063 to 1,879, so
+the gates that remain open with one pipe cost fewer clock edges. Registers of fewer than 4 bits
+stay behind the unit, row, bank or lane gates, so the share of gated flops is unchanged.
 
 RTL freeze
 ==========
@@ -617,6 +693,11 @@ After the freeze an RTL change needs a reason from a report, a review or a faili
        the offset in two bits, not as a signed modulo by four.
      - Sign-off's RTL check could not run. Its reader's netlist held 732 modulo cells, each
        expanded into a full divider, and the reader was killed for lack of memory.
+   * - (lane gates)
+     - Lane gates for each pipe in the rows and the collector, and buffers of their own for each
+       pipe's keys and row values in the collector (see Lane gates).
+     - The own power check on the final layout of e8fd719 gives one pipe at 51.2% of full-load
+       standard-cell power, above the 40% limit.
 
 Verification
 ============
