@@ -20,7 +20,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # register-level gates from enables
-set_clock_gating -cells ICGx1_ASAP7_75t_L
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4 -max_bits 24
 
 # units stay apart in names only, for the counts by unit
 set_keep_hierarchy -across $::env(SYNTH_UNITS)
