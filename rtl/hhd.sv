@@ -180,6 +180,7 @@ module hhd
   logic [ROWS-1:0][PIPES-1:0][CTR_IDX_W-1:0] lane_counter;
   logic [ROWS-1:0][PIPES-1:0][LEN_W-1:0]  lane_len;
   logic [ROWS-1:0]                        row_wake;
+  logic [ROWS-1:0][PIPES-1:0]             row_lane_wake;
 
   logic                        kb_write;
   logic                        kb_marker;
@@ -187,6 +188,7 @@ module hhd
   logic [PIPES-1:0][KEY_W-1:0] kb_key;
   logic [PIPES-1:0][SET_W-1:0] kb_set;
   logic                        kb_wake;
+  logic [PIPES-1:0]            kb_lane_wake;
   logic                        slot_retired;
 
   hhd_dispatch #(
@@ -215,12 +217,14 @@ module hhd
     .lane_counter (lane_counter),
     .lane_len     (lane_len),
     .row_wake     (row_wake),
+    .row_lane_wake(row_lane_wake),
     .kb_write     (kb_write),
     .kb_marker    (kb_marker),
     .kb_lane_valid(kb_lane_valid),
     .kb_key       (kb_key),
     .kb_set       (kb_set),
     .kb_wake      (kb_wake),
+    .kb_lane_wake (kb_lane_wake),
     .slot_retired (slot_retired)
   );
 
@@ -246,6 +250,7 @@ module hhd
       .lane_counter  (lane_counter[row]),
       .lane_len      (lane_len[row]),
       .row_wake      (row_wake[row]),
+      .lane_wake     (row_lane_wake[row]),
       .row_stall     (row_stall[row]),
       .ret_valid     (ret_valid[row]),
       .ret_marker    (ret_marker[row]),
@@ -302,6 +307,7 @@ module hhd
     .kb_key        (kb_key),
     .kb_set        (kb_set),
     .kb_wake       (kb_wake),
+    .kb_lane_wake  (kb_lane_wake),
     .slot_retired  (slot_retired),
     .bist_drain    (bist_drain),
     .drop_count    (drop_count),

@@ -24,6 +24,7 @@ module hhd_collector
   input  logic [PIPES-1:0][KEY_W-1:0]         kb_key,
   input  logic [PIPES-1:0][SET_W-1:0]         kb_set,
   input  logic                                kb_wake,
+  input  logic [PIPES-1:0]                    kb_lane_wake,
   output logic                                slot_retired,
 
   input  logic                                bist_drain,
@@ -46,8 +47,8 @@ module hhd_collector
   localparam int ADMIT_PTR_W = $clog2(ADMIT_DEPTH);
   localparam int ADMIT_COUNT_W = $clog2(ADMIT_DEPTH + 1);
   localparam int PIPE_W = $clog2(PIPES);
-  localparam int ROW_ENTRY_W = PIPES * (EST_W + 1);
-  localparam int KB_ENTRY_W = KEY_W + SET_W + 1;
+  localparam int VALUE_W = EST_W + 1;
+  localparam int KEY_ENTRY_W = KEY_W + SET_W;
 
   typedef struct packed {
     logic             epoch;
@@ -69,8 +70,6 @@ module hhd_collector
   // key buffer
   logic                                kb_available;
   logic                                kb_occupied;
-  logic [PIPES-1:0]                    key_available_all;
-  logic [PIPES-1:0]                    key_occupied_all;
   logic [PIPES-1:0][KEY_W-1:0]         slot_key;
   logic [PIPES-1:0][SET_W-1:0]         slot_set;
   logic [PIPES-1:0]                    slot_lane_valid;
@@ -120,105 +119,125 @@ module hhd_collector
     .gated_clk  (gated_clk)
   );
 
-  // hold each row's slots in order
+  // slot control in dispatch order: marker and lane valid bits
+  logic [PIPES:0] control_head;
+
+  hhd_slot_fifo #(
+    .WIDTH(PIPES + 1),
+    .DEPTH(WINDOW)
+  ) slot_buffer (
+    .clk      (gated_clk),
+    .rst      (rst),
+    .push     (kb_write),
+    .push_data({kb_marker, kb_lane_valid}),
+    .pop      (pop),
+    .available(kb_available),
+    .head     (control_head),
+    .occupied (kb_occupied)
+  );
+
+  assign slot_marker = control_head[PIPES];
+  assign slot_lane_valid = control_head[PIPES-1:0];
+
+  // returned slots of each row, with the epoch bit of which row 0's is read
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [ROWS-1:0] row_epoch;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   for (genvar r = 0; r < ROWS; r++) begin : g_row
-    logic [ROW_ENTRY_W-1:0] row_push_data;
-    logic [ROW_ENTRY_W-1:0] row_head_data;
-
-    for (genvar p = 0; p < PIPES; p++) begin : g_pipe
-      assign row_push_data[p*(EST_W+1) +: EST_W+1] = {ret_above[r][p], ret_value[r][p]};
-      assign head_value[r][p] = row_head_data[p*(EST_W+1) +: EST_W];
-      assign head_above[r][p] = row_head_data[p*(EST_W+1) + EST_W];
-    end
-
-    // row 0 also carries the slot's epoch bit
-    if (r == 0) begin : g_first
-      logic [ROW_ENTRY_W:0] first_head;
-
-      hhd_slot_fifo #(
-        .WIDTH(ROW_ENTRY_W + 1),
-        .DEPTH(WINDOW)
-      ) fifo (
-        .clk      (gated_clk),
-        .rst      (rst),
-        .push     (ret_valid[r]),
-        .push_data({ret_epoch[r], row_push_data}),
-        .pop      (pop),
-        .available(row_available[r]),
-        .head     (first_head),
-        .occupied (row_occupied[r])
-      );
-
-      assign row_head_data = first_head[ROW_ENTRY_W-1:0];
-      assign head_epoch = first_head[ROW_ENTRY_W];
-    end else begin : g_other
-      hhd_slot_fifo #(
-        .WIDTH(ROW_ENTRY_W),
-        .DEPTH(WINDOW)
-      ) fifo (
-        .clk      (gated_clk),
-        .rst      (rst),
-        .push     (ret_valid[r]),
-        .push_data(row_push_data),
-        .pop      (pop),
-        .available(row_available[r]),
-        .head     (row_head_data),
-        .occupied (row_occupied[r])
-      );
-    end
+    hhd_slot_fifo #(
+      .WIDTH(1),
+      .DEPTH(WINDOW)
+    ) fifo (
+      .clk      (gated_clk),
+      .rst      (rst),
+      .push     (ret_valid[r]),
+      .push_data(ret_epoch[r]),
+      .pop      (pop),
+      .available(row_available[r]),
+      .head     (row_epoch[r]),
+      .occupied (row_occupied[r])
+    );
   end
 
-  // hold the keys of slots in flight, one buffer per pipe
-  for (genvar p = 0; p < PIPES; p++) begin : g_key
-    logic [KB_ENTRY_W-1:0] key_head;
-    logic                  key_available;
-    logic                  key_occupied;
+  assign head_epoch = row_epoch[0];
 
-    // pipe 0 also carries the marker flag
-    if (p == 0) begin : g_first
-      logic [KB_ENTRY_W:0] first_head;
+  // Keep each pipe's keys and row values in buffers of its own, behind a lane gate. They take
+  // only that pipe's digests, so a slot without one moves nothing in them.
+  for (genvar p = 0; p < PIPES; p++) begin : g_lane
+    logic                   lane_enable;
+    logic                   lane_clk;
+    logic                   key_push;
+    logic                   lane_pop;
+    logic [KEY_ENTRY_W-1:0] key_head;
+    logic                   key_available;
+    logic                   key_occupied;
+    logic [ROWS-1:0]        value_push;
+    logic [ROWS-1:0]        value_available;
+    logic [ROWS-1:0]        value_occupied;
 
-      hhd_slot_fifo #(
-        .WIDTH(KB_ENTRY_W + 1),
-        .DEPTH(WINDOW)
-      ) key_buffer (
-        .clk      (gated_clk),
-        .rst      (rst),
-        .push     (kb_write),
-        .push_data({kb_marker, kb_lane_valid[p], kb_set[p], kb_key[p]}),
-        .pop      (pop),
-        .available(key_available),
-        .head     (first_head),
-        .occupied (key_occupied)
-      );
+    assign key_push = kb_write && kb_lane_valid[p];
+    assign lane_pop = pop && slot_lane_valid[p];
 
-      assign key_head = first_head[KB_ENTRY_W-1:0];
-      assign slot_marker = first_head[KB_ENTRY_W];
-    end else begin : g_other
-      hhd_slot_fifo #(
-        .WIDTH(KB_ENTRY_W),
-        .DEPTH(WINDOW)
-      ) key_buffer (
-        .clk      (gated_clk),
-        .rst      (rst),
-        .push     (kb_write),
-        .push_data({kb_lane_valid[p], kb_set[p], kb_key[p]}),
-        .pop      (pop),
-        .available(key_available),
-        .head     (key_head),
-        .occupied (key_occupied)
-      );
+    // open a cycle ahead of the key write, and while either buffer holds an entry
+    always_ff @(posedge clk) begin
+      lane_enable <= rst || kb_lane_wake[p] || key_push || key_occupied || (|value_occupied);
     end
+
+    hhd_clock_gate lane_gate (
+      .clk        (gated_clk),
+      .enable     (lane_enable),
+      .test_enable(scan_en),
+      .gated_clk  (lane_clk)
+    );
+
+    hhd_slot_fifo #(
+      .WIDTH(KEY_ENTRY_W),
+      .DEPTH(WINDOW)
+    ) key_buffer (
+      .clk      (lane_clk),
+      .rst      (rst),
+      .push     (key_push),
+      .push_data({kb_set[p], kb_key[p]}),
+      .pop      (lane_pop),
+      .available(key_available),
+      .head     (key_head),
+      .occupied (key_occupied)
+    );
 
     assign slot_key[p] = key_head[KEY_W-1:0];
     assign slot_set[p] = key_head[KEY_W +: SET_W];
-    assign slot_lane_valid[p] = key_head[KB_ENTRY_W-1];
-    assign key_available_all[p] = key_available;
-    assign key_occupied_all[p] = key_occupied;
-  end
 
-  assign kb_available = &key_available_all;
-  assign kb_occupied = &key_occupied_all;
+    for (genvar r = 0; r < ROWS; r++) begin : g_row
+      assign value_push[r] = ret_valid[r] && ret_lane_valid[r][p];
+
+      hhd_slot_fifo #(
+        .WIDTH(VALUE_W),
+        .DEPTH(WINDOW)
+      ) value_buffer (
+        .clk      (lane_clk),
+        .rst      (rst),
+        .push     (value_push[r]),
+        .push_data({ret_above[r][p], ret_value[r][p]}),
+        .pop      (lane_pop),
+        .available(value_available[r]),
+        .head     ({head_above[r][p], head_value[r][p]}),
+        .occupied (value_occupied[r])
+      );
+    end
+
+`ifndef SYNTHESIS
+    // the lane gate is open at every edge that moves an entry of the pipe
+    lane_gate_open : assert property (@(posedge clk) disable iff (rst)
+      (key_push || lane_pop || (|value_push)) |-> lane_enable)
+      else $error("pipe %0d: collector lane gate shut while its buffers move", p);
+
+    // every row has returned the pipe's value when its slot retires
+    lane_complete : assert property (@(posedge clk) disable iff (rst)
+      lane_pop |-> (key_available && (&value_available)))
+      else $error("pipe %0d: slot retired before its key and values arrived", p);
+`endif
+  end
 
   // retire a slot once every row has returned it
   assign pop = (&row_available) && kb_available;

@@ -34,6 +34,7 @@ module hhd_dispatch
   output logic [ROWS-1:0][PIPES-1:0][CTR_IDX_W-1:0] lane_counter,
   output logic [ROWS-1:0][PIPES-1:0][LEN_W-1:0] lane_len,
   output logic [ROWS-1:0]                       row_wake,
+  output logic [ROWS-1:0][PIPES-1:0]            row_lane_wake,
 
   // key buffer writes and retirement
   output logic                                  kb_write,
@@ -42,6 +43,7 @@ module hhd_dispatch
   output logic [PIPES-1:0][KEY_W-1:0]           kb_key,
   output logic [PIPES-1:0][SET_W-1:0]           kb_set,
   output logic                                  kb_wake,
+  output logic [PIPES-1:0]                      kb_lane_wake,
   input  logic                                  slot_retired
 );
 
@@ -175,6 +177,10 @@ module hhd_dispatch
 
   assign row_wake = {ROWS{dispatch_valid}};
   assign kb_wake = dispatch_valid;
+
+  // lane gates downstream open a cycle before the slot's lanes arrive
+  assign row_lane_wake = {ROWS{dispatch_lane_valid}};
+  assign kb_lane_wake = dispatch_lane_valid;
 
   // hash lanes, one gated clock per pipe
   for (genvar p = 0; p < PIPES; p++) begin : g_lane

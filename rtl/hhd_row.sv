@@ -16,6 +16,7 @@ module hhd_row
   input  logic [PIPES-1:0][CTR_IDX_W-1:0]  lane_counter,
   input  logic [PIPES-1:0][LEN_W-1:0]      lane_len,
   input  logic                             row_wake,
+  input  logic [PIPES-1:0]                 lane_wake,
   output logic                             row_stall,
 
   // to the collector
@@ -99,8 +100,60 @@ module hhd_row
     end
   end
 
+  // Gate each pipe's lane registers below the row gate. A count of the pipe's digests from the
+  // row input to the return holds the gate open, and the dispatcher opens it a cycle ahead.
+  localparam int LANE_COUNT_W = $clog2(WINDOW + 1);
+
+  logic [PIPES-1:0] lane_clk;
+
+  for (genvar lane = 0; lane < PIPES; lane++) begin : g_lane
+    logic                    lane_arrive;
+    logic                    lane_leave;
+    logic [LANE_COUNT_W-1:0] lane_count;
+    logic                    lane_enable;
+
+    assign lane_arrive = slot_valid && lane_valid[lane];
+    assign lane_leave = ret_valid && ret_lane_valid[lane];
+
+    always_ff @(posedge row_clk) begin
+      if (rst) begin
+        lane_count <= '0;
+      end else begin
+        lane_count <= lane_count + LANE_COUNT_W'(lane_arrive) - LANE_COUNT_W'(lane_leave);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      lane_enable <= rst || lane_wake[lane] || lane_arrive || (lane_count != '0);
+    end
+
+    hhd_clock_gate lane_gate (
+      .clk        (row_clk),
+      .enable     (lane_enable),
+      .test_enable(scan_en),
+      .gated_clk  (lane_clk[lane])
+    );
+
+`ifndef SYNTHESIS
+    // the lane gate is open while the row holds a digest of the pipe or takes one
+    lane_gate_open : assert property (@(posedge clk) disable iff (rst)
+      (lane_arrive || (lane_count != '0)) |-> lane_enable)
+      else $error("lane %0d: lane gate shut while the row holds a digest of its pipe", lane);
+
+    // the row gate passes every edge that changes the count
+    lane_count_clocked : assert property (@(posedge clk) disable iff (rst)
+      (lane_arrive || lane_leave) |-> gate_enable)
+      else $error("lane %0d: digest count changes behind a shut row gate", lane);
+
+    lane_count_range : assert property (@(posedge row_clk) disable iff (rst)
+      !(lane_leave && !lane_arrive && (lane_count == '0)) && (int'(lane_count) <= WINDOW))
+      else $error("lane %0d: digest count out of range", lane);
+`endif
+  end
+
   hhd_row_xbar xbar (
     .clk                 (row_clk),
+    .lane_clk            (lane_clk),
     .rst                 (rst),
     .slot_valid          (slot_valid),
     .slot_marker         (slot_marker),
@@ -163,6 +216,7 @@ module hhd_row
 
   hhd_row_return row_return (
     .clk                 (row_clk),
+    .lane_clk            (lane_clk),
     .rst                 (rst),
     .record_write        (record_write),
     .record_marker       (record_marker),

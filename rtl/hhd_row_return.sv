@@ -10,6 +10,7 @@ module hhd_row_return
   localparam int RESULT_W = CNT_W - 6
 ) (
   input  logic                                        clk,
+  input  logic [PIPES-1:0]                            lane_clk,
   input  logic                                        rst,
 
   // slot records from the crossbar
@@ -206,8 +207,25 @@ module hhd_row_return
       retire_marker <= oldest_marker;
       retire_epoch <= oldest_epoch;
       retire_lane_valid <= oldest_lane_valid;
-      retire_result <= lane_result;
     end
+  end
+
+  // results and values behind each lane gate
+  for (genvar lane = 0; lane < PIPES; lane++) begin : g_lane
+    logic [RESULT_W-1:0] result;
+    logic [EST_W-1:0]    value;
+
+    always_ff @(posedge lane_clk[lane]) begin
+      if (retire) begin
+        result <= lane_result[lane];
+      end
+      if (retire_valid) begin
+        value <= estimate[lane];
+      end
+    end
+
+    assign retire_result[lane] = result;
+    assign ret_value[lane] = value;
   end
 
   // saturate to the estimate width and test against the floor
@@ -240,12 +258,6 @@ module hhd_row_return
           ret_above[lane] <= retire_lane_valid[lane] && (estimate[lane] > floor_held);
         end
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (retire_valid) begin
-      ret_value <= estimate;
     end
   end
 

@@ -10,6 +10,7 @@ module hhd_row_xbar
   localparam int COUNT_W = $clog2(PIPES + 1)
 ) (
   input  logic                                         clk,
+  input  logic [PIPES-1:0]                             lane_clk,
   input  logic                                         rst,
 
   // slots from the front
@@ -65,6 +66,21 @@ module hhd_row_xbar
     logic [PAIRS-1:0]                same;
   } slot_t;
 
+  // the part of a slot behind the row gate
+  typedef struct packed {
+    logic                            marker;
+    logic                            epoch;
+    logic [PIPES-1:0]                valid;
+    logic [PAIRS-1:0]                same;
+  } control_t;
+
+  // the part of a slot behind a lane gate
+  typedef struct packed {
+    logic [2:0]                      bank;
+    logic [CTR_IDX_W-1:0]            counter;
+    logic [LEN_W-1:0]                len;
+  } lane_t;
+
   // index the same-counter flag of a lane and a lower lane
   function automatic int pair_index(int lane, int lower);
     return lane * (lane - 1) / 2 + lower;
@@ -75,7 +91,8 @@ module hhd_row_xbar
   endfunction
 
   slot_t                               arriving;
-  slot_t                               skid [SKID_DEPTH];
+  control_t                            skid_control [SKID_DEPTH];
+  slot_t                               skid_head;
   logic [SKID_PTR_W-1:0]               skid_read;
   logic [SKID_PTR_W-1:0]               skid_write;
   logic [SKID_COUNT_W-1:0]             skid_count;
@@ -83,9 +100,11 @@ module hhd_row_xbar
   logic                                skid_push;
   logic                                skid_pull;
 
+  control_t                            head_control;
   slot_t                               head;
   logic                                head_valid;
   logic                                head_free;
+  logic                                head_load;
 
   logic [PIPES-1:0]                    leader;
   logic [PIPES-1:0][OFFSET_W-1:0]      lead;
@@ -132,7 +151,7 @@ module hhd_row_xbar
   assign skid_count_next = skid_count + SKID_COUNT_W'(skid_push) - SKID_COUNT_W'(skid_pull);
 
   // take the next slot and count its lanes in every bank
-  assign next_head = skid_pull ? skid[skid_read] : arriving;
+  assign next_head = skid_pull ? skid_head : arriving;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -167,15 +186,65 @@ module hhd_row_xbar
     end
   end
 
+  assign head_load = head_free && ((skid_count != '0) || slot_valid);
+
   always_ff @(posedge clk) begin
     if (skid_push) begin
-      skid[skid_write] <= arriving;
+      skid_control[skid_write] <= '{arriving.marker, arriving.epoch, arriving.valid, arriving.same};
     end
-    if (head_free && ((skid_count != '0) || slot_valid)) begin
-      head <= next_head;
+    if (head_load) begin
+      head_control <= '{next_head.marker, next_head.epoch, next_head.valid, next_head.same};
       demand <= next_demand;
     end
   end
+
+  // Keep each lane's fields behind its lane gate. A lane without a digest may hold stale
+  // fields, which nothing reads.
+  for (genvar lane = 0; lane < PIPES; lane++) begin : g_lane
+    lane_t               skid_lane [SKID_DEPTH];
+    lane_t               head_lane;
+    logic [2:0]          length_bank;
+    logic [COLUMN_W-1:0] length_column;
+    logic [MLEN_W-1:0]   length_sum;
+
+    always_ff @(posedge lane_clk[lane]) begin
+      if (skid_push) begin
+        skid_lane[skid_write] <= '{arriving.bank[lane], arriving.counter[lane], arriving.len[lane]};
+      end
+      if (head_load) begin
+        head_lane <= '{next_head.bank[lane], next_head.counter[lane], next_head.len[lane]};
+      end
+    end
+
+    assign skid_head.bank[lane] = skid_lane[skid_read].bank;
+    assign skid_head.counter[lane] = skid_lane[skid_read].counter;
+    assign skid_head.len[lane] = skid_lane[skid_read].len;
+    assign head.bank[lane] = head_lane.bank;
+    assign head.counter[lane] = head_lane.counter;
+    assign head.len[lane] = head_lane.len;
+
+    // hold the sums for the length write in the next cycle
+    always_ff @(posedge lane_clk[lane]) begin
+      if (pop) begin
+        length_bank <= head_lane.bank;
+        length_column <= column[lane];
+        length_sum <= merged_len[lane];
+      end
+    end
+
+    assign length_lane_bank[lane] = length_bank;
+    assign length_lane_column[lane] = length_column;
+    assign length_lane_sum[lane] = length_sum;
+  end
+
+  assign skid_head.marker = skid_control[skid_read].marker;
+  assign skid_head.epoch = skid_control[skid_read].epoch;
+  assign skid_head.valid = skid_control[skid_read].valid;
+  assign skid_head.same = skid_control[skid_read].same;
+  assign head.marker = head_control.marker;
+  assign head.epoch = head_control.epoch;
+  assign head.valid = head_control.valid;
+  assign head.same = head_control.same;
 
   // find the lowest lane of each same-counter group
   always_comb begin
@@ -297,20 +366,12 @@ module hhd_row_xbar
     end
   end
 
-  // hold the sums for the length write in the next cycle
+  // mark the lanes of the length write in the next cycle
   always_ff @(posedge clk) begin
     if (rst) begin
       length_lane_valid <= '0;
     end else begin
       length_lane_valid <= pop ? leader : '0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      length_lane_bank <= head.bank;
-      length_lane_column <= column;
-      length_lane_sum <= merged_len;
     end
   end
 

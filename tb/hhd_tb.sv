@@ -260,6 +260,14 @@ module hhd_tb;
   end
 
   initial begin
+    wait (test_go);
+    if (test_name == "lanes") begin
+      test_lanes();
+      test_done = 1;
+    end
+  end
+
+  initial begin
     test_go = 0;
     test_done = 0;
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -275,7 +283,7 @@ module hhd_tb;
     end
 
     if (!(test_name inside {"full_load", "idle", "one_pipe", "collide", "latency", "epoch", "table", "backpressure",
-                            "ahb", "core_reset", "fabric_reset", "mbist"})) begin
+                            "ahb", "core_reset", "fabric_reset", "mbist", "lanes"})) begin
       sb.error($sformatf("unknown test %s", test_name));
       test_done = 1;
     end

@@ -1851,3 +1851,85 @@ task automatic test_mbist();
   drain();
   $display("core cycle %0d: %0d admits, %0d evicts", sb.cycle, sb.admits_total, sb.evicts_total);
 endtask
+
+// Lane gates: each pipe alone after an idle spell, a one-lane slot behind a stalled row, an epoch
+// marker with every lane idle, and BIST and a core reset under the traffic of one pipe
+task automatic test_lanes();
+  int bank;
+  int started;
+  int old_epoch;
+  int seen;
+
+  random_seeds();
+  config_floor = 8;
+  config_length = EPOCH_LENGTH_MIN;
+  start_up();
+
+  // first digest of each pipe after an idle spell of its lane
+  for (int pipe = 0; pipe < PIPES; pipe++) begin
+    wait_cycles(40);
+    $display("core cycle %0d: first digest on pipe %0d after an idle spell", sb.cycle, pipe);
+    send_one(pipe, sb.fresh_key(-1), $urandom_range(3000, 500));
+  end
+  wait_quiet(40);
+
+  // Three pipes into one bank of row 0 fill its queue, so the slot of pipe 3 alone waits in the
+  // skid buffer and the row register while the row stalls.
+  bank = $urandom_range(BANKS - 1);
+  $display("core cycle %0d: a slot of pipe 3 alone behind slots that stall row 0 at bank %0d", sb.cycle, bank);
+  for (int n = 0; n < 14; n++) begin
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      sb.slot_key[pipe] = key_in_bank(0, bank);
+      sb.slot_len[pipe] = $urandom_range(3000, 500);
+    end
+    send_slot((n == 8) ? 4'b1000 : 4'b0111, 1'b0);
+  end
+  drain();
+
+  // an epoch marker passes with every lane idle, then each pipe sends again
+  seen = sb.epoch_events_total;
+  wait_until_cycle(sb.next_boundary + 60);
+  if (sb.epoch_events_total == seen) begin
+    sb.error("no epoch event while every lane was idle");
+  end
+  $display("core cycle %0d: digests after an epoch marker with every lane idle", sb.cycle);
+  for (int pipe = PIPES - 1; pipe >= 0; pipe--) begin
+    send_one(pipe, sb.fresh_key(-1), $urandom_range(3000, 500));
+    wait_cycles(2);
+  end
+  drain();
+
+  // BIST starts while pipe 2 alone sends at full rate
+  $display("core cycle %0d: BIST under the traffic of pipe 2", sb.cycle);
+  sb.sender_delay_min = 1;
+  sb.sender_delay_max = 1;
+  sb.traffic(4'b0100, 100, 0, 16383);
+  wait_cycles(100);
+  old_epoch = sb.model_epoch;
+  sb.force_epoch_lo = old_epoch;
+  sb.force_epoch_hi = old_epoch + 1;
+  sb.model_new_epoch(1'b1);
+  seen = sb.epoch_events_total;
+  run_bist(12000, -1, 0, started);
+  settle_bist_session(old_epoch, started);
+  restart_epochs_after_bist(seen);
+  sb.traffic_off();
+  drain();
+  sb.traffic(4'b0010, 100, 0, 16383);
+  wait_cycles(200);
+  sb.traffic_off();
+  drain();
+
+  // a core reset under the traffic of pipe 1, then pipe 3 alone
+  $display("core cycle %0d: core reset under the traffic of pipe 1", sb.cycle);
+  sb.traffic(4'b0010, 100, 0, 16383);
+  wait_cycles(150);
+  sb.traffic_off();
+  reset_core_now(20);
+  sb.traffic(4'b1000, 100, 0, 16383);
+  wait_cycles(200);
+  sb.traffic_off();
+  drain();
+  $display("core cycle %0d: %0d digests, %0d admits, %0d evicts", sb.cycle, sb.total_sent(), sb.admits_total,
+           sb.evicts_total);
+endtask
