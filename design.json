@@ -71,7 +71,8 @@
       "+test=ahb",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=mbist +macro_fault=0,2,4,7,9,11,24@1800,1,3,5,6,8,10,25@3400"
+      "+test=mbist +macro_fault=0,2,4,7,9,11,24@1800,1,3,5,6,8,10,25@3400",
+      "+test=lanes"
     ]
   },
   "spec": "doc/interface.rst",

@@ -723,6 +723,8 @@ Run                What it drives
 ``core_reset``     Core reset alone in mid-traffic, and accesses in the first cycle after it
 ``fabric_reset``   Fabric reset alone in mid-traffic and mid-commit, and the first cycle after
 ``mbist``          BIST in mid-traffic with held credits and a stalled report stream
+``lanes``          Each pipe alone after an idle spell, a one-lane slot in a stalled row, an epoch
+                   marker with every lane idle, BIST and a core reset under one pipe's traffic
 =================  ==========================================================================
 
 A four-state reset simulation checks that no control output is unknown after reset, and a scan
