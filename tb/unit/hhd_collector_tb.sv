@@ -27,6 +27,7 @@ module hhd_collector_tb #(
   logic [PIPES-1:0][KEY_W-1:0]           kb_key = '0;
   logic [PIPES-1:0][SET_W-1:0]           kb_set = '0;
   logic                                  kb_wake = 1'b0;
+  logic [PIPES-1:0]                      kb_lane_wake = '0;
   logic                                  slot_retired;
 
   logic                                  bist_drain = 1'b0;
@@ -64,6 +65,7 @@ module hhd_collector_tb #(
     .kb_key        (kb_key),
     .kb_set        (kb_set),
     .kb_wake       (kb_wake),
+    .kb_lane_wake  (kb_lane_wake),
     .slot_retired  (slot_retired),
     .bist_drain    (bist_drain),
     .drop_count    (drop_count),
@@ -148,6 +150,7 @@ module hhd_collector_tb #(
       launched++;
     end
     kb_wake <= kb_plan;
+    kb_lane_wake <= kb_plan ? slot_lanes[kb_next] : '0;
   end
 
   // each row returns its slots in order after its own delay

@@ -22,6 +22,7 @@ module hhd_row_tb;
   logic [PIPES-1:0][CTR_IDX_W-1:0]  lane_counter;
   logic [PIPES-1:0][LEN_W-1:0]      lane_len;
   logic                             row_wake;
+  logic [PIPES-1:0]                 lane_wake;
   logic                             row_stall;
   logic                             ret_valid;
   logic                             ret_marker;
@@ -54,6 +55,7 @@ module hhd_row_tb;
     .lane_counter  (lane_counter),
     .lane_len      (lane_len),
     .row_wake      (row_wake),
+    .lane_wake     (lane_wake),
     .row_stall     (row_stall),
     .ret_valid     (ret_valid),
     .ret_marker    (ret_marker),
@@ -296,6 +298,7 @@ module hhd_row_tb;
     end
     in_flight[0] = slot;
     row_wake = in_flight[LAUNCH_DELAY - 1].valid;
+    lane_wake = in_flight[LAUNCH_DELAY - 1].valid ? in_flight[LAUNCH_DELAY - 1].lane_valid : '0;
 
     // count slots that still arrive after the stall rises
     if (row_stall) begin
@@ -418,6 +421,7 @@ module hhd_row_tb;
     lane_counter = '0;
     lane_len = '0;
     row_wake = 1'b0;
+    lane_wake = '0;
     test_active = 1'b0;
     test_write = 1'b0;
     test_read = 1'b0;
