@@ -486,9 +486,9 @@ Clock tree
 The core clock tree is built as a T: a trunk from the clock pins at the north centre down the
 centre column and across the middle of the core, with each unit gate at its nearest trunk point
 and its enable flop beside it. Row and bank gates and the registers hang below. The memories'
-clock pins are taken off the net before the tree is built, and each is then hung through a buffer
-at the arrival of the flops that launch into it, so the memories are not clocked early on a tree
-of their own. The placement regions of the report and ingress units are dropped before the
+clock gates are taken off the net before the tree is built, and each memory's gates are then hung
+through a buffer at the arrival of the flops that launch into it, so the memories are not clocked
+early on a tree of their own. The placement regions of the report and ingress units are dropped before the
 tree is built, so that their branch buffers are placed among their registers. Mean register
 insertion is about 353 ps at the slow corner with 66 ps of skew, and every port register lies
 within 26 ps of the mean arrival, inside the 33.9 ps that the port budgets allow.
@@ -591,6 +591,15 @@ runs.
 
 A sweep step, a BIST or initialization step and a readout count as requests.
 
+Each memory clock has a gate of its own, built from ``hhd_clock_gate`` like every other gate and
+with its test enable on ``scan_en``. A bank macro's read clock is gated by its read enable and its
+write clock by its write enable, and a table macro's clock by its chip enable, as the wrapper
+drives them in function and in test. The memories' Liberty charges every clock edge, enabled or
+not, and at full load a bank port is enabled in about two cycles of three. The gates therefore
+save about a third of the memory power, which is most of the current that the power grid carries
+(see Power grid and IR drop). The enables are the same requests as before, so the SRAM enable
+rule is unchanged.
+
 On the first routed layout the gate share is 99.26%, idle standard-cell power is 4.0% of full load
 and the SRAM enables stay within their bounds in all three runs. One pipe at full rate takes
 51.3% of full-load standard-cell power, above the 40% limit. Its clock network draws 69% of its
@@ -617,6 +626,12 @@ After the freeze an RTL change needs a reason from a report, a review or a faili
        the offset in two bits, not as a signed modulo by four.
      - Sign-off's RTL check could not run. Its reader's netlist held 732 modulo cells, each
        expanded into a full divider, and the reader was killed for lack of memory.
+   * - (memory gates)
+     - Each bank macro's read and write clocks and each table macro's clock pass through a clock
+       gate opened by that port's enable.
+     - The IR drop report of the full sign-off at commit e8fd719 (4.45% on VDD and 3.78% on VSS
+       against 2.4%). Every memory draws its clock power on every edge of its unit clock, and
+       the memories carry about half of the full-load power.
 
 Verification
 ============
