@@ -153,10 +153,12 @@ power-sources: $(LAYOUT)/place.def
 # own target checks on the final layout run. The figures go to runs/signoff.csv. Every part runs,
 # and the target fails if any failed.
 SIGNOFF_OUT ?= build/signoff/hhd
+# Five checks at a time keep the timing sessions inside 48 GB.
+SIGNOFF_JOBS ?= 5
 SIGNOFF_CHECKS := check-gating check-vt check-sram-layout check-power check-reset check-scan
 signoff: final
 	@failed=""; \
-	signoff run signoff/hhd.toml --record --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
+	signoff run signoff/hhd.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; echo "sign-off passed"
 
