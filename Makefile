@@ -150,16 +150,21 @@ power-sources: $(LAYOUT)/place.def
 	$(PYTHON) flow/power_sources.py $(LAYOUT)/place.def > signoff/hhd.power.toml
 
 # Full sign-off: every stage is rebuilt as its inputs require, then the sign-off command and the
-# own target checks on the final layout run. The figures go to runs/signoff.csv. Every part runs,
-# and the target fails if any failed.
+# own target checks on the final layout run side by side, since the checks need little memory. The
+# figures go to runs/signoff.csv. Every part runs, and the target fails if any failed.
 SIGNOFF_OUT ?= build/signoff/hhd
 # Five checks at a time keep the timing sessions inside 48 GB.
 SIGNOFF_JOBS ?= 5
 SIGNOFF_CHECKS := check-gating check-vt check-sram-layout check-power check-reset check-scan
+OWN_CHECKS_LOG = $(BUILD)/own_checks.log
 signoff: final
-	@failed=""; \
+	@failed=""; mkdir -p $(BUILD); \
+	( missed=""; for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || missed="$$missed $$check"; done; \
+	  if [ -n "$$missed" ]; then echo "own checks missed:$$missed"; exit 1; fi; echo "own checks passed" ) \
+	  > $(OWN_CHECKS_LOG) 2>&1 & checks=$$!; \
 	signoff run signoff/hhd.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
-	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	wait $$checks || failed="$$failed own-checks"; \
+	echo "own checks, last lines of $(OWN_CHECKS_LOG):"; tail -30 $(OWN_CHECKS_LOG); \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; echo "sign-off passed"
 
 # The flow at full size through detailed routing, its own reports, the early sign-off on the
