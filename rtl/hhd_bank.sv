@@ -439,6 +439,11 @@ module hhd_bank
   macro_write_has_operation: assert property (@(posedge bank_clk) disable iff (rst)
     write_en |-> (stage_a_valid && (stage_a_request || stage_a_sweep)));
 
+  // check that a read beside a write of the same word takes the bypass, since
+  // the two ports' clocks reach the macro in either order
+  read_beside_write_bypassed: assert property (@(posedge bank_clk) disable iff (rst)
+    (read_en && write_en && (read_addr == stage_a_word)) |-> ##2 (stage_a_match_recent || stage_a_match_older));
+
   // check the crossbar and return handshakes
   queue_room: assert property (@(posedge bank_clk) disable iff (rst)
     write_commit |-> (QCOUNT_W'(write_count) <= free));
