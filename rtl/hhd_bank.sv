@@ -442,7 +442,7 @@ module hhd_bank
   // check that a read beside a write of the same word takes the bypass, since
   // the two ports' clocks reach the macro in either order
   read_beside_write_bypassed: assert property (@(posedge bank_clk) disable iff (rst)
-    (read_en && write_en && (read_addr == stage_a_word)) |-> ##2 (stage_a_match_recent || stage_a_match_older));
+    $past(read_en && write_en && (read_addr == stage_a_word), 2) |-> (stage_a_match_recent || stage_a_match_older));
 
   // check the crossbar and return handshakes
   queue_room: assert property (@(posedge bank_clk) disable iff (rst)
