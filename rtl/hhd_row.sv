@@ -118,7 +118,7 @@ module hhd_row
     always_ff @(posedge row_clk) begin
       if (rst) begin
         lane_count <= '0;
-      end else begin
+      end else if (lane_arrive || lane_leave) begin
         lane_count <= lane_count + LANE_COUNT_W'(lane_arrive) - LANE_COUNT_W'(lane_leave);
       end
     end
