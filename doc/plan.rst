@@ -693,7 +693,7 @@ After the freeze an RTL change needs a reason from a report, a review or a faili
        the offset in two bits, not as a signed modulo by four.
      - Sign-off's RTL check could not run. Its reader's netlist held 732 modulo cells, each
        expanded into a full divider, and the reader was killed for lack of memory.
-   * - (lane gates)
+   * - 349ec51, fbb4508
      - Lane gates for each pipe in the rows and the collector, and buffers of their own for each
        pipe's keys and row values in the collector (see Lane gates).
      - The own power check on the final layout of e8fd719 gives one pipe at 51.2% of full-load
