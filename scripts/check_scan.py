@@ -56,12 +56,15 @@ def read_chains(path):
 
 
 def faults_from(path):
-    """Read a deliberate fault: lines 'chain C element N' cut that element's scan input."""
+    """Read deliberate faults: 'chain C element N' cuts that element's scan input, and 'bypass
+    NAME' takes that chain element out, feeding its input straight to the element after it."""
     faults = []
     for line in Path(path).read_text().splitlines():
         words = line.split("#", 1)[0].split()
         if len(words) == 4 and words[0] == "chain" and words[2] == "element":
-            faults.append((int(words[1]), int(words[3])))
+            faults.append(("element", int(words[1]), int(words[3])))
+        elif len(words) == 2 and words[0] == "bypass":
+            faults.append(("bypass", words[1], None))
         elif words:
             raise NetlistError(f"cannot read fault line {line!r}")
     if not faults:
@@ -139,6 +142,65 @@ def trace_chains(netlist, masters, count):
     return traced
 
 
+CLOCK_PORTS = ("clk_core", "clk_fabric")
+CLOCK_GATE = re.compile(r"^ICG")
+
+
+def clock_roots(netlist, masters, names):
+    """Clock port of each named element, traced back through buffers, inverters and clock gates."""
+    drivers = {}
+    by_name = {}
+    for instance in netlist.instances:
+        by_name[instance.name] = instance
+        pins = masters.get(instance.master, ("", {}))[1]
+        for pin, bits in instance.pins.items():
+            if pins.get(pin) == "output":
+                for bit in bits:
+                    drivers[netlist.net(bit)] = instance
+    ports = {netlist.net(port): port for port in CLOCK_PORTS}
+    roots = {}
+    for name in names:
+        instance = by_name.get(name)
+        net = netlist.net(instance.pins["CLK"][0]) if instance and "CLK" in instance.pins else None
+        for _ in range(64):
+            if net is None or net in ports:
+                break
+            driver = drivers.get(net)
+            if driver is None:
+                net = None
+            elif CLOCK_GATE.match(driver.master):
+                net = netlist.net(driver.pins["CLK"][0])
+            elif (NON_INVERTING.match(driver.master) or INVERTING.match(driver.master)) and "A" in driver.pins:
+                net = netlist.net(driver.pins["A"][0])
+            else:
+                net = None
+        roots[name] = ports.get(net)
+    return roots, by_name
+
+
+def lockup_faults(order, roots, masters_of):
+    """Crossings of a chain and the faults among them: a change of clock with no lockup latch
+    between the two flops, or a latch that is not clocked by the launching flop's clock."""
+    crossings = 0
+    faults = []
+    for index in range(1, len(order)):
+        name = order[index]
+        if LATCH.match(masters_of[name]):
+            continue
+        before = order[index - 1]
+        if LATCH.match(masters_of[before]):
+            launch = order[index - 2] if index >= 2 else None
+            if launch is None or roots[launch] == roots[name]:
+                continue
+            crossings += 1
+            if roots[before] != roots[launch]:
+                faults.append(f"lockup latch {before} is clocked by {roots[before]}, its launching flop {launch} by {roots[launch]}")
+        elif roots[before] != roots[name]:
+            crossings += 1
+            faults.append(f"{before} ({roots[before]}) drives {name} ({roots[name]}) with no lockup latch")
+    return crossings, faults
+
+
 def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a layout netlist.")
     parser.add_argument("--netlist", help="netlist of the layout (default: written from --def)")
@@ -202,6 +264,22 @@ def main():
     log(f"traced {sum(len(entry[0]) for entry in traced.values())} elements from scan_in to scan_out, "
         f"{sum(entry[2] for entry in traced.values())} inversions")
 
+    # every change of clock along a chain through a lockup latch of the launching clock
+    elements = [name for order, _, _ in traced.values() for name in order]
+    roots, by_name = clock_roots(netlist, masters, elements)
+    unknown = [name for name in elements if roots[name] is None]
+    if unknown:
+        failures.append(f"{len(unknown)} chain elements have no clock from a clock port, first {unknown[0]}")
+    else:
+        masters_of = {name: by_name[name].master for name in elements}
+        crossings = 0
+        for index in sorted(traced):
+            count, faults = lockup_faults(traced[index][0], roots, masters_of)
+            crossings += count
+            failures.extend(f"chain {index}: {fault}" for fault in faults)
+        log(f"{crossings} chain crossings between clock domains, "
+            f"{sum(1 for name in elements if LATCH.match(masters_of[name]))} lockup latches on the chains")
+
     # shift simulation, in four states from an unknown start
     cycles = max(lengths.values()) + MARGIN
     try:
@@ -240,18 +318,41 @@ def main():
 
 
 def apply_faults(source, chains, faults, out):
-    """Tie the scan input of each named chain element low in a copy of the netlist."""
+    """Apply each deliberate fault to a copy of the netlist."""
     text = Path(source).read_text()
-    for chain, element in faults:
-        name = chains[chain][1][element]
+
+    def find(name):
         pattern = re.compile(r"(\w+)\s+\\?" + re.escape(name) + r"\s*\((.*?)\);", re.DOTALL)
         match = pattern.search(text)
         if not match:
             raise NetlistError(f"fault names {name}, which the netlist does not hold")
+        return match
+
+    for kind, chain, element in faults:
+        if kind == "bypass":
+            found = [(index, names.index(chain)) for index, (_, names) in chains.items() if chain in names]
+            if not found:
+                raise NetlistError(f"fault names {chain}, which no chain holds")
+            chain, element = found[0]
+        names = chains[chain][1]
+        name = names[element]
+        match = find(name)
         pin = "SI" if match.group(1).startswith("SDF") else "D"
+        if kind == "element":
+            pins = re.sub(r"\." + pin + r"\s*\([^()]*\)", f".{pin}(1'b0)", match.group(2), count=1)
+            text = text[:match.start(2)] + pins + text[match.end(2):]
+            log(f"deliberate fault: scan input of {name} (chain {chain} element {element}) tied low")
+            continue
+        source_net = re.search(r"\." + pin + r"\s*\(([^()]*)\)", match.group(2)).group(1)
+        after = find(names[element + 1])
+        after_pin = "SI" if after.group(1).startswith("SDF") else "D"
+        pins = re.sub(r"\." + after_pin + r"\s*\([^()]*\)", lambda _: f".{after_pin}({source_net})", after.group(2), count=1)
+        text = text[:after.start(2)] + pins + text[after.end(2):]
+        match = find(name)
         pins = re.sub(r"\." + pin + r"\s*\([^()]*\)", f".{pin}(1'b0)", match.group(2), count=1)
         text = text[:match.start(2)] + pins + text[match.end(2):]
-        log(f"deliberate fault: scan input of {name} (chain {chain} element {element}) tied low")
+        log(f"deliberate fault: {name} (chain {chain} element {element}) bypassed, "
+            f"{names[element + 1]} takes its input")
     Path(out).write_text(text)
     return Path(out)
 
