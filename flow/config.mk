@@ -103,3 +103,7 @@ export HHD_ECO_HOLD_MARGIN = 5
 
 # stage final
 export PRE_FINAL_REPORT_TCL = $(HHD_FLOW_DIR)/final_pre.tcl
+
+# The flow checks of the routed layout time the typical corner too, as sign-off does.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HHD_REPORT_CORNERS = slow typical fast

@@ -2,9 +2,15 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(LAYOUT_PROCS)
-load_design $::env(STAGE_ODB_NAME) $::env(STAGE_SDC_NAME)
 set out $::env(CHECK_DIR)
 file mkdir $out
+
+# Time every corner that sign-off times, the typical one too.
+set ::env(CORNERS) $::env(HHD_REPORT_CORNERS)
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(RESULTS_DIR)/$::env(STAGE_ODB_NAME)
+source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set routed [expr {[llength [lsearch -all -inline -not [lmap net [$block getNets] { $net getWire }] NULL]] > 0}]
@@ -17,42 +23,62 @@ proc write_report {path lines} {
   puts "Wrote $path"
 }
 
-# parasitics: extracted on a routed stage, estimated on a placed one
-set_propagated_clock [all_clocks]
-if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_routed $::env(RCX_RULES)
-  set parasitics extracted
-} else {
-  estimate_parasitics -placement
-  set parasitics placement
-}
-
-# slack over both corners, and endpoints without a check
-tee -file $out/check_setup.rpt -quiet { check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks }
-set lines [list "parasitics $parasitics"]
-foreach {kind flag} {setup -max hold -min} {
-  tee -variable text -quiet [list report_worst_slack $flag -digits 2]
-  if {![regexp {(-?[0-9.]+)} $text -> slack]} {
-    error "no $kind slack in: $text"
-  }
-  lappend lines "$kind $slack"
-}
-foreach {kind flag} {setup max hold min} {
-  set count 0
-  foreach path_end [find_timing_paths -path_delay $flag -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-    incr count
-  }
-  lappend lines "${kind}_failing $count"
-}
-write_report $out/slack.rpt $lines
-
-# committed constraints of each mode read again, each object they name must exist
-foreach sdc [glob [file dirname $::env(HHD_FLOW_DIR)]/constraints/*.sdc] {
+# Each object that the committed constraints name must exist. They are read before timing, so that
+# no port budget takes a reference pin that a later read would replace. The functional ones come
+# last, and the shift mode's exceptions are a subset of theirs.
+foreach sdc [lsort -decreasing [glob [file dirname $::env(HHD_FLOW_DIR)]/constraints/*.sdc]] {
   tee -variable text -quiet [list read_sdc $sdc]
   set misses [lsearch -all -inline -regexp [split $text \n] {(?i)not found|matches nothing|no such|unknown}]
   write_report $out/sdc_[file rootname [file tail $sdc]].rpt [concat [list "sdc $sdc" "misses [llength $misses]"] $misses]
 }
+
+# Parasitics of a routed stage are extracted and read back at each corner, since the extraction
+# alone leaves the timer without wires. The committed constraints are then read, so that port
+# budgets count from the routed tree as at sign-off. A placed stage keeps its own constraints.
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_routed $::env(RCX_RULES)
+  set spef $out/stage.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  log_cmd read_sdc $::env(SDC_FILE_AGAIN)
+  set parasitics extracted
+} else {
+  log_cmd read_sdc $::env(RESULTS_DIR)/$::env(STAGE_SDC_NAME)
+  estimate_parasitics -placement
+  set parasitics placement
+}
+set_propagated_clock [all_clocks]
+
+# slack at each corner and over all, and endpoints without a check
+tee -file $out/check_setup.rpt -quiet { check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks }
+set lines [list "parasitics $parasitics"]
+set ends {}
+foreach {kind delay} {setup max hold min} {
+  set worst {}
+  foreach corner $::env(CORNERS) {
+    set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack] 0]
+    if {$path eq ""} {
+      error "no $kind path at corner $corner"
+    }
+    set slack [format %.2f [get_property $path slack]]
+    lappend worst $slack
+    lappend lines "${kind}_$corner $slack"
+    lappend ends "$kind $corner $slack [get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+  }
+  lappend lines "$kind [tcl::mathfunc::min {*}$worst]"
+}
+foreach {kind delay} {setup max hold min} {
+  set count 0
+  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    incr count
+  }
+  lappend lines "${kind}_failing $count"
+}
+write_report $out/slack.rpt [concat $lines $ends]
 
 # macros: inside the core, on the placement grid, in a legal orientation, clear of each other
 set core [$block getCoreArea]

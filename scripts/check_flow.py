@@ -164,14 +164,18 @@ def main():
         report.check("router violations", markers == 0 or pending,
                      f"{markers} markers after the {source}" + (" (listed as pending)" if pending else ""))
 
-        # slack
+        # slack at each corner, on the routed stage's extracted wires
         slack = read_figures(args.checks / "slack.rpt")
+        corners = [name.split("_", 1)[1] for name in slack if name.startswith("setup_") and name != "setup_failing"]
+        if not corners:
+            raise KeyError("setup_CORNER")
         for kind in ("setup", "hold"):
-            value = float(slack[kind])
-            # The flow's own extraction can read worse than sign-off's, so such a miss is a row of the project's own.
-            ok = value >= 0 or listed(keys, "slack", f"{kind}/*") or f"flow-{kind}" in keys
-            report.check(f"{kind} slack", ok, f"{value:.2f} ps, {slack[f'{kind}_failing']} failing endpoints"
-                         + (" (listed as pending)" if value < 0 and ok else ""))
+            for corner in corners:
+                value = float(slack[f"{kind}_{corner}"])
+                ok = value >= 0 or listed(keys, "slack", f"{kind}/*")
+                report.check(f"{kind} slack at {corner}", ok, f"{value:.2f} ps ({slack['parasitics']} wires)"
+                             + (" (listed as pending)" if value < 0 and ok else ""))
+            print(f"NOTE  {slack[f'{kind}_failing']} endpoints fail {kind} at some corner", flush=True)
     except (FileNotFoundError, KeyError, ValueError) as error:
         report.check("reports present", False, f"cannot read {error}")
 
