@@ -55,18 +55,25 @@ set_input_delay {*}$core_edge -min 0 $test_in
 set_output_delay {*}$core_edge -max 203.4 [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
 
-# The core reset is asynchronous: bound it by one core period into the synchronizer, whose stages make hold irrelevant.
+# The core reset is asynchronous. One core period bounds it into the synchronizer's clear pins
+# and, through that clear, into the first stage of the reset tree.
 set_max_delay 678 -ignore_clock_latency -from [get_ports rst_core_n]
-# The core reset input needs no hold check, for the same reason.
+# The core reset needs no hold check: the synchronizer releases it three core edges late, and the
+# first stage of the tree sees it held for at least 16 core cycles.
 set_false_path -hold -from [get_ports rst_core_n]
 
-# Core to fabric crossings pass a two-flop synchronizer or a hold register sampled after one, so one core period bounds them.
+# Core to fabric crossings pass a two-flop synchronizer or a hold register sampled after one, so
+# one core period bounds them. The scan chain's crossing, through its lockup latch, carries nothing
+# while scan_en is low.
 set_max_delay 678 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
-# Core to fabric crossings are sampled only once stable, so they need no hold check.
+# Core to fabric crossings are sampled only once stable, and the chain's crossing is idle, so they
+# need no hold check.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
-# Fabric to core crossings pass a two-flop synchronizer or a hold register sampled after one, so one core period bounds them.
+# Fabric to core crossings pass a two-flop synchronizer or a hold register sampled after one, so
+# one core period bounds them. The chain's crossing carries nothing while scan_en is low.
 set_max_delay 678 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
-# Fabric to core crossings are sampled only once stable, so they need no hold check.
+# Fabric to core crossings are sampled only once stable, and the chain's crossing is idle, so they
+# need no hold check.
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 
 # on-chip variation

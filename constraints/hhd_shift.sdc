@@ -1,10 +1,11 @@
 # HHD scan shift mode
 
-# both clock ports at the tester's 100 MHz
-create_clock -name clk_core -period 10000 [get_ports clk_core]
+# The tester drives both clock ports from one shift clock, in phase at 100 MHz, so the two
+# clocks are timed together and a chain that changes domain is checked through its lockup latch.
+create_clock -name clk_core -period 10000 -waveform {0 5000} [get_ports clk_core]
 set_clock_uncertainty -setup 50 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
-create_clock -name clk_fabric -period 10000 [get_ports clk_fabric]
+create_clock -name clk_fabric -period 10000 -waveform {0 5000} [get_ports clk_fabric]
 set_clock_uncertainty -setup 50 [get_clocks clk_fabric]
 set_clock_uncertainty -hold 8 [get_clocks clk_fabric]
 
@@ -42,14 +43,12 @@ set_max_delay 678 -ignore_clock_latency -from [get_ports rst_core_n]
 # The tester holds the core reset while shifting, so its release needs no hold or removal check.
 set_false_path -hold -from [get_ports rst_core_n]
 
-# The two clock trees are built apart, and a chain crosses between them only through a lockup latch, so one core period bounds each crossing.
-set_max_delay 678 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
-# A lockup latch holds its data for half a shift period, far longer than the skew between the trees, so crossings need no hold check.
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
-# Fabric to core crossings are bounded like the other direction.
-set_max_delay 678 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
-# Fabric to core crossings leave through a lockup latch or a synchronizer, so they need no hold check either.
-set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+# While shifting, scan_en holds every scan flop on its scan input, so the functional fabric to core
+# crossings capture nothing: the core's hold registers for the configuration and readout select
+# and the first stages of its request synchronizers. Their hold is left out, because the fabric
+# tree reaches its registers earlier than the core tree. The chain's own crossing keeps its check.
+set_false_path -hold -from [get_clocks clk_fabric] \
+  -to [get_pins {core_config.cfg_*/D core_config.readout_*/D core_config.sync_*.first_stage*/D}]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95

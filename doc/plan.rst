@@ -441,8 +441,9 @@ Clock           Frequency  Period   Setup unc.   Hold   Domain
 
 The two clocks are asynchronous. Every crossing is a request and acknowledge handshake through
 ``hhd_sync`` with the data in hold registers, and every crossing path is bounded by one core
-period. In shift mode both clock ports run at 100 MHz, and the functional and shift modes must
-both close.
+period. While shifting, the tester drives both clock ports from one 100 MHz tester clock, in phase
+and at 50% duty cycle. The shift constraints time the two clocks together at 10 ns, and the
+functional and shift modes must both close.
 
 Clock gating
 ------------
@@ -519,7 +520,14 @@ Every flop except the reset synchronizer is an ASAP7 scan flop (SDFH, which has 
 output). The flops form 16 chains balanced to within one flop, stitched by placement after the
 first global placement. On the routed layout the chains hold 2,004 or 2,005 flops, or 20 us a
 load at 100 MHz. A chain that passes from one clock domain to the other does so through a lockup latch
-(``DLLx1``). A scan shift simulation through every chain checks the stitching.
+(``DLLx1``), clocked by the launching domain's clock and open while that clock is low. The
+capturing flop therefore sees a new bit half a shift period after the launching edge, which covers
+any skew between the two trees. Because both clock ports are driven in phase while shifting, each
+chain crossing is timed through its latch with no exception. The functional crossings into the
+core's hold registers and synchronizer first stages miss hold while shifting, because the fabric
+tree is shorter than the core tree. They capture nothing while ``scan_en`` is high, so only their
+hold is excepted in shift mode. A scan shift simulation through every chain checks the stitching,
+and the scan check fails a chain that changes clock domain without a lockup latch.
 
 Memory BIST and initialization
 ==============================
