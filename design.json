@@ -63,7 +63,7 @@
       "+test=full_load",
       "+test=idle",
       "+test=one_pipe",
-      "+test=collide",
+      "+test=collide +saturate",
       "+test=latency",
       "+test=epoch",
       "+test=table",

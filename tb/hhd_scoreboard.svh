@@ -1141,6 +1141,9 @@ class hhd_scoreboard;
           send_directed_slot();
         end
       end
+      if (flood_on) begin
+        flood_tick();
+      end
       for (int pipe = 0; pipe < PIPES; pipe++) begin
         if (!drive_valid[pipe] && !(slot_request && slot_mask[pipe]) && track_on[pipe] && has_credit(pipe) &&
             $urandom_range(99) < track_rate && (track_cross || force_epoch_lo >= 0 || !near_boundary(cycle))) begin
@@ -1294,8 +1297,64 @@ class hhd_scoreboard;
     reset_released_at = cycle;
   endfunction
 
-  function new();
+  // Flood: one key on every pipe whenever a credit is usable, kept as one byte total per pipe.
+  // A record for each digest would make the counter sums quadratic over the 131,000 digests
+  // that saturate a counter, so flood_record enters each pipe's total as one digest that the
+  // block never sees.
+  bit flood_on;
+  logic [KEY_W-1:0] flood_key;
+  int flood_len;
+  longint flood_limit;
+  longint flood_total;
+  longint flood_bytes [PIPES];
+  int flood_digests;
+
+  function void flood_start(input logic [KEY_W-1:0] key, input int len, input longint limit);
+    flood_key = key;
+    flood_len = len;
+    flood_limit = limit;
+    slot_count_known = 0;
+    flood_on = 1;
+  endfunction
+
+  function void flood_tick();
     for (int pipe = 0; pipe < PIPES; pipe++) begin
+      if (!drive_valid[pipe] && flood_total < flood_limit && has_credit(pipe)) begin
+        void'(take_credit(pipe));
+        present(pipe, flood_key, flood_len);
+        flood_bytes[pipe] += flood_len;
+        flood_total += flood_len;
+        flood_digests++;
+      end
+    end
+    if (flood_total >= flood_limit) begin
+      flood_on = 0;
+    end
+  endfunction
+
+  // Enter the flood so far as one digest per pipe; call it once the block is quiet
+  function void flood_record();
+    int id;
+
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      if (flood_bytes[pipe] > 0) begin
+        if (flood_bytes[pipe] > 64'h7FFF_FFFF) begin
+          error("bench: a flood total does not fit one digest record");
+        end
+        id = record_digest(pipe, flood_key, int'(flood_bytes[pipe]), model_epoch, model_epoch, 1'b1);
+        digests[id].grouped = 1;
+        digests[id].admitted = 1;
+        flood_bytes[pipe] = 0;
+      end
+    end
+  endfunction
+
+  function new();
+    flood_on = 0;
+    flood_total = 0;
+    flood_digests = 0;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      flood_bytes[pipe] = 0;
       pulses[pipe] = 0;
       sent[pipe] = 0;
       track_on[pipe] = 0;

@@ -150,9 +150,12 @@ module hhd_tb;
     end
   end
 
-  // Watchdog
+  // Watchdog, later for the run that saturates counters
   initial begin
     #25000;
+    if (test_name == "saturate" || $test$plusargs("saturate")) begin
+      #15000;
+    end
     $display("ERROR: watchdog expired at core cycle %0d", sb.cycle);
     $display("BENCH FAIL");
     $finish;
@@ -260,6 +263,14 @@ module hhd_tb;
   end
 
   initial begin
+    wait (test_go);
+    if (test_name == "saturate") begin
+      test_saturate();
+      test_done = 1;
+    end
+  end
+
+  initial begin
     test_go = 0;
     test_done = 0;
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -275,12 +286,17 @@ module hhd_tb;
     end
 
     if (!(test_name inside {"full_load", "idle", "one_pipe", "collide", "latency", "epoch", "table", "backpressure",
-                            "ahb", "core_reset", "fabric_reset", "mbist"})) begin
+                            "ahb", "core_reset", "fabric_reset", "mbist", "saturate"})) begin
       sb.error($sformatf("unknown test %s", test_name));
       test_done = 1;
     end
     test_go = 1;
     wait (test_done);
+
+    // +saturate appends the saturation test to the run
+    if ($test$plusargs("saturate") && test_name != "saturate") begin
+      test_saturate();
+    end
     $display("test %s finished at core cycle %0d: %0d digests, %0d report events, %0d errors", test_name, sb.cycle,
              sb.digests.size(), sb.events_total, sb.errors);
     if (sb.errors == 0) begin

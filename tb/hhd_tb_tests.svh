@@ -1812,6 +1812,22 @@ task automatic test_mbist();
   sb.traffic_off();
   drain();
 
+  // BIST while the table takes admissions from a full queue. The table takes one every two
+  // cycles, and four starts at unrelated phases let the first drain cycle meet an admission.
+  for (int start = 0; start < 4; start++) begin
+    $display("core cycle %0d: BIST with the admission queue full, start %0d", sb.cycle, start);
+    sb.traffic(4'b1111, 100, 8192, 16383);
+    wait_cycles(40 + $urandom_range(7));
+    old_epoch = sb.model_epoch;
+    sb.force_epoch_lo = old_epoch;
+    sb.force_epoch_hi = old_epoch + 1;
+    sb.model_new_epoch(1'b1);
+    run_bist(12000, -1, 0, started);
+    settle_bist_session(old_epoch, started);
+    sb.traffic_off();
+    drain();
+  end
+
   // Short epochs from the next BIST on, and an epoch change so that the banks run in epoch bit 1
   $display("core cycle %0d: BIST after an epoch change restarts the banks' epochs", sb.cycle);
   set_epoch_length(EPOCH_LENGTH_MIN);
@@ -1850,4 +1866,195 @@ task automatic test_mbist();
   end
   drain();
   $display("core cycle %0d: %0d admits, %0d evicts", sb.cycle, sb.admits_total, sb.evicts_total);
+endtask
+
+// Saturation of counters and estimates
+
+localparam longint SATURATE_PAST_BIT_30 = 64'h5000_0000;
+localparam longint SATURATE_PAST_MAX = 64'h8100_0000;
+localparam longint SATURATE_EPOCH = 38000;
+localparam int SATURATE_LEN = 16383;
+
+// Key that hashes like another in rows 0 and 1 when both rows have the same seed. Flipping bits
+// 0, 16, 22 and 38 of the substituted key, shifted by up to 38, cancels in both folds: 0 and 22
+// meet in row 0, as do 16 and 38, and after row 1's rotation 22 meets 38 and 0 meets 16.
+function automatic logic [KEY_W-1:0] hash_twin(input logic [KEY_W-1:0] key, input logic [KEY_W-1:0] seed,
+                                               input int shift);
+  logic [KEY_W-1:0] flips;
+  logic [KEY_W-1:0] mixed;
+  logic [3:0] wanted;
+
+  flips = '0;
+  flips[0 + shift] = 1'b1;
+  flips[16 + shift] = 1'b1;
+  flips[22 + shift] = 1'b1;
+  flips[38 + shift] = 1'b1;
+  mixed = key ^ seed;
+  for (int n = 0; n < KEY_W / 4; n++) begin
+    wanted = SBOX[mixed[4*n +: 4]] ^ flips[4*n +: 4];
+    for (int entry = 0; entry < 16; entry++) begin
+      if (SBOX[entry] == wanted) begin
+        mixed[4*n +: 4] = 4'(entry);
+      end
+    end
+  end
+  return mixed ^ seed;
+endfunction
+
+// Send the flood until the hot counters hold a total, then let the block settle
+task automatic flood_until(input logic [KEY_W-1:0] key, input longint total);
+  int started;
+
+  started = sb.cycle;
+  sb.flood_start(key, SATURATE_LEN, total);
+  while (sb.flood_on) begin
+    @(posedge clk_core);
+  end
+  wait_quiet(40);
+  sb.flood_record();
+  $display("core cycle %0d: counters of the hot key at %0d bytes after %0d digests, %0d cycles for this part",
+           sb.cycle, sb.flood_total, sb.flood_digests, sb.cycle - started);
+endtask
+
+task automatic set_floor_now(input int floor);
+  set_floor(floor);
+  commit_config();
+endtask
+
+task automatic test_saturate();
+  logic [KEY_W-1:0] seed;
+  logic [KEY_W-1:0] hot;
+  logic [KEY_W-1:0] twins [WAYS];
+  logic [KEY_W-1:0] cold;
+  longint boundary;
+  int set;
+  int way;
+  int found_set;
+
+  // Both rows take one seed, so that twins of a key exist. After another test in the same run,
+  // the core is reset and programmed while it is held.
+  seed = random_key();
+  if (ahb_hresetn) begin
+    $display("core cycle %0d: core reset for the saturation test", sb.cycle);
+    core_reset_assert();
+    wait_cycles(16);
+    for (int row = 0; row < ROWS; row++) begin
+      set_seed(row, seed);
+    end
+    set_floor(8);
+    set_epoch_length(SATURATE_EPOCH);
+    release_core();
+    check_initial_credits(1'b1);
+    reg_expect(REG_DROP_COUNT, 0, "DROP_COUNT after the core reset");
+    sb.drop_count_seen = 0;
+  end else begin
+    for (int row = 0; row < ROWS; row++) begin
+      config_seed[row] = seed;
+    end
+    config_floor = 8;
+    config_length = SATURATE_EPOCH;
+    start_up();
+  end
+  boundary = sb.next_boundary;
+  sb.sender_delay_min = 1;
+  sb.sender_delay_max = 1;
+
+  // One hot key in bank 0 of row 0 and bank 1 of row 1, twins on its counters and in its set,
+  // and a cold key in the same banks
+  hot = bank_spread_key(0);
+  cold = bank_spread_key(0);
+  set = sb.set_for(hot, sb.model_epoch);
+  for (int n = 0; n < WAYS; n++) begin
+    twins[n] = hash_twin(hot, seed, n);
+    for (int row = 0; row < ROWS; row++) begin
+      if (twins[n] == hot || sb.global_counter(twins[n], sb.model_epoch, row) !=
+                             sb.global_counter(hot, sb.model_epoch, row)) begin
+        sb.error($sformatf("bench: twin %0d does not share the hot key's counter in row %0d", n, row));
+      end
+    end
+    if (sb.set_for(twins[n], sb.model_epoch) != set) begin
+      sb.error($sformatf("bench: twin %0d is not in set %0d", n, set));
+    end
+  end
+
+  // Fill the hot key's set with small estimates
+  $display("core cycle %0d: fill set %0d, then flood one key on four pipes", sb.cycle, set);
+  for (int way = 0; way < WAYS; way++) begin
+    send_one(way, sb.fresh_key(set), sb.len_for(20 + 10 * way));
+    wait_cycles(4);
+  end
+  wait_quiet(40);
+  check_set(set);
+
+  // No candidates while the counters climb past bit 30, where bit 29 is still clear
+  set_floor_now(EST_MAX);
+  flood_until(hot, SATURATE_PAST_BIT_30);
+
+  // The estimate has saturated and the hot key evicts the smallest way. Each probe is followed
+  // in its banks by the cold key, whose result has bit 30 clear, and by three lone cold digests,
+  // so over twelve probes the hot result is stored in every queue position of both banks. The
+  // cold digests have length 0 and stay under the floor.
+  set_floor_now(0);
+  for (int probe = 0; probe < 12; probe++) begin
+    sb.slot_key[0] = hot;
+    sb.slot_len[0] = 0;
+    sb.slot_key[1] = cold;
+    sb.slot_len[1] = 0;
+    send_slot(4'b0011, 1'b1);
+    for (int n = 0; n < 3; n++) begin
+      send_one(2 + n % 2, cold, 0);
+    end
+    wait_quiet(40);
+    way = sb.find_way(hot, found_set);
+    if (way < 0 || found_set != set) begin
+      sb.error($sformatf("bench: the hot key is not in set %0d after probe %0d", set, probe));
+    end else begin
+      check_way(set, way);
+    end
+  end
+  check_set(set);
+
+  // Past 2^31 - 1, where the counters hold at the largest value
+  set_floor_now(EST_MAX);
+  flood_until(hot, SATURATE_PAST_MAX);
+  set_floor_now(0);
+  send_one(1, hot, SATURATE_LEN);
+  wait_quiet(40);
+  check_set(set);
+
+  // Three twins in one slot merge on the saturated counters and replace the three small ways
+  sb.slot_key[1] = twins[0];
+  sb.slot_len[1] = SATURATE_LEN;
+  sb.slot_key[2] = twins[1];
+  sb.slot_len[2] = 1;
+  sb.slot_key[3] = twins[2];
+  sb.slot_len[3] = 0;
+  send_slot(4'b1110, 1'b1);
+  wait_quiet(40);
+  check_set(set);
+
+  // With every way at the largest estimate nothing is replaced
+  send_one(2, twins[3], SATURATE_LEN);
+  wait_cycles(4);
+  send_one(3, sb.fresh_key(set), sb.len_for(250));
+  wait_quiet(40);
+  check_set(set);
+  drain();
+
+  // In the next epoch the saturated counters read as empty
+  if (sb.cycle > boundary - 200) begin
+    sb.error("bench: the saturation checks ran into the epoch change");
+  end
+  wait_until_cycle(boundary + 40);
+  $display("core cycle %0d: the hot key and a twin in the new epoch", sb.cycle);
+  sb.slot_epoch_lo = sb.model_epoch;
+  sb.slot_epoch_hi = sb.model_epoch;
+  send_one(0, hot, sb.len_for(30));
+  wait_cycles(4);
+  send_one(1, twins[3], sb.len_for(12));
+  sb.slot_epoch_lo = -1;
+  sb.slot_epoch_hi = -1;
+  wait_quiet(40);
+  check_set(set);
+  drain();
 endtask
