@@ -14,11 +14,14 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 import bench_sim  # noqa: E402
-from netlist import NetlistError, latest_def, write_netlist  # noqa: E402
+from netlist import NetlistError, kit_lefs, latest_def, read_lef_masters, read_netlist, write_netlist  # noqa: E402
 from model.hhd_model import (BANKS, EPOCH_LENGTH_DEFAULT, EPOCH_LENGTH_MIN, FLOOR_DEFAULT, KEY_MASK,  # noqa: E402
                              PIPES, bank_of, counter_of, estimate_of, row_hash)
 
 TESTS = ("idle", "one_pipe", "full_load")
+CYCLE_SOURCE = Path(__file__).resolve().parent / "sim" / "hhd_check_cycles.sv"
+PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV|CKBUF)")
+FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 BUILD = Path("build").resolve() / "checks"
 LAYOUT = Path("build/hhd/layout")
 
@@ -265,6 +268,291 @@ def macro_counts(path, rows):
     return banks, tables
 
 
+# Requests at the wrappers' ports, as registered signals. A bank read shows one cycle later as
+# an operation in the read stage that is not an epoch marker, a bank write as a request or sweep
+# step in the add stage. A table read shows one cycle later in the read stage, whose operation and
+# way say which macro a readout reads, and a table write is the update in the write stage. Test
+# steps are the test bus as each wrapper registers it.
+BANK_REGISTERS = {
+    "read_valid": "stage_r_valid", "read_marker": "stage_r_marker", "write_valid": "stage_a_valid",
+    "write_request": "stage_a_request", "write_sweep": "stage_a_sweep", "test_read": "ram.read_q",
+    "test_write": "ram.write_q",
+}
+TABLE_REGISTERS = {
+    "issued": "s1_valid", "issued_op[0]": "s1_op[0]", "issued_op[1]": "s1_op[1]", "issued_way": "s1_way[1]",
+    "writing": "s2_valid",
+}
+TABLE_TEST_REGISTERS = {
+    "test_active": "test_active_q", "test_read": "test_read_q", "test_write": "test_write_q",
+    "test_high": "test_addr_q[6]",
+}
+
+
+def bank_unit(row, bank):
+    return f"g_row[{row}].sketch_row.banks[{bank}].bank_unit"
+
+
+def table_wrapper(index):
+    return f"candidate_table.g_ram[{index}].ram"
+
+
+def sv_name(name):
+    """A flat netlist name as a Verilog identifier."""
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else f"\\{name} "
+
+
+def readout_code(root):
+    path = Path(root) / "rtl" / "hhd_table.sv"
+    match = re.search(r"OP_READOUT\s*=\s*2'd(\d)", path.read_text())
+    if not match:
+        raise TraceError(f"no OP_READOUT code in {path}")
+    return int(match.group(1))
+
+
+class RtlSignals:
+    """Hierarchical names in the RTL, where every register and wrapper port keeps its name."""
+
+    def __init__(self):
+        self.prefix = "hhd_tb.dut."
+
+    def register(self, name):
+        return self.prefix + name
+
+    def pin(self, instance, pin):
+        return f"{self.prefix}{instance}.{pin}"
+
+    def wrapper_clock(self, macro, wrapper, pin):
+        return f"{self.prefix}{wrapper}.clk"
+
+
+class NetlistSignals:
+    """Registers found by name in a flat netlist, read from QN, and the drivers of the macro clocks."""
+
+    def __init__(self, path, top):
+        log(f"reading {path} for the request registers")
+        self.netlist = read_netlist(path, top)
+        self.prefix = "hhd_tb.dut."
+        self.flops = defaultdict(list)
+        self.instances = {}
+        for instance in self.netlist.instances:
+            self.instances[instance.name] = instance
+            if FLOP.match(instance.master):
+                self.flops[instance.name.split("$_")[0]].append(instance)
+        masters = read_lef_masters(kit_lefs(os.environ.get("FLOW_HOME", "/opt/orfs/flow")))
+        self.drivers = {}
+        self.loads = defaultdict(list)
+        for instance in self.netlist.instances:
+            if instance.master not in masters:
+                raise TraceError(f"cell {instance.master} of {instance.name} has no LEF")
+            directions = masters[instance.master][1]
+            for pin, bits in instance.pins.items():
+                for bit in bits:
+                    if directions.get(pin) == "output":
+                        self.drivers[self.netlist.net(bit)] = (instance, pin)
+                    else:
+                        self.loads[self.netlist.net(bit)].append((instance, pin))
+        self.directions = {name: masters[name][1] for name in masters}
+
+    def register(self, name):
+        found = self.flops.get(name, [])
+        if len(found) != 1:
+            raise TraceError(f"the netlist has {len(found)} flops for the register {name}, expected one")
+        # The kit's flops drive QN only, and synthesis keeps the polarity of the source.
+        return f"!{self.prefix}{sv_name(found[0].name)}.QN"
+
+    def pin(self, instance, pin):
+        if instance not in self.instances:
+            raise TraceError(f"the netlist has no instance {instance}")
+        return f"{self.prefix}{sv_name(instance)}.{pin}"
+
+    def clock_gate(self, macro, pin):
+        """The clock gate that drives a macro clock pin through buffers, if any."""
+        instance = self.instances[macro]
+        if pin not in instance.pins:
+            raise TraceError(f"{macro} has no pin {pin}")
+        net = self.netlist.net(instance.pins[pin][0])
+        for _ in range(256):
+            driver = self.drivers.get(net)
+            if driver is None:
+                return None
+            cell, output = driver
+            if cell.master.startswith("ICG") and output == "GCLK":
+                return cell
+            inputs = [bits for name, bits in cell.pins.items() if self.directions[cell.master].get(name) == "input"]
+            if not PASS_THROUGH.match(cell.master) or len(inputs) != 1 or len(inputs[0]) != 1:
+                return None
+            net = self.netlist.net(inputs[0][0])
+        return None
+
+    def memory_only(self, gate):
+        """True when a clock gate reaches nothing but macro clock pins through buffers."""
+        nets = [self.netlist.net(gate.pins["GCLK"][0])]
+        seen = set()
+        while nets:
+            net = nets.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for cell, pin in self.loads.get(net, []):
+                if cell.master.startswith("fake"):
+                    continue
+                if not PASS_THROUGH.match(cell.master):
+                    return False
+                nets += [self.netlist.net(bit) for name, bits in cell.pins.items()
+                         if self.directions[cell.master].get(name) == "output" for bit in bits]
+        return True
+
+    def wrapper_clock(self, macro, wrapper, pin):
+        """The clock above a gate that serves this memory alone, else the pin itself."""
+        gate = self.clock_gate(macro, pin)
+        if gate is not None and (gate.name.startswith(wrapper + ".") or self.memory_only(gate)):
+            log(f"  {macro} {pin} is gated by {gate.name}")
+            return self.pin(gate.name, "CLK")
+        return self.pin(macro, pin)
+
+
+def request_probe(signals, rows, readout, path):
+    """Write the top that ties every macro's checker to its pins and request registers."""
+    lines = ["// Generated by scripts/check_sram.py", "", "`timescale 1ns/1ps", "", "module hhd_check_requests;", "",
+             "  wire counting = hhd_tb.dut.rst_core_n === 1'b1;", ""]
+    for row in range(rows):
+        for bank in range(BANKS):
+            unit = bank_unit(row, bank)
+            macro = f"{unit}.ram.macro"
+            names = {key: signals.register(f"{unit}.{name}") for key, name in BANK_REGISTERS.items()}
+            ports = {
+                "core_clk": "hhd_tb.clk_core",
+                "counting": "counting",
+                "wrapper_clk": signals.wrapper_clock(macro, f"{unit}.ram", "rclk"),
+                "rclk": signals.pin(macro, "rclk"),
+                "wclk": signals.pin(macro, "wclk"),
+                "ren": signals.pin(macro, "ren_in"),
+                "wen": signals.pin(macro, "wen_in"),
+                "read_issued": f"{names['read_valid']} && !{names['read_marker']}",
+                "write_issued": f"{names['write_valid']} && ({names['write_request']} || {names['write_sweep']})",
+                "test_read": names["test_read"],
+                "test_write": names["test_write"],
+            }
+            write_clock = signals.wrapper_clock(macro, f"{unit}.ram", "wclk")
+            if write_clock != ports["wrapper_clk"] and write_clock != ports["wclk"]:
+                ports["wrapper_clk"] = write_clock
+            lines += checker("hhd_check_bank_cycles", f'.NAME("{macro}")', f"bank_{row}_{bank}", ports)
+    for index in range(2):
+        wrapper = table_wrapper(index)
+        macro = f"{wrapper}.macro"
+        names = {key: signals.register(f"candidate_table.{name}") for key, name in TABLE_REGISTERS.items()}
+        names.update({key: signals.register(f"{wrapper}.{name}") for key, name in TABLE_TEST_REGISTERS.items()})
+        ports = {
+            "core_clk": "hhd_tb.clk_core",
+            "counting": "counting",
+            "wrapper_clk": signals.wrapper_clock(macro, wrapper, "clk"),
+            "clk": signals.pin(macro, "clk"),
+            "ce": signals.pin(macro, "ce_in"),
+            "we": signals.pin(macro, "we_in"),
+            "issued": names["issued"],
+            "issued_op": f"{{{names['issued_op[1]']}, {names['issued_op[0]']}}}",
+            "issued_way": names["issued_way"],
+            "writing": names["writing"],
+        }
+        ports.update({key: names[key] for key in TABLE_TEST_REGISTERS})
+        lines += checker("hhd_check_table_cycles", f'.NAME("{macro}"), .INDEX({index}), .READOUT(2\'d{readout})',
+                         f"table_{index}", ports)
+    lines += ["endmodule", ""]
+    path = Path(path)
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text("\n".join(lines))
+    return path
+
+
+def checker(module, parameters, name, ports):
+    width = max(len(port) for port in ports)
+    connections = [f"    .{port.ljust(width)}({value})" for port, value in ports.items()]
+    return [f"  {module} #({parameters}) {name} ("] + [line + "," for line in connections[:-1]] + \
+        [connections[-1], "  );", ""]
+
+
+def cycle_counts(path, rows):
+    """Per-cycle records of every macro: (kind, figures by name)."""
+    if not Path(path).is_file():
+        raise TraceError(f"no cycle trace {path}, so the checkers did not finish")
+    bank_fields = ("reads", "unrequested_reads", "writes", "unrequested_writes", "read_pulses", "idle_read_pulses",
+                   "write_pulses", "idle_write_pulses", "wrapper_pulses", "read_gaps", "write_gaps", "unknown",
+                   "first_miss")
+    table_fields = ("reads", "unrequested_reads", "writes", "unrequested_writes", "pulses", "idle_pulses",
+                    "wrapper_pulses", "gaps", "unknown", "first_miss")
+    records = {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        fields = bank_fields if len(words) > 1 and words[1] == "bank" else table_fields
+        if len(words) != 3 + len(fields) or words[0] != "C":
+            raise TraceError(f"cannot read cycle record {line!r}")
+        records[words[2]] = (words[1], dict(zip(fields, (int(word) for word in words[3:]))))
+    expected = {f"{bank_unit(row, bank)}.ram.macro" for row in range(rows) for bank in range(BANKS)}
+    expected |= {f"{table_wrapper(index)}.macro" for index in range(2)}
+    if set(records) != expected:
+        missing = sorted(expected - set(records))
+        raise TraceError(f"cycle trace lacks {len(missing)} macros, first {missing[:2]}")
+    return records
+
+
+def judge_cycles(test, records, log):
+    """Every enabled cycle needs a request, and so does every pulse of a gated macro clock."""
+    failures = []
+    log(f"{test}:   macro                                        enabled  without  pulses  idle  gated")
+    for name, (kind, counts) in sorted(records.items()):
+        short = name.replace(".sketch_row.banks", ".banks").replace(".bank_unit.ram.macro", "").replace(
+            ".ram.macro", "")
+        enabled = counts["reads"] + counts["writes"]
+        missing = counts["unrequested_reads"] + counts["unrequested_writes"]
+        if kind == "bank":
+            pins = (("rclk", counts["read_pulses"], counts["idle_read_pulses"], counts["read_gaps"]),
+                    ("wclk", counts["write_pulses"], counts["idle_write_pulses"], counts["write_gaps"]))
+        else:
+            pins = (("clk", counts["pulses"], counts["idle_pulses"], counts["gaps"]),)
+        gated = [pin for pin, pulses, idle, gaps in pins if gaps]
+        pulses = sum(entry[1] for entry in pins)
+        idle = sum(entry[2] for entry in pins if entry[0] in gated)
+        log(f"{test}:   {short:44s} {enabled:7d}  {missing:7d}  {pulses:6d}  {idle:4d}  {' '.join(gated) or '-'}")
+        if missing:
+            failures.append(f"{name}: {counts['unrequested_reads']} reads and {counts['unrequested_writes']} writes "
+                            f"without a request, the first at about core cycle {counts['first_miss']}")
+        if counts["unknown"]:
+            failures.append(f"{name}: enable unknown at {counts['unknown']} clock pulses")
+        if idle:
+            failures.append(f"{name}: gated clock pulses {idle} times without a request")
+        if counts["wrapper_pulses"] == 0:
+            failures.append(f"{name}: its wrapper clock never pulsed, so nothing was checked")
+    return failures
+
+
+def run_bench(design, work, test, timeout, signals, rows, root, netlist):
+    """One bench run with the port trace, the macro counters and the per-cycle checkers."""
+    work = Path(work)
+    work.mkdir(parents=True, exist_ok=True)
+    traces = {kind: work / f"{test}.{kind}" for kind in ("ports", "macros", "cycles")}
+    for stale in traces.values():
+        if stale.exists():
+            stale.unlink()
+    probe = request_probe(signals, rows, readout_code(root), work / "hhd_check_requests.sv")
+    bench, includes = bench_sim.bench_sources(design)
+    files = (bench_sim.design_sources(design, netlist, root, work) + bench + bench_sim.TRACE_SOURCES
+             + [CYCLE_SOURCE, probe])
+    plusargs = [f"+test={test}", f"+port_trace={traces['ports'].resolve()}",
+                f"+macro_trace={traces['macros'].resolve()}", f"+cycle_trace={traces['cycles'].resolve()}"]
+    code, lines, log_path = bench_sim.simulate(test, files, bench_sim.TOPS + ["hhd_check_requests"], work, plusargs,
+                                               includes, netlist=netlist is not None, random_start=design["top"],
+                                               timeout=timeout, log=log)
+    return {
+        "exit": code,
+        "passed": any(line.strip() == "BENCH PASS" for line in lines) and not any("BENCH FAIL" in line for line in lines),
+        "errors": bench_sim.error_lines(lines),
+        "ports": traces["ports"],
+        "macros": traces["macros"],
+        "cycles": traces["cycles"],
+        "log": log_path,
+    }
+
+
 def judge(test, trace, banks, tables, log):
     """Compare each macro's enable cycles with what the port activity allows."""
     requests, candidates, floor, note = requests_and_candidates(trace)
@@ -395,14 +683,17 @@ def main():
             root = patched_tree(arguments.patch, build / "tree")
             log(f"patched a copy of the RTL with {arguments.patch}")
         rows = rows_of(design, root)
+        signals = NetlistSignals(arguments.netlist, design["top"]) if arguments.netlist else RtlSignals()
         for test in arguments.tests:
-            result = bench_sim.run(design, build / "runs", test, [f"+test={test}"], arguments.timeout,
-                                   netlist=arguments.netlist, root=root, log=log)
+            result = run_bench(design, build / "runs", test, arguments.timeout, signals, rows, root,
+                               arguments.netlist)
             trace = PortTrace(result["ports"], rows)
             failures += [f"{test}: {failure}" for failure in bench_verdict(result, trace)]
             banks, tables = macro_counts(result["macros"], rows)
             failures += [f"{test}: {failure}" for failure in judge(test, trace, banks, tables, log)]
-    except (bench_sim.SimError, TraceError, OSError) as error:
+            failures += [f"{test}: {failure}" for failure in judge_cycles(test, cycle_counts(result["cycles"], rows),
+                                                                          log)]
+    except (bench_sim.SimError, TraceError, NetlistError, OSError) as error:
         log(f"FAIL, cannot run: {error}")
         return 2
     for failure in failures:
