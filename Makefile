@@ -162,19 +162,30 @@ signoff: final
 
 # The flow at full size through detailed routing, its own reports, the early sign-off on the
 # placed DEF, the floorplan and scan check and the equivalence of the routed netlist. Every
-# step runs, and the target fails if any failed.
+# step runs, and the target fails if any failed. The early sign-off and the floorplan check read
+# only the placed DEF, so they run beside the clock tree and routing, and the flow report beside
+# the equivalence check. Each side job writes its own log, which is printed when it has ended.
 # The RTL proof ends without an answer after any budget yet, so CI gives it less time than a
 # full run does.
 CI_EQUIV_WALL ?= 600
+CI_LOGS = $(BUILD)/ci
 ci-flow:
-	@start=$$(date +%s); failed=""; \
+	@start=$$(date +%s); failed=""; mkdir -p $(CI_LOGS); \
+	$(MAKE) --no-print-directory place || failed="$$failed place"; \
+	echo "early sign-off and floorplan check beside the routing (logs in $(CI_LOGS))"; \
+	signoff run signoff/hhd.toml --early $(LAYOUT)/place.def -j $(CI_EARLY_CORES) --out $(EARLY_OUT) \
+	  > $(CI_LOGS)/early.log 2>&1 & early=$$!; \
+	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT)/place.def --config flow/config.mk \
+	  > $(CI_LOGS)/check.log 2>&1 & floorplan=$$!; \
 	$(MAKE) --no-print-directory route || failed="$$failed route"; \
 	$(MAKE) --no-print-directory eco || failed="$$failed eco"; \
-	$(MAKE) --no-print-directory check-flow || failed="$$failed check-flow"; \
-	signoff run signoff/hhd.toml --early $(LAYOUT)/place.def --out $(EARLY_OUT) || failed="$$failed early"; \
-	$(MAKE) --no-print-directory check || failed="$$failed check"; \
+	echo "flow report beside the equivalence check"; \
+	$(MAKE) --no-print-directory check-flow > $(CI_LOGS)/check-flow.log 2>&1 & flow=$$!; \
 	$(MAKE) --no-print-directory equiv EQUIV_WALL=$(CI_EQUIV_WALL); \
 	$(PYTHON) scripts/check_equiv.py --status $(EQUIV_DIR)/status.txt || failed="$$failed equiv"; \
+	wait $$early || failed="$$failed early"; cat $(CI_LOGS)/early.log; \
+	wait $$floorplan || failed="$$failed check"; cat $(CI_LOGS)/check.log; \
+	wait $$flow || failed="$$failed check-flow"; cat $(CI_LOGS)/check-flow.log; \
 	echo "flow checks took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	if [ -n "$$failed" ]; then echo "flow checks failed:$$failed"; exit 1; fi; echo "flow checks passed"
 
@@ -223,7 +234,9 @@ check-own-bad:
 	$(call expect_miss,$(PYTHON) scripts/check_gating.py tests/cases/gating_ungated.v)
 	$(call expect_miss,$(PYTHON) scripts/check_vt.py tests/cases/vt_slvt_heavy.def)
 	$(call expect_miss,$(PYTHON) scripts/check_sram.py --patch tests/cases/sram_read_on_write.patch --tests idle)
-	$(call expect_miss,$(PYTHON) scripts/check_power.py --activity tests/cases/power_full_load_everywhere.json)
+	$(call expect_miss,$(PYTHON) scripts/check_sram.py --patch tests/cases/sram_idle_enable.patch --tests one_pipe)
+	$(call expect_miss,$(PYTHON) scripts/check_sram.py --patch tests/cases/sram_read_clock_on_write.patch --tests idle)
+	$(call expect_miss,$(PYTHON) scripts/check_power.py --activity tests/cases/power_full_load_in_build.json)
 	$(call expect_miss,$(PYTHON) tools/check_reset.py --patch tests/cases/reset_keeps_rpt_valid.patch)
 	$(call expect_miss,$(PYTHON) scripts/check_scan.py --fault tests/cases/scan_cut_chain.txt)
 
@@ -231,15 +244,23 @@ check-own-bad:
 # Continuous integration
 
 # The model's tests, the function checks of sign-off (mutants and coverage included) and the
-# flow at full size. Every part runs, and the target fails if any failed.
+# flow at full size. The function checks read only the RTL and the bench, so they run beside the
+# flow with their own cores and log. Every part runs, and the target fails if any failed.
 CI_OUT ?= $(BUILD)/signoff-function
+CI_FUNCTION_CORES ?= 4
+CI_EARLY_CORES ?= 2
 .PHONY: ci
 ci:
-	@failed=""; \
+	@start=$$(date +%s); failed=""; mkdir -p $(CI_LOGS); \
 	echo "reference model tests"; \
 	$(PYTHON) -m unittest discover -s model -t . || failed="$$failed model"; \
-	echo "sign-off function checks"; \
-	signoff run signoff/hhd.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT) || failed="$$failed function"; \
+	echo "sign-off function checks beside the flow (log in $(CI_LOGS)/function.log)"; \
+	( signoff run signoff/hhd.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_CORES) --out $(CI_OUT); \
+	  status=$$?; echo "function checks ended after $$(( ($$(date +%s) - start) / 60 )) minutes"; exit $$status ) \
+	  > $(CI_LOGS)/function.log 2>&1 & function=$$!; \
 	echo "flow at full size"; \
 	$(MAKE) --no-print-directory ci-flow || failed="$$failed flow"; \
+	wait $$function || failed="$$failed function"; \
+	echo "sign-off function checks"; cat $(CI_LOGS)/function.log; \
+	echo "CI took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; exit 1; fi; echo "CI passed"
