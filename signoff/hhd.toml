@@ -92,3 +92,36 @@ scheme = "qualified"
 from = ["core_config.table_read_data", "core_config.count_drops", "core_config.count_epochs"]
 to = ["regs.readout_data", "regs.drops_value", "regs.epochs_value"]
 reason = "readout data and counts held in the core's hold registers and loaded in the fabric on the synchronized acknowledge"
+
+# Own target checks, each failing on its bad input. The power check is left out because it
+# misses on the clean design (one pipe at 51% of full load), and the scan check because its bad
+# input is a cut that the check makes in its own copy of the layout netlist.
+[[fault]]
+name = "ungated_netlist"
+build = "cp tests/cases/gating_ungated.v $build/synth/hhd.v"
+command = "python3 scripts/check_gating.py $build/synth/hhd.v"
+says = "gating: FAIL"
+
+[[fault]]
+name = "slvt_heavy_layout"
+build = "cp tests/cases/vt_slvt_heavy.def $build/layout/final.def"
+command = "python3 scripts/check_vt.py $build/layout/final.def"
+says = "FAIL"
+
+[[fault]]
+name = "sram_idle_enable"
+patch = "tests/cases/sram_idle_enable.patch"
+command = "python3 scripts/check_sram.py --tests idle one_pipe"
+says = "without a request"
+
+[[fault]]
+name = "sram_read_clock_on_write"
+patch = "tests/cases/sram_read_clock_on_write.patch"
+command = "python3 scripts/check_sram.py --tests idle"
+says = "gated clock pulses"
+
+[[fault]]
+name = "reset_keeps_rpt_valid"
+patch = "tests/cases/reset_keeps_rpt_valid.patch"
+command = "python3 tools/check_reset.py"
+says = "FAIL"
