@@ -149,12 +149,12 @@ picture: $(LAYOUT)/place.def
 power-sources: $(LAYOUT)/place.def
 	$(PYTHON) flow/power_sources.py $(LAYOUT)/place.def > signoff/hhd.power.toml
 
-# Full sign-off: every stage is rebuilt as its inputs require, then the sign-off command and the
-# own target checks on the final layout run. The figures go to runs/signoff.csv. Every part runs,
-# and the target fails if any failed.
+# Full sign-off: every stage and the hand-off views are rebuilt as their inputs require, then the
+# sign-off command and the own target checks on the final layout run. The figures go to
+# runs/signoff.csv. Every part runs, and the target fails if any failed.
 SIGNOFF_OUT ?= build/signoff/hhd
 SIGNOFF_CHECKS := check-gating check-vt check-sram-layout check-power check-reset check-scan
-signoff: final
+signoff: final handoff
 	@failed=""; \
 	signoff run signoff/hhd.toml --record --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
