@@ -1,186 +1,492 @@
 =====================
-HHD integration notes
+HHD integration guide
 =====================
 
-HHD is one flat block with the top module ``hhd`` and the parameter ``ROWS`` left at its default
-of two. You place one instance per chip, abutting the pipe aggregation block on its south edge.
-This note says what the chip needs from the block and what it gets. The ports, registers and
-protocols are specified in the interface specification, and the sizes and budgets are derived in
-the plan.
+HHD is one flat block, top module ``hhd``, built with ``ROWS`` at its default of two (12 bank
+memories and 2 table memories). You place one instance per chip, south edge against the pipe
+aggregation block, with the supply bumps directly above it. This guide gives what you need to
+place, connect, power, clock, reset and test the block, and what each delivered view contains.
+The ports, registers and protocols are specified in full in the HHD interface specification, and
+the sizes and budgets are derived in the plan.
 
 Outline and pins
 ================
 
-The die is a rectangle of about 306 x 154 um with the long edge to the south. Pins sit on M5
-tracks on the south and north edges only.
+The block is a rectangle of 306.18 x 154.44 um (47,286 um\ :sup:`2`) with its long edge to the
+south. Its origin is the lower-left corner. Every signal pin is a 0.024 x 0.48 um shape on M5 at
+the die edge, on the M5 track grid (x = 0.012 um + n x 0.048 um). Pins sit on the south and north
+edges only.
+
+.. list-table:: South edge, from west to east
+   :header-rows: 1
+   :widths: 16 44 10 15 15
+
+   * - Group
+     - Pins, in order
+     - Count
+     - First pin x (um)
+     - Last pin x (um)
+   * - Pipe 0
+     - ``dig0_valid``, ``dig0_len[0]`` to ``[13]``, ``dig0_key[0]`` to ``[103]``, ``dig0_credit``
+     - 120
+     - 0.252
+     - 59.964
+   * - Pipe 1
+     - the same for ``dig1``
+     - 120
+     - 60.492
+     - 120.204
+   * - Report stream
+     - ``rpt_valid``, ``rpt_data[0]`` to ``[127]``, ``rpt_ready``
+     - 130
+     - 120.732
+     - 185.484
+   * - Pipe 2
+     - the same for ``dig2``
+     - 120
+     - 185.964
+     - 245.676
+   * - Pipe 3
+     - the same for ``dig3``
+     - 120
+     - 246.204
+     - 305.916
+
+Each group is spread evenly over its share of the edge, in proportion to its pin count, and each
+pin is then moved to the nearest M5 track. Neighbouring pins are therefore 0.480 or 0.528 um apart
+(0.502 um on average). This order and these positions are shared with the pipe aggregation block,
+which must place its pins at the same x, so the order must not change. The exact coordinates are
+in the abstract.
+
+The north edge holds the other 124 pins at a pitch of 0.96 um, centred, from x = 94.044 um to
+212.124 um: the AHB-Lite pins in name order, then ``clk_core``, ``clk_fabric``, ``rst_core_n``,
+``scan_en``, ``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to ``[15]`` and ``test_mode``.
+
+Layers
+------
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 20 80
 
-   * - Edge
-     - Pins, from west to east
-   * - South
-     - Pipe 0, pipe 1, the report stream, pipe 2, pipe 3. Within a link: ``valid``,
-       ``len[0..13]``, ``key[0..103]``, ``credit``. Within the report stream: ``rpt_valid``,
-       ``rpt_data[0..127]``, ``rpt_ready``. Each group is spread evenly over its share of the
-       edge.
-   * - North
-     - AHB-Lite, ``clk_core``, ``clk_fabric``, ``rst_core_n``, ``scan_en``, ``test_mode``,
-       ``scan_in[15:0]`` and ``scan_out[15:0]``, centred.
+   * - Layers
+     - Use inside the block
+   * - M1, M2
+     - Standard-cell rails and signal routing
+   * - M3 to M7
+     - Signal routing. M5 and M6 also carry supply straps, and M5 crosses each memory to reach its
+       M4 supply pins.
+   * - M8, M9
+     - Supply straps only, 2 um wide every 6 um. VDD and VSS are the block's M9 straps.
 
-The south order is the pipe aggregation block's and must not change. Signal routing uses M1 to M7.
-M8 and M9 carry only the supply straps, so the chip can route over the block on M8 and above only
-where it keeps clear of those straps.
+The block uses every routing layer of the kit, so the abstract obstructs M1 to M9 over the whole
+outline, and the chip routes nothing across the block. Signals reach the block only at its edge
+pins, and the supplies only through bumps that land on its M9 straps. No keep-out is needed around
+the outline, because every pin lies on the edge and the outermost cells stand 1.35 um inside it.
 
-Clocks, resets and modes
-========================
-
-``clk_core`` runs at 678 ps and ``clk_fabric`` at 2 ns, with no phase relation. ``rst_core_n`` is
-asynchronous and must be held low for at least 16 ``clk_core`` cycles. ``ahb_hresetn`` is the
-AHB-Lite HRESETn, released synchronously to ``clk_fabric``, and must be held for at least 4
-``clk_fabric`` cycles. In functional mode ``scan_en`` and ``test_mode`` must be 0. In shift mode
-both clocks come from the tester at 10 ns with ``scan_en`` and ``test_mode`` at 1.
-
-Timing budgets
-==============
-
-Every budget counts from the mean clock arrival at the block's registers. The block's own insertion
-delay is therefore inside the block, and the chip balances its clock to the block's clock pins.
+Clocks
+======
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 14 14 12 14 14 32
+
+   * - Clock
+     - Mode
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Domain
+   * - ``clk_core``
+     - ``func``
+     - 678 ps
+     - 20 ps
+     - 8 ps
+     - Data path, core configuration, memory BIST
+   * - ``clk_fabric``
+     - ``func``
+     - 2000 ps
+     - 50 ps
+     - 8 ps
+     - AHB-Lite slave and its registers
+   * - both
+     - ``shift``
+     - 10 ns
+     - 50 ps
+     - 8 ps
+     - Scan shift from the tester
+
+The two clocks are asynchronous, and every crossing inside the block passes a two-flop
+synchronizer with its data held, so the chip needs no relation between them. The uncertainties
+above are the block's whole budget for jitter and for the chip's own tree skew at the block's
+clock pins.
+
+The block has its own clock trees, so the clock reaches its registers well after the port. At the
+slow corner the mean register insertion of ``clk_core`` is 353 ps with 66 ps of skew (sign-off
+clocks of the clean rebuild at commit e8fd719). Each hand-off SDC states the insertion of both
+clocks at its corner in its header, and the timing models carry it as the clock pins'
+``max_clock_tree_path`` and ``min_clock_tree_path``. Balance your tree to the block's clock pins
+with that insertion counted, as you would for a hard macro.
+
+Port budgets
+------------
+
+Every port is registered inside the block, except ``rpt_ready``, which drives the load enable of the
+report output register directly. No path runs from an input to an output. Sign-off counts each
+budget from the mean clock arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 14 14
 
    * - Ports
      - Clock
-     - Input delay (ps)
-     - Output delay (ps)
-   * - ``dig*_valid``, ``dig*_key``, ``dig*_len``, ``rpt_ready``
+     - Input delay, max
+     - Output delay, max
+     - Min, both
+   * - ``dig*_valid``, ``dig*_len``, ``dig*_key``, ``rpt_ready``
      - ``clk_core``
-     - 340
+     - 340 ps
      -
+     - 0
    * - ``dig*_credit``, ``rpt_valid``, ``rpt_data``
      - ``clk_core``
      -
-     - 270
-   * - ``ahb_*``
+     - 270 ps
+     - 0
+   * - ``ahb_*``, ``ahb_hresetn`` included
      - ``clk_fabric``
-     - 900
-     - 900
-   * - ``scan_*``, ``test_mode``
-     - both
-     - 30% of the period
-     - 30% of the period
+     - 900 ps
+     - 900 ps
+     - 0
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - ``clk_core``
+     - 203.4 ps
+     - 203.4 ps
+     - 0
 
-Each input is assumed to be driven by ``BUFx4_ASAP7_75t_L`` and each output to see 10 fF. Every
-input and output is registered inside the block, except ``rpt_ready``, which drives the load
-enable of the report output register directly.
+In shift mode every port has 3,000 ps, against ``clk_core`` or, for the AHB-Lite pins,
+``clk_fabric``. Each input is timed as driven by a ``BUFx4_ASAP7_75t_L``, and each port sees 10 fF.
 
-Power
-=====
+The hand-off SDC gives the same budgets against the clock ports. An input's maximum delay there is
+its budget plus the late insertion, its minimum the budget plus the early insertion, and an
+output's delays are the budget less the early (max) or late (min) insertion. With these numbers
+every input times as in sign-off, within the rounding to 0.1 ps. Outputs time tighter, by at most
+the spread between the early and late insertion that the header states, because the reconvergence
+credit between the launching register and the register that sign-off counts from is lost.
 
-The block has one supply pair, VDD and VSS, at 0.63 V to 0.77 V. Its grid ends in dense M8 and M9
-straps, which expect a bump array over the block at a 50 um pitch, VDD and VSS alternating in a
-checkerboard, aligned to the block's lower-left corner at (25 um, 25 um). The static IR drop
-limit of 3% at 1.25 times full-load power is the block's whole budget. If the chip puts its own
-grid between the bumps and the block, that grid's drop must come out of this budget, since the
-drops add.
+Resets
+======
+
+``rst_core_n`` is asynchronous and active low. It may fall at any time, and the block releases it
+through its own synchronizer after three ``clk_core`` edges. ``ahb_hresetn`` is the AHB-Lite
+HRESETn, sampled on ``clk_fabric``, and must be released synchronously to it. Either reset may be
+applied alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * -
+     - Core reset, ``rst_core_n``
+     - Fabric reset, ``ahb_hresetn``
+   * - Minimum length
+     - 16 ``clk_core`` cycles, with the clock running
+     - 4 ``clk_fabric`` cycles, with the clock running
+   * - Digest links
+     - Digests in flight are lost. Credits stay low, and senders restart with no credit.
+     - No effect
+   * - Report stream
+     - Events not yet taken are lost, and ``rpt_valid`` is low.
+     - No effect
+   * - Counts, table, epoch
+     - Cleared, and the memories initialized again
+     - No effect. The core keeps its copy of the configuration.
+   * - Registers
+     - Every register stays accessible. ``CORE_READY`` reads 0.
+     - Seeds, ``FLOOR``, ``EPOCH_LENGTH`` and ``READOUT_SELECT`` return to their reset values.
+   * - First access after release
+     - The memories are initialized (128 cycles), the epoch event with count 0 leaves on the
+       report stream, and each pipe gets 8 credits, the first between 128 and 256 ``clk_core``
+       cycles after the release. Send a digest only on a credit.
+     - An AHB transfer in the first ``clk_fabric`` cycle after the release is served normally.
+
+While ``CORE_READY`` is 0, ``BIST_START`` and ``READOUT_START`` get an ERROR response and
+``DROP_COUNT`` and ``EPOCH_COUNT`` read 0. The interface specification's Resets section gives the
+effect of each reset on a commit, a readout or a BIST run in progress.
+
+Interfaces
+==========
+
+Digest links
+------------
+
+Each pipe has its own credit-based link on ``clk_core``. A sender starts with no credit, holds at
+most 8, and presents a digest (``dig<p>_valid`` high for one cycle with ``dig<p>_key`` and
+``dig<p>_len``) only while it holds a credit, which the digest consumes. Each cycle of
+``dig<p>_credit`` high returns one credit. The sender may present a digest from the cycle after it
+captures a credit and must do so within three cycles after that, so that 8 credits keep a pipe at
+one digest a cycle. A digest presented without a credit may be dropped. See the interface
+specification, section "Digest links and credits".
+
+Report stream
+-------------
+
+Events leave on ``rpt_data`` (128 bits) with ``rpt_valid``, and an event is taken in a cycle in
+which ``rpt_valid`` and ``rpt_ready`` are both high. Until it is taken, ``rpt_valid`` stays high and
+``rpt_data`` does not change. ``rpt_ready`` may stay low for any time, and no event is ever dropped.
+A stalled stream never holds the pipes, but candidates are then dropped and counted in
+``DROP_COUNT``. The event format is given in the interface specification, section "Report
+stream".
+
+Registers
+---------
+
+The registers sit on an AHB-Lite slave at byte addresses 0x000 to 0x07C. Only 32-bit accesses to
+word-aligned addresses are legal, and other transfers get a two-cycle ERROR response. An access
+completes within 4 wait states, a read of ``DROP_COUNT`` or ``EPOCH_COUNT`` within 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 10 50
+
+   * - Address
+     - Register
+     - Access
+     - Use
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x48484401
+   * - 0x004
+     - ``CONTROL``
+     - WO
+     - Bit 0 ``COMMIT``, bit 1 ``BIST_START``, bit 2 ``READOUT_START``
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - ``CORE_READY``, ``COMMIT_BUSY``, ``READOUT_DONE``, ``BIST_BUSY``, ``BIST_DONE``,
+       ``BIST_PASS``, ``EPOCH_BIT`` in bits 0 to 6
+   * - 0x00C
+     - ``FLOOR``
+     - RW
+     - Candidate floor, 64-byte units
+   * - 0x010
+     - ``EPOCH_LENGTH``
+     - RW
+     - Epoch length in ``clk_core`` cycles
+   * - 0x014, 0x018
+     - ``DROP_COUNT``, ``EPOCH_COUNT``
+     - RO
+     - Dropped candidates, epochs started
+   * - 0x01C to 0x02C
+     - ``READOUT_SELECT``, ``READOUT_DATA0`` to ``3``
+     - RW, RO
+     - Table readout
+   * - 0x030
+     - ``BIST_FAIL``
+     - RO
+     - Failing memories of the last BIST run
+   * - 0x040 to 0x07C
+     - ``SEED_r_w``
+     - RW
+     - Hash seeds of rows 0 to 3
+
+Bit fields, reset values and the commit and readout handshakes are given in the interface
+specification, section "Registers".
 
 Test
 ====
 
-Scan has 16 chains balanced to within one flop, stitched by placement, with a lockup latch where
-a chain changes clock domain. The chains invert at each scan flop, because the kit's scan flop has
-only an inverted output. Memory BIST runs March C- on every macro at ``clk_core`` when software
-writes ``BIST_START``, and reports pass or fail per macro in ``BIST_FAIL``. After BIST the block
-initializes its memories again, so counts and the table restart empty.
+Scan
+----
+
+Every flop except the reset synchronizer is a scan flop. The flops form 16 chains of 2,005 or
+2,006 flops (``make check-scan`` on the final layout of the clean rebuild at commit e8fd719), from
+``scan_in[i]`` to ``scan_out[i]``. A chain that passes from one clock domain to the other does so
+through a lockup latch, so you can shift with both clocks together. The kit's scan flop has only
+an inverted output, so each chain inverts at every flop, and the pattern tool must follow the
+chains' polarity.
+
+To shift, hold ``test_mode`` at 1 and ``scan_en`` at 1, and clock both ``clk_core`` and
+``clk_fabric`` from the tester at up to 100 MHz. ``scan_en`` also opens every clock gate.
+``test_mode`` bypasses the core reset synchronizer, so ``rst_core_n`` then acts directly and must
+change away from the rising edge of ``clk_core``. Hold ``test_mode`` and ``scan_en`` at 0 in
+functional operation. A load takes about 20 us at 100 MHz.
+
+Memory BIST
+-----------
+
+Memory BIST runs March C- on all 14 memories at ``clk_core`` and then initializes them again.
+
+1. Wait until ``STATUS.CORE_READY`` reads 1.
+2. Write ``CONTROL`` with ``BIST_START`` set.
+3. Poll ``STATUS`` until ``BIST_DONE`` is 1. The run with its initialization takes about 1,420
+   ``clk_core`` cycles, about 1 us.
+4. Read ``BIST_PASS``, and ``BIST_FAIL`` for the failing memories (bit ``6r + b`` for bank ``b`` of
+   row ``r``, bits 24 and 25 for the table memories).
+
+The pipes keep their credits during the run, and the report stream need not be ready. Counts and
+the table restart empty after the run, with an epoch event of count 0, and no initial credits are
+sent again.
+
+Power
+=====
+
+The block has one supply pair, VDD and VSS, at 0.63 V (SS), 0.70 V (TT) and 0.77 V (FF). Its grid
+ends in M8 and M9 straps 2 um wide every 6 um. The grid is designed for a bump array directly over
+the block at a 50 um pitch, VDD and VSS alternating in a checkerboard, with the first VDD bump at
+(25 um, 25 um) from the block's lower-left corner. That is 6 columns by 3 rows, nine bumps of each
+net. Place the bumps there, because the grid and its drop were analysed for exactly that array.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Figure
+     - Value
+     - Run
+   * - Full-load power, memories included
+     - 213.9 mW
+     - sign-off power, full sign-off at commit e8fd719
+   * - Idle standard-cell power
+     - 3.6% of full load
+     - ``make check-power``, final layout at commit e8fd719
+   * - One pipe at full rate, standard-cell power
+     - 51.2% of full load
+     - ``make check-power``, final layout at commit e8fd719
+   * - Static drop at full load, VDD
+     - 4.45% (31.2 mV)
+     - sign-off ir, full sign-off at commit e8fd719
+   * - Static drop at full load, VSS
+     - 3.78% (26.5 mV)
+     - sign-off ir, full sign-off at commit e8fd719
+
+The limit is 3% static drop per rail at 1.25 times full-load power, 2.4% at full load itself, and
+it is the block's whole share, because the bumps sit directly above it. The measured drop exceeds
+that limit and is open. Any drop in a chip-level grid or package between the bumps and the block
+adds to the block's own drop, so your supply budget must allow for the block's share as measured.
+Sign-off judges the drop with each memory's Liberty power plus the specification's estimate for it,
+about 125 mW of memory power, where the specification takes 23.2 mW.
 
 Hand-off views
 ==============
 
-``make handoff`` writes the block's views from the final layout into ``$(BUILD)/handoff/``
-(``build/hhd/handoff/`` by default) and then checks them. If the layout's inputs have changed,
-make rebuilds the layout first. With the layout in place the views take about three minutes on
-four threads and 1.6 GB.
+``make handoff`` writes the views from the final layout into ``build/hhd/handoff/`` and then
+checks them. With the layout in place it takes about 12 minutes on two threads, in 22 layout
+sessions of about 1 GB each, one at a time. ``make handoff-release`` copies the abstract, the timing models and the SDC files into ``handoff/``,
+which is committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 35 15
+   :widths: 18 34 48
 
    * - View
-     - File
-     - Made from
-     - Corner
+     - Files
+     - Contents
    * - Layout
      - ``hhd.gds``
-     - copy of the final GDS
-     -
+     - the final GDS
    * - Powered netlist
      - ``hhd.v``
-     - final layout, with the supply pins of every instance
-     -
+     - every instance with its supply pins joined, memories, taps, fillers and decaps included
    * - Abstract
      - ``hhd.lef``
-     - final layout
-     -
+     - outline, pins, M9 supply pins, obstructions on M1 to M9
    * - Timing models
-     - ``hhd_SS.lib``, ``hhd_TT.lib``, ``hhd_FF.lib``
-     - final layout, its extracted wires and the functional SDC without ``set_driving_cell``
-     - SS, TT, FF
+     - ``hhd_func_SS.lib`` and so on, ``hhd_shift_SS.lib`` and so on
+     - one model for each mode and corner
    * - Parasitics
      - ``hhd_SS.spef``, ``hhd_TT.spef``, ``hhd_FF.spef``
-     - extraction of the final layout
-     - SS, TT, FF
+     - the extraction of the final layout
    * - Constraints
-     - ``hhd_func.sdc``, ``hhd_shift.sdc``
-     - copies of the committed constraints
-     -
+     - ``hhd_func_SS.sdc`` and so on, ``hhd_shift_SS.sdc`` and so on
+     - the block's constraints for each mode and corner, with numbers
 
-The netlist joins VDD and VSS on every instance, the fourteen memories, taps, fillers and decaps
-included, so you can use it for layout versus schematic at the chip. The abstract has the signal
-pins on M5 and the supply pins VDD and VSS as the M9 straps. It blocks every layer up to M9 over
-the whole die. That is stricter than the layout needs, because M8 is free between the straps.
+Powered netlist
+---------------
 
-Each timing model is written in a layout session of its own. The session loads only that
-corner's standard-cell Liberty (the platform's LVT and SLVT libraries at SS, TT or FF) and the
-memories' typical view, extracts the wires, and reads the functional SDC once the wires are in,
-so that the port budgets count from the measured clock arrival. The SDC is a copy with the
-``set_driving_cell`` line removed, kept in ``$(BUILD)/handoff_work/``. With the driver left in,
-the port's BUFx4 delay would be counted into every arc, and the chip adds its own drivers. The
-arcs contain the block's clock tree, so clock-to-output counts from the ``clk_core`` port. The
-models of the clean rebuild at commit e8fd719 give these times.
+The netlist joins VDD and VSS on every instance, each memory's own supply pins first. The
+memories are compared only at their pins by layout versus schematic, so a memory supply pin left
+open would pass at the block and fail at the chip. Use this netlist for your chip-level layout
+versus schematic.
+
+Abstract
+--------
+
+The supply pins VDD and VSS are the block's M9 straps, and each bump of the array above lands on
+a strap of its own net. The obstructions cover the whole outline on M1 to M9. That is stricter
+than the layout needs on M8, which is free between the straps, but the chip has no use for it.
+
+Timing models
+-------------
+
+Each model is written in a layout session of its own, which loads only that corner's
+standard-cell Liberty and the memories' typical view, reads the extracted wires, and then the
+block's SDC without its ``set_driving_cell`` line. A driver left in would add its delay to every
+input arc, where the chip has its own drivers. The arcs contain the block's clock tree, so a
+clock-to-output counts from the clock pin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 20 80
 
-   * - Clock-to-output on ``rpt_data``, late, least slew and load
-     - SS
-     - TT
-     - FF
-   * - Range over the 128 bits (ps)
-     - 412 to 499
-     - 299 to 353
-     - 235 to 272
-   * - Mean (ps)
-     - 446
-     - 321
-     - 250
+   * - Model
+     - What it leaves out, and why
+   * - ``func``
+     - ``scan_en`` and ``test_mode`` have no arcs, because they are held at 0. ``ahb_htrans[0]``
+       has none, because the block does not read it. ``rst_core_n`` has only a setup arc against
+       ``clk_core``, from its bound of one core period, and no hold arc, because it is
+       asynchronous. The crossings between the clocks stay inside the block. ``scan_in`` keeps its
+       arcs, because the scan flop's timing does not depend on ``scan_en``.
+   * - ``shift``
+     - ``test_mode`` has no arcs, because it is held at 1. ``scan_en`` is left free in this model,
+       so it has setup and hold arcs like ``scan_in``. Both clocks are at 10 ns.
+   * - both
+     - The setup, hold and minimum period figures include the block's derates (5%, and 10% on the
+       memories), but the clock-to-output arcs and the clock tree paths do not. Derate the cell
+       delays of the ``hhd`` instance by 5% late and early at the chip, and leave its setup and
+       hold checks as they are. The memory paths rest on the memories' typical view at every
+       corner.
 
-Note that the models leave out ``set_timing_derate``. A model written after
-``unset_timing_derate`` had the same arcs. You must therefore derate the ``hhd`` cell at the chip
-(5% late and early), and its memory paths carry no extra margin for the memories' typical-only
-view. Only the functional mode has timing models.
+Constraints
+-----------
 
-The platform's extraction rules hold one model, so the three SPEF files carry the same wires and
-differ only in the rounding of a few coupling capacitances. Each is the extraction of the session
-that wrote the corner's model.
+Each hand-off SDC is generated from the committed constraints and the final layout by
+``flow/handoff_timing.tcl``, and says so in its second line. It sources nothing, and it gives the
+port budgets against the clock ports with the insertion of each clock stated, as described under
+Port budgets. Use the SDC of a corner with that corner's SPEF and the powered netlist to time the
+block again at the chip.
 
-The last step, ``scripts/check_handoff.py``, fails when a view is missing or empty, when an
-instance of the netlist lacks a supply connection, when the pins of the abstract or of a timing
-model differ from the netlist's ports, when the obstructions leave part of M1 to M7 open, when a
-supply pin is not on M9, when the SDC copies differ from the committed files, or when the
-clock-to-output on ``rpt_data`` does not fall from SS over TT to FF. ``make handoff-bad`` runs the
-check on a copy of the built views in which the fast model's ``rpt_ready`` pin is renamed, and
-passes only when the check reports that miss.
+Checks
+------
+
+``scripts/check_handoff.py`` fails when a view is missing, and checks these points:
+
+- every instance of the netlist, each memory first, joins its supply pins, and the netlist holds
+  every instance of the layout,
+- the abstract has the layout's size, the netlist's ports, the south pins in the order above, the
+  other pins on the north edge, VDD and VSS on M9 under every bump feed point of sign-off's power
+  sources, and obstructions over the whole outline on M1 to M9,
+- each model has the netlist's ports and supply pins and the arcs of every timed port, asks for no
+  longer period than the constraints give, and its clock-to-output falls from SS over TT to FF,
+- each SPEF has the netlist's ports,
+- each SDC stands alone, says that it is generated and by what, states the insertion of both
+  clocks, names only ports of the netlist, constrains every port, and times every port as
+  sign-off's constraints do, within 0.5 ps at the inputs and tighter by at most the insertion
+  spread at the outputs.
+
+``make handoff-bad`` plants one fault at a time in a copy of the built views (a model without
+``rpt_ready``, a memory without its ground pin, an abstract open on M8, an SDC that sources a
+helper, and a port budget 5 ps looser than sign-off's) and passes only when the check reports each
+one.
+
+What the figures rest on
+========================
+
+The memories have only a typical timing and power view. Their timing is the same at every corner,
+and sign-off gives them 10% of derate either way in its place. Every timing figure that passes
+through a memory, and every power and IR drop figure, is therefore an estimate. The power figures
+come from the activity of the bench's ``full_load``, ``idle`` and ``one_pipe`` runs on the final
+netlist at the typical corner. The parasitics come from the platform's single set of extraction
+rules, so the three SPEF files hold the same wires.
