@@ -92,3 +92,16 @@ scheme = "qualified"
 from = ["core_config.table_read_data", "core_config.count_drops", "core_config.count_epochs"]
 to = ["regs.readout_data", "regs.drops_value", "regs.epochs_value"]
 reason = "readout data and counts held in the core's hold registers and loaded in the fabric on the synchronized acknowledge"
+
+# released hand-off views, copied by make handoff-release from those that make handoff builds
+[[rebuilt]]
+committed = "handoff/*.lef"
+built = "$build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "handoff/*.lib"
+built = "$build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built = "$build/handoff/*.sdc"
