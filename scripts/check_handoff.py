@@ -20,10 +20,10 @@ CLOCKS = ["clk_core", "clk_fabric"]
 GDS_HEADER = bytes([0x00, 0x06, 0x00, 0x02])
 
 # A budget with numbers may differ from sign-off's by the rounding of its tenth of a picosecond.
-# Outputs lose the reconvergence credit between the launching and the reference register, so
-# they may be tighter by up to that much, never looser.
+# Outputs lose the reconvergence credit between the launching and the reference register, which
+# is at most the spread between that register's early and late clock arrival, so they may be
+# tighter by up to that spread, never looser.
 ROUNDING_PS = 0.5
-RECONVERGENCE_PS = 50.0
 
 
 class ViewError(Exception):
@@ -498,6 +498,7 @@ def main():
                       and all(float(early) <= float(mean) <= float(late) for _, mean, early, late in stated),
                       f"{name} states the insertion of each clock (" + ", ".join(
                           f"{clock} {float(early):.1f} to {float(late):.1f} ps" for clock, _, early, late in stated) + ")")
+                spread = {clock: float(late) - float(early) for clock, _, early, late in stated}
                 named = sdc_ports(text, set(ports))
                 empty = sorted({pattern for _, matched in named for pattern, found in matched.items() if not found})
                 judge(not empty, f"{name} names no port that the netlist lacks" + (f" ({empty[:3]})" if empty else ""))
@@ -523,7 +524,8 @@ def main():
                         if before is None:
                             continue
                         change = after - before
-                        tighter = RECONVERGENCE_PS if direction == "output" else ROUNDING_PS
+                        clock = "clk_fabric" if port.startswith("ahb_") else "clk_core"
+                        tighter = spread.get(clock, 0.0) + ROUNDING_PS if direction == "output" else ROUNDING_PS
                         if change > ROUNDING_PS or change < -tighter:
                             faults.append(port)
                         if abs(change) > abs(worst[direction]):
