@@ -85,8 +85,9 @@ handoff-release: handoff
 	cp $(HANDOFF)/hhd.lef $(HANDOFF_TIMING:%=$(HANDOFF)/%) $(HANDOFF_RELEASE)/
 
 # The check must report each planted fault on a copy of the built views: a model that lost a
-# port, a memory without its ground pin, an abstract open on M8, constraints that source a helper
-# and a port budget 5 ps looser than sign-off's. The other views are linked, not copied.
+# port, a memory without its ground pin, an abstract open on M8, a layout label renamed,
+# constraints that source a helper and a port budget 5 ps looser than sign-off's. The other views
+# are linked, not copied.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 handoff_fault = rm -rf $(HANDOFF_BAD); mkdir -p $(HANDOFF_BAD)/work; \
   for view in $(filter-out $(1),$(HANDOFF_VIEWS)); do ln -s $(abspath $(HANDOFF))/$$view $(HANDOFF_BAD)/$$view; done; \
@@ -103,12 +104,17 @@ HANDOFF_LOSE_GROUND = awk '!done && /^ fakeram7_64x256 /{memory=1} memory && /\.
   $(HANDOFF)/hhd.v > $(HANDOFF_BAD)/hhd.v
 HANDOFF_OPEN_M8 = awk '/^    LAYER M8 ;/{skip=2} skip{skip--; next} {print}' $(HANDOFF)/hhd.lef > $(HANDOFF_BAD)/hhd.lef
 HANDOFF_SOURCE_HELPER = sed '3i source /opt/signoff/sdc.tcl' $(HANDOFF)/hhd_shift_TT.sdc > $(HANDOFF_BAD)/hhd_shift_TT.sdc
+HANDOFF_RENAME_LABEL = $(PYTHON) -c 'import klayout.db as gds, sys; layout = gds.Layout(); layout.read(sys.argv[1]); \
+  labels = [shape for index in layout.layer_indexes() for shape in layout.top_cell().shapes(index).each(gds.Shapes.STexts) \
+  if shape.text_string == "rpt_ready"]; [setattr(shape, "text_string", "rpt_ready_lost") for shape in labels]; \
+  layout.write(sys.argv[2])' $(HANDOFF)/hhd.gds $(HANDOFF_BAD)/hhd.gds
 HANDOFF_LOOSEN = awk '$$1 == "dig2_key[7]" {$$2 = sprintf("%.2f", $$2 + 5)} {print}' $(HANDOFF_WORK)/ports_func_SS_numbers.txt \
   > $(HANDOFF_BAD)/work/ports_func_SS_numbers.txt
 handoff-bad: handoff
 	@$(call handoff_fault,hhd_func_FF.lib,$(HANDOFF_LOSE_PIN),,MISS hhd_func_FF.lib pins)
 	@$(call handoff_fault,hhd.v,$(HANDOFF_LOSE_GROUND),,MISS memory candidate_table.g_ram[0].ram.macro)
 	@$(call handoff_fault,hhd.lef,$(HANDOFF_OPEN_M8),,MISS hhd.lef obstruction covers 0.00% of M8)
+	@$(call handoff_fault,hhd.gds,$(HANDOFF_RENAME_LABEL),,MISS hhd.gds labels equal the netlist's ports)
 	@$(call handoff_fault,hhd_shift_TT.sdc,$(HANDOFF_SOURCE_HELPER),,MISS hhd_shift_TT.sdc stands alone)
 	@$(call handoff_fault,,$(HANDOFF_LOOSEN),ports_func_SS_numbers.txt,MISS hhd_func_SS.sdc port budgets)
 	@echo "the check found every planted fault"

@@ -241,6 +241,24 @@ def liberty_cell(path):
     return library[1], conditions, pins, supplies, arcs
 
 
+def gds_labels(path):
+    """Top cell name and its labels as {text: [(layer, x, y)]} in um."""
+    try:
+        import klayout.db as gds
+    except ImportError as error:
+        raise ViewError(f"{path.name}: cannot read GDS ({error})")
+    layout = gds.Layout()
+    layout.read(str(path))
+    top = layout.top_cell()
+    labels = collections.defaultdict(list)
+    for index in layout.layer_indexes():
+        layer = layout.get_info(index).layer
+        for shape in top.shapes(index).each(gds.Shapes.STexts):
+            point = shape.text.trans.disp
+            labels[shape.text.string].append((layer, point.x * layout.dbu, point.y * layout.dbu))
+    return top.name, labels
+
+
 def spef_view(path):
     """Design name, net count and ports of a SPEF file."""
     names = {}
@@ -413,6 +431,22 @@ def main():
         for layer in BLOCKED_LAYERS:
             share = covered_area(obstructions.get(layer, [])) / (width * height)
             judge(share > 0.999999, f"{TOP}.lef obstruction covers {100 * share:.2f}% of {layer}")
+
+        # layout: top cell and a label on each pin of the abstract
+        top, labels = gds_labels(views / f"{TOP}.gds")
+        judge(top == TOP, f"{TOP}.gds top cell is {top}")
+        judge(set(labels) == set(signals) | set(SUPPLIES),
+              f"{TOP}.gds labels equal the netlist's ports ({len(labels)}; missing "
+              f"{sorted((set(signals) | set(SUPPLIES)) - set(labels))[:3]}, "
+              f"extra {sorted(set(labels) - set(signals) - set(SUPPLIES))[:3]})")
+        astray = []
+        for name, points in labels.items():
+            shapes = [rectangle for rectangles in pins.get(name, ("", "", {}))[2].values() for rectangle in rectangles]
+            if not any(x1 - 1e-3 <= x <= x2 + 1e-3 and y1 - 1e-3 <= y <= y2 + 1e-3
+                       for _, x, y in points for x1, y1, x2, y2 in shapes):
+                astray.append(name)
+        judge(not astray, f"{TOP}.gds labels each lie on their pin in the abstract ({len(astray)} do not"
+              + (f", first {sorted(astray)[:3]})" if astray else ")"))
 
         # timing models: corner, pins, arcs for every timed port, the clock insertion
         clock_to_output = {}
