@@ -118,8 +118,7 @@ Clocks
 
 The two clocks are asynchronous, and every crossing inside the block passes a two-flop
 synchronizer with its data held, so the chip needs no relation between them. The uncertainties
-above are the block's whole budget for jitter and for the chip's own tree skew at the block's
-clock pins.
+above are what the block's timing allows for the jitter of each clock.
 
 The block has its own clock trees, so the clock reaches its registers well after the port. At the
 slow corner the mean register insertion of ``clk_core`` is 353 ps with 66 ps of skew (sign-off
@@ -463,6 +462,9 @@ Checks
 
 ``scripts/check_handoff.py`` fails when a view is missing, and checks these points:
 
+- the layout's top cell is ``hhd``, and it has a label for every port of the netlist, each on its
+  pin in the abstract,
+
 - every instance of the netlist, each memory first, joins its supply pins, and the netlist holds
   every instance of the layout,
 - the abstract has the layout's size, the netlist's ports, the south pins in the order above, the
@@ -477,9 +479,9 @@ Checks
   spread at the outputs.
 
 ``make handoff-bad`` plants one fault at a time in a copy of the built views (a model without
-``rpt_ready``, a memory without its ground pin, an abstract open on M8, an SDC that sources a
-helper, and a port budget 5 ps looser than sign-off's) and passes only when the check reports each
-one.
+``rpt_ready``, a memory without its ground pin, an abstract open on M8, a layout label renamed,
+an SDC that sources a helper, and a port budget 5 ps looser than sign-off's) and passes only when
+the check reports each one.
 
 What the figures rest on
 ========================

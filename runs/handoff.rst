@@ -104,8 +104,9 @@ Results
    handoff: ok   clock-to-output on rpt_data falls from SS over TT to FF (446.6, 321.1, 249.7)
    handoff: PASS
 
-``make handoff`` took about 12 minutes on two threads, and the check 20 s. ``make handoff-bad``
-reported each of its five planted faults, each as the only miss of its run. A functional SS model
+``make handoff`` took about 12 minutes on two threads, and the check 30 s. ``make handoff-bad``
+reported each of its six planted faults. The renamed layout label gave two misses (the label set
+and the label's place on its pin), every other fault only its own. A functional SS model
 written again in a fresh session equals the built one. ``signoff run --only rebuilt`` passed 13
 of 13 items on the release copies, and failed on a copy with one SDC number and one Liberty value
 changed.
