@@ -149,9 +149,10 @@ picture: $(LAYOUT)/place.def
 power-sources: $(LAYOUT)/place.def
 	$(PYTHON) flow/power_sources.py $(LAYOUT)/place.def > signoff/hhd.power.toml
 
-# Full sign-off: every stage is rebuilt as its inputs require, then the sign-off command and the
-# own target checks on the final layout run side by side, since the checks need little memory. The
-# figures go to runs/signoff.csv. Every part runs, and the target fails if any failed.
+# Full sign-off: every stage and the hand-off views are rebuilt as their inputs require, then the
+# sign-off command and the own target checks on the final layout run side by side, since the checks
+# need little memory. The figures go to runs/signoff.csv. Every part runs, and the target fails if
+# any failed.
 SIGNOFF_OUT ?= build/signoff/hhd
 # Five checks at a time keep the timing sessions inside 48 GB.
 SIGNOFF_JOBS ?= 5
@@ -159,6 +160,7 @@ SIGNOFF_CHECKS := check-gating check-vt check-sram-layout check-power check-rese
 OWN_CHECKS_LOG = $(BUILD)/own_checks.log
 signoff: final
 	@failed=""; mkdir -p $(BUILD); \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	( missed=""; for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || missed="$$missed $$check"; done; \
 	  if [ -n "$$missed" ]; then echo "own checks missed:$$missed"; exit 1; fi; echo "own checks passed" ) \
 	  > $(OWN_CHECKS_LOG) 2>&1 & checks=$$!; \

@@ -125,3 +125,16 @@ name = "reset_keeps_rpt_valid"
 patch = "tests/cases/reset_keeps_rpt_valid.patch"
 command = "python3 tools/check_reset.py"
 says = "FAIL"
+
+# released hand-off views, copied by make handoff-release from those that make handoff builds
+[[rebuilt]]
+committed = "handoff/*.lef"
+built = "$build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "handoff/*.lib"
+built = "$build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built = "$build/handoff/*.sdc"
