@@ -7,16 +7,25 @@ proc progress {text} {
   puts "handoff $::mode $::corner: $text ([expr {[clock seconds] - $::started}] s)"
 }
 
-# read the corner's libraries, the layout and its parasitics
+# read the corner's libraries
 if {![llength $::env(HANDOFF_LIBS)]} {
   error "no Liberty files for corner $corner"
 }
 foreach lib $::env(HANDOFF_LIBS) {
   read_liberty $lib
 }
-read_db $::env(HANDOFF_ODB)
-read_spef $::env(HANDOFF_SPEF)
-progress "libraries, layout and parasitics read"
+
+# read the layout and its parasitics, or only the block's model in a wrapper
+if {[info exists ::env(HANDOFF_MODEL)]} {
+  read_liberty $::env(HANDOFF_MODEL)
+  read_verilog $::env(HANDOFF_WRAPPER)
+  link_design hhd_top
+  progress "libraries and model $::env(HANDOFF_MODEL) read"
+} else {
+  read_db $::env(HANDOFF_ODB)
+  read_spef $::env(HANDOFF_SPEF)
+  progress "libraries, layout and parasitics read"
+}
 
 # Read the constraints once the tree's latencies can be measured, since port budgets count from them.
 set ::clock_tree_built 1

@@ -25,6 +25,12 @@ GDS_HEADER = bytes([0x00, 0x06, 0x00, 0x02])
 # tighter by up to that spread, never looser.
 ROUNDING_PS = 0.5
 
+# The model alone, in a wrapper under the same constraints, must time each port as the layout does
+# within 2% of the core period, as sign-off's record check holds slack. Its arc on the asynchronous
+# reset counts from the clock pin, so that port's figure is shown but not judged.
+MODEL_PS = 0.02 * 678
+RESET = "rst_core_n"
+
 
 class ViewError(Exception):
     pass
@@ -567,6 +573,30 @@ def main():
                 judge(not faults, f"{name} port budgets time as sign-off's (largest change: inputs "
                       f"{worst['input']:+.2f} ps, outputs {worst['output']:+.2f} ps"
                       + (f"; {len(faults)} ports off, first {faults[0]})" if faults else ")"))
+
+                # the model alone under the same constraints
+                alone = port_slack(work / f"ports_{mode}_{corner}_model.txt")
+                off = []
+                largest = 0.0
+                for port in sorted((set(numbers) | set(alone)) - set(CLOCKS)):
+                    for layout_slack, model_slack in zip(numbers.get(port, (None, None)), alone.get(port, (None, None))):
+                        if (layout_slack is None) != (model_slack is None):
+                            off.append(port)
+                            continue
+                        if layout_slack is None:
+                            continue
+                        change = model_slack - layout_slack
+                        if port == RESET:
+                            print(f"handoff: note: the {TOP}_{mode}_{corner}.lib arc of {RESET} counts from the clock pin, "
+                                  f"so its slack reads {change:+.1f} ps from the layout's", flush=True)
+                            continue
+                        if abs(change) > MODEL_PS:
+                            off.append(port)
+                        if abs(change) > abs(largest):
+                            largest = change
+                judge(not off, f"{TOP}_{mode}_{corner}.lib times every port as the layout does under {name}, within "
+                      f"{MODEL_PS:.1f} ps (largest change {largest:+.2f} ps"
+                      + (f"; {len(off)} ports off, first {off[0]})" if off else ")"))
     except (ViewError, OSError, ValueError, IndexError, KeyError, tomllib.TOMLDecodeError) as error:
         print(f"handoff: FAIL, cannot run: {error}")
         return 2
