@@ -372,7 +372,7 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views from the final layout into ``build/hhd/handoff/`` and then
-checks them. With the layout in place it takes about 12 minutes on two threads, in 22 layout
+checks them. With the layout in place it takes about 12 minutes on two threads, in 28 layout
 sessions of about 1 GB each, one at a time. ``make handoff-release`` copies the abstract, the timing models and the SDC files into ``handoff/``,
 which is committed.
 
@@ -446,7 +446,14 @@ clock-to-output counts from the clock pin.
        memories), but the clock-to-output arcs and the clock tree paths do not. Derate the cell
        delays of the ``hhd`` instance by 5% late and early at the chip, and leave its setup and
        hold checks as they are. The memory paths rest on the memories' typical view at every
-       corner.
+       corner. The arc of ``rst_core_n`` counts from the clock pin, although the block bounds the
+       reset from its port without the clock, so it reads looser than the block's own timing by
+       about the insertion delay. Give ``rst_core_n`` no timing at the chip beyond that bound.
+
+Each model is checked by timing it alone, in a wrapper that passes every port through, under the
+hand-off SDC of its mode and corner. The SDC's derates then fall on the model's cell delays, as
+advised above. Every port's setup and hold slack must agree with the layout's under the same SDC
+within 2% of the core period (13.6 ps), ``rst_core_n`` aside.
 
 Constraints
 -----------
@@ -471,7 +478,8 @@ Checks
   other pins on the north edge, VDD and VSS on M9 under every bump feed point of sign-off's power
   sources, and obstructions over the whole outline on M1 to M9,
 - each model has the netlist's ports and supply pins and the arcs of every timed port, asks for no
-  longer period than the constraints give, and its clock-to-output falls from SS over TT to FF,
+  longer period than the constraints give, times every port as the layout does within 13.6 ps, and
+  its clock-to-output falls from SS over TT to FF,
 - each SPEF has the netlist's ports,
 - each SDC stands alone, says that it is generated and by what, states the insertion of both
   clocks, names only ports of the netlist, constrains every port, and times every port as
@@ -480,8 +488,8 @@ Checks
 
 ``make handoff-bad`` plants one fault at a time in a copy of the built views (a model without
 ``rpt_ready``, a memory without its ground pin, an abstract open on M8, a layout label renamed,
-an SDC that sources a helper, and a port budget 5 ps looser than sign-off's) and passes only when
-the check reports each one.
+an SDC that sources a helper, a port budget 5 ps looser than sign-off's, and a model's port 15 ps
+looser than the layout) and passes only when the check reports each one.
 
 What the figures rest on
 ========================

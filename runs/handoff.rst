@@ -87,6 +87,36 @@ the model session at SS reads -10.2 ps of hold from ``scan_in[1]`` to the scan i
 flop of its chain, where the session with the driver reads +19.7 ps. The model's hold arc on
 ``scan_in`` carries that requirement to the chip.
 
+Models against the layout
+-------------------------
+
+Each model is now timed alone, in a wrapper that passes every port through, under the hand-off
+SDC of its mode and corner, and its port slack is compared with the layout's under the same SDC.
+The SDC's 5% derates then fall on the model's cell delays, as the guide advises.
+
+.. list-table:: Largest change of port slack, model against layout
+   :header-rows: 1
+
+   * - Corner
+     - Any port but the reset
+     - ``rst_core_n``, setup
+   * - SS
+     - -8.6 ps (``scan_in``)
+     - +303.2 ps
+   * - TT
+     - -6.6 ps
+     - +218.7 ps
+   * - FF
+     - -5.9 ps
+     - +170.8 ps
+
+The shift models give the same figures. Apart from ``scan_in``, every port agreed within 3.5 ps,
+and most within 1.2 ps. The model refers the reset's one-period bound to the clock pin, so its
+arc reads looser than the block by about the insertion delay. The check shows that figure without
+judging it, and the guide says to give the reset no timing beyond the block's bound. The
+tolerance is 2% of the core period, 13.6 ps, as sign-off's record check holds slack. The SS
+figure leaves 5 ps of it.
+
 The check now also holds each model's minimum period to the clock period of its constraints. On
 an older layout left in the reference build folder the functional SS model asked for 691.8 ps
 against 678 ps, and the check reported it. The reference layout gives 671.9 ps at SS, 558.8 ps at
@@ -105,8 +135,8 @@ Results
    handoff: PASS
 
 ``make handoff`` took about 12 minutes on two threads, and the check 30 s. ``make handoff-bad``
-reported each of its six planted faults. The renamed layout label gave two misses (the label set
-and the label's place on its pin), every other fault only its own. A functional SS model
+reported each of its seven planted faults. The renamed layout label gave two misses (the label
+set and the label's place on its pin), every other fault only its own. A functional SS model
 written again in a fresh session equals the built one. ``signoff run --only rebuilt`` passed 13
 of 13 items on the release copies, and failed on a copy with one SDC number and one Liberty value
 changed.
