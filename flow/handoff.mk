@@ -93,9 +93,10 @@ handoff-release: handoff
 	cp $(HANDOFF)/hhd.lef $(HANDOFF_TIMING:%=$(HANDOFF)/%) $(HANDOFF_RELEASE)/
 
 # The check must report each planted fault on a copy of the built views: a model that lost a
-# port, a memory without its ground pin, an abstract open on M8, a layout label renamed,
-# constraints that source a helper, a port budget 5 ps looser than sign-off's and a model port
-# 15 ps looser than the layout. The other views are linked, not copied.
+# port, a typical model in place of the fast one, a memory without its ground pin, an abstract
+# open on M8, a layout label renamed, constraints that source a helper, a port budget 5 ps looser
+# than sign-off's and a model port 15 ps looser than the layout. The other views are linked, not
+# copied.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 handoff_fault = rm -rf $(HANDOFF_BAD); mkdir -p $(HANDOFF_BAD)/work; \
   for view in $(filter-out $(1),$(HANDOFF_VIEWS)); do ln -s $(abspath $(HANDOFF))/$$view $(HANDOFF_BAD)/$$view; done; \
@@ -108,6 +109,7 @@ handoff_fault = rm -rf $(HANDOFF_BAD); mkdir -p $(HANDOFF_BAD)/work; \
   if ! echo "$$output" | grep -qF "$(4)"; then echo "expected: $(4)"; exit 1; fi; \
   echo "the check found: $(4)"
 HANDOFF_LOSE_PIN = sed 's/pin("rpt_ready")/pin("rpt_ready_lost")/' $(HANDOFF)/hhd_func_FF.lib > $(HANDOFF_BAD)/hhd_func_FF.lib
+HANDOFF_SWAP_CORNER = cp $(HANDOFF)/hhd_shift_TT.lib $(HANDOFF_BAD)/hhd_shift_FF.lib
 HANDOFF_LOSE_GROUND = awk '!done && /^ fakeram7_64x256 /{memory=1} memory && /\.VSS\(VSS\)/{sub(/\.VSS\(VSS\),?/, ""); memory=0; done=1} {print}' \
   $(HANDOFF)/hhd.v > $(HANDOFF_BAD)/hhd.v
 HANDOFF_OPEN_M8 = awk '/^    LAYER M8 ;/{skip=2} skip{skip--; next} {print}' $(HANDOFF)/hhd.lef > $(HANDOFF_BAD)/hhd.lef
@@ -122,6 +124,7 @@ HANDOFF_MODEL_LOOSEN = awk '$$1 == "dig1_len[3]" {$$3 = sprintf("%.2f", $$3 + 15
   $(HANDOFF_WORK)/ports_shift_FF_model.txt > $(HANDOFF_BAD)/work/ports_shift_FF_model.txt
 handoff-bad: handoff
 	@$(call handoff_fault,hhd_func_FF.lib,$(HANDOFF_LOSE_PIN),,MISS hhd_func_FF.lib pins)
+	@$(call handoff_fault,hhd_shift_FF.lib,$(HANDOFF_SWAP_CORNER),,MISS hhd_shift_FF.lib is at the FF corner's)
 	@$(call handoff_fault,hhd.v,$(HANDOFF_LOSE_GROUND),,MISS memory candidate_table.g_ram[0].ram.macro)
 	@$(call handoff_fault,hhd.lef,$(HANDOFF_OPEN_M8),,MISS hhd.lef obstruction covers 0.00% of M8)
 	@$(call handoff_fault,hhd.gds,$(HANDOFF_RENAME_LABEL),,MISS hhd.gds labels equal the netlist's ports)
