@@ -471,15 +471,15 @@ Checks
 
 - the layout's top cell is ``hhd``, and it has a label for every port of the netlist, each on its
   pin in the abstract,
-
 - every instance of the netlist, each memory first, joins its supply pins, and the netlist holds
   every instance of the layout,
 - the abstract has the layout's size, the netlist's ports, the south pins in the order above, the
   other pins on the north edge, VDD and VSS on M9 under every bump feed point of sign-off's power
   sources, and obstructions over the whole outline on M1 to M9,
-- each model has the netlist's ports and supply pins and the arcs of every timed port, asks for no
-  longer period than the constraints give, times every port as the layout does within 13.6 ps, and
-  its clock-to-output falls from SS over TT to FF,
+- each model is at its corner's supply and temperature, has the netlist's ports and supply pins
+  and the arcs of every timed port, asks for no longer period than the constraints give, and times
+  every port as the layout does within 13.6 ps, and the models' clock-to-output and clock trees
+  fall from SS over TT to FF,
 - each SPEF has the netlist's ports,
 - each SDC stands alone, says that it is generated and by what, states the insertion of both
   clocks, names only ports of the netlist, constrains every port, and times every port as
@@ -487,9 +487,10 @@ Checks
   spread at the outputs.
 
 ``make handoff-bad`` plants one fault at a time in a copy of the built views (a model without
-``rpt_ready``, a memory without its ground pin, an abstract open on M8, a layout label renamed,
-an SDC that sources a helper, a port budget 5 ps looser than sign-off's, and a model's port 15 ps
-looser than the layout) and passes only when the check reports each one.
+``rpt_ready``, a typical model in place of a fast one, a memory without its ground pin, an
+abstract open on M8, a layout label renamed, an SDC that sources a helper, a port budget 5 ps
+looser than sign-off's, and a model's port 15 ps looser than the layout) and passes only when the
+check reports each one.
 
 What the figures rest on
 ========================

@@ -125,6 +125,8 @@ TT and 509.7 ps at FF.
 Results
 -------
 
+The check passes 173 items on the reference layout.
+
 .. code-block:: text
 
    handoff: ok   memory candidate_table.g_ram[0].ram.macro (fakeram7_64x256) joins VSS to VSS, VDD to VDD
@@ -135,8 +137,10 @@ Results
    handoff: PASS
 
 ``make handoff`` took about 12 minutes on two threads, and the check 30 s. ``make handoff-bad``
-reported each of its seven planted faults. The renamed layout label gave two misses (the label
-set and the label's place on its pin), every other fault only its own. A functional SS model
+reported each of its eight planted faults. The renamed layout label gave two misses (the label
+set and the label's place on its pin), and a typical shift model in place of the fast one gave
+four (its library name, its supply and temperature, and the latest register of each clock, which
+no longer falls from TT to FF). Every other fault gave only its own. A functional SS model
 written again in a fresh session equals the built one. ``signoff run --only rebuilt`` passed 13
 of 13 items on the release copies, and failed on a copy with one SDC number and one Liberty value
 changed.
