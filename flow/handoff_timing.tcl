@@ -55,8 +55,8 @@ proc port_latency {clock_name bound} {
 }
 
 # Write the constraints with numbers. Each budget that counted from a register near the mean
-# clock arrival counts from the clock port instead, with that register's insertion delay added:
-# the late one where the register launches or captures late, the early one otherwise.
+# clock arrival counts from the clock port instead, with that register's insertion delay added,
+# the late one where the register launches or captures late and the early one otherwise.
 if {[info exists ::env(HANDOFF_SDC_OUT)]} {
   set source_name $::env(HANDOFF_SOURCE)
   set handle [open $::env(HANDOFF_SDC)]
