@@ -80,8 +80,9 @@ Layers
      - Supply straps only, 2 um wide every 6 um. VDD and VSS are the block's M9 straps.
 
 The block uses every routing layer of the kit, so the abstract obstructs M1 to M9 over the whole
-outline, and the chip routes nothing across the block. Signals reach the block only at its edge
-pins, and the supplies only through bumps that land on its M9 straps. No keep-out is needed around
+outline, and the chip routes nothing across the block. Only V9 and the pad layer above M9 are left
+to the chip, for the bumps. Signals reach the block only at its edge pins, and the supplies only
+through bumps that land on its M9 straps. No keep-out is needed around
 the outline, because every pin lies on the edge and the outermost cells stand 1.35 um inside it.
 
 Clocks
