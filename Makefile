@@ -154,7 +154,7 @@ power-sources: $(LAYOUT)/place.def
 # runs/signoff.csv. Every part runs, and the target fails if any failed.
 SIGNOFF_OUT ?= build/signoff/hhd
 SIGNOFF_CHECKS := check-gating check-vt check-sram-layout check-power check-reset check-scan
-signoff: final handoff
+signoff: final handoff-views
 	@failed=""; \
 	signoff run signoff/hhd.toml --record --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \

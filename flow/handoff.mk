@@ -18,8 +18,10 @@ platform_value = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --def $(LAYOUT)/final.def --power signoff/hhd.power.toml \
   --memory-lefs $(HANDOFF_MEMORY_LEFS)
 
-.PHONY: handoff handoff-bad handoff-release
-handoff: $(HANDOFF)/hhd.gds $(HANDOFF)/hhd.v $(HANDOFF)/hhd.lef $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/corner_%.done)
+# the views alone, and the views with their check
+.PHONY: handoff-views handoff handoff-bad handoff-release
+handoff-views: $(HANDOFF)/hhd.gds $(HANDOFF)/hhd.v $(HANDOFF)/hhd.lef $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/corner_%.done)
+handoff: handoff-views
 	$(HANDOFF_CHECK) --views $(HANDOFF) --work $(HANDOFF_WORK)
 
 $(HANDOFF)/hhd.gds: $(LAYOUT)/final.def
@@ -94,7 +96,7 @@ handoff-release: handoff
 
 # The check must report each planted fault on a copy of the built views: a model that lost a
 # port, a typical model in place of the fast one, a memory without its ground pin, an abstract
-# open on M8, a layout label renamed, constraints that source a helper, a port budget 5 ps looser
+# open on M8, a layout label renamed, constraints that source another file, a port budget 5 ps looser
 # than sign-off's and a model port 15 ps looser than the layout. The other views are linked, not
 # copied.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
@@ -113,7 +115,7 @@ HANDOFF_SWAP_CORNER = cp $(HANDOFF)/hhd_shift_TT.lib $(HANDOFF_BAD)/hhd_shift_FF
 HANDOFF_LOSE_GROUND = awk '!done && /^ fakeram7_64x256 /{memory=1} memory && /\.VSS\(VSS\)/{sub(/\.VSS\(VSS\),?/, ""); memory=0; done=1} {print}' \
   $(HANDOFF)/hhd.v > $(HANDOFF_BAD)/hhd.v
 HANDOFF_OPEN_M8 = awk '/^    LAYER M8 ;/{skip=2} skip{skip--; next} {print}' $(HANDOFF)/hhd.lef > $(HANDOFF_BAD)/hhd.lef
-HANDOFF_SOURCE_HELPER = sed '3i source /opt/signoff/sdc.tcl' $(HANDOFF)/hhd_shift_TT.sdc > $(HANDOFF_BAD)/hhd_shift_TT.sdc
+HANDOFF_SOURCE_FILE = sed '3i source /opt/signoff/sdc.tcl' $(HANDOFF)/hhd_shift_TT.sdc > $(HANDOFF_BAD)/hhd_shift_TT.sdc
 HANDOFF_RENAME_LABEL = $(PYTHON) -c 'import klayout.db as gds, sys; layout = gds.Layout(); layout.read(sys.argv[1]); \
   labels = [shape for index in layout.layer_indexes() for shape in layout.top_cell().shapes(index).each(gds.Shapes.STexts) \
   if shape.text_string == "rpt_ready"]; [setattr(shape, "text_string", "rpt_ready_lost") for shape in labels]; \
@@ -128,7 +130,7 @@ handoff-bad: handoff
 	@$(call handoff_fault,hhd.v,$(HANDOFF_LOSE_GROUND),,MISS memory candidate_table.g_ram[0].ram.macro)
 	@$(call handoff_fault,hhd.lef,$(HANDOFF_OPEN_M8),,MISS hhd.lef obstruction covers 0.00% of M8)
 	@$(call handoff_fault,hhd.gds,$(HANDOFF_RENAME_LABEL),,MISS hhd.gds labels equal the netlist's ports)
-	@$(call handoff_fault,hhd_shift_TT.sdc,$(HANDOFF_SOURCE_HELPER),,MISS hhd_shift_TT.sdc stands alone)
+	@$(call handoff_fault,hhd_shift_TT.sdc,$(HANDOFF_SOURCE_FILE),,MISS hhd_shift_TT.sdc stands alone)
 	@$(call handoff_fault,,$(HANDOFF_LOOSEN),ports_func_SS_numbers.txt,MISS hhd_func_SS.sdc port budgets)
 	@$(call handoff_fault,,$(HANDOFF_MODEL_LOOSEN),ports_shift_FF_model.txt,MISS hhd_shift_FF.lib times every port)
 	@echo "the check found every planted fault"
