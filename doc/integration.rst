@@ -54,9 +54,8 @@ edges only.
 
 Each group is spread evenly over its share of the edge, in proportion to its pin count, and each
 pin is then moved to the nearest M5 track. Neighbouring pins are therefore 0.480 or 0.528 um apart
-(0.502 um on average). This order and these positions are shared with the pipe aggregation block,
-which must place its pins at the same x, so the order must not change. The exact coordinates are
-in the abstract.
+(0.502 um on average). The pipe aggregation block must place its pins in the same order at the
+same x, so neither may change. The exact coordinates are in the abstract.
 
 The north edge holds the other 124 pins at a pitch of 0.96 um, centred, from x = 94.044 um to
 212.124 um: the AHB-Lite pins in name order, then ``clk_core``, ``clk_fabric``, ``rst_core_n``,
@@ -373,7 +372,8 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views from the final layout into ``build/hhd/handoff/`` and then
-checks them. With the layout in place it takes about 12 minutes on two threads, in 28 layout
+checks them. ``make handoff-views`` writes them without the check, as the full sign-off target
+does before sign-off compares the release copies with them. With the layout in place it takes about 12 minutes on two threads, in 28 layout
 sessions of about 1 GB each, one at a time. ``make handoff-release`` copies the abstract, the timing models and the SDC files into ``handoff/``,
 which is committed.
 
@@ -489,7 +489,7 @@ Checks
 
 ``make handoff-bad`` plants one fault at a time in a copy of the built views (a model without
 ``rpt_ready``, a typical model in place of a fast one, a memory without its ground pin, an
-abstract open on M8, a layout label renamed, an SDC that sources a helper, a port budget 5 ps
+abstract open on M8, a layout label renamed, an SDC that sources another file, a port budget 5 ps
 looser than sign-off's, and a model's port 15 ps looser than the layout) and passes only when the
 check reports each one.
 

@@ -4,7 +4,7 @@ Hand-off views
 The hand-off views were made from the reference layout of commit 6be35c5 with ``make handoff``,
 and the release copies in ``handoff/`` with ``make handoff-release``. Before this run the views
 held one functional timing model per corner, and the two SDC files were copies of the committed
-constraints. Those copies source sign-off's helper for the mean clock arrival, so they could not
+constraints. Those copies source sign-off's procedure for the mean clock arrival, so they could not
 be read anywhere else. The scan ports had no model in shift mode, and the check looked at the
 abstract's obstructions on M1 to M7 only.
 
@@ -12,7 +12,7 @@ Constraints with numbers
 ------------------------
 
 Each hand-off SDC is now written from the committed constraints in a session of its own corner.
-The helper's reference register is replaced by numbers: an input budget plus the late (max) or
+The procedure's reference register is replaced by numbers: an input budget plus the late (max) or
 early (min) insertion, an output budget less the early (max) or late (min) one. The first try
 took the insertion from the reference register's own arrival report. The input paths then read
 up to 4.7 ps more slack under the new file than under the committed one, because the timer
