@@ -365,8 +365,10 @@ The limit is 3% static drop per rail at 1.25 times full-load power, 2.4% at full
 it is the block's whole share, because the bumps sit directly above it. The measured drop exceeds
 that limit and is open. Any drop in a chip-level grid or package between the bumps and the block
 adds to the block's own drop, so your supply budget must allow for the block's share as measured.
-Sign-off judges the drop with each memory's Liberty power plus the specification's estimate for it,
-about 125 mW of memory power, where the specification takes 23.2 mW.
+The full-load power and the drop above were judged with each memory's Liberty power plus the
+specification's estimate for it, about 125 mW of memory power, where the specification takes
+23.2 mW. Sign-off now takes the memories' Liberty power alone, and the drop has not been measured
+again since.
 
 Hand-off views
 ==============
