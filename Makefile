@@ -158,7 +158,7 @@ SIGNOFF_OUT ?= build/signoff/hhd
 SIGNOFF_JOBS ?= 5
 SIGNOFF_CHECKS := check-gating check-vt check-sram-layout check-power check-reset check-scan
 OWN_CHECKS_LOG = $(BUILD)/own_checks.log
-signoff: final
+signoff: final handoff-views
 	@failed=""; mkdir -p $(BUILD); \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	( missed=""; for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || missed="$$missed $$check"; done; \

@@ -54,9 +54,8 @@ edges only.
 
 Each group is spread evenly over its share of the edge, in proportion to its pin count, and each
 pin is then moved to the nearest M5 track. Neighbouring pins are therefore 0.480 or 0.528 um apart
-(0.502 um on average). This order and these positions are shared with the pipe aggregation block,
-which must place its pins at the same x, so the order must not change. The exact coordinates are
-in the abstract.
+(0.502 um on average). The pipe aggregation block must place its pins in the same order at the
+same x, so neither may change. The exact coordinates are in the abstract.
 
 The north edge holds the other 124 pins at a pitch of 0.96 um, centred, from x = 94.044 um to
 212.124 um: the AHB-Lite pins in name order, then ``clk_core``, ``clk_fabric``, ``rst_core_n``,
@@ -80,8 +79,9 @@ Layers
      - Supply straps only, 2 um wide every 6 um. VDD and VSS are the block's M9 straps.
 
 The block uses every routing layer of the kit, so the abstract obstructs M1 to M9 over the whole
-outline, and the chip routes nothing across the block. Signals reach the block only at its edge
-pins, and the supplies only through bumps that land on its M9 straps. No keep-out is needed around
+outline, and the chip routes nothing across the block. Only V9 and the pad layer above M9 are left
+to the chip, for the bumps. Signals reach the block only at its edge pins, and the supplies only
+through bumps that land on its M9 straps. No keep-out is needed around
 the outline, because every pin lies on the edge and the outermost cells stand 1.35 um inside it.
 
 Clocks
@@ -365,14 +365,17 @@ The limit is 3% static drop per rail at 1.25 times full-load power, 2.4% at full
 it is the block's whole share, because the bumps sit directly above it. The measured drop exceeds
 that limit and is open. Any drop in a chip-level grid or package between the bumps and the block
 adds to the block's own drop, so your supply budget must allow for the block's share as measured.
-Sign-off judges the drop with each memory's Liberty power plus the specification's estimate for it,
-about 125 mW of memory power, where the specification takes 23.2 mW.
+The full-load power and the drop above were judged with each memory's Liberty power plus the
+specification's estimate for it, about 125 mW of memory power, where the specification takes
+23.2 mW. Sign-off now takes the memories' Liberty power alone, and the drop has not been measured
+again since.
 
 Hand-off views
 ==============
 
 ``make handoff`` writes the views from the final layout into ``build/hhd/handoff/`` and then
-checks them. With the layout in place it takes about 12 minutes on two threads, in 22 layout
+checks them. ``make handoff-views`` writes them without the check, as the full sign-off target
+does before sign-off compares the release copies with them. With the layout in place it takes about 12 minutes on two threads, in 28 layout
 sessions of about 1 GB each, one at a time. ``make handoff-release`` copies the abstract, the timing models and the SDC files into ``handoff/``,
 which is committed.
 
@@ -446,7 +449,14 @@ clock-to-output counts from the clock pin.
        memories), but the clock-to-output arcs and the clock tree paths do not. Derate the cell
        delays of the ``hhd`` instance by 5% late and early at the chip, and leave its setup and
        hold checks as they are. The memory paths rest on the memories' typical view at every
-       corner.
+       corner. The arc of ``rst_core_n`` counts from the clock pin, although the block bounds the
+       reset from its port without the clock, so it reads looser than the block's own timing by
+       about the insertion delay. Give ``rst_core_n`` no timing at the chip beyond that bound.
+
+Each model is checked by timing it alone, in a wrapper that passes every port through, under the
+hand-off SDC of its mode and corner. The SDC's derates then fall on the model's cell delays, as
+advised above. Every port's setup and hold slack must agree with the layout's under the same SDC
+within 2% of the core period (13.6 ps), ``rst_core_n`` aside.
 
 Constraints
 -----------
@@ -464,14 +474,15 @@ Checks
 
 - the layout's top cell is ``hhd``, and it has a label for every port of the netlist, each on its
   pin in the abstract,
-
 - every instance of the netlist, each memory first, joins its supply pins, and the netlist holds
   every instance of the layout,
 - the abstract has the layout's size, the netlist's ports, the south pins in the order above, the
   other pins on the north edge, VDD and VSS on M9 under every bump feed point of sign-off's power
   sources, and obstructions over the whole outline on M1 to M9,
-- each model has the netlist's ports and supply pins and the arcs of every timed port, asks for no
-  longer period than the constraints give, and its clock-to-output falls from SS over TT to FF,
+- each model is at its corner's supply and temperature, has the netlist's ports and supply pins
+  and the arcs of every timed port, asks for no longer period than the constraints give, and times
+  every port as the layout does within 13.6 ps, and the models' clock-to-output and clock trees
+  fall from SS over TT to FF,
 - each SPEF has the netlist's ports,
 - each SDC stands alone, says that it is generated and by what, states the insertion of both
   clocks, names only ports of the netlist, constrains every port, and times every port as
@@ -479,9 +490,10 @@ Checks
   spread at the outputs.
 
 ``make handoff-bad`` plants one fault at a time in a copy of the built views (a model without
-``rpt_ready``, a memory without its ground pin, an abstract open on M8, a layout label renamed,
-an SDC that sources a helper, and a port budget 5 ps looser than sign-off's) and passes only when
-the check reports each one.
+``rpt_ready``, a typical model in place of a fast one, a memory without its ground pin, an
+abstract open on M8, a layout label renamed, an SDC that sources another file, a port budget 5 ps
+looser than sign-off's, and a model's port 15 ps looser than the layout) and passes only when the
+check reports each one.
 
 What the figures rest on
 ========================

@@ -4,7 +4,7 @@ Hand-off views
 The hand-off views were made from the reference layout of commit 6be35c5 with ``make handoff``,
 and the release copies in ``handoff/`` with ``make handoff-release``. Before this run the views
 held one functional timing model per corner, and the two SDC files were copies of the committed
-constraints. Those copies source sign-off's helper for the mean clock arrival, so they could not
+constraints. Those copies source sign-off's procedure for the mean clock arrival, so they could not
 be read anywhere else. The scan ports had no model in shift mode, and the check looked at the
 abstract's obstructions on M1 to M7 only.
 
@@ -12,7 +12,7 @@ Constraints with numbers
 ------------------------
 
 Each hand-off SDC is now written from the committed constraints in a session of its own corner.
-The helper's reference register is replaced by numbers: an input budget plus the late (max) or
+The procedure's reference register is replaced by numbers: an input budget plus the late (max) or
 early (min) insertion, an output budget less the early (max) or late (min) one. The first try
 took the insertion from the reference register's own arrival report. The input paths then read
 up to 4.7 ps more slack under the new file than under the committed one, because the timer
@@ -87,6 +87,36 @@ the model session at SS reads -10.2 ps of hold from ``scan_in[1]`` to the scan i
 flop of its chain, where the session with the driver reads +19.7 ps. The model's hold arc on
 ``scan_in`` carries that requirement to the chip.
 
+Models against the layout
+-------------------------
+
+Each model is now timed alone, in a wrapper that passes every port through, under the hand-off
+SDC of its mode and corner, and its port slack is compared with the layout's under the same SDC.
+The SDC's 5% derates then fall on the model's cell delays, as the guide advises.
+
+.. list-table:: Largest change of port slack, model against layout
+   :header-rows: 1
+
+   * - Corner
+     - Any port but the reset
+     - ``rst_core_n``, setup
+   * - SS
+     - -8.6 ps (``scan_in``)
+     - +303.2 ps
+   * - TT
+     - -6.6 ps
+     - +218.7 ps
+   * - FF
+     - -5.9 ps
+     - +170.8 ps
+
+The shift models give the same figures. Apart from ``scan_in``, every port agreed within 3.5 ps,
+and most within 1.2 ps. The model refers the reset's one-period bound to the clock pin, so its
+arc reads looser than the block by about the insertion delay. The check shows that figure without
+judging it, and the guide says to give the reset no timing beyond the block's bound. The
+tolerance is 2% of the core period, 13.6 ps, as sign-off's record check holds slack. The SS
+figure leaves 5 ps of it.
+
 The check now also holds each model's minimum period to the clock period of its constraints. On
 an older layout left in the reference build folder the functional SS model asked for 691.8 ps
 against 678 ps, and the check reported it. The reference layout gives 671.9 ps at SS, 558.8 ps at
@@ -94,6 +124,8 @@ TT and 509.7 ps at FF.
 
 Results
 -------
+
+The check passes 173 items on the reference layout.
 
 .. code-block:: text
 
@@ -105,8 +137,10 @@ Results
    handoff: PASS
 
 ``make handoff`` took about 12 minutes on two threads, and the check 30 s. ``make handoff-bad``
-reported each of its six planted faults. The renamed layout label gave two misses (the label set
-and the label's place on its pin), every other fault only its own. A functional SS model
+reported each of its eight planted faults. The renamed layout label gave two misses (the label
+set and the label's place on its pin), and a typical shift model in place of the fast one gave
+four (its library name, its supply and temperature, and the latest register of each clock, which
+no longer falls from TT to FF). Every other fault gave only its own. A functional SS model
 written again in a fresh session equals the built one. ``signoff run --only rebuilt`` passed 13
 of 13 items on the release copies, and failed on a copy with one SDC number and one Liberty value
 changed.

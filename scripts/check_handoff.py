@@ -17,6 +17,10 @@ SUPPLY_LAYER = "M9"
 PIN_LAYER = "M5"
 BLOCKED_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 CLOCKS = ["clk_core", "clk_fabric"]
+# supply and temperature of the kit's corners
+CONDITIONS = {"SS": (0.63, 100.0), "TT": (0.70, 25.0), "FF": (0.77, 0.0)}
+STATED = (r"^# (\w+) reaches its registers ([-0-9.]+) ps .* from ([-0-9.]+) ps \(early\) "
+          r"and ([-0-9.]+) ps \(late\)")
 GDS_HEADER = bytes([0x00, 0x06, 0x00, 0x02])
 
 # A budget with numbers may differ from sign-off's by the rounding of its tenth of a picosecond.
@@ -24,6 +28,12 @@ GDS_HEADER = bytes([0x00, 0x06, 0x00, 0x02])
 # is at most the spread between that register's early and late clock arrival, so they may be
 # tighter by up to that spread, never looser.
 ROUNDING_PS = 0.5
+
+# The model alone, in a wrapper under the same constraints, must time each port as the layout does
+# within 2% of the core period, as sign-off's record check holds slack. Its arc on the asynchronous
+# reset counts from the clock pin, so that port's figure is shown but not judged.
+MODEL_PS = 0.02 * 678
+RESET = "rst_core_n"
 
 
 class ViewError(Exception):
@@ -450,6 +460,7 @@ def main():
 
         # timing models: corner, pins, arcs for every timed port, the clock insertion
         clock_to_output = {}
+        latest = collections.defaultdict(dict)
         for mode in MODES:
             for corner in CORNERS:
                 name = f"{TOP}_{mode}_{corner}.lib"
@@ -457,6 +468,10 @@ def main():
                 print(f"handoff: {name} library {library}, {conditions['nom_voltage']} V, "
                       f"{conditions['nom_temperature']} C, time unit {conditions['time_unit']}", flush=True)
                 judge(library == f"{TOP}_{mode}_{corner}", f"{name} names its library {library}")
+                voltage, temperature = CONDITIONS[corner]
+                judge(abs(float(conditions["nom_voltage"]) - voltage) < 1e-6
+                      and abs(float(conditions["nom_temperature"]) - temperature) < 1e-6,
+                      f"{name} is at the {corner} corner's {voltage} V and {temperature} C")
                 missing = sorted(set(signals) - set(lib_pins))
                 extra = sorted(set(lib_pins) - set(signals))
                 judge(not missing and not extra,
@@ -492,10 +507,14 @@ def main():
                     judge(period is not None and needed is not None and needed <= float(period.group(1)),
                           f"{name} minimum period of {clock} {needed if needed is None else round(needed, 1)} ps, within the "
                           f"{period.group(1) if period else 'missing'} ps of the constraints")
-                insertion = [arcs["clk_core"].get((kind, "", False)) for kind in ("min_clock_tree_path", "max_clock_tree_path")]
-                if None not in insertion:
-                    print(f"handoff: {name} clk_core reaches its first register {insertion[0]:.1f} ps and its last "
-                          f"{insertion[1]:.1f} ps after the pin, at the least slew", flush=True)
+
+                # the insertion that the model assumes, without the port driver
+                for clock in CLOCKS:
+                    tree = [arcs.get(clock, {}).get((kind, "", False)) for kind in ("min_clock_tree_path", "max_clock_tree_path")]
+                    judge(None not in tree, f"{name} has the clock tree of {clock}"
+                          + (f": its registers from {tree[0]:.1f} to {tree[1]:.1f} ps after the pin" if None not in tree else ""))
+                    if None not in tree:
+                        latest[(mode, clock)][corner] = tree[1]
                 if mode == "func":
                     late = [arcs[pin][key] for pin in arcs if pin.startswith("rpt_data")
                             for key in arcs[pin] if key == ("rising_edge", "clk_core", False)]
@@ -507,6 +526,11 @@ def main():
                   "clock-to-output on rpt_data falls from SS over TT to FF (" + ", ".join(f"{mean:.1f}" for mean in means) + ")")
         else:
             judge(False, f"clock-to-output on rpt_data in every functional model ({len(clock_to_output)} of {len(CORNERS)})")
+        for (mode, clock), trees in sorted(latest.items()):
+            judge([corner for corner in CORNERS if corner in trees] == CORNERS
+                  and trees["SS"] > trees["TT"] > trees["FF"],
+                  f"the {mode} models' latest {clock} register falls from SS over TT to FF ("
+                  + ", ".join(f"{trees[corner]:.1f}" for corner in CORNERS if corner in trees) + ")")
 
         # parasitics of each corner, on the netlist's ports
         for corner in CORNERS:
@@ -521,13 +545,12 @@ def main():
             for corner in CORNERS:
                 name = f"{TOP}_{mode}_{corner}.sdc"
                 text = (views / name).read_text()
-                helpers = [line for line in text.splitlines()
+                reads = [line for line in text.splitlines()
                            if re.search(r"^\s*[^#]*(\bsource\b|at_mean_arrival|mean_clock_arrival|\{\*\})", line)]
-                judge(not helpers, f"{name} stands alone" + (f" (not: {helpers[0].strip()})" if helpers else ""))
+                judge(not reads, f"{name} stands alone" + (f" (not: {reads[0].strip()})" if reads else ""))
                 judge(bool(re.search(r"^# generated by \S+", "\n".join(text.splitlines()[:3]), re.M)),
                       f"{name} says in its header that it is generated and by what")
-                stated = re.findall(r"^# (\w+) reaches its registers ([-0-9.]+) ps .* from ([-0-9.]+) ps \(early\) "
-                                    r"and ([-0-9.]+) ps \(late\)", text, re.M)
+                stated = re.findall(STATED, text, re.M)
                 judge(sorted(clock for clock, *_ in stated) == CLOCKS
                       and all(float(early) <= float(mean) <= float(late) for _, mean, early, late in stated),
                       f"{name} states the insertion of each clock (" + ", ".join(
@@ -567,6 +590,30 @@ def main():
                 judge(not faults, f"{name} port budgets time as sign-off's (largest change: inputs "
                       f"{worst['input']:+.2f} ps, outputs {worst['output']:+.2f} ps"
                       + (f"; {len(faults)} ports off, first {faults[0]})" if faults else ")"))
+
+                # the model alone under the same constraints
+                alone = port_slack(work / f"ports_{mode}_{corner}_model.txt")
+                off = []
+                largest = 0.0
+                for port in sorted((set(numbers) | set(alone)) - set(CLOCKS)):
+                    for layout_slack, model_slack in zip(numbers.get(port, (None, None)), alone.get(port, (None, None))):
+                        if (layout_slack is None) != (model_slack is None):
+                            off.append(port)
+                            continue
+                        if layout_slack is None:
+                            continue
+                        change = model_slack - layout_slack
+                        if port == RESET:
+                            print(f"handoff: note: the {TOP}_{mode}_{corner}.lib arc of {RESET} counts from the clock pin, "
+                                  f"so its slack reads {change:+.1f} ps from the layout's", flush=True)
+                            continue
+                        if abs(change) > MODEL_PS:
+                            off.append(port)
+                        if abs(change) > abs(largest):
+                            largest = change
+                judge(not off, f"{TOP}_{mode}_{corner}.lib times every port as the layout does under {name}, within "
+                      f"{MODEL_PS:.1f} ps (largest change {largest:+.2f} ps"
+                      + (f"; {len(off)} ports off, first {off[0]})" if off else ")"))
     except (ViewError, OSError, ValueError, IndexError, KeyError, tomllib.TOMLDecodeError) as error:
         print(f"handoff: FAIL, cannot run: {error}")
         return 2
