@@ -1948,6 +1948,7 @@ task automatic test_lanes();
   drain();
   $display("core cycle %0d: %0d digests, %0d admits, %0d evicts", sb.cycle, sb.total_sent(), sb.admits_total,
            sb.evicts_total);
+endtask
 
 // Saturation of counters and estimates
 
