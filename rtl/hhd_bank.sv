@@ -431,20 +431,23 @@ module hhd_bank
   );
 
 `ifndef SYNTHESIS
+  // Hold the checks off while rst is unknown. A four-state start leaves it unknown for the
+  // first edges, and disable iff treats an unknown condition as false.
+
   // check that the macro runs only for a request or a sweep step
-  macro_read_has_operation: assert property (@(posedge bank_clk) disable iff (rst)
+  macro_read_has_operation: assert property (@(posedge bank_clk) disable iff (rst !== 1'b0)
     read_en |-> ((pending != '0) || sweep_active));
-  macro_read_tracked: assert property (@(posedge bank_clk) disable iff (rst)
+  macro_read_tracked: assert property (@(posedge bank_clk) disable iff (rst !== 1'b0)
     read_en |=> (stage_r_valid && !stage_r_marker));
-  macro_write_has_operation: assert property (@(posedge bank_clk) disable iff (rst)
+  macro_write_has_operation: assert property (@(posedge bank_clk) disable iff (rst !== 1'b0)
     write_en |-> (stage_a_valid && (stage_a_request || stage_a_sweep)));
 
   // check the crossbar and return handshakes
-  queue_room: assert property (@(posedge bank_clk) disable iff (rst)
+  queue_room: assert property (@(posedge bank_clk) disable iff (rst !== 1'b0)
     write_commit |-> (QCOUNT_W'(write_count) <= free));
-  queue_count: assert property (@(posedge bank_clk) disable iff (rst)
+  queue_count: assert property (@(posedge bank_clk) disable iff (rst !== 1'b0)
     write_commit |-> (write_count == COUNT_W'($countones(write_valid))));
-  release_held: assert property (@(posedge bank_clk) disable iff (rst)
+  release_held: assert property (@(posedge bank_clk) disable iff (rst !== 1'b0)
     QCOUNT_W'(release_count) <= used - pending);
 `endif
 
