@@ -617,6 +617,11 @@ After the freeze an RTL change needs a reason from a report, a review or a faili
        the offset in two bits, not as a signed modulo by four.
      - Sign-off's RTL check could not run. Its reader's netlist held 732 modulo cells, each
        expanded into a full divider, and the reader was killed for lack of memory.
+   * - 77d32af
+     - The bank's assertions are disabled while ``rst`` is unknown, not only while it is high.
+       Only simulation code changes.
+     - The four-state reset simulation (``make check-reset``) listed 12 assertion failures from the
+       banks at the first core edge, before the reset had reached them.
 
 Verification
 ============
