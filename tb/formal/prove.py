@@ -1,0 +1,140 @@
+#!/usr/bin/env python3
+"""Equivalence proofs of surviving mutants on the bank unit"""
+
+import argparse
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+HERE = Path(__file__).resolve().parent
+BANK = ROOT / "rtl" / "hhd_bank.sv"
+
+BYPASS_LINE = "    if (recent_valid) begin\n      older_data <= recent_data;"
+
+# name: (what the gate copy is, edit of the bank for the gate copy, expected verdict)
+PROOFS = {
+    "bank_bypass": ("the older copy loaded in every cycle",
+                    (BYPASS_LINE, BYPASS_LINE.replace("(recent_valid)", "(1'b1)")), "PASS"),
+    "bank_bypass_bad": ("the older copy never loaded, a real fault",
+                        (BYPASS_LINE, BYPASS_LINE.replace("(recent_valid)", "(1'b0)")), "FAIL"),
+    "stale_write": ("queue writes only in the cycles that commit them", None, "PASS"),
+    "stale_write_bad": ("queue writes only in the cycles that do not commit them, a real fault", None, "FAIL"),
+}
+
+MITER = """[options]
+mode prove
+
+[engines]
+abc pdr
+
+[script]
+read_slang --ignore-assertions --top hhd_bank --top {gate} hhd_pkg.sv macro_pins.sv hhd_bank_ram.sv hhd_bank.sv {gate_file}
+proc
+{rename}expose -evert hhd_bank/t:macro_pins {gate}/t:macro_pins
+miter -equiv -flatten {miter_outputs} -ignore_gold_x hhd_bank {gate} miter
+{environment}setundef -undriven -anyseq
+setundef -init -zero
+opt -fast
+
+[files]
+{files}
+"""
+
+
+def log(text):
+    print(f"prove: {text}", flush=True)
+
+
+def write_job(name, work):
+    """Write the gate copy and the job file of one proof."""
+    folder = work / name
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
+    _, edit, _ = PROOFS[name]
+    files = [ROOT / "rtl" / "hhd_pkg.sv", HERE / "macro_pins.sv", ROOT / "rtl" / "hhd_bank_ram.sv", BANK]
+    rename = ""
+    environment = "hierarchy -top miter\n"
+    miter_outputs = "-make_assert"
+    if edit is not None:
+        # a mutated copy of the bank under another module name
+        text = BANK.read_text()
+        old, new = edit
+        if text.count(old) != 1:
+            raise ValueError(f"{name}: the edited line is not found exactly once in {BANK}")
+        text = text.replace(old, new).replace("module hhd_bank\n", "module hhd_bank_gate\n", 1)
+        gate_file = folder / "hhd_bank_gate.sv"
+        gate_file.write_text(text)
+        gate = "hhd_bank_gate"
+    else:
+        # the bank behind a mask of its queue writes, in the environment of the crossbar and return
+        text = (HERE / "bank_masked.sv").read_text()
+        if name.endswith("_bad"):
+            text = text.replace("write_valid & {4{write_commit}}", "write_valid & {4{!write_commit}}")
+        gate_file = folder / "bank_masked.sv"
+        gate_file.write_text(text)
+        gate = "bank_masked"
+        rename = "flatten bank_masked\ncd bank_masked\nrename bank.ram.macro.pins ram.macro.pins\ncd ..\n"
+        environment = "read_verilog -sv -formal bank_env.sv\nhierarchy -top bank_env\nproc\nflatten\n"
+        miter_outputs = "-make_outputs"
+        files.append(HERE / "bank_env.sv")
+    files.append(gate_file)
+    job = MITER.format(gate=gate, gate_file=gate_file.name, rename=rename, miter_outputs=miter_outputs,
+                       environment=environment, files="\n".join(str(path) for path in files))
+    (folder / f"{name}.sby").write_text(job)
+    return folder / f"{name}.sby"
+
+
+def run(name, work, timeout):
+    job = write_job(name, work)
+    what, _, expected = PROOFS[name]
+    log(f"{name}: the bank against {what}, expected {expected}")
+    started = time.time()
+    try:
+        result = subprocess.run(["sby", "-f", job.name], cwd=job.parent, capture_output=True, text=True,
+                                timeout=timeout)
+    except subprocess.TimeoutExpired:
+        log(f"{name}: no answer within {timeout} s")
+        return False
+    lines = (result.stdout + result.stderr).splitlines()
+    (job.parent / "sby.log").write_text("\n".join(lines) + "\n")
+    verdict = "ERROR"
+    for line in lines:
+        if "DONE (PASS" in line:
+            verdict = "PASS"
+        elif "DONE (FAIL" in line:
+            verdict = "FAIL"
+    for line in lines:
+        if "failed assertion" in line or "ERROR" in line:
+            log(f"{name}: {line.split(']', 1)[-1].strip()}")
+    log(f"{name}: {verdict} after {time.time() - started:.0f} s (expected {expected})")
+    return verdict == expected
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Prove surviving bank mutants equivalent, and show that a real "
+                                                 "fault of each kind fails.")
+    parser.add_argument("proofs", nargs="*", default=list(PROOFS), help=f"any of {', '.join(PROOFS)}")
+    parser.add_argument("--work", default="build/formal", help="folder for the jobs and their logs")
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds for each proof")
+    arguments = parser.parse_args()
+
+    unknown = [name for name in arguments.proofs if name not in PROOFS]
+    if unknown:
+        log(f"FAIL, no proof named {', '.join(unknown)}")
+        return 2
+    work = Path(arguments.work).resolve()
+    try:
+        results = [run(name, work, arguments.timeout) for name in arguments.proofs]
+    except (OSError, ValueError) as error:
+        log(f"FAIL, cannot run: {error}")
+        return 2
+    log("PASS" if all(results) else "FAIL")
+    return 0 if all(results) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
