@@ -25,10 +25,10 @@ PROOFS = {
 }
 
 MITER = """[options]
-mode prove
+{mode}
 
 [engines]
-abc pdr
+{engine}
 
 [script]
 read_slang --ignore-assertions --top hhd_bank --top {gate} hhd_pkg.sv macro_pins.sv hhd_bank_ram.sv hhd_bank.sv {gate_file}
@@ -48,7 +48,7 @@ def log(text):
     print(f"prove: {text}", flush=True)
 
 
-def write_job(name, work):
+def write_job(name, work, depth):
     """Write the gate copy and the job file of one proof."""
     folder = work / name
     if folder.exists():
@@ -82,16 +82,19 @@ def write_job(name, work):
         miter_outputs = "-make_outputs"
         files.append(HERE / "bank_env.sv")
     files.append(gate_file)
-    job = MITER.format(gate=gate, gate_file=gate_file.name, rename=rename, miter_outputs=miter_outputs,
+    mode = f"mode bmc\ndepth {depth}" if depth else "mode prove"
+    engine = "abc bmc3" if depth else "abc pdr"
+    job = MITER.format(mode=mode, engine=engine, gate=gate, gate_file=gate_file.name, rename=rename, miter_outputs=miter_outputs,
                        environment=environment, files="\n".join(str(path) for path in files))
     (folder / f"{name}.sby").write_text(job)
     return folder / f"{name}.sby"
 
 
-def run(name, work, timeout):
-    job = write_job(name, work)
+def run(name, work, timeout, depth):
+    job = write_job(name, work, depth)
     what, _, expected = PROOFS[name]
-    log(f"{name}: the bank against {what}, expected {expected}")
+    bound = f", bounded to {depth} cycles" if depth else ""
+    log(f"{name}: the bank against {what}{bound}, expected {expected}")
     started = time.time()
     try:
         result = subprocess.run(["sby", "-f", job.name], cwd=job.parent, capture_output=True, text=True,
@@ -120,6 +123,7 @@ def main():
     parser.add_argument("proofs", nargs="*", default=list(PROOFS), help=f"any of {', '.join(PROOFS)}")
     parser.add_argument("--work", default="build/formal", help="folder for the jobs and their logs")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each proof")
+    parser.add_argument("--depth", type=int, default=0, help="check this many cycles only, instead of a proof")
     arguments = parser.parse_args()
 
     unknown = [name for name in arguments.proofs if name not in PROOFS]
@@ -128,7 +132,7 @@ def main():
         return 2
     work = Path(arguments.work).resolve()
     try:
-        results = [run(name, work, arguments.timeout) for name in arguments.proofs]
+        results = [run(name, work, arguments.timeout, arguments.depth) for name in arguments.proofs]
     except (OSError, ValueError) as error:
         log(f"FAIL, cannot run: {error}")
         return 2
