@@ -97,8 +97,9 @@ Both draws are ``signoff run signoff/hhd.toml --only mutants -j 2``, before at c
        two ahead wrote the same word, and then both versions loaded it in the same cycle.
    * - 110
      - the crossbar's queue writes in a cycle without a valid head
-     - Open. The stale writes land only in free entries, which a commit writes again before
-       they are issued, so no port can show them. The unit proof below gave no answer.
+     - Equivalent by a proved lemma and the commit's structure, not by a full proof (see
+       below). The stale writes land only in free entries, and a commit writes the counter field
+       and marker of every entry it adds, so no stale value is ever issued.
    * - 15
      - the lane wake of ingress 2 always high
      - Power only: it keeps the ingress and lane gates of pipe 2 open. No port shows it, and the
@@ -120,8 +121,8 @@ Unit proofs
 ``tb/formal/prove.py`` builds a miter of ``hhd_bank`` and a changed copy, with the bank macro as
 a free read port shared by both copies whose pins are compared only where the memory acts on
 them, and runs the property-directed prover of ``sby`` from a start of zeros. The bank is one
-machine on its gated clock, so the proofs clock it in every cycle. Each proof has a bad twin
-with a real fault, which must fail.
+machine on its gated clock, so the proofs clock it in every cycle. One more check proves a
+property of a single bank. Each has a bad twin with a real fault, which must fail.
 
 For mutant 110 the gate copy is the bank with every queue write removed from the cycles that
 do not commit. The mutant changes the crossbar's writes only in cycles without a valid head, and
@@ -135,27 +136,36 @@ tail. The window to the return is compared only in the columns that hold a finis
    :header-rows: 1
 
    * - Proof
-     - Gate copy
+     - What is checked
      - Result
    * - ``bank_bypass``
-     - older bypass copy loaded in every cycle (mutant 94)
+     - the bank against its copy with the older bypass word loaded in every cycle (mutant 94)
      - PASS in 164 s
    * - ``bank_bypass_bad``
-     - older bypass copy never loaded
+     - the same, with the older word never loaded
      - FAIL at step 5 in 52 s, as it must
    * - ``stale_write``
-     - queue writes only in the cycles that commit (mutant 110)
-     - no answer within 1,500 s, so mutant 110 stays open (see below)
+     - the bank against its copy with queue writes only in the cycles that commit (mutant 110)
+     - no answer within 1,500 s
    * - ``stale_write_bad``
-     - queue writes only in the cycles that do not commit
+     - the same, with queue writes only in the cycles that do not commit
      - FAIL at step 1 in 13 s, as it must
+   * - ``stale_write_ring``
+     - one bank: no queue write outside a commit lands in the used part of the ring
+     - PASS in 61 s
+   * - ``stale_write_ring_bad``
+     - the same, with queue writes that ignore the free room
+     - FAIL at step 2 in 56 s, as it must
 
 The ``stale_write`` proof found no invariant in its time, and a bounded check (``--depth 24``)
 had covered only 5 cycles after 53 s, with each further cycle about ten times slower than the
 last. The free 64-bit read data and the 12 result fields make each step hard for the solver.
-Mutant 110 therefore rests on the argument above and on the failing twin, not on a proof. A
-proof would need the bank's queue invariant (pending entries lie in the used part of the ring)
-stated as an assumption-free lemma first.
+The lemma ``stale_write_ring`` takes the smaller step instead. On one bank, with the same
+assumptions on releases and commits, a queue write in a cycle without a commit never lands in
+the entries between the head and the tail. A stale write changes only the counter field and the
+marker of its entry, and every commit writes both for each entry it adds, in the consecutive
+columns from the tail. Mutant 110 is therefore equivalent, but the last step is an argument over
+the crossbar's code, not part of the proof.
 
 A first version of the script left the miter out of the top level, so the prover checked a
 copy with no assertion and passed both bypass proofs in 2 s. The failing twin showed it.

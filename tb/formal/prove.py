@@ -13,16 +13,40 @@ HERE = Path(__file__).resolve().parent
 BANK = ROOT / "rtl" / "hhd_bank.sv"
 
 BYPASS_LINE = "    if (recent_valid) begin\n      older_data <= recent_data;"
+ROOM_LINE = "      column_write[column] = write_valid[column] && (column_offset(tail, column) < int'(free));"
 
-# name: (what the gate copy is, edit of the bank for the gate copy, expected verdict)
+# name: (what is checked, edit of the bank for it, expected verdict)
 PROOFS = {
-    "bank_bypass": ("the older copy loaded in every cycle",
+    "bank_bypass": ("the bank against its copy with the older bypass word loaded in every cycle",
                     (BYPASS_LINE, BYPASS_LINE.replace("(recent_valid)", "(1'b1)")), "PASS"),
-    "bank_bypass_bad": ("the older copy never loaded, a real fault",
+    "bank_bypass_bad": ("the bank against its copy with the older bypass word never loaded, a real fault",
                         (BYPASS_LINE, BYPASS_LINE.replace("(recent_valid)", "(1'b0)")), "FAIL"),
-    "stale_write": ("queue writes only in the cycles that commit them", None, "PASS"),
-    "stale_write_bad": ("queue writes only in the cycles that do not commit them, a real fault", None, "FAIL"),
+    "stale_write": ("the bank against its copy with queue writes only in the cycles that commit", None, "PASS"),
+    "stale_write_bad": ("the bank against its copy with queue writes only in the cycles that do not commit, "
+                        "a real fault", None, "FAIL"),
+    "stale_write_ring": ("no queue write outside a commit lands in the used entries of the ring", None, "PASS"),
+    "stale_write_ring_bad": ("the same, with queue writes that ignore the free room, a real fault",
+                             (ROOM_LINE, "      column_write[column] = write_valid[column];"), "FAIL"),
 }
+
+LEMMA = """[options]
+{mode}
+
+[engines]
+{engine}
+
+[script]
+read_slang --top hhd_bank hhd_pkg.sv macro_pins.sv hhd_bank_ram.sv {bank_file} ring_check.sv
+proc
+expose -evert hhd_bank/t:macro_pins
+flatten
+setundef -undriven -anyseq
+setundef -init -zero
+opt -fast
+
+[files]
+{files}
+"""
 
 MITER = """[options]
 {mode}
@@ -55,7 +79,25 @@ def write_job(name, work, depth):
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
     _, edit, _ = PROOFS[name]
+    mode = f"mode bmc\ndepth {depth}" if depth else "mode prove"
+    engine = "abc bmc3" if depth else "abc pdr"
     files = [ROOT / "rtl" / "hhd_pkg.sv", HERE / "macro_pins.sv", ROOT / "rtl" / "hhd_bank_ram.sv", BANK]
+    if name.startswith("stale_write_ring"):
+        # one bank with a bound check of its ring, the bank edited for the bad twin
+        bank_file = BANK
+        if edit is not None:
+            old, new = edit
+            text = BANK.read_text()
+            if text.count(old) != 1:
+                raise ValueError(f"{name}: the edited line is not found exactly once in {BANK}")
+            bank_file = folder / "hhd_bank.sv"
+            bank_file.write_text(text.replace(old, new))
+            files[-1] = bank_file
+        files.append(HERE / "ring_check.sv")
+        job = LEMMA.format(mode=mode, engine=engine, bank_file=bank_file.name,
+                           files="\n".join(str(path) for path in files))
+        (folder / f"{name}.sby").write_text(job)
+        return folder / f"{name}.sby"
     rename = ""
     environment = "hierarchy -top miter\n"
     miter_outputs = "-make_assert"
@@ -82,10 +124,9 @@ def write_job(name, work, depth):
         miter_outputs = "-make_outputs"
         files.append(HERE / "bank_env.sv")
     files.append(gate_file)
-    mode = f"mode bmc\ndepth {depth}" if depth else "mode prove"
-    engine = "abc bmc3" if depth else "abc pdr"
-    job = MITER.format(mode=mode, engine=engine, gate=gate, gate_file=gate_file.name, rename=rename, miter_outputs=miter_outputs,
-                       environment=environment, files="\n".join(str(path) for path in files))
+    job = MITER.format(mode=mode, engine=engine, gate=gate, gate_file=gate_file.name, rename=rename,
+                       miter_outputs=miter_outputs, environment=environment,
+                       files="\n".join(str(path) for path in files))
     (folder / f"{name}.sby").write_text(job)
     return folder / f"{name}.sby"
 
@@ -94,7 +135,7 @@ def run(name, work, timeout, depth):
     job = write_job(name, work, depth)
     what, _, expected = PROOFS[name]
     bound = f", bounded to {depth} cycles" if depth else ""
-    log(f"{name}: the bank against {what}{bound}, expected {expected}")
+    log(f"{name}: {what}{bound}, expected {expected}")
     started = time.time()
     try:
         result = subprocess.run(["sby", "-f", job.name], cwd=job.parent, capture_output=True, text=True,
