@@ -721,6 +721,11 @@ After the freeze an RTL change needs a reason from a report, a review or a faili
      - The IR drop report of the full sign-off at commit e8fd719 (4.45% on VDD and 3.78% on VSS
        against 2.4%). Every memory draws its clock power on every edge of its unit clock, and
        the memories carry about half of the full-load power.
+   * - 77d32af
+     - The bank's assertions are disabled while ``rst`` is unknown, not only while it is high.
+       Only simulation code changes.
+     - The four-state reset simulation (``make check-reset``) listed 12 assertion failures from the
+       banks at the first core edge, before the reset had reached them.
 
 Verification
 ============
