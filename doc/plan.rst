@@ -624,7 +624,8 @@ gate and the gates that synthesis infers. The dispatcher's hash lanes already ha
      - Registers of the pipe behind the gate
      - Enable, registered beside the gate
    * - Dispatch
-     - Key and length of the dispatch register, hash registers, key buffer payload
+     - Key and length of the dispatch register, and the hash register, which also carries the key
+       and row-0 set that the key buffer writes one edge later
      - The ingress has a digest in its port register or buffer (unchanged)
    * - Row
      - Bank, counter and length fields of the skid buffer and the row register, the merged
@@ -646,9 +647,13 @@ retirement reads a pipe's buffers only for a valid lane.
 
 The dispatcher registers a slot's lane valid bits one cycle before the row input and the key
 buffer write see them, so each lane gate opens at the edge that first captures a digest of its
-pipe. The data of a lane that holds no digest are never read, so a lane register may keep stale
-data while its gate is shut. Every lane gate takes ``scan_en`` as its test enable, and its enable
-flop is set by the core reset, so reset forces it open like every other gate.
+pipe. Every lane gate's enable flop is clocked from the ungated trunk, beside the enable flop of
+its row or collector gate. Its enable therefore updates while the parent gate is shut and
+arrives with ``row_wake``, and the first digest after an idle spell finds both gates open. The
+counts stay behind the row gate, which is open whenever they change. The data of a lane that
+holds no digest are never read, so a lane register may keep stale data while its gate is shut.
+Every lane gate takes ``scan_en`` as its test enable, and its enable flop is set by the core
+reset, so reset forces it open like every other gate.
 
 The following cases are handled as noted and are covered in the bench.
 
@@ -665,9 +670,10 @@ The following cases are handled as noted and are covered in the bench.
 * Reset forces every lane gate open and clears the counts. Scan shift clocks every lane register
   through the test enable.
 
-An assertion in each row and in the collector checks the rule that makes the gates safe. In
-every cycle in which a register of a lane can capture a digest of its pipe, the enable of that
-lane's gate is high. A second assertion checks that no count passes 16 or falls below zero.
+An assertion in the dispatcher, in each row and in the collector checks the rule that makes the
+gates safe. It is sampled on the ungated core clock. In every cycle in which a register of a lane
+can capture a digest of its pipe, the enables of that lane's gate and of its parent gate are both
+high. A second assertion checks that no count passes 16 or falls below zero.
 
 Synthesis groups at least 4 and at most 24 register bits behind each inferred gate, where it
 put at most 7 before. A trial with these bounds cut the inferred gates from 5,063 to 1,879, so

@@ -227,9 +227,9 @@ module hhd_collector
     end
 
 `ifndef SYNTHESIS
-    // the lane gate is open at every edge that moves an entry of the pipe
+    // the unit and lane gates are both open at every edge that moves an entry of the pipe
     lane_gate_open : assert property (@(posedge clk) disable iff (rst)
-      (key_push || lane_pop || (|value_push)) |-> lane_enable)
+      (key_push || lane_pop || (|value_push)) |-> (gate_enable && lane_enable))
       else $error("pipe %0d: collector lane gate shut while its buffers move", p);
 
     // every row has returned the pipe's value when its slot retires

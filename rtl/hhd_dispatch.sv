@@ -257,6 +257,13 @@ module hhd_dispatch
 
     assign kb_key[p] = kb_key_q;
     assign kb_set[p] = kb_set_q;
+
+`ifndef SYNTHESIS
+    // the lane gate passes the dispatch register edge and the hash register edge of every digest
+    lane_gate_open : assert property (@(posedge clk) disable iff (rst)
+      (take[p] || dispatch_lane_valid[p]) |-> gate_enable)
+      else $error("pipe %0d: dispatch lane gate shut while a digest of the pipe loads", p);
+`endif
   end
 
 endmodule

@@ -135,9 +135,9 @@ module hhd_row
     );
 
 `ifndef SYNTHESIS
-    // the lane gate is open while the row holds a digest of the pipe or takes one
+    // the row and lane gates are both open while the row holds a digest of the pipe or takes one
     lane_gate_open : assert property (@(posedge clk) disable iff (rst)
-      (lane_arrive || (lane_count != '0)) |-> lane_enable)
+      (lane_arrive || (lane_count != '0)) |-> (gate_enable && lane_enable))
       else $error("lane %0d: lane gate shut while the row holds a digest of its pipe", lane);
 
     // the row gate passes every edge that changes the count

@@ -1865,9 +1865,11 @@ task automatic test_lanes();
   config_length = EPOCH_LENGTH_MIN;
   start_up();
 
-  // first digest of each pipe after an idle spell of its lane
+  // First digest of each pipe after a spell in which the row and collector gates shut. The first
+  // digest after reset release comes from pipe 0, and the traffic after BIST and after the core
+  // reset below starts the same way.
   for (int pipe = 0; pipe < PIPES; pipe++) begin
-    wait_cycles(40);
+    wait_quiet(40);
     $display("core cycle %0d: first digest on pipe %0d after an idle spell", sb.cycle, pipe);
     send_one(pipe, sb.fresh_key(-1), $urandom_range(3000, 500));
   end
