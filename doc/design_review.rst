@@ -6,7 +6,8 @@ The plan was reviewed against the requirements before design work started, by wo
 cases through it and recomputing its budgets. Every fault below was shown with a failing case and
 fixed in the plan, and the interface specification states the resulting rules. No requirement was
 eased. Cases DR-1 to DR-13 come from the first review, R2-1 to R2-6 from a second review of the
-fixed plan. The last column names the bench run (``+test=NAME``) or the check that covers the case.
+fixed plan, and the LR cases from a review of the lane and memory clock gates added after the RTL
+freeze. The last column names the bench run (``+test=NAME``) or the check that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +157,22 @@ fixed plan. The last column names the bench run (``+test=NAME``) or the check th
      - high
      - The report buffer holds eight events plus the entry kept for the epoch event.
      - ``table``, ``full_load``
+   * - LR-1
+     - A lane gate's enable flop clocked below its row or collector gate keeps its old value while
+       that gate is shut. The first digest after an idle spell or a reset release then reaches a
+       shut lane gate, and the row register keeps stale bank, counter and length fields, or the key
+       buffer an old key.
+     - high
+     - Every lane enable flop is clocked from the ungated trunk beside its parent gate's enable flop.
+       The counts stay behind the row gate. The lane assertions are sampled on the ungated clock
+       and require the lane gate and its parent open at every capture.
+     - ``lanes`` (each pipe alone after the gates shut, after reset release and after BIST)
+   * - LR-2
+     - The key buffer's payload was listed behind both the dispatcher's and the collector's lane
+       gates. Behind the dispatcher's gate, whose enable falls once the ingress empties, the write
+       one edge after the hash register is lost for a lone digest.
+     - medium
+     - The dispatcher's lane gate holds only the dispatch and hash registers, the latter carrying
+       the key and row-0 set. The key buffer write is behind the collector's lane gate alone. An
+       assertion holds the dispatcher's lane gate open at each load of those registers.
+     - ``lanes``, ``latency``
