@@ -176,3 +176,10 @@ freeze. The last column names the bench run (``+test=NAME``) or the check that c
        the key and row-0 set. The key buffer write is behind the collector's lane gate alone. An
        assertion holds the dispatcher's lane gate open at each load of those registers.
      - ``lanes``, ``latency``
+   * - LR-5
+     - The plan projected no one-pipe ratio, so the 40% target was not shown to be reachable.
+     - medium
+     - Measured instead of projected. On the routed layout of commit fbb4508 one pipe takes 40.2%
+       of full load and the clock network 48% of its full-load power, so the item stays open by
+       0.2 points (run record "One-pipe power").
+     - own power check on the final layout, ``one_pipe``, ``full_load`` and ``idle``

@@ -680,6 +680,13 @@ put at most 7 before. A trial with these bounds cut the inferred gates from 5,06
 the gates that remain open with one pipe cost fewer clock edges. Registers of fewer than 4 bits
 stay behind the unit, row, bank or lane gates, so the share of gated flops is unchanged.
 
+On the final layout of commit fbb4508 one pipe takes 40.2% of full-load standard-cell power and
+idle 3.0%, with 99.22% of the flops behind a gate. The clock network with one pipe fell from 69%
+to 48% of its full-load power. The item stays open by 0.2 points. Combinational power with one
+pipe is still 41% of full load, mostly in the table and report stream, which take nearly as many
+candidates from one pipe as from four. The floor copies and the free and finished counts of the
+rows, 142 flops, also load in every cycle. The run record "One-pipe power" gives the figures.
+
 RTL freeze
 ==========
 

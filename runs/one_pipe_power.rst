@@ -1,0 +1,167 @@
+One-pipe power
+==============
+
+The own power check on the final layout of commit e8fd719 gave one pipe at full rate 51.2% of
+full-load standard-cell power, against a limit of 40%. Idle stood at 3.6%.
+
+Cause
+-----
+
+With one pipe at full rate a slot leaves the dispatcher every cycle with one digest in it, so the
+row and collector gates open every cycle. Everything below them then took the clock in every
+slot, whether its lane held a digest or not. Counted from the activity of that check (clock pin
+edges of the routed netlist, averaged over a core cycle):
+
+.. list-table:: Clock edges per core cycle, layout of e8fd719
+   :header-rows: 1
+
+   * - What takes the edge
+     - One pipe
+     - Full load
+   * - Flops
+     - 4,245
+     - 8,362
+   * - Register-level gates
+     - 3,735
+     - 4,682
+   * - Collector's register-level gates (1,656)
+     - 1,656
+     - 1,656
+   * - Collector's key buffer flops
+     - 890
+     - 875
+   * - Row lane flops (row register, skid, length write, retired result, returned value)
+     - 776
+     - 896
+   * - Clock pins of the whole tree, sinks included
+     - 10,740
+     - 17,704
+
+Synthesis also put at most 7 flops behind each of its 4,810 register-level gates, and every one
+of those gates sees each edge of its open unit clock.
+
+Fix
+---
+
+Two changes, each in commits of its own.
+
+* Register-level gates of 4 to 24 bits (synthesis settings). The synthesized netlist then holds
+  1,655 such gates instead of 4,810, at the same gated share.
+* Lane gates (plan, Lane gates). Each pipe has a gate in each row and in the collector between
+  the parent gate and the inferred gates. The collector keeps each pipe's keys and row values
+  in buffers of their own that take only that pipe's digests. Each row counts the pipe's
+  digests from its input to the collector and holds the lane gate open while the count is not
+  zero. The enables are registered on the ungated trunk a cycle ahead, from the dispatcher's
+  register.
+
+The ``lanes`` bench run and the lane assertions cover the first digest after an idle spell and
+after reset release and BIST, a one-lane slot held in a stalled row, an epoch marker with every
+lane idle and a core reset under one pipe's traffic. Moving a lane enable flop behind its parent
+gate makes the assertions and the scoreboard fail, as does leaving the ingress buffer out of
+the dispatcher's lane wake.
+
+Estimates from synthesis
+------------------------
+
+The synthesized netlists, simulated with the three workloads of the power check and analysed at
+the typical corner without wires or clock tree, give the following. They leave out the clock
+tree, which is the larger part of the cause, so they read low against the layout.
+
+.. list-table:: Standard-cell power of the synthesized netlist (typical corner, no wires)
+   :header-rows: 1
+
+   * - Netlist
+     - Full load (mW)
+     - Idle
+     - One pipe
+   * - e8fd719
+     - 52.7
+     - 2.4%
+     - 45.1%
+   * - Lane gates and 4 to 24 bit gates
+     - 52.3
+     - 2.0%
+     - 38.8%
+
+Results
+-------
+
+The layout was rebuilt from synthesis with ``make THREADS=4 final`` at commit fbb4508 (the
+lane count of each row loads only when it changes, which the first rebuild lacked). The first
+rebuild, at commit 349ec51, stopped in the final stage. Its repaired route kept a short on M4 at
+the ``rdata_out[8]`` pin of bank 1 in row 1, which the extraction refuses, so no figure is taken
+from it. The own power check ran on the final DEF of the second rebuild.
+
+.. code-block:: text
+
+   power: full_load: total 178.564 mW, macros 105.160 mW, standard cells 73.404 mW
+   power: idle: total 14.815 mW, macros 12.645 mW, standard cells 2.170 mW
+   power: one_pipe: total 103.345 mW, macros 73.862 mW, standard cells 29.483 mW
+
+.. list-table:: Before and after, final layouts
+   :header-rows: 1
+
+   * - Figure
+     - e8fd719
+     - fbb4508
+   * - Idle standard-cell power, share of full load
+     - 3.6%
+     - 3.0%
+   * - One pipe standard-cell power, share of full load
+     - 51.2%
+     - 40.2%
+   * - Full-load standard-cell power
+     - 81.1 mW
+     - 73.4 mW
+   * - One pipe: sequential, combinational, clock network
+     - 13.1, 12.2, 16.3 mW
+     - 10.8, 11.8, 6.8 mW
+   * - Clock pins taking an edge per cycle, one pipe and full load
+     - 10,740 and 17,704
+     - 5,421 and 13,142
+   * - Flops behind a gate
+     - 99.26%
+     - 99.22%
+   * - Clock gates (unit, row, bank, register level)
+     - 12, 2, 12, 4,810
+     - 16, 10, 12, 1,754
+   * - Synthesized cells
+     - 99,908
+     - 97,681
+   * - Setup, ``func`` at SS, TT and FF
+     - +10.6, +93.3, +137.3 ps
+     - +0.5, +86.4, +129.4 ps
+   * - Hold, worst corner
+     - +9.5 ps at FF
+     - +8.9 ps at FF
+
+The gate counts take the lane gates of the rows as row level and those of the collector as unit
+level, as the gating check classes them. Setup and hold after the change come from sign-off's
+slack check on the final layout. Its worst setup path at SS ends at ``report.rpt_data[35]``, in
+the report unit, which the change does not touch.
+
+One pipe misses the 40% limit by 0.2 points. The clock network now draws 48% of its full-load
+power with one pipe, against 69% before, and the sequential power 36%. Combinational power stays
+at 41% of full load. The table's read register loads two thirds as often with one pipe as at
+full load (170 and 255 flops a cycle in the runs of the synthesized netlist), so the table's
+compares and the report stream work nearly as hard with one pipe as with four. Registers that load every cycle
+whatever the traffic remain as well: each row's copy of the floor, its free-entry counts and its
+finished counts, 142 flops in all.
+
+The same synthesized netlist with the lane gates, simulated with the same workloads but without
+wires or a clock tree, gave 38.8%, so the tree adds about 1.4 points here, where it added 6.1
+points to the old netlist.
+
+What was not run
+----------------
+
+* The shift mode at the SS corner in sign-off's slack check. Its analysis process was killed
+  by the system (exit -9) while the other corners finished, so the shift-mode figures above
+  cover TT and FF only.
+* The rest of sign-off (clocks, electrical, routing, DRC, LVS, IR drop, equivalence, gate-level
+  runs) on this layout.
+* ``make check-sram-layout``, ``check-reset`` and ``check-vt`` on this layout. ``make check-sram``
+  passed on the RTL, the gating check passed on the final netlist, and the scan shift
+  simulation passed through all 16 chains of 2,016 or 2,017 flops.
+* A clock tree run on the regrouped netlist before the RTL changed. The figure above is from the
+  routed layout instead.
