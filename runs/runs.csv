@@ -17,3 +17,4 @@ rebuild_signoff_first,10a819d,signoff,2,,-83.4,-6616,,,,,full_signoff.rst
 rebuild_signoff_second,e8fd719,signoff,2,99894,10.6,0.0,9.5,281,0,29561,full_signoff.rst
 bench_mutants_before,6be35c5,verification,2,,,,,,,,verification_gaps.rst
 bench_mutants_after,2fd8def,verification,2,,,,,,,,verification_gaps.rst
+one_pipe_lane_gates,fbb4508,signoff,2,97681,0.5,0.0,8.9,,,,one_pipe_power.rst
