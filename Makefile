@@ -186,7 +186,7 @@ clean:
 
 CHECK_NETLIST ?= $(SYNTH_DIR)/hhd.v
 CHECK_LAYOUT = $(lastword $(wildcard $(LAYOUT)/place.def $(LAYOUT)/cts.def $(LAYOUT)/route.def $(LAYOUT)/final.def))
-CHECKS := check-gating check-vt check-sram check-power check-reset check-scan
+CHECKS := check-gating check-vt check-sram check-power check-reset check-scan check-ir
 
 .PHONY: check-own check-own-bad $(CHECKS) check-sram-layout
 
@@ -211,6 +211,10 @@ check-reset:
 check-scan:
 	$(PYTHON) scripts/check_scan.py
 
+# static drop on the latest layout, with the full-load activity of check-power
+check-ir:
+	$(PYTHON) scripts/check_ir.py --tool "$(PNR_RUN)"
+
 # every check runs, and the target fails if any missed
 check-own:
 	@failed=""; for check in $(CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
@@ -226,6 +230,7 @@ check-own-bad:
 	$(call expect_miss,$(PYTHON) scripts/check_power.py --activity tests/cases/power_full_load_everywhere.json)
 	$(call expect_miss,$(PYTHON) tools/check_reset.py --patch tests/cases/reset_keeps_rpt_valid.patch)
 	$(call expect_miss,$(PYTHON) scripts/check_scan.py --fault tests/cases/scan_cut_chain.txt)
+	$(call expect_miss,$(PYTHON) scripts/check_ir.py --tool "$(PNR_RUN)" --sources tests/cases/ir_one_bump.toml)
 
 # ---------------------------------------------------------------------------
 # Continuous integration
