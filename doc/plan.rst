@@ -536,7 +536,7 @@ Power grid and IR drop
 ======================
 
 The grid has M1 and M2 rails, M5 and M6 straps (M5 also crosses each macro to reach its M4 supply
-pins), light M7 straps, and dense M8 and M9 straps. Supply enters from a bump array over the block
+pins), wide M7 straps, and dense M8 and M9 straps. Supply enters from a bump array over the block
 at 50 um pitch, VDD and VSS alternating in a checkerboard, aligned to (25 um, 25 um) from the
 die's lower-left corner. On 300 x 150 um that is 6 columns by 3 rows, nine bumps of each net. Each
 bump is modelled as feed points on the M9 straps of its own net within a 16 um pad.
@@ -544,20 +544,26 @@ bump is modelled as feed points on the M9 straps of its own net within a 16 um p
 The limit is 3% static drop per rail at 1.25 times full-load power. Because the supply comes from
 bumps directly above the block, the whole 3% is this block's own. Static drop is linear in
 current, so the limit is 2.4% at full-load power itself, which is the figure that sign-off
-checks. The full-load power is the ``full_load`` bench run's activity on the final netlist at the
-typical corner, with the stated macro estimates added (12 x 1.6 mW and 2 x 2.0 mW, 23.2 mW in
-all, at two rows). Note that sign-off adds these estimates to each memory's own Liberty power
-(7.7 mW a bank memory and 4.3 mW a table memory at full load), so it judges the drop at about
-125 mW of memory power rather than the 23.2 mW that the requirement takes.
+checks. Sign-off takes the ``full_load`` bench run's activity on the final netlist at the
+typical corner, and each memory at its own Liberty power. That is more than the requirement's
+estimates of 1.6 mW a bank memory and 2.0 mW a table memory, so the sign-off figure is the
+stricter one. ``make check-ir`` checks the requirement as it is written: the memories at their
+estimates, every other cell at 1.25 times its full-load power, and at most 3%.
 
 The first sign-off measured 212.7 mW at full load in 0.047 mm\ :sup:`2`, about 4.5 W/mm\
 :sup:`2`, and a static drop of 11.8% on VDD and 9.2% on VSS with the first grid (M7 straps of
-0.544 um every 21.6 um, M8 and M9 straps of 1.6 um every 8 um). The worst point is bank 1 of row 1
-in the north-east corner, furthest from the VDD bumps. The grid now has M7 straps every 5.4 um,
-M8 and M9 straps at their widest (2 um) every 6 um, and macro M5 straps every 1.08 um. Rebuilt
-on the same placement, that grid reads 4.4% on VDD and 3.8% on VSS. The full sign-off of the
-clean rebuild at commit e8fd719 reads 4.45% and 3.78% at 213.9 mW, with the worst points in the
-north corners, furthest from the bumps of each net. The item is open.
+0.544 um every 21.6 um, M8 and M9 straps of 1.6 um every 8 um). M7 every 5.4 um, M8 and M9 at
+their widest (2 um) every 6 um and macro M5 straps every 1.08 um brought that to 4.4% and 3.8%.
+With the memories at their Liberty power alone, the same layout reads 3.87% on VDD and 3.33% on
+VSS at 190.6 mW, of which the memories draw 101.6 mW. The worst points lie on the top row in
+the north corners, beside the bank macros, furthest from the bumps of each net.
+
+About four fifths of that drop builds up sideways in M7 to M9 between the bumps and the
+corners, and an eighth in the rails (run record "Static IR drop at full load"). Two changes
+follow. The memory clocks are gated by their requests (see Power), which takes about a third
+off the memory power. Because M8 and M9 can take no more metal, M7 takes 1.6 um straps, which
+leave about a third of its tracks to signals, and the M5 straps are 0.216 um wide every 2.7 um, so
+every rail has a via stack at least every 2.7 um.
 
 Every SRAM's VDD and VSS pins are connected in the powered netlist, because LVS compares an
 abstract macro only at its pins.
