@@ -632,7 +632,7 @@ After the freeze an RTL change needs a reason from a report, a review or a faili
        the offset in two bits, not as a signed modulo by four.
      - Sign-off's RTL check could not run. Its reader's netlist held 732 modulo cells, each
        expanded into a full divider, and the reader was killed for lack of memory.
-   * - (memory gates)
+   * - 89a2117
      - Each bank macro's read and write clocks and each table macro's clock pass through a clock
        gate opened by that port's enable.
      - The IR drop report of the full sign-off at commit e8fd719 (4.45% on VDD and 3.78% on VSS
