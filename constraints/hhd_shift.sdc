@@ -38,15 +38,16 @@ set_input_delay {*}$fabric_edge -min 0 $ahb_in
 set_output_delay {*}$fabric_edge -max 3000 $ahb_out
 set_output_delay {*}$fabric_edge -min 0 $ahb_out
 
-# The core reset is asynchronous in test too: bound it by one core period into the synchronizer and the bypassed reset tree.
+# The core reset is asynchronous in test too: bound it by one functional core period into the
+# synchronizer's clear pins and, through the bypass, into the first stage of the reset tree.
 set_max_delay 678 -ignore_clock_latency -from [get_ports rst_core_n]
 # The tester holds the core reset while shifting, so its release needs no hold or removal check.
 set_false_path -hold -from [get_ports rst_core_n]
 
 # While shifting, scan_en holds every scan flop on its scan input, so the functional fabric to core
-# crossings capture nothing: the core's hold registers for the configuration and readout select
-# and the first stages of its request synchronizers. Their hold is left out, because the fabric
-# tree reaches its registers earlier than the core tree. The chain's own crossing keeps its check.
+# crossings into the core's hold registers and request synchronizers capture nothing. Their hold
+# would miss by up to 80 ps, since the fabric tree is the shorter, and is not checked. The chain's
+# own crossing keeps its check.
 set_false_path -hold -from [get_clocks clk_fabric] \
   -to [get_pins {core_config.cfg_*/D core_config.readout_*/D core_config.sync_*.first_stage*/D}]
 
