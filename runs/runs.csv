@@ -15,3 +15,6 @@ port_clock_eco,559f8bb,eco,2,,6.1,0.0,9.5,281,0,29733,port_clock.rst
 port_clock_signoff_timing,559f8bb,signoff,2,,10.6,0.0,9.5,281,0,29733,port_clock.rst
 rebuild_signoff_first,10a819d,signoff,2,,-83.4,-6616,,,,,full_signoff.rst
 rebuild_signoff_second,e8fd719,signoff,2,99894,10.6,0.0,9.5,281,0,29561,full_signoff.rst
+flow_timing_c9359d2_spef,c9359d2,eco,2,,-19.1,,5.4,259,1,,flow_timing.rst
+flow_timing_eco,ece07b7,eco,2,,6.6,0.0,9.5,281,0,29740,flow_timing.rst
+flow_timing_signoff,ece07b7,signoff,2,,7.5,,9.2,281,0,29740,flow_timing.rst
