@@ -124,5 +124,6 @@ into ``report.rpt_data[120]`` (+7.5 ps). The ``flow-hold`` row of the pending li
 because the flow's figures now agree with sign-off's and the flow check fails on any corner
 that misses.
 
-What was not checked: the hand-off views (``make handoff``) and the stock final report still
-read the routed stage's constraints, and were not compared with sign-off.
+Not checked: the stock final report still times the routed stage's constraints, and the
+hand-off views (``make handoff``) were not compared with sign-off. Sign-off's electrical check
+and the shift mode's figures of the same run are in the run record of the shift constraints.
