@@ -18,3 +18,4 @@ rebuild_signoff_second,e8fd719,signoff,2,99894,10.6,0.0,9.5,281,0,29561,full_sig
 flow_timing_c9359d2_spef,c9359d2,eco,2,,-19.1,,5.4,259,1,,flow_timing.rst
 flow_timing_eco,ece07b7,eco,2,,6.6,0.0,9.5,281,0,29740,flow_timing.rst
 flow_timing_signoff,ece07b7,signoff,2,,7.5,,9.2,281,0,29740,flow_timing.rst
+shift_constraints_signoff,002edbf,signoff,2,,547.5,,9.2,281,0,29740,shift_constraints.rst
