@@ -44,6 +44,11 @@ On the layout it passes:
    scan: 2 chain crossings between clock domains, 2 lockup latches on the chains
    scan: PASS
 
+The stitcher keeps the 1,112 fabric flops together in chain 7, between ``scan_lockup_0``
+(element 893) and ``scan_lockup_1`` (element 2006), with core flops at both ends. Both
+crossings of this layout have their latch, so the old exceptions hid no missing latch here,
+but before this change no check would have caught a missing one.
+
 Crossings in shift mode
 -----------------------
 
