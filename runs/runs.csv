@@ -19,3 +19,7 @@ bench_mutants_before,6be35c5,verification,2,,,,,,,,verification_gaps.rst
 bench_mutants_after,2fd8def,verification,2,,,,,,,,verification_gaps.rst
 one_pipe_lane_gates,fbb4508,signoff,2,97681,0.5,0.0,8.9,,,,one_pipe_power.rst
 ir_baseline_liberty_memories,6be35c5,signoff,2,,,,,,,,ir_drop.rst
+flow_timing_c9359d2_spef,c9359d2,eco,2,,-19.1,,5.4,259,1,,flow_timing.rst
+flow_timing_eco,ece07b7,eco,2,,6.6,0.0,9.5,281,0,29740,flow_timing.rst
+flow_timing_signoff,ece07b7,signoff,2,,7.5,,9.2,281,0,29740,flow_timing.rst
+shift_constraints_signoff,002edbf,signoff,2,,547.5,,9.2,281,0,29740,shift_constraints.rst
