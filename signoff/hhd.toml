@@ -94,8 +94,7 @@ to = ["regs.readout_data", "regs.drops_value", "regs.epochs_value"]
 reason = "readout data and counts held in the core's hold registers and loaded in the fabric on the synchronized acknowledge"
 
 # Own target checks, each failing on its bad input. The power check is left out because it
-# misses on the clean design (one pipe at 51% of full load), and the scan check because its bad
-# input is a cut that the check makes in its own copy of the layout netlist.
+# misses on the clean design (one pipe at 51% of full load).
 [[fault]]
 name = "ungated_netlist"
 build = "cp tests/cases/gating_ungated.v $build/synth/hhd.v"
@@ -125,3 +124,10 @@ name = "reset_keeps_rpt_valid"
 patch = "tests/cases/reset_keeps_rpt_valid.patch"
 command = "python3 tools/check_reset.py"
 says = "FAIL"
+
+[[fault]]
+name = "scan_cut_chain"
+build = "python3 tests/cases/scan_cut_def.py $build/layout/final.def $build/layout/scan_chains.txt 3 100"
+command = "python3 scripts/check_scan.py"
+says = "scan: FAIL"
+needs = ["$build/layout/scan_chains.txt"]
