@@ -246,9 +246,12 @@ check-own-bad:
 # The model's tests, the function checks of sign-off (mutants and coverage included) and the
 # flow at full size. The function checks read only the RTL and the bench, so they run beside the
 # flow with their own cores and log. Every part runs, and the target fails if any failed.
+# The mutants take most of the function checks' time, and the early sign-off times two modes at
+# three corners in sessions of their own, so both get cores beside the flow's THREADS (13 of 15
+# at most).
 CI_OUT ?= $(BUILD)/signoff-function
-CI_FUNCTION_CORES ?= 4
-CI_EARLY_CORES ?= 2
+CI_FUNCTION_CORES ?= 6
+CI_EARLY_CORES ?= 3
 .PHONY: ci
 ci:
 	@start=$$(date +%s); failed=""; mkdir -p $(CI_LOGS); \
