@@ -15,3 +15,6 @@ port_clock_eco,559f8bb,eco,2,,6.1,0.0,9.5,281,0,29733,port_clock.rst
 port_clock_signoff_timing,559f8bb,signoff,2,,10.6,0.0,9.5,281,0,29733,port_clock.rst
 rebuild_signoff_first,10a819d,signoff,2,,-83.4,-6616,,,,,full_signoff.rst
 rebuild_signoff_second,e8fd719,signoff,2,99894,10.6,0.0,9.5,281,0,29561,full_signoff.rst
+own_checks_sram_final_netlist,357ce81,checks,2,,,,,,,,own_checks.rst
+own_checks_signoff_faults,5f6f388,signoff,2,,,,,,,,own_checks.rst
+ci_side_by_side_58min,97df316,ci,2,,21.5,,-32.1,281,0,,own_checks.rst
