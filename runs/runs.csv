@@ -23,3 +23,6 @@ flow_timing_c9359d2_spef,c9359d2,eco,2,,-19.1,,5.4,259,1,,flow_timing.rst
 flow_timing_eco,ece07b7,eco,2,,6.6,0.0,9.5,281,0,29740,flow_timing.rst
 flow_timing_signoff,ece07b7,signoff,2,,7.5,,9.2,281,0,29740,flow_timing.rst
 shift_constraints_signoff,002edbf,signoff,2,,547.5,,9.2,281,0,29740,shift_constraints.rst
+own_checks_sram_final_netlist,357ce81,checks,2,,,,,,,,own_checks.rst
+own_checks_signoff_faults,5f6f388,signoff,2,,,,,,,,own_checks.rst
+ci_side_by_side_58min,97df316,ci,2,,21.5,,-32.1,281,0,,own_checks.rst
