@@ -15,3 +15,4 @@ port_clock_eco,559f8bb,eco,2,,6.1,0.0,9.5,281,0,29733,port_clock.rst
 port_clock_signoff_timing,559f8bb,signoff,2,,10.6,0.0,9.5,281,0,29733,port_clock.rst
 rebuild_signoff_first,10a819d,signoff,2,,-83.4,-6616,,,,,full_signoff.rst
 rebuild_signoff_second,e8fd719,signoff,2,99894,10.6,0.0,9.5,281,0,29561,full_signoff.rst
+equivalence_hierarchy,6be35c5,equivalence,2,99908,,,,,,23760,equivalence.rst

@@ -1,11 +1,9 @@
 #!/usr/bin/env python3
-"""Equivalence results against the pending list"""
+"""Equivalence results"""
 
 import argparse
 import sys
 from pathlib import Path
-
-JOBS = ("rtl_synth", "synth_route")
 
 
 def pending_keys(path):
@@ -17,43 +15,79 @@ def pending_keys(path):
     return keys
 
 
+def read_status(path, jobs):
+    """Exit status and seconds of each job, or None where the file cannot be read."""
+    status = {}
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if len(words) != 3 or words[0] not in jobs or not words[1].isdigit() or not words[2].isdigit():
+            print(f"equiv: FAIL, cannot read the line '{line}'")
+            return None
+        if words[0] in status:
+            print(f"equiv: FAIL, job {words[0]} is listed twice")
+            return None
+        status[words[0]] = (int(words[1]), int(words[2]))
+    return status
+
+
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--status", required=True, help="status file of the equivalence jobs")
+    parser.add_argument("--jobs", help="names of the jobs that must have run, separated by spaces; by default the "
+                        "list jobs.txt beside the status file, which the proof writes before its first job")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
+    status_path = Path(args.status)
+
+    # the jobs that must have run
+    if args.jobs is None:
+        jobs_path = status_path.parent / "jobs.txt"
+        if not jobs_path.is_file():
+            print(f"equiv: FAIL, no job list {jobs_path}")
+            return 2
+        args.jobs = jobs_path.read_text()
+    jobs = args.jobs.split()
+    if not jobs:
+        print("equiv: FAIL, no jobs named")
+        return 2
 
     # read every job's exit status; a missing file or line means the job did not run
-    status_path = Path(args.status)
     if not status_path.is_file():
         print(f"equiv: FAIL, no status file {status_path}")
         return 2
-    status = {}
-    for line in status_path.read_text().splitlines():
-        words = line.split()
-        if len(words) != 2 or words[0] not in JOBS or not words[1].isdigit():
-            print(f"equiv: FAIL, cannot read the line '{line}'")
-            return 2
-        status[words[0]] = int(words[1])
-    keys = pending_keys(args.pending)
+    status = read_status(status_path, jobs)
+    if status is None:
+        return 2
 
-    # a job that is not proved must stand in the pending list as equiv-JOB
+    # only exit status 0 is a proof; 1 is a difference and 2 no answer
     failed = []
-    for job in JOBS:
+    total = 0
+    for job in jobs:
         if job not in status:
             print(f"equiv: {job} did not run")
             failed.append(job)
-        elif status[job] == 0:
-            print(f"equiv: {job} proved equal")
-            if f"equiv-{job}" in keys:
-                print(f"equiv: {job} is proved, so its pending row must be removed")
-                failed.append(job)
-        elif f"equiv-{job}" in keys:
-            print(f"equiv: {job} not proved (exit {status[job]}), listed as pending")
+            continue
+        code, seconds = status[job]
+        total += seconds
+        if code == 0:
+            print(f"equiv: {job} proved equal in {seconds} s")
         else:
-            print(f"equiv: {job} not proved (exit {status[job]}) and not listed as pending")
+            print(f"equiv: {job} not proved (exit {code}) after {seconds} s")
             failed.append(job)
 
+    # pending rows of equivalence must name a job that is still open
+    for key in sorted(pending_keys(args.pending)):
+        if not key.startswith("equiv-"):
+            continue
+        job = key[len("equiv-"):]
+        if job not in jobs:
+            print(f"equiv: pending row {key} names no job of the proof")
+            failed.append(key)
+        elif job in status and status[job][0] == 0:
+            print(f"equiv: {job} is proved, so its pending row must be removed")
+            failed.append(key)
+
+    print(f"equiv: the jobs took {total} s")
     if failed:
         print("equiv: FAIL")
         return 1
