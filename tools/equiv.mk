@@ -51,6 +51,7 @@ RTL_JOB_KEYS = $(UNIT_JOB_KEYS) "hints: ['in/hints']"
 # netlist against netlist: register by register, clock gates as cells
 NETLIST_JOB_KEYS = "golden_x: free"
 
+# The second synthesis runs through the flow's own rule, so that it gets the same settings.
 # The proof runs in four kinds of job:
 #   rtl_top      the RTL with the units of EQUIV_UNITS as boxes against the hierarchical
 #                netlist of a second synthesis run with the flow's own script
@@ -65,11 +66,7 @@ equiv: $(LAYOUT)/eco.def $(SYNTH_DIR)/hhd.v
 	mkdir -p $(EQUIV_DIR)/in/lib $(EQUIV_SYNTH)
 	echo $(EQUIV_JOBS) > $(EQUIV_DIR)/jobs.txt
 	@echo "equiv: synthesis with the hierarchy written"
-	SYNTH_TOP=hhd SYNTH_RTL="$(RTL)" SYNTH_SDC=constraints/hhd_func.sdc SYNTH_OUT=$(EQUIV_SYNTH) \
-	SYNTH_THREADS=$(THREADS) SYNTH_UNITS="$(SYNTH_UNITS)" \
-	SYNTH_LIBS="$(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*) $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*) $(MEMORIES:%=$(LIB_DIR)/%.lib)" \
-	SYNTH_LEFS="$(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(MEMORIES:%=$(LEF_DIR)/%.lef)" \
-	$(SYNTH_EXE) tools/equiv_synth.tcl > $(EQUIV_SYNTH)/synth.log 2>&1 || (tail -20 $(EQUIV_SYNTH)/synth.log; exit 1)
+	$(MAKE) --no-print-directory SYNTH_DIR=$(EQUIV_SYNTH) SYNTH_RUN="$(SYNTH_EXE) tools/equiv_synth.tcl" $(EQUIV_SYNTH)/hhd.v
 	cmp -s $(EQUIV_SYNTH)/hhd.v $(SYNTH_DIR)/hhd.v && echo "equiv: the second run wrote the flow's flat netlist again" \
 	  || echo "equiv: the second run's flat netlist differs from the flow's, which hier_flat has to prove"
 	cp -r $(EQUIV_SYNTH)/hints $(EQUIV_DIR)/in/hints
