@@ -75,8 +75,8 @@ This is a change of the RTL after the freeze and is not made here.
 Proof by hierarchy
 ------------------
 
-A second synthesis run sources the flow's own script unchanged and also writes the netlist
-with the units as modules. Its flat netlist was the flow's byte for byte. The row module keeps
+A second synthesis run goes through the flow's own rule and script, and also writes the
+netlist with the units as modules. Its flat netlist was the flow's byte for byte. The row module keeps
 the ports of the RTL, so it can stand as a box. The other units gain ports or lose bits to
 optimization across their borders and stay inside the proof of the whole.
 
@@ -143,5 +143,7 @@ Open
 ----
 
 - The row job fails until the reads past the end are defined in the RTL.
+- If the flow's synthesis wrote the hierarchical netlist beside the flat one, the second run
+  and its 53 s would go, and ``hier_flat`` would compare two files of one run.
 - The proof covers the design of commit 6be35c5. Units whose ports change under later RTL
   edits stay inside ``rtl_top``, and a unit that loses its RTL ports can no longer be a box.
