@@ -16,8 +16,8 @@ endef
 
 # The kit's flip-flops store the complement of D (ff IQN, next_state "!D"). The RTL jobs read
 # copies whose flip-flops store D, so each register pairs with its RTL partner as it stands.
-EQUIV_SEQ_LIBS = $(filter %SEQ_LVT_SS_nldm_220123.lib %SEQ_SLVT_SS_nldm_220123.lib,$(EQUIV_LIBS))
-EQUIV_RTL_LIBS = $(filter-out $(EQUIV_SEQ_LIBS),$(EQUIV_LIBS)) $(EQUIV_SEQ_LIBS:$(LIB_DIR)/%=$(EQUIV_DIR)/in/lib/%)
+EQUIV_SEQ_LIBS = $(foreach lib,$(EQUIV_LIBS),$(if $(findstring _SEQ_,$(notdir $(lib))),$(lib)))
+EQUIV_RTL_LIBS = $(filter-out $(EQUIV_SEQ_LIBS),$(EQUIV_LIBS)) $(foreach lib,$(EQUIV_SEQ_LIBS),$(EQUIV_DIR)/in/lib/$(notdir $(lib:.gz=)))
 
 # Units whose module keeps the ports of the text in the hierarchical netlist; each is proved
 # alone and is a box in the proof of the rest.
@@ -89,7 +89,7 @@ equiv: $(LAYOUT)/eco.def $(SYNTH_DIR)/hhd.v
 	  $(SYNTH_EXE) ref --top $$unit $(EQUIV_LIBS:%=--lib %) $$(for port in $$unread; do printf -- '--remove-port %s ' $$port; done) \
 	    --findings $(EQUIV_DIR)/findings_$$unit.txt -o $(EQUIV_DIR)/in/ref_$$unit.v $(RTL) >> $(EQUIV_DIR)/ref.log 2>&1 \
 	    || (tail -20 $(EQUIV_DIR)/ref.log; exit 1); done
-	for lib in $(EQUIV_SEQ_LIBS); do $(PYTHON) tools/equiv_liberty.py $$lib $(EQUIV_DIR)/in/lib/$$(basename $$lib) || exit 1; done
+	for lib in $(EQUIV_SEQ_LIBS); do $(PYTHON) tools/equiv_liberty.py $$lib $(EQUIV_DIR)/in/lib/$$(basename $$lib .gz) || exit 1; done
 	$(call equiv_job,['in/synth.v'],['in/net.v'],synth_route,$(EQUIV_LIBS),hhd,$(NETLIST_JOB_KEYS))
 	$(call equiv_job,['in/hier.v'],['in/synth.v'],hier_flat,$(EQUIV_LIBS),hhd,$(NETLIST_JOB_KEYS))
 	$(call equiv_job,['in/ref_top.v'$(comma) 'in/ref_top.v.boxes'],['in/hier_top.v'$(comma) 'in/ref_top.v.boxes'],rtl_top,$(EQUIV_RTL_LIBS),hhd,$(RTL_JOB_KEYS))
