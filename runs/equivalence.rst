@@ -129,8 +129,9 @@ without a trace, and the check reported the miss:
    equiv: rtl_top not proved (exit 2) after 247 s
    equiv: FAIL
 
-A whole ``make THREADS=4 equiv`` on the reference layout took 242 s: 53 s for the second
-synthesis, 9 s for the routed netlist and the references, and 174 s for the four jobs.
+A whole ``make THREADS=4 equiv`` on the reference layout took 238 to 285 s in four runs. In
+the first, the second synthesis took 53 s, the routed netlist and the references 9 s, and the
+four jobs 174 s. The row job ends by itself in 107 to 153 s, so ``EQUIV_WALL`` never cuts it.
 
 .. code-block:: text
 
