@@ -108,6 +108,7 @@ row unit alone (before)                ``INCONCLUSIVE: budget-exhausted``       
 row unit alone, D-storing models       ``INCONCLUSIVE: golden-x``                       238 s
 row unit, free registers from reset    ``INCONCLUSIVE: budget-exhausted, no-proof``     889 s
 row unit, reads defined in the RTL     ``EQUIVALENT``                                   52 s
+``rtl_top``, kit models, polarity key   ``INCONCLUSIVE: budget-exhausted``               600 s
 ``rtl_top`` (after)                    ``EQUIVALENT``                                   41 s
 ``rtl_hhd_row`` (after)                ``INCONCLUSIVE: golden-x``                       107 s
 =====================================  ===============================================  ======
