@@ -26,3 +26,4 @@ shift_constraints_signoff,002edbf,signoff,2,,547.5,,9.2,281,0,29740,shift_constr
 own_checks_sram_final_netlist,357ce81,checks,2,,,,,,,,own_checks.rst
 own_checks_signoff_faults,5f6f388,signoff,2,,,,,,,,own_checks.rst
 ci_side_by_side_58min,97df316,ci,2,,21.5,,-32.1,281,0,,own_checks.rst
+equivalence_hierarchy,6be35c5,equivalence,2,99908,,,,,,23760,equivalence.rst

@@ -16,8 +16,8 @@ endef
 
 # The kit's flip-flops store the complement of D (ff IQN, next_state "!D"). The RTL jobs read
 # copies whose flip-flops store D, so each register pairs with its RTL partner as it stands.
-EQUIV_SEQ_LIBS = $(filter %SEQ_LVT_SS_nldm_220123.lib %SEQ_SLVT_SS_nldm_220123.lib,$(EQUIV_LIBS))
-EQUIV_RTL_LIBS = $(filter-out $(EQUIV_SEQ_LIBS),$(EQUIV_LIBS)) $(EQUIV_SEQ_LIBS:$(LIB_DIR)/%=$(EQUIV_DIR)/in/lib/%)
+EQUIV_SEQ_LIBS = $(foreach lib,$(EQUIV_LIBS),$(if $(findstring _SEQ_,$(notdir $(lib))),$(lib)))
+EQUIV_RTL_LIBS = $(filter-out $(EQUIV_SEQ_LIBS),$(EQUIV_LIBS)) $(foreach lib,$(EQUIV_SEQ_LIBS),$(EQUIV_DIR)/in/lib/$(notdir $(lib:.gz=)))
 
 # Units whose module keeps the ports of the text in the hierarchical netlist; each is proved
 # alone and is a box in the proof of the rest.
@@ -51,6 +51,7 @@ RTL_JOB_KEYS = $(UNIT_JOB_KEYS) "hints: ['in/hints']"
 # netlist against netlist: register by register, clock gates as cells
 NETLIST_JOB_KEYS = "golden_x: free"
 
+# The second synthesis runs through the flow's own rule, so that it gets the same settings.
 # The proof runs in four kinds of job:
 #   rtl_top      the RTL with the units of EQUIV_UNITS as boxes against the hierarchical
 #                netlist of a second synthesis run with the flow's own script
@@ -65,11 +66,7 @@ equiv: $(LAYOUT)/eco.def $(SYNTH_DIR)/hhd.v
 	mkdir -p $(EQUIV_DIR)/in/lib $(EQUIV_SYNTH)
 	echo $(EQUIV_JOBS) > $(EQUIV_DIR)/jobs.txt
 	@echo "equiv: synthesis with the hierarchy written"
-	SYNTH_TOP=hhd SYNTH_RTL="$(RTL)" SYNTH_SDC=constraints/hhd_func.sdc SYNTH_OUT=$(EQUIV_SYNTH) \
-	SYNTH_THREADS=$(THREADS) SYNTH_UNITS="$(SYNTH_UNITS)" \
-	SYNTH_LIBS="$(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*) $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*) $(MEMORIES:%=$(LIB_DIR)/%.lib)" \
-	SYNTH_LEFS="$(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(MEMORIES:%=$(LEF_DIR)/%.lef)" \
-	$(SYNTH_EXE) tools/equiv_synth.tcl > $(EQUIV_SYNTH)/synth.log 2>&1 || (tail -20 $(EQUIV_SYNTH)/synth.log; exit 1)
+	$(MAKE) --no-print-directory SYNTH_DIR=$(EQUIV_SYNTH) SYNTH_RUN="$(SYNTH_EXE) tools/equiv_synth.tcl" $(EQUIV_SYNTH)/hhd.v
 	cmp -s $(EQUIV_SYNTH)/hhd.v $(SYNTH_DIR)/hhd.v && echo "equiv: the second run wrote the flow's flat netlist again" \
 	  || echo "equiv: the second run's flat netlist differs from the flow's, which hier_flat has to prove"
 	cp -r $(EQUIV_SYNTH)/hints $(EQUIV_DIR)/in/hints
@@ -92,7 +89,7 @@ equiv: $(LAYOUT)/eco.def $(SYNTH_DIR)/hhd.v
 	  $(SYNTH_EXE) ref --top $$unit $(EQUIV_LIBS:%=--lib %) $$(for port in $$unread; do printf -- '--remove-port %s ' $$port; done) \
 	    --findings $(EQUIV_DIR)/findings_$$unit.txt -o $(EQUIV_DIR)/in/ref_$$unit.v $(RTL) >> $(EQUIV_DIR)/ref.log 2>&1 \
 	    || (tail -20 $(EQUIV_DIR)/ref.log; exit 1); done
-	for lib in $(EQUIV_SEQ_LIBS); do $(PYTHON) tools/equiv_liberty.py $$lib $(EQUIV_DIR)/in/lib/$$(basename $$lib) || exit 1; done
+	for lib in $(EQUIV_SEQ_LIBS); do $(PYTHON) tools/equiv_liberty.py $$lib $(EQUIV_DIR)/in/lib/$$(basename $$lib .gz) || exit 1; done
 	$(call equiv_job,['in/synth.v'],['in/net.v'],synth_route,$(EQUIV_LIBS),hhd,$(NETLIST_JOB_KEYS))
 	$(call equiv_job,['in/hier.v'],['in/synth.v'],hier_flat,$(EQUIV_LIBS),hhd,$(NETLIST_JOB_KEYS))
 	$(call equiv_job,['in/ref_top.v'$(comma) 'in/ref_top.v.boxes'],['in/hier_top.v'$(comma) 'in/ref_top.v.boxes'],rtl_top,$(EQUIV_RTL_LIBS),hhd,$(RTL_JOB_KEYS))
