@@ -148,13 +148,13 @@ module hhd_ingress #(
 
 `ifndef SYNTHESIS
   // A digest without a credit is dropped above; the sender must never do it.
-  credit_held : assert property (@(posedge clk) disable iff (rst) port_valid |-> outstanding != '0)
+  credit_held : assert property (@(posedge clk) disable iff (rst !== 1'b0) port_valid |-> outstanding != '0)
     else $error("pipe %0d: digest presented without a credit", PIPE);
 
-  buffer_room : assert property (@(posedge clk) disable iff (rst) push |-> count < COUNT_W'(DEPTH))
+  buffer_room : assert property (@(posedge clk) disable iff (rst !== 1'b0) push |-> count < COUNT_W'(DEPTH))
     else $error("pipe %0d: ingress buffer overflow", PIPE);
 
-  credit_limit : assert property (@(posedge clk) disable iff (rst) outstanding <= COUNT_W'(DEPTH))
+  credit_limit : assert property (@(posedge clk) disable iff (rst !== 1'b0) outstanding <= COUNT_W'(DEPTH))
     else $error("pipe %0d: more than %0d credits outstanding", PIPE, DEPTH);
 `endif
 
