@@ -7,6 +7,7 @@ module hhd_bank
   localparam int LINES = (QDEPTH + COLUMNS - 1) / COLUMNS,
   localparam int RING = COLUMNS * LINES,
   localparam int POS_W = $clog2(RING),
+  localparam int RING_SPAN = 2 ** POS_W,
   localparam int COLUMN_W = $clog2(COLUMNS),
   localparam int QCOUNT_W = $clog2(QDEPTH + 1),
   localparam int COUNT_W = $clog2(PIPES + 1),
@@ -79,6 +80,8 @@ module hhd_bank
 
   logic [RING-1:0][FIELD_W-1:0]          entry_field;
   logic [RING-1:0]                       entry_marker;
+  logic [RING_SPAN-1:0][FIELD_W-1:0]     entry_field_read;
+  logic [RING_SPAN-1:0]                  entry_marker_read;
 
   logic [POS_W-1:0]                      tail;
   logic [POS_W-1:0]                      head;
@@ -232,10 +235,15 @@ module hhd_bank
     end
   end
 
+  // Read past the last entry as zeros. No position goes there, but an
+  // undefined value would leave the equivalence proof without an answer.
+  assign entry_field_read = (RING_SPAN * FIELD_W)'(entry_field);
+  assign entry_marker_read = RING_SPAN'(entry_marker);
+
   // show the return the oldest entry of every column
   always_comb begin
     for (int column = 0; column < COLUMNS; column++) begin
-      window[column] = entry_field[advance(head, column_offset(head, column))][RESULT_W-1:0];
+      window[column] = entry_field_read[advance(head, column_offset(head, column))][RESULT_W-1:0];
     end
   end
 
@@ -243,9 +251,9 @@ module hhd_bank
   assign sweep_force = (sweep_wait == WAIT_W'(SWEEP_GAP - 1));
   assign issue_sweep = sweep_active && (pending == '0 || sweep_force);
   assign issue_entry = (pending != '0) && !issue_sweep;
-  assign issue_counter = entry_field[issue_position][CTR_IDX_W-1:0];
-  assign issue_marker = issue_entry && entry_marker[issue_position];
-  assign issue_request = issue_entry && !entry_marker[issue_position];
+  assign issue_counter = entry_field_read[issue_position][CTR_IDX_W-1:0];
+  assign issue_marker = issue_entry && entry_marker_read[issue_position];
+  assign issue_request = issue_entry && !entry_marker_read[issue_position];
 
   assign read_en = issue_request || issue_sweep;
   assign read_addr = issue_sweep ? sweep_word : issue_counter[CTR_IDX_W-1:1];
@@ -340,7 +348,7 @@ module hhd_bank
       stage_a_word <= stage_r_word;
       stage_a_half <= stage_r_half;
       stage_a_position <= stage_r_position;
-      stage_a_length <= entry_field[stage_r_position][LENGTH_LSB +: MLEN_W];
+      stage_a_length <= entry_field_read[stage_r_position][LENGTH_LSB +: MLEN_W];
       stage_a_match_recent <= stage_a_valid && !stage_a_marker && (stage_a_word == stage_r_word);
       stage_a_match_older <= recent_valid && (recent_word == stage_r_word);
     end

@@ -44,6 +44,7 @@ module hhd_row_return
   // hold the oldest record in its own register, the others in the body
   localparam int BODY = WINDOW - 1;
   localparam int BODY_PTR_W = $clog2(BODY);
+  localparam int BODY_SPAN = 2 ** BODY_PTR_W;
   localparam int RECORD_COUNT_W = $clog2(WINDOW + 1);
 
   typedef struct packed {
@@ -61,6 +62,7 @@ module hhd_row_return
 
   record_t                          incoming;
   record_t                          records [BODY];
+  record_t                          records_read [BODY_SPAN];
   record_t                          next_oldest;
   logic                             oldest_valid;
   logic                             oldest_marker;
@@ -105,7 +107,17 @@ module hhd_row_return
   assign oldest_free = !oldest_valid || retire;
   assign body_pull = oldest_free && (body_total != '0);
   assign body_push = record_write && !(oldest_free && (body_total == '0));
-  assign next_oldest = body_pull ? records[body_read] : incoming;
+  // Read past the last record as zeros. The pointer never goes there, but an
+  // undefined value would leave the equivalence proof without an answer.
+  for (genvar entry = 0; entry < BODY_SPAN; entry++) begin : g_read
+    if (entry < BODY) begin : g_entry
+      assign records_read[entry] = records[entry];
+    end else begin : g_pad
+      assign records_read[entry] = '0;
+    end
+  end
+
+  assign next_oldest = body_pull ? records_read[body_read] : incoming;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -49,6 +49,7 @@ module hhd_row_xbar
 
   localparam int PAIRS = PIPES * (PIPES - 1) / 2;
   localparam int SKID_PTR_W = $clog2(SKID_DEPTH);
+  localparam int SKID_SPAN = 2 ** SKID_PTR_W;
   localparam int SKID_COUNT_W = $clog2(SKID_DEPTH + 1);
   localparam int OFFSET_W = $clog2(PIPES);
 
@@ -92,6 +93,7 @@ module hhd_row_xbar
 
   slot_t                               arriving;
   control_t                            skid_control [SKID_DEPTH];
+  control_t                            skid_control_read [SKID_SPAN];
   slot_t                               skid_head;
   logic [SKID_PTR_W-1:0]               skid_read;
   logic [SKID_PTR_W-1:0]               skid_write;
@@ -216,9 +218,20 @@ module hhd_row_xbar
       end
     end
 
-    assign skid_head.bank[lane] = skid_lane[skid_read].bank;
-    assign skid_head.counter[lane] = skid_lane[skid_read].counter;
-    assign skid_head.len[lane] = skid_lane[skid_read].len;
+    // read past the last entry as zeros
+    lane_t               skid_lane_read [SKID_SPAN];
+
+    for (genvar entry = 0; entry < SKID_SPAN; entry++) begin : g_read
+      if (entry < SKID_DEPTH) begin : g_entry
+        assign skid_lane_read[entry] = skid_lane[entry];
+      end else begin : g_pad
+        assign skid_lane_read[entry] = '0;
+      end
+    end
+
+    assign skid_head.bank[lane] = skid_lane_read[skid_read].bank;
+    assign skid_head.counter[lane] = skid_lane_read[skid_read].counter;
+    assign skid_head.len[lane] = skid_lane_read[skid_read].len;
     assign head.bank[lane] = head_lane.bank;
     assign head.counter[lane] = head_lane.counter;
     assign head.len[lane] = head_lane.len;
@@ -237,10 +250,20 @@ module hhd_row_xbar
     assign length_lane_sum[lane] = length_sum;
   end
 
-  assign skid_head.marker = skid_control[skid_read].marker;
-  assign skid_head.epoch = skid_control[skid_read].epoch;
-  assign skid_head.valid = skid_control[skid_read].valid;
-  assign skid_head.same = skid_control[skid_read].same;
+  // Read past the last entry as zeros. The pointer never goes there, but an
+  // undefined value would leave the equivalence proof without an answer.
+  for (genvar entry = 0; entry < SKID_SPAN; entry++) begin : g_control_read
+    if (entry < SKID_DEPTH) begin : g_entry
+      assign skid_control_read[entry] = skid_control[entry];
+    end else begin : g_pad
+      assign skid_control_read[entry] = '0;
+    end
+  end
+
+  assign skid_head.marker = skid_control_read[skid_read].marker;
+  assign skid_head.epoch = skid_control_read[skid_read].epoch;
+  assign skid_head.valid = skid_control_read[skid_read].valid;
+  assign skid_head.same = skid_control_read[skid_read].same;
   assign head.marker = head_control.marker;
   assign head.epoch = head_control.epoch;
   assign head.valid = head_control.valid;
