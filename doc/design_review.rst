@@ -176,6 +176,15 @@ freeze. The last column names the bench run (``+test=NAME``) or the check that c
        the key and row-0 set. The key buffer write is behind the collector's lane gate alone. An
        assertion holds the dispatcher's lane gate open at each load of those registers.
      - ``lanes``, ``latency``
+   * - LR-3
+     - A memory gate built like the other gates, with its enable registered beside it, opens a
+       cycle late. The macro then misses the edge of its own read or write and takes the next
+       operation's address.
+     - medium
+     - A memory gate takes its port's enable directly, with no enable flop, so the edge that
+       carries the access passes. Reset does not force these gates open, since the macros hold no
+       state that needs a reset edge, and initialization writes through the enable.
+     - ``mbist``, ``collide``, ``full_load``, SRAM enable check in all three workloads
    * - LR-5
      - The plan projected no one-pipe ratio, so the 40% target was not shown to be reachable.
      - medium
@@ -183,3 +192,28 @@ freeze. The last column names the bench run (``+test=NAME``) or the check that c
        of full load and the clock network 48% of its full-load power, so the item stays open by
        0.2 points (run record "One-pipe power").
      - own power check on the final layout, ``one_pipe``, ``full_load`` and ``idle``
+   * - LR-4
+     - Gating the memory clocks alone removes at most a third of the bank macros' clock power,
+       which leaves the drop above 2.4% on both rails.
+     - high
+     - The grid is widened where the drop builds up, as the run record "Static IR drop" gives,
+       and the drop is judged by sign-off's ir check on the rebuilt layout.
+     - sign-off power and ir on the final layout
+   * - LR-6
+     - A gate in front of each memory clock pin delays the memory's clock by the gate and its
+       buffer, which comes off the table's read-cycle compare path and adds hold at the macro
+       inputs.
+     - low
+     - The memory gates are taken off the net before the tree is built and hung, sized up, where
+       the memory clock pins hung, so the memories keep their clock arrival.
+     - sign-off slack at SS and FF on the final layout
+   * - LR-7
+     - The read and write clocks of a bank macro now pass through two gates and can reach the
+       macro in either order. A read at the same edge as a write to the same word may then return
+       old, new or undefined data.
+     - low
+     - The bypass already supplies a read two operations behind a write of the same word. An
+       assertion in the bank checks that such a read always takes the bypass. With the older
+       bypass removed, the assertion fires in the ``full_load`` run (the ``collide`` run alone
+       did not show it).
+     - ``full_load``, bank assertion ``read_beside_write_bypassed``

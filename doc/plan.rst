@@ -745,6 +745,21 @@ After the freeze an RTL change needs a reason from a report, a review or a faili
        Only simulation code changes.
      - The four-state reset simulation (``make check-reset``) listed 12 assertion failures from the
        banks at the first core edge, before the reset had reached them.
+   * - d5a5027
+     - The ingress assertions are disabled while ``rst`` is unknown, as the bank's are. Only
+       simulation code changes.
+     - The same four-state reset simulation listed the other 4 assertion failures, from the
+       ingress units.
+   * - 4ea8a0b
+     - The skid buffer (7 entries), the slot records (15) and the bank entries (12) read as zeros
+       at pointer values past their last entry. The pointers never reach those values.
+     - The equivalence proof of the row against its netlist ended without an answer, because the
+       RTL gave an undefined value there (run record "Equivalence of the RTL and the netlist").
+   * - 261d6bd
+     - Each row's floor copy and its free and finished entry counts load only when their value
+       changes.
+     - The own power check on the final layout of fbb4508 gives one pipe at 40.2% of full-load
+       standard-cell power. These 142 flops took every edge of an open row clock.
 
 Verification
 ============
