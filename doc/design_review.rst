@@ -185,13 +185,6 @@ freeze. The last column names the bench run (``+test=NAME``) or the check that c
        carries the access passes. Reset does not force these gates open, since the macros hold no
        state that needs a reset edge, and initialization writes through the enable.
      - ``mbist``, ``collide``, ``full_load``, SRAM enable check in all three workloads
-   * - LR-5
-     - The plan projected no one-pipe ratio, so the 40% target was not shown to be reachable.
-     - medium
-     - Measured instead of projected. On the routed layout of commit fbb4508 one pipe takes 40.2%
-       of full load and the clock network 48% of its full-load power, so the item stays open by
-       0.2 points (run record "One-pipe power").
-     - own power check on the final layout, ``one_pipe``, ``full_load`` and ``idle``
    * - LR-4
      - Gating the memory clocks alone removes at most a third of the bank macros' clock power,
        which leaves the drop above 2.4% on both rails.
@@ -199,6 +192,13 @@ freeze. The last column names the bench run (``+test=NAME``) or the check that c
      - The grid is widened where the drop builds up, as the run record "Static IR drop" gives,
        and the drop is judged by sign-off's ir check on the rebuilt layout.
      - sign-off power and ir on the final layout
+   * - LR-5
+     - The plan projected no one-pipe ratio, so the 40% target was not shown to be reachable.
+     - medium
+     - Measured instead of projected. On the routed layout of commit fbb4508 one pipe takes 40.2%
+       of full load and the clock network 48% of its full-load power, so the item stays open by
+       0.2 points (run record "One-pipe power").
+     - own power check on the final layout, ``one_pipe``, ``full_load`` and ``idle``
    * - LR-6
      - A gate in front of each memory clock pin delays the memory's clock by the gate and its
        buffer, which comes off the table's read-cycle compare path and adds hold at the macro
