@@ -153,7 +153,11 @@ on the same layout:
 Shift setup is bound by the 678 ps on ``rst_core_n``, and shift hold by the same paths inside
 the core clock as in ``func``, so the two timed chain crossings are far from binding.
 
-The sdc, constrained and exceptions checks of the same run had not ended when this was written.
+The sdc, constrained and exceptions checks of the same run did not end: their session for
+``func`` at SS was still running after 55 minutes, on a loaded machine, and the run was stopped.
+Whether sign-off's constrained check takes the two clocks of shift mode as timed together, with
+no bound of their own between them, is therefore not yet known. The flow check read both SDCs
+and found every object they name, and no endpoint without a check in ``func``.
 
 Not checked: a capture cycle. Neither mode times the functional crossings with both clocks
 pulsed from the tester and ``scan_en`` low, and there the fabric to core paths above would miss
