@@ -252,6 +252,7 @@ check-own-bad:
 	$(call expect_miss,$(PYTHON) scripts/check_power.py --activity tests/cases/power_full_load_in_build.json)
 	$(call expect_miss,$(PYTHON) tools/check_reset.py --patch tests/cases/reset_keeps_rpt_valid.patch)
 	$(call expect_miss,$(PYTHON) scripts/check_scan.py --fault tests/cases/scan_cut_chain.txt)
+	$(call expect_miss,$(PYTHON) scripts/check_scan.py --fault tests/cases/scan_no_lockup.txt)
 	$(call expect_miss,$(PYTHON) scripts/check_ir.py --tool "$(PNR_RUN)" --sources tests/cases/ir_one_bump.toml)
 
 # ---------------------------------------------------------------------------

@@ -530,8 +530,11 @@ any skew between the two trees. Because both clock ports are driven in phase whi
 chain crossing is timed through its latch with no exception. The functional crossings into the
 core's hold registers and synchronizer first stages miss hold while shifting, because the fabric
 tree is shorter than the core tree. They capture nothing while ``scan_en`` is high, so only their
-hold is excepted in shift mode. A scan shift simulation through every chain checks the stitching,
-and the scan check fails a chain that changes clock domain without a lockup latch.
+hold is excepted in shift mode. Neither mode times a capture pulse on both clocks with
+``scan_en`` low, where those crossings would miss hold by the same amounts, so test patterns
+must mask the registers that they capture into. A scan shift simulation through every chain
+checks the stitching, and the scan check fails a chain that changes clock domain without a
+lockup latch.
 
 Memory BIST and initialization
 ==============================
