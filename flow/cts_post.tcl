@@ -118,7 +118,7 @@ dict for {inst_name pins} $memories {
     }
     lassign [$driver getLocation] x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    set estimate [expr {$output + 20.0 + 0.8 * $distance}]
+    set estimate [expr {$output + 35.0 + 0.8 * $distance}]
     set error [expr {abs($estimate - $target)}]
     if {$error < $best_error} {
       set best $name
