@@ -564,6 +564,8 @@ follow. The memory clocks are gated by their requests (see Power), which takes a
 off the memory power. Because M8 and M9 can take no more metal, M7 takes 1.6 um straps, which
 leave about a third of its tracks to signals, and the M5 straps are 0.216 um wide every 2.7 um, so
 every rail has a via stack at least every 2.7 um.
+In the calibrated grid analysis of that run record the two changes give 2.33% on VDD and 2.09%
+on VSS. No layout with them has routed yet, so the item is open.
 
 Every SRAM's VDD and VSS pins are connected in the powered netlist, because LVS compares an
 abstract macro only at its pins.

@@ -135,9 +135,49 @@ The chosen grid leaves about 3% of margin in the model, with the gating estimate
 measured and on the old placement. M7 at 2.0 um would leave too few signal tracks, and the
 wider M6 gains 0.03% for tracks on the most crowded layer.
 
+Layouts with the gated memories
+-------------------------------
+
+Two rebuilds with the gated memories reached detailed routing and neither closed it. Both left
+violations and open nets west of the table macros, at x = 120 to 135 um and y = 50 to 105 um,
+where the table's 600 pins leave on M2 to M4:
+
+.. list-table:: Rebuilds with the gated memories
+   :header-rows: 1
+
+   * - Build
+     - Worst setup after the tree's repair
+     - Router
+   * - ICGx1 gates, old grid
+     - -92.5 ps, table read path
+     - 273 violations after 4 rounds, unrouted nets
+   * - ICGx4 gates, chosen grid with M6 0.416 um
+     - -10.4 ps (11 endpoints), table read path
+     - 261 violations after 4 rounds (8 opens, 20 shorts), unrouted nets
+
+The clock reached the table macros later than the tree script meant. Its estimate counts 20 ps
+for the leaf buffer, but the buffer and the ICGx4 take 94 ps into the 25 fF pin:
+
+.. code-block:: text
+
+   38.58  390.06 ^ memory_clock_1/Y (BUFx4_ASAP7_75t_L)
+   55.16  445.22 ^ candidate_table.g_ram[1].ram.macro_gate.gate/GCLK (ICGx4_ASAP7_75t_L)
+    3.48  448.70 ^ candidate_table.g_ram[1].ram.macro/clk (fakeram7_64x256)
+                  slack -113.49 before repair
+
+The read path from the table macros into the way compare, which had 10.6 ps at sign-off, then
+needed repair, and the repair's buffers crowd the table's pin area. The estimate now counts
+35 ps, which hangs each gate about 15 ps earlier on the tree. That rebuild was started at the
+end of this work and had not reached routing, so it is unchecked.
+
 Open
 ----
 
-Sign-off's power and ir checks have not yet run on a layout with the gated memories and the new
-grid, so the item stays open. A sign-off power run takes about 50 minutes at this size, and the
-ir check another 12.
+- Sign-off's power and ir checks have not run on a layout with the gated memories and the new
+  grid, because no such layout has routed. A sign-off power run takes about 50 minutes at this
+  size, and the ir check another 12.
+- The grid figures above come from the calibrated model on the old placement, with the gating
+  estimated from enabled cycles.
+- ``make check-ir`` ran on the layout and activity of an earlier snapshot (old grid): 3.78% on
+  VDD and 3.29% on VSS against 3%. With each net fed at one bump (``tests/cases/ir_one_bump.toml``)
+  it reads 53% and 46%, and fails as it should. It has not run on a layout of the new grid.

@@ -16,3 +16,5 @@ port_clock_signoff_timing,559f8bb,signoff,2,,10.6,0.0,9.5,281,0,29733,port_clock
 rebuild_signoff_first,10a819d,signoff,2,,-83.4,-6616,,,,,full_signoff.rst
 rebuild_signoff_second,e8fd719,signoff,2,99894,10.6,0.0,9.5,281,0,29561,full_signoff.rst
 ir_baseline_liberty_memories,6be35c5,signoff,2,,,,,,,,ir_drop.rst
+ir_gated_icgx1_route,89a2117,route,2,99737,-92.5,,,,273,,ir_drop.rst
+ir_gated_icgx4_grid_route,fdbcb71,route,2,99737,-10.4,-36.7,,317,261,,ir_drop.rst
