@@ -3,7 +3,8 @@ Static IR drop at full load
 
 The locked limits now take each memory at its own Liberty power, without the specification's
 1.6 mW and 2.0 mW added to it. Sign-off's power and ir checks were run again on the routed
-layout of the unchanged design (``signoff run signoff/hhd.toml --only power,ir``, about an
+layout of the unchanged design, the final layout that the previous reference build left
+(``signoff run signoff/hhd.toml --only power,ir``, about an
 hour and 2.9 GB):
 
 .. code-block:: text
