@@ -27,3 +27,5 @@ own_checks_sram_final_netlist,357ce81,checks,2,,,,,,,,own_checks.rst
 own_checks_signoff_faults,5f6f388,signoff,2,,,,,,,,own_checks.rst
 ci_side_by_side_58min,97df316,ci,2,,21.5,,-32.1,281,0,,own_checks.rst
 equivalence_hierarchy,6be35c5,equivalence,2,99908,,,,,,23760,equivalence.rst
+ir_gated_icgx1_route,89a2117,route,2,99737,-92.5,,,,273,,ir_drop.rst
+ir_gated_icgx4_grid_route,fdbcb71,route,2,99737,-10.4,-36.7,,317,261,,ir_drop.rst
