@@ -6,17 +6,15 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid: rails, M5 and M6 mesh, wide M7, and M8 and M9 at their widest (2 um) and packed.
-# About four fifths of the full-load drop builds up sideways in M7 to M9 between the bumps and
-# the north corners, and M8 and M9 can take no more metal, so M7 takes 1.6 um straps (about
-# 60% of its tracks). The M5 straps stand every 2.7 um, so each rail is fed from a via stack
-# at least every 2.7 um.
+# Core grid: rails, M5 and M6 mesh, M7 on every M5 pitch, and M8 and M9 at their widest
+# (2 um) and packed, because the full-load drop from the bumps spreads mostly in M8 and M9.
+# With M7 every 21.6 um and 1.6 um straps at 8 um on M8 and M9 the drop was 11.8%.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 1.6 -spacing 0.5 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.0 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}

@@ -265,7 +265,6 @@ module hhd_table
     hhd_table_ram ram (
       .clk        (clk),
       .rst        (rst),
-      .scan_en    (scan_en),
       .enable     (ram_enable[m]),
       .write      (ram_write[m]),
       .addr       (ram_addr),

@@ -3,7 +3,6 @@
 module hhd_table_ram (
   input  logic         clk,
   input  logic         rst,
-  input  logic         scan_en,
   input  logic         enable,
   input  logic         write,
   input  logic [5:0]   addr,
@@ -35,7 +34,6 @@ module hhd_table_ram (
   logic         macro_write;
   logic [5:0]   macro_addr;
   logic [255:0] macro_write_data;
-  logic         macro_clk;
 
   // register the test bus on arrival
   assign test_bus_load = test_active | test_active_q;
@@ -80,16 +78,8 @@ module hhd_table_ram (
     end
   end
 
-  // Gate the macro clock with the chip enable, because the Liberty charges every clock edge.
-  hhd_clock_gate macro_gate (
-    .clk        (clk),
-    .enable     (macro_enable),
-    .test_enable(scan_en),
-    .gated_clk  (macro_clk)
-  );
-
   fakeram7_64x256 macro (
-    .clk    (macro_clk),
+    .clk    (clk),
     .ce_in  (macro_enable),
     .we_in  (macro_write),
     .addr_in(macro_addr),
