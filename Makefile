@@ -156,7 +156,7 @@ power-sources: $(LAYOUT)/place.def
 SIGNOFF_OUT ?= build/signoff/hhd
 # Five checks at a time keep the timing sessions inside 48 GB.
 SIGNOFF_JOBS ?= 5
-SIGNOFF_CHECKS := check-gating check-vt check-sram-layout check-power check-reset check-scan
+SIGNOFF_CHECKS := check-gating check-vt check-sram-layout check-power check-ir check-reset check-scan
 OWN_CHECKS_LOG = $(BUILD)/own_checks.log
 signoff: final handoff-views
 	@failed=""; mkdir -p $(BUILD); \
