@@ -183,14 +183,15 @@ freeze. The last column names the bench run (``+test=NAME``) or the check that c
      - medium
      - A memory gate takes its port's enable directly, with no enable flop, so the edge that
        carries the access passes. Reset does not force these gates open, since the macros hold no
-       state that needs a reset edge, and initialization writes through the enable.
+       state that needs a reset edge, and initialization writes through the enable. The memory
+       gates were later taken out, because no layout with them closed.
      - ``mbist``, ``collide``, ``full_load``, SRAM enable check in all three workloads
    * - LR-4
      - Gating the memory clocks alone removes at most a third of the bank macros' clock power,
        which leaves the drop above 2.4% on both rails.
      - high
-     - The grid is widened where the drop builds up, as the run record "Static IR drop" gives,
-       and the drop is judged by sign-off's ir check on the rebuilt layout.
+     - A wider grid where the drop builds up was tried with the gates. Neither layout closed, so
+       both were taken out and the IR item stays open (the plan's Power grid and IR drop).
      - sign-off power and ir on the final layout
    * - LR-5
      - The plan projected no one-pipe ratio, so the 40% target was not shown to be reachable.
@@ -204,8 +205,9 @@ freeze. The last column names the bench run (``+test=NAME``) or the check that c
        buffer, which comes off the table's read-cycle compare path and adds hold at the macro
        inputs.
      - low
-     - The memory gates are taken off the net before the tree is built and hung, sized up, where
-       the memory clock pins hung, so the memories keep their clock arrival.
+     - The memory gates were taken off the net before the tree was built and hung, sized up, where
+       the memory clock pins hung. The table's read path still needed heavy repair, which crowded
+       its pins, so the gates were taken out.
      - sign-off slack at SS and FF on the final layout
    * - LR-7
      - The read and write clocks of a bank macro now pass through two gates and can reach the
@@ -213,7 +215,8 @@ freeze. The last column names the bench run (``+test=NAME``) or the check that c
        old, new or undefined data.
      - low
      - The bypass already supplies a read two operations behind a write of the same word. An
-       assertion in the bank checks that such a read always takes the bypass. With the older
+       assertion in the bank checks that such a read always takes the bypass, and stays after the
+       gates were taken out. With the older
        bypass removed, the assertion fires in the ``full_load`` run (the ``collide`` run alone
        did not show it).
      - ``full_load``, bank assertion ``read_beside_write_bypassed``

@@ -491,9 +491,9 @@ Clock tree
 The core clock tree is built as a T: a trunk from the clock pins at the north centre down the
 centre column and across the middle of the core, with each unit gate at its nearest trunk point
 and its enable flop beside it. Row and bank gates and the registers hang below. The memories'
-clock gates are taken off the net before the tree is built, and each memory's gates are then hung
-through a buffer at the arrival of the flops that launch into it, so the memories are not clocked
-early on a tree of their own. The placement regions of the report and ingress units are dropped before the
+clock pins are taken off the net before the tree is built, and each is then hung through a buffer
+at the arrival of the flops that launch into it, so the memories are not clocked early on a tree
+of their own. The placement regions of the report and ingress units are dropped before the
 tree is built, so that their branch buffers are placed among their registers. Mean register
 insertion is about 353 ps at the slow corner with 66 ps of skew, and every port register lies
 within 26 ps of the mean arrival, inside the 33.9 ps that the port budgets allow.
@@ -551,7 +551,7 @@ Power grid and IR drop
 ======================
 
 The grid has M1 and M2 rails, M5 and M6 straps (M5 also crosses each macro to reach its M4 supply
-pins), wide M7 straps, and dense M8 and M9 straps. Supply enters from a bump array over the block
+pins), light M7 straps, and dense M8 and M9 straps. Supply enters from a bump array over the block
 at 50 um pitch, VDD and VSS alternating in a checkerboard, aligned to (25 um, 25 um) from the
 die's lower-left corner. On 300 x 150 um that is 6 columns by 3 rows, nine bumps of each net. Each
 bump is modelled as feed points on the M9 straps of its own net within a 16 um pad.
@@ -574,13 +574,15 @@ VSS at 190.6 mW, of which the memories draw 101.6 mW. The worst points lie on th
 the north corners, beside the bank macros, furthest from the bumps of each net.
 
 About four fifths of that drop builds up sideways in M7 to M9 between the bumps and the
-corners, and an eighth in the rails (run record "Static IR drop at full load"). Two changes
-follow. The memory clocks are gated by their requests (see Power), which takes about a third
-off the memory power. Because M8 and M9 can take no more metal, M7 takes 1.6 um straps, which
-leave about a third of its tracks to signals, and the M5 straps are 0.216 um wide every 2.7 um, so
-every rail has a via stack at least every 2.7 um.
-In the calibrated grid analysis of that run record the two changes give 2.33% on VDD and 2.09%
-on VSS. No layout with them has routed yet, so the item is open.
+corners, and an eighth in the rails (run record "Static IR drop at full load"). Two changes were
+tried. A clock gate on each memory clock, opened by that port's enable, takes about a third off
+the memory power, because the memories' Liberty charges every clock edge. M7 straps of 1.6 um and
+M5 straps of 0.216 um every 2.7 um strengthen the mesh where the drop builds up, since M8 and M9
+can take no more metal. In the calibrated grid analysis of that run record the two together give
+2.33% on VDD and 2.09% on VSS. Neither is in the layout. With the memory gates, detailed routing
+left violations and open nets at the table macros' pins, where the repair of the table's read
+path, now clocked later, crowded the pin area. With the bank memories gated alone, the setup
+repair on the routed layout missed by 87 ps. The item is open.
 
 Every SRAM's VDD and VSS pins are connected in the powered netlist, because LVS compares an
 abstract macro only at its pins.
@@ -613,15 +615,6 @@ runs.
      - Never
 
 A sweep step, a BIST or initialization step and a readout count as requests.
-
-Each memory clock has a gate of its own, built from ``hhd_clock_gate`` like every other gate and
-with its test enable on ``scan_en``. A bank macro's read clock is gated by its read enable and its
-write clock by its write enable, and a table macro's clock by its chip enable, as the wrapper
-drives them in function and in test. The memories' Liberty charges every clock edge, enabled or
-not, and at full load a bank port is enabled in about two cycles of three. The gates therefore
-save about a third of the memory power, which is most of the current that the power grid carries
-(see Power grid and IR drop). The enables are the same requests as before, so the SRAM enable
-rule is unchanged.
 
 On the first routed layout the gate share is 99.26%, idle standard-cell power is 4.0% of full load
 and the SRAM enables stay within their bounds in all three runs. One pipe at full rate takes
@@ -739,9 +732,10 @@ After the freeze an RTL change needs a reason from a report, a review or a faili
        pipe's keys and row values in the collector (see Lane gates).
      - The own power check on the final layout of e8fd719 gives one pipe at 51.2% of full-load
        standard-cell power, above the 40% limit.
-   * - 89a2117
+   * - 89a2117, taken out in 9da40d6
      - Each bank macro's read and write clocks and each table macro's clock pass through a clock
-       gate opened by that port's enable.
+       gate opened by that port's enable. The layouts with the gates did not close (see Power grid
+       and IR drop), so the release has none.
      - The IR drop report of the full sign-off at commit e8fd719 (4.45% on VDD and 3.78% on VSS
        against 2.4%). Every memory draws its clock power on every edge of its unit clock, and
        the memories carry about half of the full-load power.
