@@ -10,10 +10,7 @@ proc extract_routed {rules} {
 # Repair setup, hold, slew and capacitance on extracted wires, routing each round again and
 # taking back rounds that lose. The repair extracts for itself and leaves its own working
 # parasitics in the timer (RCX-0916), so reports after it need a fresh extraction read back.
-#
-# Every gain counts and the extra rounds run, since the report stream's ready path misses
-# by tens of ps on some layouts and a narrow miss is closed by moving late registers' clocks.
 proc repair_routed {setup_margin hold_margin rules} {
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -all_gains -more_rounds \
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules -allow_connection_faults]
 }
