@@ -173,9 +173,7 @@ module hhd_row_return
       finished <= '0;
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        if (bank_complete[bank] || (release_count[bank] != '0)) begin
-          finished[bank] <= finished[bank] + QCOUNT_W'(bank_complete[bank]) - QCOUNT_W'(release_count[bank]);
-        end
+        finished[bank] <= finished[bank] + QCOUNT_W'(bank_complete[bank]) - QCOUNT_W'(release_count[bank]);
       end
     end
   end
@@ -250,11 +248,8 @@ module hhd_row_return
     end
   end
 
-  // load the floor only when it changes, so that its flops stay behind a gate
   always_ff @(posedge clk) begin
-    if (rst || (floor_held != cfg_floor)) begin
-      floor_held <= cfg_floor;
-    end
+    floor_held <= cfg_floor;
   end
 
   // send the slot toward the collector
