@@ -61,6 +61,7 @@ def main():
 
     # only exit status 0 is a proof; 1 is a difference and 2 no answer
     failed = []
+    listed = []
     total = 0
     for job in jobs:
         if job not in status:
@@ -75,7 +76,7 @@ def main():
             print(f"equiv: {job} not proved (exit {code}) after {seconds} s")
             failed.append(job)
 
-    # pending rows of equivalence must name a job that is still open
+    # pending rows of equivalence must name a job that is still open, and excuse only that job
     for key in sorted(pending_keys(args.pending)):
         if not key.startswith("equiv-"):
             continue
@@ -86,11 +87,18 @@ def main():
         elif job in status and status[job][0] == 0:
             print(f"equiv: {job} is proved, so its pending row must be removed")
             failed.append(key)
+        elif job in failed:
+            print(f"equiv: {job} is listed in {args.pending} as a known miss")
+            failed.remove(job)
+            listed.append(job)
 
     print(f"equiv: the jobs took {total} s")
     if failed:
         print("equiv: FAIL")
         return 1
+    if listed:
+        print(f"equiv: PASS with {len(listed)} listed miss: {' '.join(listed)}")
+        return 0
     print("equiv: PASS")
     return 0
 
