@@ -754,9 +754,11 @@ After the freeze an RTL change needs a reason from a report, a review or a faili
        at pointer values past their last entry. The pointers never reach those values.
      - The equivalence proof of the row against its netlist ended without an answer, because the
        RTL gave an undefined value there (run record "Equivalence of the RTL and the netlist").
-   * - 261d6bd
+   * - 261d6bd, taken out in 8e331eb
      - Each row's floor copy and its free and finished entry counts load only when their value
-       changes.
+       changes. The layout built with it missed setup by 22 ps on the report stream's ready
+       path, which it does not touch, and no second layout could be judged before the release,
+       so it was taken out.
      - The own power check on the final layout of fbb4508 gives one pipe at 40.2% of full-load
        standard-cell power. These 142 flops took every edge of an open row clock.
 

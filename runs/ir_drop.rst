@@ -168,8 +168,13 @@ for the leaf buffer, but the buffer and the ICGx4 take 94 ps into the 25 fF pin:
 
 The read path from the table macros into the way compare, which had 10.6 ps at sign-off, then
 needed repair, and the repair's buffers crowd the table's pin area. The estimate now counts
-35 ps, which hangs each gate about 15 ps earlier on the tree. That rebuild was started at the
-end of this work and had not reached routing, so it is unchecked.
+35 ps, which hangs each gate about 15 ps earlier on the tree. That rebuild was stopped before
+routing.
+
+A third rebuild gated the bank memories alone, with the chosen grid, and hung the table memories
+by their pins as before. It routed, but the repair on the routed layout ended at -87.4 ps of setup
+(run record "Integration before the release"). The gates and the grid were then taken out of the
+design, so the release has the grid and the memory clocks of commit 6be35c5.
 
 Open
 ----
