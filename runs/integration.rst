@@ -54,5 +54,5 @@ routed layout did not recover it with every gain counted and its extra rounds ei
 Build 5 leaves out the change of the row counts and keeps the one that defines the reads past
 the last entry, which the row's equivalence proof needs. It closed, so it is the release's
 design, with the assertion changes of the review and of the four-state reset simulation, which do
-not change the netlist. Builds 1 and 5 gave the same figures when built again in other folders,
-database for database, so the flow repeats exactly at four threads.
+not change the netlist. Build 1, built again in another folder with those assertion changes,
+gave the same database at every stage, so the flow repeats exactly at four threads.
