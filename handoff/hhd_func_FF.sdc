@@ -24,51 +24,58 @@ set_load 10 [all_outputs]
 # Budgets count from the clock ports. An input delay is the budget plus the insertion delay
 # of the registers' clock, late for -max and early for -min, and an output delay is the budget
 # less the early insertion for -max and the late one for -min.
-# clk_core reaches its registers 199.4 ps after the port on average, and the budgets count from 184.5 ps (early) and 214.3 ps (late)
-# clk_fabric reaches its registers 152.6 ps after the port on average, and the budgets count from 142.2 ps (early) and 162.8 ps (late)
+# clk_core reaches its registers 210.1 ps after the port on average, and the budgets count from 193.5 ps (early) and 226.9 ps (late)
+# clk_fabric reaches its registers 95.0 ps after the port on average, and the budgets count from 87.5 ps (early) and 102.5 ps (late)
 
 # digest links
 set digest_in [get_ports {dig*_valid dig*_key* dig*_len*}]
-set_input_delay -clock clk_core -max 554.3 $digest_in
-set_input_delay -clock clk_core -min 184.5 $digest_in
+set_input_delay -clock clk_core -max 566.9 $digest_in
+set_input_delay -clock clk_core -min 193.5 $digest_in
 set credit_out [get_ports dig*_credit]
-set_output_delay -clock clk_core -max 85.5 $credit_out
-set_output_delay -clock clk_core -min -214.3 $credit_out
+set_output_delay -clock clk_core -max 76.5 $credit_out
+set_output_delay -clock clk_core -min -226.9 $credit_out
 
 # report stream
-set_input_delay -clock clk_core -max 554.3 [get_ports rpt_ready]
-set_input_delay -clock clk_core -min 184.5 [get_ports rpt_ready]
+set_input_delay -clock clk_core -max 566.9 [get_ports rpt_ready]
+set_input_delay -clock clk_core -min 193.5 [get_ports rpt_ready]
 set report_out [get_ports {rpt_valid rpt_data*}]
-set_output_delay -clock clk_core -max 85.5 $report_out
-set_output_delay -clock clk_core -min -214.3 $report_out
+set_output_delay -clock clk_core -max 76.5 $report_out
+set_output_delay -clock clk_core -min -226.9 $report_out
 
 # AHB-Lite, HRESETn included
 set ahb_in [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready ahb_hresetn}]
-set_input_delay -clock clk_fabric -max 1062.8 $ahb_in
-set_input_delay -clock clk_fabric -min 142.2 $ahb_in
+set_input_delay -clock clk_fabric -max 1002.5 $ahb_in
+set_input_delay -clock clk_fabric -min 87.5 $ahb_in
 set ahb_out [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
-set_output_delay -clock clk_fabric -max 757.8 $ahb_out
-set_output_delay -clock clk_fabric -min -162.8 $ahb_out
+set_output_delay -clock clk_fabric -max 812.5 $ahb_out
+set_output_delay -clock clk_fabric -min -102.5 $ahb_out
 
 # scan and test, 30% of the core period
 set test_in [get_ports {scan_en test_mode scan_in*}]
-set_input_delay -clock clk_core -max 417.7 $test_in
-set_input_delay -clock clk_core -min 184.5 $test_in
-set_output_delay -clock clk_core -max 18.9 [get_ports scan_out*]
-set_output_delay -clock clk_core -min -214.3 [get_ports scan_out*]
+set_input_delay -clock clk_core -max 430.3 $test_in
+set_input_delay -clock clk_core -min 193.5 $test_in
+set_output_delay -clock clk_core -max 9.9 [get_ports scan_out*]
+set_output_delay -clock clk_core -min -226.9 [get_ports scan_out*]
 
-# The core reset is asynchronous: bound it by one core period into the synchronizer, whose stages make hold irrelevant.
+# The core reset is asynchronous. One core period bounds it into the synchronizer's clear pins
+# and, through that clear, into the first stage of the reset tree.
 set_max_delay 678 -ignore_clock_latency -from [get_ports rst_core_n]
-# The core reset input needs no hold check, for the same reason.
+# The core reset needs no hold check: the synchronizer releases it three core edges late, and the
+# first stage of the tree sees it held for at least 16 core cycles.
 set_false_path -hold -from [get_ports rst_core_n]
 
-# Core to fabric crossings pass a two-flop synchronizer or a hold register sampled after one, so one core period bounds them.
+# Core to fabric crossings pass a two-flop synchronizer or a hold register sampled after one, so
+# one core period bounds them. The scan chain's crossing, through its lockup latch, carries nothing
+# while scan_en is low.
 set_max_delay 678 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
-# Core to fabric crossings are sampled only once stable, so they need no hold check.
+# Core to fabric crossings are sampled only once stable, and the chain's crossing is idle, so they
+# need no hold check.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
-# Fabric to core crossings pass a two-flop synchronizer or a hold register sampled after one, so one core period bounds them.
+# Fabric to core crossings pass a two-flop synchronizer or a hold register sampled after one, so
+# one core period bounds them. The chain's crossing carries nothing while scan_en is low.
 set_max_delay 678 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
-# Fabric to core crossings are sampled only once stable, so they need no hold check.
+# Fabric to core crossings are sampled only once stable, and the chain's crossing is idle, so they
+# need no hold check.
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 
 # on-chip variation
