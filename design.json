@@ -61,7 +61,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=full_load",
-      "+test=idle",
+      "+test=idle +lanes",
       "+test=one_pipe",
       "+test=collide +saturate",
       "+test=latency",
@@ -71,8 +71,7 @@
       "+test=ahb",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=mbist +macro_fault=0,2,4,7,9,11,24@1800,1,3,5,6,8,10,25@3400",
-      "+test=lanes"
+      "+test=mbist +macro_fault=0,2,4,7,9,11,24@1800,1,3,5,6,8,10,25@3400"
     ]
   },
   "spec": "doc/interface.rst",

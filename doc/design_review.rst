@@ -166,7 +166,8 @@ freeze. The last column names the bench run (``+test=NAME``) or the check that c
      - Every lane enable flop is clocked from the ungated trunk beside its parent gate's enable flop.
        The counts stay behind the row gate. The lane assertions are sampled on the ungated clock
        and require the lane gate and its parent open at every capture.
-     - ``lanes`` (each pipe alone after the gates shut, after reset release and after BIST)
+     - ``lanes``, appended to ``idle`` (each pipe alone after the gates shut, after reset release
+       and after BIST)
    * - LR-2
      - The key buffer's payload was listed behind both the dispatcher's and the collector's lane
        gates. Behind the dispatcher's gate, whose enable falls once the ingress empties, the write

@@ -790,6 +790,10 @@ Run                What it drives
                    marker with every lane idle, BIST and a core reset under one pipe's traffic
 =================  ==========================================================================
 
+Sign-off takes at most 12 runs, so ``+lanes`` appends the ``lanes`` cases to the ``idle`` run
+and ``+saturate`` appends the saturation cases to the ``collide`` run. Each can also run alone as
+``+test=lanes`` or ``+test=saturate``.
+
 A four-state reset simulation checks that no control output is unknown after reset, and a scan
 shift simulation runs through every chain. The design review table maps each fault found in the
 plan to the run that covers it.

@@ -301,6 +301,12 @@ module hhd_tb;
     test_go = 1;
     wait (test_done);
 
+    // +lanes appends the lane gate cases to the run
+    if ($test$plusargs("lanes") && test_name != "lanes") begin
+      $display("core cycle %0d: lane gate cases after the %s test", sb.cycle, test_name);
+      lanes_sequence();
+    end
+
     // +saturate appends the saturation test to the run
     if ($test$plusargs("saturate") && test_name != "saturate") begin
       test_saturate();

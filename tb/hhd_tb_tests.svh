@@ -1871,15 +1871,19 @@ endtask
 // Lane gates: each pipe alone after an idle spell, a one-lane slot behind a stalled row, an epoch
 // marker with every lane idle, and BIST and a core reset under the traffic of one pipe
 task automatic test_lanes();
-  int bank;
-  int started;
-  int old_epoch;
-  int seen;
-
   random_seeds();
   config_floor = 8;
   config_length = EPOCH_LENGTH_MIN;
   start_up();
+  lanes_sequence();
+endtask
+
+// The lane gate cases on a running block, also appended to another run by +lanes
+task automatic lanes_sequence();
+  int bank;
+  int started;
+  int old_epoch;
+  int seen;
 
   // First digest of each pipe after a spell in which the row and collector gates shut. The first
   // digest after reset release comes from pipe 0, and the traffic after BIST and after the core
