@@ -29,3 +29,8 @@ ci_side_by_side_58min,97df316,ci,2,,21.5,,-32.1,281,0,,own_checks.rst
 equivalence_hierarchy,6be35c5,equivalence,2,99908,,,,,,23760,equivalence.rst
 ir_gated_icgx1_route,89a2117,route,2,99737,-92.5,,,,273,,ir_drop.rst
 ir_gated_icgx4_grid_route,fdbcb71,route,2,99737,-10.4,-36.7,,317,261,,ir_drop.rst
+integration_lanes_timing,264ed23,eco,2,,2.0,,9.0,,,,integration.rst
+integration_all_memory_gates,f4ded77,route,2,,-173.1,,,,364,,integration.rst
+integration_bank_memory_gates,8d5f54d,eco,2,,-87.4,,5.1,,,,integration.rst
+integration_row_counts,9da40d6,eco,2,,-22.5,,6.8,,,,integration.rst
+integration_release,8e331eb,eco,2,,5.8,0.0,7.5,,,,integration.rst
