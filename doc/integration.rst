@@ -121,8 +121,8 @@ synchronizer with its data held, so the chip needs no relation between them. The
 above are what the block's timing allows for the jitter of each clock.
 
 The block has its own clock trees, so the clock reaches its registers well after the port. At the
-slow corner the mean register insertion of ``clk_core`` is 353 ps with 66 ps of skew (sign-off
-clocks of the clean rebuild at commit e8fd719). Each hand-off SDC states the insertion of both
+slow corner the mean register insertion of ``clk_core`` is 368 ps with 51 ps of skew, and of
+``clk_fabric`` 171 ps (sign-off clocks of release 1.0). Each hand-off SDC states the insertion of both
 clocks at its corner in its header, and the timing models carry it as the clock pins'
 ``max_clock_tree_path`` and ``min_clock_tree_path``. Balance your tree to the block's clock pins
 with that insertion counted, as you would for a hard macro.
@@ -300,8 +300,8 @@ Test
 Scan
 ----
 
-Every flop except the reset synchronizer is a scan flop. The flops form 16 chains of 2,005 or
-2,006 flops (``make check-scan`` on the final layout of the clean rebuild at commit e8fd719), from
+Every flop except the reset synchronizer is a scan flop. The flops form 16 chains of 2,016 or
+2,017 flops (``make check-scan`` on the final layout of release 1.0), from
 ``scan_in[i]`` to ``scan_out[i]``. A chain that passes from one clock domain to the other does so
 through a lockup latch, so you can shift with both clocks together. The kit's scan flop has only
 an inverted output, so each chain inverts at every flop, and the pattern tool must follow the
@@ -346,29 +346,35 @@ net. Place the bumps there, because the grid and its drop were analysed for exac
      - Value
      - Run
    * - Full-load power, memories included
-     - 213.9 mW
-     - sign-off power, full sign-off at commit e8fd719
+     - 181.0 mW, of which the memories 101.6 mW
+     - sign-off power, release 1.0
    * - Idle standard-cell power
-     - 3.6% of full load
-     - ``make check-power``, final layout at commit e8fd719
+     - 2.9% of full load
+     - ``make check-power``, release 1.0
    * - One pipe at full rate, standard-cell power
-     - 51.2% of full load
-     - ``make check-power``, final layout at commit e8fd719
-   * - Static drop at full load, VDD
-     - 4.45% (31.2 mV)
-     - sign-off ir, full sign-off at commit e8fd719
-   * - Static drop at full load, VSS
-     - 3.78% (26.5 mV)
-     - sign-off ir, full sign-off at commit e8fd719
+     - 40.4% of full load
+     - ``make check-power``, release 1.0
+   * - Static drop at full load, memories at their Liberty power, VDD
+     - 3.75% (26.2 mV)
+     - sign-off ir, release 1.0
+   * - Static drop at full load, memories at their Liberty power, VSS
+     - 3.49% (24.4 mV)
+     - sign-off ir, release 1.0
+   * - Static drop at 1.25 times full load, memories at 1.6 and 2.0 mW, VDD
+     - 2.52% (17.6 mV)
+     - ``make check-ir``, release 1.0
+   * - Static drop at 1.25 times full load, memories at 1.6 and 2.0 mW, VSS
+     - 2.13% (14.9 mV)
+     - ``make check-ir``, release 1.0
 
 The limit is 3% static drop per rail at 1.25 times full-load power, 2.4% at full load itself, and
-it is the block's whole share, because the bumps sit directly above it. The measured drop exceeds
-that limit and is open. Any drop in a chip-level grid or package between the bumps and the block
-adds to the block's own drop, so your supply budget must allow for the block's share as measured.
-The full-load power and the drop above were judged with each memory's Liberty power plus the
-specification's estimate for it, about 125 mW of memory power, where the specification takes
-23.2 mW. Sign-off now takes the memories' Liberty power alone, and the drop has not been measured
-again since.
+it is the block's whole share, because the bumps sit directly above it. Sign-off takes each
+memory at its own Liberty power, about 7.7 mW a bank memory at full load, and reads more than
+2.4%, so that item is open. With the specification's memory estimates and every other cell at 1.25
+times its full-load power, the drop is 2.52% on VDD and 2.13% on VSS, inside 3%. Any drop in a
+chip-level grid or package between the bumps and the block adds to the block's own drop, so your
+supply budget must allow for the block's share as measured. The memory power figures rest on the
+memories' typical-only Liberty, so they are estimates.
 
 Hand-off views
 ==============

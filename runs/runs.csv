@@ -34,3 +34,4 @@ integration_all_memory_gates,f4ded77,route,2,,-173.1,,,,364,,integration.rst
 integration_bank_memory_gates,8d5f54d,eco,2,,-87.4,,5.1,,,,integration.rst
 integration_row_counts,9da40d6,eco,2,,-22.5,,6.8,,,,integration.rst
 integration_release,8e331eb,eco,2,,5.8,0.0,7.5,,,,integration.rst
+release_1_0,9b193b1,signoff,2,97729,7.5,0.0,6.5,,0,47286,release_1_0.rst

@@ -12,79 +12,78 @@ bank macros and 2 table macros.
 
 ![Layout](doc/layout.png)
 
+## Status
+
+Release 1.0 is commit 9b193b1, tagged `v1.0`. A clean checkout of it ran `make signoff`, which
+gave **SIGNOFF OPEN** (run record "Release 1.0"). The design is **not signed off**: sign-off's
+IR drop check is open, and one own check, one-pipe power, misses. Both stand in
+`signoff/pending` with their figures.
+
+Closed since the previous release candidate:
+
+- The flow times the routed layout on extracted wires read back as SPEF at every corner, and its
+  figures agree with sign-off's slack check within 3 ps (run record "Flow timing against
+  sign-off"). The flow check in CI therefore means what sign-off means.
+- The RTL is proved equal to the routed netlist by `make equiv` in four jobs, in about 60 s at
+  four threads (run record "Equivalence of the RTL and the netlist"). The proof needed the reads
+  past the last entry of three buffers defined in the RTL, a change after the freeze.
+- In `shift`, both clock ports are one in-phase 10 ns tester clock, each chain crossing is timed
+  through its lockup latch, and only the hold of the fabric-to-core functional crossings is
+  excepted, with the paths it matches (run record "Shift constraints").
+- Lane gates for each pipe in the rows and the collector, and register-level gates of 4 to 24
+  bits, took one-pipe power from 51.2% to 40.4% of full load (run record "One-pipe power").
+- The SRAM enable check judges every macro in every cycle, the clock report counts only port
+  registers, the saturation cases run in the bench, and the own checks' bad inputs stand as
+  sign-off faults.
+- The hand-off views and the integration notes are complete (`make handoff`, `handoff/`).
+- CI takes 23 minutes, with its parts side by side.
+
+Open, each listed in `signoff/pending`:
+
+- Static IR drop in sign-off: 3.75% on VDD and 3.49% on VSS against 2.4%, with each memory
+  at its Liberty power. The project's own analysis with the specification's memory powers and 1.25
+  times full-load power reads 2.52% and 2.13% against 3% and passes. Memory clock gates
+  and a wider grid were tried and did not close (plan, Power grid and IR drop).
+- One pipe at full rate takes 40.4% of full-load standard-cell power against 40%.
+- Surviving mutants: the lane count's reset value in a row, the ingress wake term and the
+  collector's lane enable reset term, which change power only; a bank's older-bypass load
+  condition; and the valid term of the crossbar's queue column routing. Each needs a better test.
+- Neither mode times a capture pulse on both clocks with `scan_en` low, so test patterns must mask
+  the fabric-to-core crossings (plan, Scan).
+
 ## Targets and results
 
-Figures come from the run named in the last column. "Sign-off" is the full `signoff run` of a
-clean rebuild at commit e8fd719 (run record "Full sign-off from a clean rebuild"), whose
-layout has the port register clocks of commit 559f8bb. The own checks ran on that rebuild's
-final layout. Later commits change the flow check, CI and documents, and move the layout
-tool's own commands, unchanged, into procedures under `tools/`.
+Every figure comes from the release run of `make signoff` at commit 9b193b1: "Sign-off" is its
+`signoff run` (figures in `runs/signoff.csv`), and the make targets are its own checks on the same
+final layout, except `make check` and `make equiv`, which ran in CI at the same commit.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Sustained rate, four pipes, uniform keys | at least 3.8 digests a cycle | 3.944 | sign-off bench, `full_load` |
-| Idle latency, digest to table | 14 cycles | way written 12 cycles after the port cycle, admit event at 14 | sign-off bench, `latency` |
-| Setup, every mode and corner, 678 ps in `func` | 0 ps | met: +10.6 ps `func` SS, +93.3 TT, +137.3 FF; `shift` +437 ps and more | sign-off slack |
-| Hold, every mode and corner | 0 ps | met: +9.5 ps at FF, +14.9 TT, +22.2 SS, in both modes | sign-off slack |
-| Port registers against the mean clock arrival | 33.9 ps | 25.7 ps at worst; clock skew 66 ps, insertion 353 ps | sign-off clocks |
+| Idle latency, digest to table | 14 cycles | admit event 14 cycles after the port cycle | sign-off bench, `latency` |
+| Setup, every mode and corner, 678 ps in `func` | 0 ps | met: `func` +7.5 ps SS, +93.8 TT, +135.8 FF; `shift` +551 ps and more; TNS 0 | sign-off slack |
+| Hold, every mode and corner | 0 ps | met: `func` +20.7 ps SS, +15.0 TT, +6.5 FF, the same in `shift` | sign-off slack |
+| Port registers against the mean clock arrival | 33.9 ps | 14.7 ps at worst; clock skew 51 ps, mean insertion 368 ps at SS | sign-off clocks |
 | Slew, capacitance | Liberty and SDC limits | met | sign-off electrical |
-| Synthesized cells | about 80,000, ceiling 160,000 | 99,894 at two rows (162,012 at four) | sign-off size |
-| Utilization at RTL freeze | 63% | 62.6% (cells with scan flops, macros, halos); die 306.18 x 154.44 um | `make check` |
-| SLVT share | at most 25% | 12.6% | `make check-vt` |
-| Flops behind clock gates | at least 92% | 99.26%, gates at unit, row and bank levels | `make check-gating` |
-| Idle standard-cell power | at most 15% of full load | 3.6% | `make check-power` |
-| One pipe standard-cell power | at most 40% of full load | **51.2%** | `make check-power` |
-| SRAM enabled without a request | never | never, in the idle, one-pipe and full-load runs on the final netlist | `make check-sram-layout` |
-| Static IR drop at full load | at most 2.4% | **4.45%** VDD, **3.78%** VSS, with the memories' Liberty power added to the specification's estimates (see Status) | sign-off ir |
+| Synthesized cells | about 80,000, ceiling 160,000 | 97,729 at two rows | sign-off size |
+| Die area at RTL freeze | at most 47,290 um2 | 47,286 um2 (306.18 x 154.44 um) | sign-off goals |
+| Utilization at RTL freeze | 63% | 61.4% of the core (cells with scan flops, memories, halos) | `make check` |
+| SLVT share | at most 25% | 14.55% | `make check-vt` |
+| Flops behind clock gates | at least 92% | 99.22%, gates at unit, row, bank and lane levels | `make check-gating` |
+| Idle standard-cell power | at most 15% of full load | 2.9% | `make check-power` |
+| One pipe standard-cell power | at most 40% of full load | **40.4%** (29.43 of 72.82 mW) | `make check-power` |
+| SRAM enabled without a request | never | never, every macro in every cycle of the idle, one-pipe and full-load runs on the final netlist | `make check-sram-layout` |
+| Static IR drop at full load, memories at their Liberty power | at most 2.4% | **3.75%** VDD (26.2 mV), **3.49%** VSS (24.4 mV) | sign-off ir |
+| Static IR drop at 1.25 times full load, memories at 1.6 and 2.0 mW | at most 3% | 2.52% VDD, 2.13% VSS | `make check-ir` |
 | Router violations | none | 0 | sign-off routing |
-| DRC and LVS | clean | no DRC marker beyond the stock blocks' rules in 100 of 496 windows, LVS clean | sign-off drc, lvs |
-| Scan | 16 balanced chains | 16 chains of 2,005 or 2,006 flops, shift simulation passes | `make check-scan` |
+| DRC and LVS | clean | no marker beyond the stock blocks' rules, LVS clean | sign-off drc, lvs |
+| Scan | 16 balanced chains | 16 chains of 2,016 or 2,017 flops, 2 lockup latches at the 2 domain crossings, shift simulation passes | `make check-scan` |
 | Memory BIST on the final netlist | passes | passes (gate-level runs of the bench, 24 of 24 items) | sign-off gatesim |
 | Four-state reset | no control output unknown | none unknown on the RTL and the netlist | `make check-reset` |
-| Line and branch coverage | at least 90% | 99.7% and 99.5% | sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (survivors listed below) | sign-off mutants |
-| Equivalence, routed netlist against RTL | proved | synthesized against routed proved; RTL against synthesized ends without an answer; sign-off's equiv and rtl checks pass (4 of 98,700 rtl compare points rest on random cycles) | `make equiv`, sign-off |
-| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 26 checks passed, IR drop open, and the exceptions check failed only on a stale pending row (its own items passed) | sign-off |
-
-## Status
-
-The block is **not signed off**. Everything that fails stands in `signoff/pending` with its
-figure.
-
-Closed: the specification, reference model, RTL at full size (two rows), testbench with twelve
-runs, constraints for `func` and `shift`, synthesis, floorplan, pins, power grid, scan, clock
-tree, routing to GDS, the repair on the routed layout, a full sign-off from a clean rebuild, the
-project's own checks and the hand-off views (`make handoff`). The RTL is frozen at
-commit 8d4f724, where it last changed in 6c3aa66, and changed once since, in 10f589e, for the
-reason that the plan's RTL freeze section gives. The outline at freeze is a die of 306.18 x 154.44 um
-(47,286 um2). The block is flat, so there is no flat-timing script across levels.
-
-Open:
-
-- Static IR drop: 4.45% on VDD and 3.78% on VSS against 2.4%. The locked limits add the
-  specification's 1.6 mW and 2.0 mW to each memory's own Liberty power (7.7 mW a bank memory,
-  4.3 mW a table memory), because sign-off's power check adds `macro_mw` to each instance. The
-  drop is therefore judged at about 125 mW of memory power, where the specification takes
-  23.2 mW for IR analysis. That locked entry misstates the requirement and is listed as such.
-  The worst points are in the north corners, furthest from the bumps of each net.
-- One-pipe power at 51.2% of full load. Synthesis puts at most 7 flops behind each
-  register-level gate, and the 4,810 gates see every edge of their unit clock whatever the
-  number of digests in a slot.
-- The equivalence of the RTL with the synthesized netlist ends without an answer within its
-  budget (3,600 s, 600 s in CI). Seven units are proved alone, and sign-off's own netlist
-  equivalence and RTL checks pass.
-- The flow's own extraction reads -32 ps of hold on the repaired layout, where sign-off's
-  extraction meets hold at every corner (row `flow-hold`).
-- Surviving mutants: of all 30, a power-only wake term of an ingress gate, the BIST drain
-  term of the collector's admission valid, and a term of the table's idle flag; of the 20 in
-  control, bit 30 of a stored result, a bank bypass term believed equivalent, and the valid
-  term of the crossbar's queue column routing, new with the change after the freeze. Each
-  needs a better test.
-- The port-register section of `scripts/clock_report.tcl` counts every register, because its
-  fan-out search does not stop at registers, so its port figures are wrong. Its insertion and
-  skew figures stand, and sign-off's clocks check gives the port figures above.
-- The sign-off's verdict was FAIL, not OPEN, because the pending list still held a row for the
-  exceptions check, which then passed. The row is gone, and the next full run will show it.
+| Line and branch coverage | at least 90% | 99.86% and 99.83% | sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (survivors listed below) | sign-off mutants |
+| Equivalence, routed netlist against RTL | proved | proved in four jobs, 60 s at four threads; sign-off's equiv and rtl checks pass | `make equiv`, sign-off |
+| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN: 29 checks passed, IR drop open and listed** | sign-off |
 
 ## Use
 
@@ -92,27 +91,30 @@ The test command, which continuous integration runs, is
 
     make ci
 
-It runs the reference model's tests, `signoff run signoff/hhd.toml --only lock,design,bench,coverage,mutants`,
-the flow at full size through detailed routing with the flow checks, the early sign-off on the
-placed design, the floorplan and scan check, and the equivalence check of the routed netlist
-against the RTL. `make signoff` rebuilds every stage from a clean checkout, runs the full
-sign-off with `--record` (figures in `runs/signoff.csv`) and then the project's own target
+It runs the reference model's tests and, beside the flow, `signoff run signoff/hhd.toml --only
+lock,design,bench,coverage,mutants`. The flow runs at full size through detailed routing and the
+repair on the routed layout, with the flow checks on extracted wires at every corner, the early
+sign-off and the floorplan and scan check on the placed design, and the equivalence proof of the
+RTL against the routed netlist. `make signoff` rebuilds every stage from a clean checkout and the
+hand-off views, and then runs the full sign-off with `--record` beside the project's own target
 checks on the final layout.
 
 | Target | What it does |
 | --- | --- |
 | `make synth` | synthesis at the slow corner into `build/hhd/synth/` |
 | `make floorplan place cts route eco final` | layout stages, each saved as a database and a DEF in `build/hhd/layout/`; `eco` repairs timing on the routed layout |
-| `make early`, `make check` | early sign-off and the floorplan and scan check on the placed design |
-| `make check-own` | clock-gating share, SLVT share, SRAM enables, power ratios, four-state reset and scan shift |
+| `make early`, `make check`, `make check-flow` | early sign-off and the floorplan and scan check on the placed design, and the flow's timing and routing checks |
+| `make equiv` | the equivalence proof of the RTL against the synthesized and routed netlists, unit by unit |
+| `make check-own`, `make check-own-bad` | clock-gating share, SLVT share, SRAM enables, power ratios, static IR drop, four-state reset and scan shift, and each check on its bad input |
 | `make picture` | the layout picture `doc/layout.png` |
-| `make handoff` | the hand-off views in `build/hhd/handoff/`: GDS, powered netlist, abstract LEF, a Liberty model and SPEF for each corner, SDC |
-| `make signoff` | every stage from synthesis to GDS, then the full sign-off and the own checks |
+| `make handoff` | the hand-off views in `build/hhd/handoff/`: GDS, powered netlist, abstract LEF, Liberty models and SDC for each mode and corner, SPEF for each corner, and the check that holds them to each other |
+| `make handoff-release` | copies the abstract, the Liberty models and the SDC into `handoff/`, which sign-off holds equal to the views it builds |
+| `make signoff` | every stage from synthesis to GDS and the hand-off views, then the full sign-off and the own checks |
 
 Make `build/` a link to a folder outside the checkout before the first run. Stages are redone
-when the content of their inputs changes. The flow takes about 25 minutes from synthesis to GDS.
-The full sign-off takes about 1 hour 50 minutes with five cores and needs most of a 48 GB
-machine, so run nothing large beside it.
+when the content of their inputs changes, and the flow repeats exactly at the same thread count
+(`THREADS`, 4 by default). The flow takes about 25 minutes from synthesis to GDS and the
+hand-off views about 12. The release run of `make signoff` took 2 hours 26 minutes from an empty build folder with five sign-off checks at a time, and its largest process held 17 GB; run nothing large beside it.
 
 ## Required tools
 
@@ -121,7 +123,7 @@ machine, so run nothing large beside it.
 - OpenROAD-flow-scripts at `$FLOW_HOME` with its ASAP7 platform, OpenROAD and KLayout.
 - The installed synthesis, place-and-route, simulation and equivalence tools listed with their
   versions in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
-- Verilator 5, Python 3.11 with docutils.
+- Verilator 5, Python 3.11 with docutils, and sby with Yosys for the unit proofs in `tb/formal/`.
 
 ## Repository
 
