@@ -15,8 +15,8 @@ machine but one CI run of the same commit in its first 23 minutes.
    own checks missed: check-power
    make signoff exit 2 after 8760 s
 
-The run took 2 hours 26 minutes, of which the flow took 16 minutes, the hand-off views 12 and the
-sign-off 2 hours 3 minutes with five checks at a time. Its largest process held 17 GB. An earlier
+The run took 2 hours 26 minutes, of which the flow and the hand-off views took about 20 minutes
+and the sign-off about 2 hours 5 minutes with five checks at a time. Its largest process held 17 GB. An earlier
 run of the commit before it was stopped after 25 minutes, because sign-off's design check takes at
 most 12 bench runs and that commit listed 13. The lane gate cases were then appended to the
 ``idle`` run.
