@@ -173,7 +173,9 @@ module hhd_row_return
       finished <= '0;
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        finished[bank] <= finished[bank] + QCOUNT_W'(bank_complete[bank]) - QCOUNT_W'(release_count[bank]);
+        if (bank_complete[bank] || (release_count[bank] != '0)) begin
+          finished[bank] <= finished[bank] + QCOUNT_W'(bank_complete[bank]) - QCOUNT_W'(release_count[bank]);
+        end
       end
     end
   end
@@ -248,8 +250,11 @@ module hhd_row_return
     end
   end
 
+  // load the floor only when it changes, so that its flops stay behind a gate
   always_ff @(posedge clk) begin
-    floor_held <= cfg_floor;
+    if (rst || (floor_held != cfg_floor)) begin
+      floor_held <= cfg_floor;
+    end
   end
 
   // send the slot toward the collector

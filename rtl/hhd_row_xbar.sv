@@ -360,7 +360,9 @@ module hhd_row_xbar
       queue_tail <= '0;
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        queue_free[bank] <= queue_free[bank] - (pop ? QCOUNT_W'(count[bank]) : '0) + QCOUNT_W'(release_count[bank]);
+        if (pop || (release_count[bank] != '0)) begin
+          queue_free[bank] <= queue_free[bank] - (pop ? QCOUNT_W'(count[bank]) : '0) + QCOUNT_W'(release_count[bank]);
+        end
         if (pop) begin
           queue_tail[bank] <= COLUMN_W'(queue_tail[bank] + count[bank]);
         end
