@@ -43,6 +43,8 @@ module hhd_report
   logic                 buffer_pop;
   logic                 epoch_out;
   logic [127:0]         epoch_word;
+  logic [127:0]         next_word;
+  logic                 word_ready;
 
   assign buffer_empty = (count == '0);
   assign epoch_word = {1'b0, {EST_W{1'b0}}, {(KEY_W - EPOCH_CNT_W){1'b0}}, epoch_count};
@@ -60,11 +62,14 @@ module hhd_report
     end
   end
 
+  // Choose the next word from registers alone and let rpt_ready reach only the load
+  // enable, since its input delay leaves about 320 ps and the word select took 240 ps of it.
+  assign next_word = buffer_empty ? epoch_word : buffer[head];
+  assign word_ready = !buffer_empty || epoch_waiting;
+
   always_ff @(posedge clk) begin
-    if (buffer_pop) begin
-      rpt_data <= buffer[head];
-    end else if (epoch_out) begin
-      rpt_data <= epoch_word;
+    if (output_load && word_ready) begin
+      rpt_data <= next_word;
     end
   end
 
