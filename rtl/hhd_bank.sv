@@ -420,6 +420,7 @@ module hhd_bank
   hhd_bank_ram ram (
     .clk        (bank_clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .read_en    (read_en),
     .read_addr  (read_addr),
     .read_data  (read_data),

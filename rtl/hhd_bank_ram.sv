@@ -3,6 +3,7 @@
 module hhd_bank_ram (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // functional ports
   input  logic        read_en,
@@ -40,6 +41,8 @@ module hhd_bank_ram (
   logic [6:0]  macro_waddr;
   logic [63:0] macro_wdata;
   logic [63:0] macro_wmask;
+  logic        read_clk;
+  logic        write_clk;
 
   logic        read_taken;
   logic        compare_issued;
@@ -80,9 +83,25 @@ module hhd_bank_ram (
   assign macro_wdata = active_q ? {64{data_q}} : write_data;
   assign macro_wmask = active_q ? {64{1'b1}} : write_mask;
 
+  // Gate each port's clock with its enable. The macro's Liberty charges every clock edge,
+  // enabled or not, and both ports would otherwise see every edge of the bank clock.
+  hhd_clock_gate read_gate (
+    .clk        (clk),
+    .enable     (macro_ren),
+    .test_enable(scan_en),
+    .gated_clk  (read_clk)
+  );
+
+  hhd_clock_gate write_gate (
+    .clk        (clk),
+    .enable     (macro_wen),
+    .test_enable(scan_en),
+    .gated_clk  (write_clk)
+  );
+
   fakeregfile_128x64 macro (
-    .rclk     (clk),
-    .wclk     (clk),
+    .rclk     (read_clk),
+    .wclk     (write_clk),
     .ren_in   (macro_ren),
     .raddr_in (macro_raddr),
     .rdata_out(macro_rdata),
