@@ -53,12 +53,12 @@ proc tree_nets {net} {
 
 # Budgets count against the mean arrival of the built tree, so the constraints are read again.
 #
-# Hang each memory on the net of its own clock tree whose arrival, through a buffer beside
-# the memory, comes nearest the median arrival at the flops that launch into it, less 15 ps
-# for the 50 ps of hold that the memory needs. Clocked from its own net's root, a memory sat
-# up to 130 ps behind those flops; clocked from the first gate, a table memory sat 170 ps
-# ahead of them and its long enable path failed. A net behind a register-level gate is never
-# taken, since it stops with that gate's enable.
+# Hang each memory's clock gates on the net of its own clock tree whose arrival, through a
+# buffer and the gate beside the memory, comes nearest the median arrival at the flops that
+# launch into it, less 15 ps for the 50 ps of hold that the memory needs. Clocked from its own
+# net's root, a memory sat up to 130 ps behind those flops; clocked from the first gate, a
+# table memory sat 170 ps ahead of them and its long enable path failed. A net behind a
+# register-level gate is never taken, since it stops with that gate's enable.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE_AGAIN)
 set_propagated_clock [all_clocks]
@@ -67,13 +67,13 @@ set dbu [$block getDefUnits]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set memories {}
 foreach entry $::hhd_memory_clocks {
-  lassign $entry inst_name pin_name net_name
-  dict lappend memories $inst_name [list $pin_name $net_name]
+  lassign $entry inst_name kind name net_name
+  dict lappend memories $inst_name [list $kind $name $net_name]
 }
 set hung 0
 dict for {inst_name pins} $memories {
   set inst [$block findInst $inst_name]
-  lassign [lindex $pins 0] pin_name net_name
+  lassign [lindex $pins 0] kind name net_name
   set own [$block findNet $net_name]
   if {$own eq "NULL"} {
     error "clock net $net_name of $inst_name is gone after the tree"
@@ -97,10 +97,17 @@ dict for {inst_name pins} $memories {
   set arrivals [lsort -real $arrivals]
   set target [expr {[lindex $arrivals [expr {[llength $arrivals] / 2}]] - 15.0}]
 
-  # the tree net whose estimated arrival at the memory comes nearest
-  set pin_box [[$inst findITerm $pin_name] getBBox]
-  set pin_x [$pin_box xMin]
-  set pin_y [$pin_box yMin]
+  # The tree net whose estimated arrival at the memory comes nearest. The buffer and a gate
+  # together take about 35 ps, the buffer alone into both pins of an ungated memory 20 ps.
+  if {$kind eq "gate"} {
+    lassign [[$block findInst $name] getLocation] pin_x pin_y
+    set leaf_delay 35.0
+  } else {
+    set pin_box [[$inst findITerm $name] getBBox]
+    set pin_x [expr {[$pin_box xMin] - round(2 * $dbu)}]
+    set pin_y [$pin_box yMin]
+    set leaf_delay 20.0
+  }
   set best ""
   set best_error inf
   foreach name [dict keys [tree_nets $own]] {
@@ -119,7 +126,7 @@ dict for {inst_name pins} $memories {
     }
     lassign [$driver getLocation] x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    set estimate [expr {$output + 20.0 + 0.8 * $distance}]
+    set estimate [expr {$output + $leaf_delay + 0.8 * $distance}]
     set error [expr {abs($estimate - $target)}]
     if {$error < $best_error} {
       set best $name
@@ -131,16 +138,21 @@ dict for {inst_name pins} $memories {
     error "no net of the clock tree of $inst_name has a timed driver"
   }
 
-  # a buffer beside the pins drives the last stretch
+  # a buffer beside the gates drives the last stretch
   set buffer [odb::dbInst_create $block $buffer_master "memory_clock_$hung"]
   set leaf [odb::dbNet_create $block "memory_clock_${hung}_net"]
   $leaf setSigType CLOCK
   [$buffer findITerm A] connect [$block findNet $best]
   [$buffer findITerm Y] connect $leaf
-  $buffer setLocation [expr {$pin_x - round(2 * $dbu)}] $pin_y
+  $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   foreach pin $pins {
-    [$inst findITerm [lindex $pin 0]] connect $leaf
+    lassign $pin kind name
+    if {$kind eq "gate"} {
+      [[$block findInst $name] findITerm CLK] connect $leaf
+    } else {
+      [$inst findITerm $name] connect $leaf
+    }
   }
   puts [format "Memory %s clocked from %s, about %.0f ps against a target of %.0f ps (launch %.0f to %.0f)" \
     $inst_name $best $best_estimate $target [lindex $arrivals 0] [lindex $arrivals end]]

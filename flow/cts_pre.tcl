@@ -110,12 +110,16 @@ foreach inst [$block getInsts] {
 }
 puts "Moved $moved unit gates onto the trunks"
 
-# Take the memories' clock pins off their nets, so the tree is built for the registers alone.
-# The pins go back on leaves of that register tree after it is built (flow/cts_post.tcl).
+# Take the memory clock gates off their nets, so the tree is built for the registers alone.
+# Each gate drives one memory clock pin and goes back on a leaf of that register tree after it
+# is built (flow/cts_post.tcl). A gate left on the net would join the memories' own tree.
+#
+# Each gate is sized up to ICGx4. An ICGx1 takes about 135 ps into the 25 fF memory clock pin at
+# the slow corner, and with it the table's read path missed setup by 181 ps after the tree.
 set ::hhd_memory_clocks {}
+set memory_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] ne "BLOCK"} {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -126,11 +130,32 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} {
       continue
     }
-    lappend ::hhd_memory_clocks [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
-    $iterm disconnect
+    # a memory without a gate of its own hangs by its pin
+    set gate [net_driver $net]
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]
+        || [llength [$net getITerms]] != 2} {
+      lappend ::hhd_memory_clocks [list [$inst getName] pin [[$iterm getMTerm] getName] [$net getName]]
+      $iterm disconnect
+      continue
+    }
+    set gate_clock [$gate findITerm CLK]
+    lappend ::hhd_memory_clocks [list [$inst getName] gate [$gate getName] [[$gate_clock getNet] getName]]
+    $gate_clock disconnect
+    $gate swapMaster $memory_gate_master
+
+    # move the gate beside the pin, outside the memory
+    set pin_box [$iterm getBBox]
+    set memory_box [$inst getBBox]
+    if {[$pin_box xMin] - [$memory_box xMin] < [$memory_box xMax] - [$pin_box xMax]} {
+      set x [expr {[$memory_box xMin] - round(2 * $dbu)}]
+    } else {
+      set x [expr {[$memory_box xMax] + round(1 * $dbu)}]
+    }
+    $gate setLocation $x [$pin_box yMin]
+    $gate setPlacementStatus PLACED
   }
 }
-puts "Took [llength $::hhd_memory_clocks] memory clock pins off the tree"
+puts "Took [llength $::hhd_memory_clocks] memory clock gates and pins off the tree"
 
 # legalize the moved cells
 detailed_placement
