@@ -118,6 +118,18 @@ module hhd_tb;
   `include "hhd_tb_tasks.svh"
   `include "hhd_tb_tests.svh"
 
+  // Lane gate checks. They probe the RTL's hierarchy, which a netlist does not have, so they are
+  // compiled only with HHD_RTL_PROBES. Sign-off's runs leave it undefined and say so.
+`ifdef HHD_RTL_PROBES
+  `include "hhd_lane_check.svh"
+`else
+  task automatic lane_check_report();
+    if (test_name inside {"idle", "lanes", "one_pipe"}) begin
+      $display("lane gate checks skipped: built without HHD_RTL_PROBES");
+    end
+  endtask
+`endif
+
   // Start from known bench state; the design starts from whatever state it has
   initial begin
     sb = new();
@@ -311,6 +323,7 @@ module hhd_tb;
     if ($test$plusargs("saturate") && test_name != "saturate") begin
       test_saturate();
     end
+    lane_check_report();
     $display("test %s finished at core cycle %0d: %0d digests, %0d report events, %0d errors", test_name, sb.cycle,
              sb.digests.size(), sb.events_total, sb.errors);
     if (sb.errors == 0) begin
