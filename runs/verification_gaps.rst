@@ -224,3 +224,154 @@ starts on two netlists, so the two longer runs add about 14 minutes to it. Both 
 netlist. Coverage in the draw after: 99.86% of lines (1,391 of 1,393) and 99.83% of branches.
 
 Not run: sign-off's gate-level simulation of all runs, and the full sign-off.
+
+Surviving mutants of the release draw
+-------------------------------------
+
+The release draw left five survivors. Three keep a lane clock gate open and change power only.
+The other two change no result at any port, which the unit proofs below show. The draw has not
+been run again by sign-off since these checks were added.
+
+.. list-table:: Survivors of the release draw
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Test and outcome
+   * - 13
+     - the reset value of each row's lane count has bit 0 stuck at 1, so the count never returns
+       to zero and every row lane gate stays open
+     - Lane gate checks, ``idle,lanes`` and ``one_pipe``: every pipe is quiet for 48 cycles with
+       both row lane gates open, from core cycle 246 and 340.
+   * - 16
+     - the wake term of ingress 2 is stuck at 1, so the ingress gate and the dispatch lane gate
+       of pipe 2 stay open
+     - Lane gate checks, both runs: pipe 2 quiet with its ingress and dispatch gates open.
+   * - 22
+     - the reset term of the collector's lane enable of pipe 3 is inverted, so that gate stays
+       open after reset
+     - Lane gate checks, both runs: pipe 3 quiet with its collector lane gate open.
+   * - 93
+     - the bank's older bypass word loads in every cycle
+     - Proved equivalent on the bank (``bank_bypass``). It is the mutant 94 of the earlier draw.
+   * - 108
+     - the crossbar's queue writes of routed lanes ignore the valid head
+     - Proved equivalent on the crossbar and a pair of banks (``xbar_stale``, ``stale_pair``). It
+       is the mutant 110 of the earlier draw, whose proof had ended without an answer.
+
+Lane gate checks
+~~~~~~~~~~~~~~~~
+
+The checks follow the rule in the plan's section on lane gates. A pipe counts as quiet once all
+of its credits are back and its link has carried neither a digest nor a credit for 48 core
+cycles with the core out of reset. Every gate of a quiet pipe must then have its enable low: the
+ingress unit gate, the dispatch lane gate, the lane gate in each row and the collector's lane
+gate. In the other direction, at every edge where the dispatch register, a row input or the key
+buffer captures a digest of a pipe, that pipe's lane gate and its parent gate must be open. On
+the RTL the last gate of a pipe closed at most 28 cycles after it became quiet (a slot of pipe 3
+behind a stalled row), so 48 cycles leave a margin of 20.
+
+The checks read the enables inside ``dut``, which neither a netlist nor sign-off's flattened
+mutant copy has, and sign-off's bench must not reach inside ``dut``. They are therefore compiled
+only when ``HHD_RTL_PROBES`` is defined. Sign-off defines only ``FUNCTIONAL`` and
+``UNIT_DELAY``, and for its bench, gate-level and mutant runs alike, so every sign-off run of
+``idle,lanes`` and ``one_pipe`` prints ``lane gate checks skipped: built without
+HHD_RTL_PROBES``. Sign-off's draw therefore still cannot catch 13, 16 and 22. The checks run with
+
+.. code-block:: text
+
+   python3 tb/run_lane_gates.py                       # the RTL, both runs must pass
+   python3 tb/run_lane_gates.py --no-assertions --patch tests/cases/mutant_ingress_wake.patch
+
+which builds the bench with the probes and judges each run by its last line and by its summary,
+for example::
+
+   lane gate checks: 39590 quiet pipe-cycles judged shut, 3138 captures judged open (34 first
+   after a quiet spell), longest closing 28 cycles after the last link activity, 0 failures
+
+``--no-assertions`` leaves out the RTL's own assertions, as sign-off's mutant runs do. With
+them, the row's ``lane_gate_open`` assertion also stops mutant 13 at 129 ns.
+
+.. list-table:: ``tb/run_lane_gates.py``, runs ``idle,lanes`` and ``one_pipe``
+   :header-rows: 1
+   :widths: 30 70
+
+   * - RTL
+     - Result
+   * - unchanged
+     - both PASS, 0 failures, 34 and 2 first captures after a quiet spell. The other ten runs
+       pass with the probes too.
+   * - mutant 13
+     - both FAIL: ``pipe 0 quiet for 48 cycles with a gate open: ingress 0, dispatch 0, rows 11,
+       collector 0`` at core cycle 246, the same for every pipe
+   * - mutant 16
+     - both FAIL: ``pipe 2 quiet for 48 cycles with a gate open: ingress 1, dispatch 1, rows 00,
+       collector 0`` at core cycle 246 (340 in ``one_pipe``)
+   * - mutant 22
+     - both FAIL: ``pipe 3 quiet for 48 cycles with a gate open: ingress 0, dispatch 0, rows 00,
+       collector 1`` at core cycle 246 (340)
+   * - row lane gates without the dispatcher's wake (``lane_gate_late.patch``)
+     - both FAIL: ``row 0: lane gate of pipe 0 (0) or row gate (1) shut at a capture`` at core
+       cycle 4654 (320), ahead of the scoreboard's first error
+
+Each changed copy is in ``tests/cases/`` as a patch of ``rtl/``. A build of the bench with the
+probes takes about 5.5 minutes at one thread, and both runs together under a second.
+
+Sign-off's design and bench checks pass with the new bench (``signoff run signoff/hhd.toml
+--only design,bench -j 3``, 81 s in all, 78 s for the bench), with 3.944 digests a cycle at full
+load as before. Its ``idle,lanes`` and ``one_pipe`` logs carry the line that the lane gate checks
+were skipped.
+
+Proofs of the other two
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A copy of the RTL with either change passes all twelve runs of the bench, built with the probes
+and the RTL's assertions (``tb/run_lane_gates.py --patch`` with every run of ``design.json``),
+so no run shows them. Mutant 93 is the change that ``bank_bypass`` proves equivalent, and that
+proof still passes on the RTL of the release. Mutant 108 sets a crossbar queue write in a cycle
+without a valid head. Such a cycle never commits, because a commit needs the valid head. Two
+proofs by induction now close the argument that was left open above.
+
+* ``xbar_stale`` holds the crossbar against its changed copy. Every output is equal, and the
+  queue writes are equal in every cycle that commits. The change is in logic before the outputs,
+  so the lane clocks are tied to the core clock.
+* ``stale_pair`` holds two banks against each other whose queue writes are free and
+  independent in every cycle without a commit. Their inputs follow the crossbar and the return as
+  in ``bank_env``, and their outputs must agree, the window only in the columns that hold a
+  finished result. The invariants state that all registers are equal except the counter field
+  and marker of an entry outside the used part of the ring, and the half of a sweep step.
+
+Both proofs list the registers of their unit from synthesis, so a register added later is held
+equal without an edit. Each has a bad twin, run bounded from reset without the invariants.
+
+.. list-table:: ``python3 tb/formal/prove.py bank_bypass bank_bypass_bad xbar_stale xbar_stale_bad stale_pair stale_pair_bad``
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Proof
+     - What is checked
+     - Result
+   * - ``bank_bypass``
+     - the bank against its copy with the older bypass word loaded in every cycle (mutant 93)
+     - PASS in 84 s
+   * - ``bank_bypass_bad``
+     - the same, with the older word never loaded
+     - FAIL at step 7 in 31 s, as it must
+   * - ``xbar_stale``
+     - the crossbar against its copy with queue writes also without a valid head (mutant 108)
+     - PASS in 89 s, 61 register and memory invariants
+   * - ``xbar_stale_bad``
+     - the same, with queue writes only while the return is not ready
+     - FAIL at step 1 in 4 s, as it must
+   * - ``stale_pair``
+     - two banks whose queue writes differ in every cycle without a commit
+     - PASS in 60 s, 45 register invariants
+   * - ``stale_pair_bad``
+     - the same, with queue writes that ignore the free room
+     - FAIL at step 4 in 3 s, as it must (the macro read address)
+
+What remains an argument is the step from the window to the ports. The return registers a result
+for every lane of a retired slot, also from a column without a finished result when the lane
+holds no digest, and the collector takes the values of valid lanes only. A valid lane always
+reads its leader's entry, which is finished when the slot retires.

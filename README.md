@@ -45,9 +45,14 @@ Open, each listed in `signoff/pending`:
   times full-load power reads 2.52% and 2.13% against 3% and passes. Memory clock gates
   and a wider grid were tried and did not close (plan, Power grid and IR drop).
 - One pipe at full rate takes 40.4% of full-load standard-cell power against 40%.
-- Surviving mutants: the lane count's reset value in a row, the ingress wake term and the
-  collector's lane enable reset term, which change power only; a bank's older-bypass load
-  condition; and the valid term of the crossbar's queue column routing. Each needs a better test.
+- Surviving mutants of the release draw. The lane count's reset value in a row, the ingress wake
+  term and the collector's lane enable reset term change power only. The lane gate checks
+  (`python3 tb/run_lane_gates.py`) catch all three on the RTL, but they probe inside the design,
+  so sign-off's runs skip them and its draw cannot catch these three. The bank's older-bypass
+  load condition and the valid term of the crossbar's queue column routing change no port and
+  are proved equivalent on their units (`python3 tb/formal/prove.py`). Sign-off has not run the
+  draw again since (run record "Verification gaps", section "Surviving mutants of the release
+  draw").
 - Neither mode times a capture pulse on both clocks with `scan_en` low, so test patterns must mask
   the fabric-to-core crossings (plan, Scan).
 
