@@ -156,7 +156,7 @@ power-sources: $(LAYOUT)/place.def
 SIGNOFF_OUT ?= build/signoff/hhd
 # Five checks at a time keep the timing sessions inside 48 GB.
 SIGNOFF_JOBS ?= 5
-SIGNOFF_CHECKS := check-gating check-vt check-sram-layout check-power check-ir check-reset check-scan
+SIGNOFF_CHECKS := check-gating check-vt check-sram-layout check-power check-ir check-reset check-scan check-lanes
 OWN_CHECKS_LOG = $(BUILD)/own_checks.log
 signoff: final handoff-views
 	@failed=""; mkdir -p $(BUILD); \
@@ -206,7 +206,7 @@ clean:
 
 CHECK_NETLIST ?= $(SYNTH_DIR)/hhd.v
 CHECK_LAYOUT = $(lastword $(wildcard $(LAYOUT)/place.def $(LAYOUT)/cts.def $(LAYOUT)/route.def $(LAYOUT)/final.def))
-CHECKS := check-gating check-vt check-sram check-power check-reset check-scan check-ir
+CHECKS := check-gating check-vt check-sram check-power check-reset check-scan check-ir check-lanes
 
 .PHONY: check-own check-own-bad $(CHECKS) check-sram-layout
 
@@ -231,6 +231,10 @@ check-reset:
 check-scan:
 	$(PYTHON) scripts/check_scan.py
 
+# lane gates shut after a quiet spell and open at each capture, on the RTL with its probes
+check-lanes:
+	$(PYTHON) tb/run_lane_gates.py --work build/checks/lanes --threads 2
+
 # static drop on the latest layout, with the full-load activity of check-power
 check-ir:
 	$(PYTHON) scripts/check_ir.py --tool "$(PNR_RUN)"
@@ -254,6 +258,7 @@ check-own-bad:
 	$(call expect_miss,$(PYTHON) scripts/check_scan.py --fault tests/cases/scan_cut_chain.txt)
 	$(call expect_miss,$(PYTHON) scripts/check_scan.py --fault tests/cases/scan_no_lockup.txt)
 	$(call expect_miss,$(PYTHON) scripts/check_ir.py --tool "$(PNR_RUN)" --sources tests/cases/ir_one_bump.toml)
+	$(call expect_miss,$(PYTHON) tb/run_lane_gates.py --work build/checks/lanes_bad --threads 2 --patch tests/cases/lane_gate_late.patch)
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -276,9 +281,12 @@ ci:
 	( signoff run signoff/hhd.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_CORES) --out $(CI_OUT); \
 	  status=$$?; echo "function checks ended after $$(( ($$(date +%s) - start) / 60 )) minutes"; exit $$status ) \
 	  > $(CI_LOGS)/function.log 2>&1 & function=$$!; \
+	echo "lane gate checks beside the flow (log in $(CI_LOGS)/lanes.log)"; \
+	$(MAKE) --no-print-directory check-lanes > $(CI_LOGS)/lanes.log 2>&1 & lanes=$$!; \
 	echo "flow at full size"; \
 	$(MAKE) --no-print-directory ci-flow || failed="$$failed flow"; \
 	wait $$function || failed="$$failed function"; \
+	wait $$lanes || failed="$$failed lanes"; cat $(CI_LOGS)/lanes.log; \
 	echo "sign-off function checks"; cat $(CI_LOGS)/function.log; \
 	echo "CI took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; exit 1; fi; echo "CI passed"

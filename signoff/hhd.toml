@@ -132,6 +132,12 @@ command = "python3 scripts/check_scan.py"
 says = "scan: FAIL"
 needs = ["$build/layout/scan_chains.txt"]
 
+[[fault]]
+name = "lane_gate_late"
+patch = "tests/cases/lane_gate_late.patch"
+command = "python3 tb/run_lane_gates.py --work build/checks/lanes_fault --threads 2"
+says = "shut at a capture"
+
 # released hand-off views, copied by make handoff-release from those that make handoff builds
 [[rebuilt]]
 committed = "handoff/*.lef"
