@@ -761,6 +761,23 @@ After the freeze an RTL change needs a reason from a report, a review or a faili
        so it was taken out.
      - The own power check on the final layout of fbb4508 gives one pipe at 40.2% of full-load
        standard-cell power. These 142 flops took every edge of an open row clock.
+   * - 8b9285a
+     - The change of 261d6bd again: each row's floor copy and its free and finished entry counts
+       load only when their value changes.
+     - The own power check of release 1.0 gives one pipe at 40.4% of full-load standard-cell
+       power, and these 142 flops are the largest group that loads in every cycle with one pipe.
+   * - cd06181
+     - The report output register takes its next word from the buffer head or the epoch event
+       alone, and ``rpt_ready`` enters only its load enable. The function is unchanged.
+     - The input delay of ``rpt_ready`` leaves 318 ps, and in every layout since the lane gates its
+       path through the word select to the 128 data flops was the worst setup path (+7.5 ps at
+       SS in release 1.0, -22.5 ps in the layout with the change of 261d6bd).
+   * - 1a64238
+     - Each bank macro's read and write clocks pass through a clock gate opened by that port's
+       enable, as in 89a2117. The table macros stay ungated.
+     - The IR drop of release 1.0 (3.75% on VDD and 3.49% on VSS against 2.4%), whose worst points
+       lie beside bank macros. The layout with the bank gates alone closed timing (see Power grid
+       and IR drop); the table gates left opens at the table pins, and the wider grid overflowed.
 
 Verification
 ============
