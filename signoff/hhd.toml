@@ -94,7 +94,7 @@ to = ["regs.readout_data", "regs.drops_value", "regs.epochs_value"]
 reason = "readout data and counts held in the core's hold registers and loaded in the fabric on the synchronized acknowledge"
 
 # Own target checks, each failing on its bad input. The power check is left out because it
-# misses on the clean design (one pipe at 51% of full load).
+# misses on the clean design too (one pipe at 40.0% to 40.4% of full load, listed in pending).
 [[fault]]
 name = "ungated_netlist"
 build = "cp tests/cases/gating_ungated.v $build/synth/hhd.v"
