@@ -551,9 +551,9 @@ Power grid and IR drop
 ======================
 
 The grid has M1 and M2 rails, M5 and M6 straps (M5 also crosses each macro to reach its M4 supply
-pins), light M7 straps, and dense M8 and M9 straps. Supply enters from a bump array over the block
-at 50 um pitch, VDD and VSS alternating in a checkerboard, aligned to (25 um, 25 um) from the
-die's lower-left corner. On 300 x 150 um that is 6 columns by 3 rows, nine bumps of each net. Each
+pins), M7 straps of 1.4 um every 5.4 um, and dense M8 and M9 straps. Supply enters from a bump
+array over the block at 50 um pitch, VDD and VSS alternating in a checkerboard, aligned to
+(25 um, 25 um) from the die's lower-left corner. On 300 x 150 um that is 6 columns by 3 rows, nine bumps of each net. Each
 bump is modelled as feed points on the M9 straps of its own net within a 16 um pad.
 
 The limit is 3% static drop per rail at 1.25 times full-load power. Because the supply comes from
@@ -574,15 +574,15 @@ VSS at 190.6 mW, of which the memories draw 101.6 mW. The worst points lie on th
 the north corners, beside the bank macros, furthest from the bumps of each net.
 
 About four fifths of that drop builds up sideways in M7 to M9 between the bumps and the
-corners, and an eighth in the rails (run record "Static IR drop at full load"). Two changes were
-tried. A clock gate on each memory clock, opened by that port's enable, takes about a third off
-the memory power, because the memories' Liberty charges every clock edge. M7 straps of 1.6 um and
-M5 straps of 0.216 um every 2.7 um strengthen the mesh where the drop builds up, since M8 and M9
-can take no more metal. In the calibrated grid analysis of that run record the two together give
-2.33% on VDD and 2.09% on VSS. Neither is in the layout. With the memory gates, detailed routing
-left violations and open nets at the table macros' pins, where the repair of the table's read
-path, now clocked later, crowded the pin area. With the bank memories gated alone, the setup
-repair on the routed layout missed by 87 ps. The item is open.
+corners, and an eighth in the rails (run record "Static IR drop at full load"). Two fixes follow.
+A clock gate on each bank memory's read and write clock, opened by that port's enable, takes a
+third off the memory power (101.6 to 66.8 mW), because the memories' Liberty charges every clock
+edge. The table memories stay ungated: with gates there, detailed routing left opens at the
+table macros' pins. M7 straps of 1.4 um, in place of 0.544 um, then carry the sideways current,
+since M8 and M9 can take no more metal. Sign-off reads 2.21% on VDD and 1.80% on VSS on that
+layout, against 2.62% and 2.26% with the gates and the old straps. M7 keeps 58% of its signal
+resources at global route; at 1.6 um the table's read paths missed setup by 16 ps. Denser M5
+straps overflowed global routing and were left out.
 
 Every SRAM's VDD and VSS pins are connected in the powered netlist, because LVS compares an
 abstract macro only at its pins.

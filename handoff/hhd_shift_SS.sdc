@@ -23,22 +23,22 @@ set_load 10 [all_outputs]
 # Budgets count from the clock ports. An input delay is the budget plus the insertion delay
 # of the registers' clock, late for -max and early for -min, and an output delay is the budget
 # less the early insertion for -max and the late one for -min.
-# clk_core reaches its registers 368.8 ps after the port on average, and the budgets count from 338.4 ps (early) and 399.4 ps (late)
-# clk_fabric reaches its registers 171.1 ps after the port on average, and the budgets count from 156.0 ps (early) and 186.3 ps (late)
+# clk_core reaches its registers 385.7 ps after the port on average, and the budgets count from 357.3 ps (early) and 414.1 ps (late)
+# clk_fabric reaches its registers 262.2 ps after the port on average, and the budgets count from 242.0 ps (early) and 282.5 ps (late)
 
 # every port 30% of the shift period, AHB-Lite on the fabric clock
 set ahb_in [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready ahb_hresetn}]
 set ahb_out [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
 set core_in [get_ports {dig*_valid dig*_key* dig*_len* rpt_ready scan_en test_mode scan_in*}]
 set core_out [get_ports {dig*_credit rpt_valid rpt_data* scan_out*}]
-set_input_delay -clock clk_core -max 3399.4 $core_in
-set_input_delay -clock clk_core -min 338.4 $core_in
-set_output_delay -clock clk_core -max 2661.6 $core_out
-set_output_delay -clock clk_core -min -399.4 $core_out
-set_input_delay -clock clk_fabric -max 3186.3 $ahb_in
-set_input_delay -clock clk_fabric -min 156.0 $ahb_in
-set_output_delay -clock clk_fabric -max 2844.0 $ahb_out
-set_output_delay -clock clk_fabric -min -186.3 $ahb_out
+set_input_delay -clock clk_core -max 3414.1 $core_in
+set_input_delay -clock clk_core -min 357.3 $core_in
+set_output_delay -clock clk_core -max 2642.7 $core_out
+set_output_delay -clock clk_core -min -414.1 $core_out
+set_input_delay -clock clk_fabric -max 3282.5 $ahb_in
+set_input_delay -clock clk_fabric -min 242.0 $ahb_in
+set_output_delay -clock clk_fabric -max 2758.0 $ahb_out
+set_output_delay -clock clk_fabric -min -282.5 $ahb_out
 
 # The core reset is asynchronous in test too: bound it by one functional core period into the
 # synchronizer's clear pins and, through the bypass, into the first stage of the reset tree.

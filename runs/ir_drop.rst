@@ -176,14 +176,112 @@ by their pins as before. It routed, but the repair on the routed layout ended at
 (run record "Integration before the release"). The gates and the grid were then taken out of the
 design, so the release has the grid and the memory clocks of commit 6be35c5.
 
-Open
-----
+Sign-off on the gated bank memories and wider M7 straps
+-------------------------------------------------------
 
-- Sign-off's power and ir checks have not run on a layout with the gated memories and the new
-  grid, because no such layout has routed. A sign-off power run takes about 50 minutes at this
-  size, and the ir check another 12.
-- The grid figures above come from the calibrated model on the old placement, with the gating
-  estimated from enabled cycles.
-- ``make check-ir`` ran on the layout and activity of an earlier snapshot (old grid): 3.78% on
-  VDD and 3.29% on VSS against 3%. With each net fed at one bump (``tests/cases/ir_one_bump.toml``)
-  it reads 53% and 46%, and fails as it should. It has not run on a layout of the new grid.
+Release 1.0 read 3.75% on VDD and 3.49% on VSS with free-running memory clocks and the old grid
+(run record "Release 1.0"). The bank memories' read and write clocks are now gated by their
+port enables (commit 1a64238), and the tree hangs those gates on the register tree's leaves
+(commit 82f1244); the table memories stay ungated. The routed-layout repair now also routes
+again the pins around each router marker that it leaves (commit 6e9e35d), which cleared the
+three markers at bank read-data pins that each of these layouts had after the repair.
+
+Each layout below was built by the flow from synthesis at ``THREADS=4`` from the same netlist,
+with only the M7 straps of ``flow/pdn.tcl`` changed, and judged by
+``signoff run signoff/hhd.toml --only power,ir -j 2`` with its own ``--out`` on the final layout.
+Setup and hold are the flow's figures after the repair on the routed layout, at SS and FF, which
+agree with sign-off's slack check within 3 ps (run record "Flow timing against sign-off").
+The M7 resources are global routing's count of M7 tracks left beside the straps.
+
+.. list-table:: Layouts with the gated bank memories
+   :header-rows: 1
+
+   * - M7 straps (every 5.4 um)
+     - M7 resources at global route
+     - Setup, hold after repair (ps)
+     - Router markers
+     - Full-load power (memories)
+     - Sign-off VDD
+     - Sign-off VSS
+   * - 0.544 um, spacing 1.0 (release 1.0, memory clocks free-running)
+     - 647,009
+     - +7.5, +6.5 (sign-off)
+     - 0
+     - 181.0 mW (101.6)
+     - 3.75%
+     - 3.49%
+   * - 0.544 um, spacing 1.0
+     - 647,009
+     - +5.8, +9.7
+     - 0
+     - 147.6 mW (66.8)
+     - 2.62%
+     - 2.26%
+   * - 1.2 um, spacing 1.0
+     - 441,927
+     - +6.2, +9.1
+     - 0
+     - 146.6 mW
+     - 2.28%
+     - 1.86%
+   * - 1.4 um, spacing 0.8 (chosen)
+     - 375,155
+     - +5.4, +9.1
+     - 0
+     - 147.6 mW
+     - 2.21%
+     - 1.80%
+   * - 1.6 um, spacing 0.5
+     - 312,392
+     - -15.8, +8.9
+     - 0
+     - 147.8 mW
+     - 2.11%
+     - 1.51%
+   * - 1.6 um on VDD, 0.544 um on VSS
+     - not read
+     - -111.6, +9.2
+     - 0
+     - not run
+     - not run
+     - not run
+
+The bank gates alone take a third off the memory power (101.6 to 66.8 mW) and close VSS, but
+VDD stays at 2.62%, its worst point still the north-east corner (280.7, 151.2) um, now at a
+memory clock buffer. Wider M7 straps then carry the sideways current that sets the drop: each
+0.2 um of strap width takes about 0.07 points off VDD. The cost is M7's signal tracks. At
+1.6 um the table's read data, which leave the table macros on M4 and climb to M7 to reach the
+way compare, took longer routes, and the path from the table read register into
+``candidate_table.newer_q`` missed setup by 15.8 ps after the repair (-43.8 ps as routed). The
+asymmetric grid put its wide VDD strap and its narrow VSS strap side by side with no spacing
+between pairs; it left a 111.6 ps miss into ``candidate_table.s1_key[70]`` as routed, which the
+repair could not reach, and was not judged further.
+
+The 1.4 um straps keep 58% of M7's signal resources and leave 0.19 points of margin on VDD,
+against 0.12 at 1.2 um, for 0.8 ps of setup. They are the grid of the release. The own analysis
+with the specification's memory powers reads 1.98% and 1.92% on the 0.544 um layout with the
+bank gates (``make check-ir``), against 3%.
+
+Sign-off's report for the chosen grid (``report.json`` of that run; the check itself failed
+only on the two pending rows that the run still carried, which were then taken out):
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 1140 s
+   FAIL  ir           2 of 4 items passed, 1489 s
+     pass drop/VDD: 2.2064 % (at most 2.4), 15.4 mV at memory_clock_8 (280.719, 151.2)
+     pass drop/VSS: 1.8013 % (at most 2.4), 12.6 mV at
+          g_row[0].sketch_row.banks[1].bank_unit.ram.write_gate.gate (25.083, 150.93)
+     fail pending/drop/VDD: nothing fails under the pending row hhd:ir:drop/VDD: remove the row
+     fail pending/drop/VSS: nothing fails under the pending row hhd:ir:drop/VSS: remove the row
+   figures: power_mw=147.64, macro_power_mw=66.80
+
+Not run
+-------
+
+- Sign-off's ir check on the layouts with every memory gated, which never closed as layouts
+  (section "Layouts with the gated memories").
+- The own analysis (``make check-ir``) on the 1.2, 1.4 and 1.6 um grids; it ran on the 0.544 um
+  layout with the gated bank memories and on the release layout in the full sign-off run.
+- A grid with M5 straps every 2.7 um together with the gated bank memories on the new
+  placement; the rebuild of that grid overflowed at global route and left unrouted nets.
