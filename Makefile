@@ -253,6 +253,7 @@ check-own-bad:
 	$(call expect_miss,$(PYTHON) scripts/check_sram.py --patch tests/cases/sram_read_on_write.patch --tests idle)
 	$(call expect_miss,$(PYTHON) scripts/check_sram.py --patch tests/cases/sram_idle_enable.patch --tests one_pipe)
 	$(call expect_miss,$(PYTHON) scripts/check_sram.py --patch tests/cases/sram_read_clock_on_write.patch --tests idle)
+	$(call expect_miss,$(PYTHON) scripts/check_sram.py --patch tests/cases/mutant_bank_read_gate_open.patch --tests idle)
 	$(call expect_miss,$(PYTHON) scripts/check_power.py --activity tests/cases/power_full_load_in_build.json)
 	$(call expect_miss,$(PYTHON) tools/check_reset.py --patch tests/cases/reset_keeps_rpt_valid.patch)
 	$(call expect_miss,$(PYTHON) scripts/check_scan.py --fault tests/cases/scan_cut_chain.txt)

@@ -496,7 +496,8 @@ def cycle_counts(path, rows):
 
 
 def judge_cycles(test, records, log):
-    """Every enabled cycle needs a request, and so does every pulse of a gated macro clock."""
+    """Every enabled cycle needs a request, and so does every pulse of a bank memory's clocks
+    and of any other gated macro clock."""
     failures = []
     log(f"{test}:   macro                                        enabled  without  pulses  idle  gated")
     for name, (kind, counts) in sorted(records.items()):
@@ -511,7 +512,11 @@ def judge_cycles(test, records, log):
             pins = (("clk", counts["pulses"], counts["idle_pulses"], counts["gaps"]),)
         gated = [pin for pin, pulses, idle, gaps in pins if gaps]
         pulses = sum(entry[1] for entry in pins)
-        idle = sum(entry[2] for entry in pins if entry[0] in gated)
+        # A bank memory's read and write clocks are gated by that port's enable (plan, Power), so
+        # every pulse needs a request even where the clock never paused. A table memory's clock
+        # may run free, and is judged only where it is gated.
+        judged = [entry[0] for entry in pins] if kind == "bank" else gated
+        idle = sum(entry[2] for entry in pins if entry[0] in judged)
         log(f"{test}:   {short:44s} {enabled:7d}  {missing:7d}  {pulses:6d}  {idle:4d}  {' '.join(gated) or '-'}")
         if missing:
             failures.append(f"{name}: {counts['unrequested_reads']} reads and {counts['unrequested_writes']} writes "
