@@ -187,7 +187,9 @@ again the pins around each router marker that it leaves (commit 6e9e35d), which 
 three markers at bank read-data pins that each of these layouts had after the repair.
 
 Each layout below was built by the flow from synthesis at ``THREADS=4`` from the same netlist,
-with only the M7 straps of ``flow/pdn.tcl`` changed, and judged by
+with only the M7 straps of ``flow/pdn.tcl`` changed in the working tree (the 0.544 um layout at
+commit 9659707, the 1.6 um one at 82f1244 and the others at f4e2d89, between which only tests
+and documents changed; the chosen straps are commit 5fceacb), and judged by
 ``signoff run signoff/hhd.toml --only power,ir -j 2`` with its own ``--out`` on the final layout.
 Setup and hold are the flow's figures after the repair on the routed layout, at SS and FF, which
 agree with sign-off's slack check within 3 ps (run record "Flow timing against sign-off").

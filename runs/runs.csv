@@ -35,3 +35,8 @@ integration_bank_memory_gates,8d5f54d,eco,2,,-87.4,,5.1,,,,integration.rst
 integration_row_counts,9da40d6,eco,2,,-22.5,,6.8,,,,integration.rst
 integration_release,8e331eb,eco,2,,5.8,0.0,7.5,,,,integration.rst
 release_1_0,9b193b1,signoff,2,97729,7.5,0.0,6.5,,0,47286,release_1_0.rst
+ir_bank_gates_m7_0544,9659707,signoff-ir,2,,5.8,0.0,9.7,,0,47286,ir_drop.rst
+ir_bank_gates_m7_1600,82f1244,signoff-ir,2,,-15.8,-114.6,8.9,,0,47286,ir_drop.rst
+ir_bank_gates_m7_vdd_1600,f4e2d89,eco,2,,-111.6,-3531.6,9.2,,0,47286,ir_drop.rst
+ir_bank_gates_m7_1200,f4e2d89,signoff-ir,2,,6.2,0.0,9.1,,0,47286,ir_drop.rst
+ir_bank_gates_m7_1400,f4e2d89,signoff-ir,2,,5.4,0.0,9.1,,0,47286,ir_drop.rst
