@@ -73,8 +73,8 @@ Layers
    * - M1, M2
      - Standard-cell rails and signal routing
    * - M3 to M7
-     - Signal routing. M5 and M6 also carry supply straps, and M5 crosses each memory to reach its
-       M4 supply pins.
+     - Signal routing. M5, M6 and M7 also carry supply straps (M7's 1.4 um wide every 5.4 um), and
+       M5 crosses each memory to reach its M4 supply pins.
    * - M8, M9
      - Supply straps only, 2 um wide every 6 um. VDD and VSS are the block's M9 straps.
 
@@ -121,8 +121,8 @@ synchronizer with its data held, so the chip needs no relation between them. The
 above are what the block's timing allows for the jitter of each clock.
 
 The block has its own clock trees, so the clock reaches its registers well after the port. At the
-slow corner the mean register insertion of ``clk_core`` is 368 ps with 51 ps of skew, and of
-``clk_fabric`` 171 ps (sign-off clocks of release 1.0). Each hand-off SDC states the insertion of both
+slow corner the mean register insertion of ``clk_core`` is 386 ps, and of ``clk_fabric`` 262 ps
+(hand-off SDC of release 1.1). Each hand-off SDC states the insertion of both
 clocks at its corner in its header, and the timing models carry it as the clock pins'
 ``max_clock_tree_path`` and ``min_clock_tree_path``. Balance your tree to the block's clock pins
 with that insertion counted, as you would for a hard macro.
@@ -301,7 +301,7 @@ Scan
 ----
 
 Every flop except the reset synchronizer is a scan flop. The flops form 16 chains of 2,016 or
-2,017 flops (``make check-scan`` on the final layout of release 1.0), from
+2,017 flops (``make check-scan`` on the final layout of release 1.1), from
 ``scan_in[i]`` to ``scan_out[i]``. A chain that passes from one clock domain to the other does so
 through a lockup latch, so you can shift with both clocks together. The kit's scan flop has only
 an inverted output, so each chain inverts at every flop, and the pattern tool must follow the
@@ -346,32 +346,34 @@ net. Place the bumps there, because the grid and its drop were analysed for exac
      - Value
      - Run
    * - Full-load power, memories included
-     - 181.0 mW, of which the memories 101.6 mW
-     - sign-off power, release 1.0
+     - 147.6 mW, of which the memories 66.8 mW
+     - sign-off power, release 1.1
    * - Idle standard-cell power
      - 2.9% of full load
-     - ``make check-power``, release 1.0
+     - ``make check-power``, release 1.1
    * - One pipe at full rate, standard-cell power
-     - 40.4% of full load
-     - ``make check-power``, release 1.0
+     - 39.99% of full load
+     - ``make check-power``, release 1.1
    * - Static drop at full load, memories at their Liberty power, VDD
-     - 3.75% (26.2 mV)
-     - sign-off ir, release 1.0
+     - 2.21% (15.4 mV)
+     - sign-off ir, release 1.1
    * - Static drop at full load, memories at their Liberty power, VSS
-     - 3.49% (24.4 mV)
-     - sign-off ir, release 1.0
+     - 1.80% (12.6 mV)
+     - sign-off ir, release 1.1
    * - Static drop at 1.25 times full load, memories at 1.6 and 2.0 mW, VDD
-     - 2.52% (17.6 mV)
-     - ``make check-ir``, release 1.0
+     - 2.21% (15.5 mV)
+     - ``make check-ir``, release 1.1
    * - Static drop at 1.25 times full load, memories at 1.6 and 2.0 mW, VSS
-     - 2.13% (14.9 mV)
-     - ``make check-ir``, release 1.0
+     - 1.65% (11.5 mV)
+     - ``make check-ir``, release 1.1
 
 The limit is 3% static drop per rail at 1.25 times full-load power, 2.4% at full load itself, and
 it is the block's whole share, because the bumps sit directly above it. Sign-off takes each
-memory at its own Liberty power, about 7.7 mW a bank memory at full load, and reads more than
-2.4%, so that item is open. With the specification's memory estimates and every other cell at 1.25
-times its full-load power, the drop is 2.52% on VDD and 2.13% on VSS, inside 3%. Any drop in a
+memory at its own Liberty power, with each bank memory's clocks gated by its port enables, and
+reads 2.21% and 1.80%. With the specification's memory estimates and every other cell at 1.25
+times its full-load power, the drop is 2.21% on VDD and 1.65% on VSS, inside 3%. The M7 straps
+of release 1.1 are wider than the kit's M7 maximum and will be redrawn, which can move these
+figures. Any drop in a
 chip-level grid or package between the bumps and the block adds to the block's own drop, so your
 supply budget must allow for the block's share as measured. The memory power figures rest on the
 memories' typical-only Liberty, so they are estimates.

@@ -582,7 +582,9 @@ table macros' pins. M7 straps of 1.4 um, in place of 0.544 um, then carry the si
 since M8 and M9 can take no more metal. Sign-off reads 2.21% on VDD and 1.80% on VSS on that
 layout, against 2.62% and 2.26% with the gates and the old straps. M7 keeps 58% of its signal
 resources at global route; at 1.6 um the table's read paths missed setup by 16 ps. Denser M5
-straps overflowed global routing and were left out.
+straps overflowed global routing and were left out. The 1.4 um straps break the kit's maximum M7
+width of 0.64 um (rule M7.W.2), which the release 1.1 sign-off found, so M7's supply metal must
+be redrawn as more straps of at most 0.64 um.
 
 Every SRAM's VDD and VSS pins are connected in the powered netlist, because LVS compares an
 abstract macro only at its pins.
@@ -703,10 +705,13 @@ stay behind the unit, row, bank or lane gates, so the share of gated flops is un
 
 On the final layout of commit fbb4508 one pipe takes 40.2% of full-load standard-cell power and
 idle 3.0%, with 99.22% of the flops behind a gate. The clock network with one pipe fell from 69%
-to 48% of its full-load power. The item stays open by 0.2 points. Combinational power with one
-pipe is still 41% of full load, mostly in the table and report stream, which take nearly as many
-candidates from one pipe as from four. The floor copies and the free and finished counts of the
-rows, 142 flops, also load in every cycle. The run record "One-pipe power" gives the figures.
+to 48% of its full-load power. Combinational power with one pipe is still 41% of full load,
+mostly in the table and report stream, which take nearly as many candidates from one pipe as
+from four. The floor copies and the free and finished counts of the rows, 142 flops, loaded in
+every cycle; since commit 8b9285a they load only on a change. On the layouts with the gated bank
+memories one pipe takes 40.04%, 40.2% and 39.99% with M7 straps of 0.544, 1.2 and 1.4 um: the
+release grid meets the limit by 0.01 points, inside the 0.2-point spread between layouts of one
+netlist. The run record "One-pipe power" gives the figures.
 
 RTL freeze
 ==========

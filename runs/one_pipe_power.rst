@@ -152,6 +152,52 @@ The same synthesized netlist with the lane gates, simulated with the same worklo
 wires or a clock tree, gave 38.8%, so the tree adds about 1.4 points here, where it added 6.1
 points to the old netlist.
 
+After release 1.0
+-----------------
+
+Release 1.0 read 40.4% (29.43 of 72.82 mW) with the floor copies and counts of 261d6bd taken
+out. They came back in commit 8b9285a, once the report output register no longer put
+``rpt_ready`` on the word select (commit cd06181), which had been the path that the earlier
+try missed. The bank memories' clock gates (commit 1a64238) add 24 clock gates. ``make
+check-power`` on the final layouts since:
+
+.. list-table:: One-pipe standard-cell power on the layouts after release 1.0
+   :header-rows: 1
+
+   * - Layout
+     - Full load (mW)
+     - One pipe (mW)
+     - One pipe, share
+     - Idle, share
+   * - Release 1.0 (9b193b1)
+     - 72.82
+     - 29.43
+     - 40.4%
+     - 2.9%
+   * - Gated bank memories, M7 0.544 um (9659707)
+     - 74.117
+     - 29.674
+     - 40.04%
+     - 3.1%
+   * - Gated bank memories, M7 1.2 um (f4e2d89 with that grid)
+     - 72.785
+     - 29.292
+     - 40.2%
+     - 3.0%
+   * - Gated bank memories, M7 1.4 um (f4e2d89 with that grid, the grid of 5fceacb)
+     - 73.822
+     - 29.518
+     - 39.99%
+     - 2.9%
+
+The three layouts come from one netlist and differ only in the M7 straps, yet the share moves
+by 0.2 points between them, because the repair of each layout sizes and buffers differently and
+the full-load figure moves with it (72.8 to 74.1 mW). The layout of the release grid passes by
+0.01 points, which is inside that spread. The rest is what the previous sections found: the
+table and report stream work nearly as hard for one pipe as for four, and the clock network
+with one pipe still draws about half of its full-load power. A per-unit split of these
+layouts was not made.
+
 What was not run
 ----------------
 

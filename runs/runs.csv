@@ -40,3 +40,4 @@ ir_bank_gates_m7_1600,82f1244,signoff-ir,2,,-15.8,-114.6,8.9,,0,47286,ir_drop.rs
 ir_bank_gates_m7_vdd_1600,f4e2d89,eco,2,,-111.6,-3531.6,9.2,,0,47286,ir_drop.rst
 ir_bank_gates_m7_1200,f4e2d89,signoff-ir,2,,6.2,0.0,9.1,,0,47286,ir_drop.rst
 ir_bank_gates_m7_1400,f4e2d89,signoff-ir,2,,5.4,0.0,9.1,,0,47286,ir_drop.rst
+release_1_1,e6aaa3c,signoff,2,97736,13.3,0.0,8.6,,0,47286,release_1_1.rst

@@ -375,3 +375,32 @@ What remains an argument is the step from the window to the ports. The return re
 for every lane of a retired slot, also from a column without a finished result when the lane
 holds no digest, and the collector takes the values of valid lanes only. A valid lane always
 reads its leader's entry, which is finished when the slot retires.
+
+The draw after the bank memory gates
+------------------------------------
+
+With the bank memories' clock gates in the design (commit 1a64238), the CI run of commit
+fdf184c drew a new survivor, 14: the enable of ``g_row[1].sketch_row.banks[3]``'s read clock
+gate stuck at 1, which keeps that memory's read clock running and changes power only. Survivors
+13, 17 and 22 (lane gates, power only) and 93 and 108 (proved equivalent above) stayed.
+
+The SRAM enable check did not catch it: it judged a memory clock only where the clock paused at
+least once, and a clock that never pauses looked like a free-running one, which the table
+memories have. The check now judges every pulse of a bank memory's read and write clocks
+against a request of that port, because the plan gates both (commit 2e114a7). The same change,
+in every bank, is ``tests/cases/mutant_bank_read_gate_open.patch``:
+
+.. code-block:: text
+
+   python3 scripts/check_sram.py --patch tests/cases/mutant_bank_read_gate_open.patch --tests idle
+   sram: FAIL, idle: g_row[0].sketch_row.banks[0].bank_unit.ram.macro: gated clock pulses 165 times without a request
+   (exit 1)
+
+   python3 scripts/check_sram.py                      # unchanged RTL, idle, one_pipe, full_load
+   sram: PASS on the rtl
+
+``make check-own-bad`` runs it. The check reads the memory's clock pin inside the design, so
+sign-off's draw, which runs only the bench, still counts 14 as a survivor. Before this change
+the patches ``sram_read_clock_on_write`` and ``sram_gated_clocks`` no longer applied to the RTL,
+whose bank wrapper they edited before it had gates; both were written again for the gated
+wrapper, and the first still fails the check as a sign-off fault, the second still passes.

@@ -14,81 +14,86 @@ bank macros and 2 table macros.
 
 ## Status
 
-Release 1.0 is commit 9b193b1, tagged `v1.0`. A clean checkout of it ran `make signoff`, which
-gave **SIGNOFF OPEN** (run record "Release 1.0"). The design is **not signed off**: sign-off's
-IR drop check is open, and one own check, one-pipe power, misses. Both stand in
-`signoff/pending` with their figures.
+Release 1.1 is commit e6aaa3c. A clean checkout of it ran `make signoff`, which gave
+**SIGNOFF FAIL** (run record "Release 1.1"). The design is **not signed off**. Two checks
+failed: DRC, because the 1.4 um M7 power straps that closed the IR drop break the kit's
+0.64 um maximum width of M7 (rule M7.W.2), and clock skew at the port registers, where two of 657
+registers take `clk_core` 38.5 ps after the mean at SS against 33.9 ps. Both are listed in
+`signoff/pending` with their figures. Every other sign-off check that applies and every own
+check passed.
 
-Closed since the previous release candidate:
+Closed since release 1.0:
 
-- The flow times the routed layout on extracted wires read back as SPEF at every corner, and its
-  figures agree with sign-off's slack check within 3 ps (run record "Flow timing against
-  sign-off"). The flow check in CI therefore means what sign-off means.
-- The RTL is proved equal to the routed netlist by `make equiv` in four jobs, in about 60 s at
-  four threads (run record "Equivalence of the RTL and the netlist"). The proof needed the reads
-  past the last entry of three buffers defined in the RTL, a change after the freeze.
-- In `shift`, both clock ports are one in-phase 10 ns tester clock, each chain crossing is timed
-  through its lockup latch, and only the hold of the fabric-to-core functional crossings is
-  excepted, with the paths it matches (run record "Shift constraints").
-- Lane gates for each pipe in the rows and the collector, and register-level gates of 4 to 24
-  bits, took one-pipe power from 51.2% to 40.4% of full load (run record "One-pipe power").
-- The SRAM enable check judges every macro in every cycle, the clock report counts only port
-  registers, the saturation cases run in the bench, and the own checks' bad inputs stand as
-  sign-off faults.
-- The hand-off views and the integration notes are complete (`make handoff`, `handoff/`).
-- CI takes 23 minutes, with its parts side by side.
+- Static IR drop at full load: each bank memory's read and write clocks are gated by that port's
+  enable, which takes the memories from 101.6 to 66.8 mW, and the M7 power straps are 1.4 um wide
+  in place of 0.544 um. Sign-off reads 2.21% on VDD and 1.80% on VSS against 2.4% (run record
+  "Static IR drop at full load"). The project's own analysis with the specification's memory
+  powers reads 2.21% and 1.65% against 3%. The straps break M7.W.2, so this item is closed only
+  for the drop: the grid must be redrawn with straps of at most 0.64 um.
+- One pipe at full rate takes 39.99% of full-load standard-cell power against 40%. It meets
+  the limit by 0.01 points, and layouts of the same netlist with other M7 straps read 40.04% and
+  40.2%, so the margin lies inside the spread between layouts (run record "One-pipe power").
+- The routed-layout repair routes again the pins around each router marker it leaves, which
+  cleared the bank memory pin markers that it left in each new layout.
+- The report output register takes its next word from registers alone, so `rpt_ready`, the
+  worst setup path of release 1.0, enters only its load enable.
+- The SRAM enable check judges every pulse of a bank memory's clocks, and catches the bank read
+  clock gate stuck open; the lane gate checks run in `make check-own`, in CI and as a sign-off
+  fault.
+- CI takes 14 minutes (CI run of commit fdf184c).
 
-Open, each listed in `signoff/pending`:
+Open:
 
-- Static IR drop in sign-off: 3.75% on VDD and 3.49% on VSS against 2.4%, with each memory
-  at its Liberty power. The project's own analysis with the specification's memory powers and 1.25
-  times full-load power reads 2.52% and 2.13% against 3% and passes. Memory clock gates
-  and a wider grid were tried and did not close (plan, Power grid and IR drop).
-- One pipe at full rate takes 40.4% of full-load standard-cell power against 40%.
-- Surviving mutants of the release draw. The lane count's reset value in a row, the ingress wake
-  term and the collector's lane enable reset term change power only. The lane gate checks
-  (`python3 tb/run_lane_gates.py`) catch all three on the RTL, but they probe inside the design,
-  so sign-off's runs skip them and its draw cannot catch these three. The bank's older-bypass
-  load condition and the valid term of the crossbar's queue column routing change no port and
-  are proved equivalent on their units (`python3 tb/formal/prove.py`). Sign-off has not run the
-  draw again since (run record "Verification gaps", section "Surviving mutants of the release
-  draw").
+- DRC rule M7.W.2 at the M7 power straps, and the port-register clock skew of `clk_core` at SS
+  (above; run record "Release 1.1").
+- Surviving mutants of sign-off's draw: 4 of 30 and 2 of 20 in control, within the limits.
+  Four change power only: the lane count's reset value in a row (13), the bank read clock gate stuck open (14), the ingress wake term
+  (17) and the collector's lane enable reset term (22). The lane gate checks
+  (`python3 tb/run_lane_gates.py`) catch 13, 17 and 22 on the RTL, and the SRAM enable check
+  catches 14, but both read signals inside the design, so sign-off's draw, which runs only the
+  bench, cannot. The bank's older-bypass load condition (93) and the valid term of the crossbar's
+  queue column routing (108) change no port and are proved equivalent on their units
+  (`python3 tb/formal/prove.py`; run record "Verification gaps").
+- The power check's bad input is not a sign-off fault: the check takes about 25 minutes a run,
+  a fault runs it twice, and it passed on the clean design for the first time in this release.
+  `make check-own-bad` runs it.
 - Neither mode times a capture pulse on both clocks with `scan_en` low, so test patterns must mask
   the fabric-to-core crossings (plan, Scan).
 
 ## Targets and results
 
-Every figure comes from the release run of `make signoff` at commit 9b193b1: "Sign-off" is its
-`signoff run` (figures in `runs/signoff.csv`), and the make targets are its own checks on the same
-final layout, except `make check` and `make equiv`, which ran in CI at the same commit.
+Every figure comes from the release 1.1 run of `make signoff` at commit e6aaa3c: "Sign-off" is
+its `signoff run` (figures in `runs/signoff.csv`), and the make targets are its own checks on the
+same final layout, except `make check` and `make equiv`, which ran in CI at commit fdf184c, whose
+design and flow are the same.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Sustained rate, four pipes, uniform keys | at least 3.8 digests a cycle | 3.944 | sign-off bench, `full_load` |
 | Idle latency, digest to table | 14 cycles | admit event 14 cycles after the port cycle | sign-off bench, `latency` |
-| Setup, every mode and corner, 678 ps in `func` | 0 ps | met: `func` +7.5 ps SS, +93.8 TT, +135.8 FF; `shift` +551 ps and more; TNS 0 | sign-off slack |
-| Hold, every mode and corner | 0 ps | met: `func` +20.7 ps SS, +15.0 TT, +6.5 FF, the same in `shift` | sign-off slack |
-| Port registers against the mean clock arrival | 33.9 ps | 14.7 ps at worst; clock skew 51 ps, mean insertion 368 ps at SS | sign-off clocks |
+| Setup, every mode and corner, 678 ps in `func` | 0 ps | met: `func` +13.3 ps SS, +110.5 TT, +159.9 FF; `shift` +545.9 ps and more; TNS 0 | sign-off slack |
+| Hold, every mode and corner | 0 ps | met: `func` +23.2 ps SS, +14.2 TT, +8.6 FF, the same in `shift` | sign-off slack |
+| Port registers against the mean clock arrival | 33.9 ps | **38.5 ps** at SS for `clk_core` (2 of 657 registers over); 33.2 TT, 29.9 FF; `clk_fabric` 10.3 ps | sign-off clocks |
 | Slew, capacitance | Liberty and SDC limits | met | sign-off electrical |
-| Synthesized cells | about 80,000, ceiling 160,000 | 97,729 at two rows | sign-off size |
+| Synthesized cells | about 80,000, ceiling 160,000 | 97,736 at two rows | sign-off size |
 | Die area at RTL freeze | at most 47,290 um2 | 47,286 um2 (306.18 x 154.44 um) | sign-off goals |
 | Utilization at RTL freeze | 63% | 61.4% of the core (cells with scan flops, memories, halos) | `make check` |
-| SLVT share | at most 25% | 14.55% | `make check-vt` |
+| SLVT share | at most 25% | 11.67% | `make check-vt` |
 | Flops behind clock gates | at least 92% | 99.22%, gates at unit, row, bank and lane levels | `make check-gating` |
 | Idle standard-cell power | at most 15% of full load | 2.9% | `make check-power` |
-| One pipe standard-cell power | at most 40% of full load | **40.4%** (29.43 of 72.82 mW) | `make check-power` |
-| SRAM enabled without a request | never | never, every macro in every cycle of the idle, one-pipe and full-load runs on the final netlist | `make check-sram-layout` |
-| Static IR drop at full load, memories at their Liberty power | at most 2.4% | **3.75%** VDD (26.2 mV), **3.49%** VSS (24.4 mV) | sign-off ir |
-| Static IR drop at 1.25 times full load, memories at 1.6 and 2.0 mW | at most 3% | 2.52% VDD, 2.13% VSS | `make check-ir` |
+| One pipe standard-cell power | at most 40% of full load | 39.99% (29.518 of 73.822 mW) | `make check-power` |
+| SRAM enabled without a request | never | never, every macro in every cycle and every bank memory clock pulse of the idle, one-pipe and full-load runs on the final netlist | `make check-sram-layout` |
+| Static IR drop at full load, memories at their Liberty power | at most 2.4% | 2.21% VDD (15.4 mV), 1.80% VSS | sign-off ir |
+| Static IR drop at 1.25 times full load, memories at 1.6 and 2.0 mW | at most 3% | 2.21% VDD, 1.65% VSS | `make check-ir` |
 | Router violations | none | 0 | sign-off routing |
-| DRC and LVS | clean | no marker beyond the stock blocks' rules, LVS clean | sign-off drc, lvs |
+| DRC and LVS | clean | **112 markers of M7.W.2** (M7 wider than 0.64 um) at the power straps; no other marker beyond the stock blocks' rules; LVS clean | sign-off drc, lvs |
 | Scan | 16 balanced chains | 16 chains of 2,016 or 2,017 flops, 2 lockup latches at the 2 domain crossings, shift simulation passes | `make check-scan` |
 | Memory BIST on the final netlist | passes | passes (gate-level runs of the bench, 24 of 24 items) | sign-off gatesim |
 | Four-state reset | no control output unknown | none unknown on the RTL and the netlist | `make check-reset` |
-| Line and branch coverage | at least 90% | 99.86% and 99.83% | sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (survivors listed below) | sign-off mutants |
-| Equivalence, routed netlist against RTL | proved | proved in four jobs, 60 s at four threads; sign-off's equiv and rtl checks pass | `make equiv`, sign-off |
-| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN: 29 checks passed, IR drop open and listed** | sign-off |
+| Line and branch coverage | at least 90% | 99.86% and 99.84% | sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 (survivors listed above) | sign-off mutants |
+| Equivalence, routed netlist against RTL | proved | proved in four jobs, 36 s at four threads; sign-off's equiv and rtl checks pass | `make equiv` (CI), sign-off |
+| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL: drc and clocks failed, every other check passed** | sign-off |
 
 ## Use
 
@@ -119,7 +124,10 @@ checks on the final layout.
 Make `build/` a link to a folder outside the checkout before the first run. Stages are redone
 when the content of their inputs changes, and the flow repeats exactly at the same thread count
 (`THREADS`, 4 by default). The flow takes about 25 minutes from synthesis to GDS and the
-hand-off views about 12. The release run of `make signoff` took 2 hours 26 minutes from an empty build folder with five sign-off checks at a time, and its largest process held 17 GB; run nothing large beside it.
+hand-off views about 12. The release 1.0 run of `make signoff` took 2 hours 26 minutes from an empty
+build folder with five sign-off checks at a time, and its largest process held 17 GB; the
+sign-off and own checks of release 1.1 took 83 minutes on a built layout. Run nothing large
+beside it.
 
 ## Required tools
 
