@@ -278,6 +278,36 @@ only on the two pending rows that the run still carried, which were then taken o
      fail pending/drop/VSS: nothing fails under the pending row hhd:ir:drop/VSS: remove the row
    figures: power_mw=147.64, macro_power_mw=66.80
 
+After the release 1.1 sign-off
+------------------------------
+
+The release 1.1 sign-off failed DRC rule M7.W.2 at every 1.4 um strap: M7 lines may be at most
+0.64 um wide (run record "Release 1.1"). One grid within the rule was built since, from commit
+47ab9ed with the M7 line of ``flow/pdn.tcl`` changed in the working tree to 0.6 um straps,
+spacing 0.75 um, every 2.7 um, which gives each net 1.2 um of M7 in each 5.4 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M7 straps
+     - M7 resources at global route
+     - Setup, hold after repair (ps)
+     - Router markers
+     - Sign-off VDD
+     - Sign-off VSS
+   * - 0.6 um every 2.7 um
+     - 391,278
+     - -1.2, +9.1
+     - 0
+     - 2.29%
+     - 1.90%
+
+Its drop passes (``signoff run --only power,ir,drc -j 3`` with its own ``--out``),
+close to the 1.2 um straps' 2.28%, but setup misses by 1.2 ps after the repair (-14.8 ps as
+routed), so it is not in the design. DRC found nothing under M7.W.2 or any other judged rule on it: the
+drc check's one failure was the pending row itself (``nothing fails under the pending row
+hhd:drc:rule/M7.W.2: remove the row``). Closing its last 1.2 ps of setup is the next step.
+
 Not run
 -------
 
