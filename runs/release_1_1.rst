@@ -83,7 +83,10 @@ exceptions, constrained, sdc, mutants, goals and faults.
      - +14.2
      - +8.6
 
-TNS is 0 at every corner. The worst setup path at SS runs from the collector's slot buffer head
+TNS is 0 at every corner. The flow's own figures for the same layout, on extracted wires, are
++5.4 ps of setup at SS and +9.1 ps of hold at FF (CI run of commit fdf184c, same layout): hold
+agrees within 0.5 ps, but setup at SS reads 7.9 ps lower in the flow, where release 1.0 agreed
+within 3 ps. Which path the flow takes as its worst was not looked at. The worst setup path at SS runs from the collector's slot buffer head
 flag into ``report.update_ready``; the worst hold path at FF is a bank's sweep address into its
 memory. Full-load power is 147.6 mW, of which the memories draw 66.8 mW (181.0 and 101.6 in
 release 1.0). Static drop at full load is 2.21% on VDD (15.4 mV at ``memory_clock_8``, 280.7,

@@ -45,7 +45,12 @@ Closed since release 1.0:
 Open:
 
 - DRC rule M7.W.2 at the M7 power straps, and the port-register clock skew of `clk_core` at SS
-  (above; run record "Release 1.1").
+  (above; run record "Release 1.1"). A grid of 0.6 um M7 straps every 2.7 um passes sign-off's
+  DRC and reads 2.29% and 1.90% of drop, but its layout misses setup by 1.2 ps after the repair,
+  so it is not yet in the design (run record "Static IR drop at full load").
+- The flow's setup at SS on extracted wires reads 7.9 ps below sign-off's on the release layout
+  (+5.4 against +13.3 ps), where release 1.0 agreed within 3 ps; hold agrees within 0.5 ps. The
+  cause has not been looked at.
 - Surviving mutants of sign-off's draw: 4 of 30 and 2 of 20 in control, within the limits.
   Four change power only: the lane count's reset value in a row (13), the bank read clock gate stuck open (14), the ingress wake term
   (17) and the collector's lane enable reset term (22). The lane gate checks
