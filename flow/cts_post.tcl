@@ -3,53 +3,7 @@
 set block [ord::get_db_block]
 
 source [file join $::env(HHD_FLOW_DIR) scan_procs.tcl]
-
-# Return the clock pins of the flops that drive a net, through at most a few levels of logic.
-proc launch_pins {net depth} {
-  set driver [net_driver $net]
-  if {$driver eq "NULL"} {
-    return {}
-  }
-  set clock_pin [$driver findITerm CLK]
-  if {$clock_pin ne "NULL" && ![string match ICG* [[$driver getMaster] getName]]} {
-    return [list $clock_pin]
-  }
-  if {$depth == 0} {
-    return {}
-  }
-  set pins {}
-  foreach input [input_nets $driver] {
-    if {$input ne "NULL"} {
-      lappend pins {*}[launch_pins $input [expr {$depth - 1}]]
-    }
-  }
-  return $pins
-}
-
-# Return the nets of a clock net's own tree, itself and those behind its buffers but not behind
-# its gates, each with its depth in buffers.
-proc tree_nets {net} {
-  set nets [dict create [$net getName] 0]
-  set queue [list $net]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    set depth [dict get $nets [$net getName]]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
-        continue
-      }
-      foreach output [$inst getITerms] {
-        set next [$output getNet]
-        if {[$output isOutputSignal] && $next ne "NULL" && ![dict exists $nets [$next getName]]} {
-          dict set nets [$next getName] [expr {$depth + 1}]
-          lappend queue $next
-        }
-      }
-    }
-  }
-  return $nets
-}
+source [file join $::env(HHD_FLOW_DIR) clock_procs.tcl]
 
 # Budgets count against the mean arrival of the built tree, so the constraints are read again.
 #
@@ -108,32 +62,7 @@ dict for {inst_name pins} $memories {
     set pin_y [$pin_box yMin]
     set leaf_delay 20.0
   }
-  set best ""
-  set best_error inf
-  foreach name [dict keys [tree_nets $own]] {
-    set driver [net_driver [$block findNet $name]]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set output ""
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set output [get_property [sta::db_to_sta_pin $iterm] arrival_max]
-      }
-    }
-    if {![string is double -strict $output]} {
-      continue
-    }
-    lassign [$driver getLocation] x y
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    set estimate [expr {$output + $leaf_delay + 0.8 * $distance}]
-    set error [expr {abs($estimate - $target)}]
-    if {$error < $best_error} {
-      set best $name
-      set best_error $error
-      set best_estimate $estimate
-    }
-  }
+  lassign [nearest_tree_net $own $pin_x $pin_y $leaf_delay $target] best best_estimate
   if {$best eq ""} {
     error "no net of the clock tree of $inst_name has a timed driver"
   }
@@ -195,6 +124,8 @@ puts "Kept $kept scan enable buffers, $resized of them sized up to BUFx6f"
 detailed_placement
 global_connect
 estimate_parasitics -placement
+
+source [file join $::env(HHD_FLOW_DIR) port_clocks.tcl]
 
 # slack of the built tree before repair
 report_clock_skew

@@ -2,6 +2,8 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(LAYOUT_PROCS)
+source [file join $::env(HHD_FLOW_DIR) scan_procs.tcl]
+source [file join $::env(HHD_FLOW_DIR) clock_procs.tcl]
 set spef $::env(RESULTS_DIR)/5_route_eco.spef
 
 # Extract the routed wires and read them at every corner. The extraction alone leaves the
@@ -87,6 +89,84 @@ proc mend_markers {report rounds} {
   drt::check_drc -output_file $report
 }
 
+# Bring the port registers that the routed tree left late back toward their clock's mean, as
+# the tree's step does on estimated wires. Routed clock wires can run far longer than their
+# estimate: in one layout a net of the collector's unit tree spread over 113 by 55 um was
+# routed in 240 um, its west end saw 149 ps of slew, and a chain head behind it, on time after
+# the tree, came 39 ps after the mean. Each late register is hung as balance_port_register
+# finds, from its offset on extracted wires; only the new buffers are legalized, the changed
+# nets are routed again, and the timer is left on estimated wires.
+proc balance_port_clocks {window} {
+  set block [ord::get_db_block]
+  set cells [port_registers]
+  report_port_offsets $cells $window
+  set offsets [dict map {name entry} [port_offsets $cells [clock_means]] { lindex $entry 2 }]
+  set late [late_port_registers $cells [clock_means] $window]
+  if {![llength $late]} {
+    return
+  }
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  global_route -start_incremental
+  set changed {}
+  set buffers {}
+  set moved_gates {}
+  foreach entry $late {
+    lassign $entry name clock_pin
+    set gate [nearest_gate $clock_pin]
+    if {[dict get $offsets $name] <= $window || ($gate ne "NULL" && [$gate getName] in $moved_gates)} {
+      continue
+    }
+    set net_before [[$clock_pin getNet] getName]
+    set gate_net_before [expr {$gate eq "NULL" ? "" : [[[$gate findITerm CLK] getNet] getName]}]
+    set name_new "port_clock_eco_[llength $buffers]"
+    set choice [balance_port_register $name $offsets $cells $window $moved_gates $name_new]
+    if {![llength $choice]} {
+      puts [format "Port register %s stays %+.1f ps from the mean: no net within reach wins 5 ps" \
+        $name [dict get $offsets $name]]
+      continue
+    }
+    lassign $choice node net foreseen offsets_after
+    if {[string match ICG* [[[$node getInst] getMaster] getName]]} {
+      lappend moved_gates [[$node getInst] getName]
+      dict set changed $gate_net_before 1
+    } else {
+      dict set changed $net_before 1
+    }
+    dict set changed $net 1
+    lappend buffers [$block findInst $name_new]
+    puts [format "Port register %s, %+.1f ps from the mean, hung by its %s from %s: about %+.1f ps" \
+      $name [dict get $offsets $name] [[$node getInst] getName] $net $foreseen]
+    set offsets $offsets_after
+  }
+  if {![llength $buffers]} {
+    global_route -end_incremental
+    return
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $buffers $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  foreach name [dict keys $changed] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -droute_end_iter 16 -verbose 1 \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+  puts "Hung [llength $buffers] clock nodes of port registers by buffers of their own"
+}
+
 # libraries, layout and wire values, without the stage's own constraints
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -107,6 +187,14 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Fillers come out so that repairs find room, and go back once the rounds are routed.
 remove_fillers
 
+# Port registers toward their clock's mean where one lies over 30 ps from it: 5% of the period
+# less the 4 ps by which the flow's extraction read such registers later than sign-off's. The
+# routing that a move needs again can leave markers at the bank macros' pins that the mending
+# does not clear, so the step waits for a register that would break the rule.
+balance_port_clocks 30.0
+time_extracted $spef
+report_corners balanced
+
 # repair on extracted wires, aiming past the last few ps by which the flow and sign-off differ
 repair_routed $::env(HHD_ECO_SETUP_MARGIN) $::env(HHD_ECO_HOLD_MARGIN) $::env(RCX_RULES)
 mend_markers $::env(REPORTS_DIR)/5_route_eco_drc.rpt 5
@@ -119,6 +207,7 @@ check_placement
 # slack after the rounds, on a fresh extraction
 time_extracted $spef
 report_corners repaired
+report_port_offsets [port_registers] 30.0
 report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
 report_check_types -max_slew -max_capacitance -max_fanout -violators

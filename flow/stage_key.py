@@ -19,9 +19,10 @@ STAGE_FILES = {
                   "flow/scan_procs.tcl", "flow/scan_swap.tcl", "flow/macro_place.tcl", "flow/regions.tcl",
                   "flow/pdn.tcl"],
     "place": ["flow/scan_procs.tcl", "flow/scan_stitch.tcl", "flow/place_repair.tcl"],
-    "cts": ["flow/scan_procs.tcl", "flow/set_rc.tcl", "flow/cts_pre.tcl", "flow/cts_post.tcl"],
+    "cts": ["flow/scan_procs.tcl", "flow/set_rc.tcl", "flow/cts_pre.tcl", "flow/cts_post.tcl",
+            "flow/clock_procs.tcl", "flow/port_clocks.tcl"],
     "route": [],
-    "eco": ["flow/eco.tcl", "tools/layout_procs.tcl"],
+    "eco": ["flow/eco.tcl", "tools/layout_procs.tcl", "flow/scan_procs.tcl", "flow/clock_procs.tcl"],
     "final": ["flow/final_pre.tcl"],
 }
 

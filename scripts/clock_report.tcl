@@ -89,41 +89,10 @@ dict for {clock entries} $memories {
 }
 
 # Registers on port paths against the mean of their clock, as the port budgets count from it.
-# Inputs take the endpoints of the timer's paths, which end at the first register, because a
-# fan-out walk goes on through register and reset arcs. Outputs take the fan-in walk, which stops
-# at register clock pins. The clock ports are left out, and so is the asynchronous core reset,
-# which reaches every register through the synchronizer.
 puts "\nPort registers against the register mean (ps)"
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    dict set clock_ports [get_full_name $source] 1
-  }
-}
-set data_inputs {}
-foreach port [all_inputs] {
-  if {![dict exists $clock_ports [get_full_name $port]] && [get_name $port] ni {scan_en test_mode rst_core_n}} {
-    lappend data_inputs $port
-  }
-}
-set data_outputs [all_outputs]
-set path_limit [llength [all_registers -clock_pins]]
-set port_cells {}
-foreach path [find_timing_paths -from $data_inputs -path_delay max -group_path_count $path_limit \
-    -endpoint_path_count 1] {
-  set pin [get_property $path endpoint]
-  if {![get_property $pin is_port]} {
-    dict set port_cells [get_full_name [get_property $pin instance]] [get_property $pin instance]
-  }
-}
-foreach port $data_outputs {
-  foreach pin [get_fanin -to $port -startpoints_only] {
-    if {![get_property $pin is_port]} {
-      dict set port_cells [get_full_name [get_property $pin instance]] [get_property $pin instance]
-    }
-  }
-}
-puts "[llength $data_inputs] data inputs and [llength $data_outputs] outputs reach [dict size $port_cells] cells"
+source [file join $::env(HHD_FLOW_DIR) clock_procs.tcl]
+set port_cells [port_registers]
+puts "Port paths reach [dict size $port_cells] cells"
 set means {}
 dict for {clock entries} $registers {
   set values [lmap entry $entries { lindex $entry 1 }]
