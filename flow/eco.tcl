@@ -29,7 +29,9 @@ proc report_corners {label} {
 # Reroute the pins around each marker that the repair's routing leaves. A bank macro's read
 # data pins end 0.024 um short of its supply bars on M4, and once their access is blocked,
 # each later pass keeps the same wires and the same faults. Their wires are removed and routed
-# again from the guides, with the other pins of the macro within 0.7 um.
+# again from the guides, with the other pins of the macro within 0.7 um in the first round and
+# 0.7 um more in each later one: with the same 11 nets freed in every round, one layout kept
+# its 3 markers at a register file's read data pin through all five.
 proc mend_markers {report rounds} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -38,12 +40,13 @@ proc mend_markers {report rounds} {
     set text [read [set file [open $report]]][close $file]
     set nets [dict create]
     set markers 0
+    set reach [expr {0.7 * $round}]
     foreach {all sources x1 y1 x2 y2} [regexp -all -inline {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
       incr markers
-      set low [expr {round(($y1 - 0.7) * $dbu)}]
-      set high [expr {round(($y2 + 0.7) * $dbu)}]
-      set left [expr {round(($x1 - 0.7) * $dbu)}]
-      set right [expr {round(($x2 + 0.7) * $dbu)}]
+      set low [expr {round(($y1 - $reach) * $dbu)}]
+      set high [expr {round(($y2 + $reach) * $dbu)}]
+      set left [expr {round(($x1 - $reach) * $dbu)}]
+      set right [expr {round(($x2 + $reach) * $dbu)}]
       foreach source $sources {
         if {[string match net:* $source]} {
           set net [$block findNet [string range $source 4 end]]
