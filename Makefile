@@ -128,9 +128,13 @@ flow-report: $(LAYOUT)/route.def
 	STAGE_ODB_NAME=5_route.odb STAGE_SDC_NAME=5_route.sdc CHECK_DIR=$(abspath $(FLOW_CHECKS)) $(ORFS) run \
 	  RUN_SCRIPT=$(abspath flow/flow_report.tcl) RUN_LOG_NAME_STEM=flow_report > $(LAYOUT)/route.checks.log 2>&1
 
+FLOW_CHECK = $(PYTHON) scripts/check_flow.py --checks $(FLOW_CHECKS) --drc $(ORFS_WORK)/reports/asap7/hhd/base/5_route_drc.rpt \
+  --grt-log $(ORFS_WORK)/logs/asap7/hhd/base/5_1_grt.log --eco-log $(LAYOUT)/eco.log
+
+# the checks, then the port register check on a report with a register 38.5 ps late
 check-flow: flow-report
-	$(PYTHON) scripts/check_flow.py --checks $(FLOW_CHECKS) --drc $(ORFS_WORK)/reports/asap7/hhd/base/5_route_drc.rpt \
-	  --grt-log $(ORFS_WORK)/logs/asap7/hhd/base/5_1_grt.log --eco-log $(LAYOUT)/eco.log
+	$(FLOW_CHECK)
+	$(call expect_miss,$(FLOW_CHECK) --ports tests/cases/flow_ports_late.rpt)
 
 # constraints and taps on the placed design, in both modes
 early: $(LAYOUT)/place.def

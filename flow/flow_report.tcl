@@ -80,6 +80,35 @@ foreach {kind delay} {setup max hold min} {
 }
 write_report $out/slack.rpt [concat $lines $ends]
 
+# Registers on port paths against their clock's mean arrival at its registers, from which the
+# port budgets count, at the slow corner's late edge; sign-off's rule for ASAP7 holds them
+# within 5% of the period or 30 ps, whichever is more.
+if {$routed} {
+  source [file join $::env(HHD_FLOW_DIR) scan_procs.tcl]
+  source [file join $::env(HHD_FLOW_DIR) clock_procs.tcl]
+  set lines {}
+  set worst {}
+  set offsets [port_offsets [port_registers] [clock_means]]
+  dict for {name entry} $offsets {
+    lassign $entry clock_pin clock offset
+    if {![dict exists $worst $clock] || abs($offset) > abs([lindex [dict get $worst $clock] 0])} {
+      dict set worst $clock [list $offset $name]
+    }
+  }
+  lappend lines "port_registers [dict size $offsets]"
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {![dict exists $worst $name]} {
+      continue
+    }
+    lassign [dict get $worst $name] offset register
+    lappend lines [format "port_offset_%s %.2f" $name $offset]
+    lappend lines [format "port_limit_%s %.2f" $name [expr {max(0.05 * [get_property $clock period], 30.0)}]]
+    lappend lines "latest $name $register"
+  }
+  write_report $out/ports.rpt $lines
+}
+
 # macros: inside the core, on the placement grid, in a legal orientation, clear of each other
 set core [$block getCoreArea]
 set macros {}

@@ -109,6 +109,7 @@ def main():
     parser.add_argument("--drc", type=Path, required=True, help="the router's violation report")
     parser.add_argument("--grt-log", type=Path, required=True, help="log of the global route step")
     parser.add_argument("--eco-log", type=Path, help="log of the routed-layout repair, whose last route counts")
+    parser.add_argument("--ports", type=Path, help="port register report, by default the one in the checks folder")
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
     parser.add_argument("--config", type=Path, default=Path("signoff/hhd.toml"))
     args = parser.parse_args()
@@ -176,6 +177,16 @@ def main():
                 report.check(f"{kind} slack at {corner}", ok, f"{value:.2f} ps ({slack['parasitics']} wires)"
                              + (" (listed as pending)" if value < 0 and ok else ""))
             print(f"NOTE  {slack[f'{kind}_failing']} endpoints fail {kind} at some corner", flush=True)
+
+        # registers on port paths against their clock's mean arrival, on the same wires
+        ports = read_figures(args.ports or args.checks / "ports.rpt")
+        clocks = [name[len("port_offset_"):] for name in ports if name.startswith("port_offset_")]
+        if int(ports["port_registers"]) == 0 or not clocks:
+            raise KeyError("port_offset_CLOCK")
+        for clock in clocks:
+            offset, limit = float(ports[f"port_offset_{clock}"]), float(ports[f"port_limit_{clock}"])
+            report.check(f"port registers of {clock} near its mean arrival", abs(offset) <= limit,
+                         f"worst {offset:+.2f} ps against {limit:.2f} ps over {ports['port_registers']} registers")
     except (FileNotFoundError, KeyError, ValueError) as error:
         report.check("reports present", False, f"cannot read {error}")
 
