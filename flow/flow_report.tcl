@@ -88,9 +88,11 @@ if {$routed} {
   source [file join $::env(HHD_FLOW_DIR) clock_procs.tcl]
   set lines {}
   set worst {}
+  set counts {}
   set offsets [port_offsets [port_registers] [clock_means]]
   dict for {name entry} $offsets {
     lassign $entry clock_pin clock offset
+    dict incr counts $clock
     if {![dict exists $worst $clock] || abs($offset) > abs([lindex [dict get $worst $clock] 0])} {
       dict set worst $clock [list $offset $name]
     }
@@ -102,6 +104,7 @@ if {$routed} {
       continue
     }
     lassign [dict get $worst $name] offset register
+    lappend lines "port_registers_$name [dict get $counts $name]"
     lappend lines [format "port_offset_%s %.2f" $name $offset]
     lappend lines [format "port_limit_%s %.2f" $name [expr {max(0.05 * [get_property $clock period], 30.0)}]]
     lappend lines "latest $name $register"

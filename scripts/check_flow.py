@@ -186,7 +186,7 @@ def main():
         for clock in clocks:
             offset, limit = float(ports[f"port_offset_{clock}"]), float(ports[f"port_limit_{clock}"])
             report.check(f"port registers of {clock} near its mean arrival", abs(offset) <= limit,
-                         f"worst {offset:+.2f} ps against {limit:.2f} ps over {ports['port_registers']} registers")
+                         f"worst {offset:+.2f} ps against {limit:.2f} ps over {ports[f'port_registers_{clock}']} registers")
     except (FileNotFoundError, KeyError, ValueError) as error:
         report.check("reports present", False, f"cannot read {error}")
 
