@@ -495,8 +495,17 @@ clock pins are taken off the net before the tree is built, and each is then hung
 at the arrival of the flops that launch into it, so the memories are not clocked early on a tree
 of their own. The placement regions of the report and ingress units are dropped before the
 tree is built, so that their branch buffers are placed among their registers. Mean register
-insertion is about 353 ps at the slow corner with 66 ps of skew, and every port register lies
-within 26 ps of the mean arrival, inside the 33.9 ps that the port budgets allow.
+insertion is about 353 ps at the slow corner with 66 ps of skew.
+
+The port budgets count from the mean arrival, and every register on a port path must lie within
+33.9 ps (5% of the period) of it. The tree builder still leaves a few far off, and routing can
+stretch a branch: ten buffers deep, pipe 2's ingress control registers came 73 to 97 ps late,
+and a routed branch of the collector's tree 240 um long put a scan chain head 38.5 ps late.
+After the tree, each port register more than 20 ps late is hung by a buffer of its own from a
+nearby net of its own gate's tree (or its gate from the tree above), where the estimated wires
+show it nearer the mean and no other port register pushed out; the routed-layout repair does
+the same from extracted wires for any register more than 30 ps late. The flow report checks
+every port register against the 33.9 ps.
 
 Resets
 ======
@@ -551,7 +560,7 @@ Power grid and IR drop
 ======================
 
 The grid has M1 and M2 rails, M5 and M6 straps (M5 also crosses each macro to reach its M4 supply
-pins), M7 straps of 1.4 um every 5.4 um, and dense M8 and M9 straps. Supply enters from a bump
+pins), M7 straps of 0.6 um every 2.7 um, and dense M8 and M9 straps. Supply enters from a bump
 array over the block at 50 um pitch, VDD and VSS alternating in a checkerboard, aligned to
 (25 um, 25 um) from the die's lower-left corner. On 300 x 150 um that is 6 columns by 3 rows, nine bumps of each net. Each
 bump is modelled as feed points on the M9 straps of its own net within a 16 um pad.
@@ -583,8 +592,9 @@ since M8 and M9 can take no more metal. Sign-off reads 2.21% on VDD and 1.80% on
 layout, against 2.62% and 2.26% with the gates and the old straps. M7 keeps 58% of its signal
 resources at global route; at 1.6 um the table's read paths missed setup by 16 ps. Denser M5
 straps overflowed global routing and were left out. The 1.4 um straps break the kit's maximum M7
-width of 0.64 um (rule M7.W.2), which the release 1.1 sign-off found, so M7's supply metal must
-be redrawn as more straps of at most 0.64 um.
+width of 0.64 um (rule M7.W.2), which the release 1.1 sign-off found. The grid now has straps of
+0.6 um every 2.7 um, each net's twice as dense as before, which read 2.29% and 1.90% at full
+load, within the rule, and leave M7 a little more signal room than the 1.4 um straps.
 
 Every SRAM's VDD and VSS pins are connected in the powered netlist, because LVS compares an
 abstract macro only at its pins.

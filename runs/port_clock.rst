@@ -146,3 +146,102 @@ slack figures above are therefore sign-off's timing results without its checks' 
 the slew figure is the layout tool's, and the shift mode, the routing check and the flow's
 own hold reading against sign-off's (-32 ps against met, before the routed repair) were not
 judged again.
+
+After the gated bank memories
+-----------------------------
+
+Release 1.1 (commit e6aaa3c) failed sign-off's port skew at SS: ``collector.queue[1][48]``, the
+head of scan chain 9, took ``clk_core`` at 420.4 ps against a mean of 381.8 ps, 38.5 ps late
+against 33.9 ps, and ``collector.queue[0][54]`` was as late. Release 1.0 read 14.7 ps.
+
+Cause
+~~~~~
+
+On the release 1.1 layout the chain head sits behind a register-level gate of the collector,
+``collector.clockgate$_60``, which hangs on ``clknet_leaf_1_collector__11524_``. That leaf
+buffer is one of six sinks of ``clknet_2_0__f_collector__11524_``, a BUFx8 at (172.2, 89.1) um
+whose sinks spread from x 97.3 to 210.3 um and y 81.8 to 135.8 um. The router took 240.5 um for
+that net (138.0 um on M6, 76.3 on M7, 24.7 on M5). Timed with sign-off's SS parasitics in the
+layout tool's timer, its three west sinks see 145 to 149 ps of slew and arrive 36 to 38 ps after
+its east sinks (75 ps of slew):
+
+.. code-block:: text
+
+   clkbuf_3_1__f_collector__11524_/A   arrival 242.9 ps  slew  75.1 ps
+   clkbuf_3_2__f_collector__11524_/A   arrival 243.9 ps  slew  75.8 ps
+   clkbuf_3_3__f_collector__11524_/A   arrival 279.8 ps  slew 145.2 ps
+   clkbuf_leaf_1_collector__11524_/A   arrival 281.5 ps  slew 149.1 ps
+
+On the tree's estimated wires (``4_cts.odb``) the same register was 0.2 ps before the mean:
+the lateness came with routing. The layout of the 0.6 um M7 straps (commit 47ab9ed with the grid
+changed) had a second kind. Read on the flow's extracted wires, ``g_ingress[2].ingress``'s
+``gate_enable``, ``port_valid`` and ``credit`` registers came 94.2, 72.6 and 72.4 ps late: they
+hung ten buffers below the root (``clkbuf_0``, ``clkbuf_2_1__f``, ``clkbuf_leaf_4``,
+``clkbuf_4_13_0``, ``clkbuf_5_15_0``, ``clkbuf_6_1_0``, ``clkbuf_7_20__f``, ``clkbuf_8_0__f``,
+``clkbuf_leaf_59``), and were already 75 to 97 ps late on the tree's estimates.
+``dispatch.g_lane[3].kb_key_q[34]`` came 43.3 ps late, again from a routed branch
+(``clknet_0_dispatch__01412_``, 34.9 fF, 66.7 ps of slew), under 20 ps on the tree's estimates.
+
+The flow's extraction reads these offsets as sign-off does. Over the 1,234 port registers of
+the release 1.1 layout, its offsets differ from those on sign-off's SS parasitics by 0.26 ps on
+average with a standard deviation of 0.84 ps; the latest registers read up to 3.8 ps later in
+the flow (42.9 against 39.1 ps for ``collector.queue[1][48]``, by the layout tool's timer with
+the committed constraints).
+
+Fix
+~~~
+
+``flow/port_clocks.tcl`` runs after the memories are hung on the tree. Each register on a port
+path that lies more than 20 ps after its clock's mean is hung by a BUFx4 of its own from a net of
+its gate's tree within 100 um, or, if the lateness lies above its gate, the gate is hung from a
+net of the tree above it. Up to eight nets, chosen by their pins' arrival and distance, are
+tried on estimated wires; a trial counts if it brings the register 5 ps nearer the mean and
+takes no other port register beyond 20 ps or its offset before. Only nets that a buffer drives
+are taken: on the 0.6 um layout, a register hung from a register-level gate's own output came
+out 29.8 ps late where it had been 24.1 ps. The routed-layout repair (``flow/eco.tcl``) does the
+same from the extracted offsets for a register more than 30 ps late, legalizes only the new
+buffers and routes the changed nets again. It waits for 30 ps because the routing of such a move
+can leave markers at the register files' pins: in one trial three stayed at
+``g_row[1].sketch_row.banks[5]``'s ``rdata_out[8]`` through five rounds of mending, which now
+frees 0.7 um more around each marker in each round and cleared them in the fourth. The flow
+report writes each clock's worst port register (``ports.rpt``) and ``make check-flow`` fails one
+beyond 5% of the period or 30 ps, and misses on ``tests/cases/flow_ports_late.rpt``.
+
+.. code-block:: text
+
+   Port register g_ingress[2].ingress.gate_enable$_DFF_P_, +96.9 ps from the mean, hung by its
+     g_ingress\[2\].ingress.gate_enable$_DFF_P_ from clknet_7_13__f_clk_core: +5.9 ps
+   Port register g_ingress[2].ingress.port_valid$_DFF_P_, +75.3 ps from the mean, hung by its
+     g_ingress\[2\].ingress.port_valid$_DFF_P_ from clknet_leaf_32_clk_core: +20.5 ps
+   Port register g_ingress[2].ingress.credit$_DFF_P_, +73.3 ps from the mean, hung by its
+     g_ingress\[2\].ingress.credit$_DFF_P_ from clknet_6_1_0_clk_core: +23.4 ps
+   2 of 1235 port registers lie over 20 ps from their clock's mean, the worst +23.4 ps
+   0 of 1235 port registers lie over 30 ps from their clock's mean, the worst +29.7 ps   (routed)
+
+.. list-table:: Port register of ``clk_core`` furthest from the mean, slow corner (ps)
+   :header-rows: 1
+
+   * - Layout
+     - After the tree (estimated)
+     - Routed, flow's extraction
+     - Sign-off
+   * - Release 1.1, 1.4 um straps (e6aaa3c)
+     - -23.0
+     - +42.9
+     - +38.5 (fail)
+   * - 0.6 um straps, no hanging (47ab9ed and the grid)
+     - +96.6
+     - +94.2
+     - not run
+   * - 0.6 um straps, hanging after the tree (commits 9f31f31 to 66b9ac6)
+     - +23.4
+     - +29.7 (``dispatch.g_lane[3].kb_key_q[34]``)
+     - see run record "Release 1.2"
+
+The same placement with the hanging routed to +0.23 ps of setup and +7.94 ps of hold at the flow's
+worst corners before any repair, where the routing without it gave -14.97 ps of setup and the
+repair -1.24 ps (the layout judged in run record "Static IR drop at full load"). Two other
+settings were tried on that placement and dropped: a setup margin of 10 ps in the repairs after
+the tree and at global route, which packed the table's rows with hold buffers that cost setup
+(RSZ-9481) and routed to -94.6 ps, and the same margin with the first version of the hanging,
+which routed to -7.9 ps.

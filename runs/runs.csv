@@ -42,3 +42,7 @@ ir_bank_gates_m7_1200,f4e2d89,signoff-ir,2,,6.2,0.0,9.1,,0,47286,ir_drop.rst
 ir_bank_gates_m7_1400,f4e2d89,signoff-ir,2,,5.4,0.0,9.1,,0,47286,ir_drop.rst
 release_1_1,e6aaa3c,signoff,2,97736,13.3,0.0,8.6,,0,47286,release_1_1.rst
 ir_m7_0600_every_2700,47ab9ed,signoff-ir-drc,2,,-1.2,-1.3,9.1,,0,47286,ir_drop.rst
+m7_0600_setup_margin_10,437a9d6,eco,2,,-94.7,,7.6,,,47286,port_clock.rst
+m7_0600_margin_hang_first,437a9d6,eco,2,,-8.6,,9.2,,0,47286,port_clock.rst
+m7_0600_hang_routed_trial,437a9d6,eco,2,,0.8,0.0,9.1,,,47286,port_clock.rst
+m7_0600_hang_after_tree,6fb17cb,eco,2,,0.2,0.0,7.9,,0,47286,port_clock.rst
