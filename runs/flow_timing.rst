@@ -127,3 +127,41 @@ that misses.
 Not checked: the stock final report still times the routed stage's constraints, and the
 hand-off views (``make handoff``) were not compared with sign-off. Sign-off's electrical check
 and the shift mode's figures of the same run are in the run record of the shift constraints.
+
+Setup after the gated bank memories
+-----------------------------------
+
+On the release 1.1 layout (commit e6aaa3c) the flow's setup at SS read +5.44 ps where sign-off
+read +13.3 ps, on the same path (``collector.slot_buffer.head_valid_q`` to
+``report.update_ready``, +13.28 ps in sign-off). Hold still agrees (+9.05 against +8.6 ps at FF).
+The layout tool's timer was run on the final database with the committed constraints, as the
+routed-layout repair reads them, once on the flow's extraction and once on sign-off's SS
+parasitics:
+
+.. list-table:: Worst setup at SS of the release 1.1 layout (ps)
+   :header-rows: 1
+
+   * - Timer and parasitics
+     - Worst setup
+     - Path
+   * - Layout tool, flow's extraction
+     - +5.44
+     - ``report.update_ready``
+   * - Layout tool, sign-off's SS parasitics
+     - +10.56
+     - ``candidate_table.newer_q[2]`` from the table memory's ``rd_out[106]``
+   * - Sign-off
+     - +13.28
+     - ``report.update_ready`` (``newer_q[2]``: +15.8)
+
+Five of the 7.9 ps come from the parasitics. On the nets of the worst path the flow's extraction
+reads 3 to 5% more capacitance than sign-off's (20.1 against 19.2 fF at the clock root, 41.7
+against 39.9 fF on a branch of the collector's tree, 13.3 against 13.0 fF on the first data
+net). Both extract with the platform's rules; sign-off runs OpenROAD's extractor on its own
+database with the via resistances it sets, the flow the layout tool's own extractor, and that
+extractor's coupling reach and context depth changed nothing (+5.44 ps with the settings of
+OpenROAD's defaults and with a reach of 3 tracks). The rest, about 5 ps on the table memory's
+read path and up to 2.7 ps on the others, lies in the timers, which read those paths apart with
+the same parasitics; its cause has not been found. The flow's figures stay below sign-off's, so
+the repair works to a stricter figure than sign-off's, and a layout that the flow check fails by
+a few ps at SS can still pass sign-off.
