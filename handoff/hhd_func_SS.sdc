@@ -24,38 +24,38 @@ set_load 10 [all_outputs]
 # Budgets count from the clock ports. An input delay is the budget plus the insertion delay
 # of the registers' clock, late for -max and early for -min, and an output delay is the budget
 # less the early insertion for -max and the late one for -min.
-# clk_core reaches its registers 385.7 ps after the port on average, and the budgets count from 357.3 ps (early) and 414.1 ps (late)
-# clk_fabric reaches its registers 262.2 ps after the port on average, and the budgets count from 242.0 ps (early) and 282.5 ps (late)
+# clk_core reaches its registers 375.5 ps after the port on average, and the budgets count from 346.9 ps (early) and 404.1 ps (late)
+# clk_fabric reaches its registers 245.5 ps after the port on average, and the budgets count from 226.4 ps (early) and 264.7 ps (late)
 
 # digest links
 set digest_in [get_ports {dig*_valid dig*_key* dig*_len*}]
-set_input_delay -clock clk_core -max 754.0 $digest_in
-set_input_delay -clock clk_core -min 357.3 $digest_in
+set_input_delay -clock clk_core -max 744.1 $digest_in
+set_input_delay -clock clk_core -min 346.9 $digest_in
 set credit_out [get_ports dig*_credit]
-set_output_delay -clock clk_core -max -87.3 $credit_out
-set_output_delay -clock clk_core -min -414.1 $credit_out
+set_output_delay -clock clk_core -max -76.9 $credit_out
+set_output_delay -clock clk_core -min -404.1 $credit_out
 
 # report stream
-set_input_delay -clock clk_core -max 754.0 [get_ports rpt_ready]
-set_input_delay -clock clk_core -min 357.3 [get_ports rpt_ready]
+set_input_delay -clock clk_core -max 744.1 [get_ports rpt_ready]
+set_input_delay -clock clk_core -min 346.9 [get_ports rpt_ready]
 set report_out [get_ports {rpt_valid rpt_data*}]
-set_output_delay -clock clk_core -max -87.3 $report_out
-set_output_delay -clock clk_core -min -414.1 $report_out
+set_output_delay -clock clk_core -max -76.9 $report_out
+set_output_delay -clock clk_core -min -404.1 $report_out
 
 # AHB-Lite, HRESETn included
 set ahb_in [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready ahb_hresetn}]
-set_input_delay -clock clk_fabric -max 1182.5 $ahb_in
-set_input_delay -clock clk_fabric -min 242.0 $ahb_in
+set_input_delay -clock clk_fabric -max 1164.7 $ahb_in
+set_input_delay -clock clk_fabric -min 226.4 $ahb_in
 set ahb_out [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
-set_output_delay -clock clk_fabric -max 658.0 $ahb_out
-set_output_delay -clock clk_fabric -min -282.5 $ahb_out
+set_output_delay -clock clk_fabric -max 673.6 $ahb_out
+set_output_delay -clock clk_fabric -min -264.7 $ahb_out
 
 # scan and test, 30% of the core period
 set test_in [get_ports {scan_en test_mode scan_in*}]
-set_input_delay -clock clk_core -max 617.5 $test_in
-set_input_delay -clock clk_core -min 357.3 $test_in
-set_output_delay -clock clk_core -max -153.9 [get_ports scan_out*]
-set_output_delay -clock clk_core -min -414.1 [get_ports scan_out*]
+set_input_delay -clock clk_core -max 607.5 $test_in
+set_input_delay -clock clk_core -min 346.9 $test_in
+set_output_delay -clock clk_core -max -143.5 [get_ports scan_out*]
+set_output_delay -clock clk_core -min -404.1 [get_ports scan_out*]
 
 # The core reset is asynchronous. One core period bounds it into the synchronizer's clear pins
 # and, through that clear, into the first stage of the reset tree.

@@ -24,38 +24,38 @@ set_load 10 [all_outputs]
 # Budgets count from the clock ports. An input delay is the budget plus the insertion delay
 # of the registers' clock, late for -max and early for -min, and an output delay is the budget
 # less the early insertion for -max and the late one for -min.
-# clk_core reaches its registers 280.2 ps after the port on average, and the budgets count from 259.4 ps (early) and 301.2 ps (late)
-# clk_fabric reaches its registers 192.2 ps after the port on average, and the budgets count from 178.0 ps (early) and 206.5 ps (late)
+# clk_core reaches its registers 272.9 ps after the port on average, and the budgets count from 252.5 ps (early) and 293.2 ps (late)
+# clk_fabric reaches its registers 177.0 ps after the port on average, and the budgets count from 163.6 ps (early) and 190.4 ps (late)
 
 # digest links
 set digest_in [get_ports {dig*_valid dig*_key* dig*_len*}]
-set_input_delay -clock clk_core -max 641.2 $digest_in
-set_input_delay -clock clk_core -min 259.4 $digest_in
+set_input_delay -clock clk_core -max 633.2 $digest_in
+set_input_delay -clock clk_core -min 252.5 $digest_in
 set credit_out [get_ports dig*_credit]
-set_output_delay -clock clk_core -max 10.6 $credit_out
-set_output_delay -clock clk_core -min -301.2 $credit_out
+set_output_delay -clock clk_core -max 17.5 $credit_out
+set_output_delay -clock clk_core -min -293.2 $credit_out
 
 # report stream
-set_input_delay -clock clk_core -max 641.2 [get_ports rpt_ready]
-set_input_delay -clock clk_core -min 259.4 [get_ports rpt_ready]
+set_input_delay -clock clk_core -max 633.2 [get_ports rpt_ready]
+set_input_delay -clock clk_core -min 252.5 [get_ports rpt_ready]
 set report_out [get_ports {rpt_valid rpt_data*}]
-set_output_delay -clock clk_core -max 10.6 $report_out
-set_output_delay -clock clk_core -min -301.2 $report_out
+set_output_delay -clock clk_core -max 17.5 $report_out
+set_output_delay -clock clk_core -min -293.2 $report_out
 
 # AHB-Lite, HRESETn included
 set ahb_in [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready ahb_hresetn}]
-set_input_delay -clock clk_fabric -max 1106.5 $ahb_in
-set_input_delay -clock clk_fabric -min 178.0 $ahb_in
+set_input_delay -clock clk_fabric -max 1090.4 $ahb_in
+set_input_delay -clock clk_fabric -min 163.6 $ahb_in
 set ahb_out [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
-set_output_delay -clock clk_fabric -max 722.0 $ahb_out
-set_output_delay -clock clk_fabric -min -206.5 $ahb_out
+set_output_delay -clock clk_fabric -max 736.4 $ahb_out
+set_output_delay -clock clk_fabric -min -190.4 $ahb_out
 
 # scan and test, 30% of the core period
 set test_in [get_ports {scan_en test_mode scan_in*}]
-set_input_delay -clock clk_core -max 504.6 $test_in
-set_input_delay -clock clk_core -min 259.4 $test_in
-set_output_delay -clock clk_core -max -56.0 [get_ports scan_out*]
-set_output_delay -clock clk_core -min -301.2 [get_ports scan_out*]
+set_input_delay -clock clk_core -max 496.6 $test_in
+set_input_delay -clock clk_core -min 252.5 $test_in
+set_output_delay -clock clk_core -max -49.1 [get_ports scan_out*]
+set_output_delay -clock clk_core -min -293.2 [get_ports scan_out*]
 
 # The core reset is asynchronous. One core period bounds it into the synchronizer's clear pins
 # and, through that clear, into the first stage of the reset tree.
