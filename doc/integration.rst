@@ -73,7 +73,7 @@ Layers
    * - M1, M2
      - Standard-cell rails and signal routing
    * - M3 to M7
-     - Signal routing. M5, M6 and M7 also carry supply straps (M7's 1.4 um wide every 5.4 um), and
+     - Signal routing. M5, M6 and M7 also carry supply straps (M7's 0.6 um wide every 2.7 um), and
        M5 crosses each memory to reach its M4 supply pins.
    * - M8, M9
      - Supply straps only, 2 um wide every 6 um. VDD and VSS are the block's M9 straps.
@@ -121,8 +121,8 @@ synchronizer with its data held, so the chip needs no relation between them. The
 above are what the block's timing allows for the jitter of each clock.
 
 The block has its own clock trees, so the clock reaches its registers well after the port. At the
-slow corner the mean register insertion of ``clk_core`` is 386 ps, and of ``clk_fabric`` 262 ps
-(hand-off SDC of release 1.1). Each hand-off SDC states the insertion of both
+slow corner the mean register insertion of ``clk_core`` is 376 ps, and of ``clk_fabric`` 246 ps
+(hand-off SDC of release 1.2). Each hand-off SDC states the insertion of both
 clocks at its corner in its header, and the timing models carry it as the clock pins'
 ``max_clock_tree_path`` and ``min_clock_tree_path``. Balance your tree to the block's clock pins
 with that insertion counted, as you would for a hard macro.
@@ -301,7 +301,7 @@ Scan
 ----
 
 Every flop except the reset synchronizer is a scan flop. The flops form 16 chains of 2,016 or
-2,017 flops (``make check-scan`` on the final layout of release 1.1), from
+2,017 flops (``make check-scan`` on the final layout of release 1.2), from
 ``scan_in[i]`` to ``scan_out[i]``. A chain that passes from one clock domain to the other does so
 through a lockup latch, so you can shift with both clocks together. The kit's scan flop has only
 an inverted output, so each chain inverts at every flop, and the pattern tool must follow the
@@ -346,34 +346,32 @@ net. Place the bumps there, because the grid and its drop were analysed for exac
      - Value
      - Run
    * - Full-load power, memories included
-     - 147.6 mW, of which the memories 66.8 mW
-     - sign-off power, release 1.1
+     - 148.2 mW, of which the memories 66.8 mW
+     - sign-off power, release 1.2
    * - Idle standard-cell power
-     - 2.9% of full load
-     - ``make check-power``, release 1.1
+     - 3.2% of full load
+     - ``make check-power``, release 1.2
    * - One pipe at full rate, standard-cell power
-     - 39.99% of full load
-     - ``make check-power``, release 1.1
+     - 40.6% of full load, above the 40% limit
+     - ``make check-power``, release 1.2
    * - Static drop at full load, memories at their Liberty power, VDD
-     - 2.21% (15.4 mV)
-     - sign-off ir, release 1.1
+     - 2.29% (16.0 mV)
+     - sign-off ir, release 1.2
    * - Static drop at full load, memories at their Liberty power, VSS
-     - 1.80% (12.6 mV)
-     - sign-off ir, release 1.1
+     - 1.91% (13.3 mV)
+     - sign-off ir, release 1.2
    * - Static drop at 1.25 times full load, memories at 1.6 and 2.0 mW, VDD
-     - 2.21% (15.5 mV)
-     - ``make check-ir``, release 1.1
+     - 2.09% (14.6 mV)
+     - ``make check-ir``, release 1.2
    * - Static drop at 1.25 times full load, memories at 1.6 and 2.0 mW, VSS
-     - 1.65% (11.5 mV)
-     - ``make check-ir``, release 1.1
+     - 1.67% (11.7 mV)
+     - ``make check-ir``, release 1.2
 
 The limit is 3% static drop per rail at 1.25 times full-load power, 2.4% at full load itself, and
 it is the block's whole share, because the bumps sit directly above it. Sign-off takes each
 memory at its own Liberty power, with each bank memory's clocks gated by its port enables, and
-reads 2.21% and 1.80%. With the specification's memory estimates and every other cell at 1.25
-times its full-load power, the drop is 2.21% on VDD and 1.65% on VSS, inside 3%. The M7 straps
-of release 1.1 are wider than the kit's M7 maximum and will be redrawn, which can move these
-figures. Any drop in a
+reads 2.29% and 1.91%. With the specification's memory estimates and every other cell at 1.25
+times its full-load power, the drop is 2.09% on VDD and 1.67% on VSS, inside 3%. Any drop in a
 chip-level grid or package between the bumps and the block adds to the block's own drop, so your
 supply budget must allow for the block's share as measured. The memory power figures rest on the
 memories' typical-only Liberty, so they are estimates.

@@ -308,6 +308,13 @@ routed), so it is not in the design. DRC found nothing under M7.W.2 or any other
 drc check's one failure was the pending row itself (``nothing fails under the pending row
 hhd:drc:rule/M7.W.2: remove the row``). Closing its last 1.2 ps of setup is the next step.
 
+The grid went into the design at commit 6fb17cb, with the port registers hung after the tree
+(run record "Port register clocks"). On the same placement the layout then routed to +0.23 ps
+of setup at SS in the flow's extraction, and release 1.2 (commit 171ca23) signed it off: sign-off
+reads 2.29% on VDD (16.0 mV at ``memory_clock_8``) and 1.91% on VSS at full load, its DRC finds
+nothing under M7.W.2 or any other judged rule, and the own analysis reads 2.09% and 1.67% against
+3% (run record "Release 1.2").
+
 Not run
 -------
 

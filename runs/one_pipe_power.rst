@@ -189,11 +189,17 @@ check-power`` on the final layouts since:
      - 29.518
      - 39.99%
      - 2.9%
+   * - Gated bank memories, M7 0.6 um every 2.7 um, port registers hung (release 1.2, 171ca23)
+     - 74.171
+     - 30.081
+     - 40.6%
+     - 3.2%
 
-The three layouts come from one netlist and differ only in the M7 straps, yet the share moves
-by 0.2 points between them, because the repair of each layout sizes and buffers differently and
-the full-load figure moves with it (72.8 to 74.1 mW). The layout of the release grid passes by
-0.01 points, which is inside that spread. The rest is what the previous sections found: the
+The four layouts with the gated bank memories come from one netlist and differ in the M7 straps
+and, in the last, in three hung port registers, yet the share moves by 0.6 points between them,
+because the repair of each layout sizes and buffers differently and the full-load figure moves
+with it (72.8 to 74.2 mW). Release 1.1's layout passed by 0.01 points, inside that spread, and
+release 1.2's misses by 0.6. The rest is what the previous sections found: the
 table and report stream work nearly as hard for one pipe as for four, and the clock network
 with one pipe still draws about half of its full-load power. A per-unit split of these
 layouts was not made.

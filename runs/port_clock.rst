@@ -236,7 +236,7 @@ beyond 5% of the period or 30 ps, and misses on ``tests/cases/flow_ports_late.rp
    * - 0.6 um straps, hanging after the tree (commits 9f31f31 to 66b9ac6)
      - +23.4
      - +29.7 (``dispatch.g_lane[3].kb_key_q[34]``)
-     - see run record "Release 1.2"
+     - +22.4 (pass; run record "Release 1.2")
 
 The same placement with the hanging routed to +0.23 ps of setup and +7.94 ps of hold at the flow's
 worst corners before any repair, where the routing without it gave -14.97 ps of setup and the

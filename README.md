@@ -14,43 +14,40 @@ bank macros and 2 table macros.
 
 ## Status
 
-Release 1.1 is commit e6aaa3c. A clean checkout of it ran `make signoff`, which gave
-**SIGNOFF FAIL** (run record "Release 1.1"). The design is **not signed off**. Two checks
-failed: DRC, because the 1.4 um M7 power straps that closed the IR drop break the kit's
-0.64 um maximum width of M7 (rule M7.W.2), and clock skew at the port registers, where two of 657
-registers take `clk_core` 38.5 ps after the mean at SS against 33.9 ps. Both are listed in
-`signoff/pending` with their figures. Every other sign-off check that applies and every own
-check passed.
+Release 1.2 is commit 171ca23. A clean checkout of it ran `make signoff`, which gave
+**SIGNOFF PASS** (run record "Release 1.2"): every sign-off check that applies passed. Of the
+project's own checks, one misses: one pipe at full rate takes 40.6% of full-load standard-cell
+power against 40%, listed in `signoff/pending`.
 
-Closed since release 1.0:
+Closed since release 1.1:
 
-- Static IR drop at full load: each bank memory's read and write clocks are gated by that port's
-  enable, which takes the memories from 101.6 to 66.8 mW, and the M7 power straps are 1.4 um wide
-  in place of 0.544 um. Sign-off reads 2.21% on VDD and 1.80% on VSS against 2.4% (run record
-  "Static IR drop at full load"). The project's own analysis with the specification's memory
-  powers reads 2.21% and 1.65% against 3%. The straps break M7.W.2, so this item is closed only
-  for the drop: the grid must be redrawn with straps of at most 0.64 um.
-- One pipe at full rate takes 39.99% of full-load standard-cell power against 40%. It meets
-  the limit by 0.01 points, and layouts of the same netlist with other M7 straps read 40.04% and
-  40.2%, so the margin lies inside the spread between layouts (run record "One-pipe power").
-- The routed-layout repair routes again the pins around each router marker it leaves, which
-  cleared the bank memory pin markers that it left in each new layout.
-- The report output register takes its next word from registers alone, so `rpt_ready`, the
-  worst setup path of release 1.0, enters only its load enable.
-- The SRAM enable check judges every pulse of a bank memory's clocks, and catches the bank read
-  clock gate stuck open; the lane gate checks run in `make check-own`, in CI and as a sign-off
-  fault.
-- CI takes 14 minutes (CI run of commit fdf184c).
+- DRC rule M7.W.2: the M7 power straps are 0.6 um wide every 2.7 um, each net's twice as dense
+  as before, in place of 1.4 um every 5.4 um. Sign-off's DRC finds nothing under any judged rule,
+  and the drop at full load reads 2.29% on VDD and 1.91% on VSS against 2.4% (2.21% and 1.80%
+  with the 1.4 um straps).
+- Clock skew at the port registers: after the tree, each register on a port path more than
+  20 ps after its clock's mean is hung by a buffer of its own from a nearby net of its own gate's
+  tree, and the routed-layout repair does the same for any register more than 30 ps off.
+  Sign-off's clocks check passes at every corner; the furthest `clk_core` port register lies
+  22.4 ps from the mean at SS against 33.9 ps, where release 1.1 read 38.5 ps (run record "Port
+  register clocks"). The flow report checks the same offsets on every CI run.
+- The mending of router markers frees 0.7 um more around each marker in each round; in one
+  layout the same 11 nets freed in every round kept three markers at a register file's pin.
+- The 7.9 ps by which the flow's setup at SS read below sign-off's on release 1.1's layout is
+  split: about 5 ps come from the flow's extraction, which reads 3 to 5% more capacitance than
+  sign-off's on the worst path, and the rest from the two timers' reading of the table memory's
+  read path, whose cause was not found (run record "Flow timing against sign-off"). On this
+  layout the flow reads +0.23 ps and sign-off +5.9 ps.
 
 Open:
 
-- DRC rule M7.W.2 at the M7 power straps, and the port-register clock skew of `clk_core` at SS
-  (above; run record "Release 1.1"). A grid of 0.6 um M7 straps every 2.7 um passes sign-off's
-  DRC and reads 2.29% and 1.90% of drop, but its layout misses setup by 1.2 ps after the repair,
-  so it is not yet in the design (run record "Static IR drop at full load").
-- The flow's setup at SS on extracted wires reads 7.9 ps below sign-off's on the release layout
-  (+5.4 against +13.3 ps), where release 1.0 agreed within 3 ps; hold agrees within 0.5 ps. The
-  cause has not been looked at.
+- One-pipe standard-cell power: 40.6% of full load on this layout against 40% (30.081 of 74.171
+  mW), where release 1.1's layout of the same netlist read 39.99%. Lane gates and the rows'
+  floor copies loading only on a change brought it from 51.2%; layouts of one netlist spread it
+  over 0.6 points, and the table and report stream's combinational power, which one pipe drives
+  nearly as hard as four, sets the rest (run record "One-pipe power").
+- The flow's setup at SS reads 5 to 8 ps below sign-off's on the same layout (above); hold agrees
+  within 0.6 ps.
 - Surviving mutants of sign-off's draw: 4 of 30 and 2 of 20 in control, within the limits.
   Four change power only: the lane count's reset value in a row (13), the bank read clock gate stuck open (14), the ingress wake term
   (17) and the collector's lane enable reset term (22). The lane gate checks
@@ -60,45 +57,44 @@ Open:
   queue column routing (108) change no port and are proved equivalent on their units
   (`python3 tb/formal/prove.py`; run record "Verification gaps").
 - The power check's bad input is not a sign-off fault: the check takes about 25 minutes a run,
-  a fault runs it twice, and it passed on the clean design for the first time in this release.
-  `make check-own-bad` runs it.
+  and a fault runs it twice. `make check-own-bad` runs it.
 - Neither mode times a capture pulse on both clocks with `scan_en` low, so test patterns must mask
   the fabric-to-core crossings (plan, Scan).
 
 ## Targets and results
 
-Every figure comes from the release 1.1 run of `make signoff` at commit e6aaa3c: "Sign-off" is
+Every figure comes from the release 1.2 run of `make signoff` at commit 171ca23: "Sign-off" is
 its `signoff run` (figures in `runs/signoff.csv`), and the make targets are its own checks on the
-same final layout, except `make check` and `make equiv`, which ran in CI at commit fdf184c, whose
+same final layout, except `make check` and `make equiv`, which ran in CI at a later commit whose
 design and flow are the same.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Sustained rate, four pipes, uniform keys | at least 3.8 digests a cycle | 3.944 | sign-off bench, `full_load` |
 | Idle latency, digest to table | 14 cycles | admit event 14 cycles after the port cycle | sign-off bench, `latency` |
-| Setup, every mode and corner, 678 ps in `func` | 0 ps | met: `func` +13.3 ps SS, +110.5 TT, +159.9 FF; `shift` +545.9 ps and more; TNS 0 | sign-off slack |
-| Hold, every mode and corner | 0 ps | met: `func` +23.2 ps SS, +14.2 TT, +8.6 FF, the same in `shift` | sign-off slack |
-| Port registers against the mean clock arrival | 33.9 ps | **38.5 ps** at SS for `clk_core` (2 of 657 registers over); 33.2 TT, 29.9 FF; `clk_fabric` 10.3 ps | sign-off clocks |
+| Setup, every mode and corner, 678 ps in `func` | 0 ps | met: `func` +5.9 ps SS, +98.6 TT, +143.9 FF; `shift` +545.3 ps and more; TNS 0 | sign-off slack |
+| Hold, every mode and corner | 0 ps | met: `func` +16.7 ps SS, +11.9 TT, +7.4 FF, the same in `shift` | sign-off slack |
+| Port registers against the mean clock arrival | 33.9 ps | met: 22.4 ps at SS for `clk_core`, 18.7 TT, 18.8 FF; `clk_fabric` 10.4 ps | sign-off clocks |
 | Slew, capacitance | Liberty and SDC limits | met | sign-off electrical |
 | Synthesized cells | about 80,000, ceiling 160,000 | 97,736 at two rows | sign-off size |
 | Die area at RTL freeze | at most 47,290 um2 | 47,286 um2 (306.18 x 154.44 um) | sign-off goals |
 | Utilization at RTL freeze | 63% | 61.4% of the core (cells with scan flops, memories, halos) | `make check` |
-| SLVT share | at most 25% | 11.67% | `make check-vt` |
+| SLVT share | at most 25% | 12.58% | `make check-vt` |
 | Flops behind clock gates | at least 92% | 99.22%, gates at unit, row, bank and lane levels | `make check-gating` |
-| Idle standard-cell power | at most 15% of full load | 2.9% | `make check-power` |
-| One pipe standard-cell power | at most 40% of full load | 39.99% (29.518 of 73.822 mW) | `make check-power` |
+| Idle standard-cell power | at most 15% of full load | 3.2% | `make check-power` |
+| One pipe standard-cell power | at most 40% of full load | **40.6%** (30.081 of 74.171 mW) | `make check-power` |
 | SRAM enabled without a request | never | never, every macro in every cycle and every bank memory clock pulse of the idle, one-pipe and full-load runs on the final netlist | `make check-sram-layout` |
-| Static IR drop at full load, memories at their Liberty power | at most 2.4% | 2.21% VDD (15.4 mV), 1.80% VSS | sign-off ir |
-| Static IR drop at 1.25 times full load, memories at 1.6 and 2.0 mW | at most 3% | 2.21% VDD, 1.65% VSS | `make check-ir` |
+| Static IR drop at full load, memories at their Liberty power | at most 2.4% | 2.29% VDD (16.0 mV), 1.91% VSS | sign-off ir |
+| Static IR drop at 1.25 times full load, memories at 1.6 and 2.0 mW | at most 3% | 2.09% VDD, 1.67% VSS | `make check-ir` |
 | Router violations | none | 0 | sign-off routing |
-| DRC and LVS | clean | **112 markers of M7.W.2** (M7 wider than 0.64 um) at the power straps; no other marker beyond the stock blocks' rules; LVS clean | sign-off drc, lvs |
+| DRC and LVS | clean | clean: no marker beyond the rules that stock blocks break too, in the 100 windows the deck ran; LVS clean | sign-off drc, lvs |
 | Scan | 16 balanced chains | 16 chains of 2,016 or 2,017 flops, 2 lockup latches at the 2 domain crossings, shift simulation passes | `make check-scan` |
 | Memory BIST on the final netlist | passes | passes (gate-level runs of the bench, 24 of 24 items) | sign-off gatesim |
 | Four-state reset | no control output unknown | none unknown on the RTL and the netlist | `make check-reset` |
 | Line and branch coverage | at least 90% | 99.86% and 99.84% | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 (survivors listed above) | sign-off mutants |
 | Equivalence, routed netlist against RTL | proved | proved in four jobs, 36 s at four threads; sign-off's equiv and rtl checks pass | `make equiv` (CI), sign-off |
-| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL: drc and clocks failed, every other check passed** | sign-off |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks passed, none failed | sign-off |
 
 ## Use
 
@@ -128,11 +124,9 @@ checks on the final layout.
 
 Make `build/` a link to a folder outside the checkout before the first run. Stages are redone
 when the content of their inputs changes, and the flow repeats exactly at the same thread count
-(`THREADS`, 4 by default). The flow takes about 25 minutes from synthesis to GDS and the
-hand-off views about 12. The release 1.0 run of `make signoff` took 2 hours 26 minutes from an empty
-build folder with five sign-off checks at a time, and its largest process held 17 GB; the
-sign-off and own checks of release 1.1 took 83 minutes on a built layout. Run nothing large
-beside it.
+(`THREADS`, 4 by default). The flow takes about 10 minutes from synthesis to GDS and the
+hand-off views about 2. The release 1.2 run of `make signoff` took 68 minutes from an
+empty build folder with five sign-off checks at a time. Run nothing large beside it.
 
 ## Required tools
 
