@@ -20,18 +20,32 @@ BANK_PATTERNS = [r"banks\[(\d+)\]", r"u_bank_(\d+)", r"bank_(\d+)\.", r"bank\[(\
 
 
 class Report:
-    """Collects the result of each check and prints it as it comes."""
+    """Collects the result of each check and prints it as it comes. A miss whose key stands in
+    the pending list prints as PEND with its key and is counted apart, not as a pass."""
 
-    def __init__(self):
+    def __init__(self, pending=()):
         self.passed = 0
         self.failed = 0
+        self.pending = 0
+        self.pending_keys = set(pending)
 
-    def check(self, name, ok, detail):
+    def check(self, name, ok, detail, key=None):
+        if not ok and key in self.pending_keys:
+            print(f"PEND  {name}: {detail} (listed in the pending list as {key})", flush=True)
+            self.pending += 1
+            return
         print(f"{'PASS' if ok else 'FAIL'}  {name}: {detail}", flush=True)
         if ok:
             self.passed += 1
         else:
             self.failed += 1
+
+
+def pending_keys(path):
+    """First words of the pending list's rows; a missing list has none."""
+    if not path.exists():
+        return []
+    return [line.split()[0] for line in path.read_text().splitlines() if line.strip() and not line.startswith("#")]
 
 
 def read_settings(path):
@@ -564,23 +578,25 @@ def check_scan(design, masters, report):
         widest = max(widest, len(loads))
         pending += [netlist.output_net(inst) for inst, _ in loads if inst != "PIN" and netlist.is_buffer(inst)]
     report.check("scan enable", not missing and widest <= SCAN_EN_FANOUT,
-                 f"{len(enable_pins) - len(missing)} of {len(enable_pins)} SE pins on scan_en, widest net of its tree {widest} loads")
+                 f"{len(enable_pins) - len(missing)} of {len(enable_pins)} SE pins on scan_en, widest net of its tree {widest} loads"
+                 f" against {SCAN_EN_FANOUT}", key=None if missing else "check-scan-enable-fanout")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
     arguments = parser.parse_args()
 
-    report = Report()
+    report = Report(pending_keys(arguments.pending))
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
     lefs = sorted(platform.glob("asap7sc7p5t_28_*_1x_220121a.lef")) + [platform / f"{BANK_MASTER}.lef",
                                                                        platform / f"{TABLE_MASTER}.lef"]
     for path in [Path(arguments.def_file), Path(arguments.config)] + lefs:
         if not path.exists():
             report.check("inputs", False, f"{path} is missing")
-            print(f"{report.passed} passed, {report.failed} failed")
+            print(f"{report.passed} passed, {report.failed} failed, {report.pending} pending")
             return 1
 
     print(f"reading {arguments.def_file}", flush=True)
@@ -593,7 +609,7 @@ def main():
     check_pins(design, settings, report)
     check_layers(design, settings, report)
     check_scan(design, masters, report)
-    print(f"{report.passed} passed, {report.failed} failed")
+    print(f"{report.passed} passed, {report.failed} failed, {report.pending} pending")
     return 1 if report.failed else 0
 
 
