@@ -48,3 +48,4 @@ m7_0600_hang_routed_trial,437a9d6,eco,2,,0.8,0.0,9.1,,,47286,port_clock.rst
 m7_0600_hang_after_tree,6fb17cb,eco,2,,0.2,0.0,7.9,,0,47286,port_clock.rst
 release_1_2_old_views,66b9ac6,signoff,2,97736,5.9,0.0,7.4,,0,47286,release_1_2.rst
 release_1_2,171ca23,signoff,2,97736,5.9,0.0,7.4,,0,47286,release_1_2.rst
+scan_enable_split_trial,171ca23,eco,2,,-41.7,,7.0,,,47286,release_1_2.rst

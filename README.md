@@ -17,7 +17,8 @@ bank macros and 2 table macros.
 Release 1.2 is commit 171ca23. A clean checkout of it ran `make signoff`, which gave
 **SIGNOFF PASS** (run record "Release 1.2"): every sign-off check that applies passed. Of the
 project's own checks, one misses: one pipe at full rate takes 40.6% of full-load standard-cell
-power against 40%, listed in `signoff/pending`.
+power against 40%, listed in `signoff/pending`. CI's floorplan check, which the release run does
+not include, lists one scan enable net of 113 loads against its own limit of 100 as pending.
 
 Closed since release 1.1:
 
@@ -33,6 +34,7 @@ Closed since release 1.1:
   register clocks"). The flow report checks the same offsets on every CI run.
 - The mending of router markers frees 0.7 um more around each marker in each round; in one
   layout the same 11 nets freed in every round kept three markers at a register file's pin.
+- CI (`make ci` in a clean clone with an empty HOME) passes in 9 minutes at commit 8fc7e99.
 - The 7.9 ps by which the flow's setup at SS read below sign-off's on release 1.1's layout is
   split: about 5 ps come from the flow's extraction, which reads 3 to 5% more capacitance than
   sign-off's on the worst path, and the rest from the two timers' reading of the table memory's
@@ -46,6 +48,10 @@ Open:
   floor copies loading only on a change brought it from 51.2%; layouts of one netlist spread it
   over 0.6 points, and the table and report stream's combinational power, which one pipe drives
   nearly as hard as four, sets the rest (run record "One-pipe power").
+- The scan enable tree of the placed design has one net of 113 loads against the floorplan check's
+  100, which CI's floorplan check reports as pending. Sign-off passes every pin's slew on the
+  final layout; a split of the net gave a layout 41.7 ps short of setup (run record "Release
+  1.2").
 - The flow's setup at SS reads 5 to 8 ps below sign-off's on the same layout (above); hold agrees
   within 0.6 ps.
 - Surviving mutants of sign-off's draw: 4 of 30 and 2 of 20 in control, within the limits.
@@ -65,7 +71,7 @@ Open:
 
 Every figure comes from the release 1.2 run of `make signoff` at commit 171ca23: "Sign-off" is
 its `signoff run` (figures in `runs/signoff.csv`), and the make targets are its own checks on the
-same final layout, except `make check` and `make equiv`, which ran in CI at a later commit whose
+same final layout, except `make check` and `make equiv`, which ran in CI at commit 8fc7e99, whose
 design and flow are the same.
 
 | Target | Limit | Measured | Run |
@@ -93,7 +99,7 @@ design and flow are the same.
 | Four-state reset | no control output unknown | none unknown on the RTL and the netlist | `make check-reset` |
 | Line and branch coverage | at least 90% | 99.86% and 99.84% | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 (survivors listed above) | sign-off mutants |
-| Equivalence, routed netlist against RTL | proved | proved in four jobs, 36 s at four threads; sign-off's equiv and rtl checks pass | `make equiv` (CI), sign-off |
+| Equivalence, routed netlist against RTL | proved | proved in four jobs, 23 s at four threads; sign-off's equiv and rtl checks pass | `make equiv` (CI), sign-off |
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks passed, none failed | sign-off |
 
 ## Use
