@@ -723,6 +723,29 @@ memories one pipe takes 40.04%, 40.2% and 39.99% with M7 straps of 0.544, 1.2 an
 release grid meets the limit by 0.01 points, inside the 0.2-point spread between layouts of one
 netlist. The run record "One-pipe power" gives the figures.
 
+Admission lanes
+---------------
+
+Release 1.2 reads 40.6% for one pipe. A split of that layout's power by unit shows the collector's
+admission queue as the largest consumer that does not follow the traffic. The logic in front of
+its 8 entries takes 1.64 mW with one pipe and 1.78 mW at full load, and the entries themselves
+0.56 mW in both. The queue takes candidates in an order that rotates over the pipes by slot.
+Each pipe's estimate, key and set used to pass through a rotating multiplexer into one of four
+ordered positions, and the queue entries and the bypass to the table selected from those
+positions. With one pipe busy, its data moved to another position at every slot, and every
+position and every entry input followed it.
+
+Only the queue's control now follows the rotating order. The candidate flags are rotated, ranked
+and limited by the free entries as before. Each pipe then gets back its own write flag, entry
+index and a flag that it is the first candidate, and its estimate, key and set go straight from
+its lane to the entries and to the bypass. An entry's input is the OR of the pipes that write it,
+each behind its write flag, so an entry that no pipe writes sees zeros. At most one pipe writes
+an entry, which an assertion checks. The bypass takes the first candidate only while the queue is
+empty, since only then is it offered. The queue's contents, its order, the drops and the bypass
+timing are unchanged. When no candidate is offered, or the queue holds entries, the bypass now
+shows zeros instead of the first ordered pipe's data, and the table reads it only with a valid
+admission from the bypass.
+
 RTL freeze
 ==========
 
@@ -793,6 +816,13 @@ After the freeze an RTL change needs a reason from a report, a review or a faili
      - The IR drop of release 1.0 (3.75% on VDD and 3.49% on VSS against 2.4%), whose worst points
        lie beside bank macros. The layout with the bank gates alone closed timing (see Power grid
        and IR drop); the table gates left opens at the table pins, and the wider grid overflowed.
+
+   * - 1d092a4
+     - Each pipe's estimate, key and set go from its lane to the admission queue entries and the
+       bypass, and only the queue's control bits follow the rotating order (see Admission lanes).
+     - The own power check of release 1.2 gives one pipe at 40.6% of full-load standard-cell
+       power, and the logic in front of the admission queue draws 92% of its full-load power
+       with one pipe.
 
 Verification
 ============

@@ -82,11 +82,15 @@ module hhd_collector
   logic [PIPES-1:0]                    candidate;
   logic                                slot_old;
   logic                                slot_accept;
-  admission_t [PIPES-1:0]              ordered_entry;
-  logic [PIPES-1:0]                    ordered_ok;
-  logic [PIPES-1:0][PIPE_W:0]          ordered_rank;
-  logic [PIPES-1:0]                    ordered_enqueue;
-  logic [PIPES-1:0][ADMIT_PTR_W-1:0]   ordered_index;
+  admission_t [PIPES-1:0]              pipe_entry;
+  logic [PIPES-1:0][PIPES-1:0]         ahead;
+  logic [PIPES-1:0]                    pipe_ok;
+  logic [PIPES-1:0][PIPE_W:0]          pipe_rank;
+  logic [PIPES-1:0]                    pipe_enqueue;
+  logic [PIPES-1:0][ADMIT_PTR_W-1:0]   pipe_index;
+  logic [PIPES-1:0]                    pipe_first;
+  logic [ADMIT_DEPTH-1:0]              entry_write;
+  admission_t [ADMIT_DEPTH-1:0]        entry_data;
   logic [PIPE_W:0]                     candidate_total;
   logic [PIPE_W:0]                     enqueue_count;
   admission_t                          bypass_entry;
@@ -276,34 +280,49 @@ module hhd_collector
 
   assign slot_accept = !bist_drain && !slot_old;
 
-  // order the candidates starting at the slot's pipe
+  // Each pipe's admission stays in that pipe's lane: only the queue's control bits follow the
+  // rotating order, so the estimate and key of a pipe move no other pipe's logic.
   always_comb begin
-    for (int k = 0; k < PIPES; k++) begin
-      logic [PIPE_W-1:0] pipe;
-      pipe = rotation + PIPE_W'(k);
-      ordered_ok[k] = candidate[pipe] && slot_accept;
-      ordered_entry[k].epoch = head_epoch;
-      ordered_entry[k].set = slot_set[pipe];
-      ordered_entry[k].estimate = estimate[pipe];
-      ordered_entry[k].key = slot_key[pipe];
+    for (int p = 0; p < PIPES; p++) begin
+      pipe_entry[p].epoch = head_epoch;
+      pipe_entry[p].set = slot_set[p];
+      pipe_entry[p].estimate = estimate[p];
+      pipe_entry[p].key = slot_key[p];
+    end
+  end
+
+  // Candidates enter in an order that starts at the rotation. Which pipes come ahead of which
+  // depends on the rotation register alone, so each pipe's rank is a count of the candidates
+  // ahead of it.
+  always_comb begin
+    for (int p = 0; p < PIPES; p++) begin
+      for (int q = 0; q < PIPES; q++) begin
+        ahead[p][q] = (PIPE_W'(q) - rotation) < (PIPE_W'(p) - rotation);
+      end
     end
   end
 
   always_comb begin
-    logic [PIPE_W:0] rank;
-    rank = '0;
-    for (int k = 0; k < PIPES; k++) begin
-      ordered_rank[k] = rank;
-      rank = rank + {{PIPE_W{1'b0}}, ordered_ok[k]};
+    for (int p = 0; p < PIPES; p++) begin
+      pipe_ok[p] = candidate[p] && slot_accept;
+    end
+    for (int p = 0; p < PIPES; p++) begin
+      logic [PIPE_W:0] rank;
+      rank = '0;
+      for (int q = 0; q < PIPES; q++) begin
+        rank = rank + {{PIPE_W{1'b0}}, pipe_ok[q] && ahead[p][q]};
+      end
+      pipe_rank[p] = rank;
     end
   end
 
-  // offer the first candidate straight to the table when the queue is empty
+  // Offer the first candidate straight to the table when the queue is empty. The bypass is read
+  // only then, so it sees zeros while the queue holds entries.
   always_comb begin
-    bypass_entry = ordered_entry[0];
-    for (int k = PIPES - 1; k >= 0; k--) begin
-      if (ordered_ok[k]) begin
-        bypass_entry = ordered_entry[k];
+    bypass_entry = '0;
+    for (int p = 0; p < PIPES; p++) begin
+      if (pipe_first[p]) begin
+        bypass_entry = bypass_entry | pipe_entry[p];
       end
     end
   end
@@ -327,20 +346,34 @@ module hhd_collector
   always_comb begin
     logic [PIPE_W:0] count;
     count = '0;
-    for (int k = 0; k < PIPES; k++) begin
-      ordered_enqueue[k] = ordered_ok[k] && (ADMIT_COUNT_W'(ordered_rank[k]) < queue_space);
-      ordered_index[k] = queue_tail + ADMIT_PTR_W'(ordered_rank[k]);
-      count = count + {{PIPE_W{1'b0}}, ordered_enqueue[k]};
+    for (int p = 0; p < PIPES; p++) begin
+      pipe_enqueue[p] = pipe_ok[p] && (ADMIT_COUNT_W'(pipe_rank[p]) < queue_space);
+      pipe_index[p] = queue_tail + ADMIT_PTR_W'(pipe_rank[p]);
+      pipe_first[p] = pipe_ok[p] && !(|(pipe_ok & ahead[p])) && queue_empty;
+      count = count + {{PIPE_W{1'b0}}, pipe_enqueue[p]};
     end
     enqueue_count = count;
   end
 
+  // An entry takes the OR of the pipes that write it, at most one, so an entry that no pipe
+  // writes sees zeros and not the estimates passing by.
+  always_comb begin
+    for (int i = 0; i < ADMIT_DEPTH; i++) begin
+      entry_write[i] = 1'b0;
+      entry_data[i] = '0;
+      for (int p = 0; p < PIPES; p++) begin
+        if (pipe_enqueue[p] && pipe_index[p] == ADMIT_PTR_W'(i)) begin
+          entry_write[i] = 1'b1;
+          entry_data[i] = entry_data[i] | pipe_entry[p];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     for (int i = 0; i < ADMIT_DEPTH; i++) begin
-      for (int k = 0; k < PIPES; k++) begin
-        if (ordered_enqueue[k] && ordered_index[k] == ADMIT_PTR_W'(i)) begin
-          queue[i] <= ordered_entry[k];
-        end
+      if (entry_write[i]) begin
+        queue[i] <= entry_data[i];
       end
     end
   end
@@ -450,6 +483,13 @@ module hhd_collector
   // the table takes only current estimates, one thing per cycle
   always_ff @(posedge gated_clk) begin
     if (!rst) begin
+      for (int i = 0; i < ADMIT_DEPTH; i++) begin
+        assert ($countones({pipe_enqueue[3] && pipe_index[3] == ADMIT_PTR_W'(i),
+                            pipe_enqueue[2] && pipe_index[2] == ADMIT_PTR_W'(i),
+                            pipe_enqueue[1] && pipe_index[1] == ADMIT_PTR_W'(i),
+                            pipe_enqueue[0] && pipe_index[0] == ADMIT_PTR_W'(i)}) <= 1)
+          else $error("two pipes wrote admission queue entry %0d in one cycle", i);
+      end
       assert (!(pop && !kb_occupied))
         else $error("slot retired before its keys were buffered");
       assert (!(adm_take && !adm_valid))
