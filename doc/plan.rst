@@ -746,6 +746,15 @@ timing are unchanged. When no candidate is offered, or the queue holds entries, 
 shows zeros instead of the first ordered pipe's data, and the table reads it only with a valid
 admission from the bypass.
 
+The table used to compare the admission's set with the set that its read stage will write, on
+the far side of the queue head's multiplexer or the bypass. In the layouts with the admission
+lanes that compare closed the worst setup path, from the queue head or the slot buffer through
+the table's take to a table memory's enable or the table's register-level gate (-46.4 ps and
+-10.9 ps in the flow's extraction). The collector now compares every entry's set and every
+lane's set with the table's read-stage set, which come from registers, and selects the one-bit
+result with the admission. The table passes its read-stage set and write flag to the collector
+and takes the conflict flag back.
+
 RTL freeze
 ==========
 
@@ -817,12 +826,17 @@ After the freeze an RTL change needs a reason from a report, a review or a faili
        lie beside bank macros. The layout with the bank gates alone closed timing (see Power grid
        and IR drop); the table gates left opens at the table pins, and the wider grid overflowed.
 
-   * - 1d092a4
+   * - ADMISSION_COMMIT
      - Each pipe's estimate, key and set go from its lane to the admission queue entries and the
        bypass, and only the queue's control bits follow the rotating order (see Admission lanes).
      - The own power check of release 1.2 gives one pipe at 40.6% of full-load standard-cell
        power, and the logic in front of the admission queue draws 92% of its full-load power
        with one pipe.
+   * - CONFLICT_COMMIT
+     - The collector compares the queue entries' and lanes' sets with the table's read-stage set
+       and gives the table a one-bit conflict flag (see Admission lanes).
+     - The flow's timing report of the first layouts with the admission lanes, whose worst
+       setup path ran through the table's compare of the admission's set.
 
 Verification
 ============

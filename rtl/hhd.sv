@@ -279,7 +279,10 @@ module hhd
   logic [EST_W-1:0]            adm_estimate;
   logic [SET_W-1:0]            adm_set;
   logic                        adm_epoch;
+  logic                        adm_conflict;
   logic                        adm_take;
+  logic                        writing;
+  logic [SET_W-1:0]            writing_set;
   logic                        admit_wake;
   logic                        epoch_pending;
   logic                        epoch_take;
@@ -316,7 +319,10 @@ module hhd
     .adm_estimate  (adm_estimate),
     .adm_set       (adm_set),
     .adm_epoch     (adm_epoch),
+    .adm_conflict  (adm_conflict),
     .adm_take      (adm_take),
+    .writing       (writing),
+    .writing_set   (writing_set),
     .admit_wake    (admit_wake),
     .epoch_pending (epoch_pending),
     .epoch_take    (epoch_take),
@@ -349,7 +355,10 @@ module hhd
     .adm_estimate     (adm_estimate),
     .adm_set          (adm_set),
     .adm_epoch        (adm_epoch),
+    .adm_conflict     (adm_conflict),
     .adm_take         (adm_take),
+    .writing          (writing),
+    .writing_set      (writing_set),
     .admit_wake       (admit_wake),
     .epoch_pending    (epoch_pending),
     .epoch_take       (epoch_take),

@@ -35,7 +35,10 @@ module hhd_collector
   output logic [EST_W-1:0]                    adm_estimate,
   output logic [SET_W-1:0]                    adm_set,
   output logic                                adm_epoch,
+  output logic                                adm_conflict,
   input  logic                                adm_take,
+  input  logic                                writing,
+  input  logic [SET_W-1:0]                    writing_set,
   output logic                                admit_wake,
   output logic                                epoch_pending,
   input  logic                                epoch_take,
@@ -90,6 +93,8 @@ module hhd_collector
   logic [PIPES-1:0][ADMIT_PTR_W-1:0]   pipe_index;
   logic [PIPES-1:0]                    pipe_first;
   logic [ADMIT_DEPTH-1:0]              entry_write;
+  logic [ADMIT_DEPTH-1:0]              entry_writing;
+  logic [PIPES-1:0]                    pipe_writing;
   admission_t [ADMIT_DEPTH-1:0]        entry_data;
   logic [PIPE_W:0]                     candidate_total;
   logic [PIPE_W:0]                     enqueue_count;
@@ -337,6 +342,20 @@ module hhd_collector
   assign adm_estimate = admission.estimate;
   assign adm_set = admission.set;
   assign adm_epoch = admission.epoch;
+
+  // Compare every entry's and every lane's set with the set that the table's read stage will
+  // write, and select the result with the admission. The table's path from the queue head to
+  // its memory enables then carries one bit.
+  always_comb begin
+    for (int i = 0; i < ADMIT_DEPTH; i++) begin
+      entry_writing[i] = (queue[i].set == writing_set);
+    end
+    for (int p = 0; p < PIPES; p++) begin
+      pipe_writing[p] = (slot_set[p] == writing_set);
+    end
+  end
+
+  assign adm_conflict = writing && (queue_empty ? (|(pipe_first & pipe_writing)) : entry_writing[queue_head]);
 
   // Every accepted candidate is written at the tail and a bypassed one is
   // popped again in the same cycle, so the entry enables do not wait for

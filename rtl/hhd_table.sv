@@ -13,7 +13,10 @@ module hhd_table
   input  logic [EST_W-1:0]             adm_estimate,
   input  logic [SET_W-1:0]             adm_set,
   input  logic                         adm_epoch,
+  input  logic                         adm_conflict,
   output logic                         adm_take,
+  output logic                         writing,
+  output logic [SET_W-1:0]             writing_set,
   input  logic                         admit_wake,
   input  logic                         epoch_pending,
   output logic                         epoch_take,
@@ -77,7 +80,6 @@ module hhd_table
   logic                   readout_issue;
   logic                   sweep_issue;
   logic                   any_issue;
-  logic                   adm_conflict;
   logic                   sweep_conflict;
   logic                   readout_conflict;
   logic [SET_W-1:0]       issue_set;
@@ -176,7 +178,8 @@ module hhd_table
 
   // choose the operation that reads this cycle
   assign s1_writes = s1_valid && (s1_op != OP_READOUT);
-  assign adm_conflict = s1_writes && (s1_set == adm_set);
+  assign writing = s1_writes;
+  assign writing_set = s1_set;
   assign sweep_conflict = s1_writes && (s1_set == sweep_set);
   assign readout_conflict = s1_writes && (s1_set == readout_set);
 

@@ -38,6 +38,7 @@ module hhd_collector_tb #(
   logic [EST_W-1:0]                      adm_estimate;
   logic [SET_W-1:0]                      adm_set;
   logic                                  adm_epoch;
+  logic                                  adm_conflict;
   logic                                  adm_take;
   logic                                  admit_wake;
   logic                                  epoch_pending;
@@ -74,7 +75,10 @@ module hhd_collector_tb #(
     .adm_estimate  (adm_estimate),
     .adm_set       (adm_set),
     .adm_epoch     (adm_epoch),
+    .adm_conflict  (adm_conflict),
     .adm_take      (adm_take),
+    .writing       (1'b0),
+    .writing_set   ('0),
     .admit_wake    (admit_wake),
     .epoch_pending (epoch_pending),
     .epoch_take    (epoch_take),

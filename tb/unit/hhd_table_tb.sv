@@ -14,7 +14,10 @@ module hhd_table_tb;
   logic [EST_W-1:0]  adm_estimate;
   logic [SET_W-1:0]  adm_set;
   logic              adm_epoch;
+  logic              adm_conflict;
   logic              adm_take;
+  logic              writing;
+  logic [SET_W-1:0]  writing_set;
   logic              admit_wake = 1'b0;
   logic              epoch_pending = 1'b0;
   logic              epoch_take;
@@ -62,7 +65,10 @@ module hhd_table_tb;
     .adm_estimate     (adm_estimate),
     .adm_set          (adm_set),
     .adm_epoch        (adm_epoch),
+    .adm_conflict     (adm_conflict),
     .adm_take         (adm_take),
+    .writing          (writing),
+    .writing_set      (writing_set),
     .admit_wake       (admit_wake),
     .epoch_pending    (epoch_pending),
     .epoch_take       (epoch_take),
@@ -209,6 +215,7 @@ module hhd_table_tb;
   assign adm_estimate = offered.size() > 0 ? offered[0].estimate : '0;
   assign adm_set = offered.size() > 0 ? offered[0].set : '0;
   assign adm_epoch = offered.size() > 0 ? offered[0].epoch : 1'b0;
+  assign adm_conflict = writing && (writing_set == adm_set);
   assign collector_idle = offered.size() == 0 && staged.size() == 0 && !epoch_pending;
 
   logic take_seen = 1'b0;
