@@ -119,3 +119,40 @@ equiv-bad:
 	  echo "rtl_top: eqcheck exit $$status after $$(( $$(date +%s) - start )) s, $$(grep -o 'Verdict: [A-Z-]*' rtl_top.out | tail -1)"; \
 	  echo "rtl_top $$status $$(( $$(date +%s) - start ))" > status.txt
 	$(call expect_miss,$(PYTHON) scripts/check_equiv.py --status $(EQUIV_BAD_DIR)/status.txt --pending /dev/null)
+
+# The collector of release 1.2 against today's, synthesized by the flow's script, with the
+# admission's key, estimate, set, epoch and set conflict compared only while it is valid. The
+# admission lanes changed what the bypass shows otherwise, and the conflict with the table's read
+# stage, which the table computed before, is given to the old collector by its wrapper. The bad
+# run reverses the rotation and must miss.
+ADMISSION_DIR = $(EQUIV_DIR)_admission
+ADMISSION_BASE ?= 171ca23
+ADMISSION_RTL = rtl/hhd_pkg.sv rtl/hhd_clock_gate.sv rtl/hhd_slot_fifo.sv
+ADMISSION_LIBS = $(filter-out $(EQUIV_SEQ_LIBS),$(EQUIV_LIBS)) $(foreach lib,$(EQUIV_SEQ_LIBS),$(1)/in/lib/$(notdir $(lib:.gz=)))
+# A step that fails before eqcheck gives exit code 2, which neither target takes as an answer.
+admission_proof = rm -rf $(1); mkdir -p $(1)/in/lib $(1)/synth; \
+  ( git show $(ADMISSION_BASE):rtl/hhd_collector.sv > $(1)/base_collector.sv || exit 1; \
+    $(2) || exit 1; \
+    $(SYNTH_EXE) ref --top collector_masked $(EQUIV_LIBS:%=--lib %) -o $(1)/in/base.v $(ADMISSION_RTL) $(1)/base_collector.sv \
+      tests/cases/collector_masked_base.sv || exit 1; \
+    SYNTH_OUT=$(1)/synth SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(EQUIV_LIBS)" SYNTH_LEFS="" SYNTH_UNITS=hhd_collector \
+      SYNTH_TOP=collector_masked SYNTH_RTL="$(ADMISSION_RTL) $(1)/collector.sv tests/cases/collector_masked.sv" \
+      SYNTH_SDC=tests/cases/collector_clock.sdc $(SYNTH_RUN) || exit 1; \
+    cp $(1)/synth/collector_masked.v $(1)/in/collector.v && cp -r $(1)/synth/hints $(1)/in/hints || exit 1; \
+    for lib in $(EQUIV_SEQ_LIBS); do $(PYTHON) tools/equiv_liberty.py $$lib $(1)/in/lib/$$(basename $$lib .gz) || exit 1; done; \
+    $(call equiv_job,['in/base.v'$(comma) 'in/base.v.boxes'],['in/collector.v'$(comma) 'in/base.v.boxes'],admission,$(call ADMISSION_LIBS,$(1)),collector_masked,$(RTL_JOB_KEYS)) || exit 1; \
+    mv $(EQUIV_DIR)/admission.yaml $(1)/admission.yaml ) > $(1)/prepare.log 2>&1; \
+  if [ $$? -ne 0 ]; then tail -5 $(1)/prepare.log; echo "admission: the proof could not be prepared"; status=2; \
+  else cd $(1) && eqcheck --config admission.yaml > admission.out 2>&1; status=$$?; \
+    echo "admission: eqcheck exit $$status, $$(grep -o 'Verdict: [A-Z-]*' $(1)/admission.out | tail -1)"; fi
+
+ADMISSION_REVERSE = sed "s/rotation) < (PIPE_W'(p)/rotation) > (PIPE_W'(p)/" rtl/hhd_collector.sv \
+  > $(ADMISSION_DIR)_bad/collector.sv && if cmp -s rtl/hhd_collector.sv $(ADMISSION_DIR)_bad/collector.sv; then false; fi
+.PHONY: equiv-admission equiv-admission-bad
+equiv-admission:
+	@mkdir -p $(EQUIV_DIR)
+	@$(call admission_proof,$(ADMISSION_DIR),cp rtl/hhd_collector.sv $(ADMISSION_DIR)/collector.sv); exit $$status
+equiv-admission-bad:
+	@mkdir -p $(EQUIV_DIR)
+	@$(call admission_proof,$(ADMISSION_DIR)_bad,$(ADMISSION_REVERSE)); \
+	  if [ $$status -ne 1 ]; then echo "expected a miss, got exit code $$status"; exit 1; fi; echo "the proof found the reversed rotation"
