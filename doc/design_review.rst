@@ -7,7 +7,9 @@ cases through it and recomputing its budgets. Every fault below was shown with a
 fixed in the plan, and the interface specification states the resulting rules. No requirement was
 eased. Cases DR-1 to DR-13 come from the first review, R2-1 to R2-6 from a second review of the
 fixed plan, and the LR cases from a review of the lane and memory clock gates added after the RTL
-freeze. The last column names the bench run (``+test=NAME``) or the check that covers the case.
+freeze, and the AL cases from a review of the admission lanes (the plan's Admission lanes), which
+saw only the requirements and the plan. The last column names the bench run (``+test=NAME``) or the
+check that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -221,3 +223,65 @@ freeze. The last column names the bench run (``+test=NAME``) or the check that c
        bypass removed, the assertion fires in the ``full_load`` run (the ``collide`` run alone
        did not show it).
      - ``full_load``, bank assertion ``read_beside_write_bypassed``
+   * - AL-1
+     - Candidates on pipes 3 and 0 with the rotation at 3 and the tail at 7. If a pipe took its
+       flags from position ``p + r`` instead of ``p - r``, pipes 1 and 2 would write their stale
+       lane data to entries 7 and 0 and the two candidates would be lost without a drop. The two
+       directions agree at rotations 0 and 2.
+     - high
+     - Each pipe's rank counts the candidates of the pipes ahead of it, and pipe ``q`` is ahead
+       of pipe ``p`` when ``(q - r) mod 4 < (p - r) mod 4``, so no position is mapped back.
+     - ``make equiv-admission``; ``make equiv-admission-bad`` reverses the order and misses
+   * - AL-2
+     - With only pipe 2 a candidate after all four pipes have run, a first or write flag without
+       the candidate term lets shut lanes add their stale key, estimate and set to the bypass or
+       an entry, with the admission valid.
+     - high
+     - Both flags include the pipe's candidate flag. An entry takes the OR of its writers, and an
+       assertion holds each entry to at most one writer.
+     - ``make equiv-admission``, collector assertion
+   * - AL-3
+     - The queue is empty, candidates stand on pipes 1 and 2 with the rotation at 2, and the table
+       takes the bypass in the same cycle. A wrong index would admit pipe 2 twice or leave entry 5
+       holding old data.
+     - high
+     - Indexes and write flags are the earlier ones, per pipe. The bypassed candidate is still
+       written at the tail and popped in the same cycle.
+     - ``make equiv-admission``, ``latency``
+   * - AL-4, AL-5
+     - A full queue with four candidates, or one free entry with two. A write flag that missed
+       the limit would overwrite a live entry with one writer, which the one-writer assertion does
+       not see.
+     - medium
+     - The limit and the drop count come from the same ranks as before.
+     - ``make equiv-admission`` (every queue state, register by register), ``backpressure``
+   * - AL-7, AL-8
+     - An epoch change while entries wait, and a BIST drain, were not described next to the
+       change.
+     - low
+     - The marker passes beside the queue as a pending flag and the discard counts are unchanged,
+       so the change does not touch them.
+     - ``make equiv-admission``, ``epoch``, ``mbist``
+   * - AL-9
+     - The one-writer assertion could fire in the four-state reset simulation before the reset
+       is known.
+     - low
+     - The assertion sits in the branch taken only while ``rst`` is low, which an unknown reset
+       does not take.
+     - ``make check-reset``
+   * - AL-11
+     - With one pipe the bypass follows the first candidate in every slot although the table
+       reads it only while the queue is empty, which it rarely is with one pipe at full rate.
+     - medium
+     - The first flag includes the queue's empty flag, so the bypass shows zeros while the queue
+       holds entries.
+     - own power check on the final layout, ``make equiv-admission``
+   * - AL-13
+     - The bypass address to the table memory now waits for the first flag, which is deeper than
+       the registered rotation select that chose the data before.
+     - low
+     - The pipes ahead of each pipe come from the rotation register alone, so the first flag is
+       two gates behind the candidate flags. Synthesized alone, the collector's worst path is
+       66 ps shorter than before.
+     - sign-off slack at SS on the final layout
+
