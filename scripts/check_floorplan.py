@@ -444,7 +444,7 @@ class Netlist:
         return None
 
     def is_buffer(self, inst):
-        return re.match(r"(BUF|INV|HB)", self.master(inst)) is not None
+        return re.match(r"(BUF|INV|CKINV|HB)", self.master(inst)) is not None
 
     def clock_root(self, net, depth=0):
         if depth > 64 or net is None:
