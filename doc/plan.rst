@@ -837,6 +837,13 @@ After the freeze an RTL change needs a reason from a report, a review or a faili
        and gives the table a one-bit conflict flag (see Admission lanes).
      - The flow's timing report of the first layouts with the admission lanes, whose worst
        setup path ran through the table's compare of the admission's set.
+   * - COMPARE_COMMIT
+     - The table compares estimates after the macro outputs as a tree of bit pairs, five levels
+       deep, instead of with the plain operator. The function is unchanged.
+     - The flow's timing report of the layout with the conflict flag, whose worst setup path ran
+       from a table macro's output through a ripple of nine gates into ``newer_q``
+       (-9.1 ps in the flow's extraction). The same compare as a tree synthesized six gates
+       deep.
 
 Verification
 ============

@@ -52,6 +52,7 @@ module hhd_table
   localparam int WAY_W = 128;
   localparam int PAIRS = WAYS * (WAYS - 1) / 2;
   localparam int SWEEP_WAIT_MAX = 15;
+  localparam int EST_LEAVES = 2 ** $clog2(EST_W);
 
   typedef enum logic [1:0] {
     OP_ADMIT   = 2'd0,
@@ -304,11 +305,35 @@ module hhd_table
       for (int w = 0; w < WAYS; w++) begin
         key_equal_q[w] <= (read_way[w][KEY_W-1:0] == s1_key);
         zero_q[w] <= (read_way[w][KEY_W +: EST_W] == '0);
-        newer_q[w] <= (s1_estimate > read_way[w][KEY_W +: EST_W]);
+        newer_q[w] <= estimate_greater(s1_estimate, read_way[w][KEY_W +: EST_W]);
       end
       not_above_q <= pair_order(read_way);
     end
   end
+
+  // Compare estimates as a tree of bit pairs, from the low bits up. These compares follow the
+  // macro outputs in the read cycle, and synthesis left the plain operator as a ripple of nine
+  // gates.
+  function automatic logic estimate_greater(input logic [EST_W-1:0] a, input logic [EST_W-1:0] b);
+    logic [EST_LEAVES-1:0] greater;
+    logic [EST_LEAVES-1:0] equal;
+    for (int i = 0; i < EST_LEAVES; i++) begin
+      if (i < EST_W) begin
+        greater[i] = a[i] && !b[i];
+        equal[i] = (a[i] == b[i]);
+      end else begin
+        greater[i] = 1'b0;
+        equal[i] = 1'b1;
+      end
+    end
+    for (int width = EST_LEAVES / 2; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        greater[i] = greater[2*i+1] || (equal[2*i+1] && greater[2*i]);
+        equal[i] = equal[2*i+1] && equal[2*i];
+      end
+    end
+    return greater[0];
+  endfunction
 
   // pair bit (i, j), i < j, is set when way i's estimate is at most way j's
   function automatic logic [PAIRS-1:0] pair_order(input logic [WAYS-1:0][WAY_W-1:0] ways);
@@ -317,7 +342,7 @@ module hhd_table
     n = 0;
     for (int i = 0; i < WAYS; i++) begin
       for (int j = i + 1; j < WAYS; j++) begin
-        order[n] = (ways[i][KEY_W +: EST_W] <= ways[j][KEY_W +: EST_W]);
+        order[n] = !estimate_greater(ways[i][KEY_W +: EST_W], ways[j][KEY_W +: EST_W]);
         n++;
       end
     end
