@@ -28,6 +28,11 @@ set_keep_hierarchy -across $::env(SYNTH_UNITS)
 read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Leave room for the skew between gated branches, which the layout's tree spreads over 60 to
+# 110 ps. Built at the plain period, the table's estimate compare and the crossbar's length
+# sums came out as ripples with no margin for it.
+set_clock_uncertainty 60 [all_clocks]
+
 # stages and hints guide the equivalence check and leave the netlist as it is
 synthesize -effort medium -stages $out/stages
 
