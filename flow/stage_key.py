@@ -18,7 +18,7 @@ STAGE_FILES = {
     "floorplan": ["synth/hhd.v", "constraints/hhd_func.sdc", "flow/floorplan_pre.tcl", "flow/pins.tcl",
                   "flow/scan_procs.tcl", "flow/scan_swap.tcl", "flow/macro_place.tcl", "flow/regions.tcl",
                   "flow/pdn.tcl"],
-    "place": ["flow/scan_procs.tcl", "flow/scan_stitch.tcl", "flow/place_repair.tcl"],
+    "place": ["flow/scan_procs.tcl", "flow/scan_stitch.tcl", "flow/place_repair.tcl", "flow/scan_enable.tcl"],
     "cts": ["flow/scan_procs.tcl", "flow/set_rc.tcl", "flow/cts_pre.tcl", "flow/cts_post.tcl",
             "flow/clock_procs.tcl", "flow/port_clocks.tcl"],
     "route": [],
