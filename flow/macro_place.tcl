@@ -164,18 +164,30 @@ set table_y [on_grid [expr {$core_top - $north_band - [llength $tables] * $table
 # lowest pin (rd_out[0], M4) lay on the lower one's edge, and its wire broke M4 spacing to
 # that memory's obstruction, the one router fault left. The gap is too narrow for a row.
 set table_gap 0.48
+set first_table 1
 foreach entry [lsort -index 0 -dictionary $tables] {
   lassign $entry name inst
-  place_macro -macro_name [$inst getName] -location [list [between_tracks $table_x [$inst getMaster] R0] $table_y] -orientation R0
+  set x [between_tracks $table_x [$inst getMaster] R0]
+  place_macro -macro_name [$inst getName] -location [list $x $table_y] -orientation R0
   $inst setPlacementStatus FIRM
+
+  # Keep logic back from the pin edge where two memories meet. Both pin columns end there,
+  # and the router left its markers within 16 um west of that seam in a layout whose cells
+  # crowded it.
+  if {!$first_table} {
+    set seam [expr {$table_y - $table_gap / 2.0}]
+    lappend soft_blockages [list [expr {$x - $::env(HHD_TABLE_SEAM_DEPTH)}] [expr {$seam - $::env(HHD_TABLE_SEAM_HALF)}] \
+      $x [expr {$seam + $::env(HHD_TABLE_SEAM_HALF)}]]
+  }
+  set first_table 0
   set table_y [expr {$table_y + $table_height + $table_gap}]
 }
 
-# soft blockages over the channel mouths
+# soft blockages over the channel mouths and the table seam
 foreach box $soft_blockages {
   lassign $box x0 y0 x1 y1
   set blockage [odb::dbBlockage_create $block \
     [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
   $blockage setSoft
 }
-puts "Placed [expr {[llength $banks] + [llength $tables]}] memories, [llength $soft_blockages] soft blockages at channel mouths"
+puts "Placed [expr {[llength $banks] + [llength $tables]}] memories, [llength $soft_blockages] soft blockages at channel mouths and table seams"
