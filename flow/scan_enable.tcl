@@ -8,7 +8,7 @@
 # copies.
 set scan_enable_limit 96
 
-# nets of the tree from the port down, through buffers only
+# nets of the tree from the port down, through buffers and inverters
 proc scan_enable_nets {block} {
   set nets {}
   set queue [list [port_net $block scan_en]]
@@ -17,7 +17,7 @@ proc scan_enable_nets {block} {
     lappend nets $net
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
         continue
       }
       lappend queue [[$inst findITerm Y] getNet]
