@@ -164,30 +164,56 @@ set table_y [on_grid [expr {$core_top - $north_band - [llength $tables] * $table
 # lowest pin (rd_out[0], M4) lay on the lower one's edge, and its wire broke M4 spacing to
 # that memory's obstruction, the one router fault left. The gap is too narrow for a row.
 set table_gap 0.48
-set first_table 1
+set table_bottom $table_y
 foreach entry [lsort -index 0 -dictionary $tables] {
   lassign $entry name inst
   set x [between_tracks $table_x [$inst getMaster] R0]
   place_macro -macro_name [$inst getName] -location [list $x $table_y] -orientation R0
   $inst setPlacementStatus FIRM
-
-  # Keep logic back from the pin edge where two memories meet. Both pin columns end there,
-  # and the router left its markers within 16 um west of that seam in a layout whose cells
-  # crowded it.
-  if {!$first_table} {
-    set seam [expr {$table_y - $table_gap / 2.0}]
-    lappend soft_blockages [list [expr {$x - $::env(HHD_TABLE_SEAM_DEPTH)}] [expr {$seam - $::env(HHD_TABLE_SEAM_HALF)}] \
-      $x [expr {$seam + $::env(HHD_TABLE_SEAM_HALF)}]]
-  }
-  set first_table 0
   set table_y [expr {$table_y + $table_height + $table_gap}]
 }
 
-# soft blockages over the channel mouths and the table seam
+# Keep cells out of a strip in front of the tables' pin column, so that their 1,030 M4 pins
+# spread out before the wires drop to the cells. With only the halo there, the router left
+# unrouted nets within 20 um west of that column in three of seven layouts. The rows are cut
+# there, as a halo cuts them, so that taps and end caps stand outside the strip.
+set strip_x0 [expr {round(($x - $::env(HHD_TABLE_PIN_STRIP)) * $dbu)}]
+set strip_x1 [expr {round($x * $dbu)}]
+set strip_y0 [expr {round($table_bottom * $dbu)}]
+set strip_y1 [expr {round(($table_y - $table_gap) * $dbu)}]
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $strip_y0 || [$box yMin] >= $strip_y1 || [$box xMax] <= $strip_x0 || [$box xMin] >= $strip_x1} {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set step [$row getSpacing]
+  set row_x0 [$box xMin]
+  set row_x1 [$box xMax]
+  set row_y [$box yMin]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($strip_x0 - $row_x0) / $step}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $row_x0 $row_y $orient HORIZONTAL $west_sites $step
+  }
+  set east_x [expr {$row_x0 + (($strip_x1 - $row_x0 + $step - 1) / $step) * $step}]
+  set east_sites [expr {($row_x1 - $east_x) / $step}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $step
+  }
+  incr cut
+}
+puts [format "Cut %d rows %.2f to %.2f um west of the table pins" $cut \
+  [expr {$strip_x0 / double($dbu)}] [expr {$strip_x1 / double($dbu)}]]
+
+# soft blockages over the channel mouths
 foreach box $soft_blockages {
   lassign $box x0 y0 x1 y1
   set blockage [odb::dbBlockage_create $block \
     [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
   $blockage setSoft
 }
-puts "Placed [expr {[llength $banks] + [llength $tables]}] memories, [llength $soft_blockages] soft blockages at channel mouths and table seams"
+puts "Placed [expr {[llength $banks] + [llength $tables]}] memories, [llength $soft_blockages] soft blockages at channel mouths"
