@@ -282,6 +282,8 @@ check that covers the case.
      - low
      - The pipes ahead of each pipe come from the rotation register alone, so the first flag is
        two gates behind the candidate flags. Synthesized alone, the collector's worst path is
-       66 ps shorter than before.
-     - sign-off slack at SS on the final layout
+       66 ps shorter than before. The first layouts still missed setup from the queue head and
+       the slot buffer to the table's take, so the collector now compares every entry's and
+       lane's set with the table's read-stage set and gives the table one selected bit.
+     - flow and sign-off slack at SS on the final layout
 

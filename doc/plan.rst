@@ -402,6 +402,11 @@ grid with a channel of 18.024 um, so both members' pins lie between tracks and t
 keep at least 14 um for their taps. Placement regions hold each pipe's ingress buffer and the
 report buffer over their own pins.
 
+The two table macros carry 1,030 pins on one 94 um column (M4), each macro's read data at its
+foot and its write data above. The rows of an 8 um strip in front of that column are cut, so
+that the wires leave the pins before they drop to the cells. With only the 2 um halo there, the
+router left unrouted nets in front of the column in three of seven layouts.
+
 Port budgets
 ============
 
@@ -444,6 +449,12 @@ The two clocks are asynchronous. Every crossing is a request and acknowledge han
 period. While shifting, the tester drives both clock ports from one 100 MHz tester clock, in phase
 and at 50% duty cycle. The shift constraints time the two clocks together at 10 ns, and the
 functional and shift modes must both close.
+
+Synthesis adds 60 ps of uncertainty to both clocks, which the constraints do not carry. The tree
+leaves 60 to 110 ps between the gated branches of one unit, and at the plain period synthesis
+built the table's estimate compares and the crossbar's length sums as ripples with no room for
+it. Three layouts of one design synthesized with 0, 60 and 90 ps ended at -108.8, +5.3 and
+-24.0 ps of setup slack in the flow's extraction.
 
 Clock gating
 ------------
@@ -544,6 +555,11 @@ hold is excepted in shift mode. Neither mode times a capture pulse on both clock
 must mask the registers that they capture into. A scan shift simulation through every chain
 checks the stitching, and the scan check fails a chain that changes clock domain without a
 lockup latch.
+
+The functional constraints hold ``scan_en`` at 0, so no repair looks at the fan-out of its buffer
+tree, and the setup repair after placement once left one buffer on 113 enable pins. After that
+repair every net of the tree with more than 96 loads is split by place, each part behind a copy
+of its driver, and the floorplan check holds every net of the tree to 100 loads.
 
 Memory BIST and initialization
 ==============================
@@ -826,18 +842,18 @@ After the freeze an RTL change needs a reason from a report, a review or a faili
        lie beside bank macros. The layout with the bank gates alone closed timing (see Power grid
        and IR drop); the table gates left opens at the table pins, and the wider grid overflowed.
 
-   * - ADMISSION_COMMIT
+   * - eab6858
      - Each pipe's estimate, key and set go from its lane to the admission queue entries and the
        bypass, and only the queue's control bits follow the rotating order (see Admission lanes).
      - The own power check of release 1.2 gives one pipe at 40.6% of full-load standard-cell
        power, and the logic in front of the admission queue draws 92% of its full-load power
        with one pipe.
-   * - CONFLICT_COMMIT
+   * - cb5fdb4
      - The collector compares the queue entries' and lanes' sets with the table's read-stage set
        and gives the table a one-bit conflict flag (see Admission lanes).
      - The flow's timing report of the first layouts with the admission lanes, whose worst
        setup path ran through the table's compare of the admission's set.
-   * - COMPARE_COMMIT
+   * - f80e3f1
      - The table compares estimates after the macro outputs as a tree of bit pairs, five levels
        deep, instead of with the plain operator. The function is unchanged.
      - The flow's timing report of the layout with the conflict flag, whose worst setup path ran
