@@ -771,6 +771,9 @@ lane's set with the table's read-stage set, which come from registers, and selec
 result with the admission. The table passes its read-stage set and write flag to the collector
 and takes the conflict flag back.
 
+On the layout of release 1.3 one pipe takes 37.9% of full-load standard-cell power (27.059 of
+71.458 mW) and idle 3.7%, where release 1.2 read 40.6% (run record "One-pipe power").
+
 RTL freeze
 ==========
 

@@ -3,9 +3,9 @@ Closure after the admission lanes
 
 The admission lanes (plan, Admission lanes) changed the collector after release 1.2. The first
 layout of that netlist took one pipe from 40.6% to 37.2% of full-load standard-cell power, but it
-missed setup in the flow by 10.9 ps. Ten more layouts followed before one closed. Each ran
-``make THREADS=4 final`` from synthesis, and the figures below are the flow's own, on its
-extraction of the routed and repaired layout.
+missed setup in the flow by 10.9 ps. Eight more layouts followed, the last of which closed, and
+two more compared the synthesis margin. Each ran ``make THREADS=4 final``, and the figures below
+are the flow's own, on its extraction of the routed and repaired layout.
 
 Setup paths
 -----------
@@ -67,7 +67,7 @@ Runs
      - Setup SS
      - Hold FF
      - Worst setup path
-   * - Admission lanes, first form (1d092a4)
+   * - Admission lanes, first form (flags taken back from the ordered positions; amended into eab6858)
      - routed
      - -10.9
      - +9.0

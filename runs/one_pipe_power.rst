@@ -201,8 +201,103 @@ because the repair of each layout sizes and buffers differently and the full-loa
 with it (72.8 to 74.2 mW). Release 1.1's layout passed by 0.01 points, inside that spread, and
 release 1.2's misses by 0.6. The rest is what the previous sections found: the
 table and report stream work nearly as hard for one pipe as for four, and the clock network
-with one pipe still draws about half of its full-load power. A per-unit split of these
-layouts was not made.
+with one pipe still draws about half of its full-load power. Of these layouts only release
+1.2's was split by unit (below).
+
+Admission lanes
+---------------
+
+Release 1.2's layout was split by unit from the check's own activity: every instance's power
+from the analysis, and each unnamed cell given the unit of the named cells it connects to. The
+largest share that did not follow the traffic was the collector's admission queue.
+
+.. list-table:: Standard-cell power by unit, release 1.2 (mW)
+   :header-rows: 1
+
+   * - Unit
+     - Full load
+     - One pipe
+     - Share
+   * - Collector
+     - 16.0
+     - 7.1
+     - 45%
+   * - of which logic in front of the admission queue entries
+     - 1.78
+     - 1.64
+     - 92%
+   * - of which the admission queue entries
+     - 0.55
+     - 0.56
+     - 101%
+   * - Banks, both rows
+     - 13.3
+     - 5.6
+     - 42%
+   * - Rows outside the banks (crossbars, returns, lane logic)
+     - 19.3
+     - 8.3
+     - 43%
+   * - Dispatch
+     - 10.3
+     - 3.0
+     - 29%
+   * - Table engine
+     - 3.3
+     - 2.3
+     - 70%
+   * - Ingress 0, the busy pipe
+     - 2.5
+     - 1.9
+     - 76%
+   * - Report stream
+     - 2.0
+     - 1.4
+     - 68%
+
+The queue takes candidates in an order that rotates over the pipes by slot, and each pipe's
+estimate, key and set passed through a rotating multiplexer into an ordered position before the
+entries selected from those positions. With one pipe busy its data moved to another position at
+every slot, so every position and every entry input followed it. The third design keeps each
+pipe's data in its own lane up to the entries and the bypass, and only the queue's control bits
+follow the rotation (plan, Admission lanes). A review of the plan's text and an equivalence proof
+of the new collector against release 1.2's, with the admission compared only while it is valid
+(``make equiv-admission``), cover its cases (design review, AL cases).
+
+.. list-table:: One-pipe power with the admission lanes, final layouts
+   :header-rows: 1
+
+   * - Layout
+     - Full load (mW)
+     - One pipe (mW)
+     - One pipe, share
+     - Idle, share
+   * - Release 1.2 (171ca23)
+     - 74.171
+     - 30.081
+     - 40.6%
+     - 3.2%
+   * - Admission lanes, first form (flags taken back from the ordered positions; amended into eab6858)
+     - 72.431
+     - 26.937
+     - 37.2%
+     - 2.8%
+   * - With the conflict flag (cb5fdb4)
+     - 70.783
+     - 26.531
+     - 37.5%
+     - 3.0%
+   * - Release candidate (11c39e8): compare trees, 60 ps synthesis margin, table pin strip
+     - 71.458
+     - 27.059
+     - 37.9%
+     - 3.7%
+
+The first layout with the lanes took 3.1 mW off one pipe and 1.7 mW off full load. The timing
+fixes that followed (run record "Closure after the admission lanes") cost one pipe 0.1 mW and
+0.7 points of share, but the limit is met by 2.1 points, more than three times the 0.6-point
+spread between layouts of one netlist. The figures come from ``make check-power`` on each final
+layout (for the last, on the candidate layout before the release run repeated it).
 
 What was not run
 ----------------

@@ -49,3 +49,15 @@ m7_0600_hang_after_tree,6fb17cb,eco,2,,0.2,0.0,7.9,,0,47286,port_clock.rst
 release_1_2_old_views,66b9ac6,signoff,2,97736,5.9,0.0,7.4,,0,47286,release_1_2.rst
 release_1_2,171ca23,signoff,2,97736,5.9,0.0,7.4,,0,47286,release_1_2.rst
 scan_enable_split_trial,171ca23,eco,2,,-41.7,,7.0,,,47286,release_1_2.rst
+admission_lanes_first_form,eab6858,eco,2,,-10.9,,9.0,553,0,47286,admission_closure.rst
+admission_lanes_ranks,eab6858,route,2,,,,,404,623,47286,admission_closure.rst
+admission_lanes_seam,61aa935,eco,2,,-46.4,,9.2,387,0,47286,admission_closure.rst
+conflict_flag,cb5fdb4,eco,2,,-9.1,,5.7,,,47286,admission_closure.rst
+compare_trees,f80e3f1,eco,2,,-24.3,,3.1,,,47286,admission_closure.rst
+synthesis_margin_60,3e17220,route,2,98595,,,,432,208,47286,admission_closure.rst
+synthesis_margin_90,3e17220,route,2,,,,,485,298,47286,admission_closure.rst
+pin_strip_blockage,6ca7342,place,2,,,,,,,47286,admission_closure.rst
+pin_strip_margin_60,6ca7342,eco,2,98595,5.3,0.0,4.9,950,0,47286,admission_closure.rst
+pin_strip_margin_90,6ca7342,eco,2,,-24.0,,2.0,761,,47286,admission_closure.rst
+pin_strip_margin_0,6ca7342,eco,2,,-108.8,,0.8,692,,47286,admission_closure.rst
+release_1_3,11c39e8,signoff,2,98581,13.0,0.0,3.9,950,0,47286,release_1_3.rst
