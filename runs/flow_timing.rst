@@ -165,3 +165,13 @@ read path and up to 2.7 ps on the others, lies in the timers, which read those p
 the same parasitics; its cause has not been found. The flow's figures stay below sign-off's, so
 the repair works to a stricter figure than sign-off's, and a layout that the flow check fails by
 a few ps at SS can still pass sign-off.
+
+Release 1.3
+-----------
+
+On the layout of release 1.3 the flow reads +5.31 ps of setup at SS and +4.85 ps of hold at FF
+on its extraction, and sign-off +13.0 ps and +3.9 ps. Setup reads 7.7 ps lower in the flow, as
+on release 1.1's layout, and hold 1.0 ps higher. The worst setup paths both cross the bypass
+from the collector into the table's read stage: the flow's from the slot buffer's head flag to
+``s1_key``, sign-off's from a row value buffer's head flag to ``s1_estimate``. The split of the
+gap between parasitics and timers was not measured again.
