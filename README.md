@@ -37,6 +37,8 @@ Closed since release 1.2:
   admission lanes").
 - Routing near the table memories: the rows of an 8 um strip in front of their 1,030-pin column
   are cut. Three of seven layouts before it stopped with unrouted nets there.
+- CI (`make ci` in a clean clone with an empty HOME) passes in 9 minutes at commit 17ed805, the
+  equivalence jobs in 23 s at four threads.
 
 Open:
 
