@@ -1,5 +1,8 @@
 // Collector with the admission's data shown only while it is valid
 
+// With COLLECTOR_BASE the wrapper holds release 1.2's collector, which left the compare of the
+// admission's set with the table's read-stage set to the table, so the wrapper makes it.
+
 module collector_masked
   import hhd_pkg::*;
 (
@@ -49,8 +52,15 @@ module collector_masked
     .clk, .rst, .scan_en, .mem_ready, .ret_valid, .ret_marker, .ret_epoch, .ret_lane_valid, .ret_value,
     .ret_above, .ret_wake, .kb_write, .kb_marker, .kb_lane_valid, .kb_key, .kb_set, .kb_wake, .kb_lane_wake,
     .slot_retired, .bist_drain, .drop_count, .adm_valid, .adm_key(key), .adm_estimate(estimate), .adm_set(set),
+`ifdef COLLECTOR_BASE
+    .adm_epoch(epoch), .adm_take, .admit_wake, .epoch_pending, .epoch_take, .table_epoch, .collector_idle
+  );
+
+  assign conflict = writing && (writing_set == set);
+`else
     .adm_epoch(epoch), .adm_conflict(conflict), .adm_take, .writing, .writing_set, .admit_wake, .epoch_pending, .epoch_take, .table_epoch, .collector_idle
   );
+`endif
 
   assign adm_key = adm_valid ? key : '0;
   assign adm_estimate = adm_valid ? estimate : '0;
