@@ -123,7 +123,7 @@ equiv-bad:
 # The collector of release 1.2 against today's, synthesized by the flow's script, with the
 # admission's key, estimate, set, epoch and set conflict compared only while it is valid. The
 # admission lanes changed what the bypass shows otherwise, and the conflict with the table's read
-# stage, which the table computed before, is given to the old collector by its wrapper. The bad
+# stage, which the table computed before, is made for the old collector by its wrapper. The bad
 # run reverses the rotation and must miss.
 ADMISSION_DIR = $(EQUIV_DIR)_admission
 ADMISSION_BASE ?= 171ca23
@@ -133,8 +133,8 @@ ADMISSION_LIBS = $(filter-out $(EQUIV_SEQ_LIBS),$(EQUIV_LIBS)) $(foreach lib,$(E
 admission_proof = rm -rf $(1); mkdir -p $(1)/in/lib $(1)/synth; \
   ( git show $(ADMISSION_BASE):rtl/hhd_collector.sv > $(1)/base_collector.sv || exit 1; \
     $(2) || exit 1; \
-    $(SYNTH_EXE) ref --top collector_masked $(EQUIV_LIBS:%=--lib %) -o $(1)/in/base.v $(ADMISSION_RTL) $(1)/base_collector.sv \
-      tests/cases/collector_masked_base.sv || exit 1; \
+    $(SYNTH_EXE) ref --top collector_masked $(EQUIV_LIBS:%=--lib %) -D COLLECTOR_BASE -o $(1)/in/base.v $(ADMISSION_RTL) \
+      $(1)/base_collector.sv tests/cases/collector_masked.sv || exit 1; \
     SYNTH_OUT=$(1)/synth SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(EQUIV_LIBS)" SYNTH_LEFS="" SYNTH_UNITS=hhd_collector \
       SYNTH_TOP=collector_masked SYNTH_RTL="$(ADMISSION_RTL) $(1)/collector.sv tests/cases/collector_masked.sv" \
       SYNTH_SDC=tests/cases/collector_clock.sdc $(SYNTH_RUN) || exit 1; \
