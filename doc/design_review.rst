@@ -276,6 +276,13 @@ check that covers the case.
      - The first flag includes the queue's empty flag, so the bypass shows zeros while the queue
        holds entries.
      - own power check on the final layout, ``make equiv-admission``
+   * - AL-12
+     - The plan gave no expected saving, so the change was not shown to clear 40% by more than
+       the 0.6-point spread between layouts of one netlist.
+     - medium
+     - Measured on the final layouts instead: 37.2% on the first layout with the lanes and 37.9%
+       on release 1.3's, 2.1 points inside the limit.
+     - own power check on the final layout, ``one_pipe``, ``full_load`` and ``idle``
    * - AL-13
      - The bypass address to the table memory now waits for the first flag, which is deeper than
        the registered rotation select that chose the data before.
