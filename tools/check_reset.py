@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import re
 import shutil
 import subprocess
@@ -11,9 +12,10 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
 import kit_cells  # noqa: E402
+from netlist import spare_note, verilog_spares  # noqa: E402
 from simulator import SimError, error_lines, simulate  # noqa: E402
 
-BUILD = Path("build").resolve() / "checks" / "reset"
+BUILD = Path(os.environ.get("HHD_CHECKS", "build/checks")).resolve() / "reset"
 BENCH = Path("scripts/sim/hhd_reset_tb.sv")
 TOP = "hhd_reset_tb"
 RELEASE = re.compile(r"^(core|fabric) reset released after \d+ cycles at ([\d.]+) ns")
@@ -81,7 +83,7 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     failures = []
     try:
-        design = json.loads(Path("design.json").read_text())
+        design = json.loads(Path(os.environ.get("HHD_DESIGN", "design.json")).read_text())
         root = Path(".")
         if arguments.patch:
             root = work / "tree"
@@ -101,6 +103,8 @@ def main():
         for name, netlist in runs:
             if netlist is not None and not Path(netlist).is_file():
                 raise OSError(f"no netlist {netlist}")
+            if netlist is not None:
+                log(f"{name}: spare cells, tied low and reaching no output: {spare_note(verilog_spares(netlist))}")
             files = sources(design, netlist, root, work)
             missing = [str(path) for path in files + [BENCH] if not Path(path).is_file()]
             if missing:

@@ -5,6 +5,11 @@
 EQUIV_DIR = $(shell mkdir -p $(BUILD) && readlink -f $(BUILD))/equiv
 EQUIV_SYNTH = $(EQUIV_DIR)/synth
 EQUIV_WALL ?= 3600
+
+# The layout stage whose netlist is proved: the repaired routed layout, or final for an ECO,
+# whose target builds its layout and synthesis before the proof.
+EQUIV_STAGE ?= eco
+EQUIV_INPUTS ?= $(LAYOUT)/$(EQUIV_STAGE).def $(SYNTH_DIR)/hhd.v
 EQUIV_LIBS = $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*) $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*) \
   $(MEMORIES:%=$(LIB_DIR)/%.lib)
 comma := ,
@@ -61,7 +66,7 @@ NETLIST_JOB_KEYS = "golden_x: free"
 # Scan is held off, its outputs are taken off every design and its lockup latches pass as wires.
 # Both clocks are listed, and the guard against new clock pulses is off because the design has two.
 .PHONY: equiv equiv-bad
-equiv: $(LAYOUT)/eco.def $(SYNTH_DIR)/hhd.v
+equiv: $(EQUIV_INPUTS)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in/lib $(EQUIV_SYNTH)
 	echo $(EQUIV_JOBS) > $(EQUIV_DIR)/jobs.txt
@@ -71,7 +76,7 @@ equiv: $(LAYOUT)/eco.def $(SYNTH_DIR)/hhd.v
 	  || echo "equiv: the second run's flat netlist differs from the flow's, which hier_flat has to prove"
 	cp -r $(EQUIV_SYNTH)/hints $(EQUIV_DIR)/in/hints
 	@echo "equiv: netlists and references"
-	STAGE_ODB=$(LAYOUT)/eco.odb NETLIST=$(EQUIV_DIR)/in/route.v $(PNR_RUN) tools/equiv_netlist.tcl \
+	STAGE_ODB=$(LAYOUT)/$(EQUIV_STAGE).odb NETLIST=$(EQUIV_DIR)/in/route.v $(PNR_RUN) tools/equiv_netlist.tcl \
 	  > $(EQUIV_DIR)/netlist.log 2>&1
 	$(PYTHON) tools/equiv_ports.py $(EQUIV_DIR)/in/route.v --remove-output scan_out --pass-latch 'scan_lockup_\d+' \
 	  > $(EQUIV_DIR)/in/net.v
