@@ -69,8 +69,15 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.70
 export TNS_END_PERCENT = 100
 
-# chains stitched by location once the cells have places
-export POST_GLOBAL_PLACE_TCL = $(HHD_FLOW_DIR)/scan_stitch.tcl
+# chains stitched by location once the cells have places, then the spare clusters placed
+export POST_GLOBAL_PLACE_TCL = $(HHD_FLOW_DIR)/global_place_post.tcl
+
+# Spare clusters of LVT cells for metal-only changes, about 1% of the cells. The AO22 with one
+# of the inverters on its select stands in for a two-input mux, which the kit lacks.
+export HHD_SPARE_CELLS = INVx2 INVx2 BUFx2 NAND2x1 NOR2x1 AND2x2 AND2x2 OR2x2 AOI21x1 OAI21x1 \
+  AOI22x1 OAI22x1 XOR2x1 XNOR2x1 AO22x1 TIELOx1
+export HHD_SPARE_SHARE = 0.01
+export HHD_SPARE_UNITS = collector candidate_table regs core_config g_row[0].sketch_row.xbar g_row[1].sketch_row.xbar
 
 # setup repair after the electrical repair, before detailed placement
 export POST_RESIZE_TCL = $(HHD_FLOW_DIR)/place_repair.tcl

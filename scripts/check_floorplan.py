@@ -5,7 +5,7 @@ import argparse
 import os
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 from pathlib import Path
 
 TARGET_UTILIZATION = 0.63
@@ -15,6 +15,10 @@ CHAIN_COUNT = 16
 SCAN_EN_FANOUT = 100
 BANK_MASTER = "fakeregfile_128x64"
 TABLE_MASTER = "fakeram7_64x256"
+SPARE_PREFIX = "spare_"
+SPARE_FLAVOUR = "_ASAP7_75t_L"
+SPARE_REACH = 10.0
+SPARE_PRESENCE = 0.10
 ROW_PATTERNS = [r"rows\[(\d+)\]", r"u_row_(\d+)", r"row_(\d+)\.", r"row\[(\d+)\]"]
 BANK_PATTERNS = [r"banks\[(\d+)\]", r"u_bank_(\d+)", r"bank_(\d+)\.", r"bank\[(\d+)\]"]
 
@@ -50,7 +54,7 @@ def pending_keys(path):
 
 def read_settings(path):
     settings = {}
-    for line in Path(path).read_text().splitlines():
+    for line in Path(path).read_text().replace("\\\n", " ").splitlines():
         match = re.match(r"^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
@@ -582,6 +586,150 @@ def check_scan(design, masters, report):
                  f" against {SCAN_EN_FANOUT}", key=None if missing else "check-scan-enable-fanout")
 
 
+def unit_of(name, named_units):
+    """The longest named unit that a cell's name starts with, else its first level."""
+    found = max((unit for unit in named_units if name.startswith(unit + ".")), key=len, default=None)
+    if found:
+        return found
+    return name.split(".")[0] if "." in name else "(top)"
+
+
+def check_spares(design, masters, settings, report):
+    kinds = settings.get("HHD_SPARE_CELLS", "").split()
+    named_units = settings.get("HHD_SPARE_UNITS", "").split()
+    if not kinds or not named_units:
+        report.check("spare settings", False, "HHD_SPARE_CELLS and HHD_SPARE_UNITS must name the cluster and the units")
+        return
+    expected = Counter(kind + SPARE_FLAVOUR for kind in kinds)
+    components = design["components"]
+    pin_net = {}
+    for net, members in design["nets"].items():
+        for inst, pin in members:
+            if inst.startswith(SPARE_PREFIX):
+                pin_net[(inst, pin)] = net
+
+    # spares by cluster, from their names
+    clusters = defaultdict(list)
+    strays = []
+    for name, component in components.items():
+        if name.startswith(SPARE_PREFIX):
+            match = re.match(SPARE_PREFIX + r"(c\d+)_", name)
+            if match:
+                clusters[match.group(1)].append(name)
+            else:
+                strays.append(name)
+    spare_count = sum(len(members) for members in clusters.values())
+    logic = {name: component for name, component in components.items() if not name.startswith(SPARE_PREFIX)
+             and masters.get(component["master"], {}).get("class") == "CORE"}
+    print(f"spares: {len(clusters)} clusters, {spare_count} cells beside {len(logic)} logic cells "
+          f"({100 * spare_count / max(1, len(logic)):.2f}%)", flush=True)
+
+    # each cluster holds every kind of the list
+    short = []
+    for cluster, members in sorted(clusters.items()):
+        held = Counter(components[name]["master"] for name in members)
+        missing = expected - held
+        if missing:
+            lacking = ", ".join(f"{count} {master}" for master, count in sorted(missing.items()))
+            short.append(f"{cluster} lacks {lacking}")
+    report.check("spare clusters", bool(clusters) and not short and not strays,
+                 f"{len(clusters)} clusters, each with {sum(expected.values())} cells: "
+                 + ", ".join(f"{count} {kind}" for kind, count in sorted(Counter(kinds).items()))
+                 + ("; " + "; ".join(short[:4]) if short else "")
+                 + (f"; {len(strays)} spares named outside a cluster, such as {strays[0]}" if strays else ""))
+
+    # inputs on the cluster's own tie net, which holds nothing else, and outputs open
+    wrong_inputs = []
+    open_ties = []
+    loaded_outputs = []
+    for cluster, members in sorted(clusters.items()):
+        tie = f"{SPARE_PREFIX}{cluster}_tie"
+        tie_members = set(design["nets"].get(tie, []))
+        driven = any(masters.get(components[name]["master"], {}).get("class") == "CORE TIELOW"
+                     and (name, pin) in tie_members for name in members
+                     for pin in masters.get(components[name]["master"], {}).get("pins", {}))
+        outsiders = [member for member in tie_members if member[0] not in members]
+        if not driven or outsiders:
+            open_ties.append(f"{tie}" + (" has no tie cell of its cluster" if not driven else "")
+                             + (f" reaches {outsiders[0][0]}" if outsiders else ""))
+        for name in members:
+            master = masters.get(components[name]["master"])
+            if master is None:
+                wrong_inputs.append(f"{name} of unknown master")
+                continue
+            for pin, direction in master["pins"].items():
+                net = pin_net.get((name, pin))
+                if direction == "INPUT" and net != tie:
+                    wrong_inputs.append(f"{name}/{pin} on {net or 'no net'}")
+                elif direction == "OUTPUT" and master["class"] != "CORE TIELOW" and net is not None:
+                    loaded_outputs.append(f"{name}/{pin} on {net}")
+    report.check("spare inputs", bool(clusters) and not wrong_inputs and not open_ties,
+                 "every spare input on its cluster's tie net, driven by the cluster's tie cell and nothing else"
+                 + (f"; {len(wrong_inputs)} inputs elsewhere, such as {', '.join(wrong_inputs[:3])}"
+                    if wrong_inputs else "")
+                 + (f"; {'; '.join(open_ties[:3])}" if open_ties else ""))
+    report.check("spare outputs", bool(clusters) and not loaded_outputs,
+                 "every spare output open"
+                 + (f"; {len(loaded_outputs)} connected, such as {', '.join(loaded_outputs[:3])}"
+                    if loaded_outputs else ""))
+
+    # every spare placed, clear of the channel mouths
+    unplaced = [name for members in clusters.values() for name in members if components[name]["status"] == "UNPLACED"]
+    blocked = [name for members in clusters.values() for name in members if name not in unplaced
+               and any(overlaps(box_of(components[name], masters), blockage) for blockage in design["soft_blockages"])]
+    report.check("spare places", bool(clusters) and not unplaced and not blocked,
+                 "every spare placed, none in a soft blockage"
+                 + (f"; {len(unplaced)} unplaced" if unplaced else "")
+                 + (f"; {len(blocked)} blocked, such as {blocked[0]}" if blocked else ""))
+    if not clusters or unplaced:
+        report.check("spare service", False, "no placed spare clusters to judge")
+        return
+
+    # A cluster serves every unit that owns at least a tenth of the logic cells within reach of its
+    # centre. Each named unit must be served by at least its share of the logic cells.
+    centres = {}
+    for cluster, members in clusters.items():
+        boxes = [box_of(components[name], masters) for name in members]
+        centres[cluster] = (sum(box[0] + box[2] for box in boxes) / (2 * len(boxes)),
+                            sum(box[1] + box[3] for box in boxes) / (2 * len(boxes)))
+    unit_cells = Counter()
+    bins = defaultdict(list)
+    for name, component in logic.items():
+        if component["status"] == "UNPLACED":
+            continue
+        box = box_of(component, masters)
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        unit = unit_of(name, named_units)
+        unit_cells[unit] += 1
+        bins[(int(x // SPARE_REACH), int(y // SPARE_REACH))].append((x, y, unit))
+    served = Counter()
+    for cluster, (x, y) in centres.items():
+        near = Counter()
+        column, row = int(x // SPARE_REACH), int(y // SPARE_REACH)
+        for dx in (-1, 0, 1):
+            for dy in (-1, 0, 1):
+                for cell_x, cell_y, unit in bins.get((column + dx, row + dy), []):
+                    if (cell_x - x) ** 2 + (cell_y - y) ** 2 <= SPARE_REACH ** 2:
+                        near[unit] += 1
+        total_near = sum(near.values())
+        for unit, count in near.items():
+            if count >= SPARE_PRESENCE * total_near:
+                served[unit] += 1
+    total = sum(unit_cells.values())
+    underserved = []
+    figures = []
+    for unit in named_units:
+        cell_share = unit_cells[unit] / total if total else 0.0
+        cluster_share = served[unit] / len(clusters)
+        figures.append(f"{unit} {served[unit]} clusters {100 * cluster_share:.1f}% "
+                       f"against {100 * cell_share:.2f}% of cells")
+        if not unit_cells[unit] or cluster_share < cell_share:
+            underserved.append(unit)
+    report.check("spare service", not underserved,
+                 f"clusters with a tenth of the cells within {SPARE_REACH:.0f} um from the unit: " + ", ".join(figures)
+                 + (f"; under its share: {', '.join(underserved)}" if underserved else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -609,6 +757,7 @@ def main():
     check_pins(design, settings, report)
     check_layers(design, settings, report)
     check_scan(design, masters, report)
+    check_spares(design, masters, settings, report)
     print(f"{report.passed} passed, {report.failed} failed, {report.pending} pending")
     return 1 if report.failed else 0
 

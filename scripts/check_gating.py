@@ -10,7 +10,7 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from netlist import NetlistError, kit_lefs, read_lef_masters, read_netlist  # noqa: E402
+from netlist import NetlistError, kit_lefs, read_lef_masters, read_netlist, spare_note  # noqa: E402
 
 LEAST_SHARE = 0.92
 LEVELS = ("unit", "row", "bank", "register")
@@ -71,6 +71,8 @@ def main():
         print(f"gating: FAIL, cannot run: {error}")
         return 2
     print(f"gating: {len(netlist.instances)} instances", flush=True)
+    print("gating: spare cells, counted only where they are flops: "
+          + spare_note((instance.name, instance.master) for instance in netlist.instances), flush=True)
 
     # drivers of every net
     drivers = {}

@@ -10,7 +10,8 @@ from collections import Counter
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from netlist import NetlistError, kit_lefs, read_def_components, read_lef_masters, read_netlist  # noqa: E402
+from netlist import (NetlistError, kit_lefs, read_def_components, read_lef_masters, read_netlist,  # noqa: E402
+                     spare_note)
 
 MOST_SHARE = 0.25
 FLAVOUR = re.compile(r"_ASAP7_75t_(SL|L|R|SRAM)$")
@@ -30,9 +31,11 @@ def main():
         masters = read_lef_masters(kit_lefs(os.environ.get("FLOW_HOME", "/opt/orfs/flow")))
         print(f"vt: reading {arguments.layout}", flush=True)
         if arguments.layout.endswith(".def"):
-            cells = [master for name, master in read_def_components(arguments.layout)]
+            named_cells = read_def_components(arguments.layout)
         else:
-            cells = [instance.master for instance in read_netlist(arguments.layout, design["top"]).instances]
+            named_cells = [(instance.name, instance.master)
+                           for instance in read_netlist(arguments.layout, design["top"]).instances]
+        cells = [master for name, master in named_cells]
     except (NetlistError, OSError, KeyError, ValueError) as error:
         print(f"vt: FAIL, cannot run: {error}")
         return 2
@@ -69,6 +72,7 @@ def main():
     share = counts["SL"] / logic
     print(f"vt: {logic} standard cells: LVT {counts['L']}, SLVT {counts['SL']}, RVT {counts['R']}, "
           f"SRAM {counts['SRAM']}; not counted: {counts['macro']} macros, {counts['physical']} tap, fill and decap cells")
+    print(f"vt: spare cells, counted by threshold in the total like every other cell: {spare_note(named_cells)}")
     print("vt: most used SLVT cells: " + ", ".join(f"{name} {count}" for name, count in slvt_masters.most_common(6)))
     print(f"vt: SLVT share {100 * share:.2f}% (at most {100 * arguments.most:.0f}%)")
     if share > arguments.most:

@@ -3,6 +3,7 @@
 import os
 import re
 import subprocess
+from collections import Counter
 from pathlib import Path
 
 TOKEN = re.compile(r"""
@@ -14,6 +15,10 @@ TOKEN = re.compile(r"""
 """, re.VERBOSE)
 
 COMMENTS = re.compile(r"//[^\n]*|/\*.*?\*/", re.DOTALL)
+SPARE_PREFIX = "spare_"
+SPARE_INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+\\?(" + SPARE_PREFIX + r"\S+)\s*\(", re.MULTILINE)
+FLAVOUR = re.compile(r"_ASAP7_75t_(SL|L|R|SRAM)$")
+SEQUENTIAL = re.compile(r"^(DFF|SDF|ASYNC_DFF|DLL|DHL|ICG)")
 
 
 class NetlistError(Exception):
@@ -324,3 +329,23 @@ def write_netlist(def_file, out, flow_home, log=print):
     if result.returncode != 0 or not out.is_file():
         raise NetlistError(f"the netlist was not written: {result.stdout[-400:]}{result.stderr[-400:]}")
     return out
+
+
+def spare_note(cells):
+    """Count, thresholds and flops of the spare cells among (name, master) pairs, as one phrase."""
+    masters = Counter(master for name, master in cells if name.startswith(SPARE_PREFIX))
+    if not masters:
+        return "none"
+    flavours = Counter()
+    for master, count in masters.items():
+        match = FLAVOUR.search(master)
+        flavours[{"L": "LVT", "SL": "SLVT", "R": "RVT", "SRAM": "SRAM"}[match.group(1)] if match else "other"] += count
+    flops = sum(count for master, count in masters.items() if SEQUENTIAL.match(master))
+    return (f"{sum(masters.values())} ("
+            + ", ".join(f"{flavour} {count}" for flavour, count in sorted(flavours.items()))
+            + f"), {flops or 'no'} flops, latches or clock gates among them")
+
+
+def verilog_spares(path):
+    """(name, master) of the spare cells of a netlist file, found by their names alone."""
+    return [(name, master) for master, name in SPARE_INSTANCE.findall(Path(path).read_text())]
