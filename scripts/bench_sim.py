@@ -1,6 +1,7 @@
 """Testbench runs with the port and macro trace"""
 
 import json
+import os
 import re
 import sys
 from pathlib import Path
@@ -67,5 +68,5 @@ def run(design, work, name, plusargs, timeout, netlist=None, root=".", activity=
     }
 
 
-def read_design(path="design.json"):
-    return json.loads(Path(path).read_text())
+def read_design(path=None):
+    return json.loads(Path(path or os.environ.get("HHD_DESIGN", "design.json")).read_text())

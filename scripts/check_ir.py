@@ -14,10 +14,10 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from check_power import SCOPE, typical_libraries  # noqa: E402
-from netlist import NetlistError, kit_lefs, latest_def  # noqa: E402
+from netlist import NetlistError, kit_lefs, latest_def, read_def_components, spare_note  # noqa: E402
 
-BUILD = Path("build").resolve() / "checks"
-LAYOUT = Path("build/hhd/layout")
+BUILD = Path(os.environ.get("HHD_CHECKS", "build/checks")).resolve()
+LAYOUT = Path(os.environ.get("HHD_BUILD", "build/hhd")) / "layout"
 SUPPLY = 0.7
 CELL_SCALE = 1.25
 LIMIT_PCT = 3.0
@@ -103,6 +103,7 @@ def main():
             if not path.is_file():
                 raise CheckError(f"no {path}")
         log(f"layout {def_file}, activity {saif}")
+        log("spare cells, drawing their leakage with the other cells: " + spare_note(read_def_components(def_file)))
         write_sources(arguments.sources, out)
 
         # solve in the layout tool

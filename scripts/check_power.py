@@ -13,10 +13,11 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import bench_sim  # noqa: E402
 from check_sram import PortTrace, TraceError, rows_of  # noqa: E402
-from netlist import NetlistError, kit_lefs, latest_def, read_netlist, write_netlist  # noqa: E402
+from netlist import (NetlistError, kit_lefs, latest_def, read_def_components, read_netlist, spare_note,  # noqa: E402
+                     write_netlist)
 
-BUILD = Path("build").resolve() / "checks"
-LAYOUT = Path("build/hhd/layout")
+BUILD = Path(os.environ.get("HHD_CHECKS", "build/checks")).resolve()
+LAYOUT = Path(os.environ.get("HHD_BUILD", "build/hhd")) / "layout"
 WORKLOADS = ("full_load", "idle", "one_pipe")
 LIMITS = {"idle": 0.15, "one_pipe": 0.40}
 RAMP_CYCLES = 300
@@ -176,6 +177,8 @@ def main():
         routed = spef is None and is_routed(def_file)
         log(f"layout {def_file}, parasitics " + (f"from {spef}" if spef else "extracted from its wires" if routed
                                                  else "estimated from placement"))
+        log("spare cells, in standard-cell power with their leakage and no switching, since their inputs are "
+            "tied: " + spare_note(read_def_components(def_file)))
         if arguments.activity:
             listed = json.loads(Path(arguments.activity).read_text())
             saifs = {test: Path(listed[test]) for test in WORKLOADS}

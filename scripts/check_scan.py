@@ -12,11 +12,12 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import bench_sim  # noqa: E402
-from netlist import NetlistError, kit_lefs, latest_def, read_lef_masters, read_netlist, write_netlist  # noqa: E402
+from netlist import (NetlistError, kit_lefs, latest_def, read_lef_masters, read_netlist, spare_note,  # noqa: E402
+                     write_netlist)
 
 CHAIN_COUNT = 16
-BUILD = Path("build").resolve() / "checks" / "scan"
-LAYOUT = Path("build/hhd/layout")
+BUILD = Path(os.environ.get("HHD_CHECKS", "build/checks")).resolve() / "scan"
+LAYOUT = Path(os.environ.get("HHD_BUILD", "build/hhd")) / "layout"
 BENCH = Path(__file__).resolve().parent / "sim" / "hhd_scan_tb.sv"
 MARGIN = 64
 NON_INVERTING = re.compile(r"^(BUF|HB)")
@@ -215,7 +216,7 @@ def main():
     build.mkdir(parents=True, exist_ok=True)
     failures = []
     try:
-        design = json.loads(Path("design.json").read_text())
+        design = json.loads(Path(os.environ.get("HHD_DESIGN", "design.json")).read_text())
         flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
         chains = read_chains(arguments.chains)
         log(f"{len(chains)} chains in {arguments.chains}")
@@ -233,6 +234,8 @@ def main():
             netlist_path = apply_faults(netlist_path, chains, faults_from(arguments.fault), build / "faulty.v")
         netlist = read_netlist(netlist_path, design["top"])
         masters = read_lef_masters(kit_lefs(flow_home))
+        log("spare cells, on no chain since their inputs are tied: "
+            + spare_note((instance.name, instance.master) for instance in netlist.instances))
     except (NetlistError, OSError, subprocess.SubprocessError) as error:
         log(f"FAIL, cannot run: {error}")
         return 2

@@ -14,7 +14,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 import bench_sim  # noqa: E402
-from netlist import NetlistError, kit_lefs, latest_def, read_lef_masters, read_netlist, write_netlist  # noqa: E402
+from netlist import (NetlistError, kit_lefs, latest_def, read_lef_masters, read_netlist, spare_note,  # noqa: E402
+                     write_netlist)
 from model.hhd_model import (BANKS, EPOCH_LENGTH_DEFAULT, EPOCH_LENGTH_MIN, FLOOR_DEFAULT, KEY_MASK,  # noqa: E402
                              PIPES, bank_of, counter_of, estimate_of, row_hash)
 
@@ -22,8 +23,8 @@ TESTS = ("idle", "one_pipe", "full_load")
 CYCLE_SOURCE = Path(__file__).resolve().parent / "sim" / "hhd_check_cycles.sv"
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV|CKBUF)")
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
-BUILD = Path("build").resolve() / "checks"
-LAYOUT = Path("build/hhd/layout")
+BUILD = Path(os.environ.get("HHD_CHECKS", "build/checks")).resolve()
+LAYOUT = Path(os.environ.get("HHD_BUILD", "build/hhd")) / "layout"
 
 # register map of the specification
 CONTROL = 0x004
@@ -331,6 +332,8 @@ class NetlistSignals:
     def __init__(self, path, top):
         log(f"reading {path} for the request registers")
         self.netlist = read_netlist(path, top)
+        log("spare cells, simulated with the netlist but traced by no probe: "
+            + spare_note((instance.name, instance.master) for instance in self.netlist.instances))
         self.prefix = "hhd_tb.dut."
         self.flops = defaultdict(list)
         self.instances = {}
