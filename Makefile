@@ -16,7 +16,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
 MEMORIES := fakeregfile_128x64 fakeram7_64x256
-RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON ?= design.json
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 # The platform's own list overrides the flow settings, so the flow gets its barred cells here.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -28,10 +29,11 @@ all: place
 
 include tools/equiv.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 # stage keys follow the content of each stage's inputs
 $(KEYS)/synth.key: FORCE
-	@HHD_BUILD=$(BUILD) $(PYTHON) flow/stage_key.py synth $@
+	@HHD_BUILD=$(BUILD) HHD_DESIGN=$(DESIGN_JSON) $(PYTHON) flow/stage_key.py synth $@
 $(KEYS)/floorplan.key: $(SYNTH_DIR)/hhd.v FORCE
 	@HHD_BUILD=$(BUILD) $(PYTHON) flow/stage_key.py floorplan $@
 $(KEYS)/place.key: $(LAYOUT)/floorplan.def FORCE
@@ -149,13 +151,18 @@ PICTURE_DEF = $(lastword $(wildcard $(LAYOUT)/place.def $(LAYOUT)/cts.def $(LAYO
 picture: $(LAYOUT)/place.def
 	STAGE_DEF=$(PICTURE_DEF) PICTURE=doc/layout.png klayout -zz -r flow/picture.py
 
+# congestion markers of the first global route on the floorplan
+congestion-picture:
+	STAGE_DEF=$(LAYOUT)/cts.def CONGESTION=$(ORFS_WORK)/reports/asap7/hhd/base/congestion.rpt \
+	  PICTURE=doc/congestion_grt.png klayout -zz -r flow/congestion_picture.py
+
 # bumps as feed points on the M9 straps, committed as the sign-off power sources
 power-sources: $(LAYOUT)/place.def
 	$(PYTHON) flow/power_sources.py $(LAYOUT)/place.def > signoff/hhd.power.toml
 
 # Full sign-off: every stage and the hand-off views are rebuilt as their inputs require, then the
 # sign-off command and the own target checks on the final layout run side by side, since the checks
-# need little memory. The figures go to runs/signoff.csv. Every part runs, and the target fails if
+# need little memory. ECO 1 follows on the final layout with its own sign-off and checks. The figures go to runs/signoff.csv. Every part runs, and the target fails if
 # any failed.
 SIGNOFF_OUT ?= build/signoff/hhd
 # Five checks at a time keep the timing sessions inside 48 GB.
@@ -171,6 +178,7 @@ signoff: final handoff-views
 	signoff run signoff/hhd.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
 	wait $$checks || failed="$$failed own-checks"; \
 	echo "own checks, last lines of $(OWN_CHECKS_LOG):"; tail -30 $(OWN_CHECKS_LOG); \
+	$(MAKE) --no-print-directory eco1-signoff || failed="$$failed eco1"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; echo "sign-off passed"
 
 # The flow at full size through detailed routing, its own reports, the early sign-off on the
@@ -196,6 +204,10 @@ ci-flow:
 	$(MAKE) --no-print-directory check-flow > $(CI_LOGS)/check-flow.log 2>&1 & flow=$$!; \
 	$(MAKE) --no-print-directory equiv EQUIV_WALL=$(CI_EQUIV_WALL); \
 	$(PYTHON) scripts/check_equiv.py --status $(EQUIV_DIR)/status.txt || failed="$$failed equiv"; \
+	echo "ECO 1 on the final layout, and its proof against the patched RTL"; \
+	$(MAKE) --no-print-directory final || failed="$$failed final"; \
+	$(MAKE) --no-print-directory eco1-equiv EQUIV_WALL=$(CI_EQUIV_WALL); \
+	$(PYTHON) scripts/check_equiv.py --status $(ECO1_EQUIV_DIR)/status.txt || failed="$$failed eco1"; \
 	wait $$early || failed="$$failed early"; cat $(CI_LOGS)/early.log; \
 	wait $$floorplan || failed="$$failed check"; cat $(CI_LOGS)/check.log; \
 	wait $$flow || failed="$$failed check-flow"; cat $(CI_LOGS)/check-flow.log; \
@@ -212,7 +224,7 @@ CHECK_NETLIST ?= $(SYNTH_DIR)/hhd.v
 CHECK_LAYOUT = $(lastword $(wildcard $(LAYOUT)/place.def $(LAYOUT)/cts.def $(LAYOUT)/route.def $(LAYOUT)/final.def))
 CHECKS := check-gating check-vt check-sram check-power check-reset check-scan check-ir check-lanes
 
-.PHONY: check-own check-own-bad $(CHECKS) check-sram-layout
+.PHONY: check-own check-own-bad $(CHECKS) check-sram-layout check-spares-bad congestion-picture
 
 check-gating:
 	$(PYTHON) scripts/check_gating.py $(CHECK_NETLIST)
@@ -264,12 +276,22 @@ check-own-bad:
 	$(call expect_miss,$(PYTHON) scripts/check_scan.py --fault tests/cases/scan_no_lockup.txt)
 	$(call expect_miss,$(PYTHON) scripts/check_ir.py --tool "$(PNR_RUN)" --sources tests/cases/ir_one_bump.toml)
 	$(call expect_miss,$(PYTHON) tb/run_lane_gates.py --work build/checks/lanes_bad --threads 2 --patch tests/cases/lane_gate_late.patch)
+	$(MAKE) --no-print-directory check-spares-bad
+
+# the floorplan check on the placed DEF with its spare clusters broken in four ways
+SPARE_BAD = $(BUILD)/checks/spare_bad.def
+check-spares-bad: $(LAYOUT)/place.def
+	mkdir -p $(dir $(SPARE_BAD))
+	for fault in short input output service; do \
+	  $(PYTHON) tests/cases/spare_break_def.py $(LAYOUT)/place.def $(SPARE_BAD) $$fault || exit 1; \
+	  $(call expect_miss,$(PYTHON) scripts/check_floorplan.py --def $(SPARE_BAD) --config flow/config.mk); \
+	done
 
 # ---------------------------------------------------------------------------
 # Continuous integration
 
-# The model's tests, the function checks of sign-off (mutants and coverage included) and the
-# flow at full size. The function checks read only the RTL and the bench, so they run beside the
+# The model's tests, the function checks of sign-off (mutants and coverage included) of the base
+# and of ECO 1, and the flow at full size. The function checks read only the RTL and the bench, so they run beside the
 # flow with their own cores and log. Every part runs, and the target fails if any failed.
 # The mutants take most of the function checks' time, and the early sign-off times two modes at
 # three corners in sessions of their own, so both get cores beside the flow's THREADS (13 of 15
@@ -283,8 +305,11 @@ ci:
 	echo "reference model tests"; \
 	$(PYTHON) -m unittest discover -s model -t . || failed="$$failed model"; \
 	echo "sign-off function checks beside the flow (log in $(CI_LOGS)/function.log)"; \
-	( signoff run signoff/hhd.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_CORES) --out $(CI_OUT); \
-	  status=$$?; echo "function checks ended after $$(( ($$(date +%s) - start) / 60 )) minutes"; exit $$status ) \
+	( status=0; signoff run signoff/hhd.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_CORES) \
+	    --out $(CI_OUT) || status=1; \
+	  $(MAKE) --no-print-directory eco1-src && signoff run signoff/hhd_eco1.toml --only lock,design,bench,coverage,mutants \
+	    -j $(CI_FUNCTION_CORES) --out $(CI_OUT)-eco1 || status=1; \
+	  echo "function checks ended after $$(( ($$(date +%s) - start) / 60 )) minutes"; exit $$status ) \
 	  > $(CI_LOGS)/function.log 2>&1 & function=$$!; \
 	echo "lane gate checks beside the flow (log in $(CI_LOGS)/lanes.log)"; \
 	$(MAKE) --no-print-directory check-lanes > $(CI_LOGS)/lanes.log 2>&1 & lanes=$$!; \

@@ -242,7 +242,9 @@ Registers
 ---------
 
 The registers sit on an AHB-Lite slave at byte addresses 0x000 to 0x07C. Only 32-bit accesses to
-word-aligned addresses are legal, and other transfers get a two-cycle ERROR response. An access
+word-aligned addresses are legal, and other transfers get a two-cycle ERROR response. In release
+1.4 the words 0x034 to 0x03C and every address from 0x080 up also get ERROR. With ECO 1 the words
+0x034 to 0x03C read 0 and ignore writes with an OKAY response. An access
 completes within 4 wait states, a read of ``DROP_COUNT`` or ``EPOCH_COUNT`` within 16.
 
 .. list-table::
@@ -256,7 +258,7 @@ completes within 4 wait states, a read of ``DROP_COUNT`` or ``EPOCH_COUNT`` with
    * - 0x000
      - ``ID``
      - RO
-     - 0x48484401
+     - 0x48484401 in release 1.4, 0x48484402 with ECO 1
    * - 0x004
      - ``CONTROL``
      - WO
@@ -375,6 +377,36 @@ times its full-load power, the drop is 2.09% on VDD and 1.67% on VSS, inside 3%.
 chip-level grid or package between the bumps and the block adds to the block's own drop, so your
 supply budget must allow for the block's share as measured. The memory power figures rest on the
 memories' typical-only Liberty, so they are estimates.
+
+ECO 1
+=====
+
+ECO 1 is a metal-only change of release 1.4. The cells, their places, the clock tree, the pins,
+the outline and the M8 and M9 supply wires are those of release 1.4, so a floorplan, a power plan
+and masks of the base layers made for release 1.4 stay valid. What you see change is this.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Change with ECO 1
+   * - ``ID``
+     - Reads 0x48484402, so software can tell the revision
+   * - Words 0x034 to 0x03C
+     - Read 0 and ignore writes with an OKAY response, so a dump of the map from 0x000 to 0x07C
+       completes. A wrong size or alignment still gets ERROR, as does any address from 0x080
+   * - Layout
+     - 14 of the 1,024 spare cells are joined into the register block, and the nets that they
+       join are routed again on M2 to M7. Every other wire is that of release 1.4
+   * - Views
+     - The GDS, the powered netlist and the parasitics change with those nets. The abstract's
+       outline, pins and supply pins do not change. The timing models change only in the AHB
+       paths of the register block, on the 2 ns fabric clock
+
+``make eco1-layout`` builds the ECO's layout from release 1.4's final layout, and
+``make eco1-handoff`` writes its views into ``build/eco1/handoff/``, as ``make handoff`` does for
+the base. Its sign-off configuration is ``signoff/hhd_eco1.toml``.
 
 Hand-off views
 ==============

@@ -373,7 +373,7 @@ word-aligned addresses are legal.
    * - 0x000
      - ``ID``
      - RO
-     - 0x48484401
+     - 0x48484401 in release 1.4, 0x48484402 in ECO 1
      - Block identifier
    * - 0x004
      - ``CONTROL``
@@ -428,7 +428,8 @@ word-aligned addresses are legal.
        (seed bits [103:96]).
 
 Bits that the table does not list read 0 and ignore writes. The rest of the space (0x034 to
-0x03C and 0x080 to 0xFFC) is unmapped.
+0x03C and 0x080 to 0xFFC) is unmapped in release 1.4. ECO 1 makes 0x034 to 0x03C reserved words,
+which read 0 and ignore writes, and leaves 0x080 to 0xFFC unmapped (see ECO 1).
 
 .. list-table:: CONTROL (write 1 to act)
    :header-rows: 1
@@ -498,6 +499,34 @@ then both high) and change nothing:
 * a write to a read-only register (``CONTROL`` can be read and returns 0),
 * a write to ``CONTROL`` that sets ``BIST_START`` or ``READOUT_START`` while ``CORE_READY`` is 0.
   ``COMMIT`` in the same write is not carried out either.
+
+ECO 1
+-----
+
+ECO 1 changes two items of the register block against release 1.4, both in the ``clk_fabric``
+domain. Read ``ID`` to tell the two apart.
+
+.. list-table:: Register block in release 1.4 and ECO 1
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Item
+     - Release 1.4
+     - ECO 1
+   * - ``ID``
+     - 0x48484401
+     - 0x48484402 (revision 2)
+   * - 0x034 to 0x03C
+     - Unmapped, ERROR response
+     - Reserved. Reads return 0 and writes change nothing, both with OKAY.
+   * - 0x080 to 0xFFC
+     - Unmapped, ERROR response
+     - Unchanged
+
+In ECO 1 every word from 0x000 to 0x07C can be read, so you can dump the map word by word. A
+write to a reserved word is not a write to a read-only register and completes with OKAY. The
+size and alignment rules still apply there, so a byte access to 0x034 or a word access to 0x036
+gets ERROR as at any other address.
 
 Configuration and readout
 =========================

@@ -774,6 +774,348 @@ and takes the conflict flag back.
 On the layout of release 1.3 one pipe takes 37.9% of full-load standard-cell power (27.059 of
 71.458 mW) and idle 3.7%, where release 1.2 read 40.6% (run record "One-pipe power").
 
+Spare cells
+===========
+
+Release 1.4 places clusters of spare cells in the base layout, so that a later functional change
+(ECO) can be made in the metal layers alone. The RTL, the constraints and every target stay as in
+release 1.3. The place stage adds the clusters right after global placement and the scan stitch,
+and they pass the electrical and setup repairs, the clock tree, routing, the repair on the routed
+layout and fill with their cells and connections unchanged.
+
+Cluster
+-------
+
+A cluster holds 16 LVT cells. Every input is tied to the output of the cluster's own TIELOx1 and
+every output is left open. A cell is named after its cluster, kind and number
+(``spare_c07_nand2_0``) and the tie net after its cluster (``spare_c07_tie``). Each spare and each
+tie net is dont_touch, so no repair sizes, buffers or removes them. A cluster holds no flop,
+because a dont_touch flop stops the clock tree builder.
+
+.. list-table:: Cells of a cluster
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Function
+     - Cell
+     - Count
+   * - Inverter
+     - INVx2
+     - 2
+   * - Buffer
+     - BUFx2
+     - 1
+   * - NAND, NOR
+     - NAND2x1, NOR2x1
+     - 1 each
+   * - AND
+     - AND2x2
+     - 2
+   * - OR
+     - OR2x2
+     - 1
+   * - AND-OR and OR-AND inverting
+     - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 1 each
+   * - Exclusive OR and NOR
+     - XOR2x1, XNOR2x1
+     - 1 each
+   * - Two-input mux
+     - AO22x1
+     - 1
+   * - Tie low
+     - TIELOx1
+     - 1
+
+ASAP7 has no two-input mux cell. The AO22x1 stands in for one, with one of the cluster's
+inverters on its select. Every size is one that the flow does not bar.
+
+The second inverter and the second AND2 follow what a gate-level patch of this block would draw
+on. The table counts the kinds that a cluster can hold in the synthesized netlist, among the logic
+cells (flops, clock gates and memories left out).
+
+.. list-table:: Cluster kinds in the synthesized netlist
+   :header-rows: 1
+
+   * - Kind
+     - Whole block (64,497 logic cells)
+     - ``regs`` (1,174)
+     - ``core_config`` (774)
+   * - INV
+     - 17,162
+     - 673
+     - 488
+   * - AND2
+     - 2,549
+     - 20
+     - 262
+   * - OR2
+     - 2,352
+     - 25
+     - 3
+   * - NAND2
+     - 1,103
+     - 13
+     - 0
+   * - NOR2
+     - 703
+     - 49
+     - 0
+   * - OAI21, XOR2, XNOR2, AO22, OAI22
+     - 684, 526, 404, 387, 355
+     - 0, 0, 0, 0, 4
+     - 1, 0, 0, 0, 0
+
+Inverters lead everywhere. AND2 comes second in the whole block and in the registers of both
+clocks taken together, while NOR2 comes second in the fabric register block alone, so the second
+extra cell is an AND2. The complex kinds that synthesis prefers (AO32 with 10,934 cells and OA332
+with 8,357) are built in a patch from the AND2, OR2 and inverting AND-OR cells.
+
+Count and placement
+-------------------
+
+The spares make up 1% of the standard cells at global placement, port and repair buffers
+included. At global placement the block has 105,373 of them, which gives a base of 66 clusters. Each unit then gets
+clusters in proportion to its cells, rounded up for the named units and down for the others, and
+a named unit gets one more while its share of the clusters is below its share of the cells. That
+gives 64 clusters, or 1,024 cells, which are 0.97% of the logic cells of the placed layout.
+
+Units are found by name. The named units are the collector (``collector``), the table engine
+(``candidate_table``), the registers (``regs`` and ``core_config``) and the crossbar of each row
+(``g_row[0].sketch_row.xbar`` and ``g_row[1].sketch_row.xbar``). Synthesis names the crossbar's
+registers after the crossbar but its gates after the row, so a crossbar counts only its 1,049
+registers. Every other cell belongs to the first level of its name, and the cells without a level
+(the top's registers and the port and repair buffers) form one unit of their own.
+
+Each unit's cells are split into as many groups as the unit has clusters, around k-means centres.
+Each cluster is aimed where its group is densest, at the 5 um bin that holds most of the group's
+cells together with its eight neighbours. A centre alone would not do for a unit spread over the
+die. The registers of row 0's crossbar reach from x = 11 um to x = 191 um, and only 15 of them lie
+within 10 um of their centre. Within 5 um of that aim, the cluster takes the place of one of the
+unit's cells where its three rows fit on placement rows, at least 1 um from every blockage and
+clear of the clusters placed before, and where the fewest cells stand around it. The clusters
+then displace little of the placed logic. The rows are cut under the memory halos and the table
+pin strip, so no cluster is placed there. The clusters of a unit held in a placement region (the
+ingress buffers and the report buffer) join the region's group. The detailed placement moves a
+spare by at most 1.8 um, and the later stages by at most 2.8 um more.
+
+Service
+-------
+
+A cluster serves every unit that owns at least a tenth of the logic cells within 10 um of the
+cluster's centre. The floorplan check (``make check``) holds each named unit to a share of the
+serving clusters at least as large as its share of the logic cells. The same check fails a
+cluster that lacks a cell of the list, a spare input on any net but its cluster's tie net, a tie
+net with a pin of another cell, a spare output on any net, and a spare in a soft blockage.
+
+.. list-table:: Service of the named units on the placed layout
+   :header-rows: 1
+
+   * - Unit
+     - Share of the logic cells
+     - Clusters placed for it
+     - Clusters serving it
+     - Share of the 64 clusters
+   * - Collector
+     - 23.48%
+     - 16
+     - 25
+     - 39.1%
+   * - Table engine
+     - 5.11%
+     - 4
+     - 5
+     - 7.8%
+   * - ``regs``
+     - 2.22%
+     - 2
+     - 3
+     - 4.7%
+   * - ``core_config``
+     - 1.20%
+     - 1
+     - 4
+     - 6.2%
+   * - Row 0 crossbar
+     - 0.99%
+     - 1
+     - 2
+     - 3.1%
+   * - Row 1 crossbar
+     - 0.99%
+     - 1
+     - 4
+     - 6.2%
+
+You can break the clusters of a placed DEF on purpose with
+``python3 tests/cases/spare_break_def.py DEF OUT FAULT``, where the fault removes a cell
+(``short``), moves an input to another cluster's tie net (``input``), joins an output to a net of
+the logic (``output``) or moves every cluster near the table engine away (``service``). The
+floorplan check fails on each.
+
+Effect on the layout
+--------------------
+
+The table compares the layouts of the release 1.3 netlist and floorplan without and with the
+spares, both built at four threads. The layout without them repeats release 1.3's figures. The
+electrical repair after placement makes the same changes in both. The setup repair that follows
+takes a different course once the spares stand among the cells, so the slack and the SLVT share
+move by more than the spares' own cells would explain. Timing figures are the flow's own.
+
+.. list-table:: Layout without and with spares
+   :header-rows: 1
+
+   * - Figure
+     - Without
+     - With
+   * - Standard cells of the placed layout, taps left out
+     - 105,244
+     - 106,490
+   * - Utilization of the core (floorplan check)
+     - 0.613
+     - 0.615
+   * - SLVT share of the placed layout
+     - 11.98%
+     - 11.34%
+   * - Setup slack after detailed placement, ideal clocks
+     - +40.2 ps
+     - +34.4 ps
+   * - Setup slack at SS after the repair on the routed layout
+     - +5.31 ps
+     - +6.13 ps
+   * - Worst hold slack after that repair
+     - +4.85 ps
+     - +9.32 ps
+
+A first placement put each cluster at the nearest fitting place to its aim, in the thick of the
+logic, and ended at -5.19 ps of setup after the repair on the routed layout, on a path from the
+table engine through the collector to a table memory's address. Two clusters stood within 2 um of
+that path's cells. Placing the clusters where the fewest cells stand gave the figures above.
+Layouts of this flow differ by about that much after small changes, so the comparison does not
+show that either placement costs or saves slack.
+
+Own checks
+----------
+
+Every own check prints a line on the spares it finds.
+
+.. list-table:: Spares in the own checks
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - How it counts spares
+   * - SLVT share
+     - Counted by threshold in the total like every other cell. The 1,024 LVT spares lower the
+       share by about 0.1 point.
+   * - Clock gating
+     - Reads the synthesized netlist, which holds no spares. In a layout netlist they hold no flop,
+       so the share is unchanged.
+   * - Power
+     - Part of the standard-cell power in every workload with their leakage. Their inputs are
+       tied, so they never switch.
+   * - IR drop
+     - Their leakage current is part of the cells' load on the grid.
+   * - SRAM enables
+     - Simulated with the rest of the layout netlist. No probe reads them.
+   * - Scan
+     - They hold no flop and lie on no chain, so the chains are unchanged.
+   * - Four-state reset
+     - The RTL and the synthesized netlist hold none. In a layout netlist they are tied low and
+       reach no output.
+
+ECO 1
+=====
+
+ECO 1 changes the register block after release 1.4. ``ID`` reads 0x48484402, and the words
+0x034 to 0x03C read 0 and take writes without effect, with an OKAY response (interface
+specification, "ECO 1"). The change is made in metal on the spare cells of release 1.4's final
+layout, so the base layers, the placement and the clock tree stay those of release 1.4.
+
+Method
+------
+
+Release 1.4's RTL, scripts and database stay as they are, and ``make`` rebuilds them. The ECO
+lives in ``eco/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Contents
+   * - ``eco1_rtl.patch``
+     - The register block with the new ``ID`` and the words 13 to 15 mapped and writable
+   * - ``eco1_tb.patch``
+     - The ``ahb`` run of the testbench, which checks the new ``ID`` and the hole
+   * - ``eco1.json``
+     - The design description of the patched RTL and testbench
+   * - ``eco1_gates.txt``
+     - The gates of the patch, each with its cell and its connections to the base
+
+``make eco1-src`` copies ``rtl/``, ``tb/`` and ``model/`` to ``build/eco1/src`` and applies the
+patches. The model keeps no register map, so it has no patch. ``make eco1-synth`` synthesizes the
+patched RTL with the base's script, and ``make eco1-layout`` makes the layout. Its sign-off
+configuration is ``signoff/hhd_eco1.toml``.
+
+Patch
+-----
+
+The equivalence proof of release 1.4's synthesized netlist against the synthesis of the patched
+RTL names the points that differ: the next state of ``hrdata_q[0]`` and ``hrdata_q[1]``, which
+take the ``ID``, and the register block's access check. In the base netlist the access check is
+one net, the output of ``regs._2176_`` (size, alignment, mapped word and write permission), which
+feeds the phase, ``hresp_q``, ``hreadyout_q`` and the read data's enable. The patch therefore
+ORs the hole's decode into that net at its driver, and corrects the two read data bits at their
+flops' inputs. Both reuse the base's decode of the upper address bits (``regs._2072_`` and
+``regs._2074_``), of the DECODE phase (``regs._2078_``) and of size and alignment
+(``regs._2160_``).
+
+Bit 1 of the ``ID`` is set only while ``ahb_hresetn`` is high, so the flop's synchronous reset,
+which is part of its input logic, stays whole. Bit 0 is an AND, which keeps the reset value 0.
+The access check is used outside reset only, because every flop that reads it is reset first.
+
+.. list-table:: Gates of ECO 1
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Gate
+     - Cell
+     - Function
+   * - ``word_high``
+     - NAND2
+     - Address bits 11 to 6 not all zero
+   * - ``low_any``, ``mid_any``
+     - NAND2
+     - Address bits 3 and 2, and 5 and 4, not both zero
+   * - ``id_addr``, ``id_decode``, ``id_select``
+     - NOR2, NAND2, OR2
+     - Low while the DECODE phase reads word 0
+   * - ``read_bit0``, ``id_live``, ``read_bit1``
+     - AND2, NOR2, OR2
+     - ``hrdata_q[0]`` and ``hrdata_q[1]`` inputs for the new ``ID``
+   * - ``hole_mid``, ``hole_word``, ``hole``
+     - NOR2, NAND2, NOR2
+     - Word 13, 14 or 15
+   * - ``access_ok_n``, ``access_ok``
+     - AOI21, INV
+     - The access check with the hole added, in place of ``regs._2176_``'s output
+
+The stage takes for each gate the free spare of its cell nearest to the pins that the gate joins.
+No base gate falls dead, because every cut keeps the old logic as an input of the patch.
+
+Route
+-----
+
+The nets whose connections change lose their wires: the new nets, the nets that gain a spare
+input, the cut nets and the tie nets of the clusters that give up spares. Every other net is
+written as a special net with the same shapes, so that the router sees its wires as fixed metal
+and cannot move them. The router then routes only the changed nets, and their wires are spliced
+into the edited layout. No cell is added, moved or removed, and M8 and M9 are untouched. The
+sign-off configuration holds the layout to release 1.4's final layout with its ``[frozen]``
+table, and its goals allow no cell added, moved or removed and no more nets rerouted than the
+patch changes.
+
 RTL freeze
 ==========
 

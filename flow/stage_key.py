@@ -18,12 +18,15 @@ STAGE_FILES = {
     "floorplan": ["synth/hhd.v", "constraints/hhd_func.sdc", "flow/floorplan_pre.tcl", "flow/pins.tcl",
                   "flow/scan_procs.tcl", "flow/scan_swap.tcl", "flow/macro_place.tcl", "flow/regions.tcl",
                   "flow/pdn.tcl"],
-    "place": ["flow/scan_procs.tcl", "flow/scan_stitch.tcl", "flow/place_repair.tcl", "flow/scan_enable.tcl"],
+    "place": ["flow/scan_procs.tcl", "flow/scan_stitch.tcl", "flow/spares.tcl", "flow/global_place_post.tcl",
+              "flow/place_repair.tcl", "flow/scan_enable.tcl"],
     "cts": ["flow/scan_procs.tcl", "flow/set_rc.tcl", "flow/cts_pre.tcl", "flow/cts_post.tcl",
             "flow/clock_procs.tcl", "flow/port_clocks.tcl"],
     "route": [],
     "eco": ["flow/eco.tcl", "tools/layout_procs.tcl", "flow/scan_procs.tcl", "flow/clock_procs.tcl"],
     "final": ["flow/final_pre.tcl"],
+    "eco1": ["eco/eco1_gates.txt", "flow/def_text.py", "flow/eco_edit.py", "flow/eco_hold.py", "flow/eco_route.tcl",
+             "flow/eco_splice.py", "flow/eco_database.tcl", "layout/final.def"],
 }
 
 
@@ -41,7 +44,7 @@ def config_sections():
 
 
 def rtl_files():
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / os.environ.get("HHD_DESIGN", "design.json")).read_text())
     return design["files"]
 
 
@@ -55,11 +58,12 @@ def key_of(stage):
         sections = config_sections()
         digest.update("\n".join(sections["common"] + sections.get(stage, [])).encode())
         names = list(STAGE_FILES[stage])
-        before = STAGES[STAGES.index(stage) - 1]
-        if before != "synth":
-            digest.update((BUILD / "keys" / f"{before}.key").read_bytes())
+        if stage in STAGES:
+            before = STAGES[STAGES.index(stage) - 1]
+            if before != "synth":
+                digest.update((BUILD / "keys" / f"{before}.key").read_bytes())
     for name in names:
-        path = BUILD / name if name.startswith("synth/") else ROOT / name
+        path = BUILD / name if name.startswith(("synth/", "layout/")) else ROOT / name
         digest.update(name.encode())
         digest.update(path.read_bytes() if path.exists() else b"missing")
     return digest.hexdigest() + "\n"
