@@ -24,38 +24,38 @@ set_load 10 [all_outputs]
 # Budgets count from the clock ports. An input delay is the budget plus the insertion delay
 # of the registers' clock, late for -max and early for -min, and an output delay is the budget
 # less the early insertion for -max and the late one for -min.
-# clk_core reaches its registers 231.3 ps after the port on average, and the budgets count from 214.2 ps (early) and 248.5 ps (late)
-# clk_fabric reaches its registers 98.9 ps after the port on average, and the budgets count from 90.9 ps (early) and 106.9 ps (late)
+# clk_core reaches its registers 225.9 ps after the port on average, and the budgets count from 210.5 ps (early) and 241.3 ps (late)
+# clk_fabric reaches its registers 98.2 ps after the port on average, and the budgets count from 90.7 ps (early) and 105.7 ps (late)
 
 # digest links
 set digest_in [get_ports {dig*_valid dig*_key* dig*_len*}]
-set_input_delay -clock clk_core -max 588.5 $digest_in
-set_input_delay -clock clk_core -min 214.2 $digest_in
+set_input_delay -clock clk_core -max 581.3 $digest_in
+set_input_delay -clock clk_core -min 210.5 $digest_in
 set credit_out [get_ports dig*_credit]
-set_output_delay -clock clk_core -max 55.8 $credit_out
-set_output_delay -clock clk_core -min -248.5 $credit_out
+set_output_delay -clock clk_core -max 59.5 $credit_out
+set_output_delay -clock clk_core -min -241.3 $credit_out
 
 # report stream
-set_input_delay -clock clk_core -max 588.5 [get_ports rpt_ready]
-set_input_delay -clock clk_core -min 214.2 [get_ports rpt_ready]
+set_input_delay -clock clk_core -max 581.3 [get_ports rpt_ready]
+set_input_delay -clock clk_core -min 210.5 [get_ports rpt_ready]
 set report_out [get_ports {rpt_valid rpt_data*}]
-set_output_delay -clock clk_core -max 55.8 $report_out
-set_output_delay -clock clk_core -min -248.5 $report_out
+set_output_delay -clock clk_core -max 59.5 $report_out
+set_output_delay -clock clk_core -min -241.3 $report_out
 
 # AHB-Lite, HRESETn included
 set ahb_in [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready ahb_hresetn}]
-set_input_delay -clock clk_fabric -max 1006.9 $ahb_in
-set_input_delay -clock clk_fabric -min 90.9 $ahb_in
+set_input_delay -clock clk_fabric -max 1005.7 $ahb_in
+set_input_delay -clock clk_fabric -min 90.7 $ahb_in
 set ahb_out [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
-set_output_delay -clock clk_fabric -max 809.1 $ahb_out
-set_output_delay -clock clk_fabric -min -106.9 $ahb_out
+set_output_delay -clock clk_fabric -max 809.3 $ahb_out
+set_output_delay -clock clk_fabric -min -105.7 $ahb_out
 
 # scan and test, 30% of the core period
 set test_in [get_ports {scan_en test_mode scan_in*}]
-set_input_delay -clock clk_core -max 451.9 $test_in
-set_input_delay -clock clk_core -min 214.2 $test_in
-set_output_delay -clock clk_core -max -10.8 [get_ports scan_out*]
-set_output_delay -clock clk_core -min -248.5 [get_ports scan_out*]
+set_input_delay -clock clk_core -max 444.7 $test_in
+set_input_delay -clock clk_core -min 210.5 $test_in
+set_output_delay -clock clk_core -max -7.1 [get_ports scan_out*]
+set_output_delay -clock clk_core -min -241.3 [get_ports scan_out*]
 
 # The core reset is asynchronous. One core period bounds it into the synchronizer's clear pins
 # and, through that clear, into the first stage of the reset tree.

@@ -24,38 +24,38 @@ set_load 10 [all_outputs]
 # Budgets count from the clock ports. An input delay is the budget plus the insertion delay
 # of the registers' clock, late for -max and early for -min, and an output delay is the budget
 # less the early insertion for -max and the late one for -min.
-# clk_core reaches its registers 406.9 ps after the port on average, and the budgets count from 377.2 ps (early) and 436.6 ps (late)
-# clk_fabric reaches its registers 177.2 ps after the port on average, and the budgets count from 162.8 ps (early) and 191.6 ps (late)
+# clk_core reaches its registers 400.6 ps after the port on average, and the budgets count from 370.2 ps (early) and 431.1 ps (late)
+# clk_fabric reaches its registers 176.1 ps after the port on average, and the budgets count from 162.3 ps (early) and 189.8 ps (late)
 
 # digest links
 set digest_in [get_ports {dig*_valid dig*_key* dig*_len*}]
-set_input_delay -clock clk_core -max 776.6 $digest_in
-set_input_delay -clock clk_core -min 377.2 $digest_in
+set_input_delay -clock clk_core -max 771.1 $digest_in
+set_input_delay -clock clk_core -min 370.2 $digest_in
 set credit_out [get_ports dig*_credit]
-set_output_delay -clock clk_core -max -107.2 $credit_out
-set_output_delay -clock clk_core -min -436.6 $credit_out
+set_output_delay -clock clk_core -max -100.2 $credit_out
+set_output_delay -clock clk_core -min -431.1 $credit_out
 
 # report stream
-set_input_delay -clock clk_core -max 776.6 [get_ports rpt_ready]
-set_input_delay -clock clk_core -min 377.2 [get_ports rpt_ready]
+set_input_delay -clock clk_core -max 771.1 [get_ports rpt_ready]
+set_input_delay -clock clk_core -min 370.2 [get_ports rpt_ready]
 set report_out [get_ports {rpt_valid rpt_data*}]
-set_output_delay -clock clk_core -max -107.2 $report_out
-set_output_delay -clock clk_core -min -436.6 $report_out
+set_output_delay -clock clk_core -max -100.2 $report_out
+set_output_delay -clock clk_core -min -431.1 $report_out
 
 # AHB-Lite, HRESETn included
 set ahb_in [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready ahb_hresetn}]
-set_input_delay -clock clk_fabric -max 1091.6 $ahb_in
-set_input_delay -clock clk_fabric -min 162.8 $ahb_in
+set_input_delay -clock clk_fabric -max 1089.8 $ahb_in
+set_input_delay -clock clk_fabric -min 162.3 $ahb_in
 set ahb_out [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
-set_output_delay -clock clk_fabric -max 737.2 $ahb_out
-set_output_delay -clock clk_fabric -min -191.6 $ahb_out
+set_output_delay -clock clk_fabric -max 737.7 $ahb_out
+set_output_delay -clock clk_fabric -min -189.8 $ahb_out
 
 # scan and test, 30% of the core period
 set test_in [get_ports {scan_en test_mode scan_in*}]
-set_input_delay -clock clk_core -max 640.0 $test_in
-set_input_delay -clock clk_core -min 377.2 $test_in
-set_output_delay -clock clk_core -max -173.8 [get_ports scan_out*]
-set_output_delay -clock clk_core -min -436.6 [get_ports scan_out*]
+set_input_delay -clock clk_core -max 634.5 $test_in
+set_input_delay -clock clk_core -min 370.2 $test_in
+set_output_delay -clock clk_core -max -166.8 [get_ports scan_out*]
+set_output_delay -clock clk_core -min -431.1 [get_ports scan_out*]
 
 # The core reset is asynchronous. One core period bounds it into the synchronizer's clear pins
 # and, through that clear, into the first stage of the reset tree.

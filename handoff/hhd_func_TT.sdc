@@ -24,38 +24,38 @@ set_load 10 [all_outputs]
 # Budgets count from the clock ports. An input delay is the budget plus the insertion delay
 # of the registers' clock, late for -max and early for -min, and an output delay is the budget
 # less the early insertion for -max and the late one for -min.
-# clk_core reaches its registers 294.4 ps after the port on average, and the budgets count from 272.1 ps (early) and 316.8 ps (late)
-# clk_fabric reaches its registers 127.2 ps after the port on average, and the budgets count from 116.5 ps (early) and 137.9 ps (late)
+# clk_core reaches its registers 288.6 ps after the port on average, and the budgets count from 267.7 ps (early) and 309.4 ps (late)
+# clk_fabric reaches its registers 126.4 ps after the port on average, and the budgets count from 115.9 ps (early) and 137.0 ps (late)
 
 # digest links
 set digest_in [get_ports {dig*_valid dig*_key* dig*_len*}]
-set_input_delay -clock clk_core -max 656.8 $digest_in
-set_input_delay -clock clk_core -min 272.1 $digest_in
+set_input_delay -clock clk_core -max 649.4 $digest_in
+set_input_delay -clock clk_core -min 267.7 $digest_in
 set credit_out [get_ports dig*_credit]
-set_output_delay -clock clk_core -max -2.1 $credit_out
-set_output_delay -clock clk_core -min -316.8 $credit_out
+set_output_delay -clock clk_core -max 2.3 $credit_out
+set_output_delay -clock clk_core -min -309.4 $credit_out
 
 # report stream
-set_input_delay -clock clk_core -max 656.8 [get_ports rpt_ready]
-set_input_delay -clock clk_core -min 272.1 [get_ports rpt_ready]
+set_input_delay -clock clk_core -max 649.4 [get_ports rpt_ready]
+set_input_delay -clock clk_core -min 267.7 [get_ports rpt_ready]
 set report_out [get_ports {rpt_valid rpt_data*}]
-set_output_delay -clock clk_core -max -2.1 $report_out
-set_output_delay -clock clk_core -min -316.8 $report_out
+set_output_delay -clock clk_core -max 2.3 $report_out
+set_output_delay -clock clk_core -min -309.4 $report_out
 
 # AHB-Lite, HRESETn included
 set ahb_in [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready ahb_hresetn}]
-set_input_delay -clock clk_fabric -max 1037.9 $ahb_in
-set_input_delay -clock clk_fabric -min 116.5 $ahb_in
+set_input_delay -clock clk_fabric -max 1037.0 $ahb_in
+set_input_delay -clock clk_fabric -min 115.9 $ahb_in
 set ahb_out [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
-set_output_delay -clock clk_fabric -max 783.5 $ahb_out
-set_output_delay -clock clk_fabric -min -137.9 $ahb_out
+set_output_delay -clock clk_fabric -max 784.1 $ahb_out
+set_output_delay -clock clk_fabric -min -137.0 $ahb_out
 
 # scan and test, 30% of the core period
 set test_in [get_ports {scan_en test_mode scan_in*}]
-set_input_delay -clock clk_core -max 520.2 $test_in
-set_input_delay -clock clk_core -min 272.1 $test_in
-set_output_delay -clock clk_core -max -68.7 [get_ports scan_out*]
-set_output_delay -clock clk_core -min -316.8 [get_ports scan_out*]
+set_input_delay -clock clk_core -max 512.8 $test_in
+set_input_delay -clock clk_core -min 267.7 $test_in
+set_output_delay -clock clk_core -max -64.3 [get_ports scan_out*]
+set_output_delay -clock clk_core -min -309.4 [get_ports scan_out*]
 
 # The core reset is asynchronous. One core period bounds it into the synchronizer's clear pins
 # and, through that clear, into the first stage of the reset tree.

@@ -23,22 +23,22 @@ set_load 10 [all_outputs]
 # Budgets count from the clock ports. An input delay is the budget plus the insertion delay
 # of the registers' clock, late for -max and early for -min, and an output delay is the budget
 # less the early insertion for -max and the late one for -min.
-# clk_core reaches its registers 231.3 ps after the port on average, and the budgets count from 214.2 ps (early) and 248.5 ps (late)
-# clk_fabric reaches its registers 98.9 ps after the port on average, and the budgets count from 90.9 ps (early) and 106.9 ps (late)
+# clk_core reaches its registers 225.9 ps after the port on average, and the budgets count from 210.5 ps (early) and 241.3 ps (late)
+# clk_fabric reaches its registers 98.2 ps after the port on average, and the budgets count from 90.7 ps (early) and 105.7 ps (late)
 
 # every port 30% of the shift period, AHB-Lite on the fabric clock
 set ahb_in [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready ahb_hresetn}]
 set ahb_out [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
 set core_in [get_ports {dig*_valid dig*_key* dig*_len* rpt_ready scan_en test_mode scan_in*}]
 set core_out [get_ports {dig*_credit rpt_valid rpt_data* scan_out*}]
-set_input_delay -clock clk_core -max 3248.5 $core_in
-set_input_delay -clock clk_core -min 214.2 $core_in
-set_output_delay -clock clk_core -max 2785.8 $core_out
-set_output_delay -clock clk_core -min -248.5 $core_out
-set_input_delay -clock clk_fabric -max 3106.9 $ahb_in
-set_input_delay -clock clk_fabric -min 90.9 $ahb_in
-set_output_delay -clock clk_fabric -max 2909.1 $ahb_out
-set_output_delay -clock clk_fabric -min -106.9 $ahb_out
+set_input_delay -clock clk_core -max 3241.3 $core_in
+set_input_delay -clock clk_core -min 210.5 $core_in
+set_output_delay -clock clk_core -max 2789.5 $core_out
+set_output_delay -clock clk_core -min -241.3 $core_out
+set_input_delay -clock clk_fabric -max 3105.7 $ahb_in
+set_input_delay -clock clk_fabric -min 90.7 $ahb_in
+set_output_delay -clock clk_fabric -max 2909.3 $ahb_out
+set_output_delay -clock clk_fabric -min -105.7 $ahb_out
 
 # The core reset is asynchronous in test too: bound it by one functional core period into the
 # synchronizer's clear pins and, through the bypass, into the first stage of the reset tree.

@@ -23,22 +23,22 @@ set_load 10 [all_outputs]
 # Budgets count from the clock ports. An input delay is the budget plus the insertion delay
 # of the registers' clock, late for -max and early for -min, and an output delay is the budget
 # less the early insertion for -max and the late one for -min.
-# clk_core reaches its registers 406.9 ps after the port on average, and the budgets count from 377.2 ps (early) and 436.6 ps (late)
-# clk_fabric reaches its registers 177.2 ps after the port on average, and the budgets count from 162.8 ps (early) and 191.6 ps (late)
+# clk_core reaches its registers 400.6 ps after the port on average, and the budgets count from 370.2 ps (early) and 431.1 ps (late)
+# clk_fabric reaches its registers 176.1 ps after the port on average, and the budgets count from 162.3 ps (early) and 189.8 ps (late)
 
 # every port 30% of the shift period, AHB-Lite on the fabric clock
 set ahb_in [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready ahb_hresetn}]
 set ahb_out [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
 set core_in [get_ports {dig*_valid dig*_key* dig*_len* rpt_ready scan_en test_mode scan_in*}]
 set core_out [get_ports {dig*_credit rpt_valid rpt_data* scan_out*}]
-set_input_delay -clock clk_core -max 3436.6 $core_in
-set_input_delay -clock clk_core -min 377.2 $core_in
-set_output_delay -clock clk_core -max 2622.8 $core_out
-set_output_delay -clock clk_core -min -436.6 $core_out
-set_input_delay -clock clk_fabric -max 3191.6 $ahb_in
-set_input_delay -clock clk_fabric -min 162.8 $ahb_in
-set_output_delay -clock clk_fabric -max 2837.2 $ahb_out
-set_output_delay -clock clk_fabric -min -191.6 $ahb_out
+set_input_delay -clock clk_core -max 3431.1 $core_in
+set_input_delay -clock clk_core -min 370.2 $core_in
+set_output_delay -clock clk_core -max 2629.8 $core_out
+set_output_delay -clock clk_core -min -431.1 $core_out
+set_input_delay -clock clk_fabric -max 3189.8 $ahb_in
+set_input_delay -clock clk_fabric -min 162.3 $ahb_in
+set_output_delay -clock clk_fabric -max 2837.7 $ahb_out
+set_output_delay -clock clk_fabric -min -189.8 $ahb_out
 
 # The core reset is asynchronous in test too: bound it by one functional core period into the
 # synchronizer's clear pins and, through the bypass, into the first stage of the reset tree.
