@@ -182,7 +182,8 @@ signoff: final handoff-views
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; echo "sign-off passed"
 
 # The flow at full size through detailed routing, its own reports, the early sign-off on the
-# placed DEF, the floorplan and scan check and the equivalence of the routed netlist. Every
+# placed DEF, the floorplan and scan check and the equivalence of the routed netlist, then the
+# final stage, ECO 1 on it and the equivalence of the ECO's netlist with the patched RTL. Every
 # step runs, and the target fails if any failed. The early sign-off and the floorplan check read
 # only the placed DEF, so they run beside the clock tree and routing, and the flow report beside
 # the equivalence check. Each side job writes its own log, which is printed when it has ended.
@@ -304,10 +305,12 @@ ci:
 	@start=$$(date +%s); failed=""; mkdir -p $(CI_LOGS); \
 	echo "reference model tests"; \
 	$(PYTHON) -m unittest discover -s model -t . || failed="$$failed model"; \
+	echo "patched sources of ECO 1"; \
+	$(MAKE) --no-print-directory eco1-src || failed="$$failed eco1-src"; \
 	echo "sign-off function checks beside the flow (log in $(CI_LOGS)/function.log)"; \
 	( status=0; signoff run signoff/hhd.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_CORES) \
 	    --out $(CI_OUT) || status=1; \
-	  $(MAKE) --no-print-directory eco1-src && signoff run signoff/hhd_eco1.toml --only lock,design,bench,coverage,mutants \
+	  signoff run signoff/hhd_eco1.toml --only lock,design,bench,coverage,mutants \
 	    -j $(CI_FUNCTION_CORES) --out $(CI_OUT)-eco1 || status=1; \
 	  echo "function checks ended after $$(( ($$(date +%s) - start) / 60 )) minutes"; exit $$status ) \
 	  > $(CI_LOGS)/function.log 2>&1 & function=$$!; \

@@ -12,7 +12,7 @@ ECO_ROUTING_LAYERS ?= M2 M7
 ECO_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(MEMORIES:%=$(LEF_DIR)/%.lef)
 
-.PHONY: eco1 eco1-synth eco1-layout eco1-equiv eco1-handoff eco1-signoff
+.PHONY: eco1 eco1-synth eco1-layout eco1-equiv eco1-equiv-bad eco1-handoff eco1-checks eco1-signoff
 eco1: eco1-layout
 
 # synthesis of the patched RTL, with the same script and settings as the base
@@ -88,3 +88,14 @@ eco1-signoff: eco1-layout eco1-synth eco1-src
 	wait $$checks || failed="$$failed own-checks"; \
 	echo "ECO 1 own checks, last lines of $(ECO1_CHECKS_LOG):"; tail -30 $(ECO1_CHECKS_LOG); \
 	if [ -n "$$failed" ]; then echo "ECO 1 sign-off failed:$$failed"; exit 1; fi; echo "ECO 1 sign-off passed"
+
+# The ECO's proof again, on release 1.4's final layout in place of the patched one. Its layout
+# job must find the two unequal (exit status 1), not only fail.
+ECO1_BAD_BUILD = $(ECO1_BUILD)/bad
+eco1-equiv-bad: eco1-synth $(LAYOUT)/final.def
+	rm -rf $(ECO1_BAD_BUILD)
+	-$(MAKE) --no-print-directory BUILD=$(ECO1_BAD_BUILD) DESIGN_JSON=eco/eco1.json SYNTH_DIR=$(ECO1_BUILD)/synth \
+	  LAYOUT=$(LAYOUT) EQUIV_STAGE=final EQUIV_INPUTS= equiv > $(ECO1_BAD_BUILD).log 2>&1
+	grep "eqcheck exit" $(ECO1_BAD_BUILD).log
+	grep -q "^synth_route 1 " $(ECO1_BAD_BUILD)/equiv/status.txt
+	@echo "eco1-equiv-bad: the base layout is told apart from the patched RTL"
