@@ -7,8 +7,10 @@ cases through it and recomputing its budgets. Every fault below was shown with a
 fixed in the plan, and the interface specification states the resulting rules. No requirement was
 eased. Cases DR-1 to DR-13 come from the first review, R2-1 to R2-6 from a second review of the
 fixed plan, and the LR cases from a review of the lane and memory clock gates added after the RTL
-freeze, and the AL cases from a review of the admission lanes (the plan's Admission lanes), which
-saw only the requirements and the plan. The last column names the bench run (``+test=NAME``) or the
+freeze, the AL cases from a review of the admission lanes (the plan's Admission lanes), which
+saw only the requirements and the plan, the ECO cases from a review of the plan for spare cells
+and the first ECO, and the SP and EC cases from a review of the plan's Spare cells and ECO 1 and of
+the interface specification's ECO 1, which saw only those and the requirements. The last column names the bench run (``+test=NAME``) or the
 check that covers the case.
 
 .. list-table::
@@ -293,4 +295,86 @@ check that covers the case.
        the slot buffer to the table's take, so the collector now compares every entry's and
        lane's set with the table's read-stage set and gives the table one selected bit.
      - flow and sign-off slack at SS on the final layout
-
+   * - ECO-1
+     - A saturation term ORed into the 32 inputs of a counter's flops ignores their synchronous
+       reset, which lies in the same input logic. With the counter at all ones, a drop and a reset
+       in one cycle load 0 in the RTL and all ones in the patched netlist.
+     - high
+     - A patch at a flop's input keeps that flop's synchronous reset. In ECO 1 bit 1 of the read
+       data is set only out of reset, and bit 0 is cleared by an AND.
+     - ``make eco1-equiv`` (every register of the ECO layout against the patched RTL),
+       four-state reset on the patched RTL and its synthesis (``make eco1-checks``)
+   * - ECO-2
+     - A saturating drop counter needs 2\ :sup:`32` drops, which no bench run reaches, so a
+       mutant in the new logic survives.
+     - high
+     - ECO 1 changes ``ID`` and the register hole, which the ``ahb`` run reads and writes.
+     - ``ahb`` of the patched bench on the patched RTL and the ECO netlist, mutants of
+       ``hhd_eco1``
+   * - ECO-3
+     - A second configuration whose design description names the unpatched RTL judges the old
+       function in ``rtl``, ``bench``, ``coverage`` and ``mutants``.
+     - medium
+     - ``hhd_eco1`` names ``eco/eco1.json``, the description of the patched RTL and bench.
+     - sign-off of ``hhd_eco1``
+   * - ECO-4
+     - A router run on the whole database moves neighbouring wires and clock trunks, may take the
+       hold margin at FF, and reports the repair's cells as removed if it starts before the
+       repair.
+     - medium
+     - The stage starts from release 1.4's final layout, holds every other net as fixed metal and
+       routes only the nets whose connections change.
+     - ``frozen`` of ``hhd_eco1`` (28 nets rerouted, the patch's 28), hold at FF on the ECO layout
+   * - ECO-5
+     - 14 kinds of spare cell cannot fit a cluster of 12.
+     - low
+     - Clusters of 16 cells, two of them a second inverter and a second AND2.
+     - floorplan check, spare cluster items
+   * - SP-1
+     - ECO 1 as first mapped drew 5 NAND2 and 4 NOR2, one of each per cluster, so it used five
+       clusters, only three of which serve ``regs``, and left the ``regs`` clusters without
+       either kind for a later patch.
+     - low
+     - The patch uses the inverting AND-OR cells as NAND2 and NOR2 (an OAI21 with A2 tied low, an
+       AOI22 with its inputs joined in pairs) and takes two clusters. The cluster mix stays, since
+       it is part of the base layers.
+     - ``make eco1-layout`` (spares taken and distances), ``frozen`` of ``hhd_eco1``
+   * - SP-2
+     - A patch that needs one bit of state cannot be made, because no cluster holds a flop. A
+       flop with its clock pin on the tie net would not stop the clock tree builder.
+     - medium
+     - None in release 1.4, whose plan leaves spare flops out. Such a flop would also have to be
+       kept out of the scan stitch, the chain balance and the scan and gating checks.
+     - not covered, listed as open
+   * - SP-3
+     - A one-bit change of a row crossbar's same-counter compare needs about six XNOR2 and six
+       AND2 across lanes that span 180 um, served by two clusters, while the core closes with
+       +6 ps at SS. The detour alone would miss setup.
+     - medium
+     - None in release 1.4. The plan states that the spares serve fabric-clock logic and core
+       logic with slack to spare, and that a change on the core's critical paths needs a new
+       base layout.
+     - not covered, listed as open
+   * - SP-4
+     - The floorplan check fails any spare with a connection, so it cannot run on the ECO layout,
+       and nothing there checks the free spares that a second ECO would use.
+     - low
+     - None yet. The check would read the ECO's list of spares taken and hold the rest to the
+       free-spare rules.
+     - not covered, listed as open
+   * - EC-1
+     - With the old access check masking words 13 to 15, synthesis could have dropped an address
+       bit from the decode of words 5 to 7, which the proof of the base against the patched RTL
+       cannot see, so a hole read would return a counter.
+     - high
+     - Not a fault of this netlist: the netlist of the ECO layout itself is proved equal to the
+       patched RTL, register by register, so a missing address bit would fail the proof.
+     - ``make eco1-equiv`` in CI and in ``make signoff``, ``equiv`` and ``rtl`` of ``hhd_eco1``
+   * - EC-2
+     - A byte read of 0x000 reaches the DECODE phase with the ``ID`` select active, so the patch
+       drives 1 into the input of ``hrdata_q[1]`` on an ERROR transfer.
+     - medium
+     - Not a fault: the read data's clock gate is shut on an ERROR transfer, and the patched
+       RTL's synthesis drives the same 1 into that input. The proof of the synthesized against
+       the routed netlist compares the flops' inputs with the clock gates as cells.
+     - ``make eco1-equiv`` (``synth_route``), the ``ahb`` run's ERROR cases on the ECO netlist

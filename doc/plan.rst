@@ -994,6 +994,15 @@ that path's cells. Placing the clusters where the fewest cells stand gave the fi
 Layouts of this flow differ by about that much after small changes, so the comparison does not
 show that either placement costs or saves slack.
 
+Reach
+-----
+
+The spares serve changes in the fabric-clock logic, which has most of its 2 ns period to spare,
+and in core logic with slack to spare. ECO 1 takes two clusters within 22 um of the pins it joins.
+A change on the core's critical paths (the crossbars' same-counter compare, the table's read
+path), where the layout closes with about 6 ps at SS, would pay for the detour to a cluster and
+needs a new base layout. So does a change that needs state, since the clusters hold no flop.
+
 Own checks
 ----------
 
