@@ -26,6 +26,8 @@ def lef_sizes(paths):
 def unit_of(name):
     """The instance's unit: its first level, rows and pipes told apart, banks merged."""
     name = name.replace("\\", "")
+    if name.startswith("spare_"):
+        return "spare cell"
     if "." not in name:
         return "top"
     return name.split(".")[0]
@@ -71,11 +73,21 @@ for name, master, x, y, orient in components:
 for box in blockages:
     top.shapes(layer_for("soft blockage")).insert(pya.Box(*[int(value) for value in box]))
 
+# each spare cluster framed, 2 um around its cells
+clusters = {}
+for name, master, x, y, orient in components:
+    if name.startswith("spare_"):
+        cluster = name.split("_")[1]
+        point = pya.Box(int(x), int(y), int(x) + round(sizes.get(master, (0.0, 0.0))[0] * scale), int(y) + 270)
+        clusters[cluster] = clusters[cluster] + point if cluster in clusters else point
+for box in clusters.values():
+    top.shapes(layer_for("spare cluster")).insert(box.enlarged(2 * scale, 2 * scale))
+
 # legend under the die, a swatch and a name for each unit
-units = sorted(key for key in layers if key not in ("die", "memory", "tap", "soft blockage"))
+units = sorted(key for key in layers if key not in ("die", "memory", "tap", "soft blockage", "spare cluster"))
 swatch = round(4 * scale)
 step_x = (die[2] - die[0]) // 6
-for index, key in enumerate(units + ["memory", "soft blockage"]):
+for index, key in enumerate(units + ["memory", "soft blockage"] + (["spare cluster"] if clusters else [])):
     x = die[0] + (index % 6) * step_x
     y = die[1] - round(8 * scale) * (index // 6 + 1)
     top.shapes(layer_for(key)).insert(pya.Box(x, y, x + swatch, y + swatch))
@@ -101,6 +113,8 @@ for key, layer in layers.items():
         color, pattern = 0xc0c0c0, 0
     elif key == "soft blockage":
         color, pattern = 0xff0000, 5
+    elif key == "spare cluster":
+        color, pattern = 0x000000, 1
     else:
         color, pattern = PALETTE[units.index(key) % len(PALETTE)], 0
     properties.fill_color = color
