@@ -19,6 +19,9 @@ eco1: eco1-layout
 eco1-synth: eco1-src
 	$(ECO1_MAKE) synth
 
+# The rules of the ECO's layout are left out where the ECO's own folder is the build folder, in
+# which the flow's final stage names the same files.
+ifneq ($(abspath $(BUILD)),$(abspath $(ECO1_BUILD)))
 $(ECO1_KEYS)/layout.key: $(LAYOUT)/final.def FORCE
 	@HHD_BUILD=$(BUILD) $(PYTHON) flow/stage_key.py eco1 $@
 
@@ -52,14 +55,16 @@ $(ECO1_LAYOUT)/final.def: $(ECO1_KEYS)/layout.key
 	cp $(LAYOUT)/scan_chains.txt $(ECO1_LAYOUT)/scan_chains.txt
 	mv $(ECO1_LAYOUT)/final.tmp.def $@
 	cat $(ECO1_LAYOUT)/spares.txt
+endif
 
 # equivalence of the patched layout with the patched RTL, by the same jobs as the base
 eco1-equiv: eco1-layout eco1-synth
 	$(ECO1_MAKE) EQUIV_STAGE=final EQUIV_INPUTS= equiv
 
-# hand-off views of the patched layout
+# Hand-off views of the patched layout. Its final DEF comes from the ECO stage, never from the
+# flow's final stage in the ECO's folder.
 eco1-handoff: eco1-layout
-	$(ECO1_MAKE) handoff
+	$(ECO1_MAKE) -o $(ECO1_LAYOUT)/final.def handoff
 
 # The own target checks on the patched layout, its netlist and the patched RTL, each in a
 # checks folder of the ECO's own. Every check runs, and the target fails if any missed.
