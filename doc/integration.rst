@@ -121,8 +121,8 @@ synchronizer with its data held, so the chip needs no relation between them. The
 above are what the block's timing allows for the jitter of each clock.
 
 The block has its own clock trees, so the clock reaches its registers well after the port. At the
-slow corner the mean register insertion of ``clk_core`` is 406.9 ps, and of ``clk_fabric``
-177.2 ps (hand-off SDC of release 1.3). Each hand-off SDC states the insertion of both
+slow corner the mean register insertion of ``clk_core`` is 400.6 ps, and of ``clk_fabric``
+176.1 ps (hand-off SDC of release 1.4). Each hand-off SDC states the insertion of both
 clocks at its corner in its header, and the timing models carry it as the clock pins'
 ``max_clock_tree_path`` and ``min_clock_tree_path``. Balance your tree to the block's clock pins
 with that insertion counted, as you would for a hard macro.
@@ -303,7 +303,7 @@ Scan
 ----
 
 Every flop except the reset synchronizer is a scan flop. The flops form 16 chains of 2,016 or
-2,017 flops (``make check-scan`` on the final layout of release 1.3), from
+2,017 flops (``make check-scan`` on the final layout of release 1.4), from
 ``scan_in[i]`` to ``scan_out[i]``. A chain that passes from one clock domain to the other does so
 through a lockup latch, so you can shift with both clocks together. The kit's scan flop has only
 an inverted output, so each chain inverts at every flop, and the pattern tool must follow the
@@ -348,32 +348,33 @@ net. Place the bumps there, because the grid and its drop were analysed for exac
      - Value
      - Run
    * - Full-load power, memories included
-     - 145.5 mW
-     - sign-off power, release 1.3
+     - 146.5 mW
+     - sign-off power, release 1.4
    * - Idle standard-cell power
-     - 3.7% of full load
-     - ``make check-power``, release 1.3
+     - 3.2% of full load
+     - ``make check-power``, release 1.4
    * - One pipe at full rate, standard-cell power
-     - 37.9% of full load
-     - ``make check-power``, release 1.3
+     - 37.6% of full load
+     - ``make check-power``, release 1.4
    * - Static drop at full load, memories at their Liberty power, VDD
-     - 2.31% (16.2 mV)
-     - sign-off ir, release 1.3
+     - 2.39% (16.7 mV)
+     - sign-off ir, release 1.4
    * - Static drop at full load, memories at their Liberty power, VSS
-     - 1.90% (13.3 mV)
-     - sign-off ir, release 1.3
+     - 1.97% (13.8 mV)
+     - sign-off ir, release 1.4
    * - Static drop at 1.25 times full load, memories at 1.6 and 2.0 mW, VDD
-     - 1.85% (13.0 mV)
-     - ``make check-ir``, release 1.3
+     - 1.82% (12.7 mV)
+     - ``make check-ir``, release 1.4
    * - Static drop at 1.25 times full load, memories at 1.6 and 2.0 mW, VSS
      - 1.70% (11.9 mV)
-     - ``make check-ir``, release 1.3
+     - ``make check-ir``, release 1.4
 
 The limit is 3% static drop per rail at 1.25 times full-load power, 2.4% at full load itself, and
 it is the block's whole share, because the bumps sit directly above it. Sign-off takes each
 memory at its own Liberty power, with each bank memory's clocks gated by its port enables, and
-reads 2.29% and 1.91%. With the specification's memory estimates and every other cell at 1.25
-times its full-load power, the drop is 2.09% on VDD and 1.67% on VSS, inside 3%. Any drop in a
+reads 2.39% and 1.97% on release 1.4, within 0.01 points of the 2.4% limit on VDD. With the
+specification's memory estimates and every other cell at 1.25 times its full-load power, the drop
+is 1.82% on VDD and 1.70% on VSS, inside 3%. ECO 1 leaves these figures unchanged. Any drop in a
 chip-level grid or package between the bumps and the block adds to the block's own drop, so your
 supply budget must allow for the block's share as measured. The memory power figures rest on the
 memories' typical-only Liberty, so they are estimates.

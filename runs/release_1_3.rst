@@ -74,7 +74,7 @@ agrees within 1 ps, and setup reads 7.7 ps below sign-off's, as in earlier relea
      - Figure
    * - clocks
      - furthest ``clk_core`` port register 22.5 ps from the mean at SS, 18.5 at TT, 18.9 at FF,
-       against 33.9 ps; ``clk_fabric`` at most 7.9 ps; skew 52.4 ps against 60
+       against 33.9 ps; ``clk_fabric`` at most 7.9 ps; clock-pin slew at TT over every register clock pin 52.4 ps against 60 (called skew in this record first)
    * - electrical
      - no pin over; worst slew 311.9 ps against 320
    * - power

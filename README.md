@@ -14,11 +14,44 @@ bank macros and 2 table macros.
 
 ## Status
 
-Release 1.3 is commit 11c39e8. A clean checkout of it ran `make signoff`, which gave
-**SIGNOFF PASS** with every one of the project's own checks passing, and `make` ended with exit
-code 0 (run record "Release 1.3"). `signoff/pending` is empty.
+Release 1.4 is commit 861563b and holds two sign-off configurations: the base `hhd`, now with 64
+clusters of 16 spare cells, and `hhd_eco1`, ECO 1 (ID revision 2, words 0x034 to 0x03C read 0
+with OKAY) made in metal alone on 14 of those spares. A clean checkout of 861563b ran
+`make signoff` in 135 minutes: **SIGNOFF PASS** on `hhd` (29 passed) and on `hhd_eco1` (28
+passed, `frozen` 0 changes in all 8 items, goals `cells_added`/`moved`/`removed` 0 and
+`nets_rerouted` 28 of at most 28), every own check passing on both layouts, exit code 0. CI
+(`make ci`, clean clone, empty HOME) passed in 15 minutes at the same commit, the ECO's
+equivalence proof in 34 s. `signoff/pending` is empty. Records: "Spare cells: cost against
+release 1.3", "ECO 1 on the spare cells", "DRC draws on release 1.4 and ECO 1", "Global route
+congestion".
 
-Closed since release 1.2:
+Thinnest margins, the same on both configurations (sign-off, run of 861563b): IR drop on VDD
+2.39% against 2.4% (release 1.3: 2.31%), setup `func` at SS +15.7 ps (+13.0), hold at FF
++8.6 ps (+3.9). The spares cost 0.2 points of utilization (61.5%), 1.6% of full-load
+standard-cell power, and open no target.
+
+Clock figures, so that one is not taken for another: sign-off's clock-pin slew at TT over all
+32,268 register clock pins is 43.5 ps against 60 (release 1.3: 52.4 ps, which the release 1.3
+README and record called "skew"); the furthest of 657 `clk_core` port registers lies 26.5 ps from
+their mean clock arrival at SS against 33.9; sign-off also reports `clock_skew_ns` 79.3 ps
+(0.0714 ns on release 1.3), a figure that no limit holds.
+
+Open in release 1.4:
+
+- The IR margin on VDD is 0.01 points; why it rose 0.08 points from release 1.3 at the same
+  spot was not traced (run record "Spare cells: cost against release 1.3").
+- No spare flops (design review SP-2); a change on the core's critical paths needs more than
+  the spares reach (SP-3); the floorplan check's spare rules do not run on the ECO layout
+  (SP-4).
+- The congestion fix over the table memories was tried on three placements and not applied: its
+  gain lies within the spread between placements (run record "Global route congestion").
+- DRC judged 262 of the 496 windows over four draws a configuration, with no judged marker.
+- The ECO's hand-off views are built and checked, not released into `handoff/`.
+- The mutant survivors listed below stand on both configurations.
+
+Release 1.3 (commit 11c39e8) stays buildable from its commit.
+
+Closed in release 1.3, since release 1.2:
 
 - One-pipe standard-cell power: 37.9% of full load against 40% (27.059 of 71.458 mW), where
   release 1.2 read 40.6%. Each pipe's estimate, key and set now go from its own lane to the
@@ -40,7 +73,7 @@ Closed since release 1.2:
 - CI (`make ci` in a clean clone with an empty HOME) passes in 9 minutes at commit 17ed805, the
   equivalence jobs in 23 s at four threads.
 
-Open:
+Open in release 1.3 and still so:
 
 - The flow's setup at SS reads 7.7 ps below sign-off's on the same layout; hold agrees within
   1 ps (run record "Flow timing against sign-off").
@@ -60,6 +93,10 @@ Open:
   the fabric-to-core crossings (plan, Scan).
 
 ## Targets and results
+
+The table below still gives release 1.3's figures. Release 1.4's, for `hhd` and `hhd_eco1`,
+are in Status above and in the run records "Spare cells: cost against release 1.3" and "ECO 1 on
+the spare cells" (run of 861563b); a table per configuration is not yet written here.
 
 Every figure comes from the release 1.3 run of `make signoff` at commit 11c39e8: "Sign-off" is
 its `signoff run` (figures in `runs/signoff.csv`), and the make targets are its own checks on the
