@@ -12,7 +12,8 @@ ECO_ROUTING_LAYERS ?= M2 M7
 ECO_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(MEMORIES:%=$(LEF_DIR)/%.lef)
 
-.PHONY: eco1 eco1-synth eco1-layout eco1-equiv eco1-equiv-bad eco1-handoff eco1-checks eco1-signoff
+.PHONY: eco1 eco1-synth eco1-layout eco1-equiv eco1-equiv-bad eco1-handoff eco1-handoff-release eco1-spares \
+  eco1-spares-bad eco1-checks eco1-signoff
 eco1: eco1-layout
 
 # synthesis of the patched RTL, with the same script and settings as the base
@@ -27,10 +28,11 @@ $(ECO1_KEYS)/layout.key: $(LAYOUT)/final.def FORCE
 
 # The patch goes onto the spare cells of the base's final layout. Only the nets whose
 # connections change lose their wires and are routed again, with every other net held as fixed
-# metal, and the new wires are spliced into the edited layout. No cell is added or moved.
+# metal, and the new wires are spliced into the edited layout. No cell is added or moved. The
+# views of an earlier ECO layout go too, since the hand-off below takes the layout as given.
 eco1-layout: $(ECO1_LAYOUT)/final.def
 $(ECO1_LAYOUT)/final.def: $(ECO1_KEYS)/layout.key
-	rm -rf $(ECO1_LAYOUT) $(ECO1_ORFS_WORK)
+	rm -rf $(ECO1_LAYOUT) $(ECO1_ORFS_WORK) $(ECO1_BUILD)/handoff $(ECO1_BUILD)/handoff_work
 	mkdir -p $(ECO1_LAYOUT) $(ECO1_ORFS_RESULTS) $(ECO1_ORFS_WORK)/logs/asap7/hhd/base
 	$(PYTHON) flow/eco_edit.py --def $(LAYOUT)/final.def --gates eco/eco1_gates.txt --out $(ECO1_LAYOUT)/edit.def \
 	  --changed $(ECO1_LAYOUT)/changed_nets.txt --record $(ECO1_LAYOUT)/spares.txt
@@ -45,7 +47,7 @@ $(ECO1_LAYOUT)/final.def: $(ECO1_KEYS)/layout.key
 	$(PYTHON) flow/eco_splice.py --def $(ECO1_LAYOUT)/edit.def --routed $(ECO1_LAYOUT)/routed.def \
 	  --changed $(ECO1_LAYOUT)/changed_nets.txt --out $(ECO1_LAYOUT)/final.tmp.def
 	@echo "eco1: database and GDS of the patched layout"
-	STAGE_DEF=$(ECO1_LAYOUT)/final.tmp.def STAGE_ODB=$(ECO1_LAYOUT)/final.odb ECO_LEFS="$(ECO_LEFS)" \
+	STAGE_DEF=$(ECO1_LAYOUT)/final.tmp.def STAGE_ODB=$(ECO1_LAYOUT)/final.odb ECO_LEFS="$(ECO_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PNR_RUN) flow/eco_database.tcl > $(ECO1_LAYOUT)/database.log 2>&1 || (tail -20 $(ECO1_LAYOUT)/database.log; exit 1)
 	cp $(ECO1_LAYOUT)/final.tmp.def $(ECO1_ORFS_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -66,6 +68,24 @@ eco1-equiv: eco1-layout eco1-synth
 eco1-handoff: eco1-layout
 	$(ECO1_MAKE) -o $(ECO1_LAYOUT)/final.def handoff
 
+# the abstract, timing models and constraints of the patched layout, released beside the base's
+eco1-handoff-release: eco1-layout
+	$(ECO1_MAKE) -o $(ECO1_LAYOUT)/final.def HANDOFF_RELEASE=handoff/eco1 handoff-release
+
+# The floorplan check's spare rules on the patched layout. The spares that the ECO took must
+# drive their nets, and every other spare must still sit tied and open, ready for the next ECO.
+ECO1_SPARE_CHECK = $(PYTHON) scripts/check_floorplan.py --def $(ECO1_LAYOUT)/final.def --config flow/config.mk --spares-only
+eco1-spares: eco1-layout
+	$(ECO1_SPARE_CHECK) --taken $(ECO1_LAYOUT)/spares.txt
+
+# The same rules must miss without the ECO's record, and with a free spare named as taken.
+ECO1_SPARE_BAD = $(ECO1_BUILD)/checks/spares_bad.txt
+eco1-spares-bad: eco1-layout
+	mkdir -p $(dir $(ECO1_SPARE_BAD))
+	$(call expect_miss,$(ECO1_SPARE_CHECK))
+	{ cat $(ECO1_LAYOUT)/spares.txt; echo "spare_c00_xor2_0   unused   XOR2x1_ASAP7_75t_L   0.0"; } > $(ECO1_SPARE_BAD)
+	$(call expect_miss,$(ECO1_SPARE_CHECK) --taken $(ECO1_SPARE_BAD))
+
 # The own target checks on the patched layout, its netlist and the patched RTL, each in a
 # checks folder of the ECO's own. Every check runs, and the target fails if any missed.
 ECO1_CHECK_ENV = HHD_BUILD=$(ECO1_BUILD) HHD_CHECKS=$(ECO1_BUILD)/checks HHD_DESIGN=eco/eco1.json
@@ -73,6 +93,7 @@ eco1-checks: eco1-layout eco1-synth
 	@failed=""; \
 	$(PYTHON) scripts/check_gating.py $(ECO1_BUILD)/synth/hhd.v || failed="$$failed gating"; \
 	$(PYTHON) scripts/check_vt.py $(ECO1_LAYOUT)/final.def || failed="$$failed vt"; \
+	$(ECO1_SPARE_CHECK) --taken $(ECO1_LAYOUT)/spares.txt || failed="$$failed spares"; \
 	$(ECO1_CHECK_ENV) $(PYTHON) scripts/check_sram.py --layout || failed="$$failed sram"; \
 	$(ECO1_CHECK_ENV) $(PYTHON) scripts/check_power.py || failed="$$failed power"; \
 	$(ECO1_CHECK_ENV) $(PYTHON) scripts/check_ir.py --tool "$(PNR_RUN)" || failed="$$failed ir"; \

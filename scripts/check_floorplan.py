@@ -154,7 +154,9 @@ def read_def(path):
     for statement in parts.get("NETS", []):
         words = statement.split()
         net = unescape(words[1])
-        design["nets"][net] = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", statement)]
+        # take the connections only, ahead of the first option, since routed points look alike
+        connections = re.split(r"\s\+\s", statement, maxsplit=1)[0]
+        design["nets"][net] = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", connections)]
         design["signal_layers"].update(re.findall(r"(?:ROUTED|NEW) (M\d+)", statement))
     return design
 
@@ -594,7 +596,17 @@ def unit_of(name, named_units):
     return name.split(".")[0] if "." in name else "(top)"
 
 
-def check_spares(design, masters, settings, report):
+def read_taken(path):
+    """Spares that an ECO connected, the first word of each gate line of its spare record."""
+    taken = set()
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if words and not words[0].startswith("#") and words[0] != "dead":
+            taken.add(words[0])
+    return taken
+
+
+def check_spares(design, masters, settings, report, taken=frozenset()):
     kinds = settings.get("HHD_SPARE_CELLS", "").split()
     named_units = settings.get("HHD_SPARE_UNITS", "").split()
     if not kinds or not named_units:
@@ -638,6 +650,24 @@ def check_spares(design, masters, settings, report):
                  + ("; " + "; ".join(short[:4]) if short else "")
                  + (f"; {len(strays)} spares named outside a cluster, such as {strays[0]}" if strays else ""))
 
+    # an ECO's spares must all exist and be connected, and the others stay as placed
+    all_spares = {name for members in clusters.values() for name in members}
+    if taken:
+        unknown = sorted(taken - all_spares)
+        unused = []
+        for name in sorted(taken & all_spares):
+            master = masters.get(components[name]["master"], {})
+            outputs = [pin for pin, direction in master.get("pins", {}).items() if direction == "OUTPUT"]
+            if not any(pin_net.get((name, pin)) for pin in outputs):
+                unused.append(name)
+        report.check("spares taken", not unknown and not unused,
+                     f"{len(taken)} spares taken by the ECO, each output driving a net"
+                     + (f"; not spares of this layout: {', '.join(unknown[:3])}" if unknown else "")
+                     + (f"; output open: {', '.join(unused[:3])}" if unused else ""))
+        free = Counter(components[name]["master"] for name in all_spares - taken)
+        print(f"spares free: {sum(free.values())} cells, "
+              + ", ".join(f"{count} {master}" for master, count in sorted(free.items())), flush=True)
+
     # inputs on the cluster's own tie net, which holds nothing else, and outputs open
     wrong_inputs = []
     open_ties = []
@@ -653,6 +683,8 @@ def check_spares(design, masters, settings, report):
             open_ties.append(f"{tie}" + (" has no tie cell of its cluster" if not driven else "")
                              + (f" reaches {outsiders[0][0]}" if outsiders else ""))
         for name in members:
+            if name in taken:
+                continue
             master = masters.get(components[name]["master"])
             if master is None:
                 wrong_inputs.append(f"{name} of unknown master")
@@ -663,13 +695,14 @@ def check_spares(design, masters, settings, report):
                     wrong_inputs.append(f"{name}/{pin} on {net or 'no net'}")
                 elif direction == "OUTPUT" and master["class"] != "CORE TIELOW" and net is not None:
                     loaded_outputs.append(f"{name}/{pin} on {net}")
+    free_words = "every free spare" if taken else "every spare"
     report.check("spare inputs", bool(clusters) and not wrong_inputs and not open_ties,
-                 "every spare input on its cluster's tie net, driven by the cluster's tie cell and nothing else"
+                 f"{free_words} input on its cluster's tie net, driven by the cluster's tie cell and nothing else"
                  + (f"; {len(wrong_inputs)} inputs elsewhere, such as {', '.join(wrong_inputs[:3])}"
                     if wrong_inputs else "")
                  + (f"; {'; '.join(open_ties[:3])}" if open_ties else ""))
     report.check("spare outputs", bool(clusters) and not loaded_outputs,
-                 "every spare output open"
+                 f"{free_words} output open"
                  + (f"; {len(loaded_outputs)} connected, such as {', '.join(loaded_outputs[:3])}"
                     if loaded_outputs else ""))
 
@@ -735,13 +768,15 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
+    parser.add_argument("--spares-only", action="store_true", help="run the spare rules alone, as on a routed layout")
+    parser.add_argument("--taken", type=Path, help="spare record of an ECO, whose spares are connected")
     arguments = parser.parse_args()
 
     report = Report(pending_keys(arguments.pending))
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
     lefs = sorted(platform.glob("asap7sc7p5t_28_*_1x_220121a.lef")) + [platform / f"{BANK_MASTER}.lef",
                                                                        platform / f"{TABLE_MASTER}.lef"]
-    for path in [Path(arguments.def_file), Path(arguments.config)] + lefs:
+    for path in [Path(arguments.def_file), Path(arguments.config)] + lefs + ([arguments.taken] if arguments.taken else []):
         if not path.exists():
             report.check("inputs", False, f"{path} is missing")
             print(f"{report.passed} passed, {report.failed} failed, {report.pending} pending")
@@ -751,13 +786,20 @@ def main():
     masters = read_lefs(lefs)
     settings = read_settings(arguments.config)
     design = read_def(arguments.def_file)
+    taken = read_taken(arguments.taken) if arguments.taken else frozenset()
+    if arguments.taken and not taken:
+        report.check("spares taken", False, f"{arguments.taken} names no spare")
+    if arguments.spares_only:
+        check_spares(design, masters, settings, report, taken)
+        print(f"{report.passed} passed, {report.failed} failed, {report.pending} pending")
+        return 1 if report.failed else 0
     core = check_outline(design, settings, report)
     check_utilization(design, masters, settings, core, report)
     check_memories(design, masters, settings, core, report)
     check_pins(design, settings, report)
     check_layers(design, settings, report)
     check_scan(design, masters, report)
-    check_spares(design, masters, settings, report)
+    check_spares(design, masters, settings, report, taken)
     print(f"{report.passed} passed, {report.failed} failed, {report.pending} pending")
     return 1 if report.failed else 0
 
