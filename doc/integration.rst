@@ -406,8 +406,11 @@ and masks of the base layers made for release 1.4 stay valid. What you see chang
        paths of the register block, on the 2 ns fabric clock
 
 ``make eco1-layout`` builds the ECO's layout from release 1.4's final layout, and
-``make eco1-handoff`` writes its views into ``build/eco1/handoff/``, as ``make handoff`` does for
-the base. Its sign-off configuration is ``signoff/hhd_eco1.toml``.
+``make eco1-handoff`` writes its views into ``build/eco1/handoff/`` and checks them, as ``make
+handoff`` does for the base. ``make eco1-handoff-release`` copies the ECO's abstract, timing models
+and SDC files into ``handoff/eco1/``, beside release 1.4's in ``handoff/``. Its sign-off
+configuration is ``signoff/hhd_eco1.toml``, whose rebuilt check holds the files in
+``handoff/eco1/`` equal to the views just built.
 
 Hand-off views
 ==============

@@ -94,6 +94,20 @@ from = ["core_config.table_read_data", "core_config.count_drops", "core_config.c
 to = ["regs.readout_data", "regs.drops_value", "regs.epochs_value"]
 reason = "readout data and counts held in the core's hold registers and loaded in the fabric on the synchronized acknowledge"
 
+# released hand-off views of the patched layout, copied by make eco1-handoff-release from those
+# that make eco1-handoff builds
+[[rebuilt]]
+committed = "handoff/eco1/*.lef"
+built = "$build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "handoff/eco1/*.lib"
+built = "$build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/eco1/*.sdc"
+built = "$build/handoff/*.sdc"
+
 # Metal-only change on release 1.4's final layout: the cells, their places, the clock tree, the
 # pins and the outline stay, and so do the supply wires of M8 and M9.
 [frozen]
