@@ -161,9 +161,9 @@ power-sources: $(LAYOUT)/place.def
 	$(PYTHON) flow/power_sources.py $(LAYOUT)/place.def > signoff/hhd.power.toml
 
 # Full sign-off: every stage and the hand-off views are rebuilt as their inputs require, then the
-# sign-off command and the own target checks on the final layout run side by side, since the checks
-# need little memory. ECO 1 follows on the final layout with its own sign-off and checks. The figures go to runs/signoff.csv. Every part runs, and the target fails if
-# any failed.
+# sign-off command and the own target checks on the final layout run side by side, since the
+# checks need little memory. ECO 1 follows on the final layout with its own sign-off and checks.
+# The figures go to runs/signoff.csv. Every part runs, and the target fails if any failed.
 SIGNOFF_OUT ?= build/signoff/hhd
 # Five checks at a time keep the timing sessions inside 48 GB.
 SIGNOFF_JOBS ?= 5
@@ -292,8 +292,9 @@ check-spares-bad: $(LAYOUT)/place.def
 # Continuous integration
 
 # The model's tests, the function checks of sign-off (mutants and coverage included) of the base
-# and of ECO 1, and the flow at full size. The function checks read only the RTL and the bench, so they run beside the
-# flow with their own cores and log. Every part runs, and the target fails if any failed.
+# and of ECO 1, and the flow at full size. The function checks read only the RTL and the bench,
+# so they run beside the flow with their own cores and log. Every part runs, and the target fails
+# if any failed.
 # The mutants take most of the function checks' time, and the early sign-off times two modes at
 # three corners in sessions of their own, so both get cores beside the flow's THREADS (13 of 15
 # at most).
