@@ -183,7 +183,8 @@ signoff: final handoff-views
 
 # The flow at full size through detailed routing, its own reports, the early sign-off on the
 # placed DEF, the floorplan and scan check and the equivalence of the routed netlist, then the
-# final stage, ECO 1 on it and the equivalence of the ECO's netlist with the patched RTL. Every
+# final stage, ECO 1 on it, the equivalence of the ECO's netlist with the patched RTL and the
+# spare rules on the ECO layout. Every
 # step runs, and the target fails if any failed. The early sign-off and the floorplan check read
 # only the placed DEF, so they run beside the clock tree and routing, and the flow report beside
 # the equivalence check. Each side job writes its own log, which is printed when it has ended.
@@ -209,6 +210,7 @@ ci-flow:
 	$(MAKE) --no-print-directory final || failed="$$failed final"; \
 	$(MAKE) --no-print-directory eco1-equiv EQUIV_WALL=$(CI_EQUIV_WALL); \
 	$(PYTHON) scripts/check_equiv.py --status $(ECO1_EQUIV_DIR)/status.txt || failed="$$failed eco1"; \
+	$(MAKE) --no-print-directory eco1-spares || failed="$$failed eco1-spares"; \
 	wait $$early || failed="$$failed early"; cat $(CI_LOGS)/early.log; \
 	wait $$floorplan || failed="$$failed check"; cat $(CI_LOGS)/check.log; \
 	wait $$flow || failed="$$failed check-flow"; cat $(CI_LOGS)/check-flow.log; \
