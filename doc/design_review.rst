@@ -359,9 +359,10 @@ check that covers the case.
      - The floorplan check fails any spare with a connection, so it cannot run on the ECO layout,
        and nothing there checks the free spares that a second ECO would use.
      - low
-     - None yet. The check would read the ECO's list of spares taken and hold the rest to the
-       free-spare rules.
-     - not covered, listed as open
+     - The check reads the ECO's record of the spares taken (``--taken``), holds each of them to
+       drive its net and the rest to the free-spare rules, and can run its spare rules alone on a
+       routed layout (``--spares-only``).
+     - ``make eco1-spares`` in CI and in ``make eco1-checks``, ``make eco1-spares-bad``
    * - EC-1
      - With the old access check masking words 13 to 15, synthesis could have dropped an address
        bit from the decode of words 5 to 7, which the proof of the base against the patched RTL

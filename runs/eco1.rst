@@ -205,3 +205,11 @@ Not checked
   review SP-4).
 * The ECO's hand-off views are built and checked (``make eco1-handoff``) but not released into
   ``handoff/``, which holds release 1.4's.
+
+Since this run
+--------------
+
+Both points above are closed in the run of commit e553de6 (run record "Release 1.4"): the spare
+rules run on the ECO layout, and the ECO's views are released in ``handoff/eco1/``. The views
+that this run built rested on wire resistance that the extraction guessed, because the ECO's
+database had none. Its sign-off figures did not depend on them.

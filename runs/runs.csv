@@ -63,3 +63,5 @@ pin_strip_margin_0,6ca7342,eco,2,,-108.8,,0.8,692,,47286,admission_closure.rst
 release_1_3,11c39e8,signoff,2,98581,13.0,0.0,3.9,950,0,47286,release_1_3.rst
 release_1_4,861563b,signoff,2,98581,15.7,0.0,8.6,797,0,47286,spare_cells.rst
 release_1_4_eco1,861563b,signoff,2,97921,15.7,0.0,8.6,,0,47286,eco1.rst
+release_1_4_e553de6,e553de6,signoff,2,98581,15.7,0.0,8.6,797,0,47286,release_1_4.rst
+release_1_4_eco1_e553de6,e553de6,signoff,2,97921,15.7,0.0,8.6,,0,47286,release_1_4.rst
