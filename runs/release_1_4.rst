@@ -193,6 +193,54 @@ there. Its views then differ from the base's only where the ECO is, on ``clk_fab
 These views are released in ``handoff/eco1/``, and the ECO's sign-off now holds them to the views
 it builds (``rebuilt``).
 
+VDD drop against release 1.3
+----------------------------
+
+Sign-off's VDD drop rose from 2.31% (16.2 mV) in release 1.3 to 2.39% (16.7 mV), at the same
+spot on the north edge. To trace it, release 1.3's layout was rebuilt from commit 11c39e8 (``make
+final`` in a clone of its own) and its power and drop ran again with ``signoff run
+signoff/hhd.toml --only power,ir -j 4``. They repeated release 1.3's figures: 145.5 mW and 2.3094%
+at bank 0 of row 1's read gate (281.1, 151.2 um). ``scripts/ir_compare.py`` then set each
+instance's power from sign-off's ``power/instances.tsv`` against its place in
+``ir/VDD.voltage.csv``, for both runs::
+
+   python3 scripts/ir_compare.py --before RELEASE_1_3_OUT --after RELEASE_1_4_OUT --at 280.7 151.2
+
+.. list-table:: Power near the worst VDD point (mW)
+   :header-rows: 1
+
+   * - Within
+     - Release 1.3
+     - Release 1.4
+     - Rise
+   * - 20 um
+     - 0.327
+     - 0.333
+     - 1.8%
+   * - 40 um
+     - 1.054 (clock 0.612)
+     - 1.152 (clock 0.665)
+     - 9.3%
+   * - 80 um
+     - 3.442 (clock 2.291)
+     - 3.634 (clock 2.403)
+     - 5.6%
+   * - the block
+     - 145.507
+     - 146.532
+     - 0.7%
+
+The power within 80 um of the spot rose eight times as much as the block's, and the drop rose
+3.5%, between the two, as expected where the nearest current weighs most. About half of the local
+rise is clock power. The tree builder, run again around the spares, put 83 clock buffers within
+40 um of the spot where release 1.3 had 76, six of them BUFx12 against three, mostly on the
+leaves of row 1's gated bank clocks; they draw 0.641 mW against 0.587. The rest is repair and
+hold buffers whose number and size changed with the new placement. Repair cells are numbered afresh in each run, so the script
+compares them by kind and not one by one. The spares within 80 um draw no measurable power. The
+rise is therefore a side effect of the new clock tree and repair, not of the spares, and a later
+placement can move it either way. No fix was made, since the target is met; a change that adds
+clock load near the north edge must be judged against this 0.01-point margin.
+
 Pending rows
 ------------
 

@@ -103,8 +103,9 @@ The IR drop on VDD rose 0.08 points, to 2.39% against 2.4%, the thinnest margin 
 Its worst point lies where it lay in release 1.3, at the north core edge 281 um from the west
 edge, now at the clock buffer ``memory_clock_8`` (280.7, 151.2 um), where release 1.3 named a
 bank read clock gate 0.4 um away. The nearest cluster, 56, stands 18 um from it (centre 291.6,
-137.8 um). The spares' own leakage cannot account for 0.5 mV there. Which cells moved near that
-point between the two layouts was not traced.
+137.8 um). The spares' own leakage cannot account for 0.5 mV there. The rise was later traced to
+larger clock and repair buffers near that point (run record "Release 1.4", section "VDD drop
+against release 1.3").
 
 Setup and hold both gained: the placement and repair ran again with the spares in place, and the
 thinnest paths of release 1.3 came out longer in slack. That gain is the spread between

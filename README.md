@@ -53,8 +53,10 @@ Closed in release 1.4, since release 1.3:
 
 Open in release 1.4:
 
-- The IR margin on VDD is 0.01 points; why it rose 0.08 points from release 1.3 at the same
-  spot was not traced (run record "Spare cells: cost against release 1.3").
+- The IR margin on VDD is 0.01 points. The rise of 0.08 points from release 1.3 comes from a
+  larger clock tree and more repair buffers within 80 um of the spot, whose power rose 5.6%
+  against 0.7% for the block, and not from the spares (run record "Release 1.4"). A change
+  that adds load near the north edge must be judged against this margin.
 - No spare flops (design review SP-2), and a change on the core's critical paths needs more
   than the spares reach (SP-3).
 - The congestion fix over the table memories was tried on three placements and not applied: its
