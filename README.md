@@ -21,11 +21,11 @@ commit e553de6 ran `make signoff` in 140 minutes: **SIGNOFF PASS** on `hhd` (29 
 `hhd_eco1` (29 passed, `frozen` 0 changes in all 8 items, goals `cells_added`/`moved`/`removed`
 0 and `nets_rerouted` 28 of at most 28), every own check passing on both layouts, exit code 0.
 Every sign-off figure repeats the earlier run of commit 861563b exactly. The commits after
-e553de6 add the ECO's spare rules to CI, an analysis script, records and documents; none
-changes what `make signoff` builds. CI (`make ci`, clean clone, empty HOME) passed in 15 minutes at commit
-4b80261, the ECO's equivalence proof in 30 s. `signoff/pending` is empty. Records: "Release
-1.4", "Spare cells: cost against release 1.3", "ECO 1 on the spare cells", "DRC draws on release
-1.4 and ECO 1", "Global route congestion".
+e553de6 add the ECO's spare rules to CI, an analysis script, records and documents; none changes
+what `make signoff` builds. CI (`make ci`, clean clone, empty HOME) passed in 15 minutes at
+commit 4b80261, the ECO's equivalence proof in 30 s, and again in 15 minutes at commit 439c5a5.
+`signoff/pending` is empty. Records: "Release 1.4", "Spare cells: cost against release 1.3",
+"ECO 1 on the spare cells", "DRC draws on release 1.4 and ECO 1", "Global route congestion".
 
 Thinnest margins, the same on both configurations (sign-off, run of e553de6): IR drop on VDD
 2.39% against 2.4% (release 1.3: 2.31%), setup `func` at SS +15.7 ps (+13.0), hold at FF
