@@ -122,6 +122,6 @@ eco1-equiv-bad: eco1-synth $(LAYOUT)/final.def
 	rm -rf $(ECO1_BAD_BUILD)
 	-$(MAKE) --no-print-directory BUILD=$(ECO1_BAD_BUILD) DESIGN_JSON=eco/eco1.json SYNTH_DIR=$(ECO1_BUILD)/synth \
 	  LAYOUT=$(LAYOUT) EQUIV_STAGE=final EQUIV_INPUTS= equiv > $(ECO1_BAD_BUILD).log 2>&1
-	grep "eqcheck exit" $(ECO1_BAD_BUILD).log
+	grep -E "^[a-z_]+: [a-z]+ exit [0-9]+ after" $(ECO1_BAD_BUILD).log
 	grep -q "^synth_route 1 " $(ECO1_BAD_BUILD)/equiv/status.txt
 	@echo "eco1-equiv-bad: the base layout is told apart from the patched RTL"
