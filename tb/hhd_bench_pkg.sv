@@ -49,9 +49,10 @@ package hhd_bench_pkg;
   localparam logic [11:0] REG_READOUT_SELECT = 12'h01C;
   localparam logic [11:0] REG_READOUT_DATA = 12'h020;
   localparam logic [11:0] REG_BIST_FAIL = 12'h030;
+  localparam logic [11:0] REG_RESERVED = 12'h034;
   localparam logic [11:0] REG_SEED = 12'h040;
 
-  localparam logic [31:0] ID_VALUE = 32'h4848_4401;
+  localparam logic [31:0] ID_VALUE = 32'h4848_4403;
   localparam logic [31:0] FLOOR_RESET = 32'h0000_0400;
   localparam logic [31:0] EPOCH_LENGTH_RESET = 32'd65536;
   localparam int EPOCH_LENGTH_MIN = 4096;

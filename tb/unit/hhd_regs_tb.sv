@@ -19,7 +19,10 @@ module hhd_regs_tb #(
   localparam logic [11:0] ADDR_SELECT = 12'h01C;
   localparam logic [11:0] ADDR_DATA = 12'h020;
   localparam logic [11:0] ADDR_BIST_FAIL = 12'h030;
+  localparam logic [11:0] ADDR_RESERVED = 12'h034;
   localparam logic [11:0] ADDR_SEED = 12'h040;
+
+  localparam logic [31:0] ID_VALUE = 32'h4848_4403;
 
   localparam int STATUS_CORE_READY = 0;
   localparam int STATUS_COMMIT_BUSY = 1;
@@ -507,7 +510,7 @@ module hhd_regs_tb #(
     while (!ahb_hreadyout) begin
       @(negedge fclk);
     end
-    if (ahb_hresp || ahb_hrdata !== 32'h4848_4401) begin
+    if (ahb_hresp || ahb_hrdata !== ID_VALUE) begin
       fail($sformatf("first access after reset read %h", ahb_hrdata));
     end
 
@@ -529,7 +532,7 @@ module hhd_regs_tb #(
     // identification and defaults after a fabric reset
     $display("defaults");
     fabric_reset(4);
-    check_reg(ADDR_ID, 32'h4848_4401);
+    check_reg(ADDR_ID, ID_VALUE);
     check_reg(ADDR_CONTROL, 32'd0);
     check_reg(ADDR_FLOOR, 32'h0000_0400);
     check_reg(ADDR_EPOCH_LEN, 32'd65536);
@@ -576,8 +579,8 @@ module hhd_regs_tb #(
     end
     expect_error(1'b0, 12'h00D, 3'd2, 32'd0, "unaligned read");
     expect_error(1'b1, 12'h00E, 3'd2, 32'd0, "unaligned write");
-    expect_error(1'b0, 12'h034, 3'd2, 32'd0, "unmapped read");
-    expect_error(1'b0, 12'h03C, 3'd2, 32'd0, "unmapped read");
+    expect_error(1'b0, ADDR_RESERVED, 3'd0, 32'd0, "byte read of a reserved word");
+    expect_error(1'b1, ADDR_RESERVED + 12'h006, 3'd2, 32'd0, "unaligned write to a reserved word");
     expect_error(1'b0, 12'h080, 3'd2, 32'd0, "unmapped read");
     expect_error(1'b1, 12'h0C0, 3'd2, 32'd0, "unmapped write");
     expect_error(1'b0, 12'hFFC, 3'd2, 32'd0, "unmapped read");
@@ -590,6 +593,21 @@ module hhd_regs_tb #(
     end
     expect_error(1'b1, ADDR_BIST_FAIL, 3'd2, 32'd0, "write to BIST_FAIL");
     check_reg(ADDR_FLOOR, 32'h0000_0777);
+
+    // reserved words read 0 and ignore writes
+    $display("reserved words");
+    for (int w = 0; w < 3; w++) begin
+      check_reg(ADDR_RESERVED + 12'(4 * w), 32'd0);
+      write_reg(ADDR_RESERVED + 12'(4 * w), 32'hFFFF_FFFF);
+      check_reg(ADDR_RESERVED + 12'(4 * w), 32'd0);
+      write_reg(ADDR_RESERVED + 12'(4 * w), 32'd0);
+    end
+    check_fabric_config(seeds_b, 23'h000777, 32'd5000);
+    check_reg(ADDR_SELECT, 32'h0000_033F);
+    check_reg(ADDR_STATUS, 32'h0000_0001);
+    if (!core_copy_is(seeds_a, 23'h12345, 32'd9000)) begin
+      fail("a write to a reserved word reached the core");
+    end
 
     // commit
     $display("commit");
@@ -787,7 +805,7 @@ module hhd_regs_tb #(
       write_reg(ADDR_CONTROL, 32'd1);
       repeat (delay / 2) @(posedge fclk);
       fabric_reset(4 + delay % 3);
-      check_reg(ADDR_ID, 32'h4848_4401);
+      check_reg(ADDR_ID, ID_VALUE);
       repeat (30) @(posedge fclk);
       if (core_copy_is(seeds_b, old_floor, old_epoch)) begin
         outcome_old++;
@@ -841,7 +859,7 @@ module hhd_regs_tb #(
     end
 
     // the unit gates close once everything settles
-    check_reg(ADDR_ID, 32'h4848_4401);
+    check_reg(ADDR_ID, ID_VALUE);
     repeat (4) @(posedge fclk);
     if (mbist.gate_enable || regs.gate_enable) begin
       fail("unit clock gate open while idle");
