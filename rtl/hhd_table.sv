@@ -95,6 +95,10 @@ module hhd_table
   logic                   s1_writes;
   logic [1:0][255:0]      ram_read_data;
   logic [WAYS-1:0][WAY_W-1:0] read_way;
+  logic                   forward;
+  logic [WAYS-1:0]        forward_way;
+  logic [WAYS-1:0]        above_forward;
+  logic [WAYS-1:0]        below_forward;
 
   // registered read and compare results
   logic [WAYS-1:0][WAY_W-1:0] read_q;
@@ -179,7 +183,10 @@ module hhd_table
 
   // choose the operation that reads this cycle
   assign s1_writes = s1_valid && (s1_op != OP_READOUT);
-  assign writing = s1_writes;
+
+  // Only a sweep step holds back an admission to its set. An admission right behind another one
+  // to the same set takes that one's written way from the write stage.
+  assign writing = s1_valid && (s1_op == OP_SWEEP);
   assign writing_set = s1_set;
   assign sweep_conflict = s1_writes && (s1_set == sweep_set);
   assign readout_conflict = s1_writes && (s1_set == readout_set);
@@ -298,16 +305,36 @@ module hhd_table
     ram_addr = s2_valid ? s2_set : issue_set;
   end
 
+  // The two reads of a pair come before either write. When both are admissions to one set, the
+  // second read misses the first one's way, so that way is taken from the write stage.
+  assign forward = s1_valid && (s1_op == OP_ADMIT) && s2_valid && (s2_op == OP_ADMIT) &&
+                   (s1_set == s2_set) && admit_write;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      forward_way[w] = forward && (victim == 2'(w));
+      above_forward[w] = estimate_greater(read_way[w][KEY_W +: EST_W], s2_estimate);
+      below_forward[w] = estimate_greater(s2_estimate, read_way[w][KEY_W +: EST_W]);
+    end
+  end
+
   // compare on the macro outputs and register the whole set
   always_ff @(posedge engine_clk) begin
     if (s1_writes) begin
-      read_q <= read_way;
       for (int w = 0; w < WAYS; w++) begin
-        key_equal_q[w] <= (read_way[w][KEY_W-1:0] == s1_key);
-        zero_q[w] <= (read_way[w][KEY_W +: EST_W] == '0);
-        newer_q[w] <= estimate_greater(s1_estimate, read_way[w][KEY_W +: EST_W]);
+        if (forward_way[w]) begin
+          read_q[w] <= new_way;
+          key_equal_q[w] <= (s2_key == s1_key);
+          zero_q[w] <= (s2_estimate == '0);
+          newer_q[w] <= estimate_greater(s1_estimate, s2_estimate);
+        end else begin
+          read_q[w] <= read_way[w];
+          key_equal_q[w] <= (read_way[w][KEY_W-1:0] == s1_key);
+          zero_q[w] <= (read_way[w][KEY_W +: EST_W] == '0);
+          newer_q[w] <= estimate_greater(s1_estimate, read_way[w][KEY_W +: EST_W]);
+        end
       end
-      not_above_q <= pair_order(read_way);
+      not_above_q <= pair_order(read_way, forward_way, above_forward, below_forward);
     end
   end
 
@@ -335,14 +362,24 @@ module hhd_table
     return greater[0];
   endfunction
 
-  // pair bit (i, j), i < j, is set when way i's estimate is at most way j's
-  function automatic logic [PAIRS-1:0] pair_order(input logic [WAYS-1:0][WAY_W-1:0] ways);
+  // Pair bit (i, j), i < j, is set when way i's estimate is at most way j's. A forwarded way
+  // takes its compares with the forwarded estimate, selected last to keep the macro path short.
+  function automatic logic [PAIRS-1:0] pair_order(input logic [WAYS-1:0][WAY_W-1:0] ways,
+                                                  input logic [WAYS-1:0] forwarded,
+                                                  input logic [WAYS-1:0] above,
+                                                  input logic [WAYS-1:0] below);
     logic [PAIRS-1:0] order;
     int n;
     n = 0;
     for (int i = 0; i < WAYS; i++) begin
       for (int j = i + 1; j < WAYS; j++) begin
-        order[n] = !estimate_greater(ways[i][KEY_W +: EST_W], ways[j][KEY_W +: EST_W]);
+        if (forwarded[i]) begin
+          order[n] = !below[j];
+        end else if (forwarded[j]) begin
+          order[n] = !above[i];
+        end else begin
+          order[n] = !estimate_greater(ways[i][KEY_W +: EST_W], ways[j][KEY_W +: EST_W]);
+        end
         n++;
       end
     end
