@@ -66,13 +66,14 @@ module hhd_ingress #(
     end
   end
 
-  // initial credits, one per cycle
+  // Send the initial credits one per cycle. A digest that leaves the buffer takes the cycle's
+  // pulse, and the initial credit waits a cycle, so no two credits share one pulse.
   always_ff @(posedge clk) begin
     if (rst) begin
       init_remaining <= '0;
     end else if (init_credits) begin
       init_remaining <= COUNT_W'(DEPTH);
-    end else if (init_active) begin
+    end else if (init_active && !take) begin
       init_remaining <= init_remaining - 1'b1;
     end
   end
