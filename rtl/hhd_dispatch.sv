@@ -74,8 +74,6 @@ module hhd_dispatch
   assign epoch_len_taken = (cfg_epoch_len < EPOCH_LEN_MIN) ? EPOCH_LEN_MIN : cfg_epoch_len;
 
   // epoch counter, restarted whenever the memories become ready
-  assign epoch_end = (epoch_remaining == 32'd1);
-
   always_ff @(posedge clk) begin
     if (rst || !mem_ready) begin
       epoch_remaining <= epoch_len_taken;
@@ -83,6 +81,15 @@ module hhd_dispatch
       epoch_remaining <= epoch_len_taken;
     end else begin
       epoch_remaining <= epoch_remaining - 32'd1;
+    end
+  end
+
+  // flag the last cycle of the epoch a cycle ahead
+  always_ff @(posedge clk) begin
+    if (rst || !mem_ready) begin
+      epoch_end <= 1'b0;
+    end else begin
+      epoch_end <= (epoch_remaining == 32'd2);
     end
   end
 
@@ -103,9 +110,11 @@ module hhd_dispatch
     end
   end
 
-  // Take new seeds as the marker launches, so the slot ahead of it still hashes with the old ones.
+  // Take the seeds in the cycle that takes the next epoch's length, so that one configuration
+  // copy gives both. No digest launches in that cycle, and none until the marker has launched, so
+  // every slot ahead of the marker still hashes with the old seeds.
   always_ff @(posedge clk) begin
-    if (!mem_ready || launch_marker) begin
+    if (!mem_ready || epoch_end) begin
       active_seed <= cfg_seed;
     end
   end
@@ -114,7 +123,7 @@ module hhd_dispatch
   assign window_full = (window_count == WINDOW_CNT_W'(WINDOW));
   assign launch_ok = mem_ready & !dispatch_hold & !(|row_stall) & !window_full;
   assign launch_marker = launch_ok & marker_pending;
-  assign launch_digest = launch_ok & !marker_pending & (|head_valid);
+  assign launch_digest = launch_ok & !marker_pending & !epoch_end & (|head_valid);
   assign launch = launch_marker | launch_digest;
   assign take = {PIPES{launch_digest}} & head_valid;
 

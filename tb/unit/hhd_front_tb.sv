@@ -208,8 +208,9 @@ module hhd_front_tb #(
   int        model_epoch_start = 0;
   int        model_epoch_len = EPOCH_LEN_MIN;
   bit [ROWS-1:0][KEY_W-1:0] model_seed = '0;
+  bit [ROWS-1:0][KEY_W-1:0] model_seed_next = '0;
+  bit        last_cycle;
   int        epoch_starts [$];
-  bit        previous_digest_slot = 1'b0;
   int        boundary_slots = 0;
 
   task automatic fail(string message);
@@ -242,12 +243,14 @@ module hhd_front_tb #(
     end else if (hist_mem_ready[index] && c == model_epoch_start + model_epoch_len) begin
       model_epoch_start = c;
       model_epoch_len = raised_length(hist_epoch_len[(c + HIST - 1) % HIST]);
+      model_seed_next = hist_seed[(c + HIST - 1) % HIST];
       model_pending = 1'b1;
       epoch_starts.push_back(c);
-      if (previous_digest_slot) begin
-        boundary_slots++;
-      end
     end
+
+    // the length and the seeds of the next epoch are taken together in the epoch's last cycle,
+    // which launches no digest
+    last_cycle = hist_mem_ready[index] && !model_pending && (c + 1 == model_epoch_start + model_epoch_len);
 
     // every row sees the same slot
     for (int r = 1; r < ROWS; r++) begin
@@ -259,6 +262,9 @@ module hhd_front_tb #(
 
     // launch rules
     allowed = hist_mem_ready[index] && !hist_hold[index] && (hist_stall[index] == '0) && (window < WINDOW);
+    if (last_cycle && allowed && (waiting[0].size() + waiting[1].size() + waiting[2].size() + waiting[3].size() > 0)) begin
+      boundary_slots++;
+    end
     if (hist_mem_ready[index] && !hist_hold[index] && window < WINDOW && hist_stall[index] != '0) begin
       stall_blocks++;
     end
@@ -295,8 +301,11 @@ module hhd_front_tb #(
       if (launched && marker) begin
         fail("marker without an epoch end");
       end
-      if (allowed && any_available && !launched) begin
+      if (allowed && any_available && !launched && !last_cycle) begin
         fail("digest waiting but no slot launched");
+      end
+      if (launched && last_cycle) begin
+        fail("digest slot launched in the last cycle of an epoch");
       end
       if (launched && !any_available) begin
         fail("slot launched with no digest waiting");
@@ -309,7 +318,7 @@ module hhd_front_tb #(
       if (marker) begin
         markers++;
         model_epoch_bit = !model_epoch_bit;
-        model_seed = hist_seed[index];
+        model_seed = model_seed_next;
         model_pending = 1'b0;
         if (lane_valid[0] != '0) begin
           fail("marker with valid lanes");
@@ -353,8 +362,6 @@ module hhd_front_tb #(
     end else if (lane_valid != '0) begin
       fail("lane valid without a slot");
     end
-
-    previous_digest_slot = launched && !marker;
 
     // memories not ready: seeds follow the configuration and the epoch restarts
     if (!hist_mem_ready[index]) begin
@@ -724,7 +731,7 @@ module hhd_front_tb #(
     end
     $display("front: %0d slots, %0d markers, window peak %0d, %0d cycles blocked by a full window",
              slots, markers, window_peak, full_blocks);
-    $display("front: %0d digest slots launched in the last cycle of an epoch", boundary_slots);
+    $display("front: %0d last cycles of an epoch with a digest waiting", boundary_slots);
     $display("front: %0d errors", errors);
     if (errors == 0) begin
       $display("PASS hhd_front_tb");
