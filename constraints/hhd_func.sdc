@@ -56,10 +56,15 @@ set_output_delay {*}$core_edge -max 203.4 [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
 
 # The core reset is asynchronous. One core period bounds it into the synchronizer's clear pins
-# and, through that clear, into the first stage of the reset tree.
+# and, through that clear, into the first flop of the assertion synchronizer and the gates that
+# hold the credit and rpt_valid outputs low.
 set_max_delay 678 -ignore_clock_latency -from [get_ports rst_core_n]
+# The same bound into the outputs, named for them, so that constraints whose output budgets count
+# from the clock port can take the clock's insertion delay off it too.
+set_max_delay 678 -ignore_clock_latency -from [get_ports rst_core_n] -to $credit_out
+set_max_delay 678 -ignore_clock_latency -from [get_ports rst_core_n] -to $report_out
 # The core reset needs no hold check: the synchronizer releases it three core edges late, and the
-# first stage of the tree sees it held for at least 16 core cycles.
+# assertion synchronizer sees it held for at least 16 core cycles.
 set_false_path -hold -from [get_ports rst_core_n]
 
 # Core to fabric crossings pass a two-flop synchronizer or a hold register sampled after one, so

@@ -65,9 +65,13 @@ module hhd
     .rst      (rst_core_sync)
   );
 
-  always_ff @(posedge clk_core) begin
-    rst_core_stage <= rst_core_sync;
-  end
+  // Take the immediate assertion through a two-flop synchronizer, so that every flop of the tree
+  // changes on a clock edge and all copies take the reset in the same cycle.
+  hhd_sync #(.WIDTH(1)) reset_assert_sync (
+    .clk     (clk_core),
+    .async_in(rst_core_sync),
+    .sync_out(rst_core_stage)
+  );
 
   // Give each unit its own copy of the last stage, placed beside it.
   always_ff @(posedge clk_core) begin
@@ -115,10 +119,12 @@ module hhd
   assign dig_valid = {dig3_valid, dig2_valid, dig1_valid, dig0_valid};
   assign dig_key = {dig3_key, dig2_key, dig1_key, dig0_key};
   assign dig_len = {dig3_len, dig2_len, dig1_len, dig0_len};
-  assign dig0_credit = dig_credit[0];
-  assign dig1_credit = dig_credit[1];
-  assign dig2_credit = dig_credit[2];
-  assign dig3_credit = dig_credit[3];
+  // The units reset on clock edges, a few cycles after rst_core_n falls, so the credit and
+  // rpt_valid ports are held low by the synchronizer's immediate assertion.
+  assign dig0_credit = dig_credit[0] && !rst_core_sync;
+  assign dig1_credit = dig_credit[1] && !rst_core_sync;
+  assign dig2_credit = dig_credit[2] && !rst_core_sync;
+  assign dig3_credit = dig_credit[3] && !rst_core_sync;
 
   // Control and test signals
   logic              mem_ready;
@@ -389,6 +395,10 @@ module hhd
   );
 
   // Report stream
+  logic report_valid;
+
+  assign rpt_valid = report_valid && !rst_core_sync;
+
   hhd_report report (
     .clk              (clk_core),
     .rst              (rst_report),
@@ -399,7 +409,7 @@ module hhd
     .update_ready     (update_ready),
     .epoch_event      (epoch_event),
     .epoch_event_count(epoch_event_count),
-    .rpt_valid        (rpt_valid),
+    .rpt_valid        (report_valid),
     .rpt_data         (rpt_data),
     .rpt_ready        (rpt_ready)
   );

@@ -58,16 +58,9 @@ reason = "handshake requests and acknowledges and the memory test status, each t
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["reset_sync.stages"]
+to = ["reset_sync.stages", "reset_assert_sync.first_stage"]
 modes = ["func"]
-reason = "the asynchronous core reset enters only the reset synchronizer, which releases it after three core edges"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n"]
-to = ["rst_core_stage"]
-modes = ["func"]
-reason = "the synchronizer asserts the reset at once, so the first stage of the reset tree takes the assertion without a clock; it is held for 16 core cycles and released through the synchronizer"
+reason = "the asynchronous core reset enters the reset synchronizer, which releases it after three core edges, and the synchronizer's immediate assertion enters the reset tree only through the two-flop assertion synchronizer"
 
 [[crossing]]
 scheme = "other"

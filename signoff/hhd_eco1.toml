@@ -68,7 +68,7 @@ scheme = "other"
 from = ["rst_core_n"]
 to = ["rst_core_stage"]
 modes = ["func"]
-reason = "the synchronizer asserts the reset at once, so the first stage of the reset tree takes the assertion without a clock; it is held for 16 core cycles and released through the synchronizer"
+reason = "release 1.4's first stage of the reset tree samples the synchronizer's immediate assertion on a clock edge, so it can go metastable and its copies can take the reset in different cycles; the layout that replaced release 1.4 takes the assertion through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "other"
