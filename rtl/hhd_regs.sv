@@ -247,7 +247,7 @@ module hhd_regs #(
         WORD_FLOOR: read_data = {9'd0, floor_value};
         WORD_EPOCH_LEN: read_data = epoch_len;
         WORD_SELECT: read_data = {22'd0, select_way, 2'd0, select_set};
-        WORD_BIST_FAIL: read_data = {6'd0, fail_sync};
+        WORD_BIST_FAIL: read_data = {6'd0, fail_sync & {MACROS_MAX{done_sync && !bist_pending}}};
         // counters read 0 without a fetch while the core is not ready
         default: read_data = 32'd0;
       endcase
@@ -327,8 +327,9 @@ module hhd_regs #(
   end
 
   assign ahb_hrdata = hrdata_q;
-  assign ahb_hreadyout = hreadyout_q;
-  assign ahb_hresp = hresp_q;
+  // The response flops reset on a clock edge, so HRESETn itself shows an idle bus from its fall.
+  assign ahb_hreadyout = hreadyout_q || rst;
+  assign ahb_hresp = hresp_q && !rst;
 
   // open the unit gate for accesses and open transfers
   logic channel_active;

@@ -694,10 +694,20 @@ module hhd_regs_tb #(
     end
     check_reg(ADDR_BIST_FAIL, 32'd0);
 
-    // memory test, failing
+    // memory test, failing: BIST_FAIL stays 0 until BIST_DONE shows the result
     faulty = 26'h200_0008;
     write_reg(ADDR_CONTROL, 32'd2);
-    wait_status(STATUS_BIST_DONE, 1'b1, 2000);
+    for (int reads = 0; reads < 1000; reads++) begin
+      logic [31:0] failed;
+      read_reg(ADDR_BIST_FAIL, failed);
+      read_reg(ADDR_STATUS, data);
+      if (failed != 32'd0 && !data[STATUS_BIST_DONE]) begin
+        fail($sformatf("BIST_FAIL reads %h while STATUS reads %h", failed, data));
+      end
+      if (data[STATUS_BIST_DONE]) begin
+        break;
+      end
+    end
     read_reg(ADDR_STATUS, data);
     if (data[STATUS_BIST_PASS] || !data[STATUS_CORE_READY]) begin
       fail($sformatf("STATUS after a failing test reads %h", data));
@@ -857,6 +867,46 @@ module hhd_regs_tb #(
       end
       check_readout(6'(delay), 2'(delay), generation);
     end
+
+    // a fabric reset in the first cycle of an ERROR response shows an idle bus from its fall
+    $display("fabric reset in an error response");
+    for (int delay = 100; delay < FABRIC_PERIOD; delay += 400) begin
+      int waits;
+      @(negedge fclk);
+      ahb_hsel = 1'b1;
+      ahb_htrans = 2'b10;
+      ahb_haddr = ADDR_ID;
+      ahb_hwrite = 1'b1;
+      ahb_hsize = 3'd2;
+      @(negedge fclk);
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      ahb_hwdata = 32'd0;
+      waits = 0;
+      while (!(ahb_hresp && !ahb_hreadyout) && waits < 8) begin
+        @(negedge fclk);
+        waits++;
+      end
+      if (waits == 8) begin
+        fail("no ERROR response to a write of ID");
+      end
+      @(posedge fclk);
+      #(delay);
+      frst = 1'b1;
+      #1;
+      if (!ahb_hreadyout || ahb_hresp) begin
+        fail($sformatf("HREADYOUT %0d HRESP %0d right after HRESETn fell", ahb_hreadyout, ahb_hresp));
+      end
+      repeat (4) begin
+        @(posedge fclk);
+        if (!ahb_hreadyout || ahb_hresp) begin
+          fail($sformatf("HREADYOUT %0d HRESP %0d at an edge in fabric reset", ahb_hreadyout, ahb_hresp));
+        end
+      end
+      #10;
+      frst = 1'b0;
+    end
+    check_reg(ADDR_ID, ID_VALUE);
 
     // the unit gates close once everything settles
     check_reg(ADDR_ID, ID_VALUE);
