@@ -29,7 +29,6 @@ all: place
 
 include tools/equiv.mk
 include flow/handoff.mk
-include flow/eco.mk
 
 # stage keys follow the content of each stage's inputs
 $(KEYS)/synth.key: FORCE
@@ -162,8 +161,7 @@ power-sources: $(LAYOUT)/place.def
 
 # Full sign-off: every stage and the hand-off views are rebuilt as their inputs require, then the
 # sign-off command and the own target checks on the final layout run side by side, since the
-# checks need little memory. ECO 1 follows on the final layout with its own sign-off and checks.
-# The figures go to runs/signoff.csv. Every part runs, and the target fails if any failed.
+# checks need little memory. The figures go to runs/signoff.csv. Every part runs, and the target fails if any failed.
 SIGNOFF_OUT ?= build/signoff/hhd
 # Five checks at a time keep the timing sessions inside 48 GB.
 SIGNOFF_JOBS ?= 5
@@ -178,14 +176,11 @@ signoff: final handoff-views
 	signoff run signoff/hhd.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
 	wait $$checks || failed="$$failed own-checks"; \
 	echo "own checks, last lines of $(OWN_CHECKS_LOG):"; tail -30 $(OWN_CHECKS_LOG); \
-	$(MAKE) --no-print-directory eco1-signoff || failed="$$failed eco1"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; echo "sign-off passed"
 
 # The flow at full size through detailed routing, its own reports, the early sign-off on the
-# placed DEF, the floorplan and scan check and the equivalence of the routed netlist, then the
-# final stage, ECO 1 on it, the equivalence of the ECO's netlist with the patched RTL and the
-# spare rules on the ECO layout. Every
-# step runs, and the target fails if any failed. The early sign-off and the floorplan check read
+# placed DEF, the floorplan and scan check and the equivalence of the routed netlist. Every step
+# runs, and the target fails if any failed. The early sign-off and the floorplan check read
 # only the placed DEF, so they run beside the clock tree and routing, and the flow report beside
 # the equivalence check. Each side job writes its own log, which is printed when it has ended.
 # The RTL proof ends without an answer after any budget yet, so CI gives it less time than a
@@ -206,11 +201,6 @@ ci-flow:
 	$(MAKE) --no-print-directory check-flow > $(CI_LOGS)/check-flow.log 2>&1 & flow=$$!; \
 	$(MAKE) --no-print-directory equiv EQUIV_WALL=$(CI_EQUIV_WALL); \
 	$(PYTHON) scripts/check_equiv.py --status $(EQUIV_DIR)/status.txt || failed="$$failed equiv"; \
-	echo "ECO 1 on the final layout, and its proof against the patched RTL"; \
-	$(MAKE) --no-print-directory final || failed="$$failed final"; \
-	$(MAKE) --no-print-directory eco1-equiv EQUIV_WALL=$(CI_EQUIV_WALL); \
-	$(PYTHON) scripts/check_equiv.py --status $(ECO1_EQUIV_DIR)/status.txt || failed="$$failed eco1"; \
-	$(MAKE) --no-print-directory eco1-spares || failed="$$failed eco1-spares"; \
 	wait $$early || failed="$$failed early"; cat $(CI_LOGS)/early.log; \
 	wait $$floorplan || failed="$$failed check"; cat $(CI_LOGS)/check.log; \
 	wait $$flow || failed="$$failed check-flow"; cat $(CI_LOGS)/check-flow.log; \
@@ -293,10 +283,9 @@ check-spares-bad: $(LAYOUT)/place.def
 # ---------------------------------------------------------------------------
 # Continuous integration
 
-# The model's tests, the function checks of sign-off (mutants and coverage included) of the base
-# and of ECO 1, and the flow at full size. The function checks read only the RTL and the bench,
-# so they run beside the flow with their own cores and log. Every part runs, and the target fails
-# if any failed.
+# The model's tests, the function checks of sign-off (mutants and coverage included) and the flow
+# at full size. The function checks read only the RTL and the bench, so they run beside the flow
+# with their own cores and log. Every part runs, and the target fails if any failed.
 # The mutants take most of the function checks' time, and the early sign-off times two modes at
 # three corners in sessions of their own, so both get cores beside the flow's THREADS (13 of 15
 # at most).
@@ -308,13 +297,9 @@ ci:
 	@start=$$(date +%s); failed=""; mkdir -p $(CI_LOGS); \
 	echo "reference model tests"; \
 	$(PYTHON) -m unittest discover -s model -t . || failed="$$failed model"; \
-	echo "patched sources of ECO 1"; \
-	$(MAKE) --no-print-directory eco1-src || failed="$$failed eco1-src"; \
 	echo "sign-off function checks beside the flow (log in $(CI_LOGS)/function.log)"; \
 	( status=0; signoff run signoff/hhd.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_CORES) \
 	    --out $(CI_OUT) || status=1; \
-	  signoff run signoff/hhd_eco1.toml --only lock,design,bench,coverage,mutants \
-	    -j $(CI_FUNCTION_CORES) --out $(CI_OUT)-eco1 || status=1; \
 	  echo "function checks ended after $$(( ($$(date +%s) - start) / 60 )) minutes"; exit $$status ) \
 	  > $(CI_LOGS)/function.log 2>&1 & function=$$!; \
 	echo "lane gate checks beside the flow (log in $(CI_LOGS)/lanes.log)"; \
