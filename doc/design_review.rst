@@ -10,8 +10,9 @@ fixed plan, and the LR cases from a review of the lane and memory clock gates ad
 freeze, the AL cases from a review of the admission lanes (the plan's Admission lanes), which
 saw only the requirements and the plan, the ECO cases from a review of the plan for spare cells
 and the first ECO, and the SP and EC cases from a review of the plan's Spare cells and ECO 1 and of
-the interface specification's ECO 1, which saw only those and the requirements. The last column names the bench run (``+test=NAME``) or the
-check that covers the case.
+the interface specification's description of ECO 1, which saw only those and the requirements.
+The last column names the bench run (``+test=NAME``) or the check that covers the case. The
+checks named in the ECO, SP and EC rows belong to ECO 1 on release 1.4 and run at commit f8a330e.
 
 .. list-table::
    :header-rows: 1
@@ -111,9 +112,11 @@ check that covers the case.
      - The table decision from registered read data through six 23-bit compares, the victim select
        and the 128-bit write select needs about 756 ps with derates.
      - medium
-     - Compare on the macro outputs in the read cycle and register the results. No same-set
-       forwarding, so the second admission to a set waits.
-     - placed timing at the slow corner
+     - Compare on the macro outputs in the read cycle and register the results. When both reads
+       of a pair are admissions to one set, the second one's register stage takes the first one's
+       written way from the write stage. That way's compares are made against the forwarded key
+       and estimate and selected last, so the macro output path keeps its length.
+     - ``table``, the table's unit testbench, placed timing at the slow corner
    * - R2-1
      - The last request of an epoch writes counter 0 as the marker passes, and the sweep that starts
        next leaves that half alone because it was bypassed. The half keeps the old tag, looks

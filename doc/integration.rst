@@ -131,8 +131,11 @@ Port budgets
 ------------
 
 Every port is registered inside the block, except ``rpt_ready``, which drives the load enable of the
-report output register directly. No path runs from an input to an output. Sign-off counts each
-budget from the mean clock arrival at the block's registers.
+report output register directly. The credit outputs and ``rpt_valid`` pass an AND gate after their
+registers, which holds them low while the core reset is asserted, and ``ahb_hreadyout`` and
+``ahb_hresp`` pass a gate that shows an idle slave while ``ahb_hresetn`` is low. The only paths from
+an input to an output therefore run from ``rst_core_n`` and ``ahb_hresetn`` to those outputs.
+Sign-off counts each budget from the mean clock arrival at the block's registers.
 
 .. list-table::
    :header-rows: 1
@@ -177,10 +180,10 @@ credit between the launching register and the register that sign-off counts from
 Resets
 ======
 
-``rst_core_n`` is asynchronous and active low. It may fall at any time, and the block releases it
-through its own synchronizer after three ``clk_core`` edges. ``ahb_hresetn`` is the AHB-Lite
-HRESETn, sampled on ``clk_fabric``, and must be released synchronously to it. Either reset may be
-applied alone.
+``rst_core_n`` is asynchronous and active low. It may fall at any time. The block takes it onto
+``clk_core`` through its own synchronizers, and the core's units come out of reset at the sixth
+``clk_core`` edge after ``rst_core_n`` rises. ``ahb_hresetn`` is the AHB-Lite HRESETn, sampled on
+``clk_fabric``, and must be released synchronously to it. Either reset may be applied alone.
 
 .. list-table::
    :header-rows: 1
@@ -193,16 +196,18 @@ applied alone.
      - 16 ``clk_core`` cycles, with the clock running
      - 4 ``clk_fabric`` cycles, with the clock running
    * - Digest links
-     - Digests in flight are lost. Credits stay low, and senders restart with no credit.
+     - Digests in flight are lost. Credits go low as ``rst_core_n`` falls, and senders restart
+       with no credit.
      - No effect
    * - Report stream
-     - Events not yet taken are lost, and ``rpt_valid`` is low.
+     - Events not yet taken are lost, and ``rpt_valid`` goes low as ``rst_core_n`` falls.
      - No effect
    * - Counts, table, epoch
      - Cleared, and the memories initialized again
      - No effect. The core keeps its copy of the configuration.
    * - Registers
-     - Every register stays accessible. ``CORE_READY`` reads 0.
+     - Every register stays accessible. ``CORE_READY`` reads 0 from the fourth ``clk_fabric``
+       edge after the fall.
      - Seeds, ``FLOOR``, ``EPOCH_LENGTH`` and ``READOUT_SELECT`` return to their reset values.
    * - First access after release
      - The memories are initialized (128 cycles), the epoch event with count 0 leaves on the
@@ -223,10 +228,11 @@ Digest links
 Each pipe has its own credit-based link on ``clk_core``. A sender starts with no credit, holds at
 most 8, and presents a digest (``dig<p>_valid`` high for one cycle with ``dig<p>_key`` and
 ``dig<p>_len``) only while it holds a credit, which the digest consumes. Each cycle of
-``dig<p>_credit`` high returns one credit. The sender may present a digest from the cycle after it
-captures a credit and must do so within three cycles after that, so that 8 credits keep a pipe at
-one digest a cycle. A digest presented without a credit may be dropped. See the interface
-specification, section "Digest links and credits".
+``dig<p>_credit`` high returns one credit. A sender with a digest to send presents it from the
+cycle after it captures a credit and within three cycles after that, so that 8 credits keep a
+pipe at one digest a cycle. A sender that has no digest may keep its credits. A digest presented
+without a credit may be dropped. See the interface specification, section "Digest links and
+credits".
 
 Report stream
 -------------
@@ -242,10 +248,10 @@ Registers
 ---------
 
 The registers sit on an AHB-Lite slave at byte addresses 0x000 to 0x07C. Only 32-bit accesses to
-word-aligned addresses are legal, and other transfers get a two-cycle ERROR response. In release
-1.4 the words 0x034 to 0x03C and every address from 0x080 up also get ERROR. With ECO 1 the words
-0x034 to 0x03C read 0 and ignore writes with an OKAY response. An access
-completes within 4 wait states, a read of ``DROP_COUNT`` or ``EPOCH_COUNT`` within 16.
+word-aligned addresses are legal, and other transfers get a two-cycle ERROR response, as does
+every address from 0x080 up. The words 0x034 to 0x03C are reserved. They read 0 and ignore
+writes with an OKAY response. An access completes within 4 wait states, a read of ``DROP_COUNT``
+or ``EPOCH_COUNT`` within 16.
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +264,7 @@ completes within 4 wait states, a read of ``DROP_COUNT`` or ``EPOCH_COUNT`` with
    * - 0x000
      - ``ID``
      - RO
-     - 0x48484401 in release 1.4, 0x48484402 with ECO 1
+     - 0x48484403 (revision 3). Release 1.4 reads 0x48484401 and ECO 1 0x48484402.
    * - 0x004
      - ``CONTROL``
      - WO
@@ -288,6 +294,10 @@ completes within 4 wait states, a read of ``DROP_COUNT`` or ``EPOCH_COUNT`` with
      - ``BIST_FAIL``
      - RO
      - Failing memories of the last BIST run
+   * - 0x034 to 0x03C
+     - (reserved)
+     - RW
+     - Read 0, writes change nothing
    * - 0x040 to 0x07C
      - ``SEED_r_w``
      - RW
@@ -311,9 +321,9 @@ chains' polarity.
 
 To shift, hold ``test_mode`` at 1 and ``scan_en`` at 1, and clock both ``clk_core`` and
 ``clk_fabric`` from the tester at up to 100 MHz. ``scan_en`` also opens every clock gate.
-``test_mode`` bypasses the core reset synchronizer, so ``rst_core_n`` then acts directly and must
-change away from the rising edge of ``clk_core``. Hold ``test_mode`` and ``scan_en`` at 0 in
-functional operation. A load takes about 20 us at 100 MHz.
+``test_mode`` bypasses the core reset synchronizer, so ``rst_core_n`` then enters the reset tree
+directly and must change away from the rising edge of ``clk_core``. Hold ``test_mode`` and
+``scan_en`` at 0 in functional operation. A load takes about 20 us at 100 MHz.
 
 Memory BIST
 -----------
@@ -379,38 +389,42 @@ chip-level grid or package between the bumps and the block adds to the block's o
 supply budget must allow for the block's share as measured. The memory power figures rest on the
 memories' typical-only Liberty, so they are estimates.
 
-ECO 1
-=====
+Release 1.5
+===========
 
-ECO 1 is a metal-only change of release 1.4. The cells, their places, the clock tree, the pins,
-the outline and the M8 and M9 supply wires are those of release 1.4, so a floorplan, a power plan
-and masks of the base layers made for release 1.4 stay valid. What you see change is this.
+Release 1.5 is a new layout of repaired RTL, signed off in full. The outline, the pins and their
+order, the macro places and the power grid are those of release 1.4, but the cells, their places
+and the clock tree are new, so masks made for release 1.4 do not carry over. What you see change
+at the ports is this.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 72
 
    * - Item
-     - Change with ECO 1
+     - Change from release 1.4
    * - ``ID``
-     - Reads 0x48484402, so software can tell the revision
+     - Reads 0x48484403 (revision 3)
    * - Words 0x034 to 0x03C
-     - Read 0 and ignore writes with an OKAY response, so a dump of the map from 0x000 to 0x07C
-       completes. A wrong size or alignment still gets ERROR, as does any address from 0x080
-   * - Layout
-     - 14 of the 1,024 spare cells are joined into the register block, and the nets that they
-       join are routed again on M2 to M7. Every other wire is that of release 1.4
-   * - Views
-     - The GDS, the powered netlist and the parasitics change with those nets. The abstract's
-       outline, pins and supply pins do not change. The timing models change only in the AHB
-       paths of the register block, on the 2 ns fabric clock
+     - Read 0 and ignore writes with an OKAY response, as in release 1.4's ECO 1
+   * - Core reset
+     - The credits and ``rpt_valid`` go low as ``rst_core_n`` falls, instead of at the third
+       ``clk_core`` edge after it
+   * - Fabric reset
+     - ``ahb_hreadyout`` is high and ``ahb_hresp`` low from the fall of ``ahb_hresetn``, instead of
+       from the next ``clk_fabric`` edge
+   * - Initial credits
+     - A digest sent on an early initial credit gets its credit back, so the pipe sees 9 pulses
+       and the sender ends with 8 credits
+   * - Admissions to one table set
+     - Taken at one every two cycles, as admissions to different sets are
+   * - ``COMMIT`` near an epoch change
+     - The seeds and the epoch length always change at the same epoch change
+   * - ``BIST_FAIL``
+     - Reads 0 until ``BIST_DONE`` is set
 
-``make eco1-layout`` builds the ECO's layout from release 1.4's final layout, and
-``make eco1-handoff`` writes its views into ``build/eco1/handoff/`` and checks them, as ``make
-handoff`` does for the base. ``make eco1-handoff-release`` copies the ECO's abstract, timing models
-and SDC files into ``handoff/eco1/``, beside release 1.4's in ``handoff/``. Its sign-off
-configuration is ``signoff/hhd_eco1.toml``, whose rebuilt check holds the files in
-``handoff/eco1/`` equal to the views just built.
+The timing models gain the arcs from ``rst_core_n`` to the credit outputs and ``rpt_valid`` and from
+``ahb_hresetn`` to ``ahb_hreadyout`` and ``ahb_hresp``.
 
 Hand-off views
 ==============

@@ -173,14 +173,19 @@ Digest links and credits
 
 Each pipe has its own credit-based link. A sender starts with no credit, holds at most 8, and
 presents a digest (``dig<p>_valid`` high for one cycle) only while it holds a credit, which the
-digest consumes. A credit arrives as one cycle of ``dig<p>_credit`` high. The sender may present
-a digest as early as the cycle after it captures a credit pulse and no later than three cycles
-after that, so that 8 credits keep the pipe at one digest a cycle.
+digest consumes. A credit arrives as one cycle of ``dig<p>_credit`` high. A sender with a digest
+to send presents it as early as the cycle after it captures a credit pulse and no later than three
+cycles after that, so that 8 credits keep the pipe at one digest a cycle. A sender that has no
+digest may keep its credits.
 
 After ``rst_core_n`` rises, the block initializes its memories and then returns 8 credits to
 every pipe, one a cycle in 8 consecutive cycles, all pipes together. The first credit pulse
 comes between 128 and 256 ``clk_core`` cycles after ``rst_core_n`` rises. From then on the block
-returns one credit for each digest that leaves the pipe's ingress buffer.
+returns one credit for each digest that leaves the pipe's ingress buffer. A digest that leaves the
+buffer while initial credits are still going out takes that cycle's pulse, and the pipe's
+remaining initial credits follow one cycle later. Each credit thus has a pulse of its own, and a
+pipe whose sender presents a digest on its first initial credit sees 9 pulses in 9 consecutive
+cycles.
 
 While ``rst_core_n`` is low and during the initialization, every ``dig<p>_credit`` is low and no
 digest may be presented. A digest presented without a credit is a protocol error, and the block
@@ -238,10 +243,17 @@ Candidates and the admission queue
 
 A digest is a candidate when its estimate is greater than the floor (23 bits, unsigned). The
 candidates of a slot enter an 8-entry admission queue in pipe order, starting at pipe ``n mod 4``,
-where ``n`` counts the slots since the last core reset (the first slot is 0). Epoch marker slots
-are counted, BIST does not reset the count. A candidate that finds the queue full is dropped, and
-``DROP_COUNT`` counts it. The table engine takes one admission every two cycles, so drops happen
-only when candidates come faster than that for long enough to fill the queue.
+where ``n`` counts the slots since the last core reset (the first slot is 0). A cycle in which no
+pipe has a digest makes no slot and leaves ``n`` as it is. Epoch marker slots are counted, and
+BIST does not reset the count. A candidate that finds the queue full is dropped, and
+``DROP_COUNT`` counts it.
+
+The table engine takes one admission every two cycles, whatever the sets of the admissions. After
+an epoch change the table sweeps its sets (see Table), and while the sweep is behind, it takes
+one sweep step, a read and a write, ahead of the admissions every 16 cycles. Candidates that come
+at one every two cycles can then fill the queue and be dropped and counted. Otherwise drops
+happen only when candidates come faster than one every two cycles for long enough to fill the
+queue.
 
 Table
 =====
@@ -302,7 +314,7 @@ Bits       Field   Meaning
 =========  ======  ===================================================
 
 An epoch event is an evict event with estimate 0, which no real evict carries, and the epoch
-count in bits 31:0 of the key field (bits 103:32 are 0). One is sent after every initialization
+count in bits 31:0 of the key field (bits 103:32 are 0). One is queued after every initialization
 with count 0, and one at every table epoch change with the number of epochs that the table has
 started since the last initialization. It takes its place in order with the other events.
 
@@ -313,15 +325,17 @@ never drops an event. Behind the output register a buffer holds eight events and
 entry for the epoch event. An update reserves two entries from its table read until its events
 are written, so when the buffer has no room the table stops taking admissions, the admission
 queue fills, and further candidates are dropped and counted. The pipes are never held by the
-report stream. While ``rpt_ready`` stays high the buffer never stops the table, which then takes
-one admission every two cycles even when every admission evicts a valid way.
+report stream. While ``rpt_ready`` stays high the buffer never stops the table, which then keeps
+its rate of one admission every two cycles, less the sweep steps after an epoch change, even when
+every admission evicts a valid way.
 
 An epoch event waits in the buffer while the receiver is not ready. No table update starts while
 an epoch event waits in the buffer, so no event ever stands behind an epoch event whose count can
 still change. If the table changes epoch again while its event still waits in the buffer, the
-waiting event's count is updated and no second event is sent. An event in the output register never changes, so a later
-epoch change then uses the kept entry. A receiver can therefore see the count advance by more than
-one, which tells it how many epochs it missed.
+waiting event's count is updated and no second event is sent. This holds for the event with
+count 0 as well, which then leaves with the new count. An event in the output register never
+changes, so a later epoch change then uses the kept entry. A receiver can therefore see the count
+advance by more than one, which tells it how many epochs it missed.
 
 Let W be the ``clk_core`` cycle whose closing rising edge writes a way of the table. When the
 report buffer is empty and ``rpt_ready`` is high, the first event of that update is on
@@ -331,29 +345,49 @@ event follows in cycle W + 3.
 Epochs
 ======
 
-Counts restart in every epoch. The core counts ``clk_core`` cycles from the end of
-initialization and starts a new epoch every ``EPOCH_LENGTH`` cycles, where a value below 4,096 is
-raised to 4,096. The first epoch after initialization has epoch bit 0 and count 0.
+Counts restart in every epoch. The first epoch after initialization has epoch bit 0 and count 0.
+Each epoch lasts ``EPOCH_LENGTH`` ``clk_core`` cycles, where a value below 4,096 is raised to
+4,096.
 
-At each epoch change the dispatcher sends a marker slot, in order with the digest slots. A digest
+The epoch changes fall at fixed cycles from cycle E0, the cycle in which the epoch event with
+count 0 is first presented on ``rpt_valid`` after a core reset, or after a BIST run that ends with
+no other event waiting on the report stream. Epoch 1 starts in cycle E0 + L - 2, where L is the
+length of epoch 0, and every later epoch starts one epoch length after the epoch before it. With
+one length L throughout, epoch k starts in cycle E0 + k x L - 2.
+
+The dispatcher launches no digest slot in the last cycle of an epoch. In that cycle it takes the
+seeds and the length of the next epoch, both from the same configuration copy, and in the first
+cycle of the new epoch it sends a marker slot, in order with the digest slots. A full retirement
+window or a stalled row can delay the marker, and no digest slot launches before it. A digest
 counts in the epoch in which it is dispatched. Every slot before the marker counts in the old
-epoch, and every slot after it in the new one. The marker passes every bank in
-order, and reaches the table as a flag beside the admission queue, so that neither a full queue
-nor a stalled report stream holds the pipes. The table takes the flag before its next update and
-then discards the queued estimates of the old epoch, counting each in ``DROP_COUNT``. An estimate
-whose epoch differs from the table's when the table would take it is dropped and counted too.
+epoch, and every slot after it in the new one. A digest therefore counts in epoch k when its port
+cycle is no earlier than two cycles before the first cycle of epoch k (E0 + k x L - 4 with one
+length). A digest with an earlier port cycle counts in epoch k - 1 when its pipe's ingress buffer
+is empty and the dispatcher is not stalled, and can count in either epoch otherwise. To compare
+counts exactly, keep the pipes quiet for 32 cycles on each side of a change.
 
-New seeds and a new epoch length from ``COMMIT`` are taken at the next epoch change and apply to
-the slots after the marker and to the length of the epoch that starts there. A new floor applies
-at once.
+The marker passes every bank in order, and reaches the table as a flag beside the admission
+queue, so that neither a full queue nor a stalled report stream holds the pipes. The table takes
+the flag before its next update and then discards the queued estimates of the old epoch,
+counting each in ``DROP_COUNT``. An estimate whose epoch differs from the table's when the table
+would take it is dropped and counted too.
+
+When the block is idle and ``rpt_ready`` is high, the epoch event of the change to epoch k is
+presented 12 cycles after the first cycle of epoch k (E0 + k x L + 10 with one length), also when
+a ``COMMIT`` reaches the core close to the change. With digests in flight it comes later, never
+earlier, because the marker waits in the bank queues behind the requests ahead of it, the table
+first finishes the updates that it has started, and the events already in the report buffer leave
+first.
+
+A ``COMMIT`` whose copy reaches the core before the last cycle of an epoch sets the seeds and the
+length of the next epoch, and one whose copy arrives later sets those of the epoch after it. The
+seeds and the length always come from the same copy and change at the same epoch change.
+They apply to the slots after the marker and to the length of the epoch that starts there. A new
+floor applies at once.
 
 After a change every bank sweeps its 128 words and the table its 64 sets, clearing what the old
 epoch left. Each sweep ends within 2,048 cycles, half the shortest epoch, so a counter or way is
 never mistaken for current two epochs later.
-
-A digest reaches the dispatcher two cycles after its port cycle when its ingress buffer is empty,
-and later when it is not. A digest sent close to an epoch boundary can therefore count in either
-epoch. To compare counts exactly, keep the pipes quiet for 32 cycles on each side of a boundary.
 
 Registers
 =========
@@ -373,8 +407,8 @@ word-aligned addresses are legal.
    * - 0x000
      - ``ID``
      - RO
-     - 0x48484401 in release 1.4, 0x48484402 in ECO 1
-     - Block identifier
+     - 0x48484403
+     - Block identifier and revision (see Revisions)
    * - 0x004
      - ``CONTROL``
      - WO
@@ -420,6 +454,11 @@ word-aligned addresses are legal.
      - RO
      - 0
      - [25:0] bit ``i`` set when macro ``i`` failed in the last BIST run
+   * - 0x034 to 0x03C
+     - (reserved)
+     - RW
+     - 0
+     - Reads return 0 and writes change nothing
    * - 0x040 + 16r + 4w
      - ``SEED_r_w``
      - RW
@@ -427,9 +466,10 @@ word-aligned addresses are legal.
      - Seed of row ``r`` (0 to 3), bits [32w+31:32w]. For ``w`` = 3 only bits [7:0] exist
        (seed bits [103:96]).
 
-Bits that the table does not list read 0 and ignore writes. The rest of the space (0x034 to
-0x03C and 0x080 to 0xFFC) is unmapped in release 1.4. ECO 1 makes 0x034 to 0x03C reserved words,
-which read 0 and ignore writes, and leaves 0x080 to 0xFFC unmapped (see ECO 1).
+Bits that the table does not list read 0 and ignore writes. Every word from 0x000 to 0x07C can be
+read, so you can dump the map word by word. A write to a reserved word completes with OKAY, and
+the size and alignment rules apply there as at any other address, so a byte access to 0x034 or a
+word access to 0x036 gets ERROR. The rest of the space, 0x080 to 0xFFC, is unmapped.
 
 .. list-table:: CONTROL (write 1 to act)
    :header-rows: 1
@@ -478,9 +518,29 @@ which read 0 and ignore writes, and leaves 0x080 to 0xFFC unmapped (see ECO 1).
      - ``EPOCH_BIT``
      - Epoch bit of the dispatcher
 
-``STATUS`` reflects the core through synchronizers, a few cycles late. A core reset clears
-``BIST_DONE``, ``BIST_PASS`` and ``BIST_FAIL``. Macro ``i`` in ``BIST_FAIL`` is bank ``b`` of row
-``r`` for ``i = 6r + b`` (0 to 23), and table macro 0 or 1 for 24 or 25.
+A write to ``CONTROL`` shows in ``STATUS`` from the next transfer on. ``COMMIT`` sets
+``COMMIT_BUSY``, ``BIST_START`` sets ``BIST_BUSY`` and clears ``CORE_READY`` and ``BIST_DONE``, and
+``READOUT_START`` clears ``READOUT_DONE``. Every other change comes from the core through two-flop
+synchronizers on ``clk_fabric``. A read returns the state that they captured at the rising edge of
+``clk_fabric`` one cycle before the end of its address phase. A change of a status flop in the core
+therefore shows in every read whose address phase ends at the second rising edge of ``clk_fabric``
+after the change or later, and in no read whose address phase ends at the first. ``READOUT_DONE``
+sets one ``clk_fabric`` cycle later than that, because the way is loaded into ``READOUT_DATA``
+first. The core's flop for ``EPOCH_BIT`` changes at the edge that ends the cycle after the marker
+launch.
+
+After ``rst_core_n`` falls, the core's ready flag clears at the fifth rising edge of ``clk_core``,
+2.7 to 3.4 ns after the fall. ``CORE_READY`` therefore reads 0 in every read
+whose address phase ends at the fourth rising edge of ``clk_fabric`` after the fall or later, and
+still reads 1 in a read whose address phase ends at the second edge or earlier. Until
+``CORE_READY`` reads 0, a write of ``BIST_START`` or ``READOUT_START`` can still get OKAY. These
+counts hold at every phase of the two clocks. In silicon a synchronizer that samples a change
+inside its setup window can take one edge more.
+
+``BIST_FAIL`` reads 0 from a ``BIST_START`` until ``BIST_DONE`` is set, so it always shows the
+failing macros of a finished run. A core reset clears ``BIST_DONE``, ``BIST_PASS`` and
+``BIST_FAIL``. Macro ``i`` in ``BIST_FAIL`` is
+bank ``b`` of row ``r`` for ``i = 6r + b`` (0 to 23), and table macro 0 or 1 for 24 or 25.
 
 Bus protocol
 ------------
@@ -495,53 +555,52 @@ These transfers get a two-cycle ERROR response (``ahb_hresp`` high with ``ahb_hr
 then both high) and change nothing:
 
 * ``ahb_hsize`` other than 2, or ``ahb_haddr[1:0]`` other than 0,
-* an unmapped address,
+* an unmapped address (0x080 to 0xFFC),
 * a write to a read-only register (``CONTROL`` can be read and returns 0),
 * a write to ``CONTROL`` that sets ``BIST_START`` or ``READOUT_START`` while ``CORE_READY`` is 0.
   ``COMMIT`` in the same write is not carried out either.
 
-ECO 1
------
+Revisions
+---------
 
-ECO 1 changes two items of the register block against release 1.4, both in the ``clk_fabric``
-domain. Read ``ID`` to tell the two apart.
+``ID`` tells the revision of the block. The register map above is that of revision 3, and the
+revisions differ as below.
 
-.. list-table:: Register block in release 1.4 and ECO 1
+.. list-table:: Register block by revision
    :header-rows: 1
-   :widths: 24 30 46
+   :widths: 28 18 54
 
-   * - Item
-     - Release 1.4
-     - ECO 1
-   * - ``ID``
+   * - Revision
+     - ``ID``
+     - Words 0x034 to 0x03C
+   * - Release 1.4 (revision 1)
      - 0x48484401
-     - 0x48484402 (revision 2)
-   * - 0x034 to 0x03C
      - Unmapped, ERROR response
+   * - ECO 1 of release 1.4 (revision 2)
+     - 0x48484402
+     - Reserved, as in revision 3
+   * - Release 1.5 (revision 3)
+     - 0x48484403
      - Reserved. Reads return 0 and writes change nothing, both with OKAY.
-   * - 0x080 to 0xFFC
-     - Unmapped, ERROR response
-     - Unchanged
-
-In ECO 1 every word from 0x000 to 0x07C can be read, so you can dump the map word by word. A
-write to a reserved word is not a write to a read-only register and completes with OKAY. The
-size and alignment rules still apply there, so a byte access to 0x034 or a word access to 0x036
-gets ERROR as at any other address.
 
 Configuration and readout
 =========================
 
-``COMMIT`` copies all of the seeds, ``FLOOR`` and ``EPOCH_LENGTH`` at once. The core takes either
-the complete new set or none of it. A ``COMMIT`` written while ``COMMIT_BUSY`` is set is carried out
-after the copy in progress, with the registers as they are then. After a core reset the core
-takes a copy by itself when its initialization ends, before it returns the initial credits, and
-``COMMIT_BUSY`` reads 1 while it does.
+``COMMIT`` copies all of the seeds, ``FLOOR`` and ``EPOCH_LENGTH`` at once, with the registers as
+they are when it is written. The core takes either the complete new set or none of it. A
+``COMMIT`` written while ``COMMIT_BUSY`` is set is carried out after the copy in progress, with the
+registers as they are then. After a core reset the core takes a copy by itself when its
+initialization ends, before it returns the initial credits, and ``COMMIT_BUSY`` reads 1 while it
+does.
 
 ``READOUT_START`` clears ``READOUT_DONE``. The table reads the selected way between two updates,
 and ``READOUT_DONE`` sets when ``READOUT_DATA`` holds it. An empty way reads as 0. A
-``READOUT_START`` written while a readout is in progress restarts it with the current selection.
-The readout shows the way as the table holds it at some point between the write and
-``READOUT_DONE``, so admissions in that time may or may not be seen.
+``READOUT_START`` written while a readout is in progress restarts it. The register block loads
+``READOUT_SELECT`` for a readout only when its channel to the core is free, which after a restart
+can be well after the write of ``READOUT_START``. A write to ``READOUT_SELECT`` while a readout is
+in progress may therefore change the way read or not. The readout shows the way as the table
+holds it at some point between the write and ``READOUT_DONE``, so admissions in that time may or
+may not be seen.
 
 Memory BIST and initialization
 ==============================
@@ -568,11 +627,11 @@ by the epoch event with count 0 and the initial credits.
 Resets
 ======
 
-No port takes a transfer while the logic behind it is in reset. While ``rst_core_n`` is low the
-credits and ``rpt_valid`` are low, and ``dig<p>_valid`` and ``rpt_ready`` are ignored. While
-``ahb_hresetn`` is low ``ahb_hreadyout`` is high, ``ahb_hresp`` is low, and no transfer is taken.
-Hold ``rst_core_n`` low for at least 16 ``clk_core`` cycles and ``ahb_hresetn`` for at least 4
-``clk_fabric`` cycles.
+No port takes a transfer while the logic behind it is in reset. The credits and ``rpt_valid`` go
+low as ``rst_core_n`` falls, with ``test_mode`` low or high, and stay low while it is low.
+``dig<p>_valid`` and ``rpt_ready`` are then ignored. From the fall of ``ahb_hresetn`` and while
+it is low, ``ahb_hreadyout`` is high, ``ahb_hresp`` is low, and no transfer is taken. Hold ``rst_core_n`` low
+for at least 16 ``clk_core`` cycles and ``ahb_hresetn`` for at least 4 ``clk_fabric`` cycles.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -609,14 +668,16 @@ Hold ``rst_core_n`` low for at least 16 ``clk_core`` cycles and ``ahb_hresetn`` 
      - A run that the core has started completes. A ``BIST_START`` that has not reached the core
        may be carried out or abandoned. ``STATUS`` shows which.
    * - AHB access
-     - Every register can be read and written. ``CORE_READY`` is 0, so ``BIST_START`` and
-       ``READOUT_START`` get ERROR, and ``DROP_COUNT`` and ``EPOCH_COUNT`` read 0.
+     - Every register can be read and written. Once ``CORE_READY`` reads 0 (see ``STATUS`` for
+       how soon), ``BIST_START`` and ``READOUT_START`` get ERROR, and ``DROP_COUNT`` and
+       ``EPOCH_COUNT`` read 0.
      - None is taken during the reset. An access in the first cycle after it is served normally.
 
 If the fabric is in reset when the core finishes its initialization, the core waits for its copy
 of the configuration, and returns the initial credits after the fabric reset ends. During a BIST
 run every register can be accessed, ``COMMIT`` is carried out (the floor applies at once, the
-seeds at the epoch start after the run), and ``BIST_START`` and ``READOUT_START`` get ERROR.
+seeds and the epoch length at the epoch start after the run), and ``BIST_START`` and
+``READOUT_START`` get ERROR.
 
 Where requests meet
 ===================
@@ -639,7 +700,9 @@ Where requests meet
        before the marker with the old tag is cleared even if the write came just before the sweep
        step.
    * - Two admissions to the same table set, one after the other
-     - The second waits for the first's write and sees its result. The order is queue order.
+     - The second is read before the first is written and takes the first's written way from the
+       table's write stage. It sees the first's result, and the pair keeps the rate of one
+       admission every two cycles. The order is queue order.
    * - Two admissions to different sets read as a pair
      - Each write puts back its macro word's other way from its own read, and each evict event
        carries its own victim.
@@ -647,9 +710,12 @@ Where requests meet
      - They enter the admission queue in the rotating pipe order given above. When fewer entries
        are free than candidates, the later ones in that order are dropped and counted.
    * - An admission and a table sweep step on the same set
-     - Sweep steps run between updates, never inside one, so the admission is kept.
+     - A sweep step in the table's read stage holds back an admission to its set until it has
+       written, and a sweep step waits for an admission to its set ahead of it. Sweep steps run
+       between updates, never inside one, so the admission is kept.
    * - A readout and admissions
-     - The readout is taken between updates. Whether it sees an admission in flight is free.
+     - The readout is taken between updates, and waits for an admission to its set ahead of it.
+       Whether it sees an admission still in the queue is free.
    * - An epoch change and requests queued in a bank
      - Requests ahead of the marker count in the old epoch, those behind it in the new one.
    * - An epoch change and estimates in the admission queue
@@ -661,6 +727,10 @@ Where requests meet
        buffer, and an event in the output register never changes.
    * - An epoch change near a digest's arrival
      - Decided by the digest's dispatch, see Epochs.
+   * - A ``COMMIT`` near an epoch change
+     - The seeds and the length of the next epoch are taken in the last cycle of the epoch from
+       one configuration copy. Both are old or both are new, and the epoch event comes in the
+       same cycle either way. See Epochs.
    * - A floor change and digests in flight
      - Each row compares its values with the floor that it holds at the time, so a digest in
        flight may be tested against the old floor, the new one, or the old in some rows and the
@@ -671,6 +741,12 @@ Where requests meet
      - Whether the readout returns the way before the run or after the initialization is free.
    * - ``COMMIT`` while ``COMMIT_BUSY``
      - Carried out after the copy in progress.
+   * - A digest leaving an ingress buffer while initial credits go out
+     - The digest's credit takes that cycle's pulse, and the pipe's remaining initial credits
+       follow one cycle later. Every credit gets a pulse of its own.
+   * - The credits and ``rpt_valid`` during a core reset
+     - Low from the fall of ``rst_core_n``, before the reset reaches the units, with
+       ``test_mode`` low or high. See Resets.
    * - AHB access during a reset or BIST
      - See Resets.
 
@@ -698,6 +774,8 @@ Admit event that follows an evict event                15
 The way write meets the limit of 14 cycles. The event follows the way write by 2 cycles, as given
 under Report stream.
 
-In the 2,048 cycles after an epoch change the banks and the table sweep in idle cycles. A digest
-that meets a sweep step in a bank or in the table can then reach the table and the report stream up
-to 4 cycles later than the table shows.
+In the 2,048 cycles after an epoch change the banks and the table sweep in idle cycles, and while
+a sweep is behind, it takes one step every 16 cycles ahead of the requests. A digest that meets a
+sweep step in a bank or in the table can then reach the table and the report stream up to 4
+cycles later than the table shows, and candidates that come at one every two cycles can be
+dropped and counted (see Candidates and the admission queue).

@@ -137,6 +137,16 @@ write, because compare, add and routing in one cycle would need about 930 ps. Th
 keys and estimates on the macro outputs in the read cycle and registers only the results with the
 read data, because the decision from registered data would need about 756 ps.
 
+The table reads in pairs ahead of the writes (read, read, write, write), so it takes one admission
+every two cycles. When both reads of a pair are admissions to one set, the second read misses
+the first one's write. The second admission's registered copy of the set then takes the first
+one's written way from the write stage, and that way's compares (key equal, empty, newer, and the
+estimate order against the other ways) are made against the forwarded key and estimate. The
+forwarded way is selected after the compares on the macro outputs, which keeps the path from the
+macro outputs at its length. Admissions to one set thus keep the rate of one every two cycles.
+Only a sweep step in the read stage holds back an admission to its set, and a readout or a sweep
+step waits for an admission to its set ahead of it.
+
 Throughput
 ==========
 
@@ -249,13 +259,19 @@ digest that a pipe can send on them while dispatch stalls.
 Epochs and sweeps
 =================
 
-A core counter starts a new epoch every ``EPOCH_LENGTH`` cycles (at least 4,096). The dispatcher
-sends an epoch marker slot, which every bank queue and the collector pass in order with the
-digests. A bank changes its epoch when the marker reaches its engine. After the change each bank
-sweeps its 128 words, and the table its 64 sets, clearing stale counters and ways. A sweep uses
-idle engine cycles and takes one forced cycle in 16 when behind, so the 128 bank steps, and the 64
-table steps of a read and a write each, end within 2,048 cycles. That is half the shortest epoch,
-so a one-bit tag never meets a value two epochs old.
+A core counter starts a new epoch every ``EPOCH_LENGTH`` cycles (at least 4,096), and the
+dispatcher then sends an epoch marker slot, which every bank queue and the collector pass in order
+with the digests. The last cycle of each epoch is flagged by a register set a cycle ahead. In that
+cycle the dispatcher takes the seeds together with the next epoch's length from the core's
+configuration copy and launches no digest slot, and it launches none until the marker has
+launched. Every slot ahead of the marker therefore hashes with the old seeds, and the seeds and
+the length change at the same epoch change. A bank changes its epoch when the marker reaches
+its engine. After the change each bank sweeps its 128 words, and the table its 64 sets, clearing
+stale counters and ways. A sweep uses idle engine cycles and takes one forced cycle in 16 when
+behind, so the 128 bank steps, and the 64 table steps of a read and a write each, end within
+2,048 cycles. That is half the shortest epoch, so a one-bit tag never meets a value two epochs
+old. A forced table step takes an issue slot from the admissions, so candidates at one every two
+cycles can be dropped while the table's sweep is behind.
 
 Sizes
 =====
@@ -410,8 +426,11 @@ router left unrouted nets in front of the column in three of seven layouts.
 Port budgets
 ============
 
-Every port is registered at the block's edge, and no combinational path crosses from an input to
-an output. The budgets below are what is left of the period after the external delay and the
+Every port is registered at the block's edge. The credit outputs and ``rpt_valid`` then pass an
+AND gate that holds them low while the core reset synchronizer asserts the reset, and
+``ahb_hreadyout`` and ``ahb_hresp`` pass a gate that shows an idle bus while ``ahb_hresetn`` is low
+(see Resets). The paths from the two resets through those gates are the only ones from an input
+to an output. The budgets below are what is left of the period after the external delay and the
 setup uncertainty. The insertion delay of the clock adds to the input budgets and subtracts from
 the output budgets.
 
@@ -522,15 +541,26 @@ Resets
 ======
 
 ``rst_core_n`` may fall at any time. It passes through ``hhd_reset_sync`` (asynchronous assert,
-release after three ``clk_core`` edges), then two ungated register stages, and each unit gets its
-own copy of the second stage. Every core flop resets synchronously from that copy. ``test_mode``
-bypasses the synchronizer. ``ahb_hresetn`` is sampled on ``clk_fabric`` and resets the fabric
-flops synchronously.
+release after three ``clk_core`` edges), then through a two-flop synchronizer (``hhd_sync``, its
+output ``rst_core_stage``), which puts the assertion on a clock edge, and each unit gets its own
+registered copy of that output (``rst_core_unit``), placed beside it. Every core flop resets
+synchronously from its copy. ``test_mode`` bypasses ``hhd_reset_sync`` but not the two-flop
+synchronizer. Because the units reset some cycles after the fall, the four credit outputs and
+``rpt_valid`` are ANDed with the inverse of ``hhd_reset_sync``'s output, so they are low from the
+fall of ``rst_core_n`` on, in functional operation and with ``test_mode`` high. ``ahb_hresetn`` is
+sampled on ``clk_fabric`` and resets the fabric flops synchronously. For the same reason
+``ahb_hreadyout`` is ORed with the fabric reset and ``ahb_hresp`` ANDed with its inverse, so the
+bus sees an idle slave from the fall of ``ahb_hresetn``.
 
-The reset reaches the last core flop after the three synchronizer edges, two stage edges, the
-enable flop of its gate and one gated edge, seven edges in all. The minimum reset length of 16
-``clk_core`` cycles leaves more than twice that. The fabric path is one sampling edge, the enable
-flop and one gated edge, and its minimum is 4 ``clk_fabric`` cycles.
+After ``rst_core_n`` falls, the two-flop synchronizer passes the reset on at the second
+``clk_core`` edge and the unit copies take it at the third. The ungated flops reset at the
+fourth edge, at which each gate's enable flop is also set, and the gated flops reset at the
+fifth. A fall inside the first flop's setup window adds one edge. After ``rst_core_n`` rises,
+``hhd_reset_sync`` releases at the third edge, and the release passes the same three registers.
+The unit copies fall at the sixth edge (the third with ``test_mode`` high). The minimum reset
+length of 16 ``clk_core`` cycles leaves more than twice the six edges that the assertion can
+take. The fabric path is one sampling edge, the enable flop and one gated edge, and its minimum
+is 4 ``clk_fabric`` cycles.
 
 The hold registers of the configuration crossing have no reset and no reset-forced gate, and they
 are loaded a cycle before the request rises. An asynchronous fall of ``ahb_hresetn`` that resets
@@ -768,8 +798,8 @@ lanes that compare closed the worst setup path, from the queue head or the slot 
 the table's take to a table memory's enable or the table's register-level gate (-46.4 ps and
 -10.9 ps in the flow's extraction). The collector now compares every entry's set and every
 lane's set with the table's read-stage set, which come from registers, and selects the one-bit
-result with the admission. The table passes its read-stage set and write flag to the collector
-and takes the conflict flag back.
+result with the admission. The table passes its read-stage set and a flag for a sweep step in its
+read stage to the collector, and takes the conflict flag back.
 
 On the layout of release 1.3 one pipe takes 37.9% of full-load standard-cell power (27.059 of
 71.458 mW) and idle 3.7%, where release 1.2 read 40.6% (run record "One-pipe power").
@@ -1038,14 +1068,16 @@ ECO 1
 
 ECO 1 changes the register block after release 1.4. ``ID`` reads 0x48484402, and the words
 0x034 to 0x03C read 0 and take writes without effect, with an OKAY response (interface
-specification, "ECO 1"). The change is made in metal on the spare cells of release 1.4's final
-layout, so the base layers, the placement and the clock tree stay those of release 1.4.
+specification, "Revisions"). The change is made in metal on the spare cells of release 1.4's final
+layout, so the base layers, the placement and the clock tree stay those of release 1.4. The RTL
+in ``rtl/`` holds the same register change with ``ID`` 0x48484403 (revision 3).
 
 Method
 ------
 
-Release 1.4's RTL, scripts and database stay as they are, and ``make`` rebuilds them. The ECO
-lives in ``eco/``:
+ECO 1 was made on release 1.4's final database. Its stage, patches and configuration stay in the
+tree but outside the build and CI, and they run at commit f8a330e, where ``make`` rebuilds release
+1.4's database. The ECO lives in ``eco/``:
 
 .. list-table::
    :header-rows: 1
@@ -1062,8 +1094,8 @@ lives in ``eco/``:
    * - ``eco1_gates.txt``
      - The gates of the patch, each with its cell and its connections to the base
 
-``make eco1-src`` copies ``rtl/``, ``tb/`` and ``model/`` to ``build/eco1/src`` and applies the
-patches. The model keeps no register map, so it has no patch. ``make eco1-synth`` synthesizes the
+At that commit ``make eco1-src`` copies ``rtl/``, ``tb/`` and ``model/`` to ``build/eco1/src`` and
+applies the patches. The model keeps no register map, so it has no patch. ``make eco1-synth`` synthesizes the
 patched RTL with the base's script, and ``make eco1-layout`` makes the layout. Its sign-off
 configuration is ``signoff/hhd_eco1.toml``.
 
