@@ -11,7 +11,9 @@ freeze, the AL cases from a review of the admission lanes (the plan's Admission 
 saw only the requirements and the plan, the ECO cases from a review of the plan for spare cells
 and the first ECO, and the SP and EC cases from a review of the plan's Spare cells and ECO 1 and of
 the interface specification's description of ECO 1, which saw only those and the requirements.
-The last column names the bench run (``+test=NAME``) or the check that covers the case. The
+The RR cases come from a review of release 1.5's repairs (same-set forwarding, the reset tree and
+the gates at the reset-driven outputs, the initial credits, the epoch's last cycle and
+``BIST_FAIL``), which saw only the requirements, the plan and the interface specification. The last column names the bench run (``+test=NAME``) or the check that covers the case. The
 checks named in the ECO, SP and EC rows belong to ECO 1 on release 1.4 and run at commit f8a330e.
 
 .. list-table::
@@ -115,7 +117,7 @@ checks named in the ECO, SP and EC rows belong to ECO 1 on release 1.4 and run a
      - Compare on the macro outputs in the read cycle and register the results. When both reads
        of a pair are admissions to one set, the second one's register stage takes the first one's
        written way from the write stage. That way's compares are made against the forwarded key
-       and estimate and selected last, so the macro output path keeps its length.
+       and estimate and selected last, so the macro output path gains only that select.
      - ``table``, the table's unit testbench, placed timing at the slow corner
    * - R2-1
      - The last request of an epoch writes counter 0 as the marker passes, and the sweep that starts
@@ -382,3 +384,85 @@ checks named in the ECO, SP and EC rows belong to ECO 1 on release 1.4 and run a
        RTL's synthesis drives the same 1 into that input. The proof of the synthesized against
        the routed netlist compares the flops' inputs with the clock gates as cells.
      - ``make eco1-equiv`` (``synth_route``), the ``ahb`` run's ERROR cases on the ECO netlist
+   * - RR-1
+     - The forwarded way's select sits after the compares on the table macro outputs, so the
+       path that closed with a few picoseconds to spare gains a gate, where the plan said it kept
+       its length.
+     - medium
+     - The plan now states the added select. The design is kept, because the placed and routed
+       layout meets setup at SS with it.
+     - sign-off slack at SS, the flow's timing report
+   * - RR-2
+     - The plan writes the way at edge 13 and the interface specification at the edge that ends
+       cycle 12, which reads as one cycle apart.
+     - low
+     - Not a fault: edge 1 ends the port cycle, so edge 13 ends cycle 12. The plan now says so.
+     - ``latency``
+   * - RR-3
+     - A credit pulse launched at the edge before a late fall of ``rst_core_n`` reaches the pin
+       before the gate's delay has passed, so a sender that keeps counting can hold 9 credits.
+     - medium
+     - The specification bounds the gates' delay (408 ps at SS, from the SDC) and requires a
+       sender to drop its credits at the fall and ignore the credits while ``rst_core_n`` is low.
+     - sign-off slack on the reset bound, ``core_reset``
+   * - RR-4
+     - The release of the synchronizer's last flop reaches the five gated outputs, and the plan
+       gives that path no budget.
+     - medium
+     - The path is timed as a clocked output path with the outputs' 388 ps, and its flop is held
+       to the port-register spread like every other. The plan now states it, and that the release
+       changes nothing at the pins.
+     - sign-off slack and clocks
+   * - RR-5
+     - A ``DROP_COUNT`` read that starts while ``CORE_READY`` still reads 1 after ``rst_core_n``
+       falls waits for a core in reset, beyond 16 wait states.
+     - high
+     - Not a fault: the core answers a fetch on its ungated clock in reset. The specification now
+       states it.
+     - register unit testbench (counter reads at the start of a core reset held for 200 cycles,
+       which fail with the core's answer gated by reset)
+   * - RR-6
+     - After a core reset, epoch 0's seeds and length have no stated source, so its length is
+       undefined.
+     - medium
+     - Not a fault: the memories become ready only after the core's configuration copy, and the
+       dispatcher follows the copy until then. The specification now states it.
+     - ``core_reset`` (counts after a reset with new seeds, against the model)
+   * - RR-7
+     - After a BIST run with events waiting, E0 is not defined, so no epoch change can be placed.
+     - low
+     - The specification now says that those cycles are not given.
+     - none: the specification gives no figure there
+   * - RR-8
+     - The new path from ``ahb_hresetn`` to ``ahb_hreadyout`` and ``ahb_hresp`` has 150 ps, not
+       the table's 1,050 ps.
+     - medium
+     - The plan's port budget table now has the path, and it gets no other logic.
+     - sign-off slack at SS, port slack in the hand-off check
+   * - RR-9
+     - The plan resets every fabric flop, so the status synchronizers would show reset values in
+       the first access after a fabric reset.
+     - medium
+     - Not a fault: the synchronizers have no reset and follow the core. The plan now says so.
+     - ``fabric_reset`` (accesses in the first cycle after it), register unit testbench
+   * - RR-10
+     - ``BIST_PASS`` and ``BIST_DONE`` set at one edge could show a failing run as passing in one
+       read.
+     - medium
+     - Not a fault: the core sets its pass and fail flags more than 128 cycles before its done
+       flag. The specification now states it.
+     - ``mbist``, register unit testbench (a failing run after a passing one)
+   * - RR-11
+     - A fabric reset after a failing run could clear ``BIST_FAIL`` while ``STATUS`` still shows
+       the result.
+     - low
+     - Not a fault: ``BIST_FAIL`` follows the core like ``STATUS``. The specification now says so.
+     - register unit testbench (a fabric reset after a failing run)
+   * - RR-12
+     - A ``BIST_START`` taken just after ``rst_core_n`` falls could run before the initial credits,
+       which BIST never sends, and leave the pipes without credits.
+     - low
+     - Not a fault: a start that reaches the core in reset or during its initialization is
+       dropped. The specification now says so.
+     - register unit testbench (``BIST_START`` at the start of a core reset, counting the initial
+       credit starts)

@@ -353,7 +353,10 @@ The epoch changes fall at fixed cycles from cycle E0, the cycle in which the epo
 count 0 is first presented on ``rpt_valid`` after a core reset, or after a BIST run that ends with
 no other event waiting on the report stream. Epoch 1 starts in cycle E0 + L - 2, where L is the
 length of epoch 0, and every later epoch starts one epoch length after the epoch before it. With
-one length L throughout, epoch k starts in cycle E0 + k x L - 2.
+one length L throughout, epoch k starts in cycle E0 + k x L - 2. After a core reset, epoch 0 takes
+its seeds and length from the configuration copy that the core takes after its initialization.
+When events still wait on the report stream at the end of a BIST run, the event with count 0
+leaves after them, and the cycles of the changes are not given.
 
 The dispatcher launches no digest slot in the last cycle of an epoch. In that cycle it takes the
 seeds and the length of the next epoch, both from the same configuration copy, and in the first
@@ -549,7 +552,9 @@ A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 
 get a zero-wait OKAY response. The block may insert wait states on any transfer, and completes a
 register access within 4 wait states, except the reads of ``DROP_COUNT`` and ``EPOCH_COUNT``, which
 fetch the value from the core and complete within 16. While ``CORE_READY`` is 0 those two read
-0 without a fetch, so no read waits for a core in reset.
+0 without a fetch. The core answers a fetch on its ungated clock even in reset, so a fetch that
+starts just after ``rst_core_n`` falls, while ``CORE_READY`` still reads 1, also completes within
+16 wait states, with the count before the reset or 0. No read waits for a core in reset.
 
 These transfers get a two-cycle ERROR response (``ahb_hresp`` high with ``ahb_hreadyout`` low,
 then both high) and change nothing:
@@ -615,21 +620,29 @@ take part in the drain, so BIST runs even while ``rpt_ready`` is low. Events alr
 stay there and leave in order when the receiver takes them.
 
 After the run ``BIST_DONE`` and ``BIST_PASS`` report the result, ``BIST_FAIL`` the failing macros,
-and dispatch resumes. Counters and the table restart empty, the epoch restarts with bit 0 and
+and dispatch resumes. The core sets its pass and fail flags more than 128 ``clk_core`` cycles before
+its done flag, so a read that sees ``BIST_DONE`` set sees the result of that run. A fabric reset
+leaves ``STATUS`` and ``BIST_FAIL`` showing the last run, because they follow the core. Counters and the table restart empty, the epoch restarts with bit 0 and
 count 0, and an epoch event with count 0 follows the events already in the buffer. If an epoch
 event still waits in the buffer, its count becomes 0 instead. No initial credits are sent after
 BIST. ``DROP_COUNT`` keeps counting across a run. An epoch change that falls due while BIST holds
 the dispatcher is not sent, because the initialization restarts the epochs.
 
 The initialization after a core reset writes the same zeros. It takes 128 cycles and is followed
-by the epoch event with count 0 and the initial credits.
+by the core's copy of the configuration, then the epoch event with count 0 and the initial
+credits. A ``BIST_START`` that reaches the core in reset or while it initializes is dropped, so
+no run comes between a reset and the initial credits.
 
 Resets
 ======
 
 No port takes a transfer while the logic behind it is in reset. The credits and ``rpt_valid`` go
 low as ``rst_core_n`` falls, with ``test_mode`` low or high, and stay low while it is low.
-``dig<p>_valid`` and ``rpt_ready`` are then ignored. From the fall of ``ahb_hresetn`` and while
+``dig<p>_valid`` and ``rpt_ready`` are then ignored. The pins follow the fall after the delay of
+the gates, at most 408 ps at the slow corner, so a pulse that was on its way can still be
+sampled at the first ``clk_core`` edge after the fall. A sender therefore drops its credits at
+the fall and ignores ``dig<p>_credit`` while ``rst_core_n`` is low, and a receiver in the same
+reset ignores ``rpt_valid``. From the fall of ``ahb_hresetn`` and while
 it is low, ``ahb_hreadyout`` is high, ``ahb_hresp`` is low, and no transfer is taken. Hold ``rst_core_n`` low
 for at least 16 ``clk_core`` cycles and ``ahb_hresetn`` for at least 4 ``clk_fabric`` cycles.
 

@@ -124,7 +124,7 @@ is idle. Edge 0 is the edge at which the port register captures the digest.
      - 1
      - 13
 
-The way is written at edge 13, against the requirement that an estimate reach the table within
+The way is written at edge 13, the edge that ends cycle 12 of the port cycle's count, against the requirement that an estimate reach the table within
 14 cycles of its digest. That leaves one cycle, which no stage may spend. Each row return
 compares its values with the floor, so the collector's floor test is an AND of four flags and
 the table read can issue at the collector's first edge. The admit event leaves on the report
@@ -142,8 +142,8 @@ every two cycles. When both reads of a pair are admissions to one set, the secon
 the first one's write. The second admission's registered copy of the set then takes the first
 one's written way from the write stage, and that way's compares (key equal, empty, newer, and the
 estimate order against the other ways) are made against the forwarded key and estimate. The
-forwarded way is selected after the compares on the macro outputs, which keeps the path from the
-macro outputs at its length. Admissions to one set thus keep the rate of one every two cycles.
+forwarded way is selected after the compares on the macro outputs, so the path from the macro
+outputs gains only that select at the flops. Admissions to one set thus keep the rate of one every two cycles.
 Only a sweep step in the read stage holds back an admission to its set, and a readout or a sweep
 step waits for an admission to its set ahead of it.
 
@@ -440,7 +440,15 @@ Port group                      Period   External  Uncertainty  Budget
 ``dig*`` inputs, ``rpt_ready``  678 ps   340 ps    20 ps        318 ps
 ``dig*_credit``, ``rpt_*`` out  678 ps   270 ps    20 ps        388 ps
 AHB inputs and outputs          2000 ps  900 ps    50 ps        1050 ps
+``ahb_hresetn`` to responses    2000 ps  1800 ps   50 ps        150 ps
 ==============================  =======  ========  ===========  ======
+
+The path from ``ahb_hresetn`` to ``ahb_hreadyout`` and ``ahb_hresp`` carries both AHB budgets, so
+its gates sit at the north pins and it gets no other logic. The path from ``rst_core_n`` has no
+clock of its own. The SDC bounds it by one core period into the synchronizer and, less the
+270 ps output budget, into the credit outputs and ``rpt_valid``. The release of the last
+synchronizer flop reaches those outputs as a clocked path with the 388 ps of the outputs, but it
+changes nothing at the pins, because the port registers behind the gates are still held in reset.
 
 The digest inputs go straight into port registers placed at their pins. The tight path is
 ``rpt_ready``, which drives the load enable of the 128-bit output register and the report buffer's
@@ -548,7 +556,9 @@ synchronously from its copy. ``test_mode`` bypasses ``hhd_reset_sync`` but not t
 synchronizer. Because the units reset some cycles after the fall, the four credit outputs and
 ``rpt_valid`` are ANDed with the inverse of ``hhd_reset_sync``'s output, so they are low from the
 fall of ``rst_core_n`` on, in functional operation and with ``test_mode`` high. ``ahb_hresetn`` is
-sampled on ``clk_fabric`` and resets the fabric flops synchronously. For the same reason
+sampled on ``clk_fabric`` and resets the fabric flops synchronously, except the synchronizers of
+the core's status, counts and acknowledges, which have no reset and follow the core through a
+fabric reset. For the same reason
 ``ahb_hreadyout`` is ORed with the fabric reset and ``ahb_hresp`` ANDed with its inverse, so the
 bus sees an idle slave from the fall of ``ahb_hresetn``.
 

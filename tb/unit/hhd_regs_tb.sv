@@ -148,6 +148,15 @@ module hhd_regs_tb #(
 
   int errors = 0;
 
+  // count the initial credit starts
+  int credit_starts = 0;
+
+  always @(posedge cclk) begin
+    if (init_credits) begin
+      credit_starts++;
+    end
+  end
+
   task automatic fail(input string message);
     $display("FAIL: %s (time %0t)", message, $time);
     errors++;
@@ -907,6 +916,55 @@ module hhd_regs_tb #(
       frst = 1'b0;
     end
     check_reg(ADDR_ID, ID_VALUE);
+
+    // counter reads that start as a core reset begins complete without waiting for the core
+    $display("counter read at the start of a core reset");
+    for (int delay = 0; delay < 8; delay++) begin
+      fork
+        core_reset(200);
+        begin
+          repeat (delay) @(posedge fclk);
+          ahb_access(1'b0, ADDR_DROP_COUNT, 3'd2, 32'd0);
+          if (last_error || last_aborted) begin
+            fail($sformatf("counter read %0d fabric cycles into a core reset failed", delay));
+          end
+        end
+      join
+      wait_core_ready();
+    end
+
+    // a memory test start that meets a core reset never keeps back the initial credits
+    $display("memory test start at the start of a core reset");
+    for (int delay = 0; delay < 4; delay++) begin
+      int starts;
+      starts = credit_starts;
+      fork
+        core_reset(16);
+        begin
+          repeat (delay) @(posedge fclk);
+          ahb_access(1'b1, ADDR_CONTROL, 3'd2, 32'd2);
+        end
+      join
+      wait_core_ready();
+      wait_status(STATUS_BIST_BUSY, 1'b0, 2000);
+      if (credit_starts != starts + 1) begin
+        fail($sformatf("%0d initial credit starts after a core reset with BIST_START %0d cycles in",
+                       credit_starts - starts, delay));
+      end
+    end
+
+    // a fabric reset leaves the result of a failing memory test readable
+    $display("fabric reset after a failing memory test");
+    faulty = 26'h000_0100;
+    write_reg(ADDR_CONTROL, 32'd2);
+    wait_status(STATUS_BIST_DONE, 1'b1, 2000);
+    faulty = '0;
+    fabric_reset(4);
+    read_reg(ADDR_STATUS, data);
+    if (!data[STATUS_BIST_DONE] || data[STATUS_BIST_PASS]) begin
+      fail($sformatf("STATUS after a failing test and a fabric reset reads %h", data));
+    end
+    check_reg(ADDR_BIST_FAIL, 32'h0000_0100);
 
     // the unit gates close once everything settles
     check_reg(ADDR_ID, ID_VALUE);
