@@ -162,11 +162,14 @@ module hhd_tb;
     end
   end
 
-  // Watchdog, later for the run that saturates counters
+  // Watchdog, later for the run that saturates counters and for the COMMIT sweep of the epoch run
   initial begin
     #25000;
     if (test_name == "saturate" || $test$plusargs("saturate")) begin
       #15000;
+    end
+    if (test_name == "epoch") begin
+      #80000;
     end
     $display("ERROR: watchdog expired at core cycle %0d", sb.cycle);
     $display("BENCH FAIL");

@@ -1,6 +1,8 @@
 // Reset control, AHB-Lite master and register access
 
 // Core reset control
+bit core_released_once;
+
 task automatic core_reset_assert();
   rst_core_n = 1'b0;
   sb.note_core_reset();
@@ -8,7 +10,77 @@ endtask
 
 task automatic core_reset_release();
   rst_core_n = 1'b1;
+  core_released_once = 1;
   sb.note_core_release();
+endtask
+
+// Credits and rpt_valid go low with rst_core_n. They are sampled shortly after the fall and at
+// every rising edge of clk_core while the reset is held, and each fall gives at most one error.
+bit reset_high_at_fall [PIPES + 1];
+string reset_high_edges [PIPES + 1];
+
+always @(negedge rst_core_n) begin
+  if (core_released_once) begin
+    check_reset_outputs();
+  end
+end
+
+function automatic logic [PIPES:0] reset_outputs_high();
+  logic [PIPES:0] high;
+
+  for (int pipe = 0; pipe < PIPES; pipe++) begin
+    high[pipe] = dig_credit[pipe] !== 1'b0;
+  end
+  high[PIPES] = rpt_valid !== 1'b0;
+  return high;
+endfunction
+
+task automatic check_reset_outputs();
+  logic [PIPES:0] high;
+  string found;
+  string text;
+  int fall_cycle;
+  int edges;
+
+  fall_cycle = sb.cycle + (clk_core ? 1 : 0);
+  #(core_period_ns * 0.05);
+  high = reset_outputs_high();
+  foreach (reset_high_edges[n]) begin
+    reset_high_at_fall[n] = high[n];
+    reset_high_edges[n] = "";
+  end
+  edges = 0;
+  while (!rst_core_n) begin
+    @(posedge clk_core or posedge rst_core_n);
+    if (!rst_core_n) begin
+      edges++;
+      high = reset_outputs_high();
+      foreach (reset_high_edges[n]) begin
+        if (high[n]) begin
+          reset_high_edges[n] = {reset_high_edges[n], (reset_high_edges[n] == "") ? "" : ", ", $sformatf("%0d", edges)};
+        end
+      end
+    end
+  end
+
+  // One line for every output that was high
+  found = "";
+  foreach (reset_high_edges[n]) begin
+    if (reset_high_at_fall[n] || reset_high_edges[n] != "") begin
+      text = (n < PIPES) ? $sformatf("dig%0d_credit", n) : "rpt_valid";
+      if (reset_high_at_fall[n]) begin
+        text = {text, " right after the fall"};
+      end
+      if (reset_high_edges[n] != "") begin
+        text = {text, reset_high_at_fall[n] ? " and" : "", " at rising edges ", reset_high_edges[n]};
+      end
+      found = {found, (found == "") ? "" : "; ", text};
+    end
+  end
+  if (found != "") begin
+    sb.error($sformatf("outputs high while rst_core_n was low (fell in core cycle %0d, test_mode %b): %s", fall_cycle,
+                       test_mode, found));
+  end
 endtask
 
 task automatic wait_cycles(input int count);
@@ -78,11 +150,21 @@ always @(negedge clk_fabric) begin
     fabric_reset_cycles = 0;
   end else if (!ahb_hresetn) begin
     fabric_reset_cycles++;
-    if (fabric_reset_cycles >= 2 && (!ahb_hreadyout || ahb_hresp)) begin
-      sb.error("AHB slave not ready with OKAY during its reset");
+    if (!ahb_hreadyout || ahb_hresp) begin
+      sb.error($sformatf("AHB slave not ready with OKAY in fabric cycle %0d of its reset", fabric_reset_cycles));
     end
   end else begin
     fabric_reset_cycles = 0;
+  end
+end
+
+// The slave shows OKAY and ready from the fall of HRESETn, ahead of the next clk_fabric edge
+always @(negedge ahb_hresetn) begin
+  if (sb != null) begin
+    #0.1;
+    if (!ahb_hresetn && (!ahb_hreadyout || ahb_hresp)) begin
+      sb.error("AHB slave not ready with OKAY right after HRESETn fell");
+    end
   end
 end
 
@@ -407,6 +489,38 @@ task automatic check_drops();
   end
   $display("core cycle %0d: DROP_COUNT %0d (grew by %0d, allowed %0d to %0d)", sb.cycle, value, growth,
            sb.account_must_drop, sb.account_possible);
+  sb.drop_count_seen = int'(value);
+  sb.account_must_drop = 0;
+  sb.account_possible = 0;
+endtask
+
+// Wait until every sender holds its eight credits again, at most a number of cycles
+task automatic wait_credits_home(input int limit, output bit home);
+  int guard;
+
+  guard = 0;
+  do begin
+    @(posedge clk_core);
+    guard++;
+    home = 1;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      if (sb.pulses[pipe] != INITIAL_CREDITS + sb.sent[pipe]) begin
+        home = 0;
+      end
+    end
+  end while (!home && guard < limit);
+endtask
+
+// Read DROP_COUNT where no candidate may have been dropped
+task automatic expect_no_drops(input string step);
+  logic [31:0] value;
+
+  sb.track_close(sb.model_epoch);
+  reg_read(REG_DROP_COUNT, value);
+  if (int'(value) != sb.drop_count_seen) begin
+    sb.error($sformatf("%s: DROP_COUNT grew by %0d, expected no drop", step, int'(value) - sb.drop_count_seen));
+  end
+  $display("core cycle %0d: DROP_COUNT %0d after %s", sb.cycle, value, step);
   sb.drop_count_seen = int'(value);
   sb.account_must_drop = 0;
   sb.account_possible = 0;

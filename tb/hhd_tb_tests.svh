@@ -524,6 +524,99 @@ function automatic bit set_all_empty(input int set);
   return 1;
 endfunction
 
+// Admissions to one set at one every two cycles, with floor 0: sixty rising estimates that fill the
+// set and then evict, and sixty updates of a resident key. Neither phase may drop a candidate.
+task automatic same_set_rate();
+  logic [KEY_W-1:0] keys [60];
+  logic [127:0] wanted[$];
+  int rate_set;
+  int first_event;
+  int previous_sent;
+  int admits;
+  int evicts;
+  int floor_before;
+
+  do begin
+    rate_set = $urandom_range(SETS - 1);
+  end while (!set_all_empty(rate_set));
+  foreach (keys[n]) begin
+    keys[n] = sb.fresh_key(rate_set);
+  end
+  floor_before = sb.core_floor;
+  set_floor(0);
+  commit_config();
+  wait_quiet(20);
+  if (sb.cycle - sb.last_boundary < EPOCH_LENGTH_MIN / 2 + 256) begin
+    sb.error("bench: the rate check starts while the sweeps after an epoch change may run");
+  end
+
+  // Rising estimates on pipes in turn
+  $display("core cycle %0d: 60 rising estimates into set %0d, one every two cycles", sb.cycle, rate_set);
+  first_event = sb.event_log.size();
+  foreach (keys[n]) begin
+    sb.slot_key[n % PIPES] = keys[n];
+    sb.slot_len[n % PIPES] = 64 * (n + 1);
+    send_slot(PIPES'(1) << (n % PIPES), 1'b0);
+    if (n > 0 && sb.slot_sent_cycle != previous_sent + 2) begin
+      sb.error($sformatf("bench: rate digest %0d left %0d cycles after the one before", n,
+                         sb.slot_sent_cycle - previous_sent));
+    end
+    previous_sent = sb.slot_sent_cycle;
+    wait_cycles(1);
+  end
+  wait_quiet(20);
+
+  // Each key from the fifth on evicts the key four before it
+  foreach (keys[n]) begin
+    if (n >= WAYS) begin
+      wanted.push_back(make_event(1'b0, n - WAYS + 1, keys[n - WAYS]));
+    end
+    wanted.push_back(make_event(1'b1, n + 1, keys[n]));
+  end
+  admits = 0;
+  evicts = 0;
+  for (int index = first_event; index < sb.event_log.size(); index++) begin
+    if (sb.event_log[index][127]) begin
+      admits++;
+    end else begin
+      evicts++;
+    end
+  end
+  if (admits != 60 || evicts != 60 - WAYS) begin
+    sb.error($sformatf("rising estimates into set %0d: %0d admit and %0d evict events, expected 60 and %0d", rate_set,
+                       admits, evicts, 60 - WAYS));
+  end
+  foreach (wanted[n]) begin
+    if (first_event + n >= sb.event_log.size() || sb.event_log[first_event + n] != wanted[n]) begin
+      sb.error($sformatf("rising estimates into set %0d: event %0d is %s, expected %s", rate_set, n,
+                         (first_event + n < sb.event_log.size()) ? event_text(sb.event_log[first_event + n]) : "missing",
+                         event_text(wanted[n])));
+      break;
+    end
+  end
+  expect_no_drops("rising estimates into one set");
+
+  // The last key again and again: each update changes its estimate without an event
+  $display("core cycle %0d: 60 updates of a resident key in set %0d, one every two cycles", sb.cycle, rate_set);
+  first_event = sb.event_log.size();
+  for (int n = 0; n < 60; n++) begin
+    send_one(n % PIPES, keys[59], 12800);
+    if (n > 0 && sb.slot_sent_cycle != previous_sent + 2) begin
+      sb.error($sformatf("bench: update %0d left %0d cycles after the one before", n, sb.slot_sent_cycle - previous_sent));
+    end
+    previous_sent = sb.slot_sent_cycle;
+    wait_cycles(1);
+  end
+  wait_quiet(20);
+  if (sb.event_log.size() != first_event) begin
+    sb.error($sformatf("updates of a resident key gave %0d report events", sb.event_log.size() - first_event));
+  end
+  expect_no_drops("updates of a resident key");
+  check_set(rate_set);
+  set_floor(floor_before);
+  commit_config();
+endtask
+
 task automatic test_table();
   logic [KEY_W-1:0] keys [8];
   int stale_estimates [WAYS];
@@ -630,6 +723,7 @@ task automatic test_table();
   wait_commit();
   probe_floor(20);
   drain();
+  same_set_rate();
 
   // Fill sets at both ends of the set range, the smallest estimate not in way 0
   stale_estimates = '{240, 200, 220, 230};
@@ -1153,6 +1247,375 @@ task automatic test_epoch();
   drain();
   reg_expect(REG_EPOCH_COUNT, INIT_EPOCH_COUNT + 2, "EPOCH_COUNT");
   $display("core cycle %0d: %0d admits, %0d evicts", sb.cycle, sb.admits_total, sb.evicts_total);
+
+  commit_sweep();
+endtask
+
+// COMMIT close to an epoch change
+
+// Sweep 28 to 26 cycles before the epoch events, around the offset that the phase below puts
+// the block's one-cycle window at, since the sweep's every epoch costs minutes at gate level.
+// +commit_sweep=38,21 runs the whole range.
+int sweep_farthest = 28;
+int sweep_nearest = 26;
+localparam int SWEEP_EPOCHS_MAX = 24;
+localparam int SWEEP_LENGTH_LOW = 5000;
+localparam int SWEEP_LENGTH_HIGH = 5499;
+
+// The address phase of every COMMIT falls at the same point of its core cycle, so any one-cycle
+// window of the block's timing after the write holds exactly one offset. A first COMMIT far from the
+// change picks the length that brings clk_fabric to that point. Later ones use lengths L whose L + 1
+// cycles are nearly whole fabric cycles, so the next offset, one cycle nearer its epoch event, keeps
+// the phase whether the core takes the new length or the old one.
+localparam real SWEEP_PHASE = 0.45;
+localparam real SWEEP_PHASE_LOW = 0.2;
+localparam real SWEEP_PHASE_HIGH = 0.7;
+localparam real EDGE_MARGIN_NS = 0.005;
+
+real core_ref_time;
+longint core_ref_cycle;
+real fabric_ref_time;
+real fabric_period_ns;
+
+function automatic real core_cycle_start(input longint core_cycle);
+  return core_ref_time + real'(core_cycle - core_ref_cycle) * core_period_ns - core_period_ns / 2.0;
+endfunction
+
+// Time of the rising edge of clk_fabric inside a core port cycle, or -1 when it holds none
+function automatic real fabric_edge_in(input longint core_cycle);
+  real start;
+  real edge_time;
+
+  start = core_cycle_start(core_cycle);
+  edge_time = fabric_ref_time + $ceil((start + EDGE_MARGIN_NS - fabric_ref_time) / fabric_period_ns) *
+              fabric_period_ns;
+  return (edge_time < start + core_period_ns - EDGE_MARGIN_NS) ? edge_time : -1.0;
+endfunction
+
+// Where that edge sits in the cycle, 0 to 1, or -1
+function automatic real fabric_phase_in(input longint core_cycle);
+  real edge_time;
+
+  edge_time = fabric_edge_in(core_cycle);
+  return (edge_time < 0.0) ? -1.0 : (edge_time - core_cycle_start(core_cycle)) / core_period_ns;
+endfunction
+
+function automatic bit sweep_fits(input longint core_cycle);
+  real phase;
+
+  phase = fabric_phase_in(core_cycle);
+  return phase > SWEEP_PHASE_LOW && phase < SWEEP_PHASE_HIGH;
+endfunction
+
+function automatic longint core_cycle_at(input real at);
+  return core_ref_cycle + longint'($floor((at - core_ref_time + core_period_ns / 2.0) / core_period_ns));
+endfunction
+
+// Write CONTROL.COMMIT with its address phase at a given rising edge of clk_fabric, and return that
+// edge as the bus saw it: the bench drives the address at the falling edge before, and the bus
+// returns at the falling edge before the edge that completes the transfer.
+task automatic commit_at_edge(input real edge_time, output real taken_time);
+  logic [31:0] ignored;
+  bit failed;
+
+  while ($realtime < edge_time - 1.5 * fabric_period_ns - EDGE_MARGIN_NS) begin
+    @(negedge clk_fabric);
+  end
+  ahb_access(1'b1, REG_CONTROL, 3'd2, 32'h1 << CONTROL_COMMIT, ignored, failed);
+  if (failed) begin
+    sb.error("COMMIT gave an ERROR response");
+  end
+  taken_time = $realtime - (0.5 + transfers[0].waits) * fabric_period_ns;
+endtask
+
+// Configurations of the sweep: index 0 is the one in use when it starts
+logic [ROWS*KEY_W-1:0] sweep_seeds[$];
+longint sweep_lengths[$];
+longint sweep_offset_of[$];
+int sweep_epoch_of[$];
+
+function automatic string sweep_name(input int config_index);
+  if (config_index == 0) begin
+    return "the configuration before the sweep";
+  end
+  return $sformatf("the COMMIT %0d cycles before epoch event %0d", sweep_offset_of[config_index],
+                   sweep_epoch_of[config_index] + 1);
+endfunction
+
+function automatic bit sweep_length_used(input longint length, input int first);
+  for (int index = first; index < sweep_lengths.size(); index++) begin
+    if (sweep_lengths[index] == length) begin
+      return 1;
+    end
+  end
+  return 0;
+endfunction
+
+// Length of the next epoch that brings an edge of clk_fabric to the sweep phase a given number of
+// cycles before its event, among the lengths that no possible configuration has
+function automatic longint sweep_steer(input longint next_start, input int offset, input int first);
+  longint best;
+  real best_error;
+  real phase;
+  real error;
+
+  best = -1;
+  best_error = 2.0;
+  for (longint length = SWEEP_LENGTH_LOW; length <= SWEEP_LENGTH_HIGH; length++) begin
+    if (!sweep_length_used(length, first)) begin
+      phase = fabric_phase_in(next_start + length - offset);
+      error = (phase > SWEEP_PHASE) ? phase - SWEEP_PHASE : SWEEP_PHASE - phase;
+      if (phase >= 0.0 && error < best_error) begin
+        best = length;
+        best_error = error;
+      end
+    end
+  end
+  return best;
+endfunction
+
+// The three lengths L whose L + 1 cycles come closest to a whole number of fabric cycles
+longint sweep_family [3];
+
+function automatic void sweep_find_family();
+  real error [3];
+  real cycles;
+  real distance;
+
+  foreach (sweep_family[n]) begin
+    sweep_family[n] = -1;
+    error[n] = 1.0;
+  end
+  for (longint length = SWEEP_LENGTH_LOW; length <= SWEEP_LENGTH_HIGH; length++) begin
+    cycles = real'(length + 1) * core_period_ns / fabric_period_ns;
+    distance = cycles - $floor(cycles + 0.5);
+    distance = (distance < 0.0) ? -distance : distance;
+    for (int n = 0; n < 3; n++) begin
+      if (distance < error[n]) begin
+        for (int later = 2; later > n; later--) begin
+          sweep_family[later] = sweep_family[later - 1];
+          error[later] = error[later - 1];
+        end
+        sweep_family[n] = length;
+        error[n] = distance;
+        break;
+      end
+    end
+  end
+endfunction
+
+// A length of the family that no possible configuration has
+function automatic longint sweep_family_length(input int first);
+  foreach (sweep_family[n]) begin
+    if (!sweep_length_used(sweep_family[n], first)) begin
+      return sweep_family[n];
+    end
+  end
+  return -1;
+endfunction
+
+// Configuration that the running epoch hashes with: a probe lands in the row 0 set of its seeds
+task automatic sweep_identify(input int first, input int last, input int pipe, output int found);
+  logic [KEY_W-1:0] key;
+  logic [127:0] value;
+  bit distinct;
+  int sets [$];
+
+  do begin
+    key = sb.fresh_key(-1);
+    sets.delete();
+    distinct = 1;
+    for (int index = first; index <= last; index++) begin
+      sets.push_back(table_set(key, sweep_seeds[index][KEY_W-1:0]));
+      for (int other = 0; other < sets.size() - 1; other++) begin
+        if (sets[other] == sets[$]) begin
+          distinct = 0;
+        end
+      end
+    end
+  end while (!distinct);
+
+  sb.slot_epoch_lo = sb.model_epoch;
+  sb.slot_epoch_hi = sb.model_epoch;
+  sb.slot_key[pipe] = key;
+  sb.slot_len[pipe] = 3200;
+  send_slot(PIPES'(1) << pipe, 1'b0);
+  sb.slot_epoch_lo = -1;
+  sb.slot_epoch_hi = -1;
+  wait_quiet(16);
+
+  found = -1;
+  for (int index = last; index >= first && found < 0; index--) begin
+    readout(sets[index - first], 0, value);
+    if (value[KEY_W-1:0] == key && value[126:104] != 0) begin
+      found = index;
+    end
+  end
+endtask
+
+// One COMMIT per epoch, 38 to 21 cycles before the epoch event is due, each with new seeds for every
+// row and a new length. An epoch that cannot meet its offset at the sweep phase gets a COMMIT far
+// from the change instead, which steers the next one. Every epoch must take the seeds and the length
+// of one configuration: the probe's set shows the seeds and the spacing of epoch events the length.
+task automatic commit_sweep();
+  logic [KEY_W-1:0] seed [ROWS];
+  longint epoch_start;
+  longint due;
+  longint hit;
+  longint length;
+  real taken_time;
+  int offset;
+  int in_force;
+  int found;
+  int epoch;
+  int events_before;
+  int changes;
+  int guard;
+  bit trial;
+  bit committed;
+  string sweep_range;
+
+  // Take the sweep's range
+  if ($value$plusargs("commit_sweep=%s", sweep_range)) begin
+    if ($sscanf(sweep_range, "%d,%d", sweep_farthest, sweep_nearest) != 2 || sweep_nearest > sweep_farthest) begin
+      sb.error($sformatf("bench: +commit_sweep=%s is not FARTHEST,NEAREST", sweep_range));
+      return;
+    end
+  end
+
+  // Clock references for the phase of clk_fabric in each core cycle
+  @(posedge clk_fabric);
+  fabric_ref_time = $realtime;
+  @(posedge clk_fabric);
+  fabric_period_ns = $realtime - fabric_ref_time;
+  @(posedge clk_core);
+  core_ref_time = $realtime - core_period_ns / 2.0;
+  core_ref_cycle = sb.cycle;
+  sweep_find_family();
+
+  if (sb.core_epoch_length != EPOCH_LENGTH_MIN) begin
+    sb.error("bench: the COMMIT sweep needs an epoch length of 4,096 in use");
+    return;
+  end
+  sweep_seeds.delete();
+  sweep_lengths.delete();
+  sweep_offset_of.delete();
+  sweep_epoch_of.delete();
+  sweep_seeds.push_back(sb.pack_seeds(sb.core_seed));
+  sweep_lengths.push_back(sb.core_epoch_length);
+  sweep_offset_of.push_back(0);
+  sweep_epoch_of.push_back(-1);
+  in_force = 0;
+  changes = 0;
+  offset = sweep_farthest;
+
+  // Start at an epoch event that no stalled report stream has delayed
+  $display("core cycle %0d: COMMIT sweep from %0d to %0d cycles before the epoch events, lengths %0d, %0d and %0d",
+           sb.cycle, sweep_farthest, sweep_nearest, sweep_family[0], sweep_family[1], sweep_family[2]);
+  events_before = sb.epoch_events_total;
+  wait_until_cycle(sb.next_boundary + 60);
+  if (sb.epoch_events_total == events_before) begin
+    sb.error("no epoch event before the COMMIT sweep");
+    return;
+  end
+  changes++;
+  epoch_start = sb.epoch_event_cycle[$];
+  sb.next_boundary = epoch_start + EPOCH_LENGTH_MIN - 40;
+
+  for (epoch = 0; epoch < SWEEP_EPOCHS_MAX; epoch++) begin
+    due = epoch_start + sweep_lengths[in_force];
+    events_before = sb.epoch_events_total;
+
+    // A COMMIT at the next offset when this epoch meets the sweep phase there, else one that steers
+    committed = 0;
+    if (offset >= sweep_nearest) begin
+      trial = epoch > 0 && sweep_fits(due - offset) && due - offset - 300 > sb.cycle;
+      length = trial ? sweep_family_length(in_force) : sweep_steer(due, offset, in_force);
+      if (length < 0) begin
+        sb.error("bench: no epoch length left for the COMMIT sweep");
+        return;
+      end
+      for (int row = 0; row < ROWS; row++) begin
+        seed[row] = random_key();
+        set_seed(row, seed[row]);
+      end
+      set_epoch_length(length);
+      commit_at_edge(trial ? fabric_edge_in(due - offset) : $realtime, taken_time);
+      hit = due - core_cycle_at(taken_time);
+      wait_commit();
+      sweep_seeds.push_back(sb.pack_seeds(seed));
+      sweep_lengths.push_back(length);
+      sweep_offset_of.push_back(hit);
+      sweep_epoch_of.push_back(epoch);
+      committed = 1;
+      if (trial && hit == offset) begin
+        $display("core cycle %0d: COMMIT of length %0d taken in core cycle %0d at %0.2f of the cycle, %0d cycles before the epoch event due in %0d",
+                 sb.cycle, length, core_cycle_at(taken_time), fabric_phase_in(core_cycle_at(taken_time)), hit, due);
+        offset--;
+      end else begin
+        $display("core cycle %0d: COMMIT of length %0d %0d cycles before the epoch event due in %0d, to steer the next epoch",
+                 sb.cycle, length, hit, due);
+      end
+    end
+
+    // Wait for the epoch event
+    guard = 0;
+    while (sb.epoch_events_total == events_before && guard < SWEEP_LENGTH_HIGH + 1000) begin
+      @(posedge clk_core);
+      guard++;
+    end
+    if (sb.epoch_events_total == events_before) begin
+      sb.error("no epoch event in the COMMIT sweep");
+      return;
+    end
+    changes++;
+
+    // The epoch that ended ran for the length of the configuration whose seeds it used
+    length = sb.epoch_event_cycle[$] - epoch_start;
+    if (length != sweep_lengths[in_force]) begin
+      found = -1;
+      for (int index = sweep_lengths.size() - 1; index >= 0 && index >= in_force - 1; index--) begin
+        if (sweep_lengths[index] == length) begin
+          found = index;
+        end
+      end
+      sb.error($sformatf("the epoch from epoch event %0d used the seeds of %s but ran %0d cycles, the length of %s",
+                         epoch, sweep_name(in_force), length, (found < 0) ? "no configuration" : sweep_name(found)));
+    end
+    epoch_start = sb.epoch_event_cycle[$];
+
+    // Start the model's next epoch before the shortest length ends, so the event never comes first
+    sb.next_boundary = epoch_start + EPOCH_LENGTH_MIN - 40;
+
+    // After the last COMMIT, its outcome needs one more epoch
+    if (!committed) begin
+      break;
+    end
+
+    // The new epoch takes the configuration in force or a later one, and a COMMIT written in an
+    // earlier epoch by now
+    wait_cycles(40);
+    sweep_identify(in_force, sweep_seeds.size() - 1, epoch % PIPES, found);
+    if (found < 0) begin
+      sb.error($sformatf("the probe after epoch event %0d is in none of the sets of %0d possible seeds", epoch + 1,
+                         sweep_seeds.size() - in_force));
+    end else begin
+      $display("core cycle %0d: the epoch from epoch event %0d uses %s", sb.cycle, epoch + 1, sweep_name(found));
+      for (int index = found + 1; index < sweep_seeds.size(); index++) begin
+        if (sweep_epoch_of[index] < epoch) begin
+          sb.error($sformatf("the epoch from epoch event %0d does not use %s", epoch + 1, sweep_name(index)));
+        end
+      end
+      in_force = found;
+      sb.seeds_of[sb.model_epoch] = sweep_seeds[in_force];
+    end
+  end
+
+  if (offset >= sweep_nearest) begin
+    sb.error($sformatf("bench: the COMMIT sweep stopped at %0d cycles before an epoch event", offset));
+  end
+  drain();
+  reg_expect(REG_EPOCH_COUNT, INIT_EPOCH_COUNT + 2 + changes, "EPOCH_COUNT after the COMMIT sweep");
 endtask
 
 // Core reset alone, in mid-traffic and in mid-handshake
@@ -1235,6 +1698,94 @@ task automatic probe_estimate(input int pipe, input int estimate);
     send_one(pipe, key, (remaining > 16383) ? 16383 : remaining);
     remaining -= 16383;
     wait_cycles(4);
+  end
+endtask
+
+// Stall the report stream under traffic on every pipe, then drop rst_core_n in the middle of a cycle
+// in which a credit is high
+task automatic reset_under_load();
+  int guard;
+
+  sb.ready_mode = READY_LOW;
+  sb.traffic(4'b1111, 50, 0, 16383);
+  wait_cycles(40);
+  guard = 0;
+  do begin
+    @(negedge clk_core);
+    guard++;
+  end while (!(rpt_valid && dig_credit != 0) && guard < 200);
+  if (!rpt_valid) begin
+    sb.error("bench: rpt_valid is low before the core reset");
+  end
+  #(core_period_ns * 0.2);
+  core_reset_assert();
+  $display("core cycle %0d: core reset under load, rpt_valid %b, credits %b, test_mode %b", sb.cycle, rpt_valid,
+           dig_credit, test_mode);
+  sb.ready_mode = READY_HIGH;
+  sb.drop_count_seen = 0;
+  sb.account_must_drop = 0;
+  sb.account_possible = 0;
+endtask
+
+// A digest on pipe 0 in each of the first five cycles in which the initial credits allow one, a
+// core reset for each, then every pipe sending from its first credit on. Each credit must come
+// back, so every sender holds eight again once the block is at rest.
+task automatic initial_credit_resets();
+  logic [KEY_W-1:0] key;
+  int first;
+  bit home;
+
+  set_floor(0);
+  commit_config();
+  for (int delay = 1; delay <= 6; delay++) begin
+    reset_under_load();
+    wait_cycles(16);
+    sb.sender_delay_min = (delay <= 5) ? delay : 1;
+    sb.sender_delay_max = sb.sender_delay_min;
+    release_core();
+    if (delay <= 5) begin
+      key = sb.fresh_key(-1);
+      send_one(0, key, 640);
+      first = sb.pulse_time[0][0];
+      $display("core cycle %0d: digest on pipe 0 in cycle %0d, %0d after the first initial credit", sb.cycle,
+               sb.slot_sent_cycle, sb.slot_sent_cycle - first);
+      if (sb.slot_sent_cycle != first + delay) begin
+        sb.error($sformatf("bench: the digest left in cycle %0d, expected %0d", sb.slot_sent_cycle, first + delay));
+      end
+    end else begin
+      $display("core cycle %0d: every pipe sends from its first credit on", sb.cycle);
+      sb.traffic(4'b1111, 100, 0, 16383);
+    end
+    check_initial_credits(1'b1);
+    if (delay > 5) begin
+      wait_cycles(40);
+      sb.traffic_off();
+    end
+    wait_credits_home(60, home);
+    wait_cycles(20);
+
+    // A digest on the first initial credit gives pipe 0 nine pulses in nine consecutive cycles
+    if (delay == 1 && sb.pulse_time[0].size() > INITIAL_CREDITS &&
+        sb.pulse_time[0][INITIAL_CREDITS] != first + INITIAL_CREDITS) begin
+      sb.error($sformatf("pipe 0: the credit of a digest on the first initial credit came in cycle %0d, expected %0d",
+                         sb.pulse_time[0][INITIAL_CREDITS], first + INITIAL_CREDITS));
+    end
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      if (sb.pulses[pipe] - sb.sent[pipe] != INITIAL_CREDITS) begin
+        sb.error($sformatf("pipe %0d holds %0d credits at rest, expected %0d (pulses %0d, digests %0d, %s)", pipe,
+                           sb.pulses[pipe] - sb.sent[pipe], INITIAL_CREDITS, sb.pulses[pipe], sb.sent[pipe],
+                           (delay <= 5) ? $sformatf("one digest on pipe 0 at the first initial credit + %0d", delay) :
+                           "every pipe sending from its first credit on"));
+      end
+    end
+  end
+  sb.sender_delay_min = 1;
+  sb.sender_delay_max = 3;
+
+  // Skip the drain after a lost credit, which it would wait for until its limit. The next reset
+  // gives the credits back.
+  if (home) begin
+    drain();
   end
 endtask
 
@@ -1378,16 +1929,17 @@ task automatic test_core_reset();
   probe_floor(FLOOR_RESET);
   drain();
 
-  // Test mode with scan off: rst_core_n resets the core without the synchronizer, and the block then works
+  // Initial credits used at once, each reset falling under load
+  $display("core cycle %0d: digests on the initial credits", sb.cycle);
+  initial_credit_resets();
+
+  // Test mode with scan off: rst_core_n resets the core without the synchronizer, and the block then
+  // works. The floor written here is copied by the core after the reset.
   $display("core cycle %0d: core reset in test mode", sb.cycle);
-  sb.traffic(4'b1111, 50, 0, 16383);
-  wait_cycles(100);
-  @(posedge clk_core);
-  #(core_period_ns * 0.4);
-  core_reset_assert();
-  wait_cycles(4);
   test_mode = 1'b1;
-  wait_cycles(16);
+  set_floor(FLOOR_RESET);
+  reset_under_load();
+  wait_cycles(20);
   release_core();
   check_initial_credits(1'b1);
   read_status(status);
