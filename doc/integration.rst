@@ -493,9 +493,10 @@ clock-to-output counts from the clock pin.
      - What it leaves out, and why
    * - ``func``
      - ``scan_en`` and ``test_mode`` have no arcs, because they are held at 0. ``ahb_htrans[0]``
-       has none, because the block does not read it. ``rst_core_n`` has only a setup arc against
-       ``clk_core``, from its bound of one core period, and no hold arc, because it is
-       asynchronous. The crossings between the clocks stay inside the block. ``scan_in`` keeps its
+       has none, because the block does not read it. ``rst_core_n`` has a setup arc against
+       ``clk_core``, from its bound of one core period, and combinational arcs to the credit
+       outputs and ``rpt_valid``, and no hold arc, because it is asynchronous. ``ahb_hresetn``
+       also has combinational arcs to ``ahb_hreadyout`` and ``ahb_hresp``. The crossings between the clocks stay inside the block. ``scan_in`` keeps its
        arcs, because the scan flop's timing does not depend on ``scan_en``.
    * - ``shift``
      - ``test_mode`` has no arcs, because it is held at 1. ``scan_en`` is left free in this model,

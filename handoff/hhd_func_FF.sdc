@@ -24,44 +24,49 @@ set_load 10 [all_outputs]
 # Budgets count from the clock ports. An input delay is the budget plus the insertion delay
 # of the registers' clock, late for -max and early for -min, and an output delay is the budget
 # less the early insertion for -max and the late one for -min.
-# clk_core reaches its registers 225.9 ps after the port on average, and the budgets count from 210.5 ps (early) and 241.3 ps (late)
-# clk_fabric reaches its registers 98.2 ps after the port on average, and the budgets count from 90.7 ps (early) and 105.7 ps (late)
+# clk_core reaches its registers 227.0 ps after the port on average, and the budgets count from 211.3 ps (early) and 242.8 ps (late)
+# clk_fabric reaches its registers 126.7 ps after the port on average, and the budgets count from 117.6 ps (early) and 135.6 ps (late)
 
 # digest links
 set digest_in [get_ports {dig*_valid dig*_key* dig*_len*}]
-set_input_delay -clock clk_core -max 581.3 $digest_in
-set_input_delay -clock clk_core -min 210.5 $digest_in
+set_input_delay -clock clk_core -max 582.8 $digest_in
+set_input_delay -clock clk_core -min 211.3 $digest_in
 set credit_out [get_ports dig*_credit]
-set_output_delay -clock clk_core -max 59.5 $credit_out
-set_output_delay -clock clk_core -min -241.3 $credit_out
+set_output_delay -clock clk_core -max 58.7 $credit_out
+set_output_delay -clock clk_core -min -242.8 $credit_out
 
 # report stream
-set_input_delay -clock clk_core -max 581.3 [get_ports rpt_ready]
-set_input_delay -clock clk_core -min 210.5 [get_ports rpt_ready]
+set_input_delay -clock clk_core -max 582.8 [get_ports rpt_ready]
+set_input_delay -clock clk_core -min 211.3 [get_ports rpt_ready]
 set report_out [get_ports {rpt_valid rpt_data*}]
-set_output_delay -clock clk_core -max 59.5 $report_out
-set_output_delay -clock clk_core -min -241.3 $report_out
+set_output_delay -clock clk_core -max 58.7 $report_out
+set_output_delay -clock clk_core -min -242.8 $report_out
 
 # AHB-Lite, HRESETn included
 set ahb_in [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready ahb_hresetn}]
-set_input_delay -clock clk_fabric -max 1005.7 $ahb_in
-set_input_delay -clock clk_fabric -min 90.7 $ahb_in
+set_input_delay -clock clk_fabric -max 1035.6 $ahb_in
+set_input_delay -clock clk_fabric -min 117.6 $ahb_in
 set ahb_out [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
-set_output_delay -clock clk_fabric -max 809.3 $ahb_out
-set_output_delay -clock clk_fabric -min -105.7 $ahb_out
+set_output_delay -clock clk_fabric -max 782.4 $ahb_out
+set_output_delay -clock clk_fabric -min -135.6 $ahb_out
 
 # scan and test, 30% of the core period
 set test_in [get_ports {scan_en test_mode scan_in*}]
-set_input_delay -clock clk_core -max 444.7 $test_in
-set_input_delay -clock clk_core -min 210.5 $test_in
-set_output_delay -clock clk_core -max -7.1 [get_ports scan_out*]
-set_output_delay -clock clk_core -min -241.3 [get_ports scan_out*]
+set_input_delay -clock clk_core -max 446.2 $test_in
+set_input_delay -clock clk_core -min 211.3 $test_in
+set_output_delay -clock clk_core -max -7.9 [get_ports scan_out*]
+set_output_delay -clock clk_core -min -242.8 [get_ports scan_out*]
 
 # The core reset is asynchronous. One core period bounds it into the synchronizer's clear pins
-# and, through that clear, into the first stage of the reset tree.
+# and, through that clear, into the first flop of the assertion synchronizer and the gates that
+# hold the credit and rpt_valid outputs low.
 set_max_delay 678 -ignore_clock_latency -from [get_ports rst_core_n]
+# The same bound into the outputs, named for them, so that constraints whose output budgets count
+# from the clock port can take the clock's insertion delay off it too.
+set_max_delay 466.7 -ignore_clock_latency -from [get_ports rst_core_n] -to $credit_out
+set_max_delay 466.7 -ignore_clock_latency -from [get_ports rst_core_n] -to $report_out
 # The core reset needs no hold check: the synchronizer releases it three core edges late, and the
-# first stage of the tree sees it held for at least 16 core cycles.
+# assertion synchronizer sees it held for at least 16 core cycles.
 set_false_path -hold -from [get_ports rst_core_n]
 
 # Core to fabric crossings pass a two-flop synchronizer or a hold register sampled after one, so
