@@ -1256,6 +1256,32 @@ After the freeze an RTL change needs a reason from a report, a review or a faili
        from a table macro's output through a ripple of nine gates into ``newer_q``
        (-9.1 ps in the flow's extraction). The same compare as a tree synthesized six gates
        deep.
+   * - 4b6112f
+     - ECO 1's register change in the RTL, with ``ID`` 0x48484403 (see ECO 1).
+     - The next layout is built from repaired RTL, so the change goes into the source.
+   * - 9504b14
+     - The second admission of a pair to one table set takes the first one's written way from
+       the write stage (DR-13).
+     - Admissions to one set came 3 cycles apart, so a heavy hitter's candidates at one every two
+       cycles were dropped.
+   * - 32dd9cc
+     - A digest leaving the ingress buffer takes the cycle's credit pulse, and the initial credit
+       waits a cycle.
+     - A digest sent on an early initial credit lost its credit until the next core reset.
+   * - 96b1a04
+     - The seeds are taken with the next epoch's length in the epoch's last cycle, which launches
+       no digest.
+     - A ``COMMIT`` close to an epoch change could give an epoch the new seeds and the old length.
+   * - a5e461c
+     - The reset's assertion enters the tree through a two-flop synchronizer, and the credits and
+       ``rpt_valid`` are gated by the synchronizer's output (see Resets).
+     - The credits and ``rpt_valid`` stayed high for three edges after ``rst_core_n`` fell, and
+       the tree's first flop sampled an asynchronous assertion.
+   * - c0e66f2
+     - ``ahb_hreadyout`` and ``ahb_hresp`` are gated by the fabric reset, and ``BIST_FAIL`` reads
+       0 until ``BIST_DONE``.
+     - The bus responses showed one more edge after ``ahb_hresetn`` fell, and a read could see
+       a partial result of a running test.
 
 Verification
 ============
