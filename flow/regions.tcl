@@ -4,14 +4,21 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 
-# Return the first level of the cell that drives a port, which names its unit.
+# Return the unit of the cells that an input port feeds, the first level of their names. The
+# output ports are driven by top-level gates that hold them low in reset, so they name no unit.
 proc port_unit {block port} {
+  set units {}
   foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [lindex [split [[$iterm getInst] getName] .] 0]
+    set name [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && [string first . $name] > 0} {
+      lappend units [lindex [split $name .] 0]
     }
   }
-  error "nothing drives $port"
+  set units [lsort -unique $units]
+  if {[llength $units] != 1} {
+    error "$port feeds [llength $units] units: $units"
+  }
+  return [lindex $units 0]
 }
 
 # Keep the cells of a unit in a box over its own south pins, from the core edge to a depth.
@@ -40,18 +47,21 @@ proc unit_region {block name unit pattern margin depth} {
       incr members
     }
   }
+  if {$members == 0} {
+    error "region $name would hold no cell of $unit"
+  }
   puts [format "Region %s holds %d cells of %s over %.1f to %.1f um" $name $members $unit \
     [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
 }
 
 # The report buffer turns rpt_ready into the load enable of 128 output flops within 318 ps,
 # so it is kept over its own pins.
-unit_region $block report_buffer [port_unit $block rpt_valid] rpt_* 0.0 40.0
+unit_region $block report_buffer [port_unit $block rpt_ready] rpt_* 0.0 40.0
 
 # Each ingress buffer stays over its pipe's pins, in the neighbour's order along the south
 # edge. Left free, the placer drew pipes 0 and 1 to the east beside the dispatcher, and their
 # 236 digest wires crossed the report region under the table memories, where global routing
 # overflowed.
 for {set pipe 0} {$pipe < 4} {incr pipe} {
-  unit_region $block ingress_$pipe [port_unit $block dig${pipe}_credit] dig${pipe}_* 0.0 $::env(HHD_INGRESS_DEPTH)
+  unit_region $block ingress_$pipe [port_unit $block dig${pipe}_valid] dig${pipe}_* 0.0 $::env(HHD_INGRESS_DEPTH)
 }
