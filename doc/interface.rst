@@ -375,12 +375,15 @@ the flag before its next update and then discards the queued estimates of the ol
 counting each in ``DROP_COUNT``. An estimate whose epoch differs from the table's when the table
 would take it is dropped and counted too.
 
-When the block is idle and ``rpt_ready`` is high, the epoch event of the change to epoch k is
-presented 12 cycles after the first cycle of epoch k (E0 + k x L + 10 with one length), also when
-a ``COMMIT`` reaches the core close to the change. With digests in flight it comes later, never
-earlier, because the marker waits in the bank queues behind the requests ahead of it, the table
-first finishes the updates that it has started, and the events already in the report buffer leave
-first.
+While ``rpt_ready`` is high, the epoch event of the change to epoch k is presented 12 to 54
+cycles after the first cycle of epoch k (E0 + k x L + 10 to E0 + k x L + 52 with one length). It
+comes after 12 cycles when the block is idle, also when a ``COMMIT`` reaches the core close to the
+change. With digests in flight it comes later, because the marker waits in the bank queues behind
+the requests ahead of it, the table first finishes the update that it has started, and the events
+already in the report buffer leave first. The upper bound follows from the sizes. At most 36
+requests wait ahead of the marker for one bank engine (12 in its queue, 4 in the row register and
+20 in the skid buffer), the engine takes one a cycle, and the table and the report buffer add at
+most 6 cycles.
 
 A ``COMMIT`` whose copy reaches the core before the last cycle of an epoch sets the seeds and the
 length of the next epoch, and one whose copy arrives later sets those of the epoch after it. The
