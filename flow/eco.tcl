@@ -68,6 +68,31 @@ proc mend_markers {report rounds} {
         }
       }
     }
+    # Free the nets of the cells beside each marker too. A register file pin that lies across a
+    # supply bar can only be reached by a planar wire from the west, and the wires of nearby
+    # cells can hold that track through every round.
+    foreach {all sources x1 y1 x2 y2} [regexp -all -inline {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+      set cell_reach [expr {2.0 * $round}]
+      set low [expr {round(($y1 - $cell_reach) * $dbu)}]
+      set high [expr {round(($y2 + $cell_reach) * $dbu)}]
+      set left [expr {round(($x1 - $cell_reach) * $dbu)}]
+      set right [expr {round(($x2 + $cell_reach) * $dbu)}]
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+          continue
+        }
+        set box [$inst getBBox]
+        if {[$box yMax] < $low || [$box yMin] > $high || [$box xMax] < $left || [$box xMin] > $right} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+    }
     if {$markers != [regexp -all {violation type} $text]} {
       error "unread router markers in $report"
     }
