@@ -416,7 +416,10 @@ three bank pairs stand flush with the north edge in the west third and row 1's i
 and the table macros stack in the centre column. Each bank pair moves as one onto the M5 track
 grid with a channel of 18.024 um, so both members' pins lie between tracks and the channel rows
 keep at least 14 um for their taps. Placement regions hold each pipe's ingress buffer and the
-report buffer over their own pins.
+report buffer over their own pins. A third region holds the dispatcher in a box 60 um wide and
+50 um high, 4 um west of the table macros and above the ingress regions. Its key buffer feeds the
+table's read stage directly, and the macros' pins face west. Left free, the dispatcher was drawn
+east of the macros, and the key paths into the read stage crossed them.
 
 The two table macros carry 1,030 pins on one 94 um column (M4), each macro's read data at its
 foot and its write data above. The rows of an 8 um strip in front of that column are cut, so
@@ -531,8 +534,8 @@ centre column and across the middle of the core, with each unit gate at its near
 and its enable flop beside it. Row and bank gates and the registers hang below. The memories'
 clock pins are taken off the net before the tree is built, and each is then hung through a buffer
 at the arrival of the flops that launch into it, so the memories are not clocked early on a tree
-of their own. The placement regions of the report and ingress units are dropped before the
-tree is built, so that their branch buffers are placed among their registers. Mean register
+of their own. The placement regions are dropped before the tree is built, so that the branch
+buffers are placed among their registers. Mean register
 insertion is about 353 ps at the slow corner with 66 ps of skew.
 
 The port budgets count from the mean arrival, and every register on a port path must lie within

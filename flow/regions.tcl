@@ -65,3 +65,33 @@ unit_region $block report_buffer [port_unit $block rpt_ready] rpt_* 0.0 40.0
 for {set pipe 0} {$pipe < 4} {incr pipe} {
   unit_region $block ingress_$pipe [port_unit $block dig${pipe}_valid] dig${pipe}_* 0.0 $::env(HHD_INGRESS_DEPTH)
 }
+
+# Keep the dispatcher west of the table memories, on the side of their pins, since its key buffer
+# feeds the table's read stage directly. Left free, the placer drew it east of the memories, and
+# the key paths into the read stage crossed them.
+set table_west inf
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+    set table_west [expr {min($table_west, [[$inst getBBox] xMin])}]
+  }
+}
+set high [expr {$table_west - round($::env(HHD_TABLE_CLEARANCE) * $dbu)}]
+set low [expr {$high - round($::env(HHD_DISPATCH_WIDTH) * $dbu)}]
+set bottom [expr {[$core yMin] + round($::env(HHD_INGRESS_DEPTH) * $dbu)}]
+set top [expr {$bottom + round($::env(HHD_DISPATCH_HEIGHT) * $dbu)}]
+set region [odb::dbRegion_create $block dispatch]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $low $bottom $high $top
+set group [odb::dbGroup_create $region dispatch]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string first "dispatch." [$inst getName]] == 0} {
+    $group addInst $inst
+    incr members
+  }
+}
+if {$members == 0} {
+  error "region dispatch would hold no cell"
+}
+puts [format "Region dispatch holds %d cells over %.1f to %.1f um by %.1f to %.1f um" $members \
+  [expr {$low / double($dbu)}] [expr {$high / double($dbu)}] [expr {$bottom / double($dbu)}] [expr {$top / double($dbu)}]]
