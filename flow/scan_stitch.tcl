@@ -133,16 +133,27 @@ foreach length $lengths {
   set members [lrange $order $start [expr {$start + $length - 1}]]
   incr start $length
 
-  # move a synchronizer's first stage away from the end of the chain
+  # Keep a synchronizer's first stage off the end of the chain, and bank registers off both
+  # ends. Bank registers hang below the bank gates, over 100 ps after the mean arrival of the
+  # port registers, so a chain end there breaks the port register rule.
   set last [expr {[llength $members] - 1}]
   set index $last
-  while {$index > 0 && [dict exists $first_stages [lindex $members $index]]} {
+  while {$index > 0 && ([dict exists $first_stages [lindex $members $index]] ||
+                        [string match *.banks*.bank_unit.* [[lindex $members $index] getName]])} {
     incr index -1
   }
   if {$index != $last} {
     set keeper [lindex $members $index]
     set members [lreplace $members $index $index]
     lappend members $keeper
+  }
+  set index 0
+  while {$index < $last && [string match *.banks*.bank_unit.* [[lindex $members $index] getName]]} {
+    incr index
+  }
+  if {$index != 0} {
+    set keeper [lindex $members $index]
+    set members [linsert [lreplace $members $index $index] 0 $keeper]
   }
   lappend chains $members
 }
