@@ -195,6 +195,63 @@ proc balance_port_clocks {window} {
   puts "Hung [llength $buffers] clock nodes of port registers by buffers of their own"
 }
 
+# Hang the port registers that lie early on one clock net together from a buffer of their own on
+# that net, which delays them by the buffer. Such registers sit on a tree net with no gate above
+# them, and hung apart, each one would leave its partner on the net earlier still.
+proc delay_early_port_clocks {window} {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  dict for {name entry} [port_offsets [port_registers] [clock_means]] {
+    lassign $entry clock_pin clock offset
+    if {$offset < -$window} {
+      dict lappend groups [[$clock_pin getNet] getName] $clock_pin
+    }
+  }
+  if {![dict size $groups]} {
+    return
+  }
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  global_route -start_incremental
+  set buffers {}
+  set changed {}
+  dict for {net pins} $groups {
+    set name "port_clock_early_[llength $buffers]"
+    set buffer [hang_node [lindex $pins 0] [$block findNet $net] $name]
+    set leaf [[$buffer findITerm Y] getNet]
+    foreach pin [lrange $pins 1 end] {
+      $pin disconnect
+      $pin connect $leaf
+    }
+    lappend buffers $buffer
+    lappend changed $net [$leaf getName]
+    puts "Hung [llength $pins] early port registers of $net by $name"
+  }
+
+  # legalize the new buffers alone and route the changed nets again
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $buffers $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  foreach name $changed {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -droute_end_iter 16 -verbose 1 \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+}
+
 # libraries, layout and wire values, without the stage's own constraints
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -220,6 +277,7 @@ remove_fillers
 # routing that a move needs again can leave markers at the bank macros' pins that the mending
 # does not clear, so the step waits for a register that would break the rule.
 balance_port_clocks 30.0
+delay_early_port_clocks 30.0
 time_extracted $spef
 report_corners balanced
 
