@@ -24,38 +24,38 @@ set_load 10 [all_outputs]
 # Budgets count from the clock ports. An input delay is the budget plus the insertion delay
 # of the registers' clock, late for -max and early for -min, and an output delay is the budget
 # less the early insertion for -max and the late one for -min.
-# clk_core reaches its registers 286.8 ps after the port on average, and the budgets count from 264.6 ps (early) and 309.0 ps (late)
-# clk_fabric reaches its registers 162.8 ps after the port on average, and the budgets count from 151.4 ps (early) and 174.1 ps (late)
+# clk_core reaches its registers 275.0 ps after the port on average, and the budgets count from 256.1 ps (early) and 293.8 ps (late)
+# clk_fabric reaches its registers 204.2 ps after the port on average, and the budgets count from 189.4 ps (early) and 219.0 ps (late)
 
 # digest links
 set digest_in [get_ports {dig*_valid dig*_key* dig*_len*}]
-set_input_delay -clock clk_core -max 649.0 $digest_in
-set_input_delay -clock clk_core -min 264.6 $digest_in
+set_input_delay -clock clk_core -max 633.8 $digest_in
+set_input_delay -clock clk_core -min 256.1 $digest_in
 set credit_out [get_ports dig*_credit]
-set_output_delay -clock clk_core -max 5.4 $credit_out
-set_output_delay -clock clk_core -min -309.0 $credit_out
+set_output_delay -clock clk_core -max 13.9 $credit_out
+set_output_delay -clock clk_core -min -293.8 $credit_out
 
 # report stream
-set_input_delay -clock clk_core -max 649.0 [get_ports rpt_ready]
-set_input_delay -clock clk_core -min 264.6 [get_ports rpt_ready]
+set_input_delay -clock clk_core -max 633.8 [get_ports rpt_ready]
+set_input_delay -clock clk_core -min 256.1 [get_ports rpt_ready]
 set report_out [get_ports {rpt_valid rpt_data*}]
-set_output_delay -clock clk_core -max 5.4 $report_out
-set_output_delay -clock clk_core -min -309.0 $report_out
+set_output_delay -clock clk_core -max 13.9 $report_out
+set_output_delay -clock clk_core -min -293.8 $report_out
 
 # AHB-Lite, HRESETn included
 set ahb_in [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready ahb_hresetn}]
-set_input_delay -clock clk_fabric -max 1074.1 $ahb_in
-set_input_delay -clock clk_fabric -min 151.4 $ahb_in
+set_input_delay -clock clk_fabric -max 1119.0 $ahb_in
+set_input_delay -clock clk_fabric -min 189.4 $ahb_in
 set ahb_out [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
-set_output_delay -clock clk_fabric -max 748.6 $ahb_out
-set_output_delay -clock clk_fabric -min -174.1 $ahb_out
+set_output_delay -clock clk_fabric -max 710.6 $ahb_out
+set_output_delay -clock clk_fabric -min -219.0 $ahb_out
 
 # scan and test, 30% of the core period
 set test_in [get_ports {scan_en test_mode scan_in*}]
-set_input_delay -clock clk_core -max 512.4 $test_in
-set_input_delay -clock clk_core -min 264.6 $test_in
-set_output_delay -clock clk_core -max -61.2 [get_ports scan_out*]
-set_output_delay -clock clk_core -min -309.0 [get_ports scan_out*]
+set_input_delay -clock clk_core -max 497.2 $test_in
+set_input_delay -clock clk_core -min 256.1 $test_in
+set_output_delay -clock clk_core -max -52.7 [get_ports scan_out*]
+set_output_delay -clock clk_core -min -293.8 [get_ports scan_out*]
 
 # The core reset is asynchronous. One core period bounds it into the synchronizer's clear pins
 # and, through that clear, into the first flop of the assertion synchronizer and the gates that
@@ -63,8 +63,8 @@ set_output_delay -clock clk_core -min -309.0 [get_ports scan_out*]
 set_max_delay 678 -ignore_clock_latency -from [get_ports rst_core_n]
 # The same bound into the outputs, named for them, so that constraints whose output budgets count
 # from the clock port can take the clock's insertion delay off it too.
-set_max_delay 413.4 -ignore_clock_latency -from [get_ports rst_core_n] -to $credit_out
-set_max_delay 413.4 -ignore_clock_latency -from [get_ports rst_core_n] -to $report_out
+set_max_delay 421.9 -ignore_clock_latency -from [get_ports rst_core_n] -to $credit_out
+set_max_delay 421.9 -ignore_clock_latency -from [get_ports rst_core_n] -to $report_out
 # The core reset needs no hold check: the synchronizer releases it three core edges late, and the
 # assertion synchronizer sees it held for at least 16 core cycles.
 set_false_path -hold -from [get_ports rst_core_n]
