@@ -2057,8 +2057,8 @@ task automatic test_fabric_reset();
   end
   set_floor(150);
   set_epoch_length(EPOCH_LENGTH_MIN + 512);
-  reg_write(REG_CONTROL, 32'h1 << CONTROL_COMMIT);
   sb.core_floor = -1;
+  reg_write(REG_CONTROL, 32'h1 << CONTROL_COMMIT);
   repeat ($urandom_range(3, 0)) @(negedge clk_fabric);
   reset_fabric_now(5);
   check_fabric_values();
