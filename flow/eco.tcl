@@ -281,8 +281,12 @@ delay_early_port_clocks 30.0
 time_extracted $spef
 report_corners balanced
 
-# repair on extracted wires, aiming past the last few ps by which the flow and sign-off differ
+# Repair on extracted wires, aiming past the last few ps by which the flow and sign-off differ.
+# scan_en is left free here, since held at 0 it gives each net of its tree an ideal input: one
+# report buffer SE pin read 176 ps so and 358 ps with scan_en free, against the 320 ps limit.
+unset_case_analysis [get_ports scan_en]
 repair_routed $::env(HHD_ECO_SETUP_MARGIN) $::env(HHD_ECO_HOLD_MARGIN) $::env(RCX_RULES)
+set_case_analysis 0 [get_ports scan_en]
 mend_markers $::env(REPORTS_DIR)/5_route_eco_drc.rpt 5
 
 # fillers back, supplies of new cells joined
@@ -297,5 +301,9 @@ report_port_offsets [port_registers] 30.0
 report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+unset_case_analysis [get_ports scan_en]
+puts "Limits with scan_en free:"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set_case_analysis 0 [get_ports scan_en]
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
