@@ -65,3 +65,4 @@ release_1_4,861563b,signoff,2,98581,15.7,0.0,8.6,797,0,47286,spare_cells.rst
 release_1_4_eco1,861563b,signoff,2,97921,15.7,0.0,8.6,,0,47286,eco1.rst
 release_1_4_e553de6,e553de6,signoff,2,98581,15.7,0.0,8.6,797,0,47286,release_1_4.rst
 release_1_4_eco1_e553de6,e553de6,signoff,2,97921,15.7,0.0,8.6,,0,47286,release_1_4.rst
+release_1_5,6af2aa9,signoff,2,,58.6,0.0,9.4,200,0,47286,release_1_5.rst

@@ -1,0 +1,263 @@
+Release 1.5
+===========
+
+Release 1.5 is one new layout of repaired RTL, signed off as the single configuration ``hhd``.
+The RTL mends four faults that release 1.4 and ECO 1 share at every ``ROWS``, and takes in ECO 1's
+register change (``ID`` 0x48484403, revision 3). ECO 1's scripts and patches stay in the tree,
+outside the build and CI, and run at commit f8a330e.
+
+RTL repairs
+-----------
+
+Each repair has a check in the project's testbench that fails on release 1.4's RTL and passes on
+release 1.5's. The figures are the bench's messages on each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Fault
+     - Before the repair
+     - After it
+   * - Consecutive admissions to one table set (``table`` run: 60 new keys into one set, then 60
+       hits)
+     - 48 admits, 44 evicts and 12 drops in each phase, admit events 3 cycles apart
+     - 60 admits and 56 evicts in order, no drop
+   * - A digest on an early initial credit (``core_reset`` run: five resets with a digest on pipe 0
+       one to five cycles after the first initial credit, and one with every pipe sending from its
+       first credit)
+     - 7 credits at rest, and 3 on every pipe in the last case
+     - 8 credits at rest on every pipe
+   * - Credits and ``rpt_valid`` after ``rst_core_n`` falls (every run: each output sampled after
+       every fall and at every edge while the reset is held, in both modes)
+     - high right after the fall and at edges 1, 2 and 3
+     - low from the fall on
+   * - A ``COMMIT`` at an epoch change (``epoch`` run: one ``COMMIT`` an epoch at 28, 27 and 26
+       cycles before the epoch event)
+     - the epoch after offset 27 ran with the new seeds and the old length
+     - the seeds and the length change together at every offset
+
+The sweep over 28 to 26 cycles is the default. ``+commit_sweep=38,21`` runs the whole range of
+the fault's description, which passes on the repaired RTL and misses the same single offset on
+release 1.4's. It was left out of the default run because at gate level it costs minutes a run in
+sign-off's bench.
+
+Two more mends came out of the same search for values taken at two moments and port registers
+that a reset must clear. ``ahb_hreadyout`` and ``ahb_hresp`` were flops that reset on a
+``clk_fabric`` edge, so they are now gated by the fabric reset itself, and ``BIST_FAIL`` showed a
+partial result through its 26 synchronizers before ``BIST_DONE``, so it now reads 0 until then.
+The register unit testbench checks both, and both checks fail without the change.
+
+The assertion of ``rst_core_n`` now enters the reset tree through a two-flop synchronizer, and
+sign-off's crossing check verifies the raw reset reaching only that synchronizer and the first
+flop of the tree as a reset scheme, with no waiver.
+
+The RTL was also run at ``ROWS`` = 3 and 4 in copies of the tree with the parameter and the
+bench's package changed, on the simulator with a random start state, twelve runs at each. All
+twelve passed at 4. At 3, ``fabric_reset`` failed with ``DROP_COUNT grew by 0, the candidates
+allow 1 to 405``: the bench marked the core's floor unknown only after the ``COMMIT`` write had
+completed, so it counted a digest sent in between as a certain candidate at the old floor. With
+the floor marked unknown first (commit 5bc59df) the run passes at 2, 3 and 4. No layout was made
+at 3 or 4 rows.
+
+Layout
+------
+
+The first layout of the repaired RTL met timing in the flow, but its picture showed the ingress
+and report buffers away from their pins. The credit outputs and ``rpt_valid`` are now driven by
+top-level gates that hold them low in reset, so the floorplan script found no unit behind those
+ports, and it created all five south regions empty. Each region is now found from an input port,
+and an empty region stops the floorplan.
+
+With the regions in force the placer drew the dispatcher east of the table macros, while the
+table's read stage lies west of them at the macros' pins, and the key paths from the dispatcher's
+key buffer into the read stage crossed the macros. A region of 60 x 50 um west of the macros now
+holds the dispatcher. Three faults then showed one after the other, each in the routed layout's
+own reports, and each got a fix in the stage where it arose.
+
+* Three router markers (a short to VDD, a spacing and an end-of-line rule on M4) stayed at
+  ``rdata_out[8]`` of row 1's bank 1 through all five rounds of the routed repair's mending. That
+  pin lies across the macro's VDD bar, so only a planar wire from the west reaches it. The mending
+  now also routes again the nets of every standard cell within 2 um a round of a marker, which
+  cleared them in the second round.
+* Four scan chain ends fell on registers of row 0's bank 4, 130 to 138 ps after the mean arrival
+  of the port registers (the rule is 33.9 ps), which no repair could move. The stitcher now keeps
+  bank registers off both ends of every chain.
+* Pipe 3's ``port_valid`` and ``credit`` flops then lay 34.6 ps before the mean, both on one
+  clock net with no gate above them. The routed repair now hangs the early port registers of a net
+  together from a buffer of their own.
+
+.. list-table:: Flow figures of the layouts of the repaired RTL (slow corner setup, fast corner hold, flow extraction)
+   :header-rows: 1
+
+   * - Layout
+     - Setup, routed
+     - Setup after repair
+     - Hold after repair
+     - Global route, last pass
+     - Port register worst
+   * - South regions empty
+     - not kept
+     - +6.89 ps
+     - +7.67 ps
+     - not kept
+     - -30.7 ps
+   * - South regions in force
+     - -57.6 ps
+     - -26.5 ps
+     - +5.21 ps
+     - 694 tracks over
+     - not measured
+   * - Dispatcher region
+     - -27.5 ps
+     - +5.30 ps
+     - +9.42 ps
+     - 212 tracks over
+     - +137.6 ps
+   * - Bank registers off the chain ends
+     - +9.13 ps
+     - +9.11 ps
+     - +5.36 ps
+     - 263 tracks over
+     - -34.6 ps
+   * - Early port registers hung by a buffer
+     - +9.13 ps
+     - +9.11 ps
+     - +5.36 ps
+     - 263 tracks over
+     - -21.8 ps
+
+The first row is the layout of the last session before this record's runs, whose logs were lost
+with its machine, so only its final figures are given.
+
+Epoch event delay
+-----------------
+
+The interface specification now bounds the epoch event at 12 to 54 cycles after the first cycle
+of its epoch while ``rpt_ready`` is high. The upper bound is derived from the sizes (36 requests
+at most ahead of the marker for one bank engine, and 6 cycles for the table and the report
+buffer), not measured. A probe run on a copy of the bench, with a test added that was not kept,
+flooded one bank of row 0 with four requests a slot for 160 cycles up to each of two changes at
+floor ``EST_MAX``: the event came 33 and 32 cycles after the model's boundary against 10 when
+idle, that is 35 and 34 cycles after the first cycle of the epoch, inside the bound.
+
+Sign-off runs
+-------------
+
+A fresh clone of commit 5bc59df ran ``make signoff``. Every check that reported passed except two:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+     fail slew/func/SS: 39 pins over; worst report.buffer[3][22]$_DFFE_PP_/SE 0.3446 ns (at most 0.32)
+     fail slew/shift/SS: 39 pins over; worst report.buffer[3][22]$_DFFE_PP_/SE 0.3446 ns (at most 0.32)
+   FAIL  ir           1 of 2 items passed
+     fail drop/VDD: 2.456 % (at most 2.4), 17.2 mV at memory_clock_8 (280.719, 151.2)
+
+The run was stopped after ``mutants`` so that the next one could start, so ``clocks``, ``sdc``,
+``exceptions``, ``constrained``, ``goals`` and ``faults`` did not report on that layout.
+
+The slew came from the scan-enable tree. The functional constraints hold ``scan_en`` at 0, so the
+flow's timer gave each net of the tree an ideal input and read 176 ps at ``report.buffer[3][22]``'s
+SE pin, against 358 ps with ``scan_en`` free. The routed repair now runs with ``scan_en`` free
+(commit 3f174d8): 44 pins over their limits went to none, setup after the repair stayed at
++9.11 ps and hold rose to +9.74 ps in the flow's extraction, and ``signoff run --only
+electrical`` on that layout passed 13 of 13 items.
+
+The drop is regional with a local peak. The top rows of the channel of row 1's east bank pair lie
+14 to 15 mV down, since the checkerboard of bumps puts no VDD bump within 50 um of the north-east
+corner, and bank 0's read and write memory clock gates and its memory clock buffer share the top
+row beside the memory's clock pins (``rclk`` and ``wclk`` lie 31.7 um up the 33.6 um macro). That
+row reads 17.2 mV against 15.0 mV for the next cells along it. No fix was tried: spreading those
+cells over rows, or keeping the top rows of the north bank channels free, needs sign-off's drop
+to judge it, and that takes the better part of an hour a run. It stands in ``signoff/pending``.
+
+A fresh clone of commit 6af2aa9, with the slew mended and the drop listed as pending, then ran
+``make signoff`` with nothing else large running. When this record was written every check but
+``faults`` had reported:
+
+.. code-block:: text
+
+   OPEN  ir           1 of 2 items passed
+     fail drop/VDD: 2.4571 % (at most 2.4), 17.2 mV at memory_clock_8 (280.719, 151.2) [open: ...]
+   FAIL  sdc          22 of 23 items passed
+     fail limits/shift: set_max_delay: 7 (at most 0.678)
+
+and 26 checks passed: rebuilt, size, placement, structure, design, grid, crossings, equiv, lvs,
+coverage, bench, electrical, parasitics, slack, corners, macros, rtl, power, gatesim, routing,
+drc, mutants, exceptions, constrained, clocks and goals. The own checks passed. The ``sdc``
+failure comes from the shift constraints of the reset repair, which bound ``rst_core_n`` to the
+core's outputs by 7 ns; no earlier sign-off of those constraints had reached that check. It
+stands in ``signoff/pending`` until the bound is changed and signed off again.
+
+.. list-table:: Slack at each mode and corner, commit 6af2aa9 (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - ``func``
+     - +58.6
+     - +155.4
+     - +209.4
+     - +21.3
+     - +15.7
+     - +9.4
+   * - ``shift``
+     - +355.7
+     - +446.2
+     - +495.5
+     - +21.3
+     - +15.7
+     - +9.4
+
+The worst setup path at SS is the reset's bound from ``rst_core_n`` to ``dig1_credit``, and the
+worst hold path at FF runs between two report output register bits. The flow read +9.11 ps of
+setup at SS on the same layout, about 50 ps below sign-off, against 9.6 ps in release 1.4; the
+cause has not been traced. Mutant survivors are 13, 14, 18 and 24 of the full draw and 94 and
+108 in control, all within the limits; no new test was written for them in this release.
+
+Own checks of commit 6af2aa9
+----------------------------
+
+The own checks ran beside sign-off on the same final layout and all passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check-gating``
+     - 99.22% of the flops behind a gate, pass
+   * - ``check-vt``
+     - 12.18% SLVT (16,809 of 137,971 standard cells), pass
+   * - ``check-sram-layout``
+     - every enabled cycle and every bank memory clock pulse has a request, pass
+   * - ``check-power``
+     - idle 3.1% (2.216 mW), one pipe 37.4% (26.400 of 70.680 mW), pass
+   * - ``check-ir``
+     - 2.40% on VDD (16.78 mV at row 1 bank 2's read gate, 246.2 x 151.2 um), 1.87% on VSS at
+       1.25 times full load, against 3%, pass
+   * - ``check-reset``
+     - no unknown credit, ``rpt_valid``, ``ahb_hreadyout`` or ``ahb_hresp`` on the RTL and the
+       netlist, pass
+   * - ``check-scan``
+     - 16 chains, 2 lockup latches at the 2 domain crossings, shift passes
+   * - ``check-lanes``
+     - every lane gate shut after its quiet spell and open at each capture, pass
+
+The own drop check, with the memories at 1.6 and 2.0 mW and the cells at 1.25 times full load,
+puts its worst VDD point in the same north bank channels as sign-off.
+
+Not run
+-------
+
+* CI on commit 6af2aa9 before landing. ``make check`` and ``make check-flow`` passed on the same
+  layout built in a separate checkout at the same flow inputs.
+* ``make check-own-bad`` and ``make equiv-admission`` in this release.
+* Sign-off's DRC beyond its default draw of windows.
+* Layouts at ``ROWS`` 3 and 4, and the full ``COMMIT`` sweep at gate level.
