@@ -127,8 +127,8 @@ own reports, and each got a fix in the stage where it arose.
      - 263 tracks over
      - -21.8 ps
 
-The first row is the layout of the last session before this record's runs, whose logs were lost
-with its machine, so only its final figures are given.
+The first row is an earlier run whose logs were lost with its machine, so only its final figures
+are given.
 
 Epoch event delay
 -----------------
