@@ -38,16 +38,12 @@ set_input_delay {*}$fabric_edge -min 0 $ahb_in
 set_output_delay {*}$fabric_edge -max 3000 $ahb_out
 set_output_delay {*}$fabric_edge -min 0 $ahb_out
 
-# The core reset is asynchronous in test too: bound it by one functional core period into the
-# synchronizer's clear pins and, through the bypass, into the first flop of the assertion
-# synchronizer and the gates that hold the credit and rpt_valid outputs low.
-set_max_delay 678 -ignore_clock_latency -from [get_ports rst_core_n]
-# Those gates take the reset straight to the outputs, which the tester strobes like the other
-# ports, so the reset gets the 30% input budget of the other test inputs instead. The output's
-# own 30% comes off this bound.
-set_max_delay 7000 -ignore_clock_latency -from [get_ports rst_core_n] -to $core_out
-# The tester holds the core reset while shifting, so its release needs no hold or removal check.
-set_false_path -hold -from [get_ports rst_core_n]
+# While shifting, the tester drives the core reset around its synchronizer on its own clock, like
+# every other test input, so the reset takes the same 30% budget and its paths, into the
+# synchronizer's clear pins, the first flop of the assertion synchronizer and the gates that hold
+# the credit and rpt_valid outputs low, are timed as clocked paths, hold and removal included.
+set_input_delay {*}$core_edge -max 3000 [get_ports rst_core_n]
+set_input_delay {*}$core_edge -min 0 [get_ports rst_core_n]
 
 # While shifting, scan_en holds every scan flop on its scan input, so the functional fabric to core
 # crossings into the core's hold registers and request synchronizers capture nothing. Their hold
