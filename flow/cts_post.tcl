@@ -24,6 +24,8 @@ foreach entry $::hhd_memory_clocks {
   lassign $entry inst_name kind name net_name
   dict lappend memories $inst_name [list $kind $name $net_name]
 }
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core_bottom [[$block getCoreArea] yMin]
 set hung 0
 dict for {inst_name pins} $memories {
   set inst [$block findInst $inst_name]
@@ -75,12 +77,28 @@ dict for {inst_name pins} $memories {
   [$buffer findITerm Y] connect $leaf
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
+  set gates {}
   foreach pin $pins {
     lassign $pin kind name
     if {$kind eq "gate"} {
       [[$block findInst $name] findITerm CLK] connect $leaf
+      lappend gates [$block findInst $name]
     } else {
       [$inst findITerm $name] connect $leaf
+    }
+  }
+  # The gates and their buffer switch every cycle into the memory's clock pins. Side by side on
+  # one VDD rail, at the top row of the north-east bank channel, they drew that rail 2.2 mV below
+  # the rest of the channel. Each goes on a rail of its own, two rail pitches below the last,
+  # from the highest gate down.
+  if {[llength $gates]} {
+    set top [lindex [lsort -integer -decreasing [lmap gate $gates {lindex [$gate getLocation] 1}]] 0]
+    set step [expr {4 * $row_height}]
+    set order 0
+    foreach cell [concat [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] \
+        [list $buffer]] {
+      $cell setLocation [lindex [$cell getLocation] 0] [expr {max($core_bottom, $top - $order * $step)}]
+      incr order
     }
   }
   puts [format "Memory %s clocked from %s, about %.0f ps against a target of %.0f ps (launch %.0f to %.0f)" \
