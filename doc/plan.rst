@@ -654,6 +654,9 @@ straps overflowed global routing and were left out. The 1.4 um straps break the 
 width of 0.64 um (rule M7.W.2), which the release 1.1 sign-off found. The grid now has straps of
 0.6 um every 2.7 um, each net's twice as dense as before, which read 2.29% and 1.90% at full
 load, within the rule, and leave M7 a little more signal room than the 1.4 um straps.
+The two clock gates of each bank memory and the buffer that drives them stand on VDD rails of
+their own, two rail pitches apart. Side by side on one rail at the top of the north-east bank
+channel, the furthest from a VDD bump, they drew that rail 2.2 mV below the rest of the channel.
 
 Every SRAM's VDD and VSS pins are connected in the powered netlist, because LVS compares an
 abstract macro only at its pins.

@@ -23,33 +23,29 @@ set_load 10 [all_outputs]
 # Budgets count from the clock ports. An input delay is the budget plus the insertion delay
 # of the registers' clock, late for -max and early for -min, and an output delay is the budget
 # less the early insertion for -max and the late one for -min.
-# clk_core reaches its registers 215.2 ps after the port on average, and the budgets count from 199.4 ps (early) and 231.1 ps (late)
-# clk_fabric reaches its registers 162.3 ps after the port on average, and the budgets count from 150.8 ps (early) and 173.7 ps (late)
+# clk_core reaches its registers 216.1 ps after the port on average, and the budgets count from 201.6 ps (early) and 230.5 ps (late)
+# clk_fabric reaches its registers 162.4 ps after the port on average, and the budgets count from 150.9 ps (early) and 173.9 ps (late)
 
 # every port 30% of the shift period, AHB-Lite on the fabric clock
 set ahb_in [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready ahb_hresetn}]
 set ahb_out [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
 set core_in [get_ports {dig*_valid dig*_key* dig*_len* rpt_ready scan_en test_mode scan_in*}]
 set core_out [get_ports {dig*_credit rpt_valid rpt_data* scan_out*}]
-set_input_delay -clock clk_core -max 3231.1 $core_in
-set_input_delay -clock clk_core -min 199.4 $core_in
-set_output_delay -clock clk_core -max 2800.6 $core_out
-set_output_delay -clock clk_core -min -231.1 $core_out
-set_input_delay -clock clk_fabric -max 3173.7 $ahb_in
-set_input_delay -clock clk_fabric -min 150.8 $ahb_in
-set_output_delay -clock clk_fabric -max 2849.2 $ahb_out
-set_output_delay -clock clk_fabric -min -173.7 $ahb_out
+set_input_delay -clock clk_core -max 3230.5 $core_in
+set_input_delay -clock clk_core -min 201.6 $core_in
+set_output_delay -clock clk_core -max 2798.4 $core_out
+set_output_delay -clock clk_core -min -230.5 $core_out
+set_input_delay -clock clk_fabric -max 3173.9 $ahb_in
+set_input_delay -clock clk_fabric -min 150.9 $ahb_in
+set_output_delay -clock clk_fabric -max 2849.1 $ahb_out
+set_output_delay -clock clk_fabric -min -173.9 $ahb_out
 
-# The core reset is asynchronous in test too: bound it by one functional core period into the
-# synchronizer's clear pins and, through the bypass, into the first flop of the assertion
-# synchronizer and the gates that hold the credit and rpt_valid outputs low.
-set_max_delay 678 -ignore_clock_latency -from [get_ports rst_core_n]
-# Those gates take the reset straight to the outputs, which the tester strobes like the other
-# ports, so the reset gets the 30% input budget of the other test inputs instead. The output's
-# own 30% comes off this bound.
-set_max_delay 6800.6 -ignore_clock_latency -from [get_ports rst_core_n] -to $core_out
-# The tester holds the core reset while shifting, so its release needs no hold or removal check.
-set_false_path -hold -from [get_ports rst_core_n]
+# While shifting, the tester drives the core reset around its synchronizer on its own clock, like
+# every other test input, so the reset takes the same 30% budget and its paths, into the
+# synchronizer's clear pins, the first flop of the assertion synchronizer and the gates that hold
+# the credit and rpt_valid outputs low, are timed as clocked paths, hold and removal included.
+set_input_delay -clock clk_core -max 3230.5 [get_ports rst_core_n]
+set_input_delay -clock clk_core -min 201.6 [get_ports rst_core_n]
 
 # While shifting, scan_en holds every scan flop on its scan input, so the functional fabric to core
 # crossings into the core's hold registers and request synchronizers capture nothing. Their hold

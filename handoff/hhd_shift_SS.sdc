@@ -23,33 +23,29 @@ set_load 10 [all_outputs]
 # Budgets count from the clock ports. An input delay is the budget plus the insertion delay
 # of the registers' clock, late for -max and early for -min, and an output delay is the budget
 # less the early insertion for -max and the late one for -min.
-# clk_core reaches its registers 381.8 ps after the port on average, and the budgets count from 352.3 ps (early) and 411.3 ps (late)
-# clk_fabric reaches its registers 278.7 ps after the port on average, and the budgets count from 258.0 ps (early) and 299.5 ps (late)
+# clk_core reaches its registers 383.6 ps after the port on average, and the budgets count from 353.3 ps (early) and 414.0 ps (late)
+# clk_fabric reaches its registers 278.7 ps after the port on average, and the budgets count from 258.1 ps (early) and 299.4 ps (late)
 
 # every port 30% of the shift period, AHB-Lite on the fabric clock
 set ahb_in [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready ahb_hresetn}]
 set ahb_out [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
 set core_in [get_ports {dig*_valid dig*_key* dig*_len* rpt_ready scan_en test_mode scan_in*}]
 set core_out [get_ports {dig*_credit rpt_valid rpt_data* scan_out*}]
-set_input_delay -clock clk_core -max 3411.3 $core_in
-set_input_delay -clock clk_core -min 352.3 $core_in
-set_output_delay -clock clk_core -max 2647.7 $core_out
-set_output_delay -clock clk_core -min -411.3 $core_out
-set_input_delay -clock clk_fabric -max 3299.5 $ahb_in
-set_input_delay -clock clk_fabric -min 258.0 $ahb_in
-set_output_delay -clock clk_fabric -max 2742.0 $ahb_out
-set_output_delay -clock clk_fabric -min -299.5 $ahb_out
+set_input_delay -clock clk_core -max 3414.0 $core_in
+set_input_delay -clock clk_core -min 353.3 $core_in
+set_output_delay -clock clk_core -max 2646.7 $core_out
+set_output_delay -clock clk_core -min -414.0 $core_out
+set_input_delay -clock clk_fabric -max 3299.4 $ahb_in
+set_input_delay -clock clk_fabric -min 258.1 $ahb_in
+set_output_delay -clock clk_fabric -max 2741.9 $ahb_out
+set_output_delay -clock clk_fabric -min -299.4 $ahb_out
 
-# The core reset is asynchronous in test too: bound it by one functional core period into the
-# synchronizer's clear pins and, through the bypass, into the first flop of the assertion
-# synchronizer and the gates that hold the credit and rpt_valid outputs low.
-set_max_delay 678 -ignore_clock_latency -from [get_ports rst_core_n]
-# Those gates take the reset straight to the outputs, which the tester strobes like the other
-# ports, so the reset gets the 30% input budget of the other test inputs instead. The output's
-# own 30% comes off this bound.
-set_max_delay 6647.7 -ignore_clock_latency -from [get_ports rst_core_n] -to $core_out
-# The tester holds the core reset while shifting, so its release needs no hold or removal check.
-set_false_path -hold -from [get_ports rst_core_n]
+# While shifting, the tester drives the core reset around its synchronizer on its own clock, like
+# every other test input, so the reset takes the same 30% budget and its paths, into the
+# synchronizer's clear pins, the first flop of the assertion synchronizer and the gates that hold
+# the credit and rpt_valid outputs low, are timed as clocked paths, hold and removal included.
+set_input_delay -clock clk_core -max 3414.0 [get_ports rst_core_n]
+set_input_delay -clock clk_core -min 353.3 [get_ports rst_core_n]
 
 # While shifting, scan_en holds every scan flop on its scan input, so the functional fabric to core
 # crossings into the core's hold registers and request synchronizers capture nothing. Their hold

@@ -23,33 +23,29 @@ set_load 10 [all_outputs]
 # Budgets count from the clock ports. An input delay is the budget plus the insertion delay
 # of the registers' clock, late for -max and early for -min, and an output delay is the budget
 # less the early insertion for -max and the late one for -min.
-# clk_core reaches its registers 275.0 ps after the port on average, and the budgets count from 254.0 ps (early) and 296.0 ps (late)
-# clk_fabric reaches its registers 204.2 ps after the port on average, and the budgets count from 189.4 ps (early) and 219.0 ps (late)
+# clk_core reaches its registers 276.1 ps after the port on average, and the budgets count from 256.9 ps (early) and 295.2 ps (late)
+# clk_fabric reaches its registers 204.3 ps after the port on average, and the budgets count from 189.7 ps (early) and 218.8 ps (late)
 
 # every port 30% of the shift period, AHB-Lite on the fabric clock
 set ahb_in [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready ahb_hresetn}]
 set ahb_out [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
 set core_in [get_ports {dig*_valid dig*_key* dig*_len* rpt_ready scan_en test_mode scan_in*}]
 set core_out [get_ports {dig*_credit rpt_valid rpt_data* scan_out*}]
-set_input_delay -clock clk_core -max 3296.0 $core_in
-set_input_delay -clock clk_core -min 254.0 $core_in
-set_output_delay -clock clk_core -max 2746.0 $core_out
-set_output_delay -clock clk_core -min -296.0 $core_out
-set_input_delay -clock clk_fabric -max 3219.0 $ahb_in
-set_input_delay -clock clk_fabric -min 189.4 $ahb_in
-set_output_delay -clock clk_fabric -max 2810.6 $ahb_out
-set_output_delay -clock clk_fabric -min -219.0 $ahb_out
+set_input_delay -clock clk_core -max 3295.2 $core_in
+set_input_delay -clock clk_core -min 256.9 $core_in
+set_output_delay -clock clk_core -max 2743.1 $core_out
+set_output_delay -clock clk_core -min -295.2 $core_out
+set_input_delay -clock clk_fabric -max 3218.8 $ahb_in
+set_input_delay -clock clk_fabric -min 189.7 $ahb_in
+set_output_delay -clock clk_fabric -max 2810.3 $ahb_out
+set_output_delay -clock clk_fabric -min -218.8 $ahb_out
 
-# The core reset is asynchronous in test too: bound it by one functional core period into the
-# synchronizer's clear pins and, through the bypass, into the first flop of the assertion
-# synchronizer and the gates that hold the credit and rpt_valid outputs low.
-set_max_delay 678 -ignore_clock_latency -from [get_ports rst_core_n]
-# Those gates take the reset straight to the outputs, which the tester strobes like the other
-# ports, so the reset gets the 30% input budget of the other test inputs instead. The output's
-# own 30% comes off this bound.
-set_max_delay 6746.0 -ignore_clock_latency -from [get_ports rst_core_n] -to $core_out
-# The tester holds the core reset while shifting, so its release needs no hold or removal check.
-set_false_path -hold -from [get_ports rst_core_n]
+# While shifting, the tester drives the core reset around its synchronizer on its own clock, like
+# every other test input, so the reset takes the same 30% budget and its paths, into the
+# synchronizer's clear pins, the first flop of the assertion synchronizer and the gates that hold
+# the credit and rpt_valid outputs low, are timed as clocked paths, hold and removal included.
+set_input_delay -clock clk_core -max 3295.2 [get_ports rst_core_n]
+set_input_delay -clock clk_core -min 256.9 [get_ports rst_core_n]
 
 # While shifting, scan_en holds every scan flop on its scan input, so the functional fabric to core
 # crossings into the core's hold registers and request synchronizers capture nothing. Their hold
