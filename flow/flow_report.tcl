@@ -25,8 +25,14 @@ proc write_report {path lines} {
 
 # Each object that the committed constraints name must exist. They are read before timing, so that
 # no port budget takes a reference pin that a later read would replace. The functional ones come
-# last, and the shift mode's exceptions are a subset of theirs.
+# last, and the shift mode's exceptions are a subset of theirs. The shift mode delays a port that
+# the functional mode leaves to set_max_delay alone (rst_core_n), so every port delay is removed
+# before each file is read.
 foreach sdc [lsort -decreasing [glob [file dirname $::env(HHD_FLOW_DIR)]/constraints/*.sdc]] {
+  foreach clock [all_clocks] {
+    unset_input_delay -clock $clock [all_inputs]
+    unset_output_delay -clock $clock [all_outputs]
+  }
   tee -variable text -quiet [list read_sdc $sdc]
   set misses [lsearch -all -inline -regexp [split $text \n] {(?i)not found|matches nothing|no such|unknown}]
   write_report $out/sdc_[file rootname [file tail $sdc]].rpt [concat [list "sdc $sdc" "misses [llength $misses]"] $misses]
