@@ -252,6 +252,85 @@ proc delay_early_port_clocks {window} {
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 }
 
+# Delay the core reset into the clear pins of its synchronizer by a chain of buffers of their own.
+# In shift mode the tester drives rst_core_n as a clocked input, with its budget counted from the
+# clock's mean arrival, and the synchronizer's flops take a late leaf of the tree: on one layout
+# their removal check missed by 10.5 ps at SS, 9.9 at TT and 4.6 at FF. The functional constraints
+# bound the reset by set_max_delay alone, with no removal check, so the flow's hold repair cannot
+# see that miss. Two small buffers add about 30 ps at SS and 18 at FF; the functional bound keeps
+# over 500 ps.
+proc delay_reset_clears {count} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[string match {reset_sync.stages*} [$inst getName]]} {
+      set pin [$inst findITerm RESETN]
+      if {$pin ne "NULL"} {
+        lappend pins $pin
+      }
+    }
+  }
+  if {![llength $pins]} {
+    error "no clear pin of the reset synchronizer found"
+  }
+  set net [[lindex $pins 0] getNet]
+  foreach pin $pins {
+    if {[[$pin getNet] getName] ne [$net getName]} {
+      error "the reset synchronizer's clear pins lie on more than one net"
+    }
+  }
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  global_route -start_incremental
+  lassign [[[lindex $pins 0] getInst] getLocation] x y
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set changed [list [$net getName]]
+  set buffers {}
+  set source $net
+  for {set i 0} {$i < $count} {incr i} {
+    set buffer [odb::dbInst_create $block $master "reset_clear_delay_$i"]
+    set leaf [odb::dbNet_create $block "reset_clear_delay_${i}_net"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $leaf
+    lappend buffers $buffer
+    lappend changed [$leaf getName]
+    set source $leaf
+  }
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $source
+  }
+  foreach buffer $buffers {
+    $buffer setDoNotTouch 1
+  }
+  puts "Delayed the [llength $pins] clear pins of the reset synchronizer by $count buffers"
+
+  # legalize the new buffers alone and route the changed nets again
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $buffers $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  foreach name $changed {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -droute_end_iter 16 -verbose 1 \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+}
+
 # libraries, layout and wire values, without the stage's own constraints
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -278,6 +357,7 @@ remove_fillers
 # does not clear, so the step waits for a register that would break the rule.
 balance_port_clocks 30.0
 delay_early_port_clocks 30.0
+delay_reset_clears 2
 time_extracted $spef
 report_corners balanced
 
