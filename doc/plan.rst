@@ -452,6 +452,10 @@ clock of its own. The SDC bounds it by one core period into the synchronizer and
 270 ps output budget, into the credit outputs and ``rpt_valid``. The release of the last
 synchronizer flop reaches those outputs as a clocked path with the 388 ps of the outputs, but it
 changes nothing at the pins, because the port registers behind the gates are still held in reset.
+In shift mode the tester drives ``rst_core_n`` on the shift clock, so the shift constraints give
+it the 3,000 ps input budget of the other test inputs and keep its hold and removal checks. The
+synchronizer's flops sit on a late leaf of the tree, so the repair on the routed layout drives
+their clear pins through two buffers of their own, which the removal check in shift mode needs.
 
 The digest inputs go straight into port registers placed at their pins. The tight path is
 ``rpt_ready``, which drives the load enable of the 128-bit output register and the report buffer's

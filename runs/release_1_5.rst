@@ -201,9 +201,9 @@ stands in ``signoff/pending`` until the bound is changed and signed off again.
      - Hold TT
      - Hold FF
    * - ``func``
-     - +58.6
-     - +155.4
-     - +209.4
+     - +17.1
+     - +78.5
+     - +95.0
      - +21.3
      - +15.7
      - +9.4
@@ -215,10 +215,14 @@ stands in ``signoff/pending`` until the bound is changed and signed off again.
      - +15.7
      - +9.4
 
-The worst setup path at SS is the reset's bound from ``rst_core_n`` to ``dig1_credit``, and the
-worst hold path at FF runs between two report output register bits. The flow read +9.11 ps of
-setup at SS on the same layout, about 50 ps below sign-off, against 9.6 ps in release 1.4; the
-cause has not been traced. Mutant survivors are 13, 14, 18 and 24 of the full draw and 94 and
+Each figure is the least slack of all paths in the timing reports of that run
+(``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` under the sign-off folder). The worst setup
+path at SS runs through a carry chain of row 1's crossbar, from ``head_lane[0]`` of lane 3 to
+``length_sum[12]`` of lane 2; at TT and FF it is the AHB-Lite output path from ``ahb_hresetn`` to
+``ahb_hresp``. The worst hold path at FF runs between two report output register bits. The flow
+read +9.11 ps of setup at SS on the same layout, 8 ps below sign-off, against 9.6 ps in release
+1.4. In shift mode the worst setup path is the reset's bound from ``rst_core_n`` to
+``dig1_credit``. Mutant survivors are 13, 14, 18 and 24 of the full draw and 94 and
 108 in control, all within the limits; no new test was written for them in this release.
 
 Own checks of commit 6af2aa9
@@ -253,11 +257,101 @@ The own checks ran beside sign-off on the same final layout and all passed.
 The own drop check, with the memories at 1.6 and 2.0 mW and the cells at 1.25 times full load,
 puts its worst VDD point in the same north bank channels as sign-off.
 
+Shift constraints, supply drop and the reset's removal
+--------------------------------------------------------
+
+Three changes followed the run of commit 6af2aa9.
+
+The shift constraints now give ``rst_core_n`` the 30% input budget of every other test input and
+keep its hold and removal checks, in place of the 7 ns ``set_max_delay`` to the outputs. The
+integration guide already asks the tester to move the reset away from the rising edge of
+``clk_core`` in test mode. ``signoff run --only sdc,constrained,exceptions,slack`` on the layout of
+commit 6af2aa9 with these constraints passed all four checks: ``sdc`` 23 of 23, ``constrained`` 19
+of 19, ``exceptions`` 3 of 3 and ``slack`` 45 of 45.
+
+After the memory clocks are hung, the two clock gates of each bank memory and their buffer are
+now spread down the channel, two VDD rail pitches apart, from the highest gate down. At row 1's
+east bank pair the three cells then stand at 150.9, 150.1 and 149.3 um, on three rails.
+``signoff run --only power,ir`` on that layout read 2.2113% on VDD (15.5 mV at a hold buffer at
+280.9 x 150.1 um, in the same channel) and 1.9163% on VSS. Both pending rows were then removed.
+
+CI of commit f100771 failed in the flow check, at -2900 ps of setup on the reset's paths. The flow
+check reads both constraint files in one session to find names that match nothing, and the shift
+file's new input delay on ``rst_core_n`` stayed in place under the functional file's 678 ps bound.
+The check now removes every port delay before it reads each file, and reads +2.20 ps of setup at
+slow, +47.01 at typical and +70.71 at fast on that layout. CI of commit 9900c8a passed in 19
+minutes.
+
+A clean checkout of commit f100771 ran ``make signoff`` in 2 hours and 3 minutes, with five
+sign-off checks at a time. 28 checks passed, ``faults`` among them (7 of 7), and the own checks
+passed. ``slack`` failed on 3 of 45 items:
+
+.. code-block:: text
+
+   FAIL  slack        42 of 45 items passed
+     fail removal/shift/SS: -0.010491 ns (at least 0), rst_core_n to reset_sync.stages[1]$_DFF_PN0_/RESETN
+     fail removal/shift/TT: -0.009922 ns (at least 0), ...
+     fail removal/shift/FF: -0.004626 ns (at least 0), ...
+
+The synchronizer's flops take a late leaf of the tree (412 ps at SS against a mean of 355 ps),
+and the reset reaches them through two buffers. The functional constraints give the reset no
+removal check, so the flow's hold repair cannot see the miss. Commit a76dca7 has the routed repair
+drive the three clear pins from two BUFx2 of their own. ``signoff run --only slack`` on that layout
+passed 45 of 45 items, with removal in shift mode at +66.1 ps at SS, +42.4 at TT and +33.1 at FF
+and the reset's functional bound at +511 ps or more. Setup and hold were as in the run of commit
+f100771:
+
+.. list-table:: Slack at each mode and corner, commit a76dca7 (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - ``func``
+     - +10.3
+     - +77.1
+     - +93.9
+     - +21.2
+     - +14.4
+     - +9.3
+   * - ``shift``
+     - +3620.4
+     - +3707.9
+     - +3753.4
+     - +21.2
+     - +14.4
+     - +9.3
+
+Each figure is the least of the setup and output setup items, or of the hold and output hold
+items, of that run. The worst setup path at SS runs from the collector's value buffer of lane 3 to
+the table's first stage; the flow read +2.20 ps on the same layout, 8 ps below sign-off.
+
+The own checks of the run of commit f100771 read 99.22% of the flops behind a gate, 12.25% SLVT
+(17,035 of 139,032 standard cells), idle at 3.1% and one pipe at 37.3% of the full load's 70.797
+mW of standard-cell power, 1.90% of drop on VDD and 1.48% on VSS at 1.25 times full load, no
+unknown output after reset on the RTL and the netlist, 16 chains that shift, and every lane gate
+shut after its quiet spell; each passed.
+
+``signoff run signoff/hhd.toml --record -j 8`` then ran on the build of commit 9308f5b in the
+working checkout, its stages redone from that commit's files, in 1 hour and 56 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS hhd: 30 passed; not applicable: frozen, antenna, levels, record
+
+Its figures are in ``runs/signoff.csv``: setup +10.3 ps and hold +9.3 ps, 145.73 mW, 2.21% of drop
+on VDD, mutants 26 of 30 and 18 of 20 in control (survivors 13, 14, 18 and 24, and 94 and 108),
+faults 7 of 7. The own checks ran on the same layout and all passed, with the figures of the run
+of commit f100771 (standard-cell full load 70.798 mW). CI of commit 9308f5b passed.
+
 Not run
 -------
 
-* CI on commit 6af2aa9 before landing. ``make check`` and ``make check-flow`` passed on the same
-  layout built in a separate checkout at the same flow inputs.
+* ``make signoff`` on a clean checkout of commit 9308f5b; the passing run used the working build.
 * ``make check-own-bad`` and ``make equiv-admission`` in this release.
 * Sign-off's DRC beyond its default draw of windows.
 * Layouts at ``ROWS`` 3 and 4, and the full ``COMMIT`` sweep at gate level.

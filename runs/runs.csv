@@ -65,4 +65,6 @@ release_1_4,861563b,signoff,2,98581,15.7,0.0,8.6,797,0,47286,spare_cells.rst
 release_1_4_eco1,861563b,signoff,2,97921,15.7,0.0,8.6,,0,47286,eco1.rst
 release_1_4_e553de6,e553de6,signoff,2,98581,15.7,0.0,8.6,797,0,47286,release_1_4.rst
 release_1_4_eco1_e553de6,e553de6,signoff,2,97921,15.7,0.0,8.6,,0,47286,release_1_4.rst
-release_1_5,6af2aa9,signoff,2,,58.6,0.0,9.4,200,0,47286,release_1_5.rst
+release_1_5,6af2aa9,signoff,2,,17.1,0.0,9.4,200,0,47286,release_1_5.rst
+release_1_5_f100771,f100771,signoff,2,99141,10.3,0.0,-10.5,175,0,47286,release_1_5.rst
+release_1_5_9308f5b,9308f5b,signoff,2,99141,10.3,0.0,9.3,175,0,47286,release_1_5.rst

@@ -21,14 +21,13 @@ took three cycles, a digest sent on an early initial credit lost its credit, the
 could give an epoch the new seeds with the old length. It takes in ECO 1's register change (`ID`
 0x48484403, revision 3).
 
-**Release 1.5 is not signed off.** A clean checkout of commit 6af2aa9 ran `make signoff`:
-sign-off was still running its `faults` check when this commit was written, and every other check had reported: 26 passed, `sdc` failed and `ir` was open. `sdc` failed because the shift constraints bound
-`rst_core_n` to the core's outputs by a `set_max_delay` of 7 ns, above the 0.678 ns that sign-off
-allows; the VDD drop of 2.457% against 2.4% was already in `signoff/pending`. Both now stand there
-with their cause, and the own checks passed. The run of commit 5bc59df had also failed `electrical` (slew at
-39 scan-enable pins), which commit 3f174d8 mends and the later run passes. CI was not run on
-commit 6af2aa9 before it landed; the flow checks that CI makes (`make check-flow`, `make check`)
-pass on the same layout built in a separate checkout. Record: "Release 1.5".
+**Release 1.5 is signed off: SIGNOFF PASS.** `signoff run signoff/hhd.toml --record` ran on the
+build of commit 9308f5b in the working checkout, whose stages had been redone from that commit's
+files; a clean checkout of commit 9308f5b has not run `make signoff`. All 30 checks that
+apply passed, `lock` included, and the own checks passed on the same layout. Before it, a clean checkout of commit
+f100771 ran `make signoff` in 2 hours and 3 minutes: 28 checks passed and `slack` failed only on
+the reset synchronizer's removal in `shift` mode, which commit a76dca7 mends. CI passed on commit
+9308f5b. Record: "Release 1.5".
 
 ECO 1's scripts and patches (`eco/`, `flow/eco.mk`, `signoff/hhd_eco1.toml` and the ECO stage's
 scripts in `flow/`) stay in the tree but outside the build and CI, since the new layout no longer
@@ -57,23 +56,26 @@ Closed in release 1.5, since release 1.4:
   table macros, scan chains no longer end on bank registers, and the routed repair mends pins that
   lie across a memory's supply bar, delays early port registers and repairs the scan-enable tree's
   slew with `scan_en` free (run record "Release 1.5").
+- The shift constraints time `rst_core_n` as a clocked test input with the 30% budget of every
+  other port, which the integration guide already asks of the tester, in place of a 7 ns
+  `set_max_delay` above sign-off's 0.678 ns limit.
+- Each bank memory's two clock gates and their buffer stand on VDD rails of their own, which
+  takes the VDD drop in the north-east bank channel from 2.457% to 2.21% (limit 2.4%).
+- The routed repair drives the reset synchronizer's clear pins from two buffers of their own,
+  so their removal check in `shift` mode, which failed by up to 10.5 ps, passes by 33 ps or more.
 
 Open in release 1.5:
 
-- The shift constraints' bound from `rst_core_n` to the core's outputs (7 ns) breaks sign-off's
-  limit on `set_max_delay` (0.678 ns); the bound has not been changed (`signoff/pending`).
-- Static IR drop on VDD: 2.457% against 2.4% at the top row of the channel of row 1's east bank
-  pair (`signoff/pending`). The channel is the furthest from a VDD bump, and three memory clock
-  cells share that row. No fix has been tried.
+- The flow's repair times the functional constraints only. The reset synchronizer's removal in
+  `shift` mode, which only the shift constraints check, is met by two fixed buffers and not by a
+  repair that reads that mode, so another layout may need a different count.
 - No spare flops (design review SP-2), and a change on the core's critical paths needs more
   than the spares reach (SP-3).
 - The congestion fix over the table memories was tried on three placements of release 1.3 and
-  not applied (run record "Global route congestion"). Global route now ends 200 tracks over its
+  not applied (run record "Global route congestion"). Global route now ends 175 tracks over its
   adjusted capacity, and detailed routing closes.
 - DRC ran on sign-off's default draw of windows only; the further draws of release 1.4 were not
   repeated.
-- The flow's setup at SS reads about 50 ps below sign-off's on this layout (+9.1 against +58.6
-  ps), much more than release 1.4's 9.6 ps; the cause has not been traced.
 - Surviving mutants of sign-off's draw are listed in the run record; the bank and crossbar
   survivors that change no port are proved equivalent on their units (run record "Verification
   gaps").
@@ -87,37 +89,37 @@ Open in release 1.5:
 
 ## Targets and results
 
-Every figure below comes from the clean-checkout run of `make signoff` at commit 6af2aa9:
-"sign-off" is that run's `signoff run` (its `--record` was not written before this commit, so
-`runs/signoff.csv` still holds release 1.4's figures), and the make targets are
-the own checks that the same run made on the same final layout (run record "Release 1.5").
+Every figure below comes from the sign-off run on the build of commit 9308f5b in the working
+checkout (run record "Release 1.5"), and the make targets are the own checks that ran on the same
+final layout.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Sustained rate, four pipes, uniform keys | at least 3.8 digests a cycle | met, the bench item passes | sign-off bench, `full_load` |
+| Sustained rate, four pipes, uniform keys | at least 3.8 digests a cycle | 3.944 digests a cycle | sign-off bench, `full_load` |
 | Idle latency, digest to table | 14 cycles | admit event 14 cycles after the port cycle | sign-off bench, `latency` |
-| Setup, every mode and corner, 678 ps in `func` | 0 ps | met: `func` +58.6 ps SS, +155.4 TT, +209.4 FF; `shift` +355.7 ps and more | sign-off slack |
-| Hold, every mode and corner | 0 ps | met: +21.3 ps SS, +15.7 TT, +9.4 FF in both modes | sign-off slack |
-| Port registers against the mean clock arrival | 33.9 ps | met (16 of 16 items) | sign-off clocks |
+| Setup, every mode and corner, 678 ps in `func` | 0 ps | met: `func` +10.3 ps SS, +77.1 TT, +93.9 FF; `shift` +3,620 ps and more | sign-off slack |
+| Hold and removal, every mode and corner | 0 ps | met: hold +21.2 ps SS, +14.4 TT, +9.3 FF in both modes; removal in `shift` +66.1 ps SS, +42.4 TT, +33.1 FF | sign-off slack |
+| Port registers against the mean clock arrival | 33.9 ps | met (16 of 16 items), the furthest `clk_core` register 18.0 ps late at SS | sign-off clocks |
 | Slew, capacitance | Liberty and SDC limits | met (13 of 13 items) | sign-off electrical |
-| SDC limits | sign-off's | **missed**: `set_max_delay` 7 ns in `shift` against 0.678 ns | sign-off sdc |
-| SLVT share | at most 25% | 12.18% | `make check-vt` |
+| SDC limits | sign-off's | met (23 of 23 items) | sign-off sdc |
+| SLVT share | at most 25% | 12.25% | `make check-vt` |
 | Flops behind clock gates | at least 92% | 99.22% | `make check-gating` |
 | Idle standard-cell power | at most 15% of full load | 3.1% | `make check-power` |
-| One pipe standard-cell power | at most 40% of full load | 37.4% (26.400 of 70.680 mW) | `make check-power` |
+| One pipe standard-cell power | at most 40% of full load | 37.3% (26.411 of 70.797 mW) | `make check-power` |
 | SRAM enabled without a request | never | never, in the idle, one-pipe and full-load runs on the final netlist | `make check-sram-layout` |
-| Static IR drop at full load, memories at their Liberty power | at most 2.4% | **2.457%** VDD (17.2 mV), 1.90% VSS | sign-off ir |
-| Static IR drop at 1.25 times full load, memories at 1.6 and 2.0 mW | at most 3% | 2.40% VDD, 1.87% VSS | `make check-ir` |
+| Static IR drop at full load, memories at their Liberty power | at most 2.4% | 2.21% VDD (15.5 mV), 1.92% VSS | sign-off ir |
+| Static IR drop at 1.25 times full load, memories at 1.6 and 2.0 mW | at most 3% | 1.90% VDD, 1.48% VSS | `make check-ir` |
 | Router violations | none | 0 | sign-off routing |
-| DRC and LVS | clean | clean: no marker beyond the rules that stock blocks break too, in the default draw of 100 windows; LVS clean | sign-off drc, lvs |
-| Scan | 16 balanced chains | 16 chains, 2 lockup latches at the 2 domain crossings, shift simulation passes | `make check-scan` |
+| DRC and LVS | clean | clean: no marker beyond the rules that stock blocks break too, in the default draw of windows; LVS clean | sign-off drc, lvs |
+| Scan | 16 balanced chains | 16 chains of 2,016 or 2,017 flops, 2 lockup latches at the 2 domain crossings, shift simulation passes | `make check-scan` |
 | Memory BIST and the bench on the final netlist | passes | 24 of 24 items | sign-off gatesim |
 | Four-state reset | no control output unknown | none unknown on the RTL and the netlist | `make check-reset` |
-| Line and branch coverage | limits | met (3 of 3 items) | sign-off coverage |
-| Mutants caught | limits | met; survivors 13, 14, 18 and 24, and 94 and 108 in control | sign-off mutants |
+| Line and branch coverage | at least 90% | 99.86% of lines, 99.84% of branches | sign-off coverage |
+| Mutants caught | at least 85%, 70% in control | 26 of 30, 18 of 20 in control; survivors 13, 14, 18 and 24, and 94 and 108 in control | sign-off mutants |
+| Planted faults found | all | 7 of 7 | sign-off faults |
 | Equivalence, routed netlist against RTL | proved | sign-off's equiv and rtl checks pass | sign-off |
 | Hand-off views | equal to those built | the abstract, 6 timing models and 6 SDC files in `handoff/` equal the views built | sign-off rebuilt |
-| Sign-off | SIGNOFF PASS | **not reached**: `sdc` failed and `ir` open | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks passed; frozen, antenna, levels and record not applicable) | sign-off |
 
 ## Use
 
@@ -149,7 +151,8 @@ the project's own target checks on the final layout.
 Make `build/` a link to a folder outside the checkout before the first run. Stages are redone
 when the content of their inputs changes, and the flow repeats exactly at the same thread count
 (`THREADS`, 4 by default). The flow takes about 30 minutes from synthesis to GDS on four threads
-and the hand-off views about 10. The release 1.5 run of `make signoff` took over two hours from an empty build folder with five sign-off checks at a time. Run nothing large beside it.
+and the hand-off views about 10. The clean-checkout run of `make signoff` at commit f100771 took 2 hours and 3 minutes from an
+empty build folder with five sign-off checks at a time. Run nothing large beside it.
 
 ## Required tools
 
