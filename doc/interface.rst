@@ -540,7 +540,9 @@ After ``rst_core_n`` falls, the core's ready flag clears at the fifth rising edg
 whose address phase ends at the fourth rising edge of ``clk_fabric`` after the fall or later, and
 still reads 1 in a read whose address phase ends at the second edge or earlier. Until
 ``CORE_READY`` reads 0, a write of ``BIST_START`` or ``READOUT_START`` can still get OKAY. These
-counts hold at every phase of the two clocks. In silicon a synchronizer that samples a change
+counts hold at every phase of the two clocks with ``clk_fabric`` at 2,000 ps. With a ``clk_fabric``
+period above 2.7 ns, the first edge after the fall can come after the flag clears, and a read whose
+address phase ends at the second edge can then read 0. In silicon a synchronizer that samples a change
 inside its setup window can take one edge more.
 
 ``BIST_FAIL`` reads 0 from a ``BIST_START`` until ``BIST_DONE`` is set, so it always shows the
