@@ -348,10 +348,92 @@ on VDD, mutants 26 of 30 and 18 of 20 in control (survivors 13, 14, 18 and 24, a
 faults 7 of 7. The own checks ran on the same layout and all passed, with the figures of the run
 of commit f100771 (standard-cell full load 70.798 mW). CI of commit 9308f5b passed.
 
+Clean checkout of commit be36385
+--------------------------------
+
+Commit be36385 changes only the interface specification after commit 9308f5b, so its design,
+constraints and scripts are those of the signed-off build. A clean clone of it, with an empty
+home folder and an empty build folder, ran ``make signoff`` in 1 hour and 17 minutes with five
+sign-off checks at a time. Synthesis to GDS took about 7 minutes on four threads.
+
+.. code-block:: text
+
+   SIGNOFF PASS hhd: 29 passed; not applicable: lock, frozen, antenna, levels, record
+   own checks passed
+
+``lock`` has no locked limits to compare in a clone made outside the working checkout.
+``signoff run signoff/hhd.toml --only lock`` in the working checkout at the same commit passed
+2 of 2 items. The figures that ``--record`` wrote are those of ``runs/signoff.csv`` to the last
+digit, and the own checks read the same figures as the run of commit f100771 (99.22% of flops
+behind a gate, 12.25% SLVT, idle 3.1% and one pipe 37.3% of 70.798 mW, 1.90% of drop on VDD and
+1.48% on VSS).
+
+The checks that were not run earlier in this release ran on the same build:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Command
+     - Result
+   * - ``make check-own-bad`` (after the own checks of ``make signoff``, since the power check's
+       bad input reads the activity of the last ``make check-power``)
+     - each of the 12 checks and the 4 broken spare layouts gave a miss, in 11 minutes
+   * - ``make equiv-admission``
+     - ``Verdict: EQUIVALENT``, exit 0, in 55 s
+   * - ``make equiv-admission-bad``
+     - ``Verdict: NOT-EQUIVALENT``, exit 1, ``the proof found the reversed rotation``
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The six survivors of the release draw are the changes that the record "Verification gaps"
+covers under the numbers of an earlier draw. Each has a patch in ``tests/cases/``, and the
+checks of that record ran again on the RTL of commit be36385. The lane gate checks ran with
+``--no-assertions``, as sign-off's mutant runs do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 58
+
+   * - Mutant
+     - Change
+     - Check and result
+   * - 13
+     - reset value of the lane count of row 0, lane 2, bit 0 stuck at 1
+     - ``run_lane_gates.py --patch mutant_lane_count_reset.patch``, which sets the bit in every
+       row and lane: both runs FAIL, ``pipe 0 quiet for 48 cycles with a gate open: ingress 0,
+       dispatch 0, rows 11, collector 0`` at core cycle 247
+   * - 14
+     - read clock gate enable of bank 3 in row 1 stuck at 1
+     - ``check_sram.py --patch mutant_bank_read_gate_open.patch --tests idle``, which opens the
+       gate in every bank: FAIL, each bank's ``gated clock pulses 165 times without a request``
+   * - 18
+     - wake term of ingress 2 stuck at 1
+     - ``run_lane_gates.py --patch mutant_ingress_wake.patch``: both runs FAIL, ``pipe 2 quiet for
+       48 cycles with a gate open: ingress 1, dispatch 1`` at core cycle 247 (341 in
+       ``one_pipe``)
+   * - 24
+     - reset term of the collector's lane enable of pipe 3 inverted
+     - ``run_lane_gates.py --patch mutant_collector_lane_reset.patch``: both runs FAIL, ``pipe 3
+       quiet for 48 cycles with a gate open`` with ``collector 1`` at core cycle 247 (341)
+   * - 94
+     - older bypass word of a bank loaded in every cycle
+     - ``prove.py bank_bypass``: PASS in 50 s, and ``bank_bypass_bad`` FAIL in 20 s, as it must
+   * - 108
+     - crossbar queue writes of routed lanes without the valid head
+     - ``prove.py xbar_stale stale_pair``: PASS in 54 s and 41 s, and both bad twins FAIL, as they
+       must
+
+The unchanged RTL passed both lane gate runs (0 failures, longest closing 28 cycles after the last
+link activity). Mutants 13 and 14 were run in their wider form only. A change in one row or one
+bank is caught by the same rule, since the checks judge every gate and every bank memory on its
+own, but that step is an argument and was not run. Sign-off's bench cannot catch the four that
+change power only, because it must not read the enables inside the design.
+
 Not run
 -------
 
-* ``make signoff`` on a clean checkout of commit 9308f5b; the passing run used the working build.
-* ``make check-own-bad`` and ``make equiv-admission`` in this release.
+* Mutants 13 and 14 in the exact form of the draw, in one row and one bank.
 * Sign-off's DRC beyond its default draw of windows.
 * Layouts at ``ROWS`` 3 and 4, and the full ``COMMIT`` sweep at gate level.

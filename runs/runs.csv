@@ -68,3 +68,4 @@ release_1_4_eco1_e553de6,e553de6,signoff,2,97921,15.7,0.0,8.6,,0,47286,release_1
 release_1_5,6af2aa9,signoff,2,,17.1,0.0,9.4,200,0,47286,release_1_5.rst
 release_1_5_f100771,f100771,signoff,2,99141,10.3,0.0,-10.5,175,0,47286,release_1_5.rst
 release_1_5_9308f5b,9308f5b,signoff,2,99141,10.3,0.0,9.3,175,0,47286,release_1_5.rst
+release_1_5_be36385,be36385,signoff,2,99141,10.3,0.0,9.3,175,0,47286,release_1_5.rst

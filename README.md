@@ -21,12 +21,12 @@ took three cycles, a digest sent on an early initial credit lost its credit, the
 could give an epoch the new seeds with the old length. It takes in ECO 1's register change (`ID`
 0x48484403, revision 3).
 
-**Release 1.5 is signed off: SIGNOFF PASS.** `signoff run signoff/hhd.toml --record` ran on the
-build of commit 9308f5b in the working checkout, whose stages had been redone from that commit's
-files; a clean checkout of commit 9308f5b has not run `make signoff`. All 30 checks that
-apply passed, `lock` included, and the own checks passed on the same layout. Before it, a clean checkout of commit
-f100771 ran `make signoff` in 2 hours and 3 minutes: 28 checks passed and `slack` failed only on
-the reset synchronizer's removal in `shift` mode, which commit a76dca7 mends. CI passed on commit
+**Release 1.5 is signed off: SIGNOFF PASS.** A clean checkout of commit be36385, whose design,
+constraints and scripts are those of commit 9308f5b, ran `make signoff` in 1 hour and 17 minutes:
+SIGNOFF PASS with 29 checks passed, and the own checks passed on the same layout. `lock` had no
+locked limits to compare in that clone, and `signoff run --only lock` in the working checkout at
+the same commit passed. The earlier run on the build of commit 9308f5b in the working checkout
+passed all 30 checks that apply, `lock` included, with the same figures. CI passed on commit
 9308f5b. Record: "Release 1.5".
 
 ECO 1's scripts and patches (`eco/`, `flow/eco.mk`, `signoff/hhd_eco1.toml` and the ECO stage's
@@ -76,9 +76,11 @@ Open in release 1.5:
   adjusted capacity, and detailed routing closes.
 - DRC ran on sign-off's default draw of windows only; the further draws of release 1.4 were not
   repeated.
-- Surviving mutants of sign-off's draw are listed in the run record; the bank and crossbar
-  survivors that change no port are proved equivalent on their units (run record "Verification
-  gaps").
+- Sign-off's bench cannot catch the four surviving mutants that change power only (13, 14, 18
+  and 24), because it must not read the enables inside the design. The lane gate and SRAM enable
+  checks catch each of them, and the other two (94 and 108) are proved equivalent on their units
+  (run record "Release 1.5"). Mutants 13 and 14 were run in a wider form, in every row and every
+  bank, and not in the single row and bank of the draw.
 - The power check's bad input is not a sign-off fault: the check takes about 25 minutes a run,
   and a fault runs it twice. `make check-own-bad` runs it.
 - Neither mode times a capture pulse on both clocks with `scan_en` low, so test patterns must
@@ -89,9 +91,9 @@ Open in release 1.5:
 
 ## Targets and results
 
-Every figure below comes from the sign-off run on the build of commit 9308f5b in the working
-checkout (run record "Release 1.5"), and the make targets are the own checks that ran on the same
-final layout.
+Every figure below comes from `make signoff` on a clean checkout of commit be36385 (run record
+"Release 1.5"), and the make targets are the own checks that ran in it on the same final layout.
+The run on the build of commit 9308f5b gave the same figures.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -142,7 +144,7 @@ the project's own target checks on the final layout.
 | `make early`, `make check`, `make check-flow` | early sign-off and the floorplan and scan check on the placed design, and the flow's timing and routing checks |
 | `make equiv` | the equivalence proof of the RTL against the synthesized and routed netlists, unit by unit |
 | `make equiv-admission`, `make equiv-admission-bad` | the proof of the collector against release 1.2's wherever the admission is valid, and the same proof on a collector with the rotation reversed, which must miss |
-| `make check-own`, `make check-own-bad` | clock-gating share, SLVT share, SRAM enables, power ratios, static IR drop, four-state reset, scan shift and the lane gates on the RTL, and each check on its bad input |
+| `make check-own`, `make check-own-bad` | clock-gating share, SLVT share, SRAM enables, power ratios, static IR drop, four-state reset, scan shift and the lane gates on the RTL, and each check on its bad input (after `make check-power`, whose activity the power check's bad input reads) |
 | `make picture` | the layout picture `doc/layout.png` |
 | `make handoff` | the hand-off views in `build/hhd/handoff/`: GDS, powered netlist, abstract LEF, Liberty models and SDC for each mode and corner, SPEF for each corner, and the check that holds them to each other |
 | `make handoff-release` | copies the abstract, the Liberty models and the SDC into `handoff/`, which sign-off holds equal to the views it builds |
@@ -150,9 +152,10 @@ the project's own target checks on the final layout.
 
 Make `build/` a link to a folder outside the checkout before the first run. Stages are redone
 when the content of their inputs changes, and the flow repeats exactly at the same thread count
-(`THREADS`, 4 by default). The flow takes about 30 minutes from synthesis to GDS on four threads
-and the hand-off views about 10. The clean-checkout run of `make signoff` at commit f100771 took 2 hours and 3 minutes from an
-empty build folder with five sign-off checks at a time. Run nothing large beside it.
+(`THREADS`, 4 by default). In the clean-checkout run of `make signoff` at commit be36385 the flow
+took about 7 minutes from synthesis to GDS on four threads, and the whole run 1 hour and 17
+minutes from an empty build folder with five sign-off checks at a time. Run nothing large beside
+it.
 
 ## Required tools
 
