@@ -401,13 +401,16 @@ checks of that record ran again on the RTL of commit be36385. The lane gate chec
      - Check and result
    * - 13
      - reset value of the lane count of row 0, lane 2, bit 0 stuck at 1
-     - ``run_lane_gates.py --patch mutant_lane_count_reset.patch``, which sets the bit in every
-       row and lane: both runs FAIL, ``pipe 0 quiet for 48 cycles with a gate open: ingress 0,
-       dispatch 0, rows 11, collector 0`` at core cycle 247
+     - ``run_lane_gates.py --patch mutant_row_lane_count_reset.patch``: both runs FAIL, ``pipe 2
+       quiet for 48 cycles with a gate open: ingress 0, dispatch 0, rows 01, collector 0`` (row 0's
+       gate open) at core cycle 247 (341). With the bit set in every row and lane
+       (``mutant_lane_count_reset.patch``) every pipe fails with ``rows 11``.
    * - 14
      - read clock gate enable of bank 3 in row 1 stuck at 1
-     - ``check_sram.py --patch mutant_bank_read_gate_open.patch --tests idle``, which opens the
-       gate in every bank: FAIL, each bank's ``gated clock pulses 165 times without a request``
+     - ``check_sram.py --patch mutant_one_bank_read_gate_open.patch --tests idle``: FAIL,
+       ``g_row[1].sketch_row.banks[3].bank_unit.ram.macro: gated clock pulses 165 times without a
+       request``, and no other bank. With the gate open in every bank
+       (``mutant_bank_read_gate_open.patch``) each bank fails the same way.
    * - 18
      - wake term of ingress 2 stuck at 1
      - ``run_lane_gates.py --patch mutant_ingress_wake.patch``: both runs FAIL, ``pipe 2 quiet for
@@ -425,15 +428,14 @@ checks of that record ran again on the RTL of commit be36385. The lane gate chec
      - ``prove.py xbar_stale stale_pair``: PASS in 54 s and 41 s, and both bad twins FAIL, as they
        must
 
-The unchanged RTL passed both lane gate runs (0 failures, longest closing 28 cycles after the last
-link activity). Mutants 13 and 14 were run in their wider form only. A change in one row or one
-bank is caught by the same rule, since the checks judge every gate and every bank memory on its
-own, but that step is an argument and was not run. Sign-off's bench cannot catch the four that
-change power only, because it must not read the enables inside the design.
+The patches of the exact forms of 13 and 14 pass the row index, and for 14 the bank index, down
+as parameters, so that the change reaches one instance only. The unchanged RTL passed both lane
+gate runs (0 failures, longest closing 28 cycles after the last link activity). Sign-off's bench
+cannot catch the four that change power only, because it must not read the enables inside the
+design.
 
 Not run
 -------
 
-* Mutants 13 and 14 in the exact form of the draw, in one row and one bank.
 * Sign-off's DRC beyond its default draw of windows.
 * Layouts at ``ROWS`` 3 and 4, and the full ``COMMIT`` sweep at gate level.

@@ -79,8 +79,7 @@ Open in release 1.5:
 - Sign-off's bench cannot catch the four surviving mutants that change power only (13, 14, 18
   and 24), because it must not read the enables inside the design. The lane gate and SRAM enable
   checks catch each of them, and the other two (94 and 108) are proved equivalent on their units
-  (run record "Release 1.5"). Mutants 13 and 14 were run in a wider form, in every row and every
-  bank, and not in the single row and bank of the draw.
+  (run record "Release 1.5").
 - The power check's bad input is not a sign-off fault: the check takes about 25 minutes a run,
   and a fault runs it twice. `make check-own-bad` runs it.
 - Neither mode times a capture pulse on both clocks with `scan_en` low, so test patterns must
