@@ -437,5 +437,6 @@ design.
 Not run
 -------
 
-* Sign-off's DRC beyond its default draw of windows.
+* Sign-off's DRC on the 142 windows that none of its seven draws reached (run record "DRC draws
+  on release 1.5").
 * Layouts at ``ROWS`` 3 and 4, and the full ``COMMIT`` sweep at gate level.

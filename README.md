@@ -74,8 +74,8 @@ Open in release 1.5:
 - The congestion fix over the table memories was tried on three placements of release 1.3 and
   not applied (run record "Global route congestion"). Global route now ends 175 tracks over its
   adjusted capacity, and detailed routing closes.
-- DRC ran on sign-off's default draw of windows only; the further draws of release 1.4 were not
-  repeated.
+- Sign-off's DRC judged 354 of the die's 496 windows in seven draws (run record "DRC draws on
+  release 1.5"); the other 142 were not run.
 - Sign-off's bench cannot catch the four surviving mutants that change power only (13, 14, 18
   and 24), because it must not read the enables inside the design. The lane gate and SRAM enable
   checks catch each of them, and the other two (94 and 108) are proved equivalent on their units
@@ -111,7 +111,7 @@ The run on the build of commit 9308f5b gave the same figures.
 | Static IR drop at full load, memories at their Liberty power | at most 2.4% | 2.21% VDD (15.5 mV), 1.92% VSS | sign-off ir |
 | Static IR drop at 1.25 times full load, memories at 1.6 and 2.0 mW | at most 3% | 1.90% VDD, 1.48% VSS | `make check-ir` |
 | Router violations | none | 0 | sign-off routing |
-| DRC and LVS | clean | clean: no marker beyond the rules that stock blocks break too, in the default draw of windows; LVS clean | sign-off drc, lvs |
+| DRC and LVS | clean | clean: no marker beyond the rules that stock blocks break too, in the default draw of windows and six more (354 of 496 windows); LVS clean | sign-off drc, lvs; `--only drc --seed 1` to `6` |
 | Scan | 16 balanced chains | 16 chains of 2,016 or 2,017 flops, 2 lockup latches at the 2 domain crossings, shift simulation passes | `make check-scan` |
 | Memory BIST and the bench on the final netlist | passes | 24 of 24 items | sign-off gatesim |
 | Four-state reset | no control output unknown | none unknown on the RTL and the netlist | `make check-reset` |
