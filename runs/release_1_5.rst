@@ -434,9 +434,24 @@ gate runs (0 failures, longest closing 28 cycles after the last link activity). 
 cannot catch the four that change power only, because it must not read the enables inside the
 design.
 
+Full ``COMMIT`` sweep on the netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench model of the final netlist that sign-off's ``gatesim`` built in the same run was run on
+its own with ``+test=epoch +period_ns=0.678 +commit_sweep=38,21``, once with every flop starting at
+one (``+verilator+rand+reset+1``) and with random starts at seeds 1, 2 and 3, four runs side by
+side. Each ended with ``BENCH PASS`` and ``0 errors`` after 113,503 core cycles, in 140 to 143 s.
+At every offset from 38 to 21 cycles before the epoch event the bench found that the epoch took
+the seeds and the length of one ``COMMIT``. In all four runs a ``COMMIT`` 28 cycles or more ahead
+reached the next epoch, and one 27 cycles or less ahead the epoch after it::
+
+   core cycle 72727: the epoch from epoch event 12 uses the COMMIT 28 cycles before epoch event 12
+   core cycle 77874: the epoch from epoch event 13 uses the COMMIT 28 cycles before epoch event 12
+   core cycle 82933: the epoch from epoch event 14 uses the COMMIT 27 cycles before epoch event 13
+
 Not run
 -------
 
 * Sign-off's DRC on the 142 windows that none of its seven draws reached (run record "DRC draws
   on release 1.5").
-* Layouts at ``ROWS`` 3 and 4, and the full ``COMMIT`` sweep at gate level.
+* Layouts at ``ROWS`` 3 and 4.

@@ -85,8 +85,9 @@ Open in release 1.5:
 - Neither mode times a capture pulse on both clocks with `scan_en` low, so test patterns must
   mask the fabric-to-core crossings (plan, Scan).
 - The equivalence record ("Equivalence") names the equivalence tool outside `tools/`.
-- The full `COMMIT` sweep (`+commit_sweep=38,21`) runs on the RTL only; sign-off's gate-level
-  runs use the default sweep of 28 to 26 cycles.
+- Sign-off's gate-level runs use the default `COMMIT` sweep of 28 to 26 cycles. The full sweep
+  (`+commit_sweep=38,21`) passed on the final netlist in four runs outside sign-off (run record
+  "Release 1.5"), and is not part of sign-off or CI.
 
 ## Targets and results
 
